@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each working concrete cases through it. A second
+review of the plan added the cases S1 to S5. Every row below changed the plan or
+the specification; the last column names the bench run (``+test=NAME`` of the
+top-level testbench) or the flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A 2,048-byte frame stores length 2,048 in an 11-bit field, which reads
+       back as 0, and the error flag has no bit.
+     - serious
+     - Length is stored less one, the slot field is 6 bits and the descriptor
+       has an error flag.
+     - lengths (2,047, 2,048, 2,049, 9,000 bytes, idle and backlogged)
+   * - R2
+     - A frame over 2,048 bytes writes its length back only at its own tlast,
+       so a cut-through reader waits at line 128 and every lower queue waits
+       behind it.
+     - serious
+     - Length and error flag are written back at the cut.
+     - lengths (9,000 bytes over a lower-priority backlog, no idle cycle after
+       the cut)
+   * - R3
+     - rst_eth_n clears the write pointer while the read side runs, so the core
+       reads stale words and sends old frames.
+     - serious
+     - The core side learns of rst_eth_n through a synchronizer and clears its
+       side with clocked logic; the Ethernet write pointer is cleared only after
+       that (see S2).
+     - resets (rst_eth_n in each cycle of a frame and with the FIFO idle, at the
+       minimum length, from a random start)
+   * - R4
+     - The OCC's pulse gate took scan_en as test enable, so a fall of scan_en
+       in the fast clock's high phase gave a clipped third pulse.
+     - serious
+     - The pulse gate's test enable is tied low.
+     - occ (scan_en falling at every phase of each fast clock)
+   * - R5
+     - The OCC control registers were scan flops on the raw fast clock, with no
+       clock in the shift mode's constraints.
+     - serious
+     - They are not scanned, and the shift mode times clk_core and clk_eth up
+       to them.
+     - occ; scan shift simulation; sign-off timing in shift
+   * - R6
+     - rst_reg_n between the core's synchronizer edges clears the held bus
+       while the core performs the access.
+     - serious
+     - rst_reg_n clears only the request level and state; the held bus changes
+       only when a new access starts with the acknowledge idle.
+     - resets (rst_reg_n in each cycle of an access, then an access in the
+       first cycle after release)
+   * - R7
+     - With two tags, a FIFO gap between beats 1 and 2 let the descriptor post
+       with a stale slot and symbol.
+     - serious
+     - The descriptor posts once queue, slot and symbol are known; the latency
+       table allows a cycle for it.
+     - lengths (two-tag frames across every FIFO gap position); late
+   * - R8
+     - A pre-empting frame that is still arriving runs dry, so a backlogged
+       lower queue sees 964 to 974 beats per 1,000 cycles.
+     - serious
+     - An open frame counts as firmly ready only 8 lines ahead of its reader or
+       once complete; an idle egress still starts it at once.
+     - workload (U-plane at line rate over a backlogged management queue)
+   * - R9
+     - tx_tready registered at the pin makes the output register load one
+       cycle late.
+     - serious
+     - tx_tready drives the output register and skid buffer directly; the
+       scheduler uses credits.
+     - tready (random patterns, beat scoreboard, SVA on the port)
+   * - R10
+     - A length write-back reaches only the descriptor macro, so a head register
+       that already holds the frame never learns its end; a same-cycle prefetch
+       reads undefined data.
+     - serious
+     - Every write-back also goes to the scheduler, which updates any register
+       holding that descriptor; reads in flight take forwarded values.
+     - tready (tready low while frames queue, released around a write-back);
+       protocol models
+   * - R11
+     - A 2,000 x 2,100 um outline puts 36,000 cells at 23 to 31% utilization.
+     - serious
+     - The outline follows from macro packing with channels sized from the
+       pins, about 1,890 x 1,910 um.
+     - trial placement, utilization by the project's own script
+   * - R12
+     - The drain margin was derived from a 1,505-byte frame; 2,033 bytes is
+       worse.
+     - minor
+     - Derived from 2,033 bytes: 999 beats per 1,000 cycles.
+     - workload (2,033-byte frames)
+   * - R13
+     - The clk_core trunk ran east on met4, shared with the power stripes, and
+       overran the 3.8 ns insertion budget.
+     - minor
+     - Horizontal legs on met3, vertical on met4, trunk placed by script.
+     - insertion and skew report per mode at the slow corner
+   * - R14
+     - Port 1 pins were placed only on the north and east edges of the macros,
+       but addr1[8:7] and the descriptor's addr1[7:4] and clk0 are on the south.
+     - minor
+     - Pin sides corrected; the south channels count those wires.
+     - trial placement and global route congestion
+   * - R15
+     - Register counts were low (FIFO and table).
+     - minor
+     - Size table corrected to about 7,100 registers.
+     - first synthesis cell and register count
+   * - S1
+     - A write-back one cycle after the prefetch read of the same descriptor
+       is lost: the read returns the old word and no register holds the
+       descriptor yet.
+     - serious
+     - A read in flight takes a post or write-back of its word in its issue
+       cycle and in its return cycle; a descriptor being loaded takes a
+       write-back of the same edge.
+     - tready (write-back at every offset from the prefetch); protocol models
+   * - S2
+     - An asynchronous clear from rst_eth_n of the core's FIFO read pointer and
+       synchronizer lands inside the setup window of live core registers.
+     - serious
+     - The core side clears with clocked logic behind a synchronizer of the
+       Ethernet reset; the Ethernet write pointer has no asynchronous reset and
+       is cleared only after the core's clear is seen in clk_eth.
+     - resets (rst_eth_n alone in mid-traffic, later frames checked)
+   * - S3
+     - The register port deadlocks when an access overlaps rst_core_n, and
+       accepts a request while the core is in reset.
+     - serious
+     - rst_core_n reaches clk_reg through a synchronizer; the front end lowers
+       its request and starts nothing while it is active, then restarts the
+       host's access.
+     - resets (access overlapping rst_core_n)
+   * - S4
+     - After rst_eth_n, the rest of the interrupted frame is delivered as a
+       good management frame.
+     - serious
+     - The input side leaves rst_eth_n as if inside a frame and drops beats up
+       to and including the first tlast.
+     - resets (rst_eth_n at beat 40 of a long frame)
+   * - S5
+     - A frame cut by rst_eth_n after all its lines have left has no beat left
+       to carry tlast and the error flag.
+     - serious
+     - The writer adds a filler line to every cut frame, counted in its length.
+     - resets (cut after the reader caught up)
