@@ -1,0 +1,149 @@
+THREADS ?= 4
+.DEFAULT_GOAL := all
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export THREADS FLOW_HOME PDK_ROOT
+
+include flow/config.mk
+
+comma := ,
+space := $(subst ,, )
+
+BUILD = build/flow
+LOGS = $(BUILD)/logs
+STAMPS = $(BUILD)/stamps
+DESIGN_JSON = design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+export FLOW_SDC = $(CURDIR)/constraints/flow.sdc
+export VIEWS_DIR = $(CURDIR)/$(BUILD)/views
+SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(VIEWS_DIR)/$(name)_TT_1p8V_25C.lib)
+SRAM_LEFS = $(foreach name,$(SRAM_NAMES),$(VIEWS_DIR)/$(name).lef)
+NETLIST = $(BUILD)/synth/$(DESIGN_NAME).v
+PLACED_DEF = $(BUILD)/8_place.def
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place ci-flow equivalence early check-floorplan check-floorplan-bad check-tools ci report clean FORCE
+all: place
+
+# A stage is redone when the content of its inputs changes: each stamp holds their hashes and is rewritten
+# only when these differ.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# run-time views of the memories
+$(STAMPS)/views: FORCE flow/views.py $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_TT_1p8V_25C.lib $(SRAM_DIR)/lef/$(name).lef)
+	$(stamp)
+$(SRAM_LIBS) $(SRAM_LEFS) &: $(STAMPS)/views
+	python3 flow/views.py $(VIEWS_DIR) $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_TT_1p8V_25C.lib $(SRAM_DIR)/lef/$(name).lef)
+
+# synthesis
+$(STAMPS)/synth: FORCE $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/config.mk \
+    $(wildcard constraints/*.sdc) $(SRAM_LIBS) $(SRAM_LEFS)
+	$(stamp)
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(LOGS) $(BUILD)/synth/reports
+	rm -rf $(BUILD)/synth/stages
+	$(call synthesize,$@,$(BUILD)/synth/stages,$(BUILD)/synth/reports,$(LOGS)/synth.log)
+	grep -h 'FLOW-040' $(LOGS)/synth.log
+synth: $(NETLIST)
+
+# layout stages, each from the database of the one before
+LAYOUT_COMMON = flow/setup.tcl flow/config.mk tools/tools.mk $(wildcard constraints/*.sdc)
+
+$(STAMPS)/1_floorplan: FORCE $(NETLIST) flow/floorplan.tcl $(SRAM_LEFS) $(SRAM_LIBS) $(LAYOUT_COMMON)
+	$(stamp)
+$(BUILD)/1_floorplan.odb: $(STAMPS)/1_floorplan
+	@mkdir -p $(LOGS)
+	$(call layout,flow/floorplan.tcl,$(NETLIST),$@,$(LOGS)/1_floorplan.log)
+
+$(STAMPS)/2_macros: FORCE $(BUILD)/1_floorplan.odb flow/macros.tcl $(LAYOUT_COMMON)
+	$(stamp)
+$(BUILD)/2_macros.odb: $(STAMPS)/2_macros
+	$(call layout,flow/macros.tcl,$(BUILD)/1_floorplan.odb,$@,$(LOGS)/2_macros.log)
+
+$(STAMPS)/3_pins: FORCE $(BUILD)/2_macros.odb flow/pins.tcl $(LAYOUT_COMMON)
+	$(stamp)
+$(BUILD)/3_pins.odb: $(STAMPS)/3_pins
+	$(call layout,flow/pins.tcl,$(BUILD)/2_macros.odb,$@,$(LOGS)/3_pins.log)
+
+$(STAMPS)/4_pdn: FORCE $(BUILD)/3_pins.odb flow/pdn.tcl $(LAYOUT_COMMON)
+	$(stamp)
+$(BUILD)/4_pdn.odb: $(STAMPS)/4_pdn
+	$(call layout,flow/pdn.tcl,$(BUILD)/3_pins.odb,$@,$(LOGS)/4_pdn.log)
+
+$(STAMPS)/5_scan: FORCE $(BUILD)/4_pdn.odb flow/scan.tcl $(LAYOUT_COMMON)
+	$(stamp)
+$(BUILD)/5_scan.odb: $(STAMPS)/5_scan
+	SCAN_STEP=replace $(call layout,flow/scan.tcl,$(BUILD)/4_pdn.odb,$@,$(LOGS)/5_scan.log)
+
+$(STAMPS)/6_global: FORCE $(BUILD)/5_scan.odb flow/place.tcl $(LAYOUT_COMMON)
+	$(stamp)
+$(BUILD)/6_global.odb: $(STAMPS)/6_global
+	PLACE_STEP=global $(call layout,flow/place.tcl,$(BUILD)/5_scan.odb,$@,$(LOGS)/6_global.log)
+
+$(STAMPS)/7_stitch: FORCE $(BUILD)/6_global.odb flow/scan.tcl $(LAYOUT_COMMON)
+	$(stamp)
+$(BUILD)/7_stitch.odb: $(STAMPS)/7_stitch
+	SCAN_STEP=stitch $(call layout,flow/scan.tcl,$(BUILD)/6_global.odb,$@,$(LOGS)/7_stitch.log)
+
+$(STAMPS)/8_place: FORCE $(BUILD)/7_stitch.odb flow/place.tcl $(LAYOUT_COMMON)
+	$(stamp)
+$(BUILD)/8_place.odb: $(STAMPS)/8_place
+	PLACE_STEP=detail $(call layout,flow/place.tcl,$(BUILD)/7_stitch.odb,$@,$(LOGS)/8_place.log)
+
+floorplan: $(BUILD)/5_scan.odb
+place: $(BUILD)/8_place.odb
+
+# synthesis through global placement and stitching, with the checks that stop the flow
+$(STAMPS)/ci-flow: FORCE $(BUILD)/7_stitch.odb flow/check.tcl $(LAYOUT_COMMON)
+	$(stamp)
+$(BUILD)/7_stitch.checked: $(STAMPS)/ci-flow
+	$(call layout,flow/check.tcl,$(BUILD)/7_stitch.odb,$@,$(LOGS)/check.log)
+	touch $@
+ci-flow: $(BUILD)/7_stitch.checked
+
+# the stitched netlist against the RTL, with scan_en held low and the scan outputs left out
+EQUIVALENCE_DIR = $(realpath build)/flow/equivalence
+equivalence: $(BUILD)/7_stitch.checked
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+	cp -r $(BUILD)/synth/stages $(EQUIVALENCE_DIR)/in/stages
+	cp $(BUILD)/7_stitch.compare.v $(EQUIVALENCE_DIR)/in/net.v
+	$(call equivalence,$(EQUIVALENCE_DIR))
+
+early: $(PLACED_DEF)
+	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF)
+
+$(PLACED_DEF): $(BUILD)/8_place.odb
+
+check-floorplan: $(PLACED_DEF) check-floorplan-bad
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/config.mk
+
+# the check must reject a layout that breaks the floorplan
+check-floorplan-bad:
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad.def --settings flow/config.mk; then \
+	  echo "check_floorplan.py passed a bad floorplan"; exit 1; \
+	else \
+	  echo "check_floorplan.py rejected the bad floorplan, as it should"; fi
+
+# every step runs, and the first failure decides the exit code
+ci:
+	@status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench || status=1; \
+	for target in check-tools ci-flow equivalence early check-floorplan; do \
+	  $(MAKE) $$target || { echo "make $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# timing reports of a saved stage: make report STAGE=8_place
+REPORT_SCRIPT ?= flow/report.tcl
+report:
+	@mkdir -p $(BUILD)/reports/$(STAGE)
+	env REPORT_DIR=$(BUILD)/reports/$(STAGE) $(call layout,$(REPORT_SCRIPT),$(BUILD)/$(STAGE).odb,/dev/null,$(LOGS)/report_$(STAGE).log)
+	tail -5 $(LOGS)/report_$(STAGE).log
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,23 @@
+set constraints [file dirname [info script]]
+
+# test mode: the OCCs give clock pulses, and the register tree runs on clk_scan
+set_case_analysis 1 [get_ports test_mode]
+# capture: every scan flop takes its functional input
+set_case_analysis 0 [get_ports scan_en]
+
+source $constraints/clk_core.sdc
+source $constraints/clk_eth.sdc
+source $constraints/clk_scan.sdc
+
+source $constraints/environment.sdc
+
+source $constraints/line.sdc
+source $constraints/egress.sdc
+
+set register_clock clk_scan
+source $constraints/crossings.sdc
+source $constraints/asynchronous.sdc
+
+set bounded_inputs {scan_in[*] reg_req reg_write reg_addr[*] reg_wdata[*]}
+set bounded_outputs {scan_out[*] reg_ack reg_rdata[*]}
+source $constraints/bounds.sdc
