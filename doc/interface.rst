@@ -154,7 +154,8 @@ highest-priority one is served.
 A U-plane (1) or low-priority U-plane (2) frame that has not started is late
 when d = (C - T) mod N satisfies window < d < N / 2, where T = 14 x slot + symbol
 of the frame, C = 14 x slot + symbol of sym_time, N = 140 x 2^numerology and
-window is the queue's deadline window. A late frame is never sent; it is dropped
+window is the queue's deadline window. The check sees sym_time as it was five
+clk_core cycles earlier, and a new numerology or window within five cycles. A late frame is never sent; it is dropped
 (LATE_DROPS) once it has been fully received. C-plane and management frames
 are never dropped for lateness.
 
@@ -171,9 +172,10 @@ Register port
 
 The host sets reg_addr, reg_write and reg_wdata and raises reg_req, and holds
 all four until reg_ack. reg_ack is high for one clk_reg cycle, with reg_rdata
-valid in that cycle (all zero after a write). The host lowers reg_req in the
-cycle after it sees reg_ack, and keeps it low for at least one clk_reg cycle
-before the next access. An access takes about 10 clk_reg cycles.
+valid in that cycle (all zero after a write); reg_rdata is zero in every other
+cycle. The host lowers reg_req in the cycle after it sees reg_ack, and keeps it
+low for at least one clk_reg cycle before the next access. reg_ack comes about
+six clk_reg cycles after reg_req rises.
 
 Addresses count 32-bit words. Unmapped addresses read as zero and ignore
 writes. Reserved bits read as zero.
@@ -287,7 +289,7 @@ writes. Reserved bits read as zero.
      - 0
      - [15:0] eAxC, [31:16] eAxC mask
 
-Entries i run from 0 to TABLE_DEPTH - 1 (32 in this build); addresses of entries
+Entries i run from 0 to TABLE_DEPTH - 1 (48 in this build); addresses of entries
 beyond the table, and 0x43 + 4 i, are unmapped. Counters are 32 bits and wrap. A
 write to a counter clears it.
 

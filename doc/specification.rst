@@ -120,9 +120,12 @@ and the clock then stays low until scan_en rises. The counter is cleared while
 the synchronized scan_en is 1 and while test_mode is 0, so no pulse passes in
 shift or in functional mode.
 
-The tester changes scan_en only while clk_scan is low, and waits at least 200 ns
-from the fall of scan_en to the next rising edge of clk_scan. The two pulses then
-come 3 to 4 fast periods after the fall of scan_en.
+The counter is loaded on the third fast edge after scan_en falls (two edges of
+synchronizer and one of edge detection), so the first pulse rises 3 to 4 fast
+periods after the fall and the second one period later. Both have ended within
+5.5 fast periods (70.4 ns on clk_eth). The tester changes scan_en only while
+clk_scan is low, and waits at least 200 ns from the fall of scan_en to the next
+rising edge of clk_scan.
 
 Resets
 ~~~~~~
@@ -358,10 +361,13 @@ Descriptor store
 Descriptor i of queue q is at word 64 q + i of the macro. The writer writes on
 port 0, the scheduler reads on port 1. A read returns data in the cycle after
 its address. A read of the word that is written in the same cycle returns
-undefined data, so each read in flight is compared with the posts and
-write-backs of its issue cycle and of its return cycle, and takes their values
-when the word matches. A descriptor being loaded into a head register takes a
-write-back of the same cycle likewise.
+undefined data. A prefetch read is therefore not issued in a cycle in which a
+write-back names its word; it waits one cycle. A read issued in the cycle of the
+word's post keeps the posted start, slot and symbol. In the read's return cycle
+the macro gives the old word, so a write-back of that cycle to the same word is
+taken in place of the length and error flag read. A descriptor being loaded into
+a context, from a post, from read data or from the prefetch register, takes a
+write-back of the same edge likewise.
 
 Scheduler
 ---------
@@ -398,7 +404,11 @@ the issue cycle, from registered state, so a pre-emption takes effect on the
 next beat and frames of four lines or more leave back to back with no idle
 cycle.
 
-The deadline check applies to queues 1 and 2. With T = 14 x slot + symbol of the
+The deadline check applies to queues 1 and 2. It is pipelined, so the late flag
+used in a cycle reflects sym_time as it was presented five cycles earlier, and a
+change of numerology or window takes effect within five cycles. A frame whose
+check has not yet returned waits; for a post to an idle queue this adds no
+cycle, because the check of the post's own time is made in the post cycle. With T = 14 x slot + symbol of the
 frame, C = 14 x slot + symbol of sym_time and N = 140 x 2^numerology, the frame
 is late when d = (C - T) mod N satisfies window < d < N / 2, with the queue's
 deadline window in symbols. A frame that has not started is checked in every
