@@ -284,7 +284,7 @@ order (byte 0 in tdata[7:0]):
      - 22
      - 26
    * - O-RAN subframe and slot (subframeId in bits 7:4 of the first byte,
-       slotId over the next ten bits)
+       slotId in its bits 3:0 and bits 7:6 of the next byte)
      - 24
      - 28
      - 32
@@ -354,6 +354,15 @@ frame has at most 127 received lines, so the filler always fits in 128.
 
 The length of a frame that ends normally is 16 bytes per line before the last,
 plus the number of the highest kept byte of the last beat plus one.
+
+A one-line frame is posted and written back in the same cycle; the descriptor
+port then writes the final word, and the scheduler takes the post and the
+write-back together. A frame cut before it is classified is counted as a runt,
+and a frame cut after its 128th line as truncated. Management frames carry
+whatever bytes lie at the eCPRI slot and symbol positions, which nothing uses.
+The writer's outputs to the buffer, the descriptor store and the scheduler are
+combinational from its registers in the decision cycle, and counter pulses
+reach the register file one cycle after their event.
 
 Descriptor store
 ----------------
