@@ -148,8 +148,7 @@ domain's reset.
    * - rst_eth_n
      - input register, frame tracker, overflow state
      - ``eth_in_reset`` in clk_core: the FIFO read side stops, its read pointer
-       and write-pointer synchronizer are cleared, and the frame in progress is
-       cut. The write pointer is cleared in clk_eth only after the read side has
+       is cleared, and the frame in progress is cut. The write pointer is cleared in clk_eth only after the read side has
        cleared (``read_side_clear`` synchronized back).
      - 10 clk_eth periods (128 ns)
    * - rst_core_n
@@ -255,8 +254,11 @@ The core side reads a word in each cycle in which the synchronized write pointer
 differs from its read pointer and ``eth_in_reset`` is low, into the FIFO read
 register. ``eth_in_reset`` comes from a two-stage synchronizer of the Ethernet
 domain's reset level. While it is high (and while rst_core_n is active) the
-``read_side_clear`` register is high, the read pointer and the write-pointer
-synchronizer are held at zero and nothing is read.
+``read_side_clear`` register is high, the read pointer is held at zero and
+nothing is read. The write-pointer synchronizer is reset only by rst_core_n. It
+keeps sampling the Ethernet write pointer, which the Ethernet side clears while
+``read_side_clear`` is high, so it reads zero again before ``eth_in_reset``
+falls whenever rst_eth_n lasts its minimum length.
 
 Parser and match table
 ----------------------
