@@ -386,10 +386,15 @@ Scheduler
 For each queue the scheduler keeps a context (the frame at the head: start,
 length, slot, symbol, error, next line, lines sent, open and started flags and
 a late flag) and one prefetched descriptor behind it. A post to a queue whose
-context and prefetch register are empty and that has no descriptor waiting in
-the store loads straight into the context, so a frame reaches the arbiter in the
-cycle after its post. Otherwise descriptors are prefetched from the store in
-ring order, one read per cycle over all queues.
+context and prefetch register are empty at the start of the cycle, and that has
+no descriptor waiting in the store or being read, loads straight into the
+context, so a frame reaches the arbiter in the cycle after its post. Otherwise
+descriptors are prefetched from the store in ring order, one read per cycle over
+all queues, the lowest-numbered queue first. A post to a queue whose context is
+busy starts the read of its own word in the post cycle and keeps the posted
+fields. These bypass rules come from the protocol models: a bypass decided
+after the cycle's load, or taken while a read of the same queue is in flight,
+sends frames out of order.
 
 A context is ready to send a line when it has a line that is written and not yet
 sent and it is not late. A frame that is still open is ready only when no other
@@ -429,7 +434,9 @@ is never dropped.
 
 When the last line of a frame is issued, or a late frame is dropped, the
 scheduler frees the frame's lines and ring slot (the release) and the writer
-takes them back in the next cycle. A line is freed only after its read has been
+takes them back in the next cycle. There is at most one release per cycle, so a
+late drop waits for a cycle in which no issued line ends a frame; the protocol
+model loses a release without this rule. A late flag, once set, stays set. A line is freed only after its read has been
 issued, and the writer can write it at the earliest one cycle later, after the
 read.
 
