@@ -75,7 +75,7 @@ Line input
 A beat is taken at each clk_eth edge with rx_tvalid high. There is no
 backpressure. Every beat but the last of a frame must have all 16 tkeep bits set,
 and the last beat (rx_tlast high) keeps bytes 0 to k. A beat with tkeep all zero
-is ignored. Frames from 1 byte upwards are accepted; the frame check sequence,
+is ignored, its tlast included. Frames from 1 byte upwards are accepted; the frame check sequence,
 if the PCS passes it, is treated as data.
 
 A frame is classified from its headers:
@@ -96,7 +96,9 @@ symbolId, from the O-RAN application header that follows the 8-byte eCPRI common
 header.
 
 A classified frame is admitted when its queue's region has at least 128 free
-lines and fewer than 64 frames are stored in the queue; otherwise it is dropped
+lines and fewer than 64 frames are stored in the queue (a frame stays stored
+until its last beat has been read from the buffer, at most four beats before it
+leaves); otherwise it is dropped
 whole (FULL_DROPS). A frame takes one line per 16 bytes. Frames longer than
 2,048 bytes are cut to 2,048 bytes and sent with the error flag (TRUNCATED).
 
@@ -276,17 +278,17 @@ writes. Reserved bits read as zero.
    * - 0x40 + 4 i
      - ENTRY_i_VLAN
      - RW
-     - valid 0
+     - undefined
      - [11:0] VLAN ID, [27:16] VLAN ID mask
    * - 0x41 + 4 i
      - ENTRY_i_CTRL
      - RW
-     - 0
+     - valid 0, other fields undefined
      - [2:0] PCP, [6:4] PCP mask, [17:16] queue, [31] valid
    * - 0x42 + 4 i
      - ENTRY_i_EAXC
      - RW
-     - 0
+     - undefined
      - [15:0] eAxC, [31:16] eAxC mask
 
 Entries i run from 0 to TABLE_DEPTH - 1 (48 in this build); addresses of entries
@@ -334,12 +336,19 @@ Where requests meet
      - The access waits until the core side is out of reset and then completes;
        registers read their reset values.
    * - A register access while rst_core_n is active
-     - No acknowledge while rst_core_n is active; reg_req is held by the host and
-       the access completes after the release.
-   * - A beat in the first cycle after rst_eth_n ends
+     - From the fourth clk_reg edge after rst_core_n falls, reg_ack stays low
+       until the release; an acknowledge already crossing when the reset falls
+       may still arrive. reg_req is held by the host and the access completes
+       after the release.
+   * - A beat in the first two clk_eth cycles after rst_eth_n ends
+     - The beat is dropped, tlast included, because the input side is still held
+       by its reset synchronizer.
+   * - A beat from the third clk_eth cycle after rst_eth_n ends
      - The beat is dropped, as is every beat up to and including the first beat
        with rx_tlast, because the block cannot tell a frame start from the middle
-       of a frame. A frame that starts right after the release is therefore lost.
+       of a frame. A frame that starts right after the release is therefore lost,
+       and so is the frame after it if the first tlast fell in the first two
+       cycles.
 
 Resets
 ------
@@ -353,11 +362,12 @@ Resets
    * - rst_core_n
      - tx_tvalid low; stored frames, counters, table valid bits and registers
        cleared; line input beats dropped until the first frame that starts after
-       the release; no register acknowledge
+       the release (a frame that starts within 150 ns of the release may be
+       dropped whole); no register acknowledge
      - 250 ns
    * - rst_eth_n
-     - line input beats dropped up to and including the first tlast after the
-       release; a frame in progress is cut and sent with the error flag
+     - line input beats dropped up to and including the first tlast taken from
+       the third clk_eth cycle after the release; a frame in progress is cut and sent with the error flag
        (CUT_FRAMES) if it was already admitted
      - 128 ns
    * - rst_reg_n
