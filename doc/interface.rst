@@ -151,7 +151,11 @@ A frame is ready when it has a written beat that has not been sent. A frame that
 is still arriving counts as ready for pre-emption only once its writer is 8 beats
 ahead of the egress or its last beat is written; a frame that finds the egress
 idle starts at once. When two or more queues become ready at one boundary, the
-highest-priority one is served.
+highest-priority one is served. A queue does not start a fragment while a
+higher-priority queue holds a frame that has been received completely and is
+neither sent nor dropped, even while that frame's descriptor is still being
+fetched or its deadline check is outstanding; the egress can then stay idle for
+up to three cycles between frames of one to three beats.
 
 A U-plane (1) or low-priority U-plane (2) frame that has not started is late
 when d = (C - T) mod N satisfies window < d < N / 2, where T = 14 x slot + symbol
@@ -348,7 +352,9 @@ Where requests meet
        with rx_tlast, because the block cannot tell a frame start from the middle
        of a frame. A frame that starts right after the release is therefore lost,
        and so is the frame after it if the first tlast fell in the first two
-       cycles.
+       cycles. A frame that starts within the first six clk_eth cycles after the
+       release is dropped whole, because the input FIFO holds its write pointer
+       until the core side has seen the release.
 
 Resets
 ------

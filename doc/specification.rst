@@ -409,7 +409,11 @@ In each cycle with a credit, the scheduler issues one line. A fragment in
 progress continues with its next line. When no fragment is in progress, the
 highest-priority firmly ready queue starts one, or else the highest-priority
 ready queue. Priority is C-plane (0), U-plane (1), low-priority U-plane (2),
-management (3). When the issued line completes a 64-byte block of its frame and
+management (3). Queues 0 to 2 each count their closed frames that are not yet
+released, with a registered flag that the count is not zero; a queue starts no
+fragment while a higher queue's flag is set. Without the flag, a lower queue
+could start in the cycles in which a short frame's successor is still moving
+from the store to the context, and keep the egress to its next 64-byte boundary. When the issued line completes a 64-byte block of its frame and
 is not the frame's last line, and a higher-priority queue is firmly ready, the
 line ends the fragment with tlast and the incomplete flag, and the higher queue
 starts in the next cycle. The pre-empted frame keeps its context and resumes,
