@@ -428,7 +428,9 @@ The deadline check applies to queues 1 and 2. It is pipelined, so the late flag
 used in a cycle reflects sym_time as it was presented five cycles earlier, and a
 change of numerology or window takes effect within five cycles. A frame whose
 check has not yet returned waits; for a post to an idle queue this adds no
-cycle, because the check of the post's own time is made in the post cycle. With T = 14 x slot + symbol of the
+cycle, because the check of the post's own time is made in the post cycle. The
+parser supplies, beside T, the whole periods that T holds (T less T mod N), so
+that this same-cycle check is exact for every slot and symbol value. With T = 14 x slot + symbol of the
 frame, C = 14 x slot + symbol of sym_time and N = 140 x 2^numerology, the frame
 is late when d = (C - T) mod N satisfies window < d < N / 2, with the queue's
 deadline window in symbols. A frame that has not started is checked in every
