@@ -17,7 +17,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $env(SYNTH_TOP) $env(SYNTH_FILES)
+# cells are grouped by unit after optimizing across the borders, so flat names carry the instance path
+set_keep_hierarchy -all -across
+
+set parameters {}
+foreach setting $env(SYNTH_PARAMETERS) {
+  lappend parameters -parameter $setting
+}
+read_rtl {*}$parameters -top $env(SYNTH_TOP) $env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 synthesize -stages $env(SYNTH_STAGES)
@@ -25,4 +32,4 @@ synthesize -stages $env(SYNTH_STAGES)
 report_results > $env(SYNTH_REPORTS)/results.txt
 report_cell_usage -flat > $env(SYNTH_REPORTS)/cells.txt
 report_estimate > $env(SYNTH_REPORTS)/estimate.txt
-write_netlist $env(SYNTH_NETLIST)
+write_netlist -flat -paths $env(SYNTH_NETLIST)
