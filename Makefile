@@ -9,7 +9,8 @@ include flow/config.mk
 comma := ,
 space := $(subst ,, )
 
-BUILD = build/flow
+BUILD ?= build/flow
+PARAMETERS ?=
 LOGS = $(BUILD)/logs
 STAMPS = $(BUILD)/stamps
 DESIGN_JSON = design.json
@@ -19,11 +20,15 @@ export VIEWS_DIR = $(CURDIR)/$(BUILD)/views
 SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(VIEWS_DIR)/$(name)_TT_1p8V_25C.lib)
 SRAM_LEFS = $(foreach name,$(SRAM_NAMES),$(VIEWS_DIR)/$(name).lef)
 NETLIST = $(BUILD)/synth/$(DESIGN_NAME).v
-PLACED_DEF = $(BUILD)/8_place.def
+PLACED_DEF = $(BUILD)/9_repair.def
 
 include tools/tools.mk
+include tools/checks.mk
+include model/model.mk
 
-.PHONY: all synth floorplan place ci-flow equivalence early check-floorplan check-floorplan-bad check-tools ci report clean FORCE
+PYTHON_EXE ?= python3
+
+.PHONY: all synth floorplan place route-trial final signoff picture units ci-flow equivalence early check-floorplan check-floorplan-bad check-tools ci report clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes: each stamp holds their hashes and is rewritten
@@ -40,9 +45,13 @@ $(STAMPS)/views: FORCE flow/views.py $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/li
 $(SRAM_LIBS) $(SRAM_LEFS) &: $(STAMPS)/views
 	python3 flow/views.py $(VIEWS_DIR) $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_TT_1p8V_25C.lib $(SRAM_DIR)/lef/$(name).lef)
 
-# synthesis
+# synthesis, with top parameters given on the command line (PARAMETERS="TABLE_DEPTH=32") kept in the build
+$(BUILD)/parameters: FORCE
+	@mkdir -p $(@D)
+	@echo '$(PARAMETERS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(STAMPS)/synth: FORCE $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/config.mk \
-    $(wildcard constraints/*.sdc) $(SRAM_LIBS) $(SRAM_LEFS)
+    $(wildcard constraints/*.sdc) $(SRAM_LIBS) $(SRAM_LEFS) $(BUILD)/parameters
 	$(stamp)
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(LOGS) $(BUILD)/synth/reports
@@ -95,8 +104,58 @@ $(STAMPS)/8_place: FORCE $(BUILD)/7_stitch.odb flow/place.tcl $(LAYOUT_COMMON)
 $(BUILD)/8_place.odb: $(STAMPS)/8_place
 	PLACE_STEP=detail $(call layout,flow/place.tcl,$(BUILD)/7_stitch.odb,$@,$(LOGS)/8_place.log)
 
+$(STAMPS)/9_repair: FORCE $(BUILD)/8_place.odb flow/place.tcl $(LAYOUT_COMMON)
+	$(stamp)
+$(BUILD)/9_repair.odb: $(STAMPS)/9_repair
+	PLACE_STEP=repair $(call layout,flow/place.tcl,$(BUILD)/8_place.odb,$@,$(LOGS)/9_repair.log)
+
+$(STAMPS)/10_clock: FORCE $(BUILD)/9_repair.odb flow/clock.tcl $(LAYOUT_COMMON)
+	$(stamp)
+$(BUILD)/10_clock.odb: $(STAMPS)/10_clock
+	$(call layout,flow/clock.tcl,$(BUILD)/9_repair.odb,$@,$(LOGS)/10_clock.log)
+
+$(STAMPS)/11_clock_repair: FORCE $(BUILD)/10_clock.odb flow/clock_repair.tcl $(LAYOUT_COMMON)
+	$(stamp)
+$(BUILD)/11_clock_repair.odb: $(STAMPS)/11_clock_repair
+	$(call layout,flow/clock_repair.tcl,$(BUILD)/10_clock.odb,$@,$(LOGS)/11_clock_repair.log)
+
+$(STAMPS)/12_global_route: FORCE $(BUILD)/11_clock_repair.odb flow/route.tcl $(LAYOUT_COMMON)
+	$(stamp)
+$(BUILD)/12_global_route.odb: $(STAMPS)/12_global_route
+	ROUTE_STEP=global $(call layout,flow/route.tcl,$(BUILD)/11_clock_repair.odb,$@,$(LOGS)/12_global_route.log)
+
+$(STAMPS)/13_route: FORCE $(BUILD)/12_global_route.odb flow/route.tcl $(LAYOUT_COMMON)
+	$(stamp)
+$(BUILD)/13_route.odb: $(STAMPS)/13_route
+	ROUTE_STEP=detail $(call layout,flow/route.tcl,$(BUILD)/12_global_route.odb,$@,$(LOGS)/13_route.log)
+
+$(STAMPS)/14_fill: FORCE $(BUILD)/13_route.odb flow/route.tcl $(LAYOUT_COMMON)
+	$(stamp)
+$(BUILD)/14_fill.odb: $(STAMPS)/14_fill
+	ROUTE_STEP=fill $(call layout,flow/route.tcl,$(BUILD)/13_route.odb,$@,$(LOGS)/14_fill.log)
+
+# the layout that sign-off reads: the filled DEF and its GDS, with the cells and macros streamed in
+FINAL = $(BUILD)/final/$(DESIGN_NAME)
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+$(FINAL).gds: $(BUILD)/14_fill.odb scripts/stream_gds.py
+	@mkdir -p $(@D)
+	cp $(BUILD)/14_fill.def $(FINAL).def
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(FINAL).def --lef $(TECH_LEF) --lef $(SC_LEF) \
+	  $(foreach lef,$(SRAM_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS) $(SRAM_GDS),--gds $(gds)) \
+	  --layers $(PLATFORM_DIR)/sky130hd.lyt --output $@ > $(LOGS)/stream.log 2>&1 || { tail -20 $(LOGS)/stream.log; exit 1; }
+final: $(FINAL).gds
+
+signoff: $(FINAL).gds
+	signoff run signoff/$(DESIGN_NAME).toml
+
+# global route straight after placement, to compare floorplans before the clock tree
+$(BUILD)/9_route_trial.odb: $(BUILD)/9_repair.odb flow/route.tcl
+	ROUTE_STEP=trial $(call layout,flow/route.tcl,$<,$@,$(LOGS)/9_route_trial.log)
+route-trial: $(BUILD)/9_route_trial.odb
+
 floorplan: $(BUILD)/5_scan.odb
-place: $(BUILD)/8_place.odb
+place: $(BUILD)/9_repair.odb
 
 # synthesis through global placement and stitching, with the checks that stop the flow
 $(STAMPS)/ci-flow: FORCE $(BUILD)/7_stitch.odb flow/check.tcl $(LAYOUT_COMMON)
@@ -117,7 +176,7 @@ equivalence: $(BUILD)/7_stitch.checked
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF)
 
-$(PLACED_DEF): $(BUILD)/8_place.odb
+$(PLACED_DEF): $(BUILD)/9_repair.odb
 
 check-floorplan: $(PLACED_DEF) check-floorplan-bad
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/config.mk
@@ -138,7 +197,18 @@ ci:
 	done; \
 	exit $$status
 
-# timing reports of a saved stage: make report STAGE=8_place
+# picture of the placed design, coloured by unit
+PICTURE ?= runs/placement.png
+picture: $(PLACED_DEF)
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(PLACED_DEF) --lef $(TECH_LEF) --lef $(SC_LEF) \
+	  $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --output $(PICTURE) 2> $(LOGS)/picture.log
+
+# cells by unit after synthesis and after placement
+units: $(PLACED_DEF)
+	python3 scripts/unit_cells.py $(BUILD)/1_floorplan.def --title "after synthesis"
+	python3 scripts/unit_cells.py $(PLACED_DEF) --title "after placement"
+
+# timing reports of a saved stage: make report STAGE=9_repair
 REPORT_SCRIPT ?= flow/report.tcl
 report:
 	@mkdir -p $(BUILD)/reports/$(STAGE)

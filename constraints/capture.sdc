@@ -18,6 +18,17 @@ set register_clock clk_scan
 source $constraints/crossings.sdc
 source $constraints/asynchronous.sdc
 
+# scan lockup latches
+# With scan_en held low no scan input is selected, so the paths out of the lockup latches carry nothing.
+# They cross between clock trees, so they keep the bound of a crossing. The latches exist from scan
+# stitching on.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs] > 0} {
+  set_max_delay 12.2 -ignore_clock_latency -through $lockup_outputs
+  # no hold relation between the trees that a lockup latch joins
+  set_false_path -hold -through $lockup_outputs
+}
+
 set bounded_inputs {scan_in[*] reg_req reg_write reg_addr[*] reg_wdata[*]}
 set bounded_outputs {scan_out[*] reg_ack reg_rdata[*]}
 source $constraints/bounds.sdc

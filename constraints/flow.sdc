@@ -9,6 +9,15 @@ source $constraints/clk_scan.sdc
 # The OCCs and the register clock mux never pass clk_scan and a functional clock to the same register.
 set_clock_groups -physically_exclusive -group clk_scan -group {clk_core clk_eth clk_reg}
 
+# scan lockup latches
+# A chain changes clock tree only at a lockup latch, and that path carries data in shift alone, where both
+# trees run on clk_scan, which still times it. Launched by a functional clock it is cut here. The latches
+# exist from scan stitching on.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs] > 0} {
+  set_false_path -from [get_clocks {clk_core clk_eth clk_reg}] -through $lockup_outputs
+}
+
 source $constraints/environment.sdc
 
 source $constraints/line.sdc
@@ -16,11 +25,7 @@ source $constraints/egress.sdc
 set register_clock clk_reg
 source $constraints/register.sdc
 
-set outside [at_mean_arrival clk_scan]
-set_input_delay {*}$outside -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+source $constraints/scan.sdc
 
 source $constraints/crossings.sdc
 source $constraints/asynchronous.sdc

@@ -11,8 +11,9 @@ source $constraints/clk_eth.sdc
 
 source $constraints/environment.sdc
 
+source $constraints/scan.sdc
 source $constraints/asynchronous.sdc
 
-set bounded_inputs {scan_in[*] rx_* tx_tready sym_time[*] reg_req reg_write reg_addr[*] reg_wdata[*]}
-set bounded_outputs {scan_out[*] tx_tdata[*] tx_tkeep[*] tx_tlast tx_tvalid tx_tuser[*] reg_ack reg_rdata[*]}
+set bounded_inputs {rx_* tx_tready sym_time[*] reg_req reg_write reg_addr[*] reg_wdata[*]}
+set bounded_outputs {tx_tdata[*] tx_tkeep[*] tx_tlast tx_tvalid tx_tuser[*] reg_ack reg_rdata[*]}
 source $constraints/bounds.sdc

@@ -13,14 +13,40 @@ export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* s
 export SITE = unithd
 export TAP_CELL_NAME = sky130_fd_sc_hd__tapvpwrvgnd_1
 export TIE_CELL = sky130_fd_sc_hd__conb_1
+export PADDED_CELLS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 
-# floorplan
+# floorplan: the outline of the macro packing and the channels that the macro pins need
+FLOORPLAN ?= wide
+ifeq ($(FLOORPLAN),wide)
+export DIE_WIDTH = 1990
+export DIE_HEIGHT = 2085
+export WEST_CHANNEL = 45.0
+export COLUMN_CHANNEL = 60.0
+export ROW_CHANNEL = 75.0
+export DESCRIPTOR_CHANNEL = 70.0
+export CHANNEL_BLOCKAGES = 1
+else ifeq ($(FLOORPLAN),tight)
+export DIE_WIDTH = 1890
+export DIE_HEIGHT = 1888
+export WEST_CHANNEL = 30.0
+export COLUMN_CHANNEL = 40.0
+export ROW_CHANNEL = 45.0
+export DESCRIPTOR_CHANNEL = 20.0
+export CHANNEL_BLOCKAGES = 0
+else
 export DIE_WIDTH = 1890
 export DIE_HEIGHT = 1910
+export WEST_CHANNEL = 30.0
+export COLUMN_CHANNEL = 40.0
+export ROW_CHANNEL = 45.0
+export DESCRIPTOR_CHANNEL = 20.0
+export CHANNEL_BLOCKAGES = 0
+endif
 export CORE_MARGIN = 5
 export MACRO_HALO = 10
 export TARGET_UTILIZATION = 45
 export UTILIZATION_MARGIN = 10
+export UTILIZATION_FLOOR = 40
 
 # pins and routing
 export PIN_LAYER_HORIZONTAL = met3
@@ -37,3 +63,31 @@ export SCAN_LOCKUP_CELL = sky130_fd_sc_hd__dlxtn_1
 
 # placement
 export PLACE_DENSITY = 0.60
+
+# clock trees: trunks of buffers along the lanes named, from the OCCs at the corner to a tap near the
+# sinks, a buffer every step in um. The register clock's trunk has short steps, which bring its registers
+# near the mean arrival of the core tree when both run on clk_scan in shift.
+export CLOCK_CORNER = 60 18
+export CLOCK_TRUNKS = clk_core u_occ_core.u_mode_mux.u_mux {south strip} 600 \
+  clk_eth u_occ_eth.u_mode_mux.u_mux {west north} 600 clk_reg u_reg_clock_mux.u_mux.u_mux {south} 100
+export CLOCK_PORTS = clk_core clk_eth
+export CLOCK_PORT_CELL = sky130_fd_sc_hd__clkbuf_8
+export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_TREE_CELLS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CLOCK_MAX_SKEW = 0.3
+export CLOCK_MAX_SLEW = 0.19
+
+# global routing: share of each layer's tracks held back
+export ROUTE_ADJUST_MET1 = 0.45
+export ROUTE_ADJUST_MET2 = 0.25
+export ROUTE_ADJUST_MET3 = 0.10
+export ROUTE_ADJUST_MET4 = 0.10
+export ANTENNA_MARGIN = 30
+export ROUTE_ITERATIONS = 64
+
+# fill
+export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+# timing repair, in ns
+export SETUP_MARGIN = 0.0
+export HOLD_MARGIN = 0.1

@@ -9,6 +9,7 @@ if {[llength [[ord::get_db_block] getNets]] > 0 && [catch {estimate_parasitics -
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_clock_slacks
 foreach clock {clk_core clk_eth clk_reg} {
   report_checks -path_delay max -to [get_clocks $clock] -group_path_count 5 -fields {fanout cap slew} \
     -digits 3 > $reports/setup_$clock.txt

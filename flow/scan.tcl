@@ -109,7 +109,7 @@ if {$::env(SCAN_STEP) eq "replace"} {
         set latch [odb::dbInst_create $block $lockup scan_lockup_$lockups]
         [$latch findITerm D] connect $source
         [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
-        set source [odb::dbNet_create $block scan_lockup_$lockups]
+        set source [odb::dbNet_create $block scan_lockup_q_$lockups]
         [$latch findITerm Q] connect $source
         $latch setLocation {*}[$previous getLocation]
         $latch setPlacementStatus PLACED

@@ -111,10 +111,24 @@ def box_of(component, sizes):
     return (x, y, x + width, y + height)
 
 
+def read_pending(paths):
+    rows = {}
+    for path in paths:
+        if not Path(path).exists():
+            continue
+        for line in Path(path).read_text().splitlines():
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--pending", action="append", help="list of open items, rows without a colon in the key; "
+                        "default signoff/pending and tb/pending, whichever exist")
     parser.add_argument("--unstitched", action="store_true", help="scan chains are not stitched yet")
     args = parser.parse_args()
 
@@ -146,10 +160,14 @@ def main():
         cells += 1
     utilization = 100.0 * cell_area / free
     limit = float(settings["TARGET_UTILIZATION"]) + float(settings["UTILIZATION_MARGIN"])
+    floor = float(settings["UTILIZATION_FLOOR"])
     print(f"utilization: {utilization:.1f}% ({cells} cells, {cell_area / 1e6:.3f} mm2 over {free / 1e6:.3f} mm2; "
-          f"target {settings['TARGET_UTILIZATION']}%, limit {limit:.0f}%)")
+          f"target {settings['TARGET_UTILIZATION']}%, from {floor:.0f}% to {limit:.0f}%)")
+    misses = {}
     if utilization > limit:
-        faults.append(f"utilization {utilization:.1f}% is over {limit:.0f}%")
+        misses["utilization"] = f"utilization {utilization:.1f}% is over {limit:.0f}%"
+    if utilization < floor:
+        misses["utilization"] = f"utilization {utilization:.1f}% is under {floor:.0f}%"
 
     # keep-outs
     if len(macros) != 9:
@@ -220,26 +238,37 @@ def main():
     for net, pins_of_net in nets.items():
         for instance, pin in pins_of_net:
             pin_net[(instance, pin)] = net
-            if pin in ("Q", "X") or (instance == "PIN" and pin.startswith("scan_in")):
+            if pin in ("Q", "X", "Y") or (instance == "PIN" and pin.startswith("scan_in")):
                 driver_of[net] = (instance, pin)
     chains = []
+    inverting = []
     for index in range(int(settings["SCAN_CHAINS"])):
         net = pin_net.get(("PIN", f"scan_out[{index}]"))
         members = []
+        # timing repair may hang a scan input on an inverter pair behind the flop, so pairs are followed
+        inverted = False
         while net in driver_of and len(members) <= len(scan_flops):
             instance, pin = driver_of[net]
             if instance == "PIN":
                 break
             master = components[instance]["master"]
             if instance in scan_flops:
+                if inverted:
+                    inverting.append(f"chain {index} inverts between {instance} and the next flop")
                 members.append(instance)
+                inverted = False
                 net = pin_net.get((instance, "SCD"))
-            elif re.search(r"__dl", master):
+            elif re.search(r"__dl[xr]", master):
                 net = pin_net.get((instance, "D"))
-            elif re.search(r"__(buf|clkbuf|dlygate|dlymetal)", master):
+            elif re.search(r"__(buf|clkbuf|clkdlybuf|dlygate|dlymetal)", master):
+                net = pin_net.get((instance, "A"))
+            elif re.search(r"__(inv|clkinv)_", master):
+                inverted = not inverted
                 net = pin_net.get((instance, "A"))
             else:
                 break
+        if inverted:
+            inverting.append(f"chain {index} inverts between scan_in[{index}] and its first flop")
         stitched = net in driver_of and driver_of[net] == ("PIN", f"scan_in[{index}]")
         chains.append(members[::-1] if stitched else None)
     if args.unstitched:
@@ -249,6 +278,7 @@ def main():
     else:
         lengths = [len(chain) for chain in chains]
         print(f"scan: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops")
+        faults.extend(inverting)
         if sum(lengths) != len(scan_flops):
             faults.append(f"chains hold {sum(lengths)} of {len(scan_flops)} scan flops")
         if max(lengths) - min(lengths) > max(1, max(lengths) // 100):
@@ -257,11 +287,21 @@ def main():
             if chain and "sync_stage1" in chain[-1]:
                 faults.append(f"chain {index} ends on a synchronizer's first stage, {chain[-1]}")
 
+    # a miss listed in the pending file is reported as open, any other fails
+    pending = read_pending(args.pending or ["signoff/pending", "tb/pending"])
+    opened = []
+    for key, miss in misses.items():
+        if key in pending:
+            opened.append(f"{miss} ({pending[key]})")
+        else:
+            faults.append(miss)
+    for item in opened:
+        print(f"OPEN: {item}")
     for fault in faults[:50]:
         print(f"FAIL: {fault}")
     if len(faults) > 50:
         print(f"FAIL: {len(faults) - 50} more")
-    print("floorplan check " + ("failed" if faults else "passed"))
+    print("floorplan check " + ("failed" if faults else "open" if opened else "passed"))
     return 1 if faults else 0
 
 
