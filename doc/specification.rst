@@ -499,3 +499,146 @@ margin therefore needs 0.9514 x 1.05 = 0.9989 beats per core cycle. The egress
 leaves one beat in each core cycle while a queue is backlogged and tx_tready is
 high, which the workload run measures as at least 999 beats per 1,000 cycles
 over a backlogged window of at least 10,000 cycles.
+
+Floorplan
+---------
+
+The outline is 1,990 x 2,085 um (aspect 1.05) with a 5 um core margin. The
+eight buffer macros stand in two columns, bank 0 to the west and bank 1 to the
+east, and four rows, one for each 32-bit slice from the south. The descriptor
+macro is turned R90 in the east strip beside the top buffer row, with its read
+data pins facing bank 1. Every macro has a 10 um halo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width
+     - Carries
+   * - west of bank 0
+     - 45 um
+     - clk_eth trunk, scan pins, write bus of bank 0
+   * - between the columns
+     - 60 um
+     - write bus down to both banks
+   * - between the rows
+     - 75 um
+     - the row's read data east, about 195 macro-pin nets
+   * - beside the descriptor
+     - 70 um
+     - descriptor read data and address
+   * - north band
+     - about 150 um
+     - input FIFO and parser under the line pins
+
+The row channel follows from its pins: about 195 nets of two macros cross each
+inner row channel, and global routing of 45 um channels overflowed by 20,192
+tracks, while 75 um channels with soft blockages routed with 55. The east strip
+below the descriptor holds the scheduler, the egress under the tx pins and the
+register file under the south pins. The SRAM rows sit with their top edges
+0.8 um above a multiple of 6.9 um, so that their pins meet free tracks.
+
+Utilization, by the project's rule (standard-cell area without fill, decap or
+taps over the core left by the macros and their halos), is 23.5% at placement
+and 27.3% routed, against the 45% start target. The nine macros with halos
+cover 2.66 mm2, and 21,754 cells after synthesis place as 0.34 mm2, so 45%
+would need a core of 3.41 mm2, smaller than the first plan of 1,890 x 1,910 um
+whose channels did not route. The design is below the planned size: 24,459
+placed cells before the clock tree against the estimate of 36,000, with
+TABLE_DEPTH at its largest accepted value of 48.
+
+Signals route on met1 to met4 and met5 carries only power. The grid has met1
+rails, met4 stripes over the standard cells and met5 straps over the whole
+block, joined to each macro's met4 supply pins; on the turned descriptor, whose
+supply bars run parallel to the straps, the strap offsets are chosen so that a
+strap lies on one bar of each net. The block's supply pins are the met5 straps
+at the west and east edges. Static IR drop is held to 3% per rail with each
+macro at 5 mW.
+
+Clock structure
+---------------
+
+Both OCCs and the clk_reg test mux are placed at the south-west corner beside
+the clock pins. From each root a trunk of clkbuf_16 cells is placed by script
+along fixed lanes, horizontal legs on met3 and vertical legs on met4: clk_core
+along the south channel and up the middle of the east strip, clk_eth along the
+west channel and the north band, clk_reg along the south channel. The tree
+builder builds below each tap and below every clock gate, with a skew limit of
+0.3 ns and a slew aim of 0.19 ns at the slow corner. The SRAM clock pins are
+leaves of the clk_core register tree.
+
+The insertion delay budget is 3.8 ns at the slow corner: about 1.0 ns for the
+port buffer and the OCC's gate and mux, 1.7 to 2.0 ns of trunk, and 0.3 to
+0.55 ns of leaf buffers. The built trees miss it: the latest clk_core registers
+(the FIFO read side behind its clock gate, spread along the north and west
+channels) see 7.4 ns in func and 8.0 ns in capture at the slow corner, and the
+skew is 1.10 ns on clk_core and 0.56 ns on clk_eth. Timing closes with these
+trees, but the figures fail the targets that the low-PHY and the PCS set.
+
+Ports and budgets
+-----------------
+
+Port budgets count from the mean clock arrival at the port registers. The
+board is taken as a sky130_fd_sc_hd__buf_4 driver and a 10 fF load on every
+port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input delay (min, max)
+     - Output delay (min, max)
+   * - rx_*
+     - func, capture
+     - clk_eth
+     - 0.0, 5.1 ns
+     -
+   * - tx_tready
+     - func, capture
+     - clk_core
+     - 0.0, 6.1 ns
+     -
+   * - tx_* outputs
+     - func, capture
+     - clk_core
+     -
+     - 0.0, 5.5 ns
+   * - sym_time
+     - func, capture
+     - clk_core
+     - 0.0, 4.9 ns
+     -
+   * - reg_*
+     - func
+     - clk_reg
+     - 0.0, 20 ns
+     - 0.0, 20 ns
+   * - scan_in
+     - shift
+     - clk_scan
+     - 1.0, 10 ns
+     -
+   * - scan_out
+     - shift
+     - clk_scan
+     -
+     - 0.0, 10 ns
+
+Ports with no budget in a mode (scan data outside shift, data ports in shift,
+the register port in capture) carry nothing there and are bounded by a 12.2 ns
+maximum delay. The minimum input delay of 1.0 ns on scan_in is the tester's
+hold, which sign-off found needed at the fast corner.
+
+Scan
+----
+
+Every register but the OCC control registers is a scan flop, in eight chains of
+971 or 972 flops, stitched by location after the first global placement and
+ordered by clock domain, with a lockup latch (sky130_fd_sc_hd__dlxtn_1) where a
+chain passes from one tree to another. No chain ends on a synchronizer's first
+stage. The functional clock gates take scan_en on their test enable, and scan_en
+has its own buffer tree. In shift, scan_en settles long before the first
+clk_scan edge: the tester raises it with clk_scan low and the shift mode times
+it against the 40 ns scan period.
