@@ -353,7 +353,7 @@ Where requests meet
        of a frame. A frame that starts right after the release is therefore lost,
        and so is the frame after it if the first tlast fell in the first two
        cycles. A frame that starts within the first six clk_eth cycles after the
-       release is dropped whole, because the input FIFO holds its write pointer
+       release may be dropped whole, because the input FIFO holds its write pointer
        until the core side has seen the release.
 
 Resets
