@@ -146,8 +146,13 @@ $(FINAL).gds: $(BUILD)/14_fill.odb scripts/stream_gds.py
 	  --layers $(PLATFORM_DIR)/sky130hd.lyt --output $@ > $(LOGS)/stream.log 2>&1 || { tail -20 $(LOGS)/stream.log; exit 1; }
 final: $(FINAL).gds
 
+# SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_OPTIONS ?=
 signoff: $(FINAL).gds
-	signoff run signoff/$(DESIGN_NAME).toml
+	@status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) --no-print-directory checks check-floorplan || status=1; \
+	exit $$status
 
 # global route straight after placement, to compare floorplans before the clock tree
 $(BUILD)/9_route_trial.odb: $(BUILD)/9_repair.odb flow/route.tcl
@@ -191,7 +196,7 @@ check-floorplan-bad:
 # every step runs, and the first failure decides the exit code
 ci:
 	@status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench || status=1; \
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants || status=1; \
 	for target in check-tools ci-flow equivalence early check-floorplan; do \
 	  $(MAKE) $$target || { echo "make $$target failed"; status=1; }; \
 	done; \
@@ -217,3 +222,15 @@ report:
 
 clean:
 	rm -rf $(BUILD)
+
+# hand-off views of the final layout: one session per corner for timing and parasitics
+HANDOFF = build/views
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+$(HANDOFF)/$(DESIGN_NAME)_%.lib: $(FINAL).gds flow/handoff.tcl
+	@mkdir -p $(HANDOFF) $(LOGS)
+	VIEW_CORNER=$* VIEWS_OUT=$(HANDOFF) $(call layout,flow/handoff.tcl,$(FINAL).def,/dev/null,$(LOGS)/views_$*.log)
+views: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib)
+	cp $(FINAL).gds $(HANDOFF)/
+	cp constraints/*.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
+.PHONY: views
