@@ -45,14 +45,15 @@ top-level testbench) or the flow run that covers it.
        in the fast clock's high phase gave a clipped third pulse.
      - serious
      - The pulse gate's test enable is tied low.
-     - occ (scan_en falling at every phase of each fast clock)
+     - occ (scan_en falling at every phase of each fast clock); the OCC bench
+       ``tb/occ_tb.sv`` (pulse widths)
    * - R5
      - The OCC control registers were scan flops on the raw fast clock, with no
        clock in the shift mode's constraints.
      - serious
      - They are not scanned, and the shift mode times clk_core and clk_eth up
        to them.
-     - occ; scan shift simulation; sign-off timing in shift
+     - occ; ``make check-scan-shift``; sign-off timing in shift
    * - R6
      - rst_reg_n between the core's synchronizer edges clears the held bus
        while the core performs the access.
@@ -90,13 +91,14 @@ top-level testbench) or the flow run that covers it.
      - Every write-back also goes to the scheduler, which updates any register
        holding that descriptor; reads in flight take forwarded values.
      - tready (tready low while frames queue, released around a write-back);
-       protocol models
+       ``make model`` (both protocol models)
    * - R11
      - A 2,000 x 2,100 um outline puts 36,000 cells at 23 to 31% utilization.
      - serious
      - The outline follows from macro packing with channels sized from the
        pins, about 1,890 x 1,910 um.
-     - trial placement, utilization by the project's own script
+     - run record Floorplan: channels sized from the macro pins;
+       ``scripts/check_floorplan.py`` (23.5% placed, listed as open)
    * - R12
      - The drain margin was derived from a 1,505-byte frame; 2,033 bytes is
        worse.
@@ -108,18 +110,20 @@ top-level testbench) or the flow run that covers it.
        overran the 3.8 ns insertion budget.
      - minor
      - Horizontal legs on met3, vertical on met4, trunk placed by script.
-     - insertion and skew report per mode at the slow corner
+     - ``make check-clock-report`` (7.4 ns in func, open); run record First
+       full pass
    * - R14
      - Port 1 pins were placed only on the north and east edges of the macros,
        but addr1[8:7] and the descriptor's addr1[7:4] and clk0 are on the south.
      - minor
      - Pin sides corrected; the south channels count those wires.
-     - trial placement and global route congestion
+     - run record Floorplan: channels sized from the macro pins (global route
+       of four plans)
    * - R15
      - Register counts were low (FIFO and table).
      - minor
      - Size table corrected to about 7,100 registers.
-     - first synthesis cell and register count
+     - run record Placement: functional timing and repair (cells by unit)
    * - S1
      - A write-back one cycle after the prefetch read of the same descriptor
        is lost: the read returns the old word and no register holds the
