@@ -1,0 +1,93 @@
+Runs
+====
+
+Each row is a run that decided something; its record in this folder gives the
+paths, the cause and the fix. Slacks are at the slow corner (ss, 100 C, 1.60 V)
+with 5% OCV, the clock uncertainty, scan flops and clock gates; before the clock
+tree the clocks are ideal. Area is the standard-cell area without fill, decap
+and taps. ``runs/signoff.csv`` holds the figures of the last recorded sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow (tracks)
+     - DRC
+     - Area (mm2)
+     - Record
+   * - TABLE_DEPTH 32, first floorplan
+     - placement, no timing repair
+     - -1.58
+     - -21.0
+     - not timed
+     - not routed
+     - not checked
+     - 0.277
+     - Placement: functional timing and repair
+   * - first floorplan, 1,890 x 1,910 um
+     - global route
+     - -0.12
+     - not read
+     - not timed
+     - 20,192
+     - not checked
+     - 0.335
+     - Floorplan: channels sized from the macro pins
+   * - tight floorplan, 1,890 x 1,888 um
+     - global route
+     - +0.08
+     - 0
+     - not timed
+     - 22,338
+     - not checked
+     - 0.335
+     - Floorplan: channels sized from the macro pins
+   * - first floorplan with channel blockages
+     - global route
+     - -1.85
+     - not read
+     - not timed
+     - 12,037
+     - not checked
+     - 0.335
+     - Floorplan: channels sized from the macro pins
+   * - wide floorplan, 1,990 x 2,085 um (kept)
+     - global route
+     - -0.05
+     - not read
+     - not timed
+     - 6,001
+     - not checked
+     - 0.335
+     - Floorplan: channels sized from the macro pins
+   * - wide floorplan, TABLE_DEPTH 48, repair at placement
+     - placement with repair
+     - +1.61
+     - 0
+     - not timed
+     - not routed
+     - not checked
+     - 0.339
+     - Placement: functional timing and repair
+   * - first full pass
+     - GDS and sign-off (FAIL)
+     - +0.79 (global route)
+     - 0
+     - +0.10
+     - 170
+     - 4 (npc.2)
+     - 0.39
+     - First full pass
+   * - second pass
+     - GDS and sign-off (PASS)
+     - +0.780
+     - 0
+     - +0.110
+     - 55
+     - 0
+     - 0.393
+     - First full pass; ``signoff.csv``
