@@ -57,51 +57,183 @@ proc sink_centre {net} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-# trunks: buffers placed along the lanes from the clock root in the south-west corner to a tap
-set trunk_cell $::env(CLOCK_TRUNK_CELL)
-set tap_nets {}
-set trunk_nets {}
-foreach {clock root lane_list step} $::env(CLOCK_TRUNKS) {
-  set net [[[$block findInst $root] findITerm X] getNet]
-  lassign [sink_centre $net] centre_x centre_y
-  lassign [[$block findInst $root] getLocation] x y
-  set points [list [lane_point $lanes [lindex $lane_list 0] [microns $x] [microns $y]]]
+# the lanes from a root to a tap: the first lane's point nearest the root, each corner, and the point of
+# the last lane nearest the centre of the tap's sinks
+proc trunk_points {lanes lane_list root_x root_y centre_x centre_y} {
+  set points [list [lane_point $lanes [lindex $lane_list 0] $root_x $root_y]]
   foreach lane_a [lrange $lane_list 0 end-1] lane_b [lrange $lane_list 1 end] {
     lassign [lane_point $lanes $lane_a {*}[lindex $points end]] x y
     lappend points [lane_point $lanes $lane_b $x $y]
   }
-  # a tap in the east strip stays below the descriptor
-  set centre_y [expr {min($centre_y, $descriptor_bottom - 2 * $halo)}]
   lappend points [lane_point $lanes [lindex $lane_list end] $centre_x $centre_y]
-
-  set places {}
-  for {set index 1} {$index < [llength $points]} {incr index} {
-    lassign [lindex $points [expr {$index - 1}]] xa ya
-    lassign [lindex $points $index] xb yb
-    set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
-    set pieces [expr {max(1, int(ceil($length / $step)))}]
-    if {$index == 1} {
-      lappend places [list $xa $ya]
-    }
-    for {set piece 1} {$piece <= $pieces} {incr piece} {
-      lappend places [list [expr {$xa + ($xb - $xa) * $piece / $pieces}] [expr {$ya + ($yb - $ya) * $piece / $pieces}]]
-    }
-  }
-  set count 0
-  foreach place $places {
-    set buffer [insert_buffer -buffer_cell $trunk_cell -net [$net getName] -location $place \
-      -buffer_name ${clock}_trunk_$count -net_name ${clock}_trunk_$count]
-    lappend trunk_nets [$net getName]
-    set net [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
-    incr count
-  }
-  lappend tap_nets [$net getName]
-  puts "clock: $clock trunk of $count buffers through [join [lmap point $points {format (%.0f,%.0f) {*}$point}] { }]"
+  return $points
 }
 
-# the trunks stay on met3 for horizontal legs and met4 for vertical ones
+# a tap in the east strip stays below the descriptor
+proc lane_clamp {lane_list x y} {
+  if {[lindex $lane_list end] eq "strip"} {
+    set y [expr {min($y, $::descriptor_bottom - 2 * $::env(MACRO_HALO))}]
+  }
+  return [list $x $y]
+}
+
+# a sink's place; a clock gate stands for the centre of its own sinks
+proc sink_place {iterm} {
+  set inst [$iterm getInst]
+  if {[regexp {dlclkp} [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL" && [llength [$gated getITerms]] > 1} {
+      return [sink_centre $gated]
+    }
+  }
+  lassign [$inst getLocation] x y
+  return [list [microns $x] [microns $y]]
+}
+
+# A root with several trunks shares its sinks out to the nearest tap, found in two rounds from the centre
+# of all sinks.
+proc share_sinks {lanes root trunks} {
+  set root_inst [[ord::get_db_block] findInst $root]
+  set net [[$root_inst findITerm X] getNet]
+  lassign [$root_inst getLocation] x y
+  set root_x [microns $x]
+  set root_y [microns $y]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks [list $iterm {*}[sink_place $iterm]]
+    }
+  }
+  set centres [lrepeat [llength $trunks] [sink_centre $net]]
+  for {set round 0} {$round < 2} {incr round} {
+    set taps {}
+    foreach trunk $trunks centre $centres {
+      set lane_list [lindex $trunk 0]
+      lappend taps [lane_clamp $lane_list {*}[lindex [trunk_points $lanes $lane_list $root_x $root_y {*}$centre] end]]
+    }
+    set shares [lrepeat [llength $trunks] {}]
+    foreach sink $sinks {
+      lassign $sink iterm sink_x sink_y
+      set best 0
+      set best_distance Inf
+      for {set index 0} {$index < [llength $taps]} {incr index} {
+        lassign [lindex $taps $index] tap_x tap_y
+        set distance [expr {abs($sink_x - $tap_x) + abs($sink_y - $tap_y)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      lset shares $best [concat [lindex $shares $best] [list $sink]]
+    }
+    set centres {}
+    foreach share $shares {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $share {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+      }
+      set count [expr {max(1, [llength $share])}]
+      lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+  set result {}
+  foreach share $shares centre $centres {
+    lappend result [list [lmap sink $share {lindex $sink 0}] $centre]
+  }
+  return $result
+}
+
+# trunks: buffers placed along the lanes from the clock root in the south-west corner to a tap
+set trunk_cell $::env(CLOCK_TRUNK_CELL)
+set tap_nets {}
+set trunk_nets {}
+set trunks_of_root [dict create]
+foreach {clock root lane_list step} $::env(CLOCK_TRUNKS) {
+  dict lappend trunks_of_root $root [list $lane_list $step $clock]
+}
+dict for {root trunks} $trunks_of_root {
+  if {[llength $trunks] > 1} {
+    set shares [share_sinks $lanes $root $trunks]
+  } else {
+    set shares [list [list {} [sink_centre [[[$block findInst $root] findITerm X] getNet]]]]
+  }
+  set number 0
+  foreach trunk $trunks share $shares {
+    lassign $trunk lane_list step clock
+    lassign $share loads centre
+    set net [[[$block findInst $root] findITerm X] getNet]
+    lassign [[$block findInst $root] getLocation] x y
+    set points [trunk_points $lanes $lane_list [microns $x] [microns $y] {*}$centre]
+    lset points end [lane_clamp $lane_list {*}[lindex $points end]]
+
+    set places {}
+    for {set index 1} {$index < [llength $points]} {incr index} {
+      lassign [lindex $points [expr {$index - 1}]] xa ya
+      lassign [lindex $points $index] xb yb
+      set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+      set pieces [expr {max(1, int(ceil($length / $step)))}]
+      if {$index == 1} {
+        lappend places [list $xa $ya]
+      }
+      for {set piece 1} {$piece <= $pieces} {incr piece} {
+        lappend places [list [expr {$xa + ($xb - $xa) * $piece / $pieces}] [expr {$ya + ($yb - $ya) * $piece / $pieces}]]
+      }
+    }
+    set name [expr {$number ? "${clock}_trunk${number}" : "${clock}_trunk"}]
+    set count 0
+    foreach place $places {
+      if {$count == 0 && [llength $loads]} {
+        set pins [lmap iterm $loads {sta::db_to_sta_pin $iterm}]
+        set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins $pins -location $place \
+          -buffer_name ${name}_$count -net_name ${name}_$count]
+      } else {
+        set buffer [insert_buffer -buffer_cell $trunk_cell -net [$net getName] -location $place \
+          -buffer_name ${name}_$count -net_name ${name}_$count]
+      }
+      lappend trunk_nets [$net getName]
+      set net [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
+      incr count
+    }
+    lappend tap_nets [$net getName]
+    puts "clock: $clock trunk of $count buffers through [join [lmap point $points {format (%.0f,%.0f) {*}$point}] { }]"
+    incr number
+  }
+}
+
+# Large clock gates move to the buffer of their tap, so that their trees spread from there beside the
+# tap's own tree, not behind it.
+if {$::env(CLOCK_TAP_GATE_SINKS) > 0} {
+  set moved 0
+  foreach tap_name $tap_nets {
+    set tap [$block findNet $tap_name]
+    set tap_buffer [[$tap getFirstOutput] getInst]
+    foreach iterm [$tap getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {dlclkp} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL" && [llength [$gated getITerms]] > $::env(CLOCK_TAP_GATE_SINKS)} {
+        $inst setLocation {*}[$tap_buffer getLocation]
+        incr moved
+      }
+    }
+  }
+  detailed_placement
+  puts "clock: $moved clock gates moved to their taps"
+}
+
+# the trunks stay on met3 for horizontal legs and met4 for vertical ones, with a rule of their own if set
 foreach net [concat $trunk_nets $tap_nets] {
   set_net_routing -layers met3-met4 [get_nets $net]
+}
+if {$::env(CLOCK_TRUNK_RULE) ne ""} {
+  create_ndr -name clock_trunk -width $::env(CLOCK_TRUNK_RULE) -spacing $::env(CLOCK_TRUNK_RULE)
+  foreach net [concat $trunk_nets $tap_nets] {
+    assign_ndr -ndr clock_trunk -net $net
+  }
 }
 
 # nets behind the clock gates, found from the taps down

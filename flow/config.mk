@@ -60,22 +60,43 @@ export SUPPLY_PIN_LAYER = met5
 export SCAN_CHAINS = 8
 export SCAN_ENABLE = scan_en
 export SCAN_LOCKUP_CELL = sky130_fd_sc_hd__dlxtn_1
+# In shift the clk_eth tree arrives about 1.7 ns before the core tree, which sets the mean arrival that
+# the port skew limit of 1.2 ns on scan_in and scan_out counts from. Its flops therefore lie inside chains.
+export SCAN_EARLY_TREES = u_occ_eth.u_mode_mux.u_mux
 
 # placement
 export PLACE_DENSITY = 0.60
 
 # clock trees: trunks of buffers along the lanes named, from the OCCs at the corner to a tap near the
-# sinks, a buffer every step in um. The register clock's trunk has short steps, which bring its registers
-# near the mean arrival of the core tree when both run on clk_scan in shift.
+# sinks, a buffer every step in um. A root with several trunks shares its sinks out to the nearest tap.
+# The register clock's trunk has short steps, which bring its registers near the mean arrival of the core
+# tree when both run on clk_scan in shift.
 export CLOCK_CORNER = 60 18
-export CLOCK_TRUNKS = clk_core u_occ_core.u_mode_mux.u_mux {south strip} 600 \
-  clk_eth u_occ_eth.u_mode_mux.u_mux {west north} 600 clk_reg u_reg_clock_mux.u_mux.u_mux {south} 100
 export CLOCK_PORTS = clk_core clk_eth
 export CLOCK_PORT_CELL = sky130_fd_sc_hd__clkbuf_8
 export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
-export CLOCK_TREE_CELLS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CLOCK_MAX_SKEW = 0.3
 export CLOCK_MAX_SLEW = 0.19
+
+# Two plans: trunks, the signed-off one, with one tap a clock, and taps, with a second core trunk to the
+# line side, registers of the line side kept in the north channel and the large clock gates at their taps.
+CLOCK_PLAN ?= trunks
+ifeq ($(CLOCK_PLAN),taps)
+export CLOCK_TRUNKS = clk_core u_occ_core.u_mode_mux.u_mux {south strip} 1000 \
+  clk_core u_occ_core.u_mode_mux.u_mux {west north} 1000 \
+  clk_eth u_occ_eth.u_mode_mux.u_mux {west north} 1000 clk_reg u_reg_clock_mux.u_mux.u_mux {south} 150
+export CLOCK_TREE_CELLS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CLOCK_TAP_GATE_SINKS = 64
+export CLOCK_TRUNK_RULE = met3:met4 *2
+export PLACE_REGIONS = line {300 1945 1100 2078} {u_rx_fifo.*} hold {1500 40 1900 400} {u_writer.gen_hold*}
+else
+export CLOCK_TRUNKS = clk_core u_occ_core.u_mode_mux.u_mux {south strip} 600 \
+  clk_eth u_occ_eth.u_mode_mux.u_mux {west north} 600 clk_reg u_reg_clock_mux.u_mux.u_mux {south} 100
+export CLOCK_TREE_CELLS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CLOCK_TAP_GATE_SINKS = 0
+export CLOCK_TRUNK_RULE =
+export PLACE_REGIONS =
+endif
 
 # global routing: share of each layer's tracks held back
 export ROUTE_ADJUST_MET1 = 0.45

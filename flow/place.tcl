@@ -8,7 +8,33 @@ file mkdir $reports
 
 switch $::env(PLACE_STEP) {
   global {
+    # Regions, each {name {x0 y0 x1 y1} {patterns}} in um, hold register groups near their clock tap in
+    # global placement alone. They are removed before legalization, because clock and repair buffers join
+    # no group and would be pushed out of them.
+    set block [ord::get_db_block]
+    foreach {name box patterns} $::env(PLACE_REGIONS) {
+      set region [odb::dbRegion_create $block $name]
+      odb::dbBox_create $region {*}[lmap value $box {$block micronsToDbu $value}]
+      set group [odb::dbGroup_create $region $name]
+      set members 0
+      foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+          if {[string match $pattern [$inst getName]]} {
+            $group addInst $inst
+            incr members
+            break
+          }
+        }
+      }
+      puts "place: region $name holds $members cells"
+    }
     global_placement -density $::env(PLACE_DENSITY)
+    foreach group [$block getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] {
+      odb::dbRegion_destroy $region
+    }
   }
   detail {
     # the OCCs and the register clock mux go to the south-west corner, beside the clock ports

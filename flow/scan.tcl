@@ -65,6 +65,11 @@ if {$::env(SCAN_STEP) eq "replace"} {
     return unclocked
   }
 
+  proc has_reset {inst} {
+    set master [$inst getMaster]
+    expr {[$master findMTerm RESET_B] ne "NULL" || [$master findMTerm SET_B] ne "NULL"}
+  }
+
   set band [$block micronsToDbu 50]
   set ordered {}
   set roots {}
@@ -85,19 +90,92 @@ if {$::env(SCAN_STEP) eq "replace"} {
 
   set chains $::env(SCAN_CHAINS)
   set count [llength $ordered]
+  set chain_members {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend chain_members [lrange $ordered [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+  }
+
+  # The chains that hold flops of an early tree deal out their flops again, tree by tree, so that the
+  # early tree lies inside each of them and their first and last flops are near the mean arrival in shift.
+  set shared {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    foreach member [lindex $chain_members $chain] {
+      if {[lindex $member 0] in $::env(SCAN_EARLY_TREES)} {
+        lappend shared $chain
+        break
+      }
+    }
+  }
+  if {[llength $shared] > 1} {
+    set pool [dict create]
+    foreach chain $shared {
+      foreach member [lindex $chain_members $chain] {
+        dict lappend pool [lindex $member 0] $member
+      }
+      lset chain_members $chain {}
+    }
+    set parts [llength $shared]
+    dict for {root members} $pool {
+      set size [llength $members]
+      for {set part 0} {$part < $parts} {incr part} {
+        set chain [lindex $shared $part]
+        set share [lrange $members [expr {$part * $size / $parts}] [expr {($part + 1) * $size / $parts - 1}]]
+        lset chain_members $chain [concat [lindex $chain_members $chain] $share]
+      }
+    }
+  }
+
+  # a chain without a flop that may end it takes the nearest one of the same tree from its neighbours
+  proc may_end {member root} {
+    set inst [lindex $member 3]
+    expr {[lindex $member 0] eq $root && [has_reset $inst] && ![string match *sync_stage1* [$inst getName]]}
+  }
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set members [lindex $chain_members $chain]
+    set root [lindex $members end 0]
+    if {[llength [lsearch -all -inline -exact [lmap member $members {may_end $member $root}] 1]]} {
+      continue
+    }
+    foreach other [list [expr {$chain + 1}] [expr {$chain - 1}]] {
+      if {$other < 0 || $other >= $chains} {
+        continue
+      }
+      set others [lindex $chain_members $other]
+      set indices [lsearch -all -exact [lmap member $others {may_end $member $root}] 1]
+      if {[llength $indices]} {
+        set index [expr {$other > $chain ? [lindex $indices 0] : [lindex $indices end]}]
+        set taken [lindex $others $index]
+        lset others $index [lindex $members end]
+        lset members end $taken
+        lset chain_members $chain $members
+        lset chain_members $other $others
+        break
+      }
+    }
+  }
+
   set lockup [$db findMaster $::env(SCAN_LOCKUP_CELL)]
   set buffer [$db findMaster sky130_fd_sc_hd__buf_2]
   set lockups 0
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $count / $chains}]
-    set last [expr {($chain + 1) * $count / $chains - 1}]
-    set members [lrange $ordered $first $last]
-
-    # a chain must not end on the first stage of a synchronizer
-    set end [expr {[llength $members] - 1}]
-    while {$end > 0 && [string match *sync_stage1* [[lindex $members $end 3] getName]]} {
-      set members [linsert [lreplace $members $end $end] [expr {$end - 1}] [lindex $members $end]]
+    set members [lindex $chain_members $chain]
+    foreach end [list [lindex $members 0] [lindex $members end]] {
+      if {[lindex $end 0] in $::env(SCAN_EARLY_TREES)} {
+        puts "scan: warning, chain $chain starts or ends on the early tree [lindex $end 0]"
+      }
     }
+
+    # the chain ends on the nearest flop of its last tree that has a reset, so that its scan output is known
+    # after reset, and never on the first stage of a synchronizer
+    set last_root [lindex $members end 0]
+    set end [expr {[llength $members] - 1}]
+    while {$end >= 0 && ![may_end [lindex $members $end] $last_root]} {
+      incr end -1
+    }
+    if {$end < 0} {
+      error "scan: chain $chain has no flop with a reset in its last clock tree"
+    }
+    set members [concat [lreplace $members $end $end] [list [lindex $members $end]]]
 
     set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set source_root ""
@@ -149,7 +227,7 @@ if {$::env(SCAN_STEP) eq "replace"} {
         odb::dbInst_destroy $tie
       }
     }
-    puts "scan: chain $chain has [llength $members] flops"
+    puts "scan: chain $chain has [llength $members] flops and ends on [$previous getName]"
   }
   puts "scan: $lockups lockup latches"
 }

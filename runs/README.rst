@@ -90,4 +90,22 @@ and taps. ``runs/signoff.csv`` holds the figures of the last recorded sign-off.
      - 55
      - 0
      - 0.393
-     - First full pass; ``signoff.csv``
+     - First full pass
+   * - chains ending on flops with a reset, current RTL
+     - GDS and sign-off (PASS)
+     - +0.642
+     - 0
+     - +0.104
+     - 282
+     - 0
+     - 0.391
+     - Scan chain ends and sign-off of the current RTL; ``signoff.csv``
+   * - second core trunk, gates at their taps (``CLOCK_PLAN=taps``)
+     - GDS, slack and clocks of sign-off
+     - +0.948
+     - 0
+     - +0.094
+     - 1,436
+     - not checked
+     - not read
+     - Clock trees: a second core trunk and gates at their taps
