@@ -642,3 +642,14 @@ stage. The functional clock gates take scan_en on their test enable, and scan_en
 has its own buffer tree. In shift, scan_en settles long before the first
 clk_scan edge: the tester raises it with clk_scan low and the shift mode times
 it against the 40 ns scan period.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5338067. Its synthesis gives 21,948 cells
+(7,824 registers), and its routed layout 0.391 mm2 of standard cells in 28,798
+placed cells. The outline is fixed at 1,990 x 2,085 um (core 1,979.84 x
+2,072.64 um, aspect 1.05), the smallest packing of the nine macros whose
+channels route; 45% starting utilization is not reached with this cell area,
+as the Floorplan section derives. A later RTL change needs a reason from a
+report, a review or a failing test, written in its commit.
