@@ -570,9 +570,12 @@ leaves of the clk_core register tree.
 The insertion delay budget is 3.8 ns at the slow corner: about 1.0 ns for the
 port buffer and the OCC's gate and mux, 1.7 to 2.0 ns of trunk, and 0.3 to
 0.55 ns of leaf buffers. The built trees miss it: the latest clk_core registers
-(the FIFO read side behind its clock gate, spread along the north and west
-channels) see 7.4 ns in func and 8.0 ns in capture at the slow corner, and the
-skew is 1.10 ns on clk_core and 0.56 ns on clk_eth. Timing closes with these
+(the writer's hold registers behind their clock gates, which feed all eight
+buffer macros and spread over the whole buffer area) see 7.49 ns in func and
+7.96 ns in capture at the slow corner, clk_eth reaches 5.58 and 6.18 ns, and the
+skew is 0.80 ns on clk_core and 0.66 ns on clk_eth. Each tree stage costs 0.3
+to 0.6 ns at the slow corner, and the trunks need six and seven stages to their
+taps. Timing closes with these
 trees, but the figures fail the targets that the low-PHY and the PCS set.
 
 Ports and budgets
@@ -635,10 +638,11 @@ Scan
 ----
 
 Every register but the OCC control registers is a scan flop, in eight chains of
-971 or 972 flops, stitched by location after the first global placement and
+976 to 978 flops, stitched by location after the first global placement and
 ordered by clock domain, with a lockup latch (sky130_fd_sc_hd__dlxtn_1) where a
-chain passes from one tree to another. No chain ends on a synchronizer's first
-stage. The functional clock gates take scan_en on their test enable, and scan_en
+chain passes from one tree to another (four in all). No chain ends on a
+synchronizer's first stage, and every chain ends on a flop with a reset, so
+scan_out is known after reset in functional mode. The functional clock gates take scan_en on their test enable, and scan_en
 has its own buffer tree. In shift, scan_en settles long before the first
 clk_scan edge: the tester raises it with clk_scan low and the shift mode times
 it against the 40 ns scan period.
