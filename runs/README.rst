@@ -109,3 +109,12 @@ and taps. ``runs/signoff.csv`` holds the figures of the last recorded sign-off.
      - not checked
      - not read
      - Clock trees: a second core trunk and gates at their taps
+   * - clean checkout of 29040c3, ``make signoff``
+     - GDS, sign-off (PASS) and own checks (clock report fails)
+     - +0.642
+     - 0
+     - +0.104
+     - not read
+     - 0
+     - 0.391
+     - Sign-off from a clean checkout
