@@ -103,11 +103,12 @@ check-four-state-bad:
 	@grep -q '^four-state: control outputs unknown' $(CHECKS_DIR)/four_state_bad.log || { echo "four-state failed, but not on the unknown output"; exit 1; }
 	@echo "four-state rejected the unknown reg_ack, as it should"
 
-# clock trees: insertion and skew at the slow corner in func and capture, and clock slew where the
-# constraints limit it
+# clock trees: insertion, skew and the segments of each tree at the slow corner in func and capture, and
+# clock slew where the constraints limit it
 CLOCK_DIR = $(CHECKS_DIR)/clock
 CLOCK_SOURCE = $(firstword $(wildcard $(BUILD)/final/$(DESIGN_NAME).def $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(stage).def)))
 CLOCK_INSERTION_LIMIT = 3.8
+CLOCK_LATE_DERATE = 1.05
 CLOCK_SKEW_LIMITS = clk_core=0.7 clk_eth=0.5
 CLOCK_ROOTS = clk_core u_occ_core.u_mode_mux.u_mux clk_eth u_occ_eth.u_mode_mux.u_mux
 CLOCK_MODES = func shift capture
@@ -117,6 +118,8 @@ CLOCK_EXTRA_SDC =
 CLOCK_CORNERS = slow typical fast
 CLOCK_FIGURES = $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(CLOCK_DIR)/$(mode)_$(corner).figures))
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+
+.PHONY: check-clock-report-slew-bad check-clock-report-derate-bad check-clock-report-figures-bad
 
 check-clock-report:
 	@test -n "$(CLOCK_SOURCE)" || { echo "clock report: no placed layout in $(BUILD)"; exit 1; }
@@ -138,6 +141,7 @@ check-clock-report:
 	      CHECK_SPEF=$(CLOCK_DIR)/$$corner.spef CHECK_SDC="constraints/$$mode.sdc $(CLOCK_EXTRA_SDC)" \
 	      CHECK_FIGURES=$(CLOCK_DIR)/$${mode}_$$corner.figures CLOCK_ROOTS="$(CLOCK_ROOTS)" \
 	      CLOCK_TREE_MODES="$(CLOCK_TREE_MODES)" CLOCK_TREE_CORNER=$(CLOCK_TREE_CORNER) \
+	      CLOCK_LATE_DERATE=$(CLOCK_LATE_DERATE) \
 	      $(call check_layout,checks/clock_report.tcl,$(CLOCK_DIR)/$${mode}_$$corner.log); \
 	  done; \
 	done
@@ -145,8 +149,15 @@ check-clock-report:
 	  $(foreach limit,$(CLOCK_SKEW_LIMITS),--skew $(limit)) --tree-modes "$(CLOCK_TREE_MODES)" \
 	  --tree-corner $(CLOCK_TREE_CORNER) --output $(CHECKS_DIR)/clock_report.txt $(CLOCK_FIGURES)
 
-# a clock-path slew limit that no tree meets, with the tree limits opened so that only the slew can fail
 check-clock-report-bad:
+	@status=0; \
+	for target in check-clock-report-slew-bad check-clock-report-derate-bad check-clock-report-figures-bad; do \
+	  $(MAKE) --no-print-directory $$target || { echo "make $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# a clock-path slew limit that no tree meets, with the tree limits opened so that only the slew can fail
+check-clock-report-slew-bad:
 	@mkdir -p $(CHECKS_DIR)
 	@if $(MAKE) --no-print-directory check-clock-report CLOCK_EXTRA_SDC=$(CHECK_CASES)/clock_slew_limit.sdc \
 	    CLOCK_DIR=$(CHECKS_DIR)/clock_bad CHECKS_DIR=$(CHECKS_DIR)/clock_bad CLOCK_INSERTION_LIMIT=100 \
@@ -155,3 +166,41 @@ check-clock-report-bad:
 	@grep -E '^clock report: slew' $(CHECKS_DIR)/clock_report_bad.log
 	@grep -q '^clock report: slew of clk_core in func at slow' $(CHECKS_DIR)/clock_report_bad.log || { echo "the clock report failed, but not on the slew"; exit 1; }
 	@echo "the clock report rejected the clock slew over its limit, as it should"
+
+# The insertion limit is set halfway between the latest arrival without derate and the latest derated
+# one, found by a first run with the limits opened. Only the derated judgement can then fail.
+CLOCK_DERATE_DIR = $(CHECKS_DIR)/clock_derate_bad
+
+check-clock-report-derate-bad:
+	@mkdir -p $(CLOCK_DERATE_DIR)
+	@$(MAKE) --no-print-directory check-clock-report CHECKS_DIR=$(CLOCK_DERATE_DIR) CLOCK_CORNERS=$(CLOCK_TREE_CORNER) \
+	    CLOCK_MODES="$(CLOCK_TREE_MODES)" CLOCK_INSERTION_LIMIT=100 CLOCK_SKEW_LIMITS="clk_core=100 clk_eth=100" \
+	    > $(CLOCK_DERATE_DIR)/open.log 2>&1 || { tail -20 $(CLOCK_DERATE_DIR)/open.log; echo "the clock report failed with its limits opened"; exit 1; }
+	@limit=$$(awk '$$1 == "tree" || $$1 == "ahead" { if ($$7 > plain) plain = $$7 } \
+	    $$1 == "derated" { if ($$7 > derated) derated = $$7 } \
+	    END { if (derated < plain + 0.002) exit 1; printf "%.3f", (plain + derated) / 2 }' \
+	    $(CLOCK_DERATE_DIR)/clock/*.figures) || { echo "the derated insertion in $(CLOCK_DERATE_DIR) is not above the one without derate"; exit 1; }; \
+	echo "insertion limit $$limit ns, above every arrival without derate"; \
+	if $(MAKE) --no-print-directory check-clock-report CHECKS_DIR=$(CLOCK_DERATE_DIR) CLOCK_CORNERS=$(CLOCK_TREE_CORNER) \
+	    CLOCK_MODES="$(CLOCK_TREE_MODES)" CLOCK_INSERTION_LIMIT=$$limit CLOCK_SKEW_LIMITS="clk_core=100 clk_eth=100" \
+	    > $(CLOCK_DERATE_DIR)/lowered.log 2>&1; then \
+	  echo "the clock report passed a derated insertion over its limit"; exit 1; fi
+	@faults=$$(grep '^clock report: ' $(CLOCK_DERATE_DIR)/lowered.log | grep -v -E ' at the [a-z]+ corner$$|: failed, [0-9]+ faults$$'); \
+	echo "$$faults"; \
+	echo "$$faults" | grep -q ' derated insertion ' || { echo "the clock report failed, but not on the derated insertion"; exit 1; }; \
+	if echo "$$faults" | grep -v ' derated insertion '; then echo "the clock report failed on more than the derated insertion"; exit 1; fi
+	@echo "the clock report rejected the derated insertion over its limit, as it should"
+
+# figures with a line cut short, a tap lost and the earliest sink below no trunk buffer
+check-clock-report-figures-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if python3 checks/clock_summary.py --layout $(CHECK_CASES)/clock_defects.figures --insertion 100 \
+	    --skew clk_core=100 --tree-modes func --tree-corner slow --output $(CHECKS_DIR)/clock_defects.txt \
+	    $(CHECK_CASES)/clock_defects.figures > $(CHECKS_DIR)/clock_defects.log 2>&1; then \
+	  echo "the clock report passed defective figures"; exit 1; fi
+	@grep -E '^clock report: ' $(CHECKS_DIR)/clock_defects.log
+	@for fault in 'unparsed line' ': no tap$$' 'lies behind no trunk buffer' 'no segment points for the earliest sink' \
+	    'no segment points for the latest sink'; do \
+	  grep -q "^clock report: .*$$fault" $(CHECKS_DIR)/clock_defects.log || { echo "the clock report missed: $$fault"; exit 1; }; \
+	done
+	@echo "the clock report rejected the defective figures, as it should"
