@@ -1,0 +1,132 @@
+# Command lines of the OCC simulation, included by the Makefile.
+
+OCC_DIR ?= build/occ_gate
+OCC_TIMEOUT ?= 600
+OCC_BENCH = tb/occ_sweep_tb.sv
+OCC_SOURCE = $(BUILD)/final/$(DESIGN_NAME).def
+OCC_CORNERS = slow fast
+OCC_CORNER ?= slow
+OCC_CORNER_DIR = $(OCC_DIR)/$(OCC_CORNER)
+OCC_STEPS = 128
+OCC_EXTRA_SDF =
+
+# Reset arcs are not timed, and the SDF would hold zero for them without this option.
+OCC_SDF_OPTIONS = -compute_unused_arcs
+
+# register clock pins observed in each domain, named ahead of the suffix that synthesis adds
+OCC_CORE_SINK = u_tx.tx_tvalid
+OCC_ETH_SINK = u_rx_fifo.input_valid
+
+# Synchronizer first stages sample asynchronous inputs, so their timing checks may fail. The simulator's
+# notifiers are held, so such a sample takes the old or the new value and never an unknown one.
+OCC_ASYNC_STAGES = sync_stage1
+
+# corners: cell library, extraction rules and the SDF value taken
+occ_libs_slow = $(SLOW_LIB_FILES)
+occ_rules_slow = max
+occ_value_slow = max
+occ_libs_fast = $(FAST_LIB_FILES)
+occ_rules_fast = min
+occ_value_fast = min
+
+.PHONY: check-occ-gate check-occ-gate-bad check-occ-rtl occ-gate-corner
+
+check-occ-gate:
+	@status=0; \
+	for corner in $(OCC_CORNERS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory occ-gate-corner OCC_CORNER=$$corner || { echo "occ gate: $$corner corner failed"; status=1; }; \
+	  echo "occ gate: $$corner corner took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	exit $$status
+
+occ-gate-corner:
+	@test -n "$(occ_rules_$(OCC_CORNER))" || { echo "occ gate: no corner $(OCC_CORNER)"; exit 1; }
+	@test -f $(OCC_SOURCE) || { echo "occ gate: no layout $(OCC_SOURCE)"; exit 1; }
+	rm -rf $(OCC_CORNER_DIR) && mkdir -p $(OCC_CORNER_DIR)
+
+# parasitics, SDF and netlist in one layout session
+	env CHECK_DEF=$(OCC_SOURCE) CHECK_CORNER=$(OCC_CORNER) CHECK_RC_RULES=$(RC_RULES).$(occ_rules_$(OCC_CORNER)).calibre \
+	  CHECK_LIBS="$(occ_libs_$(OCC_CORNER)) $(SRAM_LIBS)" CHECK_SDC=constraints/environment.sdc CHECK_SDF_OPTIONS="$(OCC_SDF_OPTIONS)" \
+	  CHECK_SPEF=$(OCC_CORNER_DIR)/layout.spef CHECK_SDF=$(OCC_CORNER_DIR)/layout.sdf CHECK_NETLIST=$(OCC_CORNER_DIR)/netlist.v \
+	  timeout $(OCC_TIMEOUT) laypnr -threads $(THREADS) -exit checks/occ_sdf.tcl > $(OCC_CORNER_DIR)/sdf.log 2>&1 \
+	  || { status=$$?; tail -20 $(OCC_CORNER_DIR)/sdf.log; echo "$(OCC_CORNER_DIR)/sdf.log: failed with exit $$status"; exit 1; }
+	@grep '^occ sdf:' $(OCC_CORNER_DIR)/sdf.log
+
+# observation points: exactly one register for each name
+	@for sink in CORE=$(OCC_CORE_SINK) ETH=$(OCC_ETH_SINK); do \
+	  domain=$${sink%%=*}; name=$${sink#*=}; \
+	  found=$$(awk -v name="$$name" '{ for (i = 1; i <= NF; i++) if (index($$i, name "$$") == 2) print $$i }' \
+	    $(OCC_CORNER_DIR)/netlist.v | sort -u); \
+	  test "$$(echo "$$found" | grep -c .)" -eq 1 || { echo "occ gate: no single register $$name in the netlist: $$found" >&2; exit 1; }; \
+	  printf '`define OCC_%s_SINK dut.%s .CLK\n' "$$domain" "$$found"; \
+	done > $(OCC_CORNER_DIR)/sinks.svh
+	@cat $(OCC_CORNER_DIR)/sinks.svh
+
+	timeout $(OCC_TIMEOUT) poppy sim --threads $(THREADS) --seed 1 --top occ_sweep_tb +no_notifier \
+	  $(foreach sdf,$(OCC_CORNER_DIR)/layout.sdf $(OCC_EXTRA_SDF),-sdf $(occ_value_$(OCC_CORNER)):occ_sweep_tb.dut=$(sdf)) \
+	  -tchk_report $(OCC_CORNER_DIR)/violations.txt $(CELL_MODELS) $(SRAM_MODELS) $(OCC_CORNER_DIR)/netlist.v \
+	  $(OCC_CORNER_DIR)/sinks.svh $(OCC_BENCH) +steps=$(OCC_STEPS) > $(OCC_CORNER_DIR)/simulation.log 2>&1 \
+	  || { status=$$?; grep -v -E 'warning|^\[sdf\]' $(OCC_CORNER_DIR)/simulation.log | tail -30; echo "$(OCC_CORNER_DIR)/simulation.log: failed with exit $$status"; exit 1; }
+
+	@grep -E '^(occ sweep:|BENCH FAIL)' $(OCC_CORNER_DIR)/simulation.log || true
+
+# every cell, arc and wire of the SDF annotated
+	@summary=$$(grep -F '[sdf] $(OCC_CORNER_DIR)/layout.sdf ' $(OCC_CORNER_DIR)/simulation.log); \
+	for expected in 'cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\)' 'IOPATH ([0-9]+) \(\1 applied\)' \
+	    'TIMINGCHECK ([0-9]+) \(\1 applied\)' 'INTERCONNECT/PORT [0-9]+ \([0-9]+ applied, 0 unresolved\)' 'parse errors 0;'; do \
+	  echo "$$summary" | grep -q -E "$$expected" || { echo "$$summary"; echo "occ gate: the SDF was not annotated whole"; exit 1; }; \
+	done; \
+	echo "$$summary" | sed -E 's/.*cells ([0-9]+)\/.*IOPATH ([0-9]+) \(.*INTERCONNECT\/PORT [0-9]+ \(([0-9]+) applied.*TIMINGCHECK ([0-9]+) \(.*/occ gate: SDF annotated: \1 cells, \2 paths, \3 wires, \4 timing checks/'
+
+# timing checks from the first shift on: only the synchronizer first stages may fail
+	@start=$$(sed -n 's/^occ sweep: shift and capture from \([0-9]*\) ps$$/\1/p' $(OCC_CORNER_DIR)/simulation.log); \
+	test -n "$$start" -a -f $(OCC_CORNER_DIR)/violations.txt || { echo "occ gate: no timing check report or no start of the sweep"; exit 1; }; \
+	awk -F '\t' -v start=$$start 'NR > 1 && $$1 >= start' $(OCC_CORNER_DIR)/violations.txt > $(OCC_CORNER_DIR)/violations_judged.txt; \
+	awk -F '\t' '$$2 !~ /$(OCC_ASYNC_STAGES)/' $(OCC_CORNER_DIR)/violations_judged.txt > $(OCC_CORNER_DIR)/violations_other.txt; \
+	if [ -s $(OCC_CORNER_DIR)/violations_other.txt ]; then head -10 $(OCC_CORNER_DIR)/violations_other.txt; \
+	  echo "occ gate: $$(wc -l < $(OCC_CORNER_DIR)/violations_other.txt) timing check violations outside the synchronizer first stages"; exit 1; fi; \
+	echo "occ gate: $$(wc -l < $(OCC_CORNER_DIR)/violations_judged.txt) timing check violations in shift and capture, all at synchronizer first stages"
+
+	@if grep -q '^BENCH FAIL' $(OCC_CORNER_DIR)/simulation.log; then echo "occ gate: failed at the $(OCC_CORNER) corner"; exit 1; fi
+	@grep -q '^BENCH PASS$$' $(OCC_CORNER_DIR)/simulation.log || { tail -20 $(OCC_CORNER_DIR)/simulation.log; echo "occ gate: no pass line"; exit 1; }
+	@echo "occ gate: passed at the $(OCC_CORNER) corner"
+
+# the core scan mux switched 40 ns after scan_en falls, which clips or drops a capture pulse
+check-occ-gate-bad:
+	@mkdir -p $(OCC_DIR)
+	@if $(MAKE) --no-print-directory occ-gate-corner OCC_CORNER=slow OCC_CORNER_DIR=$(OCC_DIR)/bad \
+	    OCC_EXTRA_SDF=$(CHECK_CASES)/occ_late_select.sdf > $(OCC_DIR)/bad.log 2>&1; then \
+	  echo "the OCC simulation passed a late scan mux"; exit 1; fi
+	@grep -E '^BENCH FAIL' $(OCC_DIR)/bad.log | head -4
+	@grep -q '^BENCH FAIL .*: clk_core pulse high for ' $(OCC_DIR)/bad.log || { tail -20 $(OCC_DIR)/bad.log; echo "the OCC simulation failed, but not on a clipped pulse"; exit 1; }
+	@if grep -E '^BENCH FAIL .*(clk_eth (pulse|low)|clk_eth sink)' $(OCC_DIR)/bad.log; then echo "the OCC simulation failed the Ethernet OCC too"; exit 1; fi
+	@echo "the OCC simulation rejected the clipped clk_core pulse, as it should"
+
+# RTL: four states in the simulator, and Verilator as sign-off builds a bench, from all-ones and random starts
+OCC_RTL_DIR = $(OCC_DIR)/rtl
+OCC_RTL_RUNS = +test=core +test=eth
+
+check-occ-rtl:
+	rm -rf $(OCC_RTL_DIR) && mkdir -p $(OCC_RTL_DIR)
+	timeout $(OCC_TIMEOUT) poppy sim -DFUNCTIONAL -DUNIT_DELAY= --threads $(THREADS) --seed 1 --top occ_sweep_tb \
+	  $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) $(OCC_BENCH) > $(OCC_RTL_DIR)/simulation.log 2>&1 \
+	  || { status=$$?; tail -30 $(OCC_RTL_DIR)/simulation.log; echo "$(OCC_RTL_DIR)/simulation.log: failed with exit $$status"; exit 1; }
+	@grep -E '^occ sweep:' $(OCC_RTL_DIR)/simulation.log
+	@if grep -E '^BENCH FAIL' $(OCC_RTL_DIR)/simulation.log; then exit 1; fi
+	@grep -q '^BENCH PASS$$' $(OCC_RTL_DIR)/simulation.log || { tail -20 $(OCC_RTL_DIR)/simulation.log; echo "occ rtl: no pass line"; exit 1; }
+	timeout $(OCC_TIMEOUT) verilator --binary --timing -j $(THREADS) -Wno-fatal --x-initial unique --x-assign unique \
+	  -DFUNCTIONAL -DUNIT_DELAY= --top-module occ_sweep_tb --Mdir $(OCC_RTL_DIR)/verilator \
+	  $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) $(OCC_BENCH) > $(OCC_RTL_DIR)/verilator.log 2>&1 \
+	  || { status=$$?; grep -A3 '%Error' $(OCC_RTL_DIR)/verilator.log | head -30; echo "$(OCC_RTL_DIR)/verilator.log: failed with exit $$status"; exit 1; }
+	@for run in $(OCC_RTL_RUNS); do \
+	  for start in 0 1 2; do \
+	    log=$(OCC_RTL_DIR)/verilator_$${run#+test=}_$$start.log; \
+	    timeout $(OCC_TIMEOUT) $(OCC_RTL_DIR)/verilator/Vocc_sweep_tb $$run +period_ns=12.207 +verilator+rand+reset+$$start \
+	      +verilator+seed+$$(( start + 1 )) > $$log 2>&1 || { tail -20 $$log; echo "$$log: failed"; exit 1; }; \
+	    if grep -E '^BENCH FAIL' $$log; then exit 1; fi; \
+	    test "$$(grep -v -E '^- ' $$log | tail -1)" = "BENCH PASS" || { tail -20 $$log; echo "$$log: the last line is not BENCH PASS"; exit 1; }; \
+	    echo "occ rtl: Verilator $$run from start $$start: BENCH PASS"; \
+	  done; \
+	done
+	@echo "occ rtl: passed"
