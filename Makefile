@@ -25,6 +25,8 @@ PLACED_DEF = $(BUILD)/9_repair.def
 include tools/tools.mk
 include tools/checks.mk
 include model/model.mk
+include tools/occ.mk
+include doc/doc.mk
 
 PYTHON_EXE ?= python3
 
@@ -151,7 +153,9 @@ SIGNOFF_OPTIONS ?=
 signoff: $(FINAL).gds
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	$(MAKE) --no-print-directory checks check-floorplan || status=1; \
+	for target in checks check-occ-gate check-occ-rtl check-floorplan; do \
+	  $(MAKE) --no-print-directory $$target || { echo "make $$target failed"; status=1; }; \
+	done; \
 	exit $$status
 
 # global route straight after placement, to compare floorplans before the clock tree
@@ -223,14 +227,113 @@ report:
 clean:
 	rm -rf $(BUILD)
 
-# hand-off views of the final layout: one session per corner for timing and parasitics
+# hand-off views of the final layout
 HANDOFF = build/views
+HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-$(HANDOFF)/$(DESIGN_NAME)_%.lib: $(FINAL).gds flow/handoff.tcl
-	@mkdir -p $(HANDOFF) $(LOGS)
-	VIEW_CORNER=$* VIEWS_OUT=$(HANDOFF) $(call layout,flow/handoff.tcl,$(FINAL).def,/dev/null,$(LOGS)/views_$*.log)
-views: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib)
-	cp $(FINAL).gds $(HANDOFF)/
-	cp constraints/*.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
-.PHONY: views
+HANDOFF_MODES = func shift capture
+HANDOFF_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+HANDOFF_RC_ss_100C_1v60 = max
+HANDOFF_RC_tt_025C_1v80 = nom
+HANDOFF_RC_ff_n40C_1v95 = min
+HANDOFF_TIMEOUT ?= 900
+
+HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).spef)
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(mode).sdc)
+HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(mode)_$(corner).lib))
+HANDOFF_LAYOUT = $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME)_supply.v
+HANDOFF_VIEWS = $(HANDOFF)/$(DESIGN_NAME).gds $(HANDOFF_LAYOUT) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LIBS)
+
+# parasitics with the kit's Calibre rules: max at slow, nom at typical, min at fast
+$(HANDOFF)/$(DESIGN_NAME)_%.spef: $(FINAL).gds flow/handoff.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_STEP=parasitics VIEW_CORNER=$* VIEW_RC_RULES=$(HANDOFF_RC_RULES).$(HANDOFF_RC_$*).calibre VIEWS_OUT=$(HANDOFF) \
+	  $(call layout,flow/handoff.tcl,$(FINAL).def,$@,$(HANDOFF_WORK)/parasitics_$*.log)
+
+# Each mode's constraints with the port budgets resolved on the routed layout, so that the file sources
+# nothing. The writer ties the board's driver to the slow library of its session, which a timer loaded
+# with another corner lacks, so the library is taken off.
+$(HANDOFF)/%.sdc: $(HANDOFF_SPEFS) flow/handoff.tcl $(wildcard constraints/*.sdc)
+	HANDOFF_STEP=constraints VIEW_MODE=$* VIEW_CORNERS="$(HANDOFF_CORNERS)" VIEW_SDC=$(HANDOFF_WORK)/$*.sdc \
+	  VIEWS_OUT=$(HANDOFF) $(call layout,flow/handoff.tcl,$(FINAL).def,$@,$(HANDOFF_WORK)/constraints_$*.log)
+	grep '^handoff:' $(HANDOFF_WORK)/constraints_$*.log
+	sed -E 's/^set_driving_cell -library [^ ]+ /set_driving_cell /' $(HANDOFF_WORK)/$*.sdc > $@
+
+# one timing model a mode and corner, each in a session of its own and without the board's driver
+$(HANDOFF)/$(DESIGN_NAME)_%.lib: $(HANDOFF_SDCS) $(HANDOFF_SPEFS) flow/handoff.tcl
+	grep -v '^set_driving_cell' $(HANDOFF)/$(firstword $(subst _, ,$*)).sdc > $(HANDOFF_WORK)/$*.model.sdc
+	HANDOFF_STEP=model VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*) \
+	  VIEW_SDC=$(HANDOFF_WORK)/$*.model.sdc VIEWS_OUT=$(HANDOFF) \
+	  $(call layout,flow/handoff.tcl,$(FINAL).def,$@,$(HANDOFF_WORK)/model_$*.log)
+
+$(HANDOFF_LAYOUT) &: $(FINAL).gds flow/handoff.tcl scripts/abstract_lef.py
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_STEP=layout VIEW_CORNER=tt_025C_1v80 VIEW_RAW_LEF=$(HANDOFF_WORK)/$(DESIGN_NAME).raw.lef VIEWS_OUT=$(HANDOFF) \
+	  $(call layout,flow/handoff.tcl,$(FINAL).def,$(HANDOFF)/$(DESIGN_NAME).lef,$(HANDOFF_WORK)/layout.log)
+	$(PYTHON_EXE) scripts/abstract_lef.py $(HANDOFF_WORK)/$(DESIGN_NAME).raw.lef $(HANDOFF)/$(DESIGN_NAME).lef
+
+$(HANDOFF)/$(DESIGN_NAME).gds: $(FINAL).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory views-readback READBACK=$(HANDOFF)
+	ls -l $(HANDOFF_VIEWS)
+
+# Each view read once by the program that takes it in: the abstract and GDS in KLayout, and the
+# netlist, parasitics, constraints and timing models in OpenSTA. Every step runs, and any fault fails.
+READBACK = $(HANDOFF)
+READBACK_WORK = $(READBACK)/readback
+READBACK_FILES = $(patsubst $(HANDOFF)/%,$(READBACK)/%,$(HANDOFF_VIEWS))
+READBACK_SESSION = timeout $(HANDOFF_TIMEOUT) env VIEWS_OUT=$(READBACK) SRAM_DIR=$(SRAM_DIR) sta -no_splash -exit flow/handoff_readback.tcl
+views-readback:
+	@rm -rf $(READBACK_WORK) && mkdir -p $(READBACK_WORK)
+	@status=0; \
+	for view in $(READBACK_FILES); do \
+	  test -s $$view || { echo "views: $$view is missing or empty"; status=1; }; \
+	done; \
+	python3 scripts/check_views.py sdc $(foreach mode,$(HANDOFF_MODES),$(READBACK)/$(mode).sdc) || status=1; \
+	$(PYTHON_EXE) scripts/check_views.py layout --lef $(READBACK)/$(DESIGN_NAME).lef --gds $(READBACK)/$(DESIGN_NAME).gds \
+	  --netlist $(READBACK)/$(DESIGN_NAME).v --supply-netlist $(READBACK)/$(DESIGN_NAME)_supply.v \
+	  --vertical $(PIN_LAYER_VERTICAL) --horizontal $(PIN_LAYER_HORIZONTAL) --supply-layer $(SUPPLY_PIN_LAYER) || status=1; \
+	python3 scripts/check_views.py wrapper $(READBACK)/$(DESIGN_NAME).v $(READBACK_WORK)/chip.v || status=1; \
+	for mode in $(HANDOFF_MODES); do \
+	  for source in 1 0; do \
+	    log=$(READBACK_WORK)/constraints_$${mode}_$$source.log; \
+	    VIEW_CHECK=constraints VIEW_SOURCE=$$source VIEW_MODE=$$mode VIEW_CORNERS="$(HANDOFF_CORNERS)" \
+	      VIEW_SETUP=$(READBACK_WORK)/$${mode}_$$source.setup \
+	      $(READBACK_SESSION) > $$log 2>&1 || { tail -5 $$log; echo "views: $$log: failed"; status=1; }; \
+	    if grep -E '^(Error|Warning)' $$log | grep -v '^Warning 1140:'; then echo "views: $$log: the timer complained"; status=1; fi; \
+	  done; \
+	  python3 scripts/check_views.py compare --mode $$mode $(READBACK_WORK)/$${mode}_1.setup $(READBACK_WORK)/$${mode}_0.setup \
+	    $(READBACK_WORK)/constraints_$${mode}_1.log $(READBACK_WORK)/constraints_$${mode}_0.log || status=1; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    log=$(READBACK_WORK)/model_$${mode}_$$corner.log; \
+	    VIEW_CHECK=model VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_WRAPPER=$(READBACK_WORK)/chip.v \
+	      VIEW_SETUP=$(READBACK_WORK)/model_$${mode}_$$corner.setup \
+	      $(READBACK_SESSION) > $$log 2>&1 || { tail -5 $$log; echo "views: $$log: failed"; status=1; }; \
+	    grep '^views:' $$log; \
+	    if grep -E '^(Error|Warning)' $$log; then echo "views: $$log: the timer complained"; status=1; fi; \
+	    if test -s $(READBACK_WORK)/model_$${mode}_$$corner.setup; then \
+	      cat $(READBACK_WORK)/model_$${mode}_$$corner.setup; echo "views: the model of $$mode at $$corner fails check_setup"; status=1; fi; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "views: read-back of $(READBACK) FAILED"; else echo "views: read-back of $(READBACK) passed"; fi; \
+	exit $$status
+
+# the read-back must reject a truncated abstract and a constraint file that sources the sign-off command's procedures
+views-bad: $(HANDOFF_VIEWS)
+	rm -rf $(HANDOFF)/bad && mkdir -p $(HANDOFF)/bad
+	for view in $(HANDOFF_VIEWS); do ln -s $(abspath $$view) $(HANDOFF)/bad/; done
+	rm $(HANDOFF)/bad/$(DESIGN_NAME).lef $(HANDOFF)/bad/func.sdc
+	head -c 150000 $(HANDOFF)/$(DESIGN_NAME).lef > $(HANDOFF)/bad/$(DESIGN_NAME).lef
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF)/func.sdc; } > $(HANDOFF)/bad/func.sdc
+	@if $(MAKE) --no-print-directory views-readback READBACK=$(HANDOFF)/bad > $(HANDOFF)/bad.log 2>&1; then \
+	  echo "the read-back passed the bad views"; exit 1; fi
+	@grep -E '^views: .*(sources a file|does not read|not labelled|in the abstract|FAILED)' $(HANDOFF)/bad.log | head -8
+	@grep -q 'func.sdc:1: sources a file' $(HANDOFF)/bad.log || { echo "the read-back missed the source line"; exit 1; }
+	@grep -q -E '^views: (pin .* not labelled in the layout|pin .* is labelled in the layout, not in the abstract|.*lef does not read)' $(HANDOFF)/bad.log \
+	  || { echo "the read-back missed the truncated abstract"; exit 1; }
+	@echo "the read-back rejected the truncated abstract and the source line, as it should"
+
+.PHONY: views views-readback views-bad
