@@ -8,73 +8,44 @@ proc microns {value} {
   return [[ord::get_db_block] dbuToMicrons $value]
 }
 
-# lanes for the trunks: the channels along the south, west and north edges and the middle of the east strip
+# lanes for the trunks: along the south band under the buffer rows, and up the spine between the columns
 set core [$block getCoreArea]
-set buffer_east 0
-set buffer_top 0
-set descriptor_bottom [microns [$core yMax]]
-set macro_bottom [microns [$core yMax]]
-set macro_west [microns [$core xMax]]
+set spine_west [microns [$core xMin]]
+set spine_east [microns [$core xMax]]
+set ::macro_boxes {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
-  set macro_bottom [expr {min($macro_bottom, [microns [$box yMin]])}]
-  set macro_west [expr {min($macro_west, [microns [$box xMin]])}]
-  if {[string match u_buffer.* [$inst getName]]} {
-    set buffer_east [expr {max($buffer_east, [microns [$box xMax]])}]
-    set buffer_top [expr {max($buffer_top, [microns [$box yMax]])}]
-  } else {
-    set descriptor_bottom [expr {min($descriptor_bottom, [microns [$box yMin]])}]
+  lappend ::macro_boxes [list [expr {[microns [$box xMin]] - $halo}] [expr {[microns [$box yMin]] - $halo}] \
+    [expr {[microns [$box xMax]] + $halo}] [expr {[microns [$box yMax]] + $halo}]]
+  if {[regexp {u_bank0_} [$inst getName]]} {
+    set spine_west [expr {max($spine_west, [microns [$box xMax]])}]
+  } elseif {[regexp {u_bank1_} [$inst getName]]} {
+    set spine_east [expr {min($spine_east, [microns [$box xMin]])}]
   }
 }
 set lanes [dict create \
-  south [list y [expr {([microns [$core yMin]] + $macro_bottom - $halo) / 2}]] \
-  west [list x [expr {([microns [$core xMin]] + $macro_west - $halo) / 2}]] \
-  north [list y [expr {($buffer_top + $halo + [microns [$core yMax]]) / 2}]] \
-  strip [list x [expr {($buffer_east + $halo + [microns [$core xMax]]) / 2}]]]
+  south [list y [expr {[microns [$core yMin]] + 4}]] \
+  spine [list x [expr {($spine_west + $spine_east) / 2}]]]
 
-# where two lanes cross, or where the last lane comes nearest a point
-proc lane_point {lanes lane x y} {
+# each clock keeps a lane of its own beside the others, offset in um
+proc lane_point {lanes lane x y offset} {
   lassign [dict get $lanes $lane] axis value
+  set value [expr {$value + $offset}]
   return [expr {$axis eq "x" ? [list $value $y] : [list $x $value]}]
 }
 
-proc sink_centre {net} {
-  set count 0
+proc sink_centre {sinks} {
   set sum_x 0.0
   set sum_y 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    lassign [[$iterm getInst] getLocation] x y
-    set sum_x [expr {$sum_x + [microns $x]}]
-    set sum_y [expr {$sum_y + [microns $y]}]
-    incr count
+  foreach sink $sinks {
+    set sum_x [expr {$sum_x + [lindex $sink 1]}]
+    set sum_y [expr {$sum_y + [lindex $sink 2]}]
   }
+  set count [expr {max(1, [llength $sinks])}]
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
-# the lanes from a root to a tap: the first lane's point nearest the root, each corner, and the point of
-# the last lane nearest the centre of the tap's sinks
-proc trunk_points {lanes lane_list root_x root_y centre_x centre_y} {
-  set points [list [lane_point $lanes [lindex $lane_list 0] $root_x $root_y]]
-  foreach lane_a [lrange $lane_list 0 end-1] lane_b [lrange $lane_list 1 end] {
-    lassign [lane_point $lanes $lane_a {*}[lindex $points end]] x y
-    lappend points [lane_point $lanes $lane_b $x $y]
-  }
-  lappend points [lane_point $lanes [lindex $lane_list end] $centre_x $centre_y]
-  return $points
-}
-
-# a tap in the east strip stays below the descriptor
-proc lane_clamp {lane_list x y} {
-  if {[lindex $lane_list end] eq "strip"} {
-    set y [expr {min($y, $::descriptor_bottom - 2 * $::env(MACRO_HALO))}]
-  }
-  return [list $x $y]
 }
 
 # a sink's place; a clock gate stands for the centre of its own sinks
@@ -83,17 +54,142 @@ proc sink_place {iterm} {
   if {[regexp {dlclkp} [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL" && [llength [$gated getITerms]] > 1} {
-      return [sink_centre $gated]
+      set places {}
+      foreach load [$gated getITerms] {
+        if {![$load isOutputSignal]} {
+          lassign [[$load getInst] getLocation] x y
+          lappend places [list {} [microns $x] [microns $y]]
+        }
+      }
+      return [sink_centre $places]
     }
   }
   lassign [$inst getLocation] x y
   return [list [microns $x] [microns $y]]
 }
 
-# A root with several trunks shares its sinks out to the nearest tap, found in two rounds from the centre
-# of all sinks.
-proc share_sinks {lanes root trunks} {
-  set root_inst [[ord::get_db_block] findInst $root]
+# registers behind a sink: one, or all the loads of a clock gate
+proc sink_weight {iterm} {
+  set inst [$iterm getInst]
+  if {[regexp {dlclkp} [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      return [expr {max(1, [llength [$gated getITerms]] - 1)}]
+    }
+  }
+  return 1
+}
+
+# a buffer may not stand on a macro or its halo: it moves along its leg past the macro
+proc free_point {x y dx dy} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      if {$dy > 0} { set y [expr {$y1 + 1}] } elseif {$dy < 0} { set y [expr {$y0 - 1}] } \
+      elseif {$dx > 0} { set x [expr {$x1 + 1}] } else { set x [expr {$x0 - 1}] }
+    }
+  }
+  return [list $x $y]
+}
+
+# buffers every step um along a path of points, the first at its start
+proc path_places {points step} {
+  set places [list [lindex $points 0]]
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points [expr {$index - 1}]] xa ya
+    lassign [lindex $points $index] xb yb
+    set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    if {$length < 1} {
+      continue
+    }
+    set pieces [expr {max(1, int(ceil($length / $step)))}]
+    for {set piece 1} {$piece <= $pieces} {incr piece} {
+      lappend places [free_point [expr {$xa + ($xb - $xa) * $piece / $pieces}] [expr {$ya + ($yb - $ya) * $piece / $pieces}] \
+        [expr {$xb - $xa}] [expr {$yb - $ya}]]
+    }
+  }
+  return $places
+}
+
+# a chain of trunk buffers from a net, named NAME_0, NAME_1 and so on; returns the last net
+proc buffer_chain {net places name} {
+  set count 0
+  foreach place $places {
+    set buffer [insert_buffer -buffer_cell $::env(CLOCK_TRUNK_CELL) -net [$net getName] -location $place \
+      -buffer_name ${name}_$count -net_name ${name}_$count]
+    lappend ::trunk_nets [$net getName]
+    set net [[[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm X] getNet]
+    incr count
+  }
+  return $net
+}
+
+# A clock gate whose registers spread along the spine is cloned, one gate for each stretch of
+# CLOCK_GATE_SPAN um, and each copy stands in the middle of its own registers. Its tree then stays short
+# and starts from the nearest tap.
+set cloned 0
+foreach inst [$block getInsts] {
+  if {![regexp {dlclkp} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm [microns $x] [microns $y]]
+    }
+  }
+  if {[llength $loads] < $::env(CLOCK_GATE_SPLIT_SINKS)} {
+    continue
+  }
+  set loads [lsort -real -index 2 $loads]
+  set extent [expr {[lindex $loads end 2] - [lindex $loads 0 2]}]
+  set groups [expr {int(ceil($extent / $::env(CLOCK_GATE_SPAN)))}]
+  if {$groups < 2} {
+    continue
+  }
+  set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {![llength $members]} {
+      continue
+    }
+    lassign [sink_centre $members] group_x group_y
+    if {$group == 0} {
+      $inst setLocation [[ord::get_db_block] micronsToDbu $group_x] [[ord::get_db_block] micronsToDbu $group_y]
+      continue
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] ${name}_copy$group]
+    set net [odb::dbNet_create $block ${name}_gclk$group]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $net
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation [[ord::get_db_block] micronsToDbu $group_x] [[ord::get_db_block] micronsToDbu $group_y]
+    $copy setPlacementStatus PLACED
+    incr cloned
+  }
+}
+global_connect
+detailed_placement
+puts "clock: $cloned clock gate copies"
+
+# Trunks: from the OCC at the south-west corner east along the south band and up the spine to the middle
+# of the clock's sinks. A forked trunk ends there and sends two legs of equal length north and south to the
+# centres of the two halves of its sinks, so that both taps arrive together by construction.
+set trunk_cell $::env(CLOCK_TRUNK_CELL)
+set ::trunk_nets {}
+set tap_nets {}
+foreach {clock root offset step legs} $::env(CLOCK_TRUNKS) {
+  set root_inst [$block findInst $root]
   set net [[$root_inst findITerm X] getNet]
   lassign [$root_inst getLocation] x y
   set root_x [microns $x]
@@ -104,102 +200,47 @@ proc share_sinks {lanes root trunks} {
       lappend sinks [list $iterm {*}[sink_place $iterm]]
     }
   }
-  set centres [lrepeat [llength $trunks] [sink_centre $net]]
-  for {set round 0} {$round < 2} {incr round} {
-    set taps {}
-    foreach trunk $trunks centre $centres {
-      set lane_list [lindex $trunk 0]
-      lappend taps [lane_clamp $lane_list {*}[lindex [trunk_points $lanes $lane_list $root_x $root_y {*}$centre] end]]
-    }
-    set shares [lrepeat [llength $trunks] {}]
+  lassign [sink_centre $sinks] centre_x centre_y
+  set halves [list $sinks]
+  if {$legs == 2} {
+    # the halves hold equal numbers of registers, a clock gate counting for those behind it
+    set sinks [lsort -real -index 2 $sinks]
+    set total 0
     foreach sink $sinks {
-      lassign $sink iterm sink_x sink_y
-      set best 0
-      set best_distance Inf
-      for {set index 0} {$index < [llength $taps]} {incr index} {
-        lassign [lindex $taps $index] tap_x tap_y
-        set distance [expr {abs($sink_x - $tap_x) + abs($sink_y - $tap_y)}]
-        if {$distance < $best_distance} {
-          set best $index
-          set best_distance $distance
-        }
-      }
-      lset shares $best [concat [lindex $shares $best] [list $sink]]
+      incr total [sink_weight [lindex $sink 0]]
     }
-    set centres {}
-    foreach share $shares {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach sink $share {
-        set sum_x [expr {$sum_x + [lindex $sink 1]}]
-        set sum_y [expr {$sum_y + [lindex $sink 2]}]
-      }
-      set count [expr {max(1, [llength $share])}]
-      lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    }
-  }
-  set result {}
-  foreach share $shares centre $centres {
-    lappend result [list [lmap sink $share {lindex $sink 0}] $centre]
-  }
-  return $result
-}
-
-# trunks: buffers placed along the lanes from the clock root in the south-west corner to a tap
-set trunk_cell $::env(CLOCK_TRUNK_CELL)
-set tap_nets {}
-set trunk_nets {}
-set trunks_of_root [dict create]
-foreach {clock root lane_list step} $::env(CLOCK_TRUNKS) {
-  dict lappend trunks_of_root $root [list $lane_list $step $clock]
-}
-dict for {root trunks} $trunks_of_root {
-  if {[llength $trunks] > 1} {
-    set shares [share_sinks $lanes $root $trunks]
-  } else {
-    set shares [list [list {} [sink_centre [[[$block findInst $root] findITerm X] getNet]]]]
-  }
-  set number 0
-  foreach trunk $trunks share $shares {
-    lassign $trunk lane_list step clock
-    lassign $share loads centre
-    set net [[[$block findInst $root] findITerm X] getNet]
-    lassign [[$block findInst $root] getLocation] x y
-    set points [trunk_points $lanes $lane_list [microns $x] [microns $y] {*}$centre]
-    lset points end [lane_clamp $lane_list {*}[lindex $points end]]
-
-    set places {}
-    for {set index 1} {$index < [llength $points]} {incr index} {
-      lassign [lindex $points [expr {$index - 1}]] xa ya
-      lassign [lindex $points $index] xb yb
-      set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
-      set pieces [expr {max(1, int(ceil($length / $step)))}]
-      if {$index == 1} {
-        lappend places [list $xa $ya]
-      }
-      for {set piece 1} {$piece <= $pieces} {incr piece} {
-        lappend places [list [expr {$xa + ($xb - $xa) * $piece / $pieces}] [expr {$ya + ($yb - $ya) * $piece / $pieces}]]
-      }
-    }
-    set name [expr {$number ? "${clock}_trunk${number}" : "${clock}_trunk"}]
     set count 0
-    foreach place $places {
-      if {$count == 0 && [llength $loads]} {
-        set pins [lmap iterm $loads {sta::db_to_sta_pin $iterm}]
-        set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins $pins -location $place \
-          -buffer_name ${name}_$count -net_name ${name}_$count]
-      } else {
-        set buffer [insert_buffer -buffer_cell $trunk_cell -net [$net getName] -location $place \
-          -buffer_name ${name}_$count -net_name ${name}_$count]
+    set middle 0
+    foreach sink $sinks {
+      incr count [sink_weight [lindex $sink 0]]
+      incr middle
+      if {2 * $count >= $total} {
+        break
       }
-      lappend trunk_nets [$net getName]
-      set net [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
-      incr count
     }
-    lappend tap_nets [$net getName]
-    puts "clock: $clock trunk of $count buffers through [join [lmap point $points {format (%.0f,%.0f) {*}$point}] { }]"
-    incr number
+    set halves [list [lrange $sinks 0 [expr {$middle - 1}]] [lrange $sinks $middle end]]
+    set tap_ys [lmap half $halves {lindex [sink_centre $half] 1}]
+    set centre_y [expr {([lindex $tap_ys 0] + [lindex $tap_ys 1]) / 2}]
   }
+  set corner [lane_point $lanes south $root_x $root_y $offset]
+  set turn [lane_point $lanes spine {*}$corner $offset]
+  set end [list [lindex $turn 0] $centre_y]
+  set net [buffer_chain $net [path_places [list [list $root_x $root_y] $corner $turn $end] $step] ${clock}_trunk]
+  if {$legs == 2} {
+    foreach half $halves tap_y $tap_ys side {south north} {
+      set loads [lmap sink $half {sta::db_to_sta_pin [lindex $sink 0]}]
+      set places [lrange [path_places [list $end [list [lindex $end 0] $tap_y]] $step] 1 end]
+      set first [insert_buffer -buffer_cell $::env(CLOCK_TRUNK_CELL) -load_pins $loads -location [lindex $places 0] \
+        -buffer_name ${clock}_trunk_${side}_0 -net_name ${clock}_trunk_${side}_0]
+      set leg [[[$block findInst [get_full_name $first]] findITerm X] getNet]
+      lappend ::trunk_nets [$net getName]
+      set leg [buffer_chain $leg [lrange $places 1 end] ${clock}_trunk_${side}_1]
+      lappend tap_nets [$leg getName]
+    }
+  } else {
+    lappend tap_nets [$net getName]
+  }
+  puts "clock: $clock trunk to ([format %.0f [lindex $end 0]], [format %.0f [lindex $end 1]]) with $legs tap(s)"
 }
 
 # Large clock gates move to the buffer of their tap, so that their trees spread from there beside the
@@ -226,12 +267,12 @@ if {$::env(CLOCK_TAP_GATE_SINKS) > 0} {
 }
 
 # the trunks stay on met3 for horizontal legs and met4 for vertical ones, with a rule of their own if set
-foreach net [concat $trunk_nets $tap_nets] {
+foreach net [concat $::trunk_nets $tap_nets] {
   set_net_routing -layers met3-met4 [get_nets $net]
 }
 if {$::env(CLOCK_TRUNK_RULE) ne ""} {
   create_ndr -name clock_trunk -width $::env(CLOCK_TRUNK_RULE) -spacing $::env(CLOCK_TRUNK_RULE)
-  foreach net [concat $trunk_nets $tap_nets] {
+  foreach net [concat $::trunk_nets $tap_nets] {
     assign_ndr -ndr clock_trunk -net $net
   }
 }
@@ -264,23 +305,14 @@ clock_tree_synthesis -clk_nets $gated_nets -max_skew $::env(CLOCK_MAX_SKEW) \
 clock_tree_synthesis -clk_nets $tap_nets -max_skew $::env(CLOCK_MAX_SKEW) \
   -buf_list $::env(CLOCK_TREE_CELLS) -root_buf $trunk_cell -max_slew $::env(CLOCK_MAX_SLEW) -apply_ndr none
 
-# the raw clocks reach the control registers of the OCCs, balanced with the pulse gate's pin alone
-set port_nets [lmap port $::env(CLOCK_PORTS) {[[$block findBTerm $port] getNet] getName}]
-clock_tree_synthesis -clk_nets $port_nets -no_insertion_delay -buf_list $::env(CLOCK_TREE_CELLS) \
-  -max_slew $::env(CLOCK_MAX_SLEW) -apply_ndr none
-
-# each clock port drives a buffer of its own, and the few registers that the tree builder left on the
-# first buffer get one more level
+# Each clock port drives one buffer, which feeds the OCC's mux, pulse gate and control registers, so
+# that the raw clock passes a single stage before the OCC.
 foreach port {clk_core clk_eth clk_reg clk_scan} {
-  set net [[$block findBTerm $port] getNet]
-  while {[llength [$net getITerms]] == 1} {
-    set load [[lindex [$net getITerms] 0] getInst]
-    if {![string match *clkbuf* [[$load getMaster] getName]]} {
-      break
-    }
-    set net [[$load findITerm X] getNet]
-  }
-  insert_buffer -buffer_cell $::env(CLOCK_PORT_CELL) -net [$net getName] -buffer_name ${port}_port -net_name ${port}_port
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set place [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {[$box yMax] + 2000}]]]
+  insert_buffer -buffer_cell $::env(CLOCK_PORT_CELL) -net [[$bterm getNet] getName] -location $place \
+    -buffer_name ${port}_port -net_name ${port}_port
 }
 
 # each tree was built alone, so they are evened out together

@@ -15,38 +15,52 @@ export TAP_CELL_NAME = sky130_fd_sc_hd__tapvpwrvgnd_1
 export TIE_CELL = sky130_fd_sc_hd__conb_1
 export PADDED_CELLS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 
-# floorplan: the outline of the macro packing and the channels that the macro pins need
-FLOORPLAN ?= wide
-ifeq ($(FLOORPLAN),wide)
-export DIE_WIDTH = 1990
-export DIE_HEIGHT = 2085
-export WEST_CHANNEL = 45.0
-export COLUMN_CHANNEL = 60.0
-export ROW_CHANNEL = 75.0
-export DESCRIPTOR_CHANNEL = 70.0
-export CHANNEL_BLOCKAGES = 1
-else ifeq ($(FLOORPLAN),tight)
-export DIE_WIDTH = 1890
-export DIE_HEIGHT = 1888
-export WEST_CHANNEL = 30.0
-export COLUMN_CHANNEL = 40.0
-export ROW_CHANNEL = 45.0
-export DESCRIPTOR_CHANNEL = 20.0
-export CHANNEL_BLOCKAGES = 0
+# floorplan: two buffer columns with the logic spine between them, drawn by coordinates in um. Each
+# column lists its south band and the channels above its first three rows; the north band is what is
+# left. The egress either has a gap of its own in bank 1's column (gap) or sends each slice through the
+# channel that takes its row's read data (channels). The first row is flipped, so that its write data
+# face the channel above it, clear of the descriptor macro at the south end of the spine.
+FLOORPLAN ?= channels
+ifeq ($(FLOORPLAN),gap)
+export DIE_WIDTH = 1838
+export DIE_HEIGHT = 1882
+export BANK0_CHANNELS = 102 28 28 28
+export BANK1_CHANNELS = 20 28 110 28
+export DESCRIPTOR_PLACE = 720.25 10 R270
+export RX_PINS = spine
+export REG_PINS = gaps
+export TX_PINS = gap
+export EGRESS_SLICE = 1
+export CELL_OPENINGS = {1663 880 1833 1000}
 else
-export DIE_WIDTH = 1890
-export DIE_HEIGHT = 1910
-export WEST_CHANNEL = 30.0
-export COLUMN_CHANNEL = 40.0
-export ROW_CHANNEL = 45.0
-export DESCRIPTOR_CHANNEL = 20.0
-export CHANNEL_BLOCKAGES = 0
+export DIE_WIDTH = 1872
+export DIE_HEIGHT = 1848
+export BANK0_CHANNELS = 24 32 38 38
+export BANK1_CHANNELS = 36 32 38 38
+export FLIPPED_SLICES = 0
+export DESCRIPTOR_PLACE = 737.25 10 R270
+export RX_PINS = spine
+export REG_PINS = gaps
+export TX_PINS = channels
+export EGRESS_SLICE = 0
+export CELL_OPENINGS =
 endif
+export OUTER_BAND = 5
+FLIPPED_SLICES ?=
+export FLIPPED_SLICES
+export CHANNEL_BLOCKAGES_HARD = 0
+export DESCRIPTOR_GAP_BLOCKAGE = 1
 export CORE_MARGIN = 5
 export MACRO_HALO = 10
 export TARGET_UTILIZATION = 45
 export UTILIZATION_MARGIN = 10
 export UTILIZATION_FLOOR = 40
+
+# power grid: met4 stripes over the cells and met5 straps over the block, sized from the IR budget
+export POWER_STRIPE_WIDTH = 1.6
+export POWER_STRIPE_PITCH = 108.56
+export POWER_STRAP_WIDTH = 1.6
+export POWER_STRAP_PITCH = 27.2
 
 # pins and routing
 export PIN_LAYER_HORIZONTAL = met3
@@ -67,36 +81,22 @@ export SCAN_EARLY_TREES = u_occ_eth.u_mode_mux.u_mux
 # placement
 export PLACE_DENSITY = 0.60
 
-# clock trees: trunks of buffers along the lanes named, from the OCCs at the corner to a tap near the
-# sinks, a buffer every step in um. A root with several trunks shares its sinks out to the nearest tap.
-# The register clock's trunk has short steps, which bring its registers near the mean arrival of the core
-# tree when both run on clk_scan in shift.
-export CLOCK_CORNER = 60 18
+# clock trees: each entry gives the clock, the root behind its OCC, the lane offset in um, the trunk
+# buffer step in um and the number of taps. The core trunk forks in the middle of the spine into two legs.
+export CLOCK_CORNER = 60 6
 export CLOCK_PORTS = clk_core clk_eth
-export CLOCK_PORT_CELL = sky130_fd_sc_hd__clkbuf_8
+export CLOCK_PORT_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_MAX_SKEW = 0.3
-export CLOCK_MAX_SLEW = 0.19
-
-# Two plans: trunks, the signed-off one, with one tap a clock, and taps, with a second core trunk to the
-# line side, registers of the line side kept in the north channel and the large clock gates at their taps.
-CLOCK_PLAN ?= trunks
-ifeq ($(CLOCK_PLAN),taps)
-export CLOCK_TRUNKS = clk_core u_occ_core.u_mode_mux.u_mux {south strip} 1000 \
-  clk_core u_occ_core.u_mode_mux.u_mux {west north} 1000 \
-  clk_eth u_occ_eth.u_mode_mux.u_mux {west north} 1000 clk_reg u_reg_clock_mux.u_mux.u_mux {south} 150
+export CLOCK_MAX_SLEW = 0.25
+export CLOCK_TRUNKS = clk_core u_occ_core.u_mode_mux.u_mux 0 800 2 clk_eth u_occ_eth.u_mode_mux.u_mux 8 800 1 \
+  clk_reg u_reg_clock_mux.u_mux.u_mux 16 150 1
 export CLOCK_TREE_CELLS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-export CLOCK_TAP_GATE_SINKS = 64
-export CLOCK_TRUNK_RULE = met3:met4 *2
-export PLACE_REGIONS = line {300 1945 1100 2078} {u_rx_fifo.*} hold {1500 40 1900 400} {u_writer.gen_hold*}
-else
-export CLOCK_TRUNKS = clk_core u_occ_core.u_mode_mux.u_mux {south strip} 600 \
-  clk_eth u_occ_eth.u_mode_mux.u_mux {west north} 600 clk_reg u_reg_clock_mux.u_mux.u_mux {south} 100
-export CLOCK_TREE_CELLS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CLOCK_TAP_GATE_SINKS = 0
-export CLOCK_TRUNK_RULE =
+export CLOCK_GATE_SPLIT_SINKS = 32
+export CLOCK_GATE_SPAN = 300
+export CLOCK_TRUNK_RULE = met3:met4 *2
 export PLACE_REGIONS =
-endif
 
 # global routing: share of each layer's tracks held back
 export ROUTE_ADJUST_MET1 = 0.45
@@ -105,6 +105,7 @@ export ROUTE_ADJUST_MET3 = 0.10
 export ROUTE_ADJUST_MET4 = 0.10
 export ANTENNA_MARGIN = 30
 export ROUTE_ITERATIONS = 64
+export ROUTE_ALLOW_CONGESTION = 0
 
 # fill
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8

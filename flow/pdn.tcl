@@ -11,11 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rails, met4 stripes over the cells, met5 straps over the whole block ending in pins at the west and east edges
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+add_pdn_stripe -grid core -layer met4 -width $::env(POWER_STRIPE_WIDTH) -pitch $::env(POWER_STRIPE_PITCH) \
+  -offset [expr {$::env(POWER_STRIPE_PITCH) / 2}]
 
 # a turned macro's met4 supply pins run along the straps, so the straps of each net are laid on one of them
 set block [ord::get_db_block]
-set pitch 27.2
+set pitch $::env(POWER_STRAP_PITCH)
 set core_bottom [$block dbuToMicrons [[$block getCoreArea] yMin]]
 set bars [dict create VDD {} VSS {}]
 foreach inst [$block getInsts] {
@@ -49,7 +50,7 @@ foreach power [dict get $bars VDD] {
   }
 }
 foreach net {VDD VSS} {
-  add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch $pitch -offset [dict get $offsets $net] -nets $net \
+  add_pdn_stripe -grid core -layer met5 -width $::env(POWER_STRAP_WIDTH) -pitch $pitch -offset [dict get $offsets $net] -nets $net \
     -extend_to_boundary
 }
 add_pdn_connect -grid core -layers {met1 met4}

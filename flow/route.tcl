@@ -20,7 +20,9 @@ switch $::env(ROUTE_STEP) {
     estimate_parasitics -global_routing
   }
   global {
-    route_globally -congestion_report_file $reports/${stage}_congestion.rpt
+    # floorplans are compared at this stage with the congestion left in, and only then
+    set allow [expr {$::env(ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+    route_globally {*}$allow -congestion_report_file $reports/${stage}_congestion.rpt
 
     # repair on the routes, rerouting only what moved
     estimate_parasitics -global_routing
@@ -29,7 +31,7 @@ switch $::env(ROUTE_STEP) {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
     detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_repair.rpt
+    global_route -end_incremental {*}$allow -congestion_report_file $reports/${stage}_congestion_repair.rpt
 
     # long nets into high gates get diodes before the wires are drawn
     repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
