@@ -1,27 +1,45 @@
 #!/usr/bin/env python3
 """Holds a placed DEF and the flow's settings to the floorplan and scan targets."""
 import argparse
-import os
 import re
+import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 DESCRIPTOR = "sky130_sram_1kbyte_1rw1r_32x256_8"
 BUFFER = "sky130_sram_2kbyte_1rw1r_32x512_8"
-CORNER_UM = 300.0
 LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
+DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MX": "FS", "MY": "FN", "MXR90": "FE", "MYR90": "FW"}
+COLUMN_ORIENT = ["FN", "N"]
+FLIPPED_ORIENT = {"FN": "S", "N": "FS"}
+ROW_GRID = 6.9
+ROW_OFFSET = 0.8
+MAX_ASPECT = 1.2
+EDGE_REACH = 2.0
+SPINE_REACH = 60.0
+CONTROL_SPAN = (20.0, 180.0)
+SCAN_SPAN = (200.0, 400.0)
+EPSILON = 0.001
 
 
 def read_settings(path):
-    settings = dict(os.environ)
-    settings.setdefault("FLOW_HOME", "/opt/orfs/flow")
-    settings.setdefault("PDK_ROOT", "/opt/pdk")
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"\s*(?:export\s+)?([A-Z_]+)\s*\??=\s*(.*)$", line)
-        if match:
-            value = re.sub(r"\$\((\w+)\)", lambda m: settings.get(m.group(1), ""), match.group(2).strip())
-            settings[match.group(1)] = value
-    return settings
+    # make reads the settings, so that the floorplan switch and the defaults resolve as in the flow
+    makefile = ("FLOW_HOME ?= /opt/orfs/flow\nPDK_ROOT ?= /opt/pdk\nexport FLOW_HOME PDK_ROOT\n"
+                f"include {Path(path).resolve()}\n.PHONY: settings\nsettings:\n\t@env -0\n")
+    result = subprocess.run(["make", "--no-print-directory", "-s", "-f", "-", "settings"], input=makefile,
+                            capture_output=True, text=True, timeout=60)
+    if result.returncode:
+        sys.exit(f"floorplan check failed: {path} does not read: {result.stderr.strip()}")
+    return dict(item.split("=", 1) for item in result.stdout.split("\0") if "=" in item)
+
+
+def area_goal(path):
+    limits = tomllib.loads(Path(path).read_text())
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == "die_area_um2":
+            return float(goal["max"])
+    sys.exit(f"floorplan check failed: {path} has no die_area_um2 goal")
 
 
 def read_sizes(paths):
@@ -69,21 +87,31 @@ def read_def(path):
     pins = {}
     for entry in entries(section(text, "PINS")):
         name = re.match(r"-\s+(\S+)", entry).group(1)
-        layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
         place = re.search(r"\+\s+(?:PLACED|FIXED)\s*\(\s*(\S+)\s+(\S+)\s*\)", entry)
         use = re.search(r"\+\s+USE\s+(\S+)", entry)
         pins[name] = {
-            "layer": layer.group(1) if layer else None,
+            "layers": set(re.findall(r"\+\s+LAYER\s+(\S+)", entry)),
             "place": (float(place.group(1)) / scale, float(place.group(2)) / scale) if place else None,
             "use": use.group(1) if use else "SIGNAL",
         }
+
+    blockages = []
+    for entry in entries(section(text, "BLOCKAGES")):
+        if not entry.startswith("- PLACEMENT"):
+            continue
+        rects = re.findall(r"RECT\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", entry)
+        if not rects:
+            sys.exit(f"floorplan check failed: placement blockage not understood: {entry}")
+        for rect in rects:
+            box = tuple(float(v) / scale for v in rect)
+            blockages.append({"box": box, "soft": "+ SOFT" in entry})
 
     nets = {}
     for entry in entries(section(text, "NETS")):
         name = re.match(r"-\s+(\S+)", entry).group(1)
         nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
     wired = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", section(text, "NETS")))
-    return die, rows, components, pins, nets, wired
+    return die, rows, components, pins, blockages, nets, wired
 
 
 def union_area(boxes):
@@ -101,6 +129,11 @@ def union_area(boxes):
                 top = high
         area += covered * (right - left)
     return area
+
+
+def clip(box, frame):
+    x0, y0, x1, y1 = max(box[0], frame[0]), max(box[1], frame[1]), min(box[2], frame[2]), min(box[3], frame[3])
+    return (x0, y0, x1, y1) if x1 > x0 and y1 > y0 else None
 
 
 def box_of(component, sizes):
@@ -127,22 +160,42 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--limits", help="sign-off limits with the die-area goal; default signoff/DESIGN.limits.toml")
     parser.add_argument("--pending", action="append", help="list of open items, rows without a colon in the key; "
                         "default signoff/pending and tb/pending, whichever exist")
     parser.add_argument("--unstitched", action="store_true", help="scan chains are not stitched yet")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
+    goal = area_goal(args.limits or f"signoff/{settings['DESIGN_NAME']}.limits.toml")
     lefs = [settings["SC_LEF"]] + [f"{settings['SRAM_DIR']}/lef/{name}.lef" for name in settings["SRAM_NAMES"].split()]
     sizes = read_sizes(lefs)
-    die, rows, components, pins, nets, wired = read_def(args.def_file)
+    die, rows, components, pins, blockages, nets, wired = read_def(args.def_file)
+    if not rows:
+        sys.exit(f"floorplan check failed: {args.def_file} has no rows")
     faults = []
+
+    # die
+    die_width, die_height = float(settings["DIE_WIDTH"]), float(settings["DIE_HEIGHT"])
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = max(width, height) / min(width, height)
+    print(f"die: {width:g} x {height:g} um, {width * height / 1e6:.3f} mm2 (goal {goal / 1e6:.3f} mm2), aspect {aspect:.3f}")
+    if abs(width - die_width) > EPSILON or abs(height - die_height) > EPSILON:
+        faults.append(f"die is {width:g} x {height:g} um, not DIE_WIDTH x DIE_HEIGHT ({die_width:g} x {die_height:g} um)")
+    if width * height > goal:
+        faults.append(f"die area {width * height:.0f} um2 is over the goal of {goal:.0f} um2")
+    if aspect > MAX_ASPECT:
+        faults.append(f"aspect {aspect:.3f} is over {MAX_ASPECT}")
 
     # utilization: cells without fill, decap or taps over the core left by the macros and their halos
     halo = float(settings["MACRO_HALO"])
     core = (min(r[0] for r in rows), min(r[1] for r in rows),
             max(r[0] + r[2] * r[3] for r in rows), max(r[1] for r in rows) + 2.72)
     macros = {name: c for name, c in components.items() if c["master"] in (BUFFER, DESCRIPTOR)}
+    unplaced = [name for name, macro in macros.items() if not macro["place"]]
+    for name in unplaced:
+        faults.append(f"macro {name} is not placed")
+        del macros[name]
     kept = []
     for name, macro in macros.items():
         x0, y0, x1, y1 = box_of(macro, sizes)
@@ -153,10 +206,10 @@ def main():
     for name, component in components.items():
         if name in macros or component["master"] not in sizes:
             continue
-        width, height, kind = sizes[component["master"]]
+        cell_width, cell_height, kind = sizes[component["master"]]
         if re.search(r"__(fill|decap|tap)", component["master"]) or kind in ("CORE WELLTAP", "CORE SPACER"):
             continue
-        cell_area += width * height
+        cell_area += cell_width * cell_height
         cells += 1
     utilization = 100.0 * cell_area / free
     limit = float(settings["TARGET_UTILIZATION"]) + float(settings["UTILIZATION_MARGIN"])
@@ -169,64 +222,196 @@ def main():
     if utilization < floor:
         misses["utilization"] = f"utilization {utilization:.1f}% is under {floor:.0f}%"
 
+    # buffer columns
+    margin = float(settings["CORE_MARGIN"])
+    buffer_width, buffer_height, _ = sizes[BUFFER]
+    outer = float(settings["OUTER_BAND"])
+    column_x = [margin + outer, die_width - margin - outer - buffer_width]
+    spine_west, spine_east = column_x[0] + buffer_width, column_x[1]
+    flipped = {int(slice) for slice in settings.get("FLIPPED_SLICES", "").split()}
+    boxes = {name: box_of(macro, sizes) for name, macro in macros.items()}
+    slots = {}
+    for name, macro in macros.items():
+        if macro["master"] != BUFFER:
+            continue
+        match = re.search(r"u_bank(\d)_slice(\d)", name)
+        if not match or int(match.group(1)) > 1 or int(match.group(2)) > 3:
+            faults.append(f"buffer macro {name} is not named by bank and slice")
+            continue
+        bank, slice = int(match.group(1)), int(match.group(2))
+        if (bank, slice) in slots:
+            faults.append(f"bank {bank} slice {slice} has two macros, {slots[bank, slice]} and {name}")
+        slots[bank, slice] = name
+    for bank in (0, 1):
+        for slice in range(4):
+            if (bank, slice) not in slots:
+                faults.append(f"bank {bank} slice {slice} has no macro")
+                continue
+            name = slots[bank, slice]
+            orient = FLIPPED_ORIENT[COLUMN_ORIENT[bank]] if slice in flipped else COLUMN_ORIENT[bank]
+            if macros[name]["orient"] != orient:
+                faults.append(f"bank {bank} slice {slice} is {macros[name]['orient']}, not {orient}")
+            x0, y0, x1, y1 = boxes[name]
+            if abs(x0 - column_x[bank]) > EPSILON:
+                faults.append(f"bank {bank} slice {slice} is at x {x0:g}, not {column_x[bank]:g} (CORE_MARGIN and "
+                              f"OUTER_BAND from the {('west', 'east')[bank]} edge)")
+            step = (y1 - ROW_OFFSET) / ROW_GRID
+            if abs(step - round(step)) * ROW_GRID > EPSILON:
+                faults.append(f"bank {bank} slice {slice} has its top edge at {y1:g}, not {ROW_OFFSET} um above a "
+                              f"multiple of {ROW_GRID} um")
+
+    # channels between the rows
+    row_spans = {}
+    for bank in (0, 1):
+        names = [slots.get((bank, slice)) for slice in range(4)]
+        if None in names:
+            continue
+        row_spans[bank] = [(boxes[name][1], boxes[name][3]) for name in names]
+        edges = [margin] + [edge for span in row_spans[bank] for edge in span] + [die_height - margin]
+        spans = [high - low for low, high in zip(edges[::2], edges[1::2])]
+        print(f"macros: bank {bank} at x {column_x[bank]:g}, spans {', '.join(f'{span:.2f}' for span in spans)} um")
+        nominal = [float(value) for value in settings[f"BANK{bank}_CHANNELS"].split()]
+        labels = ["south band"] + [f"channel above slice {slice}" for slice in range(3)]
+        for label, span, wanted in zip(labels, spans, nominal):
+            if abs(span - wanted) > ROW_GRID / 2 + EPSILON:
+                faults.append(f"bank {bank} {label} is {span:.2f} um, not {wanted:g} um within half a row step")
+        if spans[-1] < 0:
+            faults.append(f"bank {bank} runs {-spans[-1]:.2f} um past the core")
+
+    # descriptor
+    descriptor = [name for name, macro in macros.items() if macro["master"] == DESCRIPTOR]
+    if len(descriptor) != 1:
+        faults.append(f"{len(descriptor)} descriptor macros, not one")
+    place_x, place_y, place_orient = settings["DESCRIPTOR_PLACE"].split()
+    for name in descriptor:
+        orient = DEF_ORIENT[place_orient]
+        if macros[name]["orient"] != orient:
+            faults.append(f"descriptor macro {name} is {macros[name]['orient']}, not {orient} ({place_orient})")
+        x, y = macros[name]["place"]
+        if abs(x - float(place_x)) > EPSILON or abs(y - float(place_y)) > EPSILON:
+            faults.append(f"descriptor macro {name} is at ({x:g}, {y:g}), not ({place_x}, {place_y})")
+        if boxes[name][0] < spine_west or boxes[name][2] > spine_east:
+            faults.append(f"descriptor macro {name} is not inside the spine")
+
     # keep-outs
     if len(macros) != 9:
         faults.append(f"{len(macros)} macros, not nine")
-    boxes = {name: box_of(macro, sizes) for name, macro in macros.items()}
     for name, macro in macros.items():
         if not macro["halo"] or min(macro["halo"]) < halo:
             faults.append(f"macro {name} has no halo of {halo:g} um")
+    intruders = []
     for name, component in components.items():
         if name in macros or not component["place"] or component["master"] not in sizes:
             continue
         x0, y0, x1, y1 = box_of(component, sizes)
         for macro, (mx0, my0, mx1, my1) in boxes.items():
             if x0 < mx1 + halo and x1 > mx0 - halo and y0 < my1 + halo and y1 > my0 - halo:
-                faults.append(f"cell {name} lies in the keep-out of {macro}")
+                intruders.append(f"cell {name} lies in the keep-out of {macro}")
+    faults.extend(intruders[:5])
+    if len(intruders) > 5:
+        faults.append(f"{len(intruders) - 5} more cells lie in keep-outs")
 
-    # macro orientation and the east strip
-    descriptor = [name for name, macro in macros.items() if macro["master"] == DESCRIPTOR]
-    buffer_east = max((boxes[name][2] for name, macro in macros.items() if macro["master"] == BUFFER), default=0.0)
-    for name in descriptor:
-        if macros[name]["orient"] != "W":
-            faults.append(f"descriptor macro {name} is {macros[name]['orient']}, not R90")
-        if boxes[name][0] < buffer_east:
-            faults.append(f"descriptor macro {name} is not east of the buffer")
+    # placement blockages over the bands, the row channels and the gaps beside the descriptor
+    hard = settings.get("CHANNEL_BLOCKAGES_HARD", "0") == "1"
+    openings = [tuple(float(v) for v in box.split()) for box in re.findall(r"\{([^}]*)\}", settings.get("CELL_OPENINGS", ""))]
+    wanted = []
+    for bank, spans in row_spans.items():
+        x0, x1 = (core[0], spine_west) if bank == 0 else (spine_east, core[2])
+        edges = [core[1]] + [edge for span in spans for edge in span] + [core[3]]
+        labels = ["south band"] + [f"channel above slice {slice}" for slice in range(3)] + ["north band"]
+        for label, low, high in zip(labels, edges[::2], edges[1::2]):
+            if high > low:
+                wanted.append((f"bank {bank} {label}", (x0, low, x1, high), not hard))
+    if settings.get("DESCRIPTOR_GAP_BLOCKAGE", "0") == "1" and len(descriptor) == 1:
+        dx0, _, dx1, dy1 = boxes[descriptor[0]]
+        wanted.append(("west gap beside the descriptor", (spine_west, core[1], dx0, dy1 + halo), True))
+        wanted.append(("east gap beside the descriptor", (dx1, core[1], spine_east, dy1 + halo), True))
+    for label, frame, soft in wanted:
+        cover = [clip(blockage["box"], frame) for blockage in blockages]
+        open_area = union_area([box for box in (clip(opening, frame) for opening in openings) if box])
+        missing = (frame[2] - frame[0]) * (frame[3] - frame[1]) - open_area - union_area([box for box in cover if box])
+        if missing > 1.0:
+            faults.append(f"{label} has {missing:.0f} um2 without a placement blockage")
+        kinds = {blockage["soft"] for blockage, box in zip(blockages, cover) if box}
+        if soft and False in kinds:
+            faults.append(f"{label} has a hard placement blockage, not a soft one")
+        if not soft and True in kinds:
+            faults.append(f"{label} has a soft placement blockage, not a hard one (CHANNEL_BLOCKAGES_HARD)")
 
     # pin sides
-    width, height = die[2] - die[0], die[3] - die[1]
-    for name, pin in pins.items():
+    def span_above(slice):
+        spans = row_spans[1]
+        return (spans[slice][1], spans[slice + 1][0] if slice < 3 else die_height - margin)
+
+    def span_below(slice):
+        spans = row_spans[1]
+        return (spans[slice - 1][1] if slice > 0 else core[1], spans[slice][0])
+
+    egress = int(settings.get("EGRESS_SLICE", "0"))
+    sides = {}
+    if settings["TX_PINS"] not in ("channels", "gap"):
+        faults.append(f"TX_PINS {settings['TX_PINS']} has no rule in this check")
+    for name, pin in sorted(pins.items()):
         if pin["use"] != "SIGNAL":
             continue
         if not pin["place"]:
             faults.append(f"pin {name} is not placed")
             continue
         x, y = pin["place"]
-        edge = min((x - die[0], "west"), (die[2] - x, "east"), (y - die[1], "south"), (die[3] - y, "north"))[1]
+        distance, edge = min((x - die[0], "west"), (die[2] - x, "east"), (y - die[1], "south"), (die[3] - y, "north"))
+        bit = re.search(r"\[(\d+)\]$", name)
         if name.startswith("rx_"):
-            wanted = edge == "north" and x < width / 2
+            rule = ("north", x, spine_west, spine_east, "over the spine")
+        elif name.startswith("tx_") and 1 not in row_spans:
+            rule = ("east", y, die[1], die[3], "")
         elif name.startswith("tx_"):
-            wanted = edge == "east"
+            data = {"tx_tdata": 32, "tx_tkeep": 4}.get(name.split("[")[0])
+            if settings["TX_PINS"] == "channels" and data and bit:
+                slice = int(bit.group(1)) // data
+                span = span_below(slice) if slice in flipped else span_above(slice)
+                rule = ("east", y, *span, f"{'below' if slice in flipped else 'above'} bank 1 slice {slice}")
+            else:
+                rule = ("east", y, *span_above(egress), f"above bank 1 slice {egress}")
         elif name.startswith(("reg_", "sym_")):
-            wanted = edge == "south" and x > width / 2
+            rule = ("south", x, spine_west - SPINE_REACH, spine_east + SPINE_REACH, "near the spine")
         elif name.startswith(("scan_in", "scan_out")):
-            wanted = edge == "west" and y < CORNER_UM
+            rule = ("south", x, *SCAN_SPAN, "")
         elif name.startswith(("clk_", "rst_", "test_", "scan_en")):
-            wanted = x < CORNER_UM and y < CORNER_UM
+            rule = ("south", x, *CONTROL_SPAN, "")
         else:
-            wanted = True
-        if not wanted:
-            faults.append(f"pin {name} is on the {edge} edge at ({x:.1f}, {y:.1f})")
+            faults.append(f"pin {name} has no side in the floorplan")
+            continue
+        side, position, low, high, note = rule
+        pin_layer = settings["PIN_LAYER_HORIZONTAL" if side in ("east", "west") else "PIN_LAYER_VERTICAL"]
+        if pin["layers"] != {pin_layer}:
+            faults.append(f"pin {name} on the {side} edge is on {', '.join(sorted(pin['layers']))}, not {pin_layer}")
+        sides[side] = sides.get(side, 0) + 1
+        if edge != side or distance > EDGE_REACH or not low <= position <= high:
+            axis = "y" if side in ("east", "west") else "x"
+            faults.append(f"pin {name} at ({x:.1f}, {y:.1f}) on the {edge} edge belongs on the {side} edge at {axis} "
+                          f"{low:.1f} to {high:.1f} um" + (f" ({note})" if note else ""))
+
+    print("pins: " + ", ".join(f"{sides.get(side, 0)} {side}" for side in ("north", "east", "south", "west")))
+    for side in ("north", "east", "south"):
+        if not sides.get(side):
+            faults.append(f"no signal pin on the {side} edge")
 
     # routing layers
     low, high = LAYERS.index(settings["MIN_ROUTING_LAYER"]), LAYERS.index(settings["MAX_ROUTING_LAYER"])
     if (settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]) != ("met1", "met4"):
         faults.append(f"signals route on {settings['MIN_ROUTING_LAYER']} to {settings['MAX_ROUTING_LAYER']}, not met1 to met4")
+    if settings["SUPPLY_PIN_LAYER"] != "met5":
+        faults.append(f"supply pins are on {settings['SUPPLY_PIN_LAYER']}, not met5")
     for name, pin in pins.items():
-        if pin["use"] == "SIGNAL" and pin["layer"] and not low <= LAYERS.index(pin["layer"]) <= high:
-            faults.append(f"signal pin {name} is on {pin['layer']}")
-        if pin["use"] in ("POWER", "GROUND") and pin["layer"] != settings["SUPPLY_PIN_LAYER"]:
-            faults.append(f"supply pin {name} is on {pin['layer']}, not {settings['SUPPLY_PIN_LAYER']}")
+        if pin["use"] == "SIGNAL":
+            for layer in sorted(pin["layers"]):
+                if layer not in LAYERS or not low <= LAYERS.index(layer) <= high:
+                    faults.append(f"signal pin {name} is on {layer}")
+        elif pin["use"] in ("POWER", "GROUND") and pin["layers"] != {settings["SUPPLY_PIN_LAYER"]}:
+            faults.append(f"supply pin {name} is on {', '.join(sorted(pin['layers']))}, not {settings['SUPPLY_PIN_LAYER']} alone")
+    for use in ("POWER", "GROUND"):
+        if not any(pin["use"] == use for pin in pins.values()):
+            faults.append(f"no {use.lower()} pin")
     for layer in wired:
         if layer in LAYERS and LAYERS.index(layer) > high:
             faults.append(f"signal wiring on {layer}")
