@@ -35,12 +35,12 @@ export CELL_OPENINGS = {1663 880 1833 1000}
 else
 export DIE_WIDTH = 1872
 export DIE_HEIGHT = 1848
-export BANK0_CHANNELS = 24 32 38 38
+export BANK0_CHANNELS = 31 32 38 38
 export BANK1_CHANNELS = 36 32 38 38
 export FLIPPED_SLICES = 0
-export DESCRIPTOR_PLACE = 737.25 10 R270
+export DESCRIPTOR_PLACE = 733.25 10 R270
 export RX_PINS = spine
-export REG_PINS = gaps
+export REG_PINS = swapped
 export TX_PINS = channels
 export EGRESS_SLICE = 0
 export CELL_OPENINGS =
@@ -59,7 +59,7 @@ export UTILIZATION_FLOOR = 40
 # power grid: met4 stripes over the cells and met5 straps over the block, sized from the IR budget
 export POWER_STRIPE_WIDTH = 1.6
 export POWER_STRIPE_PITCH = 108.56
-export POWER_STRAP_WIDTH = 1.6
+export POWER_STRAP_WIDTH = 5.0
 export POWER_STRAP_PITCH = 27.2
 
 # pins and routing
@@ -74,9 +74,10 @@ export SUPPLY_PIN_LAYER = met5
 export SCAN_CHAINS = 8
 export SCAN_ENABLE = scan_en
 export SCAN_LOCKUP_CELL = sky130_fd_sc_hd__dlxtn_1
-# In shift the clk_eth tree arrives about 1.7 ns before the core tree, which sets the mean arrival that
-# the port skew limit of 1.2 ns on scan_in and scan_out counts from. Its flops therefore lie inside chains.
-export SCAN_EARLY_TREES = u_occ_eth.u_mode_mux.u_mux
+# In shift the clk_eth and clk_reg trees arrive 0.8 to 1.4 ns before the core tree, which sets the mean
+# arrival that the port skew limit of 1.2 ns on scan_in and scan_out counts from. Their flops therefore
+# lie inside chains.
+export SCAN_EARLY_TREES = u_occ_eth.u_mode_mux.u_mux u_reg_clock_mux.u_mux.u_mux
 
 # placement
 export PLACE_DENSITY = 0.60
@@ -88,7 +89,7 @@ export CLOCK_PORTS = clk_core clk_eth
 export CLOCK_PORT_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_MAX_SKEW = 0.3
-export CLOCK_MAX_SLEW = 0.25
+export CLOCK_MAX_SLEW = 0.19
 export CLOCK_TRUNKS = clk_core u_occ_core.u_mode_mux.u_mux 0 800 2 clk_eth u_occ_eth.u_mode_mux.u_mux 8 800 1 \
   clk_reg u_reg_clock_mux.u_mux.u_mux 16 150 1
 export CLOCK_TREE_CELLS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
@@ -104,8 +105,11 @@ export ROUTE_ADJUST_MET2 = 0.25
 export ROUTE_ADJUST_MET3 = 0.10
 export ROUTE_ADJUST_MET4 = 0.10
 export ANTENNA_MARGIN = 30
+export ELECTRICAL_MARGIN = 15
 export ROUTE_ITERATIONS = 64
-export ROUTE_ALLOW_CONGESTION = 0
+# Global routing holds back a share of each layer and reports about 3,000 tracks of overflow around the
+# descriptor macro, which detailed routing then clears with no violation, so the overflow is let through.
+export ROUTE_ALLOW_CONGESTION = 1
 
 # fill
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8

@@ -72,6 +72,10 @@ switch $::env(REG_PINS) {
     set_io_pin_constraint -region bottom:[expr {$spine_west - 50}]-[expr {$spine_west + 30}] -pin_names [port_names reg_*]
     set_io_pin_constraint -region bottom:[expr {$spine_east - 30}]-[expr {$spine_east + 30}] -pin_names [port_names sym_*]
   }
+  swapped {
+    set_io_pin_constraint -region bottom:[expr {$spine_east - 30}]-[expr {$spine_east + 50}] -pin_names [port_names reg_*]
+    set_io_pin_constraint -region bottom:[expr {$spine_west - 30}]-[expr {$spine_west + 30}] -pin_names [port_names sym_*]
+  }
   east {
     set_io_pin_constraint -region bottom:[expr {$spine_east - 30}]-[expr {$spine_east + 60}] -pin_names [port_names reg_* sym_*]
   }

@@ -20,7 +20,7 @@ switch $::env(ROUTE_STEP) {
     estimate_parasitics -global_routing
   }
   global {
-    # floorplans are compared at this stage with the congestion left in, and only then
+    # overflow is let through where the settings say so, and detailed routing judges it
     set allow [expr {$::env(ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
     route_globally {*}$allow -congestion_report_file $reports/${stage}_congestion.rpt
 
@@ -35,8 +35,17 @@ switch $::env(ROUTE_STEP) {
 
     # long nets into high gates get diodes before the wires are drawn
     repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+
+    # The diodes load the nets that they protect, and some SRAM outputs and port buffers then went over
+    # their capacitance limit at sign-off, so the drivers are repaired once more with a margin.
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+    detailed_placement
+    global_route -end_incremental {*}$allow -congestion_report_file $reports/${stage}_congestion_antenna.rpt
     check_placement -verbose
     estimate_parasitics -global_routing
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
   }
   detail {
     detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \

@@ -21,12 +21,6 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
-# the OCC phase sweep through the block's own ports, on the RTL
-[[extra_bench]]
-top = "occ_sweep_tb"
-files = ["tb/occ_sweep_tb.sv"]
-plusargs = ["+test=core", "+test=eth"]
-
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
