@@ -92,21 +92,35 @@ proc free_point {x y dx dy} {
   return [list $x $y]
 }
 
-# buffers every step um along a path of points, the first at its start
+# Buffers at even spacing of at most step um along a path of points, the first at its start and the last
+# at its end. The spacing runs over the whole path, so a corner adds no stage.
 proc path_places {points step} {
-  set places [list [lindex $points 0]]
+  set lengths {}
+  set total 0.0
   for {set index 1} {$index < [llength $points]} {incr index} {
     lassign [lindex $points [expr {$index - 1}]] xa ya
     lassign [lindex $points $index] xb yb
     set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
-    if {$length < 1} {
-      continue
+    lappend lengths $length
+    set total [expr {$total + $length}]
+  }
+  set pieces [expr {max(1, int(ceil($total / $step)))}]
+  set places {}
+  for {set piece 0} {$piece <= $pieces} {incr piece} {
+    set distance [expr {$total * $piece / $pieces}]
+    set index 0
+    foreach length $lengths {
+      if {$distance <= $length || $index == [llength $lengths] - 1} {
+        break
+      }
+      set distance [expr {$distance - $length}]
+      incr index
     }
-    set pieces [expr {max(1, int(ceil($length / $step)))}]
-    for {set piece 1} {$piece <= $pieces} {incr piece} {
-      lappend places [free_point [expr {$xa + ($xb - $xa) * $piece / $pieces}] [expr {$ya + ($yb - $ya) * $piece / $pieces}] \
-        [expr {$xb - $xa}] [expr {$yb - $ya}]]
-    }
+    lassign [lindex $points $index] xa ya
+    lassign [lindex $points [expr {$index + 1}]] xb yb
+    set fraction [expr {[lindex $lengths $index] > 0 ? min(1.0, $distance / [lindex $lengths $index]) : 0.0}]
+    lappend places [free_point [expr {$xa + ($xb - $xa) * $fraction}] [expr {$ya + ($yb - $ya) * $fraction}] \
+      [expr {$xb - $xa}] [expr {$yb - $ya}]]
   }
   return $places
 }
@@ -300,9 +314,9 @@ puts "clock: [llength $tree_nets] nets get trees"
 # trees behind the gates first, so that the trees above them see their insertion delay
 estimate_parasitics -placement
 set gated_nets [lrange $tree_nets [llength $tap_nets] end]
-clock_tree_synthesis -clk_nets $gated_nets -max_skew $::env(CLOCK_MAX_SKEW) \
+clock_tree_synthesis -clk_nets $gated_nets -max_skew $::env(CLOCK_MAX_SKEW) {*}$::env(CLOCK_TREE_ARGS) \
   -buf_list $::env(CLOCK_TREE_CELLS) -max_slew $::env(CLOCK_MAX_SLEW) -apply_ndr none
-clock_tree_synthesis -clk_nets $tap_nets -max_skew $::env(CLOCK_MAX_SKEW) \
+clock_tree_synthesis -clk_nets $tap_nets -max_skew $::env(CLOCK_MAX_SKEW) {*}$::env(CLOCK_TREE_ARGS) \
   -buf_list $::env(CLOCK_TREE_CELLS) -root_buf $trunk_cell -max_slew $::env(CLOCK_MAX_SLEW) -apply_ndr none
 
 # Each clock port drives one buffer, which feeds the OCC's mux, pulse gate and control registers, so

@@ -82,17 +82,19 @@ export SCAN_EARLY_TREES = u_occ_eth.u_mode_mux.u_mux u_reg_clock_mux.u_mux.u_mux
 # placement
 export PLACE_DENSITY = 0.60
 
-# clock trees: each entry gives the clock, the root behind its OCC, the lane offset in um, the trunk
-# buffer step in um and the number of taps. The core trunk forks in the middle of the spine into two legs.
+# clock trees: each entry gives the clock, the root behind its OCC, the lane offset in um, the longest
+# trunk step in um and the number of taps. The core trunk forks in the middle of the spine into two legs.
 export CLOCK_CORNER = 60 6
 export CLOCK_PORTS = clk_core clk_eth
 export CLOCK_PORT_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_MAX_SKEW = 0.3
 export CLOCK_MAX_SLEW = 0.19
-export CLOCK_TRUNKS = clk_core u_occ_core.u_mode_mux.u_mux 0 800 2 clk_eth u_occ_eth.u_mode_mux.u_mux 8 800 1 \
+export CLOCK_TRUNKS = clk_core u_occ_core.u_mode_mux.u_mux 0 1000 2 clk_eth u_occ_eth.u_mode_mux.u_mux 8 1000 1 \
   clk_reg u_reg_clock_mux.u_mux.u_mux 16 150 1
 export CLOCK_TREE_CELLS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+# leaf clusters of up to 32 sinks within 120 um: 0.2 ns less skew for 0.13 ns more insertion
+export CLOCK_TREE_ARGS = -sink_clustering_size 32 -sink_clustering_max_diameter 120
 export CLOCK_TAP_GATE_SINKS = 0
 export CLOCK_GATE_SPLIT_SINKS = 32
 export CLOCK_GATE_SPAN = 300
