@@ -162,3 +162,123 @@ top-level testbench) or the flow run that covers it.
      - serious
      - The writer adds a filler line to every cut frame, counted in its length.
      - resets (cut after the reader caught up)
+
+Review of the floorplan revision
+--------------------------------
+
+After the first full pass the floorplan was redesigned with the logic spine
+between the bank columns and the die area limited to 3.46 mm2. The plan's own
+review of that revision gave the cases P1 to P4. A reviewer who had no part in
+the revision then read only the requirements, the Floorplan and Power grid
+sections of the specification and the macro views, and worked the geometry and
+the budgets through; its findings are F1 to F10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - Bank 1's column fills the core height before the egress; 152 tx pins
+       and their registers in a shared 40 um row channel put the column 26 to
+       130 um over the core.
+     - serious
+     - An egress gap of 110 um in bank 1's column was built and lost the
+       comparison (6,728 tracks of overflow); the egress leaves through bank
+       1's spans instead, each sized from its net count (31.96 and 38.86 um).
+     - run record Floorplan: the logic spine; check-floorplan in CI
+   * - P2
+     - The descriptor macro does not fit the spine upright, and turned it
+       leaves little room for the nets that pass it.
+     - serious
+     - Turned R270 at the south end of the spine by coordinates, where only
+       the register port, the symbol time, the south-west corner's nets and
+       its own pins pass it.
+     - run record Floorplan: the logic spine (global route with the tree,
+       detailed route with no violation)
+   * - P3
+     - With core taps at both ends of the spine the trunk paths differ by
+       0.67 to 0.79 ns, against a 0.7 ns skew limit.
+     - serious
+     - The core trunk runs to the middle of its sinks and forks into two legs
+       of equal length; the spread of the tap arrivals is a segment of the
+       clock report.
+     - make check-clock-report (tap spread, func and capture, slow corner)
+   * - P4
+     - The trunk to the far taps is 2.35 to 2.7 mm, 0.99 to 1.22 ns, so the
+       insertion estimate is 3.19 to 3.75 ns with OCV against 3.8 ns.
+     - medium
+     - Insertion budget per segment in the specification, and each segment
+       measured with and without the late derate. The trees miss the budget
+       (Clock structure in the specification, signoff/pending).
+     - make check-clock-report (segment shares, derated insertion)
+   * - F1
+     - The turned descriptor's supply bars run parallel to the met5 straps,
+       so one 1.6 um strap of each net feeds it: 1.39 mA over 737 um of strap
+       gives 18 to 20 mV, over the block's 18 mV share.
+     - serious
+     - The met5 straps are 5 um wide, which brings that drop to about 6 mV.
+     - sign-off ir; the figure in the README
+   * - F2
+     - The west gap beside the descriptor carries the register port, the
+       south-west corner's nets and the descriptor's write pins, about 145
+       nets against about 143 tracks.
+     - medium
+     - The register pins moved under the east gap and the symbol time under
+       the west gap, and the descriptor 4 um west, so the gaps carry about 80
+       and 110 nets in 40.15 and 48.15 um.
+     - global route congestion (run record); check-floorplan (pin spans)
+   * - F3
+     - The utilization figure could not be reproduced from the stated areas,
+       and the placer sees a smaller area than the rule's.
+     - medium
+     - The rule is stated with its keep-outs clipped to the core and counted
+       once, and the density over the area open to cells is given beside it.
+     - check-floorplan (prints the figure)
+   * - F4
+     - The current density of the spine was taken over its whole area,
+       although the descriptor takes about 500 um of its height.
+     - medium
+     - The grid derivation uses the area open to cells (64 mA/mm2).
+     - sign-off ir
+   * - F5
+     - The spine width was given as 497.8 um.
+     - minor
+     - Corrected to 485.8 um between the columns, which stand 5 um inside the
+       core on both sides (the finding's 495.8 um left those bands out).
+     - check-floorplan (column places)
+   * - F6
+     - Several descriptor pins face other sides than stated after R270
+       (clk0, addr0[0] and addr1[4:7] face west, addr1[0] east), and the port
+       1 address nets of the buffer macros were not in the span counts.
+     - minor
+     - The pin sides are listed after orientation and those nets counted.
+     - detailed route with no violation
+   * - F7
+     - Bank 0's south band of 20.9 um carries 32 read nets and the 26 clock,
+       reset, test and scan nets from the south-west corner.
+     - minor
+     - Bank 0 stands one row step higher, with a 27.8 um south band.
+     - check-floorplan (channel heights); global route congestion
+   * - F8
+     - The met1 rail drop was computed for one row, while each rail serves
+       two rows.
+     - minor
+     - Coefficient corrected to 7.9 mV x p^2; the stripe pitch stands.
+     - sign-off ir
+   * - F9
+     - A row step of 6.9 um does not keep the macros' met3 pins on the met3
+       track grid.
+     - minor
+     - Kept: detailed routing reached every macro pin with no violation on
+       this layout.
+     - sign-off routing and drc
+   * - F10
+     - The tx pin counts of the spans added up to 153.
+     - minor
+     - Corrected to 36 in the south band of bank 1.
+     - check-floorplan (tx pins by span)

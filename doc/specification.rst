@@ -123,9 +123,29 @@ shift or in functional mode.
 The counter is loaded on the third fast edge after scan_en falls (two edges of
 synchronizer and one of edge detection), so the first pulse rises 3 to 4 fast
 periods after the fall and the second one period later. Both have ended within
-5.5 fast periods (70.4 ns on clk_eth). The tester changes scan_en only while
-clk_scan is low, and waits at least 200 ns from the fall of scan_en to the next
-rising edge of clk_scan.
+5.5 fast periods at the OCC output (70.4 ns on clk_eth). At the register clock
+pins the clock tree adds its insertion: the first pulse rises 3.3 to 5.2 fast
+periods after scan_en falls at the port, and the second ends within 84 ns at the
+slow corner.
+
+At every register clock pin each capture pulse is high, and the low phase
+between the two pulses is low, for at least 40% of the fast clock's period
+(4.88 ns on clk_core, 5.12 ns on clk_eth). A whole pulse is the source's half
+period, changed only by the difference between the rise and fall delays of the
+port buffer, the OCC's gate and muxes and the tree, which the layout shows up to
+about 0.5 ns; a pulse cut by a gate or mux switching inside a phase falls below
+the limit. The sinks' own minimum pulse widths are far below it (1.64 ns for any
+cell of the library and 0.98 ns for the SRAM macros at the slow corner).
+
+The tester sets test_occ_sel while scan_en is 1 and holds it through the
+capture, so each capture clocks one fast domain and the other receives no edge;
+the two fast domains capture in separate windows. The tester changes scan_en
+only while clk_scan is low, and waits at least 200 ns from the fall of scan_en
+to the next rising edge of clk_scan, more than twice the 84 ns that the second
+pulse needs. test_mode is raised before the first shift and held through the
+test; raising it at an arbitrary phase of a running fast clock can clip one
+pulse, so the tester raises it with the fast clocks stopped or before the
+resets are released.
 
 Resets
 ~~~~~~
@@ -503,80 +523,245 @@ over a backlogged window of at least 10,000 cycles.
 Floorplan
 ---------
 
-The outline is 1,990 x 2,085 um (aspect 1.05) with a 5 um core margin. The
-eight buffer macros stand in two columns, bank 0 to the west and bank 1 to the
-east, and four rows, one for each 32-bit slice from the south. The descriptor
-macro is turned R90 in the east strip beside the top buffer row, with its read
-data pins facing bank 1. Every macro has a 10 um halo.
+The outline is 1,872 x 1,848 um (3.459 mm2, aspect 1.01) with a 5 um core
+margin, drawn by coordinates. The eight buffer macros stand in two columns of
+four rows, one row for each 32-bit slice from the south, with the logic spine
+between the columns. Bank 0 stands in the west column mirrored (MY) and bank 1
+in the east column upright (R0), so that the port 0 edge of every macro (addr0,
+clk0, csb0 and web0 on met3) and the near ends of its data rows face the spine.
+The first row of each column is flipped (bank 0 slice 0 R180, bank 1 slice 0
+MX): its write data (din0, wmask0) then face the channel above it and its read
+data (dout1) the band below it. Each column stands 5 um from the die edge, where
+the port 1 address pins of a bank run along the edge to its four slices. Every
+macro has a 10 um halo.
 
 .. list-table::
    :header-rows: 1
 
-   * - Channel
-     - Width
-     - Carries
-   * - west of bank 0
-     - 45 um
-     - clk_eth trunk, scan pins, write bus of bank 0
-   * - between the columns
-     - 60 um
-     - write bus down to both banks
-   * - between the rows
-     - 75 um
-     - the row's read data east, about 195 macro-pin nets
-   * - beside the descriptor
-     - 70 um
-     - descriptor read data and address
+   * - Span (south to north)
+     - Bank 0
+     - Bank 1
+     - Nets of one column (macro pins, tx pins)
+   * - south band
+     - 20.9 um
+     - 34.7 um
+     - 32 read data of slice 0; in bank 1 also the 37 tx pins of slice 0
+   * - channel above slice 0
+     - 31.9 um
+     - 31.9 um
+     - 76 write data of slices 0 and 1; in bank 1 also the 8 handshake pins
+   * - channel above slice 1
+     - 38.9 um
+     - 38.9 um
+     - 70 (read data of slice 1, write data of slice 2); in bank 1 also 36 tx pins
+   * - channel above slice 2
+     - 38.9 um
+     - 38.9 um
+     - 70; in bank 1 also 36 tx pins
    * - north band
-     - about 150 um
-     - input FIFO and parser under the line pins
+     - 41.3 um
+     - 27.5 um
+     - 32 read data of slice 3; in bank 1 also 36 tx pins
 
-The row channel follows from its pins: about 195 nets of two macros cross each
-inner row channel, and global routing of 45 um channels overflowed by 20,192
-tracks, while 75 um channels with soft blockages routed with 55. The east strip
-below the descriptor holds the scheduler, the egress under the tx pins and the
-register file under the south pins. The SRAM rows sit with their top edges
-0.8 um above a multiple of 6.9 um, so that their pins meet free tracks.
+A channel's height follows from its net count. After the router's reservations
+(45% of met1, 10% of met3) a micron of channel height holds about 2.9
+horizontal tracks, so 76 nets need 26 um and 106 need 37 um. The rows are
+placed with their top edges 0.8 um above a multiple of 6.9 um, so that their
+pins meet free tracks, which rounds each channel up to 25.06, 31.96 or 38.86 um.
+The egress (152 tx pins) crosses bank 1 through its channels and bands: each
+slice's data and byte enables leave through the span that takes the read data
+of its row, one pin on every met3 track, and the egress registers stand at the
+east side of the spine beside that span. The port 1 address and clock nets
+of each bank (9 to 11) also cross its column in these spans. Bank 1 sets the
+height: its four rows,
+the spans above and the core margins need 1,848 um. The width is what the die
+area goal leaves: 3.46 mm2 over 1,848 um allows 1,872 um, so the spine between
+the columns is 485.8 um.
+
+The descriptor macro (479.8 x 397.5 um upright) does not fit the spine upright,
+so it is turned R270 and stands at the south end of the spine, 10 um above the
+core edge, with 40.15 um to the west and 48.15 um to the east. After the turn
+its port 0 address, csb0 and web0 face north into the spine; din0, wmask0, clk0,
+addr0[0] and addr1[7:4] face the west gap; dout1, clk1 and addr1[0] the east
+gap; and addr1[3:1] and csb1 the 10 um band below it. The west gap then carries
+about 80 nets (the descriptor's write side, the symbol time and the clock,
+reset, test and scan nets from the south-west corner) and the east gap about
+110 (the register port and the descriptor's read side), against about 116 and
+139 tracks. At the south end only the register port, the symbol
+time, the descriptor's own pins and the clock, reset and scan nets from the
+south-west corner pass it; at the north end the 146 line inputs would, and in
+the middle about 250 nets between the two halves of the spine. The gaps beside
+it and the row channels carry soft placement blockages, so the placer keeps
+cells out of them.
+
+The spine holds, from the north: the input FIFO under the line pins, the parser
+and writer, the match table, the register file, the scheduler and the egress,
+with the writer's hold registers and the egress registers beside the rows that
+they serve. The register front end stands beside the register pins. Pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Place
+   * - rx_*
+     - north
+     - over the spine
+   * - tx_*
+     - east
+     - slice 0 in the south band, slices 1 to 3 in the spans above rows 1 to 3
+   * - reg_*
+     - south
+     - below the east gap beside the descriptor
+   * - sym_*
+     - south
+     - below the west gap
+   * - clocks, resets, test_mode, test_occ_sel, scan_en
+     - south
+     - x 20 to 180 um (south-west corner)
+   * - scan_in, scan_out
+     - south
+     - x 200 to 400 um
 
 Utilization, by the project's rule (standard-cell area without fill, decap or
-taps over the core left by the macros and their halos), is 23.5% at placement
-and 27.3% routed, against the 45% start target. The nine macros with halos
-cover 2.66 mm2, and 21,754 cells after synthesis place as 0.34 mm2, so 45%
-would need a core of 3.41 mm2, smaller than the first plan of 1,890 x 1,910 um
-whose channels did not route. The design is below the planned size: 24,459
-placed cells before the clock tree against the estimate of 36,000, with
-TABLE_DEPTH at its largest accepted value of 48.
+taps over the core left by the macros and their halos), is 43.6% at placement:
+0.338 mm2 of cells over 0.774 mm2. The outline meets the die area goal.
+
+Three arrangements were compared at global routing with the clock tree in (run
+record Floorplan: the logic spine). An egress gap of 110 um in bank 1's column
+made the outline 1,838 x 1,882 um, left a 442 um spine with 22 um beside the
+descriptor and overflowed by 6,728 tracks with -0.82 ns of setup slack. The
+egress through the channels with the descriptor centred at the south end gave
+5,081 tracks. Flipping the first row, which moves the write data of slice 0
+above the descriptor, and keeping cells out of the gaps brought the overflow to
+3,155 tracks at 1,872 x 1,848 um. Global routing holds back part of every layer,
+and detailed routing of that plan ended with no violation, so it was kept.
+Widening the spine by 40 um took the overflow to 1,123 tracks but breaks the die
+area goal.
+
+Power grid
+----------
 
 Signals route on met1 to met4 and met5 carries only power. The grid has met1
-rails, met4 stripes over the standard cells and met5 straps over the whole
-block, joined to each macro's met4 supply pins; on the turned descriptor, whose
-supply bars run parallel to the straps, the strap offsets are chosen so that a
-strap lies on one bar of each net. The block's supply pins are the met5 straps
-at the west and east edges. Static IR drop is held to 3% per rail with each
-macro at 5 mW.
+rails (0.48 um), met4 stripes over the standard cells and met5 straps over the
+whole block, joined to each macro's met4 supply pins. On the turned descriptor,
+whose supply bars run parallel to the straps, the strap offsets are chosen so
+that a strap lies on one bar of each net. The block's supply pins are the met5
+straps at the west and east edges.
+
+Static drop is held to 3% of VDD per rail. The block takes at most a third of
+that (18 mV) and leaves the rest to the chip's straps, bumps and package. The
+grid is sized for the workload's power of 119 mW at 1.8 V (66 mA) measured on
+the first layout, of which the nine macros take 45 mW at 5 mW each and the
+standard cells 74 mW (41 mA). The cells stand in the part of the spine open to
+them, about 0.48 x 1.34 mm, or 64 mA/mm2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Conductor
+     - Sheet resistance
+     - Width, pitch (each net)
+     - Worst drop
+   * - met5 straps, fed at both edges
+     - 0.0285 ohm/sq
+     - 5 um every 27.2 um
+     - 2.2 mV for the spine's 0.83 mA a strap at mid-die; 6.3 mV for the
+       descriptor, whose supply bars meet one strap of each net
+   * - met4 stripes, between straps 27.2 um apart
+     - 0.047 ohm/sq
+     - 1.6 um every 108.56 um
+     - below 0.1 mV
+   * - met1 rails, fed at the stripes
+     - 0.125 ohm/sq
+     - 0.48 um, each rail serving two rows
+     - 0.13 mV at the spine's density, 0.7 mV at five times it
+
+The straps take the drop. Because the turned descriptor draws its 2.8 mA a
+net through the single strap that lies on each of its bars, the straps are 5 um
+wide, which costs no signal track on met5; at 1.6 um that strap alone dropped
+18 to 20 mV. The rails set the stripe pitch: a rail drops 7.9 mV x p^2 (p in
+mm) between stripes at the mean density, so 0.15 mm keeps dense logic at five
+times that density below 1 mV. The stripes stand every 108.56 um, four times
+the first grid's pitch, for about 7 mV in all (0.4%) at the descriptor and less
+elsewhere, against the 18 mV share. That returns three of every four stripe
+pairs to signals, about 70 met4 tracks across the spine. The sign-off figure of
+the grid is in the README.
 
 Clock structure
 ---------------
 
-Both OCCs and the clk_reg test mux are placed at the south-west corner beside
-the clock pins. From each root a trunk of clkbuf_16 cells is placed by script
-along fixed lanes, horizontal legs on met3 and vertical legs on met4: clk_core
-along the south channel and up the middle of the east strip, clk_eth along the
-west channel and the north band, clk_reg along the south channel. The tree
-builder builds below each tap and below every clock gate, with a skew limit of
-0.3 ns and a slew aim of 0.19 ns at the slow corner. The SRAM clock pins are
-leaves of the clk_core register tree.
+Both OCCs and the clk_reg test mux stand at the south-west corner beside the
+clock pins, and each clock pin drives one clkbuf_16 placed at the pin. From each
+OCC a trunk of clkbuf_16 cells runs east along bank 0's south band and up the
+middle of the spine, on a non-default rule of double width and spacing,
+horizontal legs on met3 and vertical legs on met4. The trunk buffers are spaced
+evenly over the whole path, at most 1 mm apart. The clk_core trunk ends in the
+middle of its registers (a clock gate counting for the registers behind it) and
+forks there into a north and a south leg of equal length, each ending in a tap
+at the centre of its half. The clk_eth trunk ends in one tap among the input
+FIFO's write registers at the north end of the spine, and clk_reg in one tap at
+the register front end.
 
-The insertion delay budget is 3.8 ns at the slow corner: about 1.0 ns for the
-port buffer and the OCC's gate and mux, 1.7 to 2.0 ns of trunk, and 0.3 to
-0.55 ns of leaf buffers. The built trees miss it: the latest clk_core registers
-(the writer's hold registers behind their clock gates, which feed all eight
-buffer macros and spread over the whole buffer area) see 7.49 ns in func and
-7.96 ns in capture at the slow corner, clk_eth reaches 5.58 and 6.18 ns, and the
-skew is 0.80 ns on clk_core and 0.66 ns on clk_eth. Each tree stage costs 0.3
-to 0.6 ns at the slow corner, and the trunks need six and seven stages to their
-taps. Timing closes with these
-trees, but the figures fail the targets that the low-PHY and the PCS set.
+A clock gate whose registers spread over more than 300 um of the spine is
+copied once for each 300 um stretch; each copy takes the same clock, enable and
+test enable and stands in the middle of its own registers. The tree builder then
+builds a tree below every gate and below each tap, with leaf clusters of up to
+32 sinks within 120 um, a skew aim of 0.3 ns and a slew aim of 0.19 ns at the
+slow corner, which keeps the clock pins below 150 ps at the typical corner. The
+SRAM clock pins are leaves of the tap trees; the clk1 pins at the outer corners
+of the macros get no branch of their own.
+
+Insertion is the arrival of the rising edge at a register or SRAM clock pin
+behind the OCC, from the clock port, at the slow corner (ss, 100 C, 1.60 V) with
+max RC extraction of the routed layout, judged with a late derate of 5% on
+cells and nets against 3.8 ns in func and capture. Skew is the latest minus the
+earliest arrival without derates, against 0.7 ns on clk_core and 0.5 ns on
+clk_eth. The OCC's control registers on the raw clock count for insertion only.
+The project's clock report (``make check-clock-report``) prints each segment's
+share for the earliest and the latest sink:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Runs from, to
+     - Budget (raw)
+     - Stages at the slow corner
+   * - port and OCC
+     - clock port to the OCC's mode mux output
+     - 0.6 ns func, 1.3 ns capture
+     - board driver, port buffer, mode mux; in capture also the pulse gate and
+       the scan mux
+   * - trunk
+     - OCC output to the tap
+     - 1.0 to 1.25 ns
+     - three trunk buffers and the leg buffer, 0.3 to 0.6 ns each
+   * - tap spread
+     - earliest to latest tap
+     - 0.05 ns
+     - legs of equal length
+   * - tap tree
+     - tap to the last stage
+     - 1.2 ns
+     - three to five levels of clkbuf_8 and clkbuf_16, and clock gates
+   * - leaf
+     - last stage to the clock pin
+     - 0.3 ns
+     - one clkbuf_16 or clock gate
+
+Each stage of the kit costs 0.3 to 0.6 ns at the slow corner whatever its wire,
+so insertion follows the number of stages. With 6,381 clk_core sinks a tree
+needs at least three levels at a fanout of 32, and the 1.9 mm from the corner to
+the middle of the spine two trunk stages, so the fewest stages are about nine in
+func (3.4 to 3.6 ns) and eleven in capture (4.2 ns and more). The budget of
+3.8 ns with the derate therefore cannot be met in capture with an OCC of three
+cells at the south-west corner, and is missed in func by the tree's depth.
+The measured figures and the attempts are in the README and the run record
+Clock trees on the spine. The buffer read path (data half a period after the
+falling edge of the macro clock, typical-only view) is timed with the macro
+clocks as built.
 
 Ports and budgets
 -----------------
@@ -640,9 +825,13 @@ Scan
 Every register but the OCC control registers is a scan flop, in eight chains of
 976 to 978 flops, stitched by location after the first global placement and
 ordered by clock domain, with a lockup latch (sky130_fd_sc_hd__dlxtn_1) where a
-chain passes from one tree to another (four in all). No chain ends on a
-synchronizer's first stage, and every chain ends on a flop with a reset, so
-scan_out is known after reset in functional mode. The functional clock gates take scan_en on their test enable, and scan_en
+chain passes from one tree to another. In shift every tree runs on clk_scan,
+and the clk_eth and clk_reg trees arrive 0.8 to 1.4 ns before the core tree, so
+their flops lie inside the chains and every chain starts and ends on a core
+flop near the mean arrival that the scan port budgets count from. No chain ends
+on a synchronizer's first stage, and every chain ends on a flop with a reset, so
+scan_out is known after reset in functional mode. The functional clock gates
+take scan_en on their test enable, and scan_en
 has its own buffer tree. In shift, scan_en settles long before the first
 clk_scan edge: the tester raises it with clk_scan low and the shift mode times
 it against the 40 ns scan period.
@@ -651,9 +840,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 5338067. Its synthesis gives 21,948 cells
-(7,824 registers), and its routed layout 0.391 mm2 of standard cells in 28,798
-placed cells. The outline is fixed at 1,990 x 2,085 um (core 1,979.84 x
-2,072.64 um, aspect 1.05), the smallest packing of the nine macros whose
-channels route; 45% starting utilization is not reached with this cell area,
-as the Floorplan section derives. A later RTL change needs a reason from a
-report, a review or a failing test, written in its commit.
+(7,824 registers). The redesigned floorplan fixes the outline at 1,872 x
+1,848 um (3.459 mm2, core 1,862 x 1,838 um, aspect 1.01), the die area goal
+of 3.46 mm2 that 45% starting utilization gives; its layout places 0.338 mm2 of
+standard cells at 43.6% by the project's rule. A later RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
