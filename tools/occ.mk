@@ -130,3 +130,21 @@ check-occ-rtl:
 	  done; \
 	done
 	@echo "occ rtl: passed"
+
+# the module bench of the OCC, in the simulator, for the core and the Ethernet clock
+OCC_MODULE_FILES = rtl/cell_sync.sv rtl/cell_clock_gate.sv rtl/cell_clock_mux.sv rtl/occ.sv tb/occ_tb.sv
+
+.PHONY: check-occ-module
+check-occ-module:
+	@mkdir -p $(OCC_DIR)/module
+	@status=0; \
+	for test in core eth; do \
+	  timeout $(OCC_TIMEOUT) poppy sim --threads $(THREADS) --seed 1 --top occ_tb \
+	    $(CELL_MODELS) $(OCC_MODULE_FILES) +test=$$test > $(OCC_DIR)/module/$$test.log 2>&1 || status=1; \
+	  if grep -q '^BENCH PASS$$' $(OCC_DIR)/module/$$test.log && ! grep -q 'BENCH FAIL' $(OCC_DIR)/module/$$test.log; then \
+	    echo "occ module: +test=$$test passed"; \
+	  else \
+	    tail -10 $(OCC_DIR)/module/$$test.log; echo "occ module: +test=$$test failed"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
