@@ -154,7 +154,7 @@ SIGNOFF_OPTIONS ?=
 signoff: $(FINAL).gds
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	for target in checks check-occ-gate check-occ-rtl check-floorplan mutants-answered; do \
+	for target in checks check-occ-gate check-occ-rtl check-occ-module check-floorplan mutants-answered; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make $$target failed"; status=1; }; \
 	done; \
 	exit $$status
