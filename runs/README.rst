@@ -118,3 +118,39 @@ and taps. ``runs/signoff.csv`` holds the figures of the last recorded sign-off.
      - 0
      - 0.391
      - Sign-off from a clean checkout
+   * - spine floorplans compared, egress gap and egress through the channels
+     - global routing with the tree
+     - -0.82 to +0.46
+     - -2.96 to 0
+     - not timed
+     - 1,123 to 6,728
+     - not checked
+     - 0.33 to 0.34
+     - Floorplan: the logic spine
+   * - spine, first sign-off (commit 35f5852)
+     - GDS, sign-off (FAIL: electrical, clocks)
+     - +0.370
+     - 0
+     - +0.120
+     - 3,155
+     - 0
+     - 0.364
+     - Floorplan: the logic spine; review rows F1 to F10
+   * - spine, drivers repaired after the antenna diodes (commit d0865a5)
+     - GDS, sign-off (PASS but record)
+     - +0.793
+     - 0
+     - +0.083
+     - 4,178
+     - 0
+     - 0.375
+     - Clock trees on the spine
+   * - spine, evenly spaced trunks and leaf clusters (commit be65b22)
+     - GDS, sign-off (PASS, recorded) and own checks (clock report fails)
+     - +0.791
+     - 0
+     - +0.109
+     - 3,929
+     - 0
+     - 0.380
+     - Clock trees on the spine; ``signoff.csv``
