@@ -19,12 +19,22 @@ replaced as a whole when a new layout is signed off.
 Outline and pins
 ----------------
 
-The block is a rectangle with a 5 um margin between the die and the core rows.
-Signal pins lie on met2 along the north and south edges and on met3 along the
-east and west edges. They are grouped by interface: the line input, the egress,
-the register port with sym_time, and the clocks, resets and test controls with
-the scan data pins beside them. The outline and the stretch of edge that each
-group takes are given in the section Figures of the routed layout.
+The block is a rectangle with a 5 um core margin. The eight buffer macros
+stand in two columns along the west and east edges, with the logic in a spine
+between them and the descriptor macro at the south end of the spine. Signal
+pins lie on met2 along the north and south edges and on met3 along the east
+edge. The west edge has no signal pin. The pins are grouped by interface:
+
+- the line input on the north edge over the spine,
+- the egress on the east edge, where its nets cross bank 1 in the spans between
+  the macro rows,
+- the register port on the south edge below the gap east of the descriptor
+  macro, and sym_time below the gap west of it,
+- the clocks, resets and test controls at the south-west corner, with the scan
+  data pins east of them.
+
+The outline and the stretch of edge that each group takes are given in the
+section Figures of the routed layout.
 
 Every pin is listed with its edge, layer and position in the document
 Chinaberry-FHI pin map, which ``make pin-map`` generates from the delivered
@@ -40,11 +50,13 @@ Supply
 ------
 
 The block has one supply pair, VDD and VSS, at 1.8 V nominal. Both are pins on
-met5 straps of 1.6 um at a pitch of 27.2 um that run east to west over the
+met5 straps 5 um wide at a pitch of 27.2 um that run east to west over the
 whole block, alternately VDD and VSS, and end at the west and east edges. The
 SoC grid must join every strap at both edges. Below the straps the block has
 its own met4 stripes over the standard cells and met1 rails, and the macros'
-supply pins are joined to the straps.
+supply pins are joined to the straps. The straps are wide because the
+descriptor macro, turned at the south end of the spine, draws its supply
+through the one strap of each net that lies on its supply bars.
 
 Static IR drop is limited to 3% of the supply per rail, which is 54 mV. The
 share taken inside the block is measured from ideal supplies at its edge pins,
@@ -94,9 +106,9 @@ each OCC's control registers run on the raw fast clock and watch scan_en. Every
 clock must run while its domain's reset is asserted.
 
 Each OCC passes its functional clock while test_mode is 0. In test mode it
-passes clk_scan while scan_en is 1, and while scan_en is 0 it passes only the
-two capture pulses described under Test. The clk_reg mux passes clk_scan
-whenever test_mode is 1.
+passes clk_scan while scan_en is 1. While scan_en is 0 it passes the two
+capture pulses described under Test if test_occ_sel selects it, and no edge
+otherwise. The clk_reg mux passes clk_scan whenever test_mode is 1.
 
 Resets
 ------
@@ -208,7 +220,7 @@ Test
 The block has eight scan chains from scan_in[7:0] to scan_out[7:0]. Every
 register is a scan flop except the OCC control registers. The chains are
 stitched by location and ordered by clock domain, clk_core first, then clk_eth,
-then clk_reg, with a lockup latch (sky130_fd_sc_hd__dlxtn_1, named
+then clk_reg, with a lockup latch (sky130_fd_sc_hd__dlxtn, named
 ``scan_lockup_*``) wherever a chain passes from one clock tree to the next. No
 chain ends on the first stage of a synchronizer, and each ends on a flop with a
 reset, so every scan_out is known after reset in functional mode. The
@@ -218,25 +230,32 @@ in the section Figures of the routed layout.
 
 A test runs as follows.
 
-1. With the clocks stopped, set test_mode to 1 and test_occ_sel to the fast
-   domain under test (0 for clk_core, 1 for clk_eth). Both stay fixed until the
-   test ends.
+1. With clk_core and clk_eth stopped, or before the resets are released, set
+   test_mode to 1. It stays at 1 until the test ends. Raising it at an
+   arbitrary phase of a running fast clock can clip a pulse.
 2. Start clk_core and clk_eth, which run freely for the whole test.
 3. Shift with scan_en at 1 on clk_scan. The tester drives scan_in from 1 ns to
    10 ns after the clk_scan edge and samples scan_out 10 ns before the next.
+   While scan_en is 1, set test_occ_sel to the fast domain of the next capture
+   (0 for clk_core, 1 for clk_eth) and hold it through that capture.
 4. With clk_scan low, lower scan_en. The selected OCC gives its domain exactly
-   two whole pulses of its functional clock. The first rises 3 to 4 fast
-   periods after the fall of scan_en, the second one period later, and both
-   have ended within 5.5 fast periods (67.1 ns on clk_core, 70.4 ns on
-   clk_eth). The other fast domain gets no pulse, and the clock then stays low
-   until scan_en rises.
+   two whole pulses of its functional clock. At the OCC output the first rises
+   3 to 4 fast periods after the fall of scan_en, the second one period later,
+   and both have ended within 5.5 fast periods (70.4 ns on clk_eth). At the
+   register clock pins the clock tree adds its insertion, so the first pulse
+   rises 3.3 to 5.2 fast periods after scan_en falls at the port and the second
+   ends within 84 ns at the slow corner. The other fast domain gets no edge, and
+   the clock then stays low until scan_en rises.
 5. Wait at least 200 ns after the fall of scan_en. The next rising edge of
    clk_scan then captures the clk_reg registers.
 6. With clk_scan low, raise scan_en and shift out.
 
-Each fast domain is therefore captured in tests of its own. The 200 ns wait
-covers the synchronizer and edge detection of the OCC and both pulses at the
-slower clk_eth, with margin.
+At every register clock pin each capture pulse is high, and the low phase
+between the two pulses is low, for at least 40% of the fast clock's period
+(4.88 ns on clk_core, 5.12 ns on clk_eth). The sinks' own minimum pulse widths
+are far below that, while a pulse cut by a gate or mux switching inside a
+phase falls below the limit. Each fast domain is captured in windows of its own, and the 200 ns wait is more
+than twice the 84 ns that the second pulse needs.
 
 SRAM views
 ----------
@@ -292,12 +311,13 @@ that folder.
    * - Netlist
      - ``chinaberry_fhi.v``
      - ``make views``
-     - the final netlist with scan, without supply pins and without taps,
-       fill and decaps
+     - the final netlist with scan, without supply pins and without taps and
+       fill
    * - Netlist with supplies
      - ``chinaberry_fhi_supply.v``
      - ``make views``
-     - the same with VDD and VSS on every cell, for LVS and power analysis
+     - every instance of the layout, taps and fill included, with VDD and VSS
+       on every cell, for LVS and power analysis
    * - Parasitics
      - ``chinaberry_fhi_<corner>.spef``
      - ``make views``
@@ -322,18 +342,20 @@ models, or flat from the netlist and SPEF.
 Figures of the routed layout
 ----------------------------
 
-The figures in this section belong to the last routed layout, made from commit
-29040c3 and signed off as recorded in the run records Scan chain ends and
-sign-off of the current RTL and Sign-off from a clean checkout. A new layout
-replaces every figure here. The run column names the run on that layout that
-gives each figure:
+The figures in this section belong to the spine layout, made from commit
+be65b22 and signed off with SIGNOFF PASS in func, shift and capture. A new
+layout replaces every figure here. Every run below was made on that layout,
+and the run column names the one that gives each figure:
 
-- sign-off, the sign-off run of the layout (``make signoff``),
-- clock report, ``make check-clock-report`` on the same layout, without
-  derates,
-- stitching, the scan stitching stage of the same flow run,
-- LEF, the LEF written by ``make views`` from the layout and read by
-  ``make pin-map``.
+- sign-off, the sign-off of commit be65b22 (``make signoff``),
+- clock report, ``make check-clock-report`` on the final layout,
+- floorplan check, ``make check-floorplan`` on the placed layout of the same
+  flow run,
+- scan shift, ``make check-scan-shift``, which traces the chains in the final
+  netlist and shifts through each of them in simulation,
+- OCC simulation, ``make check-occ-gate`` on the routed netlist with SDF at the
+  slow and fast corners,
+- LEF, the abstract written by ``make views`` and read by ``make pin-map``.
 
 Outline, pins and supply
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -345,48 +367,69 @@ Outline, pins and supply
      - Value
      - Run
    * - Die
-     - 1,990 x 2,085 um (4.149 mm2), aspect 1.05
+     - 1,872 x 1,848 um (3.459 mm2), aspect 1.013
+     - sign-off, floorplan check
+   * - Core rows
+     - 1,861.62 x 1,836.00 um
      - sign-off
-   * - Core
-     - 1,979.84 x 2,072.64 um
-     - sign-off
+   * - Utilization by the project's rule, placed
+     - 43.7% (0.339 mm2 of cells over 0.774 mm2)
+     - floorplan check
+   * - Signal pins
+     - 146 north, 152 east, 111 south, 0 west
+     - floorplan check, LEF
    * - Line input pins (rx_*)
-     - north edge, x 437.2 to 759.3 um, met2
+     - north edge, x 752.72 to 974.58 um, met2
      - LEF
-   * - Egress pins (tx_*)
-     - east edge, y 465.3 to 1,699.1 um, met3
+   * - Egress data pins (tx_tdata, tx_tkeep)
+     - east edge, four groups of 36 pins at y 14.47 to 38.57 um, 905.95 to
+       942.29 um, 1,361.55 to 1,397.89 um and 1,816.47 to 1,840.57 um, met3
      - LEF
-   * - Register port and sym_time
-     - south edge, x 1,518.2 to 1,744.6 um, met2
+   * - Egress handshake pins (tx_tvalid, tx_tready, tx_tlast, tx_tuser)
+     - east edge, y 481.63 to 486.69 um, met3
+     - LEF
+   * - Register port (reg_*)
+     - south edge, x 1,149.24 to 1,183.42 um, met2
+     - LEF
+   * - sym_time
+     - south edge, x 711.78 to 722.96 um, met2
      - LEF
    * - Clocks, resets, test_mode, test_occ_sel, scan_en
-     - south edge, x 164.8 to 179.7 um, met2
+     - south edge, x 175.42 to 179.70 um, met2
      - LEF
    * - scan_in, scan_out
-     - west edge, y 20.6 to 180.0 um, met3
+     - south edge, x 200.26 to 202.70 um (scan_in[5:0]) and 389.32 to
+       400.04 um (scan_in[7:6], scan_out[7:0]), met2
      - LEF
    * - Supply straps
-     - 76 for each of VDD and VSS, VDD from y 22.37 um, VSS from 12.85 um,
-       27.2 um pitch
+     - met5, 5 um wide at 27.2 um pitch, each from the west edge to the east
+       edge: 68 of VDD from y 13.13 um, 67 of VSS from y 22.65 um
      - LEF
    * - Static IR drop inside the block, VDD
-     - 0.86 mV, 0.048% of 1.8 V and 1.6% of the 3% budget
+     - 0.83 mV, 0.046% of 1.8 V and 1.5% of the 3% budget
      - sign-off
    * - Static IR drop inside the block, VSS
-     - 0.58 mV, 0.032% of 1.8 V and 1.1% of the 3% budget
+     - 0.63 mV, 0.035% of 1.8 V and 1.2% of the 3% budget
      - sign-off
-   * - Power of the sign-off workload
-     - 119 mW
+   * - Power of the sign-off workload, typical corner
+     - 113 mW
      - sign-off
+
+The LEF also lists two short VSS pieces on met5, 2.5 um wide, that lie inside
+the outline and reach neither edge. They belong to the block's own grid and
+are joined to the VSS straps inside the block. The IR drop is computed with
+ideal supplies at the met5 pins, so the SoC grid's share is not included.
 
 Clocks and timing
 ~~~~~~~~~~~~~~~~~
 
 Insertion delay runs from the clock pin to the register and macro clock pins
-behind the OCC, at the slow corner. The OCC control registers, which take the
-raw clock ahead of the OCC, see 0.72 to 0.86 ns on clk_core and 0.54 ns on
-clk_eth (clock report). This layout misses the targets of 3.8 ns of insertion
-delay and of 0.7 ns (clk_core) and 0.5 ns (clk_eth) of skew.
+behind the OCC, at the slow corner. It is judged with a 5% late derate against
+the target of 3.8 ns, which this layout misses on clk_core and clk_eth in func
+and in capture. The miss is open and listed in ``signoff/pending``. Skew,
+taken without derate, is within its limits of 0.7 ns on clk_core and 0.5 ns on
+clk_eth. The OCC control registers, which take the raw clock ahead of the OCC,
+see 0.30 ns on both clocks (clock report).
 
 .. list-table::
    :header-rows: 1
@@ -394,28 +437,72 @@ delay and of 0.7 ns (clk_core) and 0.5 ns (clk_eth) of skew.
    * - Clock
      - Mode
      - Insertion delay, slow
+     - With late derate
      - Skew, slow
      - Run
    * - clk_core
      - func
-     - 6.69 to 7.49 ns
-     - 0.80 ns
+     - 4.433 to 4.870 ns
+     - 5.114 ns
+     - 0.437 ns
      - clock report
    * - clk_core
      - capture
-     - 7.16 to 7.96 ns
-     - 0.80 ns
+     - 5.098 to 5.536 ns
+     - 5.813 ns
+     - 0.438 ns
      - clock report
    * - clk_eth
      - func
-     - 4.92 to 5.58 ns
-     - 0.66 ns
+     - 3.967 to 4.150 ns
+     - 4.358 ns
+     - 0.183 ns
      - clock report
    * - clk_eth
      - capture
-     - 5.52 to 6.18 ns
-     - 0.66 ns
+     - 4.632 to 4.815 ns
+     - 5.056 ns
+     - 0.183 ns
      - clock report
+
+The latest sink of each tree takes its insertion from these segments, in ns
+without derate at the slow corner (clock report). On clk_core it is
+``u_tx.tx_tuser[4]`` below the south tap of the forked trunk, whose two taps
+arrive 0.057 ns apart. On clk_eth it is ``u_rx_fifo.gen_word[4].word_bits[45]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - clk_core func
+     - clk_core capture
+     - clk_eth func
+     - clk_eth capture
+   * - port and OCC
+     - 0.611
+     - 1.277
+     - 0.609
+     - 1.274
+   * - trunk
+     - 1.799
+     - 1.799
+     - 1.743
+     - 1.742
+   * - tap tree
+     - 2.216
+     - 2.215
+     - 1.540
+     - 1.541
+   * - leaf
+     - 0.244
+     - 0.245
+     - 0.258
+     - 0.258
+   * - total
+     - 4.870
+     - 5.536
+     - 4.150
+     - 4.815
 
 The port budgets count from these mean clock arrivals at the port registers
 (sign-off):
@@ -430,54 +517,85 @@ The port budgets count from these mean clock arrivals at the port registers
      - Fast
    * - clk_core
      - func
-     - 7.34 ns
-     - 4.08 ns
-     - 2.69 ns
+     - 4.73 ns
+     - 2.60 ns
+     - 1.70 ns
    * - clk_eth
      - func
-     - 5.60 ns
-     - 3.10 ns
-     - 2.05 ns
+     - 4.16 ns
+     - 2.28 ns
+     - 1.50 ns
    * - clk_reg
      - func
-     - 6.22 ns
-     - 3.47 ns
-     - 2.33 ns
+     - 4.82 ns
+     - 2.69 ns
+     - 1.79 ns
    * - clk_core
      - capture
-     - 7.81 ns
-     - 4.30 ns
-     - 2.82 ns
+     - 5.40 ns
+     - 2.92 ns
+     - 1.91 ns
    * - clk_eth
      - capture
-     - 6.20 ns
-     - 3.38 ns
-     - 2.23 ns
+     - 4.83 ns
+     - 2.61 ns
+     - 1.70 ns
    * - clk_scan
      - capture
-     - 6.26 ns
-     - 3.49 ns
-     - 2.34 ns
+     - 4.84 ns
+     - 2.70 ns
+     - 1.79 ns
    * - clk_scan
      - shift
-     - 6.80 ns
-     - 3.76 ns
-     - 2.48 ns
+     - 4.87 ns
+     - 2.65 ns
+     - 1.74 ns
 
-The port registers of a clock lie within 0.53 ns of its mean arrival, the
-widest spread being that of clk_scan in shift (sign-off). The worst setup slack
-is +0.642 ns in func and in capture at the slow corner, and the worst hold
-slack +0.104 ns in func and +0.115 ns in shift and capture at the fast corner
-(sign-off).
+The port registers of a clock lie within 0.365 ns of its mean arrival, the
+widest spread being that of clk_scan in shift at the slow corner. Those of
+clk_core lie within 0.253 ns, and those of clk_eth and clk_reg within 0.037 ns
+(sign-off). The worst slacks of each mode and corner are (sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow
+     - Setup, typical
+     - Setup, fast
+     - Hold, slow
+     - Hold, typical
+     - Hold, fast
+   * - func
+     - +0.791 ns
+     - +3.126 ns
+     - +4.051 ns
+     - +0.472 ns
+     - +0.235 ns
+     - +0.109 ns
+   * - shift
+     - +8.153 ns
+     - +10.105 ns
+     - +10.610 ns
+     - +0.567 ns
+     - +0.215 ns
+     - +0.116 ns
+   * - capture
+     - +0.791 ns
+     - +3.093 ns
+     - +4.030 ns
+     - +0.567 ns
+     - +0.259 ns
+     - +0.133 ns
 
 Scan chains
 ~~~~~~~~~~~
 
 The chains hold 7,814 scan flops, 6,361 on clk_core, 1,329 on clk_eth and 124
-on clk_reg (stitching). Chains 0 to 5 hold clk_core flops only. Chains 6 and 7
-run from clk_core through clk_eth to clk_reg, so that the clk_eth flops, whose
-tree arrives about 1.7 ns before the core tree in shift, lie inside a chain and
-not at its ends. Each of these two chains has two lockup latches, four in all.
+on clk_reg (scan shift). Chains 0 to 5 hold clk_core flops only. Chains 6 and 7
+run from clk_core through clk_eth to clk_reg and end on a clk_reg flop. Each of
+them has two lockup latches, one where it passes from clk_core to clk_eth and
+one where it passes from clk_eth to clk_reg, four in all.
 
 .. list-table::
    :header-rows: 1
@@ -489,35 +607,69 @@ not at its ends. Each of these two chains has two lockup latches, four in all.
    * - 0
      - 976
      - 976, 0, 0
-     - ``u_reg_file.access_done``
+     - ``u_writer.cnt_rx_frames[0]``
    * - 1
      - 977
      - 977, 0, 0
-     - ``u_match.gen_entry[42].entry_valid``
+     - ``u_reg_file.gen_counter[15].value[15]``
    * - 2
      - 977
      - 977, 0, 0
-     - ``u_match.gen_entry[18].entry_valid``
+     - ``u_match.gen_entry[21].entry_valid``
    * - 3
      - 977
      - 977, 0, 0
-     - ``u_reg_file.gen_counter[19].value[12]``
+     - ``u_match.gen_entry[6].entry_valid``
    * - 4
      - 976
      - 976, 0, 0
-     - ``u_reg_file.gen_counter[0].value[18]``
+     - ``u_match.gen_entry[42].entry_valid``
    * - 5
      - 977
      - 977, 0, 0
-     - ``u_scheduler.ring_tail[0][5]``
+     - ``u_match.gen_entry[32].entry_valid``
    * - 6
      - 976
      - 250, 664, 62
-     - ``u_reg_frontend.req_in``
+     - ``u_reg_frontend.reg_rdata[27]``
    * - 7
      - 978
      - 251, 665, 62
-     - ``u_reg_frontend.reg_rdata[1]``
+     - ``u_reset_reg.u_sync.sync_stage2``
 
-The lengths were confirmed by shifting through every chain in simulation of the
-final netlist (run record Scan chain ends and sign-off of the current RTL).
+Every chain shifted its traced length with no fault in simulation of the final
+netlist (scan shift).
+
+Capture pulses
+~~~~~~~~~~~~~~
+
+The OCC simulation sweeps the phase of scan_en against each fast clock, in 128
+steps of 95.4 ps on clk_core and 128 steps of 100.0 ps on clk_eth, with both
+values of test_occ_sel, and observes one register clock pin in each fast domain.
+At each corner it gave 1,024 pulses in 512 captures on the selected domain and
+none on the other (OCC simulation).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - clk_core shortest high, shortest low (limit 4.88 ns)
+     - 6.287 ns, 5.920 ns
+     - 6.208 ns, 5.999 ns
+   * - clk_eth shortest high, shortest low (limit 5.12 ns)
+     - 6.739 ns, 6.061 ns
+     - 6.554 ns, 6.246 ns
+   * - clk_core first pulse, from the fall of scan_en
+     - 3.91 to 4.91 periods
+     - 3.32 to 4.31 periods
+   * - clk_eth first pulse, from the fall of scan_en
+     - 3.82 to 4.81 periods
+     - 3.29 to 4.28 periods
+   * - clk_core last fall, from the fall of scan_en
+     - 78.37 ns
+     - 71.06 ns
+   * - clk_eth last fall, from the fall of scan_en
+     - 81.14 ns
+     - 74.12 ns
