@@ -543,9 +543,10 @@ macro has a 10 um halo.
      - Bank 1
      - Nets of one column (macro pins, tx pins)
    * - south band
-     - 20.9 um
+     - 27.8 um
      - 34.7 um
-     - 32 read data of slice 0; in bank 1 also the 37 tx pins of slice 0
+     - 32 read data of slice 0 and the port 1 address; in bank 0 also 26
+       clock, reset, test and scan nets, in bank 1 the 36 tx pins of slice 0
    * - channel above slice 0
      - 31.9 um
      - 31.9 um
@@ -559,7 +560,7 @@ macro has a 10 um halo.
      - 38.9 um
      - 70; in bank 1 also 36 tx pins
    * - north band
-     - 41.3 um
+     - 34.4 um
      - 27.5 um
      - 32 read data of slice 3; in bank 1 also 36 tx pins
 
@@ -826,9 +827,11 @@ Every register but the OCC control registers is a scan flop, in eight chains of
 976 to 978 flops, stitched by location after the first global placement and
 ordered by clock domain, with a lockup latch (sky130_fd_sc_hd__dlxtn_1) where a
 chain passes from one tree to another. In shift every tree runs on clk_scan,
-and the clk_eth and clk_reg trees arrive 0.8 to 1.4 ns before the core tree, so
-their flops lie inside the chains and every chain starts and ends on a core
-flop near the mean arrival that the scan port budgets count from. No chain ends
+and the clk_eth and clk_reg trees arrive before the core tree, so the stitching
+puts their flops inside the chains where it can, near the mean arrival that the
+scan port budgets count from. Chains 6 and 7 still start or end on a clk_reg
+flop; the scan ports' registers lie within 0.37 ns of their mean arrival in
+shift, against the 1.2 ns that sign-off allows. No chain ends
 on a synchronizer's first stage, and every chain ends on a flop with a reset, so
 scan_out is known after reset in functional mode. The functional clock gates
 take scan_en on their test enable, and scan_en
@@ -841,7 +844,7 @@ RTL freeze
 
 The RTL is frozen at commit 5338067. Its synthesis gives 21,948 cells
 (7,824 registers). The redesigned floorplan fixes the outline at 1,872 x
-1,848 um (3.459 mm2, core 1,862 x 1,838 um, aspect 1.01), the die area goal
+1,848 um (3.459 mm2, core 1,861.6 x 1,836.0 um, aspect 1.01), the die area goal
 of 3.46 mm2 that 45% starting utilization gives; its layout places 0.338 mm2 of
 standard cells at 43.6% by the project's rule. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
