@@ -842,7 +842,8 @@ it against the 40 ns scan period.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 5338067. Its synthesis gives 21,948 cells
+Release 1.0 of the block is commit 8269dd0, whose layout is the one that this
+specification describes. The RTL is frozen at commit 5338067. Its synthesis gives 21,948 cells
 (7,824 registers). The redesigned floorplan fixes the outline at 1,872 x
 1,848 um (3.459 mm2, core 1,861.6 x 1,836.0 um, aspect 1.01), the die area goal
 of 3.46 mm2 that 45% starting utilization gives; its layout places 0.338 mm2 of

@@ -154,3 +154,12 @@ and taps. ``runs/signoff.csv`` holds the figures of the last recorded sign-off.
      - 0
      - 0.380
      - Clock trees on the spine; ``signoff.csv``
+   * - release 1.0, clean checkout of 8269dd0, ``make signoff`` and ``--release``
+     - GDS, sign-off (PASS, 30 checks, twice), own checks (clock report fails), views
+     - +0.791
+     - 0
+     - +0.109
+     - 3,929
+     - 0
+     - 0.380
+     - Release 1.0

@@ -1,0 +1,71 @@
+Release 1.0
+===========
+
+Release 1.0 of ``chinaberry_fhi`` is commit 8269dd0. It was cloned into an empty
+folder and built with the machine's tools only, with an empty home folder and
+eight threads, the thread count of the recorded run.
+
+``make signoff`` rebuilt the block from synthesis to GDS and ran the sign-off
+command and the project's own checks in 14 minutes::
+
+    SIGNOFF PASS chinaberry_fhi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    scan-shift: passed
+    four-state: passed
+    clock report: failed, 4 faults
+    occ gate: passed at the slow corner
+    occ gate: passed at the fast corner
+    occ module: +test=core passed
+    occ module: +test=eth passed
+    floorplan check passed
+    prove-lead-mutant: the mutant's flag differs in a reachable cycle and its ports never do
+    catch-read-sync-mutant: the overflow run failed on the mutant, as it should
+
+``signoff run signoff/chinaberry_fhi.toml --release`` then ran the release bars
+on the same build in 10 minutes::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS chinaberry_fhi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure of the run lies within the record of ``runs/signoff.csv`` (made
+on commit be65b22, whose layout inputs are the same), and the layout is the one
+of run record Clock trees on the spine:
+
+=====================================  ==========================================
+Figure                                 Release 1.0
+=====================================  ==========================================
+setup, func and capture, slow corner   +0.791 ns (typical +3.09, fast +4.03)
+setup, shift, slow corner              +8.15 ns
+hold, func / capture / shift, fast     +0.109 / +0.133 / +0.116 ns
+TNS, every mode and corner             0
+die, aspect                            1,872 x 1,848 um (3.459 mm2), 1.01
+utilization (project's rule)           43.7%
+IR drop, VDD / VSS                     0.046% / 0.035%
+power on the workload                  113 mW
+DRC, LVS, antennas, router             0, clean, 0, 0
+coverage, mutants                      100% / 99.7%, 29 of 30 and 20 of 20
+=====================================  ==========================================
+
+The clock report fails, as the release is not signed off: clk_core reaches
+4.87 ns in func and 5.54 ns in capture (5.11 and 5.81 ns with the late
+derate), clk_eth 4.15 and 4.82 ns (4.36 and 5.06 ns), against 3.8 ns; the skew
+is 0.44 ns on clk_core and 0.18 ns on clk_eth, within its limits. This is the
+one open row of ``signoff/pending``. The mutant of the scheduler's lead-flag
+constant counts as a survivor in the sign-off, and its proof runs in ``make
+signoff``.
+
+``make views`` then built the hand-off views from the same checkout in 3.5
+minutes, and read each one back (``views: read-back of build/views passed``):
+
+==========================================  =====================================
+View                                        Files
+==========================================  =====================================
+GDS                                         ``chinaberry_fhi.gds`` (69 MB)
+LEF, pins as built, met5 open               ``chinaberry_fhi.lef``
+Liberty, func, shift and capture            ``chinaberry_fhi_MODE_CORNER.lib``, nine
+netlist without and with supply pins        ``chinaberry_fhi.v``, ``chinaberry_fhi_supply.v``
+SPEF, slow, typical and fast corner         ``chinaberry_fhi_CORNER.spef``, three
+SDC per mode, port budgets resolved         ``func.sdc``, ``shift.sdc``, ``capture.sdc``
+==========================================  =====================================
+
+The LEF and GDS were read together by KLayout, and the Liberty, netlists, SPEF
+and SDC by the timer.
