@@ -4,6 +4,8 @@
     "rtl/cell_sync.sv",
     "rtl/cell_clock_gate.sv",
     "rtl/cell_clock_mux.sv",
+    "rtl/cell_clock_latch.sv",
+    "rtl/cell_clock_select.sv",
     "rtl/reset_sync.sv",
     "rtl/occ.sv",
     "rtl/test_clock_mux.sv",

@@ -66,6 +66,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next; they hold the data for the later tree in shift"
 
+[[allow]]
+what = "latch"
+names = ["u_occ_core.u_enable_latch.u_latch", "u_occ_eth.u_enable_latch.u_latch"]
+reason = "the enable latch of each OCC's clock select, open while the raw fast clock is low, so that the enable changes only in the low phase and every pulse is whole"
+
 # crossings in functional mode
 [[crossing]]
 scheme = "synchroniser"
