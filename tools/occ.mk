@@ -132,7 +132,7 @@ check-occ-rtl:
 	@echo "occ rtl: passed"
 
 # the module bench of the OCC, in the simulator, for the core and the Ethernet clock
-OCC_MODULE_FILES = rtl/cell_sync.sv rtl/cell_clock_gate.sv rtl/cell_clock_mux.sv rtl/occ.sv tb/occ_tb.sv
+OCC_MODULE_FILES = rtl/cell_sync.sv rtl/cell_clock_latch.sv rtl/cell_clock_select.sv rtl/occ.sv tb/occ_tb.sv
 
 .PHONY: check-occ-module
 check-occ-module:
