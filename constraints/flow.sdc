@@ -30,9 +30,11 @@ source $constraints/scan.sdc
 source $constraints/crossings.sdc
 source $constraints/asynchronous.sdc
 
+# The tester changes scan_en only while clk_scan is low, which the OCC's clock select needs, so its
+# delay counts from the falling edge.
 set outside [at_mean_arrival clk_scan]
-set_input_delay {*}$outside -max 10.0 [get_ports scan_en]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}$outside -clock_fall -max 10.0 [get_ports scan_en]
+set_input_delay {*}$outside -clock_fall -min 0.0 [get_ports scan_en]
 
 # test_mode is set before the clocks start and held through a test
 set_max_delay 12.2 -from [get_ports test_mode]
