@@ -9,6 +9,9 @@ source $constraints/clk_core.sdc
 source $constraints/clk_eth.sdc
 source $constraints/clk_reg.sdc
 
+set occ_clock fast
+source $constraints/clock_select.sdc
+
 source $constraints/environment.sdc
 
 source $constraints/line.sdc

@@ -9,6 +9,9 @@ source $constraints/clk_scan.sdc
 source $constraints/clk_core.sdc
 source $constraints/clk_eth.sdc
 
+set occ_clock scan
+source $constraints/clock_select.sdc
+
 source $constraints/environment.sdc
 
 source $constraints/scan.sdc
