@@ -4,11 +4,25 @@
 import argparse
 import sys
 
-SEGMENTS = ("port and OCC", "trunk", "tap tree", "leaf")
+# points of a sink's clock path, and the segments between neighbouring points with their budget names
+POINTS = ("port", "OCC output", "tap", "branch driver", "last stage", "sink")
+SEGMENTS = (("port and OCC", "port_occ"), ("trunk", "trunk"), ("upper tree", "upper"), ("lower tree", "lower"),
+            ("leaf", "leaf"))
+BUDGETS = ("port_occ", "trunk", "spread", "upper", "lower", "leaf")
+
+
+def optional_float(text):
+    return None if text == "-" else float(text)
+
+
+def optional_int(text):
+    return None if text == "-" else int(text)
+
 
 # fields of each kind of figure line, after the kind; a type of None takes the rest of the line as text
 LAYOUTS = {
     "parasitics": (("mode", str), ("corner", str), ("source", str)),
+    "clocks": (("mode", str), ("corner", str), ("clocks", None)),
     "tree": (("mode", str), ("corner", str), ("clock", str), ("sinks", int), ("earliest", float),
              ("latest", float), ("earliest_pin", str), ("latest_pin", str)),
     "derated": (("group", str), ("mode", str), ("corner", str), ("clock", str), ("derate", float),
@@ -17,14 +31,21 @@ LAYOUTS = {
     "occ": (("mode", str), ("corner", str), ("clock", str), ("point", str), ("pin", str), ("arrival", float),
             ("branches", int)),
     "tap": (("mode", str), ("corner", str), ("clock", str), ("point", str), ("pin", str), ("arrival", float),
-            ("buffers", int), ("sinks", int), ("latest", float)),
+            ("cells", int), ("sinks", int), ("latest", float)),
     "segments": (("mode", str), ("corner", str), ("clock", str), ("sink", str), ("pin", str), ("tap", str),
-                 ("last_stage", str), ("port", float), ("occ", float), ("tap_output", float),
-                 ("last_input", float), ("arrival", float)),
+                 ("branch", str), ("last_stage", str), ("port", optional_float), ("occ", optional_float),
+                 ("tap_output", optional_float), ("branch_output", optional_float), ("last_input", optional_float),
+                 ("arrival", optional_float), ("occ_cells", optional_int), ("tap_cells", optional_int),
+                 ("branch_cells", optional_int), ("last_cells", optional_int), ("cells", optional_int)),
+    "duty": (("mode", str), ("corner", str), ("clock", str), ("period", float), ("high", float), ("low", float),
+             ("pin", str), ("shortest_high", float), ("high_pin", str), ("shortest_low", float), ("low_pin", str)),
+    "ports": (("mode", str), ("corner", str), ("group", str), ("clock", str), ("status", str), ("registers", int),
+              ("mean", float), ("reference", str), ("reference_arrival", float), ("earliest", float),
+              ("latest", float), ("offset", float), ("offset_pin", str), ("hold", str), ("hold_pin", str)),
+    "untimed": (("mode", str), ("corner", str), ("group", str), ("clock", str), ("status", str)),
     "fault": (("mode", str), ("corner", str), ("clock", str), ("text", None)),
-    "slew": (("mode", str), ("corner", str), ("clock", str), ("pins", int), ("worst", float), ("limit", float),
-             ("worst_pin", str)),
-    "no_slew": (("mode", str), ("corner", str), ("none", str)),
+    "slew": (("mode", str), ("corner", str), ("clock", str), ("pins", int), ("over", int), ("worst", float),
+             ("limit", float), ("worst_pin", str)),
 }
 LAYOUTS["ahead"] = LAYOUTS["tree"]
 LAYOUTS["fork"] = LAYOUTS["occ"]
@@ -33,8 +54,8 @@ LAYOUTS["fork"] = LAYOUTS["occ"]
 def parse_limits(items):
     limits = {}
     for item in items:
-        clock, _, value = item.partition("=")
-        limits[clock] = float(value)
+        name, _, value = item.partition("=")
+        limits[name] = float(value)
     return limits
 
 
@@ -42,8 +63,8 @@ def parse_line(words):
     kind = words[0]
     if kind == "point":
         kind = words[4]
-    elif kind == "slew" and len(words) == 4:
-        kind = "no_slew"
+    elif kind == "ports" and len(words) == 6:
+        kind = "untimed"
     layout = LAYOUTS[kind]
     values = words[1:]
     if layout[-1][1] is None:
@@ -61,7 +82,7 @@ def parse_line(words):
         raise ValueError
     if kind == "segments" and row["sink"] not in ("earliest", "latest"):
         raise ValueError
-    if kind == "no_slew" and row["none"] != "none":
+    if kind == "ports" and row["status"] != "timed" or kind == "untimed" and row["status"] != "untimed":
         raise ValueError
     return row
 
@@ -77,9 +98,35 @@ def read_figures(path, faults):
     return rows
 
 
-def shares(row):
-    return (row["occ"] - row["port"], row["tap_output"] - row["occ"], row["last_input"] - row["tap_output"],
-            row["arrival"] - row["last_input"])
+def plural(amount, noun):
+    return f"{amount} {noun}{'' if amount == 1 else 's'}"
+
+
+def points(row):
+    return (row["port"], row["occ"], row["tap_output"], row["branch_output"], row["last_input"], row["arrival"])
+
+
+def cells(row):
+    return (0, row["occ_cells"], row["tap_cells"], row["branch_cells"], row["last_cells"], row["cells"])
+
+
+def segment(row, index):
+    """Delay and cells of one segment, or None where the path passes either of its points."""
+    arrivals, counts = points(row), cells(row)
+    if arrivals[index] is None or arrivals[index + 1] is None:
+        return None
+    return arrivals[index + 1] - arrivals[index], counts[index + 1] - counts[index]
+
+
+def spans(row):
+    """The path cut at the points it passes, each piece named by its segment or by its two ends."""
+    arrivals, counts = points(row), cells(row)
+    found = [index for index, arrival in enumerate(arrivals) if arrival is not None]
+    pieces = []
+    for start, end in zip(found, found[1:]):
+        name = SEGMENTS[start][0] if end == start + 1 else f"{POINTS[start]} to {POINTS[end]}"
+        pieces.append((name, arrivals[end] - arrivals[start], counts[end] - counts[start]))
+    return pieces
 
 
 def main():
@@ -87,6 +134,11 @@ def main():
     parser.add_argument("--layout", required=True, help="the DEF that the figures come from")
     parser.add_argument("--insertion", type=float, required=True, help="insertion limit in ns, judged derated")
     parser.add_argument("--skew", action="append", default=[], help="CLOCK=NS")
+    parser.add_argument("--budget", action="append", default=[], help="SEGMENT=NS, raw at the tree corner")
+    parser.add_argument("--duty", type=float, required=True, help="least high or low phase, share of the period")
+    parser.add_argument("--duty-corners", required=True)
+    parser.add_argument("--hold-corner", required=True)
+    parser.add_argument("--port-groups", required=True, help="PORTS CLOCK pairs")
     parser.add_argument("--tree-modes", required=True)
     parser.add_argument("--tree-corner", required=True)
     parser.add_argument("--output", required=True)
@@ -94,10 +146,21 @@ def main():
     arguments = parser.parse_args()
 
     skew_limits = parse_limits(arguments.skew)
+    budgets = parse_limits(arguments.budget)
     tree_modes = arguments.tree_modes.split()
     tree_corner = arguments.tree_corner
+    duty_corners = arguments.duty_corners.split()
+    port_groups = arguments.port_groups.split()[0::2]
     faults = []
+    for name in budgets:
+        if name not in BUDGETS:
+            faults.append(f"budget of an unknown segment {name}, not one of {', '.join(BUDGETS)}")
+    for name in BUDGETS:
+        if name not in budgets:
+            faults.append(f"no budget for the segment {name}")
+
     rows = []
+    sessions = []
     for path in arguments.figures:
         try:
             session = read_figures(path, faults)
@@ -105,9 +168,11 @@ def main():
             faults.append(f"no figures: {error}")
             continue
         kinds = {row["kind"] for row in session}
-        if "parasitics" not in kinds or not kinds & {"slew", "no_slew"}:
+        if "parasitics" not in kinds or "clocks" not in kinds:
             faults.append(f"{path} is incomplete")
         rows.extend(session)
+        sessions.extend((row["mode"], row["corner"], row["clocks"].split()) for row in session
+                        if row["kind"] == "clocks")
 
     def select(kind, **fields):
         return [row for row in rows if row["kind"] == kind and all(row[key] == value for key, value in fields.items())]
@@ -131,11 +196,13 @@ def main():
                  f"{'derated':>7} {'skew ns':>7}  result")
     point_lines = []
     segment_lines = []
+    sink_lines = []
     for mode in tree_modes:
         for clock, skew_limit in skew_limits.items():
             where = {"mode": mode, "corner": tree_corner, "clock": clock}
             for row in select("fault", **where):
-                faults.append(f"{clock} tree in {mode}: {row['text']}")
+                if not row["text"].startswith("ports "):
+                    faults.append(f"{clock} tree in {mode}: {row['text']}")
 
             # trunk points
             ports = select("port", **where)
@@ -150,35 +217,70 @@ def main():
                 label = "OCC" if row["kind"] == "occ" else row["kind"]
                 branches = ""
                 if "branches" in row:
-                    branches = f"drives {row['branches']} trunk buffer{'s' if row['branches'] != 1 else ''}"
+                    branches = f"drives {row['branches']} trunk cell{'s' if row['branches'] != 1 else ''}"
                 point_lines.append(
                     f"{mode:8} {clock:9} {label:6} {row['arrival']:8.3f}  {row['pin']:34} {branches}".rstrip())
             for row in taps:
                 point_lines.append(f"{mode:8} {clock:9} {'tap':6} {row['arrival']:8.3f}  {row['pin']:34} "
-                                   f"{row['buffers']} trunk buffers, {row['sinks']} sinks, latest {row['latest']:.3f}")
+                                   f"{row['cells']} trunk cells, {row['sinks']} sinks, latest {row['latest']:.3f}")
                 if row["sinks"] == 0:
                     faults.append(f"{clock} tree in {mode}: the tap {row['pin']} drives no sink")
             if taps:
                 spread = taps[-1]["arrival"] - taps[0]["arrival"]
-                point_lines.append(f"{mode:8} {clock:9} {'spread':6} {spread:8.3f}  "
-                                   f"{len(taps)} tap{'s' if len(taps) > 1 else ''}")
+                text = f"{mode:8} {clock:9} {'spread':6} {spread:8.3f}  {len(taps)} tap{'s' if len(taps) > 1 else ''}"
+                if "spread" in budgets:
+                    result = "FAIL" if spread > budgets["spread"] else "PASS"
+                    text += f", budget {budgets['spread']:.3f}, {result}"
+                    if spread > budgets["spread"]:
+                        faults.append(f"{clock} tree in {mode}: tap spread {spread:.3f} over its budget of "
+                                      f"{budgets['spread']:g}, from {taps[0]['pin']} to {taps[-1]['pin']}")
+                point_lines.append(text)
 
-            # segment shares
+            # segments of the earliest and the latest sink against their budgets
             segments = {row["sink"]: row for row in select("segments", **where)}
             for which in ("earliest", "latest"):
                 if which not in segments:
                     faults.append(f"{clock} tree in {mode}: no segment points for the {which} sink")
-            found = {which: shares(row) for which, row in segments.items()}
-            difference = None
-            if len(found) == 2:
-                difference = tuple(late - early for early, late in zip(found["earliest"], found["latest"]))
-                found["difference"] = difference
-            for which, values in found.items():
-                pin = segments[which]["pin"] if which in segments else ""
-                figures = " ".join(f"{value:8.3f}" for value in values)
-                segment_lines.append(f"{mode:8} {clock:9} {which:10} {figures} {sum(values):8.3f}  {pin}".rstrip())
+            for index, (name, key) in enumerate(SEGMENTS):
+                budget = budgets.get(key)
+                text = f"{mode:8} {clock:9} {name:13} {'-' if budget is None else f'{budget:.3f}':>7}"
+                for which in ("earliest", "latest"):
+                    row = segments.get(which)
+                    found = segment(row, index) if row else None
+                    if found is None:
+                        text += f"  {'missing':>8} {'':>5} FAIL"
+                        continue
+                    delay, passed = found
+                    result = "PASS" if budget is not None and delay <= budget else "FAIL"
+                    text += f"  {delay:8.3f} {passed:5d} {result}"
+                    if budget is not None and delay > budget:
+                        faults.append(f"{clock} {which} sink in {mode}: {name} {delay:.3f} over its budget of "
+                                      f"{budget:g}, {plural(passed, 'cell')}")
+                segment_lines.append(text)
+            totals = f"{mode:8} {clock:9} {'total':13} {'':>7}"
+            for which in ("earliest", "latest"):
+                row = segments.get(which)
+                if row and row["arrival"] is not None and row["cells"] is not None:
+                    totals += f"  {row['arrival'] - row['port']:8.3f} {row['cells']:5d}     "
+                else:
+                    totals += f"  {'missing':>8} {'':5}     "
+            segment_lines.append(totals.rstrip())
             for which, row in segments.items():
-                segment_lines.append(f"{'':30} {which} below {row['tap']}, last stage {row['last_stage']}")
+                where_text = ", ".join(f"{POINTS[index]} {name}" for index, name in
+                                       ((2, row["tap"]), (3, row["branch"]), (4, row["last_stage"])))
+                sink_lines.append(f"{mode:8} {clock:9} {which:8} {row['pin']}: {where_text}")
+                arrivals = points(row)
+                for index, arrival in enumerate(arrivals):
+                    if arrival is not None:
+                        continue
+                    touched = [SEGMENTS[step][0] for step in (index - 1, index) if 0 <= step < len(SEGMENTS)]
+                    text = (f"{clock} {which} sink in {mode}: no {POINTS[index]} on the clock path of {row['pin']}, "
+                            f"so the {' and the '.join(touched)} cannot be measured")
+                    pieces = [piece for piece in spans(row) if " to " in piece[0]]
+                    if pieces:
+                        text += "; " + ", ".join(f"{name} {delay:.3f} ns in {plural(passed, 'cell')}"
+                                                 for name, delay, passed in pieces)
+                    faults.append(text)
 
             # judgement of each group
             groups = select("tree", **where) + select("ahead", **where)
@@ -198,17 +300,21 @@ def main():
                         text = (f"derated insertion {derated[0]['latest']:.3f} over {arguments.insertion:g} at "
                                 f"{derated[0]['latest_pin']}, {row['latest']:.3f} without derate")
                         if group == "tree" and "latest" in segments:
-                            text += ", of which " + ", ".join(
-                                f"{name} {value:.3f}" for name, value in zip(SEGMENTS, shares(segments["latest"])))
+                            text += ", of which " + ", ".join(f"{name} {delay:.3f}" for name, delay, _ in
+                                                              spans(segments["latest"]))
                         over.append(("insertion over", text))
                 if group == "tree" and skew > skew_limit:
                     text = f"skew {skew:.3f} over {skew_limit:g} from {row['earliest_pin']} to {row['latest_pin']}"
                     # sinks below the same tap share their trunk, so a trunk difference lies between taps
-                    if difference:
-                        parts = sorted(zip(difference, ("port and OCC", "tap spread", "tap tree", "leaf")),
-                                       reverse=True)
-                        text += ", of which " + ", ".join(f"{name} {value:.3f}" for value, name in parts
-                                                          if abs(value) >= 0.0005)
+                    if len(segments) == 2:
+                        parts = []
+                        for index, (name, _) in enumerate(SEGMENTS):
+                            early, late = segment(segments["earliest"], index), segment(segments["latest"], index)
+                            if early is not None and late is not None and abs(late[0] - early[0]) >= 0.0005:
+                                parts.append((late[0] - early[0], "tap spread" if name == "trunk" else name))
+                        if parts:
+                            text += ", of which " + ", ".join(f"{name} {value:.3f}"
+                                                              for value, name in sorted(parts, reverse=True))
                     over.append(("skew over", text))
                 result = "; ".join(label for label, _ in over) or "within limits"
                 skew_text = f"{skew:7.3f}" if group == "tree" else f"{'':>7}"
@@ -219,27 +325,102 @@ def main():
     lines += ["", "Trunk points, in ns without derates:", "",
               f"{'mode':8} {'clock':9} {'point':6} {'arrival':>8}  pin"]
     lines += point_lines
-    lines += ["", "Segment shares of the earliest and the latest sink of each tree, in ns without derates:", "",
-              f"{'mode':8} {'clock':9} {'sink':10} {'port+OCC':>8} {'trunk':>8} {'tap tree':>8} {'leaf':>8} "
-              f"{'total':>8}  pin"]
+    lines += ["", f"Segments of the earliest and the latest sink of each tree at the {tree_corner} corner, in ns "
+              "without derates, with the cells that each one passes and its budget:", "",
+              f"{'mode':8} {'clock':9} {'segment':13} {'budget':>7}  {'earliest':>8} {'cells':>5} {'':4}"
+              f"  {'latest':>8} {'cells':>5}"]
     lines += segment_lines
+    lines += ["", "Points of the two sinks:", ""] + sink_lines
 
-    lines.append("")
-    slew_rows = select("slew")
-    if not slew_rows:
-        lines.append("No clock-path transition limit is set in the constraints, so clock slews are not judged.")
-    else:
-        lines.append(f"{'mode':8} {'corner':7} {'clock':9} {'pins':>6} {'worst ns':>8} {'limit ns':>8}  result")
-        for row in sorted(slew_rows, key=lambda row: (row["mode"], row["corner"], row["clock"])):
-            subject = f"slew of {row['clock']} in {row['mode']} at {row['corner']}"
-            result = f"over at {row['worst_pin']}" if row["worst"] > row["limit"] else "within limit"
+    # duty cycle at the latest sink and over the whole tree
+    lines += ["", f"High and low phase at the latest sink of each tree, and the shortest of each over all its "
+              f"clock pins, in ns against {arguments.duty:.0%} of the period:", "",
+              f"{'mode':8} {'corner':7} {'clock':9} {'period':>7} {'limit':>6}  {'high':>6} {'low':>6}  "
+              f"{'least high':>10} {'least low':>9}  result"]
+    for mode in tree_modes:
+        for corner in duty_corners:
+            for clock in skew_limits:
+                found = select("duty", mode=mode, corner=corner, clock=clock)
+                subject = f"duty cycle of {clock} in {mode} at {corner}"
+                if len(found) != 1:
+                    faults.append(f"{subject}: no figures")
+                    lines.append(f"{mode:8} {corner:7} {clock:9} {'missing':>7}  FAIL")
+                    continue
+                row = found[0]
+                limit = arguments.duty * row["period"]
+                short = [(phase, row[f"shortest_{phase}"], row[f"{phase}_pin"]) for phase in ("high", "low")
+                         if row[f"shortest_{phase}"] < limit]
+                for phase, value, pin in short:
+                    faults.append(f"{subject}: {phase} phase {value:.3f} below {limit:.3f} at {pin}, "
+                                  f"{row['high']:.3f} high and {row['low']:.3f} low at the latest sink {row['pin']}")
+                lines.append(f"{mode:8} {corner:7} {clock:9} {row['period']:7.3f} {limit:6.3f}  {row['high']:6.3f} "
+                             f"{row['low']:6.3f}  {row['shortest_high']:10.3f} {row['shortest_low']:9.3f}  "
+                             f"{'FAIL' if short else 'PASS'}")
+
+    # clock pin slew of every clock in every session
+    lines += ["", "Slew at the clock pins of registers, latches, clock gates and macros, against the Liberty "
+              "max_transition or a lower clock-path limit of the constraints; the pin with the least margin:", "",
+              f"{'mode':8} {'corner':7} {'clock':9} {'pins':>6} {'over':>5} {'slew ns':>8} {'limit ns':>8}  "
+              "result  pin"]
+    for mode, corner, clocks in sessions:
+        for clock in clocks:
+            found = select("slew", mode=mode, corner=corner, clock=clock)
+            subject = f"slew of {clock} in {mode} at {corner}"
+            if len(found) != 1:
+                faults.append(f"{subject}: no figures")
+                continue
+            row = found[0]
+            result = "PASS"
             if row["pins"] == 0:
-                result = "no pin carries the clock"
-                faults.append(f"{subject}: no pin carries the clock")
-            elif row["worst"] > row["limit"]:
-                faults.append(f"{subject}: {row['worst']:.3f} ns over {row['limit']:.3f} at {row['worst_pin']}")
-            lines.append(f"{row['mode']:8} {row['corner']:7} {row['clock']:9} {row['pins']:6d} {row['worst']:8.3f} "
-                         f"{row['limit']:8.3f}  {result}")
+                result = "FAIL"
+                faults.append(f"{subject}: no clock pin carries the clock")
+            elif row["over"]:
+                result = "FAIL"
+                faults.append(f"{subject}: {row['over']} of {row['pins']} clock pins over their limit, worst "
+                              f"{row['worst']:.3f} ns against {row['limit']:.3f} at {row['worst_pin']}")
+            lines.append(f"{mode:8} {corner:7} {clock:9} {row['pins']:6d} {row['over']:5d} {row['worst']:8.3f} "
+                         f"{row['limit']:8.3f}  {result:6}  {row['worst_pin']}")
+        for row in select("fault", mode=mode, corner=corner):
+            if (mode not in tree_modes or corner != tree_corner or row["clock"] not in skew_limits
+                    or row["text"].startswith("ports ")):
+                faults.append(f"{row['clock']} in {mode} at {corner}: {row['text']}")
+
+    # registers on the port paths against the mean arrival, and the hold slack of the inputs
+    lines += ["", "Clock arrival at the registers on each port group's paths, in ns, against the mean arrival that "
+              "the port budgets count from (mean) and the register that stands for it (reference). Hold slack "
+              f"of the group's inputs at the {arguments.hold_corner} corner, with the constraints' derates:", "",
+              f"{'mode':8} {'corner':7} {'ports':10} {'clock':9} {'regs':>5} {'mean':>6} {'ref':>6} {'first':>6} "
+              f"{'last':>6} {'offset':>7} {'hold':>6}  result"]
+    corners = list(dict.fromkeys(corner for mode, corner, _ in sessions if mode in tree_modes))
+    if arguments.hold_corner not in corners:
+        faults.append(f"no figures at the {arguments.hold_corner} corner, where the hold of the port groups is read")
+    for mode in tree_modes:
+        for corner in corners:
+            for group in port_groups:
+                found = select("ports", mode=mode, corner=corner, group=group)
+                untimed = select("untimed", mode=mode, corner=corner, group=group)
+                subject = f"ports {group} in {mode} at {corner}"
+                if untimed and not found:
+                    lines.append(f"{mode:8} {corner:7} {group:10} {untimed[0]['clock']:9} not timed in this mode")
+                    continue
+                if len(found) != 1:
+                    faults.append(f"{subject}: no figures")
+                    lines.append(f"{mode:8} {corner:7} {group:10} {'':9} missing  FAIL")
+                    continue
+                row = found[0]
+                result = "PASS"
+                hold_text = "-"
+                if corner == arguments.hold_corner:
+                    hold_text = row["hold"]
+                    if row["hold"] in ("-", "none"):
+                        result = "FAIL"
+                        faults.append(f"{subject}: no hold path from the inputs")
+                    elif float(row["hold"]) < 0:
+                        result = "FAIL"
+                        faults.append(f"{subject}: hold slack {row['hold']} at {row['hold_pin']}")
+                lines.append(f"{mode:8} {corner:7} {group:10} {row['clock']:9} {row['registers']:5d} "
+                             f"{row['mean']:6.3f} {row['reference_arrival']:6.3f} {row['earliest']:6.3f} "
+                             f"{row['latest']:6.3f} {row['offset']:+7.3f} {hold_text:>6}  {result}")
 
     with open(arguments.output, "w") as report:
         report.write("\n".join(lines + (["", "Faults:", ""] + faults if faults else [])) + "\n")
