@@ -13,7 +13,8 @@ FINAL_LAYOUT = $(wildcard $(BUILD)/final/$(DESIGN_NAME).v $(BUILD)/final/$(DESIG
 LAYOUT_STAGES = 14_fill 13_route 12_global_route 11_clock_repair 10_clock 9_repair
 
 .PHONY: checks checks-bad check-scan-shift check-scan-shift-bad check-four-state check-four-state-rtl \
-  check-four-state-netlist check-four-state-bad check-clock-report check-clock-report-bad
+  check-four-state-netlist check-four-state-bad check-clock-report check-clock-report-bad check-clock-domains \
+  check-clock-domains-bad
 
 # one layout session: $(1) script, $(2) log; the caller puts the script's inputs in the environment.
 # Exit 124 is a time-out.
@@ -37,14 +38,14 @@ endef
 
 checks:
 	@status=0; \
-	for target in check-scan-shift check-four-state check-clock-report; do \
+	for target in check-scan-shift check-four-state check-clock-report check-clock-domains; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make $$target failed"; status=1; }; \
 	done; \
 	exit $$status
 
 checks-bad:
 	@status=0; \
-	for target in check-scan-shift-bad check-four-state-bad check-clock-report-bad; do \
+	for target in check-scan-shift-bad check-four-state-bad check-clock-report-bad check-clock-domains-bad; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make $$target failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -103,14 +104,22 @@ check-four-state-bad:
 	@grep -q '^four-state: control outputs unknown' $(CHECKS_DIR)/four_state_bad.log || { echo "four-state failed, but not on the unknown output"; exit 1; }
 	@echo "four-state rejected the unknown reg_ack, as it should"
 
-# clock trees: insertion, skew and the segments of each tree at the slow corner in func and capture, and
-# clock slew where the constraints limit it
+# clock trees: insertion, skew, segment budgets and duty cycle of each fast clock in func and capture, the
+# registers on the port paths, and clock pin slew in every mode and corner
 CLOCK_DIR = $(CHECKS_DIR)/clock
 CLOCK_SOURCE = $(firstword $(wildcard $(BUILD)/final/$(DESIGN_NAME).def $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(stage).def)))
+CLOCK_TREE_BUILT = $(if $(filter %/9_repair.def,$(CLOCK_SOURCE)),0,1)
 CLOCK_INSERTION_LIMIT = 3.8
 CLOCK_LATE_DERATE = 1.05
 CLOCK_SKEW_LIMITS = clk_core=0.7 clk_eth=0.5
-CLOCK_ROOTS = clk_core u_occ_core.u_mode_mux.u_mux clk_eth u_occ_eth.u_mode_mux.u_mux
+CLOCK_BUDGETS = port_occ=0.65 trunk=1.75 spread=0.05 upper=0.72 lower=0.03 leaf=0.45
+CLOCK_DUTY = 0.40
+CLOCK_DUTY_CORNERS = slow fast
+CLOCK_HOLD_CORNER = fast
+CLOCK_PORT_GROUPS = rx_* clk_eth tx_* clk_core sym_time* clk_core reg_* clk_reg
+# the OCC output of each fast clock: the clock select gate, or the mode mux of the older OCC
+CLOCK_ROOTS = clk_core u_occ_core.u_clock_select.u_gate,u_occ_core.u_mode_mux.u_mux \
+  clk_eth u_occ_eth.u_clock_select.u_gate,u_occ_eth.u_mode_mux.u_mux
 CLOCK_MODES = func shift capture
 CLOCK_TREE_MODES = func capture
 CLOCK_TREE_CORNER = slow
@@ -119,7 +128,8 @@ CLOCK_CORNERS = slow typical fast
 CLOCK_FIGURES = $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(CLOCK_DIR)/$(mode)_$(corner).figures))
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
-.PHONY: check-clock-report-slew-bad check-clock-report-derate-bad check-clock-report-figures-bad
+.PHONY: check-clock-report-slew-bad check-clock-report-derate-bad check-clock-report-figures-bad \
+  check-clock-report-budget-bad check-clock-report-duty-bad
 
 check-clock-report:
 	@test -n "$(CLOCK_SOURCE)" || { echo "clock report: no placed layout in $(BUILD)"; exit 1; }
@@ -139,68 +149,160 @@ check-clock-report:
 	    echo "clock report: $$mode at the $$corner corner"; \
 	    env CHECK_DEF=$(CLOCK_SOURCE) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs $(SRAM_LIBS)" \
 	      CHECK_SPEF=$(CLOCK_DIR)/$$corner.spef CHECK_SDC="constraints/$$mode.sdc $(CLOCK_EXTRA_SDC)" \
-	      CHECK_FIGURES=$(CLOCK_DIR)/$${mode}_$$corner.figures CLOCK_ROOTS="$(CLOCK_ROOTS)" \
-	      CLOCK_TREE_MODES="$(CLOCK_TREE_MODES)" CLOCK_TREE_CORNER=$(CLOCK_TREE_CORNER) \
-	      CLOCK_LATE_DERATE=$(CLOCK_LATE_DERATE) \
+	      CHECK_FIGURES=$(CLOCK_DIR)/$${mode}_$$corner.figures CHECK_TREE_BUILT=$(CLOCK_TREE_BUILT) \
+	      CLOCK_ROOTS="$(CLOCK_ROOTS)" CLOCK_TREE_MODES="$(CLOCK_TREE_MODES)" CLOCK_TREE_CORNER=$(CLOCK_TREE_CORNER) \
+	      CLOCK_DUTY_CORNERS="$(CLOCK_DUTY_CORNERS)" CLOCK_HOLD_CORNER=$(CLOCK_HOLD_CORNER) \
+	      CLOCK_PORT_GROUPS="$(CLOCK_PORT_GROUPS)" CLOCK_LATE_DERATE=$(CLOCK_LATE_DERATE) \
 	      $(call check_layout,checks/clock_report.tcl,$(CLOCK_DIR)/$${mode}_$$corner.log); \
 	  done; \
 	done
 	python3 checks/clock_summary.py --layout $(CLOCK_SOURCE) --insertion $(CLOCK_INSERTION_LIMIT) \
-	  $(foreach limit,$(CLOCK_SKEW_LIMITS),--skew $(limit)) --tree-modes "$(CLOCK_TREE_MODES)" \
-	  --tree-corner $(CLOCK_TREE_CORNER) --output $(CHECKS_DIR)/clock_report.txt $(CLOCK_FIGURES)
+	  $(foreach limit,$(CLOCK_SKEW_LIMITS),--skew $(limit)) $(foreach budget,$(CLOCK_BUDGETS),--budget $(budget)) \
+	  --duty $(CLOCK_DUTY) --duty-corners "$(CLOCK_DUTY_CORNERS)" --hold-corner $(CLOCK_HOLD_CORNER) \
+	  --port-groups "$(CLOCK_PORT_GROUPS)" \
+	  --tree-modes "$(CLOCK_TREE_MODES)" --tree-corner $(CLOCK_TREE_CORNER) \
+	  --output $(CHECKS_DIR)/clock_report.txt $(CLOCK_FIGURES)
 
 check-clock-report-bad:
 	@status=0; \
-	for target in check-clock-report-slew-bad check-clock-report-derate-bad check-clock-report-figures-bad; do \
+	for target in check-clock-report-slew-bad check-clock-report-derate-bad check-clock-report-budget-bad \
+	    check-clock-report-duty-bad check-clock-report-figures-bad; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make $$target failed"; status=1; }; \
 	done; \
 	exit $$status
 
-# a clock-path slew limit that no tree meets, with the tree limits opened so that only the slew can fail
+# Each bad case runs the report twice on the same layout, first with every limit opened and then with its
+# fault, and must fail on that fault alone. Faults of the first run, such as a segment that the layout
+# lacks, stand in both and are left out of the comparison.
+CLOCK_OPEN_LIMITS = CLOCK_INSERTION_LIMIT=100 CLOCK_SKEW_LIMITS="clk_core=100 clk_eth=100" CLOCK_DUTY=0 \
+  CLOCK_BUDGETS="port_occ=100 trunk=100 spread=100 upper=100 lower=100 leaf=100"
+
+# the judged faults of a run's log, sorted
+clock_faults = grep '^clock report: ' $(1) | grep -v -E '^clock report: ([a-z]+ at the [a-z]+ corner|passed|failed, [0-9]+ faults)$$' | LC_ALL=C sort
+
+# first run: $(1) folder, $(2) make arguments
+define clock_open_run
+	@rm -rf $(1) && mkdir -p $(1)
+	@$(MAKE) --no-print-directory check-clock-report CHECKS_DIR=$(1) $(CLOCK_OPEN_LIMITS) $(2) > $(1)/open.log 2>&1; \
+	grep -q -E '^clock report: (passed|failed, [0-9]+ faults)$$' $(1)/open.log || \
+	  { tail -20 $(1)/open.log; echo "the clock report did not finish with its limits opened"; exit 1; }
+endef
+
+# second run: $(1) folder, $(2) make arguments, $(3) pattern of the faults it must give, $(4) the fault
+define clock_bad_run
+	if $(MAKE) --no-print-directory check-clock-report CHECKS_DIR=$(1) $(CLOCK_OPEN_LIMITS) $(2) > $(1)/bad.log 2>&1; then \
+	  echo "the clock report passed $(4)"; exit 1; fi; \
+	$(call clock_faults,$(1)/open.log) > $(1)/open.faults; \
+	$(call clock_faults,$(1)/bad.log) > $(1)/bad.faults; \
+	LC_ALL=C comm -13 $(1)/open.faults $(1)/bad.faults > $(1)/new.faults; \
+	cat $(1)/new.faults; \
+	grep -q -E '$(3)' $(1)/new.faults || { echo "the clock report failed, but not on $(4)"; exit 1; }; \
+	if grep -v -E '$(3)' $(1)/new.faults; then echo "the clock report failed on more than $(4)"; exit 1; fi; \
+	echo "the clock report rejected $(4), as it should"
+endef
+
+# a clock-path slew limit that no clock pin of clk_core meets
+CLOCK_SLEW_DIR = $(CHECKS_DIR)/clock_slew_bad
+CLOCK_SLEW_FAULTS = ^clock report: slew of clk_core in
+
 check-clock-report-slew-bad:
-	@mkdir -p $(CHECKS_DIR)
-	@if $(MAKE) --no-print-directory check-clock-report CLOCK_EXTRA_SDC=$(CHECK_CASES)/clock_slew_limit.sdc \
-	    CLOCK_DIR=$(CHECKS_DIR)/clock_bad CHECKS_DIR=$(CHECKS_DIR)/clock_bad CLOCK_INSERTION_LIMIT=100 \
-	    CLOCK_SKEW_LIMITS="clk_core=100 clk_eth=100" > $(CHECKS_DIR)/clock_report_bad.log 2>&1; then \
-	  echo "the clock report passed a clock slew over its limit"; exit 1; fi
-	@grep -E '^clock report: slew' $(CHECKS_DIR)/clock_report_bad.log
-	@grep -q '^clock report: slew of clk_core in func at slow' $(CHECKS_DIR)/clock_report_bad.log || { echo "the clock report failed, but not on the slew"; exit 1; }
-	@echo "the clock report rejected the clock slew over its limit, as it should"
+	$(call clock_open_run,$(CLOCK_SLEW_DIR))
+	@$(call clock_bad_run,$(CLOCK_SLEW_DIR),CLOCK_EXTRA_SDC=$(CHECK_CASES)/clock_slew_limit.sdc,$(CLOCK_SLEW_FAULTS),a clock slew over its limit)
 
 # The insertion limit is set halfway between the latest arrival without derate and the latest derated
-# one, found by a first run with the limits opened. Only the derated judgement can then fail.
+# one, found by the first run. Only the derated judgement can then fail.
 CLOCK_DERATE_DIR = $(CHECKS_DIR)/clock_derate_bad
+CLOCK_TREE_RUN = CLOCK_CORNERS=$(CLOCK_TREE_CORNER) CLOCK_MODES="$(CLOCK_TREE_MODES)" \
+  CLOCK_DUTY_CORNERS=$(CLOCK_TREE_CORNER) CLOCK_HOLD_CORNER=$(CLOCK_TREE_CORNER)
 
 check-clock-report-derate-bad:
-	@mkdir -p $(CLOCK_DERATE_DIR)
-	@$(MAKE) --no-print-directory check-clock-report CHECKS_DIR=$(CLOCK_DERATE_DIR) CLOCK_CORNERS=$(CLOCK_TREE_CORNER) \
-	    CLOCK_MODES="$(CLOCK_TREE_MODES)" CLOCK_INSERTION_LIMIT=100 CLOCK_SKEW_LIMITS="clk_core=100 clk_eth=100" \
-	    > $(CLOCK_DERATE_DIR)/open.log 2>&1 || { tail -20 $(CLOCK_DERATE_DIR)/open.log; echo "the clock report failed with its limits opened"; exit 1; }
+	$(call clock_open_run,$(CLOCK_DERATE_DIR),$(CLOCK_TREE_RUN))
 	@limit=$$(awk '$$1 == "tree" || $$1 == "ahead" { if ($$7 > plain) plain = $$7 } \
 	    $$1 == "derated" { if ($$7 > derated) derated = $$7 } \
 	    END { if (derated < plain + 0.002) exit 1; printf "%.3f", (plain + derated) / 2 }' \
 	    $(CLOCK_DERATE_DIR)/clock/*.figures) || { echo "the derated insertion in $(CLOCK_DERATE_DIR) is not above the one without derate"; exit 1; }; \
 	echo "insertion limit $$limit ns, above every arrival without derate"; \
-	if $(MAKE) --no-print-directory check-clock-report CHECKS_DIR=$(CLOCK_DERATE_DIR) CLOCK_CORNERS=$(CLOCK_TREE_CORNER) \
-	    CLOCK_MODES="$(CLOCK_TREE_MODES)" CLOCK_INSERTION_LIMIT=$$limit CLOCK_SKEW_LIMITS="clk_core=100 clk_eth=100" \
-	    > $(CLOCK_DERATE_DIR)/lowered.log 2>&1; then \
-	  echo "the clock report passed a derated insertion over its limit"; exit 1; fi
-	@faults=$$(grep '^clock report: ' $(CLOCK_DERATE_DIR)/lowered.log | grep -v -E ' at the [a-z]+ corner$$|: failed, [0-9]+ faults$$'); \
-	echo "$$faults"; \
-	echo "$$faults" | grep -q ' derated insertion ' || { echo "the clock report failed, but not on the derated insertion"; exit 1; }; \
-	if echo "$$faults" | grep -v ' derated insertion '; then echo "the clock report failed on more than the derated insertion"; exit 1; fi
-	@echo "the clock report rejected the derated insertion over its limit, as it should"
+	$(call clock_bad_run,$(CLOCK_DERATE_DIR),$(CLOCK_TREE_RUN) CLOCK_INSERTION_LIMIT=$$limit, derated insertion ,a derated insertion over its limit)
 
-# figures with a line cut short, a tap lost and the earliest sink below no trunk buffer
+# a leaf budget 10% below the shortest leaf of the judged sinks, found by the first run
+CLOCK_BUDGET_DIR = $(CHECKS_DIR)/clock_budget_bad
+CLOCK_BUDGET_RUN = $(CLOCK_TREE_RUN) CLOCK_BUDGETS="port_occ=100 trunk=100 spread=100 upper=100 lower=100 leaf=$$leaf"
+CLOCK_BUDGET_FAULTS = sink in [a-z]+: leaf [0-9.]+ over its budget of
+
+check-clock-report-budget-bad:
+	$(call clock_open_run,$(CLOCK_BUDGET_DIR),$(CLOCK_TREE_RUN))
+	@leaf=$$(awk '$$1 == "segments" && $$14 != "-" && $$15 != "-" { share = $$15 - $$14; \
+	      if (!found || share < least) least = share; found = 1 } \
+	    END { if (!found || least <= 0.01) exit 1; printf "%.3f", 0.9 * least }' $(CLOCK_BUDGET_DIR)/clock/*.figures) \
+	  || { echo "no leaf share in $(CLOCK_BUDGET_DIR)"; exit 1; }; \
+	echo "leaf budget $$leaf ns, below every leaf of the judged sinks"; \
+	$(call clock_bad_run,$(CLOCK_BUDGET_DIR),$(CLOCK_BUDGET_RUN),$(CLOCK_BUDGET_FAULTS),a leaf over its budget)
+
+# A source clock whose fall comes 1.5 ns late, so that the low phase of clk_core lasts about 4.5 ns against
+# the limit of 4.88 ns. The constraints are written into the build, since the case is one line.
+CLOCK_DUTY_DIR = $(CHECKS_DIR)/clock_duty_bad
+CLOCK_DUTY_RUN = CLOCK_CORNERS="$(CLOCK_DUTY_CORNERS)" CLOCK_MODES="$(CLOCK_TREE_MODES)" CLOCK_DUTY=$(CLOCK_DUTY)
+CLOCK_DUTY_FAULTS = ^clock report: duty cycle of clk_core in
+
+check-clock-report-duty-bad:
+	$(call clock_open_run,$(CLOCK_DUTY_DIR),$(CLOCK_DUTY_RUN))
+	@printf '%s\n' 'set_clock_latency -source -fall 1.5 [get_clocks clk_core]' > $(CLOCK_DUTY_DIR)/late_fall.sdc
+	@$(call clock_bad_run,$(CLOCK_DUTY_DIR),$(CLOCK_DUTY_RUN) CLOCK_EXTRA_SDC=$(CLOCK_DUTY_DIR)/late_fall.sdc,$(CLOCK_DUTY_FAULTS),a low phase of clk_core below its limit)
+
+# figures with a line cut short, a tap lost and the earliest sink below no trunk cell
 check-clock-report-figures-bad:
 	@mkdir -p $(CHECKS_DIR)
 	@if python3 checks/clock_summary.py --layout $(CHECK_CASES)/clock_defects.figures --insertion 100 \
-	    --skew clk_core=100 --tree-modes func --tree-corner slow --output $(CHECKS_DIR)/clock_defects.txt \
+	    --skew clk_core=100 $(foreach budget,$(CLOCK_BUDGETS),--budget $(budget)) --duty $(CLOCK_DUTY) \
+	    --duty-corners slow --hold-corner fast --port-groups "$(CLOCK_PORT_GROUPS)" --tree-modes func \
+	    --tree-corner slow --output $(CHECKS_DIR)/clock_defects.txt \
 	    $(CHECK_CASES)/clock_defects.figures > $(CHECKS_DIR)/clock_defects.log 2>&1; then \
 	  echo "the clock report passed defective figures"; exit 1; fi
 	@grep -E '^clock report: ' $(CHECKS_DIR)/clock_defects.log
-	@for fault in 'unparsed line' ': no tap$$' 'lies behind no trunk buffer' 'no segment points for the earliest sink' \
+	@for fault in 'unparsed line' ': no tap$$' 'lies behind no trunk' 'no segment points for the earliest sink' \
 	    'no segment points for the latest sink'; do \
 	  grep -q "^clock report: .*$$fault" $(CHECKS_DIR)/clock_defects.log || { echo "the clock report missed: $$fault"; exit 1; }; \
 	done
 	@echo "the clock report rejected the defective figures, as it should"
+
+# clock domains: the clocks at every register clock pin in each mode, against the one it gets in silicon
+CLOCK_DOMAIN_DIR = $(CHECKS_DIR)/clock_domains
+CLOCK_DOMAIN_SOURCE = $(firstword $(wildcard $(BUILD)/final/$(DESIGN_NAME).def \
+  $(foreach stage,$(LAYOUT_STAGES) 8_place 7_stitch,$(BUILD)/$(stage).def)))
+CLOCK_DOMAIN_MODES = func shift capture
+CLOCK_DOMAIN_EXTRA_SDC =
+CLOCK_DOMAIN_TABLE = $(CHECKS_DIR)/clock_domains.txt
+# each source by the hierarchy of its tree's root cell, or by its clock port for the OCC control registers
+CLOCK_DOMAINS_func = u_occ_core=clk_core u_occ_eth=clk_eth u_reg_clock_mux=clk_reg clk_core=clk_core clk_eth=clk_eth
+CLOCK_DOMAINS_shift = u_occ_core=clk_scan u_occ_eth=clk_scan u_reg_clock_mux=clk_scan clk_core=clk_core clk_eth=clk_eth
+CLOCK_DOMAINS_capture = u_occ_core=clk_core u_occ_eth=clk_eth u_reg_clock_mux=clk_scan clk_core=clk_core clk_eth=clk_eth
+
+check-clock-domains:
+	@test -n "$(CLOCK_DOMAIN_SOURCE)" || { echo "clock domains: no stitched or later layout in $(BUILD)"; exit 1; }
+	rm -rf $(CLOCK_DOMAIN_DIR) && mkdir -p $(CLOCK_DOMAIN_DIR)
+	@$(foreach mode,$(CLOCK_DOMAIN_MODES),echo "clock domains: $(mode)"; \
+	  env CHECK_DEF=$(CLOCK_DOMAIN_SOURCE) CHECK_MODE=$(mode) CHECK_LIBS="$(SLOW_LIB_FILES) $(SRAM_LIBS)" \
+	    CHECK_SDC="constraints/$(mode).sdc $(CLOCK_DOMAIN_EXTRA_SDC)" CHECK_ROWS=$(CLOCK_DOMAIN_DIR)/$(mode).rows \
+	    CLOCK_DOMAINS="$(CLOCK_DOMAINS_$(mode))" \
+	    $(call check_layout,checks/clock_domains.tcl,$(CLOCK_DOMAIN_DIR)/$(mode).log);)
+	python3 checks/clock_domains.py --layout $(CLOCK_DOMAIN_SOURCE) --modes "$(CLOCK_DOMAIN_MODES)" \
+	  --output $(CLOCK_DOMAIN_TABLE) $(foreach mode,$(CLOCK_DOMAIN_MODES),$(CLOCK_DOMAIN_DIR)/$(mode).rows)
+
+# in func: a second clock on the clk_core port, the clk_eth port disabled, and the register clock mux passing
+# clk_scan instead of clk_reg
+CLOCK_DOMAIN_BAD_LOG = $(CHECKS_DIR)/clock_domains_bad.log
+
+check-clock-domains-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(MAKE) --no-print-directory check-clock-domains CLOCK_DOMAIN_MODES=func \
+	    CLOCK_DOMAIN_EXTRA_SDC=$(CHECK_CASES)/clock_domain_faults.sdc CLOCK_DOMAIN_DIR=$(CHECKS_DIR)/clock_domains_bad \
+	    CLOCK_DOMAIN_TABLE=$(CHECKS_DIR)/clock_domains_bad.txt > $(CLOCK_DOMAIN_BAD_LOG) 2>&1; then \
+	  echo "clock domains passed registers with two clocks, none and the wrong one"; exit 1; fi
+	@grep -E '^clock domains: func: .* of (u_tx|u_rx_fifo|u_reg_frontend) behind ' $(CLOCK_DOMAIN_BAD_LOG)
+	@for fault in 'u_tx behind u_occ_core see two clocks' 'u_rx_fifo behind u_occ_eth see no clock' \
+	    'u_reg_frontend behind u_reg_clock_mux see the wrong clock, clk_scan in the clock network'; do \
+	  grep -q "^clock domains: func: .* $$fault" $(CLOCK_DOMAIN_BAD_LOG) || { echo "clock domains missed: $$fault"; exit 1; }; \
+	done
+	@if grep -E '^clock domains: func: ' $(CLOCK_DOMAIN_BAD_LOG) | grep -v -E ' behind (u_occ_core|clk_core) see two clocks, clk_core and clk_core_copy | behind (u_occ_eth|clk_eth) see no clock | behind u_reg_clock_mux see '; then \
+	  echo "clock domains failed on more than the three faults"; exit 1; fi
+	@echo "clock domains rejected the second clock, the missing one and the wrong one, as it should"
