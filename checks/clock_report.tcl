@@ -176,27 +176,56 @@ proc output_pin {block inst_name} {
   return [lindex [stage_outputs [$block findInst $inst_name]] 0]
 }
 
-# The sink's clock path as the timer traced it, from the port on. Each step holds the pin, its cell, the
-# cells passed up to and including that pin, and the pin's arrival of the port's rising edge.
+# The sink's clock path from the port on, followed back through the clock network's own stage inputs, so
+# that an enable into a clock select or gate is never taken for the clock. Each step holds the pin, its
+# cell, the cells passed up to and including that pin, and the pin's arrival of the port's rising edge.
 proc clock_path {iterm parity} {
-  set pin [sta::db_to_sta_pin $iterm]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] [expr {$parity ? "fall" : "rise"}] max]
-  if {$path eq "NULL" || $path eq ""} {
-    error "no clock path to [get_full_name $pin]"
+  set chain {}
+  set current $iterm
+  while {1} {
+    lappend chain $current
+    set net [$current getNet]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      set port [lindex [$net getBTerms] 0]
+      if {$port eq ""} {
+        error "the clock path of [$iterm getName] has no driver at net [$net getName]"
+      }
+      lappend chain $port
+      break
+    }
+    lappend chain $driver
+    set next ""
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [clock_stage $input] ne "none" && [dict exists $::network $input]} {
+        set next $input
+        break
+      }
+    }
+    if {$next eq ""} {
+      error "no clock input of [[$driver getInst] getName] lies in the clock network"
+    }
+    set current $next
   }
   set steps {}
   set cells 0
   set inverted 0
-  set flip 0
-  foreach step [lreverse [$path pins]] {
-    set inst ""
-    if {![$step is_top_level_port]} {
-      set inst [get_full_name [$step instance]]
-      if {[$step is_driver]} {
+  foreach object [lreverse $chain] {
+    if {[$object getTypeName] eq "dbBTerm"} {
+      set step [get_ports [$object getName]]
+      set inst ""
+    } else {
+      set step [sta::db_to_sta_pin $object]
+      set inst [[$object getInst] getName]
+      if {[$object isOutputSignal]} {
         incr cells
-        set inverted [expr {$inverted ^ $flip}]
-      } else {
-        set flip [expr {[clock_stage [sta::sta_to_db_pin $step]] eq "invert"}]
+      } elseif {[clock_stage $object] eq "invert"} {
+        set inverted [expr {!$inverted}]
       }
     }
     set edge [expr {$inverted ? "fall" : "rise"}]
@@ -362,6 +391,7 @@ proc tree_figures {clock roots} {
   set root_pin [output_pin $block $root]
   lassign [tree_places [$root_pin getNet] ${clock}_trunk ${clock}_branch] trunks places
   set network [clock_network [[$block findBTerm $clock] getNet]]
+  set ::network $network
 
   set sinks [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {

@@ -39,4 +39,39 @@ foreach inst [$block getInsts] {
 }
 write_verilog -remove_cells [lsort [dict keys $physical]] $::env(CHECK_NETLIST)
 
+# the first register of each scan chain: the one whose scan input a scan_in port drives through buffers
+set first {}
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set pending [list [$bterm getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend first [string map {\\ ""} [$inst getName]]
+      } elseif {[regexp {__(clk)?(buf|inv|dlygate|clkdlybuf)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+set file [open $::env(CHECK_SCAN_FIRST) w]
+puts $file [join [lsort -unique $first] \n]
+close $file
+puts "occ sdf: [llength [lsort -unique $first]] first registers of scan chains"
+
 puts "occ sdf: $routed routed nets extracted with [file tail $::env(CHECK_RC_RULES)], delays at the $::env(CHECK_CORNER) corner"
