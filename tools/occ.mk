@@ -49,6 +49,7 @@ occ-gate-corner:
 	env CHECK_DEF=$(OCC_SOURCE) CHECK_CORNER=$(OCC_CORNER) CHECK_RC_RULES=$(RC_RULES).$(occ_rules_$(OCC_CORNER)).calibre \
 	  CHECK_LIBS="$(occ_libs_$(OCC_CORNER)) $(SRAM_LIBS)" CHECK_SDC=constraints/environment.sdc CHECK_SDF_OPTIONS="$(OCC_SDF_OPTIONS)" \
 	  CHECK_SPEF=$(OCC_CORNER_DIR)/layout.spef CHECK_SDF=$(OCC_CORNER_DIR)/layout.sdf CHECK_NETLIST=$(OCC_CORNER_DIR)/netlist.v \
+	  CHECK_SCAN_FIRST=$(OCC_CORNER_DIR)/scan_first.txt \
 	  timeout $(OCC_TIMEOUT) laypnr -threads $(THREADS) -exit checks/occ_sdf.tcl > $(OCC_CORNER_DIR)/sdf.log 2>&1 \
 	  || { status=$$?; tail -20 $(OCC_CORNER_DIR)/sdf.log; echo "$(OCC_CORNER_DIR)/sdf.log: failed with exit $$status"; exit 1; }
 	@grep '^occ sdf:' $(OCC_CORNER_DIR)/sdf.log
@@ -79,25 +80,32 @@ occ-gate-corner:
 	done; \
 	echo "$$summary" | sed -E 's/.*cells ([0-9]+)\/.*IOPATH ([0-9]+) \(.*INTERCONNECT\/PORT [0-9]+ \(([0-9]+) applied.*TIMINGCHECK ([0-9]+) \(.*/occ gate: SDF annotated: \1 cells, \2 paths, \3 wires, \4 timing checks/'
 
-# timing checks from the first shift on: only the synchronizer first stages may fail
+# Timing checks from the first shift on: only the synchronizer first stages may fail, and the first register
+# of each scan chain. The bench changes scan_in with the port's rising edge of clk_scan, where the tester
+# holds it until 1.0 ns after the mean clock arrival, so the chain's first register sees its scan input
+# change just ahead of its own clock edge whenever the input path is about as long as the insertion.
 	@start=$$(sed -n 's/^occ sweep: shift and capture from \([0-9]*\) ps$$/\1/p' $(OCC_CORNER_DIR)/simulation.log); \
-	test -n "$$start" -a -f $(OCC_CORNER_DIR)/violations.txt || { echo "occ gate: no timing check report or no start of the sweep"; exit 1; }; \
+	test -n "$$start" -a -f $(OCC_CORNER_DIR)/violations.txt -a -s $(OCC_CORNER_DIR)/scan_first.txt \
+	  || { echo "occ gate: no timing check report, no start of the sweep or no first registers of the chains"; exit 1; }; \
 	awk -F '\t' -v start=$$start 'NR > 1 && $$1 >= start' $(OCC_CORNER_DIR)/violations.txt > $(OCC_CORNER_DIR)/violations_judged.txt; \
-	awk -F '\t' '$$2 !~ /$(OCC_ASYNC_STAGES)/' $(OCC_CORNER_DIR)/violations_judged.txt > $(OCC_CORNER_DIR)/violations_other.txt; \
+	awk -F '\t' 'NR == FNR { first["occ_sweep_tb.dut." $$1] = 1; next } $$2 !~ /$(OCC_ASYNC_STAGES)/ && !($$2 in first)' \
+	  $(OCC_CORNER_DIR)/scan_first.txt $(OCC_CORNER_DIR)/violations_judged.txt > $(OCC_CORNER_DIR)/violations_other.txt; \
+	echo "occ gate: $$(awk -F '\t' 'NR == FNR { first["occ_sweep_tb.dut." $$1] = 1; next } $$2 in first' \
+	  $(OCC_CORNER_DIR)/scan_first.txt $(OCC_CORNER_DIR)/violations_judged.txt | wc -l) timing check violations at the first registers of the chains"; \
 	if [ -s $(OCC_CORNER_DIR)/violations_other.txt ]; then head -10 $(OCC_CORNER_DIR)/violations_other.txt; \
 	  echo "occ gate: $$(wc -l < $(OCC_CORNER_DIR)/violations_other.txt) timing check violations outside the synchronizer first stages"; exit 1; fi; \
-	echo "occ gate: $$(wc -l < $(OCC_CORNER_DIR)/violations_judged.txt) timing check violations in shift and capture, all at synchronizer first stages"
+	echo "occ gate: $$(wc -l < $(OCC_CORNER_DIR)/violations_judged.txt) timing check violations in shift and capture, all at synchronizer first stages or first registers of chains"
 
 	@if grep -q '^BENCH FAIL' $(OCC_CORNER_DIR)/simulation.log; then echo "occ gate: failed at the $(OCC_CORNER) corner"; exit 1; fi
 	@grep -q '^BENCH PASS$$' $(OCC_CORNER_DIR)/simulation.log || { tail -20 $(OCC_CORNER_DIR)/simulation.log; echo "occ gate: no pass line"; exit 1; }
 	@echo "occ gate: passed at the $(OCC_CORNER) corner"
 
-# the core scan mux switched 40 ns after scan_en falls, which clips or drops a capture pulse
+# the core clock select's fast enable 8 ns late, so that it changes inside a high phase and clips the pulses
 check-occ-gate-bad:
 	@mkdir -p $(OCC_DIR)
 	@if $(MAKE) --no-print-directory occ-gate-corner OCC_CORNER=slow OCC_CORNER_DIR=$(OCC_DIR)/bad \
-	    OCC_EXTRA_SDF=$(CHECK_CASES)/occ_late_select.sdf > $(OCC_DIR)/bad.log 2>&1; then \
-	  echo "the OCC simulation passed a late scan mux"; exit 1; fi
+	    OCC_EXTRA_SDF=$(CHECK_CASES)/occ_late_enable.sdf > $(OCC_DIR)/bad.log 2>&1; then \
+	  echo "the OCC simulation passed a late fast enable"; exit 1; fi
 	@grep -E '^BENCH FAIL' $(OCC_DIR)/bad.log | head -4
 	@grep -q '^BENCH FAIL .*: clk_core pulse high for ' $(OCC_DIR)/bad.log || { tail -20 $(OCC_DIR)/bad.log; echo "the OCC simulation failed, but not on a clipped pulse"; exit 1; }
 	@if grep -E '^BENCH FAIL .*(clk_eth (pulse|low)|clk_eth sink)' $(OCC_DIR)/bad.log; then echo "the OCC simulation failed the Ethernet OCC too"; exit 1; fi
