@@ -138,3 +138,23 @@ against the RTL when either changes. Registers without a reset start at zero in
 the proof. The mutant of the read-pointer synchronizer in the make target
 inverts the synchronizer's input and not its first stage, which differs only in
 the clk_eth cycles of a reset.
+
+After the OCC rework
+--------------------
+
+The OCC no longer uses the clock mux wrapper, so the draw, which is taken from
+each expression's own text, moved one mutant into the register clock mux: clk_scan
+stuck at 1 at its A1 pin (mutant 19 of the run of the reworked RTL), which
+stops the clk_reg registers in test mode. The bench runs in functional mode and
+does not see it; the draw also kept the lead-flag survivor (now 23). The
+sign-off then counts 28 of 30 caught in the full draw and 20 of 20 in the
+control draw.
+
+The testbench is locked for the rework, so the new test stands in a file of
+its own: ``checks/reg_clock_tb.sv`` drives the register clock mux with clk_reg
+and clk_scan and compares its output with the selected clock at every
+nanosecond, 500 ns in functional mode, 500 ns in test mode and 500 ns back.
+``make catch-reg-clock-mutant`` runs it on the RTL (0 of 1,499 samples off the
+selected clock) and on a copy of the mux wrapper with the mutant applied (240
+off), and fails unless the first passes and the second fails. The sign-off
+still counts the mutant as a survivor, because its bench is unchanged.
