@@ -306,3 +306,25 @@ check-clock-domains-bad:
 	@if grep -E '^clock domains: func: ' $(CLOCK_DOMAIN_BAD_LOG) | grep -v -E ' behind (u_occ_core|clk_core) see two clocks, clk_core and clk_core_copy | behind (u_occ_eth|clk_eth) see no clock | behind u_reg_clock_mux see '; then \
 	  echo "clock domains failed on more than the three faults"; exit 1; fi
 	@echo "clock domains rejected the second clock, the missing one and the wrong one, as it should"
+
+# The mutant that outlived the bench after the OCC rework: clk_scan stuck at 1 at the register clock mux,
+# which stops the clk_reg registers in test mode. The mux's own bench must pass on the RTL and fail on it.
+REG_CLOCK_DIR = $(CHECKS_DIR)/reg_clock
+REG_CLOCK_FILES = rtl/test_clock_mux.sv checks/reg_clock_tb.sv
+
+.PHONY: catch-reg-clock-mutant
+catch-reg-clock-mutant:
+	rm -rf $(REG_CLOCK_DIR) && mkdir -p $(REG_CLOCK_DIR)
+	sed 's/\.A1 (clk1)/.A1 (1'"'"'b1)/' rtl/cell_clock_mux.sv > $(REG_CLOCK_DIR)/cell_clock_mux.sv
+	@test "$$(diff rtl/cell_clock_mux.sv $(REG_CLOCK_DIR)/cell_clock_mux.sv | grep -c '^>')" = 1 \
+	  || { echo "catch-reg-clock-mutant: the mutant did not apply"; exit 1; }
+	timeout $(CHECK_TIMEOUT) poppy sim -DFUNCTIONAL -DUNIT_DELAY= --threads $(THREADS) --seed 1 --top reg_clock_tb \
+	  $(CELL_MODELS) rtl/cell_clock_mux.sv $(REG_CLOCK_FILES) > $(REG_CLOCK_DIR)/rtl.log 2>&1 \
+	  || { tail -20 $(REG_CLOCK_DIR)/rtl.log; echo "catch-reg-clock-mutant: the RTL run failed"; exit 1; }
+	@grep '^reg clock:' $(REG_CLOCK_DIR)/rtl.log
+	@grep -q '^BENCH PASS$$' $(REG_CLOCK_DIR)/rtl.log || { echo "catch-reg-clock-mutant: the RTL did not pass"; exit 1; }
+	timeout $(CHECK_TIMEOUT) poppy sim -DFUNCTIONAL -DUNIT_DELAY= --threads $(THREADS) --seed 1 --top reg_clock_tb \
+	  $(CELL_MODELS) $(REG_CLOCK_DIR)/cell_clock_mux.sv $(REG_CLOCK_FILES) > $(REG_CLOCK_DIR)/mutant.log 2>&1 || true
+	@grep '^reg clock:' $(REG_CLOCK_DIR)/mutant.log
+	@grep -q '^BENCH FAIL$$' $(REG_CLOCK_DIR)/mutant.log || { echo "catch-reg-clock-mutant: the mutant was not caught"; exit 1; }
+	@echo "catch-reg-clock-mutant: the register clock mux's bench failed on the mutant, as it should"
