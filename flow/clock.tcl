@@ -10,8 +10,8 @@ proc microns {value} {
 
 # lanes for the trunks: along the south band under the buffer rows, and up the spine between the columns
 set core [$block getCoreArea]
-set spine_west [microns [$core xMin]]
-set spine_east [microns [$core xMax]]
+set ::spine_west [microns [$core xMin]]
+set ::spine_east [microns [$core xMax]]
 set ::macro_boxes {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -20,6 +20,9 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend ::macro_boxes [list [expr {[microns [$box xMin]] - $halo}] [expr {[microns [$box yMin]] - $halo}] \
     [expr {[microns [$box xMax]] + $halo}] [expr {[microns [$box yMax]] + $halo}]]
+  if {![regexp {u_bank} [$inst getName]]} {
+    set ::descriptor_box [lindex $::macro_boxes end]
+  }
   if {[regexp {u_bank0_} [$inst getName]]} {
     set spine_west [expr {max($spine_west, [microns [$box xMax]])}]
   } elseif {[regexp {u_bank1_} [$inst getName]]} {
@@ -85,6 +88,13 @@ proc free_point {x y dx dy} {
   foreach box $::macro_boxes {
     lassign $box x0 y0 x1 y1
     if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      if {$dx == 0 && $dy == 0} {
+        # no direction: the nearest edge
+        set gaps [list [expr {$x - $x0}] [expr {$x1 - $x}] [expr {$y - $y0}] [expr {$y1 - $y}]]
+        set nearest [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+        set dx [lindex {-1 1 0 0} $nearest]
+        set dy [lindex {0 0 -1 1} $nearest]
+      }
       if {$dy > 0} { set y [expr {$y1 + 1}] } elseif {$dy < 0} { set y [expr {$y0 - 1}] } \
       elseif {$dx > 0} { set x [expr {$x1 + 1}] } else { set x [expr {$x0 - 1}] }
     }
@@ -125,11 +135,11 @@ proc path_places {points step} {
   return $places
 }
 
-# a chain of trunk buffers from a net, named NAME_0, NAME_1 and so on; returns the last net
-proc buffer_chain {net places name} {
+# a chain of buffers from a net, named NAME_0, NAME_1 and so on; returns the last net
+proc buffer_chain {net places name cell} {
   set count 0
   foreach place $places {
-    set buffer [insert_buffer -buffer_cell $::env(CLOCK_TRUNK_CELL) -net [$net getName] -location $place \
+    set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -location $place \
       -buffer_name ${name}_$count -net_name ${name}_$count]
     lappend ::trunk_nets [$net getName]
     set net [[[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm X] getNet]
@@ -138,10 +148,128 @@ proc buffer_chain {net places name} {
   return $net
 }
 
-# A clock gate whose registers spread along the spine is cloned, one gate for each stretch of
-# CLOCK_GATE_SPAN um, and each copy stands in the middle of its own registers. Its tree then stays short
-# and starts from the nearest tap.
+# one clock cell at a place, driven from a net, with a net of its own name on its output
+proc clock_cell {cell name place input} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      [$inst findITerm [$mterm getName]] connect $input
+    } else {
+      [$inst findITerm [$mterm getName]] connect $output
+    }
+  }
+  lassign [free_point {*}$place 0 0] x y
+  $inst setLocation [$block micronsToDbu $x] [$block micronsToDbu $y]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# a chain of clock cells along places, named NAME_0, NAME_1 and so on; returns the last net
+proc cell_chain {net places name cell} {
+  set count 0
+  foreach place $places {
+    lappend ::trunk_nets [$net getName]
+    set net [clock_cell $cell ${name}_$count $place $net]
+    incr count
+  }
+  return $net
+}
+
+# Items {key x y weight} split into groups of at most limit weight and at most span um across, by
+# halving the longer side at the weighted median, so that the groups are compact and of about equal weight.
+proc split_groups {items limit {span 1e9}} {
+  if {[llength $items] < 2} {
+    return [list $items]
+  }
+  set total 0.0
+  foreach item $items {
+    set total [expr {$total + [lindex $item 3]}]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [expr {max(1, int(ceil($total / $limit)))}]
+  if {$count == 1 && max($width, $height) > $span} {
+    set count 2
+  }
+  if {$count == 1} {
+    return [list $items]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set first_count [expr {$count / 2}]
+  set share [expr {$total * $first_count / $count}]
+  set sum 0.0
+  set middle 0
+  foreach item $sorted {
+    if {$middle > 0 && $sum + [lindex $item 3] / 2.0 > $share} {
+      break
+    }
+    set sum [expr {$sum + [lindex $item 3]}]
+    incr middle
+  }
+  set middle [expr {min(max($middle, 1), [llength $sorted] - 1)}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$middle - 1}]] $limit $span] \
+    [split_groups [lrange $sorted $middle end] $limit $span]]
+}
+
+proc group_centre {group} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $group {
+    set sum_x [expr {$sum_x + [lindex $item 1]}]
+    set sum_y [expr {$sum_y + [lindex $item 2]}]
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+# a point moved into the spine, 40 um clear of the bank columns, and above the descriptor macro and its
+# halo where it lies beside it, so that no clock cell stands in the gaps beside the descriptor
+proc spine_place {place} {
+  lassign $place x y
+  set x [expr {min(max($x, $::spine_west + 40), $::spine_east - 40)}]
+  lassign $::descriptor_box x0 y0 x1 y1
+  if {$y < $y1 + 5} {
+    set y [expr {$y1 + 5}]
+  }
+  return [list $x $y]
+}
+
+# moves the input pins of a group's items onto a new driver at the group's centre; returns the driver's
+# input net
+proc drive_group {group cell name place source} {
+  set net [clock_cell $cell $name $place $source]
+  foreach item $group {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $net
+}
+
+# the input pin of a driver that stands as an item one level up
+proc driver_item {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  lassign [$inst getLocation] x y
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [list $iterm [microns $x] [microns $y] 1]
+    }
+  }
+}
+
+# A clock gate whose registers spread along the spine is cloned, one gate for each group of registers,
+# and each copy stands in the middle of its own registers. With the flow's own tree a copy takes a leaf
+# driver's place and drives its group directly.
 set cloned 0
+set gate_group $::env(CLOCK_GATE_GROUP)
 foreach inst [$block getInsts] {
   if {![regexp {dlclkp} [[$inst getMaster] getName]]} {
     continue
@@ -151,33 +279,24 @@ foreach inst [$block getInsts] {
   foreach iterm [$gated getITerms] {
     if {![$iterm isOutputSignal]} {
       lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list $iterm [microns $x] [microns $y]]
+      lappend loads [list $iterm [microns $x] [microns $y] 1]
     }
   }
-  if {[llength $loads] < $::env(CLOCK_GATE_SPLIT_SINKS)} {
+  if {[llength $loads] <= $gate_group} {
     continue
   }
-  set loads [lsort -real -index 2 $loads]
-  set extent [expr {[lindex $loads end 2] - [lindex $loads 0 2]}]
-  set groups [expr {int(ceil($extent / $::env(CLOCK_GATE_SPAN)))}]
-  if {$groups < 2} {
-    continue
-  }
-  set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+  set groups [split_groups $loads $gate_group $::env(CLOCK_LEAF_SPAN)]
   set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    if {![llength $members]} {
+  set index 0
+  foreach members $groups {
+    lassign [group_centre $members] group_x group_y
+    if {$index == 0} {
+      $inst setLocation [$block micronsToDbu $group_x] [$block micronsToDbu $group_y]
+      incr index
       continue
     }
-    lassign [sink_centre $members] group_x group_y
-    if {$group == 0} {
-      $inst setLocation [[ord::get_db_block] micronsToDbu $group_x] [[ord::get_db_block] micronsToDbu $group_y]
-      continue
-    }
-    set copy [odb::dbInst_create $block [$inst getMaster] ${name}_copy$group]
-    set net [odb::dbNet_create $block ${name}_gclk$group]
+    set copy [odb::dbInst_create $block [$inst getMaster] ${name}_copy$index]
+    set net [odb::dbNet_create $block ${name}_gclk$index]
     foreach pin {CLK GATE SCE} {
       [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
     }
@@ -187,22 +306,162 @@ foreach inst [$block getInsts] {
       $iterm disconnect
       $iterm connect $net
     }
-    $copy setLocation [[ord::get_db_block] micronsToDbu $group_x] [[ord::get_db_block] micronsToDbu $group_y]
+    $copy setLocation [$block micronsToDbu $group_x] [$block micronsToDbu $group_y]
     $copy setPlacementStatus PLACED
     incr cloned
+    incr index
   }
 }
 global_connect
 detailed_placement
 puts "clock: $cloned clock gate copies"
 
-# Trunks: from the OCC at the south-west corner east along the south band and up the spine to the middle
-# of the clock's sinks. A forked trunk ends there and sends two legs of equal length north and south to the
-# centres of the two halves of its sinks, so that both taps arrive together by construction.
+# Trunks of the fast clocks: from the OCC at the south-west corner east along the south band and up the
+# spine to the middle of the clock's sinks, one trunk cell every CLOCK_TRUNK_STEP um at most and the
+# first at the OCC. A forked trunk ends there and forks again in the middle of each half, so that legs of
+# equal length end in taps at the centres of equal parts of the sinks and arrive together. Inverting
+# trunk cells come in an even number on every path from the OCC to a tap.
 set trunk_cell $::env(CLOCK_TRUNK_CELL)
+set inverting [regexp {__(clk)?inv_} $trunk_cell]
+set step $::env(CLOCK_TRUNK_STEP)
 set ::trunk_nets {}
 set tap_nets {}
-foreach {clock root offset step legs} $::env(CLOCK_TRUNKS) {
+
+proc path_length {points} {
+  set total 0.0
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points [expr {$index - 1}]] xa ya
+    lassign [lindex $points $index] xb yb
+    set total [expr {$total + abs($xb - $xa) + abs($yb - $ya)}]
+  }
+  return $total
+}
+
+# places of count cells along a path, the first at its start and the last at its end
+proc spread_places {points count} {
+  if {$count == 1} {
+    return [list [lindex $points end]]
+  }
+  set step [expr {max(1.0, [path_length $points] / ($count - 1)) + 0.001}]
+  set places [path_places $points $step]
+  if {[llength $places] != $count} {
+    error "trunk: $count cells asked along [format %.0f [path_length $points]] um, [llength $places] placed"
+  }
+  return $places
+}
+
+# sinks sorted from south to north, cut into parts of equal weight, a clock gate counting for the
+# registers behind it
+proc weighted_parts {sinks parts} {
+  set sinks [lsort -real -index 2 $sinks]
+  set total 0
+  foreach sink $sinks {
+    incr total [sink_weight [lindex $sink 0]]
+  }
+  set result {}
+  set part {}
+  set count 0
+  foreach sink $sinks {
+    lappend part $sink
+    incr count [sink_weight [lindex $sink 0]]
+    if {[llength $result] < $parts - 1 && $count * $parts >= $total * ([llength $result] + 1)} {
+      lappend result $part
+      set part {}
+    }
+  }
+  lappend result $part
+  return $result
+}
+
+# Legs of a forked trunk along the spine at x: from y to the middle of each half of the tap positions,
+# forking again until each leg ends in a tap. Each level's legs hold the same number of cells, so the
+# taps arrive together. Returns the tap nets from south to north.
+proc fork_legs {net x y tap_ys counts name} {
+  if {![llength $counts]} {
+    return [list $net]
+  }
+  set half [expr {[llength $tap_ys] / 2}]
+  set taps {}
+  foreach part [list [lrange $tap_ys 0 [expr {$half - 1}]] [lrange $tap_ys $half end]] side {s n} {
+    set end_y [expr {([lindex $part 0] + [lindex $part end]) / 2.0}]
+    set places [lrange [spread_places [list [list $x $y] [list $x $end_y]] [expr {[lindex $counts 0] + 1}]] 1 end]
+    set leg [cell_chain $net $places ${name}$side $::env(CLOCK_TRUNK_CELL)]
+    lappend ::trunk_nets [$net getName]
+    set taps [concat $taps [fork_legs $leg $x $end_y $part [lrange $counts 1 end] ${name}${side}_]]
+  }
+  return $taps
+}
+
+# cells on each level of legs: the longer leg of the level at the trunk step
+proc leg_counts {y tap_ys step} {
+  if {[llength $tap_ys] < 2} {
+    return {}
+  }
+  set half [expr {[llength $tap_ys] / 2}]
+  set parts [list [lrange $tap_ys 0 [expr {$half - 1}]] [lrange $tap_ys $half end]]
+  set ends [lmap part $parts {expr {([lindex $part 0] + [lindex $part end]) / 2.0}}]
+  set length [tcl::mathfunc::max {*}[lmap end_y $ends {expr {abs($end_y - $y)}}]]
+  set below [leg_counts [lindex $ends 0] [lindex $parts 0] $step]
+  return [concat [expr {max(1, int(ceil($length / $step)))}] $below]
+}
+
+foreach {clock root offset legs} $::env(CLOCK_TRUNKS) {
+  set root_inst [$block findInst $root]
+  set net [[$root_inst findITerm X] getNet]
+  lassign [$root_inst getLocation] x y
+  set root_x [microns $x]
+  set root_y [microns $y]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks [list $iterm {*}[sink_place $iterm]]
+    }
+  }
+  set parts [weighted_parts $sinks $legs]
+  set tap_ys [lmap part $parts {lindex [sink_centre $part] 1}]
+  set centre_y [expr {([lindex $tap_ys 0] + [lindex $tap_ys end]) / 2.0}]
+  set corner [lane_point $lanes south $root_x $root_y $offset]
+  set turn [lane_point $lanes spine {*}$corner $offset]
+  set end [list [lindex $turn 0] $centre_y]
+  set trunk_path [list [list $root_x $root_y] $corner $turn $end]
+  set trunk_count [expr {int(ceil([path_length $trunk_path] / $step)) + 1}]
+  if {$::env(CLOCK_FORK) eq "flat"} {
+    # one fork drives every leg
+    set length [tcl::mathfunc::max {*}[lmap tap_y $tap_ys {expr {abs($tap_y - $centre_y)}}]]
+    set counts [expr {[llength $tap_ys] > 1 ? max(1, int(ceil($length / $step))) : {}}]
+  } else {
+    set counts [leg_counts $centre_y $tap_ys $step]
+  }
+  if {$inverting && ($trunk_count + [tcl::mathop::+ 0 {*}$counts]) % 2} {
+    incr trunk_count
+  }
+  set net [cell_chain $net [spread_places $trunk_path $trunk_count] ${clock}_trunk $trunk_cell]
+  if {$::env(CLOCK_FORK) eq "flat" && [llength $tap_ys] > 1} {
+    set taps {}
+    set index 0
+    foreach tap_y $tap_ys {
+      set places [lrange [spread_places [list $end [list [lindex $end 0] $tap_y]] [expr {$counts + 1}]] 1 end]
+      lappend taps [cell_chain $net $places ${clock}_trunk_$index $trunk_cell]
+      incr index
+    }
+    lappend ::trunk_nets [$net getName]
+  } else {
+    set taps [fork_legs $net [lindex $end 0] $centre_y $tap_ys $counts ${clock}_trunk_]
+  }
+  foreach part $parts tap $taps {
+    foreach sink $part {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $tap
+    }
+    lappend tap_nets [$tap getName]
+  }
+  puts "clock: $clock trunk of $trunk_count cells to ([format %.0f [lindex $end 0]], [format %.0f $centre_y]), legs of [join $counts /] cells to $legs tap(s)"
+}
+
+# the register clock: a buffer trunk to its tap, with the tree builder below
+set buffer_tap_nets {}
+foreach {clock root offset buffer_step} $::env(CLOCK_BUFFER_TRUNKS) {
   set root_inst [$block findInst $root]
   set net [[$root_inst findITerm X] getNet]
   lassign [$root_inst getLocation] x y
@@ -215,112 +474,139 @@ foreach {clock root offset step legs} $::env(CLOCK_TRUNKS) {
     }
   }
   lassign [sink_centre $sinks] centre_x centre_y
-  set halves [list $sinks]
-  if {$legs == 2} {
-    # the halves hold equal numbers of registers, a clock gate counting for those behind it
-    set sinks [lsort -real -index 2 $sinks]
-    set total 0
-    foreach sink $sinks {
-      incr total [sink_weight [lindex $sink 0]]
-    }
-    set count 0
-    set middle 0
-    foreach sink $sinks {
-      incr count [sink_weight [lindex $sink 0]]
-      incr middle
-      if {2 * $count >= $total} {
-        break
-      }
-    }
-    set halves [list [lrange $sinks 0 [expr {$middle - 1}]] [lrange $sinks $middle end]]
-    set tap_ys [lmap half $halves {lindex [sink_centre $half] 1}]
-    set centre_y [expr {([lindex $tap_ys 0] + [lindex $tap_ys 1]) / 2}]
-  }
   set corner [lane_point $lanes south $root_x $root_y $offset]
   set turn [lane_point $lanes spine {*}$corner $offset]
   set end [list [lindex $turn 0] $centre_y]
-  set net [buffer_chain $net [path_places [list [list $root_x $root_y] $corner $turn $end] $step] ${clock}_trunk]
-  if {$legs == 2} {
-    foreach half $halves tap_y $tap_ys side {south north} {
-      set loads [lmap sink $half {sta::db_to_sta_pin [lindex $sink 0]}]
-      set places [lrange [path_places [list $end [list [lindex $end 0] $tap_y]] $step] 1 end]
-      set first [insert_buffer -buffer_cell $::env(CLOCK_TRUNK_CELL) -load_pins $loads -location [lindex $places 0] \
-        -buffer_name ${clock}_trunk_${side}_0 -net_name ${clock}_trunk_${side}_0]
-      set leg [[[$block findInst [get_full_name $first]] findITerm X] getNet]
-      lappend ::trunk_nets [$net getName]
-      set leg [buffer_chain $leg [lrange $places 1 end] ${clock}_trunk_${side}_1]
-      lappend tap_nets [$leg getName]
-    }
-  } else {
-    lappend tap_nets [$net getName]
-  }
-  puts "clock: $clock trunk to ([format %.0f [lindex $end 0]], [format %.0f [lindex $end 1]]) with $legs tap(s)"
+  set net [buffer_chain $net [path_places [list [list $root_x $root_y] $corner $turn $end] $buffer_step] \
+    ${clock}_trunk $::env(CLOCK_PORT_CELL)]
+  lappend buffer_tap_nets [$net getName]
 }
-
-# Large clock gates move to the buffer of their tap, so that their trees spread from there beside the
-# tap's own tree, not behind it.
-if {$::env(CLOCK_TAP_GATE_SINKS) > 0} {
-  set moved 0
-  foreach tap_name $tap_nets {
-    set tap [$block findNet $tap_name]
-    set tap_buffer [[$tap getFirstOutput] getInst]
-    foreach iterm [$tap getITerms] {
-      set inst [$iterm getInst]
-      if {![regexp {dlclkp} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
-        continue
-      }
-      set gated [[$inst findITerm GCLK] getNet]
-      if {$gated ne "NULL" && [llength [$gated getITerms]] > $::env(CLOCK_TAP_GATE_SINKS)} {
-        $inst setLocation {*}[$tap_buffer getLocation]
-        incr moved
-      }
-    }
-  }
-  detailed_placement
-  puts "clock: $moved clock gates moved to their taps"
-}
+global_connect
+detailed_placement
 
 # the trunks stay on met3 for horizontal legs and met4 for vertical ones, with a rule of their own if set
-foreach net [concat $::trunk_nets $tap_nets] {
+foreach net [concat $::trunk_nets $tap_nets $buffer_tap_nets] {
   set_net_routing -layers met3-met4 [get_nets $net]
 }
 if {$::env(CLOCK_TRUNK_RULE) ne ""} {
   create_ndr -name clock_trunk -width $::env(CLOCK_TRUNK_RULE) -spacing $::env(CLOCK_TRUNK_RULE)
-  foreach net [concat $::trunk_nets $tap_nets] {
+  foreach net [concat $::trunk_nets $tap_nets $buffer_tap_nets] {
     assign_ndr -ndr clock_trunk -net $net
   }
 }
 
-# nets behind the clock gates, found from the taps down
-set tree_nets $tap_nets
-set queue $tap_nets
-while {[llength $queue]} {
-  set net [$block findNet [lindex $queue 0]]
-  set queue [lrange $queue 1 end]
-  foreach iterm [$net getITerms] {
+# Tree below each tap of a fast clock, built from the sinks up. Registers and latches are gathered into
+# leaf groups under one leaf buffer each, and clock gates stand in a leaf buffer's place. Leaf buffers and
+# gates are gathered under branch inverters, and those under upper inverters, each at the centre of its
+# loads. Pairs of inverter levels are added until the tap drives few enough, so every sink sees an even
+# number of inversions below the tap. CLOCK_TREE_FANOUT gives the registers of a leaf, the loads of a
+# branch inverter, of an upper inverter and of the tap.
+lassign $::env(CLOCK_TREE_FANOUT) leaf_limit branch_limit upper_limit tap_limit
+set leaf_cell $::env(CLOCK_LEAF_CELL)
+set branch_cell $::env(CLOCK_BRANCH_CELL)
+set builder_nets {}
+if {$::env(CLOCK_TAP_TREE) eq "builder"} {
+  set builder_nets $tap_nets
+  set tap_nets {}
+}
+foreach tap_name $tap_nets {
+  set tap [$block findNet $tap_name]
+  # clk_core_trunk_s_n_0 gives clk_core_branch_s_n, clk_core_trunk_2_0 gives clk_core_branch_2
+  regsub {_trunk(_[a-z0-9_]+)?_[0-9]+$} $tap_name {_branch\1} tree_name
+  regsub {_branch} $tree_name {_leaf} leaf_name
+  set registers {}
+  set gates {}
+  set macros {}
+  foreach iterm [$tap getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    if {[[$inst getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      lappend macros [list $iterm [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [microns [expr {([$box yMin] + [$box yMax]) / 2}]] 1]
+    } elseif {[regexp {dlclkp} [[$inst getMaster] getName]]} {
+      lappend gates [list $iterm [microns $x] [microns $y] 1]
+    } else {
+      lappend registers [list $iterm [microns $x] [microns $y] 1]
+    }
+  }
+  set level_items $gates
+  set count 0
+  foreach group [split_groups $registers $leaf_limit $::env(CLOCK_LEAF_SPAN)] {
+    set name ${leaf_name}_$count
+    drive_group $group $leaf_cell $name [group_centre $group] $tap
+    lappend level_items [driver_item $name]
+    incr count
+  }
+  set leaves $count
+  # SRAM clock pins, two at most to a branch. Each pin's leaf buffer stands beside it, and the branch
+  # inverter inside the spine, clear of the descriptor and the gaps beside it, drives the long wires.
+  set macro_items {}
+  set macro_places {}
+  foreach group [expr {[llength $macros] ? [split_groups $macros $::env(CLOCK_MACRO_LOADS)] : {}}] {
+    set items {}
+    foreach macro $group {
+      set name ${leaf_name}_$count
+      drive_group [list $macro] $leaf_cell $name [lrange $macro 1 2] $tap
+      lappend items [driver_item $name]
+      incr count
+    }
+    lappend macro_items $items
+    lappend macro_places [spine_place [group_centre $group]]
+  }
+  # inverter levels in pairs; the SRAM leaves form branches of their own on the first level
+  set level 0
+  while {$level == 0 || $level % 2 || [llength $level_items] > $tap_limit} {
+    set next {}
+    set count 0
+    if {$level == 0} {
+      set groups [split_groups $level_items $branch_limit $::env(CLOCK_BRANCH_SPAN)]
+    } else {
+      set groups [split_groups $level_items $upper_limit]
+    }
+    set places [lmap group $groups {group_centre $group}]
+    if {$level == 0} {
+      set groups [concat $groups $macro_items]
+      set places [concat $places $macro_places]
+    }
+    foreach group $groups place $places {
+      set name ${tree_name}_${level}_$count
+      drive_group $group $branch_cell $name $place $tap
+      lappend next [driver_item $name]
+      incr count
+    }
+    puts "clock: $tap_name level $level has $count inverters"
+    set level_items $next
+    incr level
+  }
+  puts "clock: $tap_name drives [llength $level_items] inverters over $level levels, $leaves register leaves, [llength $macros] SRAM pins, [llength $gates] clock gates"
+}
+global_connect
+detailed_placement
+
+# the register clock's tree, and the trees behind its clock gates
+set gated_nets {}
+foreach net_name [concat $builder_nets $buffer_tap_nets] {
+  foreach iterm [[$block findNet $net_name] getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[regexp {dlclkp} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      set gated [[[$iterm getInst] findITerm GCLK] getNet]
-      if {$gated ne "NULL" && [$gated getName] ni $tree_nets} {
-        lappend tree_nets [$gated getName]
-        lappend queue [$gated getName]
-      }
+      lappend gated_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
     }
   }
 }
-
-puts "clock: [llength $tree_nets] nets get trees"
-
-# trees behind the gates first, so that the trees above them see their insertion delay
 estimate_parasitics -placement
-set gated_nets [lrange $tree_nets [llength $tap_nets] end]
-clock_tree_synthesis -clk_nets $gated_nets -max_skew $::env(CLOCK_MAX_SKEW) {*}$::env(CLOCK_TREE_ARGS) \
-  -buf_list $::env(CLOCK_TREE_CELLS) -max_slew $::env(CLOCK_MAX_SLEW) -apply_ndr none
-clock_tree_synthesis -clk_nets $tap_nets -max_skew $::env(CLOCK_MAX_SKEW) {*}$::env(CLOCK_TREE_ARGS) \
-  -buf_list $::env(CLOCK_TREE_CELLS) -root_buf $trunk_cell -max_slew $::env(CLOCK_MAX_SLEW) -apply_ndr none
+if {[llength $gated_nets]} {
+  clock_tree_synthesis -clk_nets $gated_nets -max_skew $::env(CLOCK_MAX_SKEW) {*}$::env(CLOCK_TREE_ARGS) \
+    -buf_list $::env(CLOCK_TREE_CELLS) -max_slew $::env(CLOCK_MAX_SLEW) -apply_ndr none
+}
+clock_tree_synthesis -clk_nets [concat $builder_nets $buffer_tap_nets] -max_skew $::env(CLOCK_MAX_SKEW) {*}$::env(CLOCK_TREE_ARGS) \
+  -buf_list $::env(CLOCK_TREE_CELLS) -root_buf $::env(CLOCK_PORT_CELL) -max_slew $::env(CLOCK_MAX_SLEW) -apply_ndr none
 
-# Each clock port drives one buffer, which feeds the OCC's mux, pulse gate and control registers, so
-# that the raw clock passes a single stage before the OCC.
+# Each clock port drives one buffer, which feeds the OCC's clock select, enable latch and control
+# registers, so that the raw clock passes a single stage before the OCC.
 foreach port {clk_core clk_eth clk_reg clk_scan} {
   set bterm [$block findBTerm $port]
   set box [$bterm getBBox]
@@ -329,9 +615,7 @@ foreach port {clk_core clk_eth clk_reg clk_scan} {
     -buffer_name ${port}_port -net_name ${port}_port
 }
 
-# each tree was built alone, so they are evened out together
-estimate_parasitics -placement
-repair_clock_tree -max_skew $::env(CLOCK_MAX_SKEW) -no_timing -judge_by skew -rounds 4
+global_connect
 detailed_placement
 check_placement -verbose
 

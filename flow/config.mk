@@ -77,28 +77,40 @@ export SCAN_LOCKUP_CELL = sky130_fd_sc_hd__dlxtn_1
 # In shift the clk_eth and clk_reg trees arrive 0.8 to 1.4 ns before the core tree, which sets the mean
 # arrival that the port skew limit of 1.2 ns on scan_in and scan_out counts from. Their flops therefore
 # lie inside chains.
-export SCAN_EARLY_TREES = u_occ_eth.u_mode_mux.u_mux u_reg_clock_mux.u_mux.u_mux
+export SCAN_EARLY_TREES = u_occ_eth.u_clock_select.u_gate u_reg_clock_mux.u_mux.u_mux
 
 # placement
 export PLACE_DENSITY = 0.60
 
-# clock trees: each entry gives the clock, the root behind its OCC, the lane offset in um, the longest
-# trunk step in um and the number of taps. The core trunk forks in the middle of the spine into two legs.
+# clock trees. Each fast clock's entry gives the clock, the root behind its OCC, the lane offset in um
+# and the number of taps; the core trunk forks in the middle of the spine into two legs. The trunk cell
+# and its step follow from the slow-corner Liberty (specification, Clock structure).
 export CLOCK_CORNER = 60 6
 export CLOCK_PORTS = clk_core clk_eth
 export CLOCK_PORT_CELL = sky130_fd_sc_hd__clkbuf_16
-export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_TRUNKS = clk_core u_occ_core.u_clock_select.u_gate 0 4 clk_eth u_occ_eth.u_clock_select.u_gate 8 1
+export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkinv_16
+export CLOCK_TRUNK_STEP = 1000
+export CLOCK_TRUNK_RULE = met3:met4 *2
+# a forked trunk forks once into all its legs (flat), or in halves level by level (halves)
+export CLOCK_FORK = flat
+# below each fast tap the flow builds the tree itself (flow), or leaves it to the tree builder (builder);
+# fanout: registers a leaf buffer, loads a branch inverter, loads an upper inverter, loads of the tap
+export CLOCK_TAP_TREE = flow
+export CLOCK_TREE_FANOUT = 28 16 5 8
+export CLOCK_LEAF_CELL = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_BRANCH_CELL = sky130_fd_sc_hd__clkinv_16
+export CLOCK_MACRO_LOADS = 2
+export CLOCK_GATE_GROUP = 5
+export CLOCK_LEAF_SPAN = 120
+export CLOCK_BRANCH_SPAN = 200
+# the register clock: a buffer trunk (clock, root, lane offset, step in um) with the tree builder below
+export CLOCK_BUFFER_TRUNKS = clk_reg u_reg_clock_mux.u_mux.u_mux 16 150
 export CLOCK_MAX_SKEW = 0.3
 export CLOCK_MAX_SLEW = 0.19
-export CLOCK_TRUNKS = clk_core u_occ_core.u_mode_mux.u_mux 0 1000 2 clk_eth u_occ_eth.u_mode_mux.u_mux 8 1000 1 \
-  clk_reg u_reg_clock_mux.u_mux.u_mux 16 150 1
 export CLOCK_TREE_CELLS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 # leaf clusters of up to 32 sinks within 120 um: 0.2 ns less skew for 0.13 ns more insertion
 export CLOCK_TREE_ARGS = -sink_clustering_size 32 -sink_clustering_max_diameter 120
-export CLOCK_TAP_GATE_SINKS = 0
-export CLOCK_GATE_SPLIT_SINKS = 32
-export CLOCK_GATE_SPAN = 300
-export CLOCK_TRUNK_RULE = met3:met4 *2
 export PLACE_REGIONS =
 
 # global routing: share of each layer's tracks held back
