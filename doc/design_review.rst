@@ -282,3 +282,107 @@ the budgets through; its findings are F1 to F10.
      - minor
      - Corrected to 36 in the south band of bank 1.
      - check-floorplan (tx pins by span)
+
+Review of the clock path revision
+---------------------------------
+
+The clock path was rebuilt after release 1.0 to meet the insertion target: one
+clock-select cell in each OCC, inverter trunks and the flow's own tree below
+the taps. A reviewer who had no part in it read only the requirements and the
+Clocks, On-chip clock controller and Clock structure sections of the
+specification, worked the cases through them with the kit's Liberty and cell
+models (phase sweeps of an OCC model at the slow and fast corners, chain delays
+in the timer) and reported the faults C1 to C10. Normal capture gave exactly
+two whole pulses at every phase it swept, and the inverter count is even on
+every path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - No rule kept scan_en low until both pulses were done. With clk_scan
+       held low, scan_en rising 38 to 68 ns after its fall cut a pulse inside
+       its phase, and falling again inside the window passed three or four
+       pulses.
+     - serious
+     - The test protocol now keeps scan_en low for at least 200 ns after it
+       falls and high for one clk_scan period before it falls again.
+     - specification, On-chip clock controller; occ sweep (protocol kept)
+   * - C2
+     - "The fast enable is the latch output with the scan select taken off
+       it" could be read with the gate ahead of or behind the latch; ahead of
+       it, the fast clock is not constant in shift and reaches every
+       register.
+     - serious
+     - The gate stands behind the latch, as the RTL has it, and the text says
+       so; the latch holds 0 whenever the scan select changes.
+     - check-clock-domains (one clock a register in each mode)
+   * - C3
+     - The timer in sign-off (OpenSTA) infers no clock gating check at an
+       a22o cell, so the fast enable and the scan select are not timed
+       against their clocks there.
+     - serious
+     - No constraint was added. The flow's timer does infer the four gating
+       checks (slack +1.5 ns or more at the slow corner after global
+       routing), the enable's hold margin is the latch's own delay behind the
+       shared clock net, and the OCC simulation on the routed netlist with SDF
+       at the slow and fast corners checks every pulse at a register pin.
+       Listed as a weakness.
+     - check-occ-gate (slow and fast SDF)
+   * - C4
+     - scan_en is a constant in every sign-off mode, so its edges against
+       clk_scan are timed nowhere in sign-off.
+     - moderate
+     - The flow's constraints leave scan_en free and time it from the falling
+       edge of clk_scan, so the flow repairs it; sign-off's modes keep the
+       case analysis. Listed as a weakness.
+     - flow timing (constraints for the flow)
+   * - C5
+     - The 40% phase limit passes a pulse clipped by less than 1.2 ns, and the
+       clock sources' duty cycle was not stated.
+     - moderate
+     - The sources' 50% duty cycle is stated. The OCC sweep bench is locked
+       for this revision, so its limit stands; its runs give every phase to
+       the picosecond and a clipped pulse would show below the source half
+       period.
+     - check-occ-gate, check-occ-rtl (shortest phases printed)
+   * - C6
+     - The budgets did not match the cell figures of the plan (port buffer and
+       select 0.69 ns against 0.65), left the tap spread out of the sum, and
+       set no limit for light groups, whose arrival is up to 0.56 ns early.
+     - moderate
+     - Budgets restated from the measured segments with the tap spread inside
+       the trunk; skew is judged on the whole tree against its limit.
+     - check-clock-report (segments, skew)
+   * - C7
+     - With the trunk cells spaced from the path's start, the first cell could
+       stand a full step from the select, which would then drive 0.24 pF and
+       add 0.86 ns.
+     - moderate
+     - The first trunk cell stands at the clock select, as the flow places it,
+       and the text says so.
+     - check-clock-report (port and OCC segment)
+   * - C8
+     - "Six trunk cells" is wrong for clk_eth, which has four.
+     - minor
+     - Corrected.
+     - specification
+   * - C9
+     - "3.3 to 5.2 fast periods" to the first pulse cannot be derived; with
+       3.8 ns of insertion it is 3.3 to 4.3.
+     - minor
+     - Corrected, with the second pulse ending within 75 ns.
+     - specification
+   * - C10
+     - Raising test_mode with the fast clocks running and scan_en at 1 passes
+       both clocks at once and clips pulses, and no rule covered leaving test.
+     - minor
+     - test_mode rises and falls only with scan_en at 0 and the fast clocks
+       stopped (or the resets held before the first shift).
+     - specification, On-chip clock controller

@@ -103,49 +103,68 @@ name each clock after its port and create no other clock.
 On-chip clock controller
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each OCC has two clock muxes and one clock gate. The first mux gives clk_scan
-while scan_en is 1 and the output of the pulse gate while it is 0. The second
-mux gives the functional clock when test_mode is 0 and the first mux's output
-when it is 1. The pulse gate is a latch-based gate on the raw fast clock whose
-test enable is tied low, so it is closed whenever the first mux switches away
-from clk_scan.
+Each OCC ends in one clock-select cell (sky130_fd_sc_hd__a22o_4), which passes
+the raw fast clock while the fast enable is 1 and clk_scan while the scan
+select is 1. The scan select is test_mode and scan_en. The fast enable is the
+output of an enable latch, which is open while the raw fast clock is low, with
+the scan select taken off it. The latch takes 1 in functional mode and the
+pulse enable in test mode. The fast clock therefore passes exactly one cell
+between the port buffer and the trunk in func and in capture, and clk_scan one
+cell in shift.
+
+The scan select is taken off behind the latch (fast enable = latch output and
+not scan select). The latch output changes only while the fast clock is low,
+because the latch is closed while it is high, so every fast pulse is whole. The
+scan select changes only while clk_scan is low (the tester's rule below), and at
+those times the latch holds 0, because the counter is cleared while the
+synchronized scan_en is 1 and has run out when scan_en rises again, so the fast
+enable does not change then either. Neither side is cut by the other. The
+latch's gate pin and the clock select's fast input share the port buffer's net,
+so the enable's hold margin at the select is the latch's gate-to-output delay
+(0.17 ns at the fast corner). The timer checks the fast enable against the raw fast clock and the scan
+select against clk_scan as clock gating checks at the clock select. Under the
+case analysis of each mode the scan select is a constant, so every register
+sees one clock.
 
 The control registers run on the raw fast clock and are not scan flops. A
 two-stage synchronizer samples scan_en. When its output falls, and
 test_occ_sel selects this OCC (0 for the core OCC, 1 for the Ethernet OCC), a
-two-bit counter is loaded with 2 and the gate enable is the counter being
+two-bit counter is loaded with 2 and the pulse enable is the counter being
 non-zero. The enable changes only after a rising edge of the fast clock and the
-gate latch passes it during the low phase, so exactly two whole fast pulses pass,
-and the clock then stays low until scan_en rises. The counter is cleared while
-the synchronized scan_en is 1 and while test_mode is 0, so no pulse passes in
-shift or in functional mode.
+enable latch passes it during the low phase, so exactly two whole fast pulses
+pass, and the clock then stays low until scan_en rises. The counter is cleared
+while the synchronized scan_en is 1 and while test_mode is 0, so no pulse
+passes in shift, and in functional mode the latch passes 1 instead.
 
 The counter is loaded on the third fast edge after scan_en falls (two edges of
 synchronizer and one of edge detection), so the first pulse rises 3 to 4 fast
 periods after the fall and the second one period later. Both have ended within
 5.5 fast periods at the OCC output (70.4 ns on clk_eth). At the register clock
-pins the clock tree adds its insertion: the first pulse rises 3.3 to 5.2 fast
-periods after scan_en falls at the port, and the second ends within 84 ns at the
-slow corner.
+pins the clock tree adds its insertion of at most 3.8 ns: the first pulse rises
+3.3 to 4.3 fast periods after scan_en falls at the port, and the second ends
+within 75 ns at the slow corner.
 
 At every register clock pin each capture pulse is high, and the low phase
 between the two pulses is low, for at least 40% of the fast clock's period
 (4.88 ns on clk_core, 5.12 ns on clk_eth). A whole pulse is the source's half
 period, changed only by the difference between the rise and fall delays of the
-port buffer, the OCC's gate and muxes and the tree, which the layout shows up to
-about 0.5 ns; a pulse cut by a gate or mux switching inside a phase falls below
-the limit. The sinks' own minimum pulse widths are far below it (1.64 ns for any
+port buffer, the clock select and the tree, which the layout shows up to about
+0.5 ns; a pulse cut by an enable switching inside a phase falls below the
+limit. The sinks' own minimum pulse widths are far below it (1.64 ns for any
 cell of the library and 0.98 ns for the SRAM macros at the slow corner).
 
 The tester sets test_occ_sel while scan_en is 1 and holds it through the
 capture, so each capture clocks one fast domain and the other receives no edge;
 the two fast domains capture in separate windows. The tester changes scan_en
-only while clk_scan is low, and waits at least 200 ns from the fall of scan_en
-to the next rising edge of clk_scan, more than twice the 84 ns that the second
-pulse needs. test_mode is raised before the first shift and held through the
-test; raising it at an arbitrary phase of a running fast clock can clip one
-pulse, so the tester raises it with the fast clocks stopped or before the
-resets are released.
+only while clk_scan is low. After scan_en falls it stays low for at least
+200 ns, and the next rising edge of clk_scan comes no earlier, more than twice
+the 75 ns that the second pulse needs; scan_en then stays high for at least one
+clk_scan period before it falls again. The clock sources have a 50% duty cycle,
+as the constraints' waveforms state. test_mode is raised before the first shift
+with scan_en at 0, and the fast clocks stopped or the resets not yet released,
+and it is held through the test; it falls only with scan_en at 0 and the fast
+clocks stopped. Raised or lowered at an arbitrary phase of a running fast clock
+it can clip one pulse, and with scan_en at 1 it can pass both clocks at once.
 
 Resets
 ~~~~~~
@@ -217,6 +236,42 @@ Modes
    * - capture
      - test_mode 1, scan_en 0
      - clk_core, clk_eth, clk_scan
+
+In each mode every register, latch and SRAM clock pin sees exactly one clock,
+the one it gets in silicon:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - func
+     - shift
+     - capture
+   * - behind the core OCC (``u_occ_core``)
+     - clk_core
+     - clk_scan
+     - clk_core
+   * - behind the Ethernet OCC (``u_occ_eth``)
+     - clk_eth
+     - clk_scan
+     - clk_eth
+   * - behind the test clock mux (``u_reg_clock_mux``)
+     - clk_reg
+     - clk_scan
+     - clk_scan
+   * - OCC control registers
+     - raw clk_core or clk_eth
+     - raw clk_core or clk_eth
+     - raw clk_core or clk_eth
+
+Case analysis on test_mode and scan_en selects the clock for the arrivals
+only. The timer still traces its clock network through the deselected input of
+each OCC clock select cell, which would give every register behind an OCC both
+its fast clock and clk_scan in shift and capture. Each mode's constraints
+therefore disable that input as well (``set_disable_timing``). The test clock
+mux needs no such arc, because clk_reg is defined in func alone and clk_scan in
+shift and capture alone. ``make check-clock-domains`` checks the table on the
+layout.
 
 Crossings
 ---------
@@ -695,74 +750,132 @@ Clock structure
 
 Both OCCs and the clk_reg test mux stand at the south-west corner beside the
 clock pins, and each clock pin drives one clkbuf_16 placed at the pin. From each
-OCC a trunk of clkbuf_16 cells runs east along bank 0's south band and up the
+OCC a trunk of clkinv_16 cells runs east along bank 0's south band and up the
 middle of the spine, on a non-default rule of double width and spacing,
-horizontal legs on met3 and vertical legs on met4. The trunk buffers are spaced
+horizontal legs on met3 and vertical legs on met4. The trunk cells are spaced
 evenly over the whole path, at most 1 mm apart. The clk_core trunk ends in the
 middle of its registers (a clock gate counting for the registers behind it) and
-forks there into a north and a south leg of equal length, each ending in a tap
-at the centre of its half. The clk_eth trunk ends in one tap among the input
-FIFO's write registers at the north end of the spine, and clk_reg in one tap at
-the register front end.
+forks there once into four legs, one to the centre of each quarter of its
+registers, where the leg's cell is the quarter's tap. The legs are 225 and
+675 um long, so the taps arrive within 0.15 ns of each other. The clk_eth trunk ends in one tap among
+the input FIFO's write registers at the north end of the spine. Every path from
+an OCC to a tap passes an even number of inverters: three trunk cells and the
+leg's for clk_core, four trunk cells for clk_eth. The first trunk
+cell stands at the clock select, so the select drives one short wire. clk_reg keeps a
+clkbuf_16 trunk to one tap at the register front end, with the tree builder
+below it.
 
-A clock gate whose registers spread over more than 300 um of the spine is
-copied once for each 300 um stretch; each copy takes the same clock, enable and
-test enable and stands in the middle of its own registers. The tree builder then
-builds a tree below every gate and below each tap, with leaf clusters of up to
-32 sinks within 120 um, a skew aim of 0.3 ns and a slew aim of 0.19 ns at the
-slow corner, which keeps the clock pins below 150 ps at the typical corner. The
-SRAM clock pins are leaves of the tap trees; the clk1 pins at the outer corners
-of the macros get no branch of their own.
+Below each fast tap the flow builds the tree itself, from the sinks up.
+Registers and latches are gathered into compact groups of at most 28 within
+120 um, each under a leaf clkbuf_16 at its centre. A clock gate with more than
+five registers is copied once for each group of at most five registers within
+120 um; each copy takes the same clock, enable and test enable, stands among
+its registers and takes the place of a leaf buffer. Each SRAM clock pin gets a
+leaf buffer of its own beside the pin. Leaf buffers and clock gates are gathered
+under branch inverters (clkinv_16, at most 16 loads within 200 um) at the
+centre of their loads, and branch inverters under upper inverters (at most 5
+loads); a tap drives at most 8 upper inverters. The SRAM
+leaves stand beside their pins and form branches of their own, at most two pins
+each, whose inverters stand in the spine above the descriptor and drive the
+long wires to the macros' outer corners. The
+tap drives the upper inverters. Every fast register or SRAM pin therefore sees
+the port buffer, the clock select, four trunk cells, two inverters and a leaf
+buffer or clock gate: nine cells. The tree builder was left out below the fast taps because
+it added one to three levels even below clock gates of 30 registers.
+
+The cells and steps follow from the slow-corner Liberty (ss, 100 C, 1.60 V) and
+about 0.2 fF of double-width trunk wire per um, settled over a chain of equal
+stages (``scripts/clock_cells.py``). An inverter stage costs about half of a
+clkbuf_16 stage into the same load, because the buffer is two stages. Among the
+clock cells, whose rise and fall are balanced, clkinv_16 at 1 mm gives the
+least delay per millimetre with a settled slew under 0.3 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk cell, step
+     - Load per stage
+     - Stage delay
+     - Settled slew
+     - Delay per mm
+   * - clkbuf_16, 1,000 um
+     - 0.207 pF
+     - 0.556 ns
+     - 0.332 ns
+     - 0.556 ns
+   * - clkinv_16, 600 um
+     - 0.158 pF
+     - 0.230 ns
+     - 0.182 ns
+     - 0.383 ns
+   * - clkinv_16, 1,000 um
+     - 0.238 pF
+     - 0.329 ns
+     - 0.261 ns
+     - 0.329 ns
+
+A clkinv_16 takes 0.038 pF at its input against 0.0075 pF for a clkbuf_16, so
+the inverter levels of the tree keep their fanout low and the leaf level, with
+28 register pins, uses the buffer. Into 0.05 pF at an input slew of 0.15 ns the
+clock select takes 0.39 ns, the port buffer and a leaf clkbuf_16 0.30 ns, and a
+clock gate 0.48 ns. A gate with five registers and its short wire is about
+0.4 ns, close to a leaf buffer with 32.
 
 Insertion is the arrival of the rising edge at a register or SRAM clock pin
-behind the OCC, from the clock port, at the slow corner (ss, 100 C, 1.60 V) with
-max RC extraction of the routed layout, judged with a late derate of 5% on
-cells and nets against 3.8 ns in func and capture. Skew is the latest minus the
-earliest arrival without derates, against 0.7 ns on clk_core and 0.5 ns on
-clk_eth. The OCC's control registers on the raw clock count for insertion only.
-The project's clock report (``make check-clock-report``) prints each segment's
-share for the earliest and the latest sink:
+behind the OCC, from the clock port, at the slow corner with max RC extraction
+of the routed layout, judged with a late derate of 5% on cells and nets against
+3.8 ns in func and capture. Skew is the latest minus the earliest arrival
+without derates, against 0.7 ns on clk_core and 0.5 ns on clk_eth. The OCC's
+control registers on the raw clock count for insertion only. The project's
+clock report (``make check-clock-report``) prints each segment's share and
+stage count for the earliest and the latest sink and compares it with its
+budget, which is the same in func and capture:
 
 .. list-table::
    :header-rows: 1
 
    * - Segment
      - Runs from, to
-     - Budget (raw)
-     - Stages at the slow corner
+     - Stages
+     - Budget (raw, slow corner)
    * - port and OCC
-     - clock port to the OCC's mode mux output
-     - 0.6 ns func, 1.3 ns capture
-     - board driver, port buffer, mode mux; in capture also the pulse gate and
-       the scan mux
+     - clock port to the clock select's output
+     - port buffer, clock select
+     - 0.65 ns
    * - trunk
-     - OCC output to the tap
-     - 1.0 to 1.25 ns
-     - three trunk buffers and the leg buffer, 0.3 to 0.6 ns each
+     - clock select's output to the tap's output
+     - four trunk cells: three to the fork and the leg's, which is the tap
+     - 1.60 ns
    * - tap spread
      - earliest to latest tap
-     - 0.05 ns
-     - legs of equal length
-   * - tap tree
-     - tap to the last stage
-     - 1.2 ns
-     - three to five levels of clkbuf_8 and clkbuf_16, and clock gates
+     - one fork into legs of 225 and 675 um
+     - 0.15 ns
+   * - upper tree
+     - tap's output to the branch inverter's output
+     - upper and branch inverter
+     - 0.78 ns
+   * - lower tree
+     - branch inverter's output to the last stage's input
+     - wire only
+     - 0.03 ns
    * - leaf
      - last stage to the clock pin
-     - 0.3 ns
      - one clkbuf_16 or clock gate
+     - 0.47 ns
 
-Each stage of the kit costs 0.3 to 0.6 ns at the slow corner whatever its wire,
-so insertion follows the number of stages. With 6,381 clk_core sinks a tree
-needs at least three levels at a fanout of 32, and the 1.9 mm from the corner to
-the middle of the spine two trunk stages, so the fewest stages are about nine in
-func (3.4 to 3.6 ns) and eleven in capture (4.2 ns and more). The budget of
-3.8 ns with the derate therefore cannot be met in capture with an OCC of three
-cells at the south-west corner, and is missed in func by the tree's depth.
-The measured figures and the attempts are in the README and the run record
-Clock trees on the spine. The buffer read path (data half a period after the
-falling edge of the macro clock, typical-only view) is timed with the macro
-clocks as built.
+The port and OCC segment is the port buffer and the clock select into the first
+trunk cell (0.30 and 0.33 ns at 0.04 pF). A trunk stage at up to 980 um costs
+0.33 ns, the fork drives four legs and the tap five to eight upper inverters,
+0.35 to 0.45 ns each. The upper and branch inverters drive up to 0.3 pF of
+inverter inputs and wire, 0.3 to 0.4 ns each. The sink's trunk segment already
+holds its tap's place in the spread, so the spread is not added. The budgets
+add up to 3.53 ns, 3.71 ns with the derate, under the 3.8 ns target. The aim of
+3.4 ns with the derate, which would leave room for an ECO and the typical-only
+macro views, is not reached: measured on the routed layout the latest clk_core
+sink is at 3.50 ns with the derate. The measured figures are in the README and
+the run record Clock trees: OCC, inverter trunks and the flow's own tree. The
+buffer read path (data half a period after the falling edge of the macro clock,
+typical-only view) is timed with the macro clocks as built.
 
 Ports and budgets
 -----------------
