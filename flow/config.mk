@@ -19,7 +19,10 @@ export PADDED_CELLS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 # column lists its south band and the channels above its first three rows; the north band is what is
 # left. The egress either has a gap of its own in bank 1's column (gap) or sends each slice through the
 # channel that takes its row's read data (channels). The first row is flipped, so that its write data
-# face the channel above it, clear of the descriptor macro at the south end of the spine.
+# face the channel above it, clear of the descriptor macro at the south end of the spine. Bank 0 stands
+# high enough that this channel opens into the spine above the descriptor. The descriptor stands 20 um
+# off the core edge, so that the read data of bank 0's first row pass under it to the egress of slice 0,
+# which stands in an opening of bank 1's south band beside its tx pins.
 FLOORPLAN ?= channels
 ifeq ($(FLOORPLAN),gap)
 export DIE_WIDTH = 1838
@@ -35,21 +38,22 @@ export CELL_OPENINGS = {1663 880 1833 1000}
 else
 export DIE_WIDTH = 1872
 export DIE_HEIGHT = 1848
-export BANK0_CHANNELS = 31 32 38 38
-export BANK1_CHANNELS = 36 32 38 38
+export BANK0_CHANNELS = 82 28 30 21
+export BANK1_CHANNELS = 36 31 40 37
 export FLIPPED_SLICES = 0
-export DESCRIPTOR_PLACE = 733.25 10 R270
+export DESCRIPTOR_PLACE = 723.25 25 R270
 export RX_PINS = spine
 export REG_PINS = swapped
 export TX_PINS = channels
 export EGRESS_SLICE = 0
-export CELL_OPENINGS =
+export CELL_OPENINGS = {1240 5 1640 41}
 endif
 export OUTER_BAND = 5
 FLIPPED_SLICES ?=
 export FLIPPED_SLICES
 export CHANNEL_BLOCKAGES_HARD = 0
 export DESCRIPTOR_GAP_BLOCKAGE = 1
+export DESCRIPTOR_CLEARANCE = 30
 export CORE_MARGIN = 5
 export MACRO_HALO = 10
 export TARGET_UTILIZATION = 45
@@ -100,7 +104,7 @@ export CLOCK_TAP_TREE = flow
 export CLOCK_TREE_FANOUT = 28 16 5 8
 export CLOCK_LEAF_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_BRANCH_CELL = sky130_fd_sc_hd__clkinv_16
-export CLOCK_MACRO_LOADS = 2
+export CLOCK_MACRO_LOADS = 1
 export CLOCK_GATE_GROUP = 5
 export CLOCK_LEAF_SPAN = 120
 export CLOCK_BRANCH_SPAN = 200
@@ -113,17 +117,17 @@ export CLOCK_TREE_CELLS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CLOCK_TREE_ARGS = -sink_clustering_size 32 -sink_clustering_max_diameter 120
 export PLACE_REGIONS =
 
-# global routing: share of each layer's tracks held back
+# global routing: share of each layer's tracks held back among the cells, and in the channels, bands and
+# gaps that the placement blockages keep clear of them
 export ROUTE_ADJUST_MET1 = 0.45
 export ROUTE_ADJUST_MET2 = 0.25
 export ROUTE_ADJUST_MET3 = 0.10
 export ROUTE_ADJUST_MET4 = 0.10
+export ROUTE_CHANNEL_ADJUST = met1 0.10 met2 0 met4 0
 export ANTENNA_MARGIN = 30
 export ELECTRICAL_MARGIN = 15
 export ROUTE_ITERATIONS = 64
-# Global routing holds back a share of each layer and reports about 3,000 tracks of overflow around the
-# descriptor macro, which detailed routing then clears with no violation, so the overflow is let through.
-export ROUTE_ALLOW_CONGESTION = 1
+export ROUTE_ALLOW_CONGESTION = 0
 
 # fill
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8

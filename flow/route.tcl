@@ -6,11 +6,41 @@ set reports [file dirname $::env(STAGE_OUTPUT)]/reports
 file mkdir $reports
 set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
 
+# Cells stand in the spine above the descriptor macro and in the openings of CELL_OPENINGS. The channels,
+# bands and the south end of the spine hold no more than a few buffers, so there the lower layers keep back
+# only ROUTE_CHANNEL_ADJUST for pin access. Each layer is held back by its channel share everywhere, and the
+# cell areas lose the rest of their own share on top.
 proc route_globally {args} {
-  set_global_routing_layer_adjustment met1 $::env(ROUTE_ADJUST_MET1)
-  set_global_routing_layer_adjustment met2 $::env(ROUTE_ADJUST_MET2)
-  set_global_routing_layer_adjustment met3 $::env(ROUTE_ADJUST_MET3)
-  set_global_routing_layer_adjustment met4 $::env(ROUTE_ADJUST_MET4)
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set spine_west [$core xMin]
+  set spine_east [$core xMax]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[regexp {u_bank(\d)_slice} [$inst getName] -> bank]} {
+      if {$bank == 0} {
+        set spine_west [expr {max($spine_west, [$box xMax])}]
+      } else {
+        set spine_east [expr {min($spine_east, [$box xMin])}]
+      }
+    } elseif {[[$inst getMaster] isBlock]} {
+      set descriptor $box
+    }
+  }
+  set spine [list $spine_west [expr {[$descriptor yMax] + [$block micronsToDbu $::env(DESCRIPTOR_CLEARANCE)]}] \
+    $spine_east [$core yMax]]
+  set cells [concat [list [lmap value $spine {$block dbuToMicrons $value}]] $::env(CELL_OPENINGS)]
+
+  foreach layer {met1 met2 met3 met4} {
+    set share $::env(ROUTE_ADJUST_[string toupper $layer])
+    set open [dict get [dict merge [list $layer $share] $::env(ROUTE_CHANNEL_ADJUST)] $layer]
+    set_global_routing_layer_adjustment $layer $open
+    if {$share > $open} {
+      foreach area $cells {
+        set_global_routing_region_adjustment $area -layer $layer -adjustment [expr {1 - (1 - $share) / (1 - $open)}]
+      }
+    }
+  }
   global_route -verbose {*}$args
 }
 

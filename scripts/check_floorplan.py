@@ -13,8 +13,12 @@ LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
 DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MX": "FS", "MY": "FN", "MXR90": "FE", "MYR90": "FW"}
 COLUMN_ORIENT = ["FN", "N"]
 FLIPPED_ORIENT = {"FN": "S", "N": "FS"}
-ROW_GRID = 6.9
-ROW_OFFSET = 0.8
+# A buffer macro's met3 pins lie 0.19 um above a multiple of 0.68 um in the macro, so in every orientation of
+# the columns they meet the met3 tracks (0.34 um plus a multiple of 0.68 um) when the macro's bottom edge lies
+# 0.15 um above a multiple of 0.68 um. The flow moves each macro by less than half a met4 pitch onto the tracks.
+ROW_PITCH = 0.68
+ROW_PHASE = 0.15
+TRACK_REACH = 0.46
 MAX_ASPECT = 1.2
 EDGE_REACH = 2.0
 SPINE_REACH = 60.0
@@ -252,13 +256,21 @@ def main():
             if macros[name]["orient"] != orient:
                 faults.append(f"bank {bank} slice {slice} is {macros[name]['orient']}, not {orient}")
             x0, y0, x1, y1 = boxes[name]
-            if abs(x0 - column_x[bank]) > EPSILON:
-                faults.append(f"bank {bank} slice {slice} is at x {x0:g}, not {column_x[bank]:g} (CORE_MARGIN and "
-                              f"OUTER_BAND from the {('west', 'east')[bank]} edge)")
-            step = (y1 - ROW_OFFSET) / ROW_GRID
-            if abs(step - round(step)) * ROW_GRID > EPSILON:
-                faults.append(f"bank {bank} slice {slice} has its top edge at {y1:g}, not {ROW_OFFSET} um above a "
-                              f"multiple of {ROW_GRID} um")
+            if abs(x0 - column_x[bank]) > TRACK_REACH + EPSILON:
+                faults.append(f"bank {bank} slice {slice} is at x {x0:g}, not within {TRACK_REACH} um of "
+                              f"{column_x[bank]:g} (CORE_MARGIN and OUTER_BAND from the {('west', 'east')[bank]} edge)")
+            phase = (y0 - ROW_PHASE) % ROW_PITCH
+            if min(phase, ROW_PITCH - phase) > EPSILON:
+                faults.append(f"bank {bank} slice {slice} has its bottom edge at {y0:g}, not {ROW_PHASE} um above a "
+                              f"multiple of {ROW_PITCH} um, so its met3 pins miss the tracks")
+
+    # the spine between the columns as placed, since the flow moves each row onto the tracks
+    for bank in (0, 1):
+        placed = [boxes[slots[bank, slice]] for slice in range(4) if (bank, slice) in slots]
+        if placed and bank == 0:
+            spine_west = max(box[2] for box in placed)
+        elif placed:
+            spine_east = min(box[0] for box in placed)
 
     # channels between the rows
     row_spans = {}
@@ -269,12 +281,12 @@ def main():
         row_spans[bank] = [(boxes[name][1], boxes[name][3]) for name in names]
         edges = [margin] + [edge for span in row_spans[bank] for edge in span] + [die_height - margin]
         spans = [high - low for low, high in zip(edges[::2], edges[1::2])]
-        print(f"macros: bank {bank} at x {column_x[bank]:g}, spans {', '.join(f'{span:.2f}' for span in spans)} um")
+        print(f"macros: bank {bank} at x {boxes[names[0]][0]:g}, spans {', '.join(f'{span:.2f}' for span in spans)} um")
         nominal = [float(value) for value in settings[f"BANK{bank}_CHANNELS"].split()]
         labels = ["south band"] + [f"channel above slice {slice}" for slice in range(3)]
         for label, span, wanted in zip(labels, spans, nominal):
-            if abs(span - wanted) > ROW_GRID / 2 + EPSILON:
-                faults.append(f"bank {bank} {label} is {span:.2f} um, not {wanted:g} um within half a row step")
+            if abs(span - wanted) > ROW_PITCH + EPSILON:
+                faults.append(f"bank {bank} {label} is {span:.2f} um, not {wanted:g} um within a met3 pitch")
         if spans[-1] < 0:
             faults.append(f"bank {bank} runs {-spans[-1]:.2f} um past the core")
 
@@ -288,8 +300,9 @@ def main():
         if macros[name]["orient"] != orient:
             faults.append(f"descriptor macro {name} is {macros[name]['orient']}, not {orient} ({place_orient})")
         x, y = macros[name]["place"]
-        if abs(x - float(place_x)) > EPSILON or abs(y - float(place_y)) > EPSILON:
-            faults.append(f"descriptor macro {name} is at ({x:g}, {y:g}), not ({place_x}, {place_y})")
+        if abs(x - float(place_x)) > TRACK_REACH + EPSILON or abs(y - float(place_y)) > TRACK_REACH + EPSILON:
+            faults.append(f"descriptor macro {name} is at ({x:g}, {y:g}), not within {TRACK_REACH} um of "
+                          f"({place_x}, {place_y})")
         if boxes[name][0] < spine_west or boxes[name][2] > spine_east:
             faults.append(f"descriptor macro {name} is not inside the spine")
 
@@ -323,9 +336,12 @@ def main():
             if high > low:
                 wanted.append((f"bank {bank} {label}", (x0, low, x1, high), not hard))
     if settings.get("DESCRIPTOR_GAP_BLOCKAGE", "0") == "1" and len(descriptor) == 1:
-        dx0, _, dx1, dy1 = boxes[descriptor[0]]
-        wanted.append(("west gap beside the descriptor", (spine_west, core[1], dx0, dy1 + halo), True))
-        wanted.append(("east gap beside the descriptor", (dx1, core[1], spine_east, dy1 + halo), True))
+        dx0, dy0, dx1, dy1 = boxes[descriptor[0]]
+        top = dy1 + float(settings.get("DESCRIPTOR_CLEARANCE", halo))
+        wanted.append(("west gap beside the descriptor", (spine_west, core[1], dx0, top), True))
+        wanted.append(("east gap beside the descriptor", (dx1, core[1], spine_east, top), True))
+        wanted.append(("band below the descriptor", (dx0, core[1], dx1, dy0), True))
+        wanted.append(("strip above the descriptor", (dx0, dy1, dx1, top), True))
     for label, frame, soft in wanted:
         cover = [clip(blockage["box"], frame) for blockage in blockages]
         open_area = union_area([box for box in (clip(opening, frame) for opening in openings) if box])
