@@ -71,9 +71,13 @@ proc sink_place {iterm} {
   return [list [microns $x] [microns $y]]
 }
 
-# registers behind a sink: one, or all the loads of a clock gate
+# registers behind a sink: one, all the loads of a clock gate, or a whole leaf group for an SRAM clock pin,
+# which takes a leaf buffer and a branch inverter of its own
 proc sink_weight {iterm} {
   set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return [lindex $::env(CLOCK_TREE_FANOUT) 0]
+  }
   if {[regexp {dlclkp} [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} {
@@ -432,8 +436,13 @@ foreach {clock root offset legs} $::env(CLOCK_TRUNKS) {
   } else {
     set counts [leg_counts $centre_y $tap_ys $step]
   }
+  # an odd count of inversions takes one cell off while the spacing stays within a tenth over the step
   if {$inverting && ($trunk_count + [tcl::mathop::+ 0 {*}$counts]) % 2} {
-    incr trunk_count
+    if {$trunk_count > 2 && [path_length $trunk_path] / ($trunk_count - 2) <= 1.1 * $step} {
+      incr trunk_count -1
+    } else {
+      incr trunk_count
+    }
   }
   set net [cell_chain $net [spread_places $trunk_path $trunk_count] ${clock}_trunk $trunk_cell]
   if {$::env(CLOCK_FORK) eq "flat" && [llength $tap_ys] > 1} {
