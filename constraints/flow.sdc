@@ -36,6 +36,16 @@ set outside [at_mean_arrival clk_scan]
 set_input_delay {*}$outside -clock_fall -max 10.0 [get_ports scan_en]
 set_input_delay {*}$outside -clock_fall -min 0.0 [get_ports scan_en]
 
+# The OCCs' clock select enables are no clock paths (see clock_select.sdc); their changes reach the clock
+# only while the clock they gate is low.
+foreach occ {u_occ_core u_occ_eth} {
+  set select_cell [get_cells -quiet $occ.u_clock_select.u_gate]
+  if {[llength $select_cell]} {
+    set_disable_timing -from A2 -to X $select_cell
+    set_disable_timing -from B2 -to X $select_cell
+  }
+}
+
 # test_mode is set before the clocks start and held through a test
 set_max_delay 12.2 -from [get_ports test_mode]
 # held static through a test
