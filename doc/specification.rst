@@ -756,9 +756,11 @@ horizontal legs on met3 and vertical legs on met4. The trunk cells are spaced
 evenly over the whole path, at most 1 mm apart. The clk_core trunk ends in the
 middle of its registers (a clock gate counting for the registers behind it) and
 forks there once into four legs, one to the centre of each quarter of its
-registers, where the leg's cell is the quarter's tap. The legs are 225 and
-675 um long, so the taps arrive within 0.15 ns of each other. The clk_eth trunk ends in one tap among
-the input FIFO's write registers at the north end of the spine. Every path from
+registers, where the leg's cell is the quarter's tap; an SRAM clock pin counts
+as a leaf group of 28 registers there. The legs are 190 to 460 um long and the
+taps drive five to eight loads, so the taps arrive within 0.2 ns of each other.
+The clk_eth trunk ends in one tap among the input FIFO's write registers at the
+north end of the spine. Every path from
 an OCC to a tap passes an even number of inverters: three trunk cells and the
 leg's for clk_core, four trunk cells for clk_eth. The first trunk
 cell stands at the clock select, so the select drives one short wire. clk_reg keeps a
@@ -841,19 +843,19 @@ budget, which is the same in func and capture:
    * - port and OCC
      - clock port to the clock select's output
      - port buffer, clock select
-     - 0.65 ns
+     - 0.70 ns
    * - trunk
      - clock select's output to the tap's output
      - four trunk cells: three to the fork and the leg's, which is the tap
-     - 1.60 ns
+     - 1.75 ns
    * - tap spread
      - earliest to latest tap
-     - one fork into legs of 225 and 675 um
-     - 0.15 ns
+     - one fork into legs of 190 to 460 um, taps of 5 to 8 loads
+     - 0.20 ns
    * - upper tree
      - tap's output to the branch inverter's output
      - upper and branch inverter
-     - 0.78 ns
+     - 0.90 ns
    * - lower tree
      - branch inverter's output to the last stage's input
      - wire only
@@ -863,16 +865,21 @@ budget, which is the same in func and capture:
      - one clkbuf_16 or clock gate
      - 0.47 ns
 
-The port and OCC segment is the port buffer and the clock select into the first
-trunk cell (0.30 and 0.33 ns at 0.04 pF). A trunk stage at up to 980 um costs
-0.33 ns, the fork drives four legs and the tap five to eight upper inverters,
-0.35 to 0.45 ns each. The upper and branch inverters drive up to 0.3 pF of
-inverter inputs and wire, 0.3 to 0.4 ns each. The sink's trunk segment already
-holds its tap's place in the spread, so the spread is not added. The budgets
-add up to 3.53 ns, 3.71 ns with the derate, under the 3.8 ns target. The aim of
-3.4 ns with the derate, which would leave room for an ECO and the typical-only
-macro views, is not reached: measured on the routed layout the latest clk_core
-sink is at 3.50 ns with the derate. The measured figures are in the README and
+The port and OCC segment is the port buffer into the OCC (0.28 ns) and the clock
+select into the first trunk cell (0.39 ns at 0.05 pF). A trunk stage at up to
+1 mm costs 0.33 ns, the fork drives four legs and four taps (about 0.45 pF,
+0.40 ns), and a tap drives up to eight upper inverters over its quarter (up to
+0.5 pF, 0.45 ns). An upper inverter drives up to five branch inverters (about
+0.35 pF, 0.4 ns), a branch inverter up to 16 leaf buffers or gates within
+200 um (about 0.2 pF, 0.25 ns), each with the slew of the stage before, and the
+leaf is a clkbuf_16 with 28 registers or a gate with five (0.40 to 0.45 ns).
+Each budget is its segment's worst case from these figures. The worst cases do
+not fall on one sink, so they add up to more than the target (3.85 ns raw); the
+target itself is judged on the latest sink. The aim of 3.4 ns with the derate,
+which would leave room for an ECO and the typical-only macro views, is not
+reached: the routed layout's latest clk_core sink is at 3.79 ns with the
+derate, 0.01 ns inside the target, with six stages before the tree at about
+2.3 ns. The measured figures are in the README and
 the run record Clock trees: OCC, inverter trunks and the flow's own tree. The
 buffer read path (data half a period after the falling edge of the macro clock,
 typical-only view) is timed with the macro clocks as built.
