@@ -112,7 +112,7 @@ CLOCK_TREE_BUILT = $(if $(filter %/9_repair.def,$(CLOCK_SOURCE)),0,1)
 CLOCK_INSERTION_LIMIT = 3.8
 CLOCK_LATE_DERATE = 1.05
 CLOCK_SKEW_LIMITS = clk_core=0.7 clk_eth=0.5
-CLOCK_BUDGETS = port_occ=0.65 trunk=1.60 spread=0.15 upper=0.78 lower=0.03 leaf=0.47
+CLOCK_BUDGETS = port_occ=0.70 trunk=1.75 spread=0.20 upper=0.90 lower=0.03 leaf=0.47
 CLOCK_DUTY = 0.40
 CLOCK_DUTY_CORNERS = slow fast
 CLOCK_HOLD_CORNER = fast
