@@ -157,7 +157,9 @@ proc clock_cell {cell name place input} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set inst [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  # the net takes a name of its own, since an extraction may read a name that is both a net and a cell as
+  # the cell's
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ne "SIGNAL"} {
@@ -518,8 +520,9 @@ if {$::env(CLOCK_TAP_TREE) eq "builder"} {
   set builder_nets $tap_nets
   set tap_nets {}
 }
-foreach tap_name $tap_nets {
-  set tap [$block findNet $tap_name]
+foreach tap_net $tap_nets {
+  set tap [$block findNet $tap_net]
+  set tap_name [[[$tap getFirstOutput] getInst] getName]
   # clk_core_trunk_s_n_0 gives clk_core_branch_s_n, clk_core_trunk_2_0 gives clk_core_branch_2
   regsub {_trunk(_[a-z0-9_]+)?_[0-9]+$} $tap_name {_branch\1} tree_name
   regsub {_branch} $tree_name {_leaf} leaf_name
