@@ -125,7 +125,7 @@ export ROUTE_ADJUST_MET3 = 0.10
 export ROUTE_ADJUST_MET4 = 0.10
 export ROUTE_CHANNEL_ADJUST = met1 0.10 met2 0 met4 0
 export ANTENNA_MARGIN = 30
-export ELECTRICAL_MARGIN = 15
+export ELECTRICAL_MARGIN = 25
 export ROUTE_ITERATIONS = 64
 # Global routing leaves under 20 tracks over the adjusted capacity at single gcell edges beside bank 1's
 # channel mouths, which detailed routing clears, so that overflow is let through.
