@@ -62,8 +62,8 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 [[retimed]]
-registers = ["u_scheduler.closed_count*"]
-reason = "the RTL comparison pairs two bits of queue 2's closed-line count (closed_count[19], [20]) with no register of the routed netlist and two of queue 0's (closed_count[0][5], [0][6]) with none of the RTL, though synthesis keeps every one of the 21 bits by name; the routed netlist is proved equal to the synthesised one, and what these bits feed rests on the random runs"
+registers = ["u_scheduler.closed_count*", "u_scheduler.closed_held*"]
+reason = "the RTL comparison pairs the closed-line count bits of the three queues by their random-run values where the RTL names them by a flat index; the upper bits never change in those runs, and it paired two of queue 2's with queue 0's, so queue 0's flag seemed to differ. Synthesis keeps all 21 count bits and the three flags by name, the routed netlist is proved equal to the synthesised one, and what they feed rests on the random runs"
 
 [[allow]]
 what = "latch"
