@@ -163,3 +163,48 @@ and taps. ``runs/signoff.csv`` holds the figures of the last recorded sign-off.
      - 0
      - 0.380
      - Release 1.0
+   * - OCC clock select, release 1.0 clock stage
+     - global route
+     - +1.10
+     - 0
+     - +0.10
+     - 4,327
+     - not checked
+     - not read
+     - Clock trees: OCC, inverter trunks and the flow's own tree
+   * - inverter trunks, tree builder below two taps
+     - global route
+     - -0.46
+     - -0.97
+     - -0.08
+     - 3,500
+     - not checked
+     - not read
+     - Clock trees: OCC, inverter trunks and the flow's own tree
+   * - the flow's own tree, four-way fork (seven settings compared)
+     - global route, two detailed routes
+     - -0.37 to +1.01
+     - 0 to -0.37
+     - +0.09 to +0.10
+     - 1,800 to 4,466
+     - 601, then 0
+     - not read
+     - Clock trees: OCC, inverter trunks and the flow's own tree
+   * - floorplan with no global-route overflow, first sign-off
+     - GDS, sign-off (FAIL: electrical, parasitics, slack in shift, clocks)
+     - +0.740
+     - 0
+     - -0.670 (shift)
+     - 2 to 14
+     - 0
+     - 0.380
+     - Clock trees: OCC, inverter trunks and the flow's own tree
+   * - bank 0's spans for its read-data buffers, clk_reg trunk at 1 mm
+     - GDS, sign-off (all pass but the RTL comparison), own checks pass
+     - +0.727
+     - 0
+     - +0.097
+     - 14
+     - 0
+     - 0.381
+     - Clock trees: OCC, inverter trunks and the flow's own tree; ``signoff.csv``
