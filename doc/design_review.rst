@@ -213,8 +213,9 @@ the budgets through; its findings are F1 to F10.
        insertion estimate is 3.19 to 3.75 ns with OCV against 3.8 ns.
      - medium
      - Insertion budget per segment in the specification, and each segment
-       measured with and without the late derate. The trees miss the budget
-       (Clock structure in the specification, signoff/pending).
+       measured with and without the late derate. The spine's trees missed
+       it; the clock rebuild after release 1.0 (review rows C1 to C10) meets
+       it.
      - make check-clock-report (segment shares, derated insertion)
    * - F1
      - The turned descriptor's supply bars run parallel to the met5 straps,
@@ -274,9 +275,11 @@ the budgets through; its findings are F1 to F10.
      - A row step of 6.9 um does not keep the macros' met3 pins on the met3
        track grid.
      - minor
-     - Kept: detailed routing reached every macro pin with no violation on
-       this layout.
-     - sign-off routing and drc
+     - Fixed after release 1.0: each row stands 0.15 um above a multiple of
+       0.68 um, which puts every met3 pin of both macros on a track; the met4
+       pins take the best phase that their 0.68 um pitch allows on 0.92 um
+       tracks (12 of 107 on track).
+     - the macro stage's track check; sign-off routing and drc
    * - F10
      - The tx pin counts of the spans added up to 153.
      - minor

@@ -598,32 +598,40 @@ macro has a 10 um halo.
      - Bank 1
      - Nets of one column (macro pins, tx pins)
    * - south band
-     - 27.8 um
-     - 34.7 um
+     - 42.1 um
+     - 36.0 um
      - 32 read data of slice 0 and the port 1 address; in bank 0 also 26
        clock, reset, test and scan nets, in bank 1 the 36 tx pins of slice 0
+       and the opening for slice 0's egress registers
    * - channel above slice 0
-     - 31.9 um
-     - 31.9 um
+     - 28.2 um
+     - 30.9 um
      - 76 write data of slices 0 and 1; in bank 1 also the 8 handshake pins
    * - channel above slice 1
-     - 38.9 um
-     - 38.9 um
+     - 37.7 um
+     - 39.7 um
      - 70 (read data of slice 1, write data of slice 2); in bank 1 also 36 tx pins
    * - channel above slice 2
-     - 38.9 um
-     - 38.9 um
+     - 37.7 um
+     - 37.0 um
      - 70; in bank 1 also 36 tx pins
    * - north band
-     - 34.4 um
-     - 27.5 um
+     - 26.2 um
+     - 28.2 um
      - 32 read data of slice 3; in bank 1 also 36 tx pins
 
 A channel's height follows from its net count. After the router's reservations
 (45% of met1, 10% of met3) a micron of channel height holds about 2.9
-horizontal tracks, so 76 nets need 26 um and 106 need 37 um. The rows are
-placed with their top edges 0.8 um above a multiple of 6.9 um, so that their
-pins meet free tracks, which rounds each channel up to 25.06, 31.96 or 38.86 um.
+horizontal tracks, so 76 nets need 26 um and 106 need 37 um; in the channels
+and bands, which hold no cells, global routing holds back only 10% of met1.
+Every met3 pin of both macros lies 0.19 um above a 0.68 um step inside the
+macro, so each row stands 0.15 um above a multiple of 0.68 um and every met3
+pin meets a met3 track. The met4 pins are on a 0.68 um pitch against 0.92 um
+met4 tracks, so at most 12 of the 107 of a buffer macro (11 of 108 on the
+descriptor) can meet one; the rows take that best phase. Each span above a row
+of bank 0 keeps rows outside the halos for the buffers of the read data, whose
+pins allow 27.6 fF: with 20.7 and 10.6 um above slices 2 and 3 the buffers had
+to stand at the spine and 93 read-data pins went over that limit.
 The egress (152 tx pins) crosses bank 1 through its channels and bands: each
 slice's data and byte enables leave through the span that takes the read data
 of its row, one pin on every met3 track, and the egress registers stand at the
@@ -635,11 +643,12 @@ area goal leaves: 3.46 mm2 over 1,848 um allows 1,872 um, so the spine between
 the columns is 485.8 um.
 
 The descriptor macro (479.8 x 397.5 um upright) does not fit the spine upright,
-so it is turned R270 and stands at the south end of the spine, 10 um above the
-core edge, with 40.15 um to the west and 48.15 um to the east. After the turn
+so it is turned R270 and stands at the south end of the spine, 25 um above the
+die edge, with 39.7 um to bank 0 and 48.4 um to bank 1. After the turn
 its port 0 address, csb0 and web0 face north into the spine; din0, wmask0, clk0,
 addr0[0] and addr1[7:4] face the west gap; dout1, clk1 and addr1[0] the east
-gap; and addr1[3:1] and csb1 the 10 um band below it. The west gap then carries
+gap; and addr1[3:1] and csb1 the 20 um band below it, which also carries the read
+data of bank 0's first row to slice 0's egress. The west gap then carries
 about 80 nets (the descriptor's write side, the symbol time and the clock,
 reset, test and scan nets from the south-west corner) and the east gap about
 110 (the register port and the descriptor's read side), against about 116 and
@@ -647,8 +656,9 @@ reset, test and scan nets from the south-west corner) and the east gap about
 time, the descriptor's own pins and the clock, reset and scan nets from the
 south-west corner pass it; at the north end the 146 line inputs would, and in
 the middle about 250 nets between the two halves of the spine. The gaps beside
-it and the row channels carry soft placement blockages, so the placer keeps
-cells out of them.
+it, the band below it, a strip 30 um deep above it and the row channels carry
+soft placement blockages, so the placer keeps cells out of them and the passing
+wires fan out before they reach the cells.
 
 The spine holds, from the north: the input FIFO under the line pins, the parser
 and writer, the match table, the register file, the scheduler and the egress,
@@ -681,8 +691,8 @@ they serve. The register front end stands beside the register pins. Pins:
      - x 200 to 400 um
 
 Utilization, by the project's rule (standard-cell area without fill, decap or
-taps over the core left by the macros and their halos), is 43.6% at placement:
-0.338 mm2 of cells over 0.774 mm2. The outline meets the die area goal.
+taps over the core left by the macros and their halos), is 43.8% at placement:
+0.338 mm2 of cells over 0.772 mm2. The outline meets the die area goal.
 
 Three arrangements were compared at global routing with the clock tree in (run
 record Floorplan: the logic spine). An egress gap of 110 um in bank 1's column
@@ -691,10 +701,16 @@ descriptor and overflowed by 6,728 tracks with -0.82 ns of setup slack. The
 egress through the channels with the descriptor centred at the south end gave
 5,081 tracks. Flipping the first row, which moves the write data of slice 0
 above the descriptor, and keeping cells out of the gaps brought the overflow to
-3,155 tracks at 1,872 x 1,848 um. Global routing holds back part of every layer,
-and detailed routing of that plan ended with no violation, so it was kept.
-Widening the spine by 40 um took the overflow to 1,123 tracks but breaks the die
-area goal.
+3,155 tracks at 1,872 x 1,848 um. Widening the spine by 40 um took the overflow
+to 1,123 tracks but breaks the die area goal. The congestion map of that plan
+put the rest in the east gap beside the descriptor (140 to 175 nets in 48 um),
+the 5 um band under it, bank 0's first channel mouth and bank 1's channel above
+slice 1, with the cell areas' reservations also held back in channels that hold
+no cells. The channel reservations, the raised descriptor, the blocked strip
+above it, slice 0's egress opening and the resized channels took global routing
+to 14 tracks over the adjusted capacity at single gcell edges, which detailed
+routing clears with no violation (run record Clock trees: OCC, inverter trunks
+and the flow's own tree).
 
 Power grid
 ----------
