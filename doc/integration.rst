@@ -230,9 +230,11 @@ in the section Figures of the routed layout.
 
 A test runs as follows.
 
-1. With clk_core and clk_eth stopped, or before the resets are released, set
-   test_mode to 1. It stays at 1 until the test ends. Raising it at an
-   arbitrary phase of a running fast clock can clip a pulse.
+1. With scan_en at 0, and clk_core and clk_eth stopped or the resets not yet
+   released, set test_mode to 1. It stays at 1 until the test ends, and falls
+   only with scan_en at 0 and the fast clocks stopped. Changed at an arbitrary
+   phase of a running fast clock it can clip a pulse, and with scan_en at 1 it
+   can pass both clocks at once.
 2. Start clk_core and clk_eth, which run freely for the whole test.
 3. Shift with scan_en at 1 on clk_scan. The tester drives scan_in from 1 ns to
    10 ns after the clk_scan edge and samples scan_out 10 ns before the next.
@@ -242,20 +244,22 @@ A test runs as follows.
    two whole pulses of its functional clock. At the OCC output the first rises
    3 to 4 fast periods after the fall of scan_en, the second one period later,
    and both have ended within 5.5 fast periods (70.4 ns on clk_eth). At the
-   register clock pins the clock tree adds its insertion, so the first pulse
-   rises 3.3 to 5.2 fast periods after scan_en falls at the port and the second
-   ends within 84 ns at the slow corner. The other fast domain gets no edge, and
-   the clock then stays low until scan_en rises.
-5. Wait at least 200 ns after the fall of scan_en. The next rising edge of
-   clk_scan then captures the clk_reg registers.
-6. With clk_scan low, raise scan_en and shift out.
+   register clock pins the clock tree adds its insertion of at most 3.8 ns, so
+   the first pulse rises 3.3 to 4.3 fast periods after scan_en falls at the
+   port and the second ends within 75 ns at the slow corner. The other fast
+   domain gets no edge, and the clock then stays low until scan_en rises.
+5. Keep scan_en at 0 for at least 200 ns after its fall. The next rising edge
+   of clk_scan comes no earlier and captures the clk_reg registers.
+6. With clk_scan low, raise scan_en and shift out. Keep scan_en at 1 for at
+   least one clk_scan period before the next capture.
 
 At every register clock pin each capture pulse is high, and the low phase
 between the two pulses is low, for at least 40% of the fast clock's period
 (4.88 ns on clk_core, 5.12 ns on clk_eth). The sinks' own minimum pulse widths
-are far below that, while a pulse cut by a gate or mux switching inside a
-phase falls below the limit. Each fast domain is captured in windows of its own, and the 200 ns wait is more
-than twice the 84 ns that the second pulse needs.
+are far below that, while a pulse cut by an enable switching inside a phase
+falls below the limit. Each fast domain is captured in windows of its own, and
+the 200 ns wait is more than twice the 75 ns that the second pulse needs. The
+clock sources have a 50% duty cycle.
 
 SRAM views
 ----------
@@ -342,12 +346,13 @@ models, or flat from the netlist and SPEF.
 Figures of the routed layout
 ----------------------------
 
-The figures in this section belong to the spine layout, made from commit
-be65b22 and signed off with SIGNOFF PASS in func, shift and capture. A new
+The figures in this section belong to the layout of the clock rebuild, made
+from commit afb8935 and signed off with SIGNOFF PASS in func, shift and
+capture. A new
 layout replaces every figure here. Every run below was made on that layout,
 and the run column names the one that gives each figure:
 
-- sign-off, the sign-off of commit be65b22 (``make signoff``),
+- sign-off, the sign-off of commit afb8935 (``make signoff``),
 - clock report, ``make check-clock-report`` on the final layout,
 - floorplan check, ``make check-floorplan`` on the placed layout of the same
   flow run,
@@ -373,46 +378,46 @@ Outline, pins and supply
      - 1,861.62 x 1,836.00 um
      - sign-off
    * - Utilization by the project's rule, placed
-     - 43.7% (0.339 mm2 of cells over 0.774 mm2)
+     - 43.8% (0.338 mm2 of cells over 0.772 mm2)
      - floorplan check
    * - Signal pins
      - 146 north, 152 east, 111 south, 0 west
      - floorplan check, LEF
    * - Line input pins (rx_*)
-     - north edge, x 752.72 to 974.58 um, met2
+     - north edge, x 713.62 to 873.84 um, met2
      - LEF
    * - Egress data pins (tx_tdata, tx_tkeep)
-     - east edge, four groups of 36 pins at y 14.47 to 38.57 um, 905.95 to
-       942.29 um, 1,361.55 to 1,397.89 um and 1,816.47 to 1,840.57 um, met3
+     - east edge, four groups of 36 pins at y 6.99 to 39.93 um, 905.95 to
+       943.65 um, 1,362.23 to 1,397.21 um and 1,815.79 to 1,839.89 um, met3
      - LEF
    * - Egress handshake pins (tx_tvalid, tx_tready, tx_tlast, tx_tuser)
-     - east edge, y 481.63 to 486.69 um, met3
+     - east edge, y 482.31 to 487.37 um, met3
      - LEF
    * - Register port (reg_*)
      - south edge, x 1,149.24 to 1,183.42 um, met2
      - LEF
    * - sym_time
-     - south edge, x 711.78 to 722.96 um, met2
+     - south edge, x 716.38 to 722.96 um, met2
      - LEF
    * - Clocks, resets, test_mode, test_occ_sel, scan_en
      - south edge, x 175.42 to 179.70 um, met2
      - LEF
    * - scan_in, scan_out
-     - south edge, x 200.26 to 202.70 um (scan_in[5:0]) and 389.32 to
-       400.04 um (scan_in[7:6], scan_out[7:0]), met2
+     - south edge, x 200.26 to 203.62 um (scan_in[7:0]) and 396.68 to
+       400.04 um (scan_out[7:0]), met2
      - LEF
    * - Supply straps
      - met5, 5 um wide at 27.2 um pitch, each from the west edge to the east
-       edge: 68 of VDD from y 13.13 um, 67 of VSS from y 22.65 um
+       edge: 67 of VDD from y 27.80 um, 68 of VSS from y 10.12 um
      - LEF
    * - Static IR drop inside the block, VDD
-     - 0.83 mV, 0.046% of 1.8 V and 1.5% of the 3% budget
+     - 1.25 mV, 0.070% of 1.8 V and 2.3% of the 3% budget
      - sign-off
    * - Static IR drop inside the block, VSS
-     - 0.63 mV, 0.035% of 1.8 V and 1.2% of the 3% budget
+     - 0.69 mV, 0.038% of 1.8 V and 1.3% of the 3% budget
      - sign-off
    * - Power of the sign-off workload, typical corner
-     - 113 mW
+     - 118 mW
      - sign-off
 
 The LEF also lists two short VSS pieces on met5, 2.5 um wide, that lie inside
@@ -425,11 +430,11 @@ Clocks and timing
 
 Insertion delay runs from the clock pin to the register and macro clock pins
 behind the OCC, at the slow corner. It is judged with a 5% late derate against
-the target of 3.8 ns, which this layout misses on clk_core and clk_eth in func
-and in capture. The miss is open and listed in ``signoff/pending``. Skew,
-taken without derate, is within its limits of 0.7 ns on clk_core and 0.5 ns on
+the target of 3.8 ns, which this layout meets on clk_core and clk_eth in func
+and in capture, where the fast clock passes the same cells. Skew, taken
+without derate, is within its limits of 0.7 ns on clk_core and 0.5 ns on
 clk_eth. The OCC control registers, which take the raw clock ahead of the OCC,
-see 0.30 ns on both clocks (clock report).
+see 0.28 to 0.29 ns (clock report).
 
 .. list-table::
    :header-rows: 1
@@ -441,68 +446,55 @@ see 0.30 ns on both clocks (clock report).
      - Skew, slow
      - Run
    * - clk_core
-     - func
-     - 4.433 to 4.870 ns
-     - 5.114 ns
-     - 0.437 ns
-     - clock report
-   * - clk_core
-     - capture
-     - 5.098 to 5.536 ns
-     - 5.813 ns
-     - 0.438 ns
+     - func and capture
+     - 2.901 to 3.488 ns
+     - 3.663 ns
+     - 0.587 ns
      - clock report
    * - clk_eth
-     - func
-     - 3.967 to 4.150 ns
-     - 4.358 ns
-     - 0.183 ns
-     - clock report
-   * - clk_eth
-     - capture
-     - 4.632 to 4.815 ns
-     - 5.056 ns
-     - 0.183 ns
+     - func and capture
+     - 2.568 to 3.039 ns
+     - 3.191 ns
+     - 0.471 ns
      - clock report
 
 The latest sink of each tree takes its insertion from these segments, in ns
-without derate at the slow corner (clock report). On clk_core it is
-``u_tx.tx_tuser[4]`` below the south tap of the forked trunk, whose two taps
-arrive 0.057 ns apart. On clk_eth it is ``u_rx_fifo.gen_word[4].word_bits[45]``.
+without derate at the slow corner, with the cells that each passes (clock
+report). On clk_core it is a skid register of the egress
+(``u_tx.g_skid[1].entry_word[22]``) behind a clock gate copy in the south
+quarter; the four taps of the core trunk arrive within 0.123 ns. On clk_eth it
+is ``u_rx_fifo.gen_word[7].word_bits[38]`` behind its gate.
 
 .. list-table::
    :header-rows: 1
 
    * - Segment
-     - clk_core func
-     - clk_core capture
-     - clk_eth func
-     - clk_eth capture
-   * - port and OCC
-     - 0.611
-     - 1.277
-     - 0.609
-     - 1.274
-   * - trunk
-     - 1.799
-     - 1.799
-     - 1.743
-     - 1.742
-   * - tap tree
-     - 2.216
-     - 2.215
-     - 1.540
-     - 1.541
-   * - leaf
-     - 0.244
-     - 0.245
-     - 0.258
-     - 0.258
+     - clk_core
+     - clk_eth
+   * - port and OCC (port buffer, clock select)
+     - 0.625 (2)
+     - 0.630 (2)
+   * - trunk (clkinv_16, to the tap's output)
+     - 1.602 (4)
+     - 1.230 (4)
+   * - upper tree (upper and branch inverter)
+     - 0.820 (2)
+     - 0.801 (2)
+   * - lower tree (wire)
+     - 0.003
+     - 0.001
+   * - leaf (clkbuf_16 or clock gate)
+     - 0.438 (1)
+     - 0.377 (1)
    * - total
-     - 4.870
-     - 5.536
-     - 4.150
-     - 4.815
+     - 3.488 (9)
+     - 3.039 (9)
+
+Each capture pulse and the low phase between them stay above 40% of the
+period at every clock pin: the shortest high phase is 6.149 ns on clk_core and
+6.436 ns on clk_eth at the slow corner, the shortest low phase 5.907 and
+6.266 ns. Clock pin slews are under 0.20 ns at the slow corner and 0.11 ns at
+the typical one.
 
 The port budgets count from these mean clock arrivals at the port registers
 (sign-off):
@@ -517,44 +509,45 @@ The port budgets count from these mean clock arrivals at the port registers
      - Fast
    * - clk_core
      - func
-     - 4.73 ns
-     - 2.60 ns
-     - 1.70 ns
+     - 3.19 ns
+     - 1.79 ns
+     - 1.21 ns
    * - clk_eth
      - func
-     - 4.16 ns
-     - 2.28 ns
-     - 1.50 ns
+     - 2.74 ns
+     - 1.54 ns
+     - 1.04 ns
    * - clk_reg
      - func
-     - 4.82 ns
-     - 2.69 ns
-     - 1.79 ns
+     - 2.71 ns
+     - 1.52 ns
+     - 1.00 ns
    * - clk_core
      - capture
-     - 5.40 ns
-     - 2.92 ns
-     - 1.91 ns
+     - 3.19 ns
+     - 1.79 ns
+     - 1.21 ns
    * - clk_eth
      - capture
-     - 4.83 ns
-     - 2.61 ns
-     - 1.70 ns
+     - 2.74 ns
+     - 1.54 ns
+     - 1.04 ns
    * - clk_scan
      - capture
-     - 4.84 ns
-     - 2.70 ns
-     - 1.79 ns
+     - 2.73 ns
+     - 1.53 ns
+     - 1.01 ns
    * - clk_scan
      - shift
-     - 4.87 ns
-     - 2.65 ns
-     - 1.74 ns
+     - 3.13 ns
+     - 1.75 ns
+     - 1.19 ns
 
-The port registers of a clock lie within 0.365 ns of its mean arrival, the
+The port registers of a clock lie within 0.404 ns of its mean arrival, the
 widest spread being that of clk_scan in shift at the slow corner. Those of
-clk_core lie within 0.253 ns, and those of clk_eth and clk_reg within 0.037 ns
-(sign-off). The worst slacks of each mode and corner are (sign-off):
+clk_core lie within 0.271 ns, those of clk_eth within 0.096 ns and those of
+clk_reg within 0.006 ns (sign-off). The worst slacks of each mode and corner
+are (sign-off):
 
 .. list-table::
    :header-rows: 1
@@ -567,26 +560,26 @@ clk_core lie within 0.253 ns, and those of clk_eth and clk_reg within 0.037 ns
      - Hold, typical
      - Hold, fast
    * - func
-     - +0.791 ns
-     - +3.126 ns
-     - +4.051 ns
-     - +0.472 ns
-     - +0.235 ns
-     - +0.109 ns
+     - +0.727 ns
+     - +3.276 ns
+     - +4.171 ns
+     - +0.485 ns
+     - +0.216 ns
+     - +0.097 ns
    * - shift
-     - +8.153 ns
-     - +10.105 ns
-     - +10.610 ns
-     - +0.567 ns
-     - +0.215 ns
-     - +0.116 ns
+     - +4.031 ns
+     - +4.943 ns
+     - +5.258 ns
+     - +0.485 ns
+     - +0.216 ns
+     - +0.104 ns
    * - capture
-     - +0.791 ns
-     - +3.093 ns
-     - +4.030 ns
-     - +0.567 ns
-     - +0.259 ns
-     - +0.133 ns
+     - +0.727 ns
+     - +3.276 ns
+     - +4.171 ns
+     - +0.485 ns
+     - +0.216 ns
+     - +0.097 ns
 
 Scan chains
 ~~~~~~~~~~~
@@ -607,31 +600,31 @@ one where it passes from clk_eth to clk_reg, four in all.
    * - 0
      - 976
      - 976, 0, 0
-     - ``u_writer.cnt_rx_frames[0]``
+     - ``u_writer.ring_tail[1][3]``
    * - 1
      - 977
      - 977, 0, 0
-     - ``u_reg_file.gen_counter[15].value[15]``
+     - ``u_reg_file.gen_counter[18].value[30]``
    * - 2
      - 977
      - 977, 0, 0
-     - ``u_match.gen_entry[21].entry_valid``
+     - ``u_match.gen_entry[28].entry_valid``
    * - 3
      - 977
      - 977, 0, 0
-     - ``u_match.gen_entry[6].entry_valid``
+     - ``u_match.gen_entry[7].entry_valid``
    * - 4
      - 976
      - 976, 0, 0
-     - ``u_match.gen_entry[42].entry_valid``
+     - ``u_match.gen_entry[32].entry_valid``
    * - 5
      - 977
      - 977, 0, 0
-     - ``u_match.gen_entry[32].entry_valid``
+     - ``u_match.match_valid``
    * - 6
      - 976
      - 250, 664, 62
-     - ``u_reg_frontend.reg_rdata[27]``
+     - ``u_reg_frontend.reg_rdata[13]``
    * - 7
      - 978
      - 251, 665, 62
