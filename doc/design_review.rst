@@ -380,7 +380,9 @@ every path.
      - "3.3 to 5.2 fast periods" to the first pulse cannot be derived; with
        3.8 ns of insertion it is 3.3 to 4.3.
      - minor
-     - Corrected, with the second pulse ending within 75 ns.
+     - Corrected from the OCC simulation on the routed netlist: 3.2 to 4.6
+       periods with the delay of scan_en to the synchronizer, the second
+       pulse ending within 77 ns (76.2 ns on clk_eth at the slow corner).
      - specification
    * - C10
      - Raising test_mode with the fast clocks running and scan_en at 1 passes

@@ -245,8 +245,8 @@ A test runs as follows.
    3 to 4 fast periods after the fall of scan_en, the second one period later,
    and both have ended within 5.5 fast periods (70.4 ns on clk_eth). At the
    register clock pins the clock tree adds its insertion of at most 3.8 ns, so
-   the first pulse rises 3.3 to 4.3 fast periods after scan_en falls at the
-   port and the second ends within 75 ns at the slow corner. The other fast
+   the first pulse rises 3.2 to 4.6 fast periods after scan_en falls at the
+   port and the second ends within 77 ns at the slow corner. The other fast
    domain gets no edge, and the clock then stays low until scan_en rises.
 5. Keep scan_en at 0 for at least 200 ns after its fall. The next rising edge
    of clk_scan comes no earlier and captures the clk_reg registers.
@@ -258,7 +258,7 @@ between the two pulses is low, for at least 40% of the fast clock's period
 (4.88 ns on clk_core, 5.12 ns on clk_eth). The sinks' own minimum pulse widths
 are far below that, while a pulse cut by an enable switching inside a phase
 falls below the limit. Each fast domain is captured in windows of its own, and
-the 200 ns wait is more than twice the 75 ns that the second pulse needs. The
+the 200 ns wait is more than twice the 77 ns that the second pulse needs. The
 clock sources have a 50% duty cycle.
 
 SRAM views

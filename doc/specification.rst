@@ -141,8 +141,9 @@ synchronizer and one of edge detection), so the first pulse rises 3 to 4 fast
 periods after the fall and the second one period later. Both have ended within
 5.5 fast periods at the OCC output (70.4 ns on clk_eth). At the register clock
 pins the clock tree adds its insertion of at most 3.8 ns: the first pulse rises
-3.3 to 4.3 fast periods after scan_en falls at the port, and the second ends
-within 75 ns at the slow corner.
+3.2 to 4.6 fast periods after scan_en falls at the port, with the delay of
+scan_en to the OCC's synchronizer, and the second ends within 77 ns at the slow
+corner.
 
 At every register clock pin each capture pulse is high, and the low phase
 between the two pulses is low, for at least 40% of the fast clock's period
@@ -158,7 +159,7 @@ capture, so each capture clocks one fast domain and the other receives no edge;
 the two fast domains capture in separate windows. The tester changes scan_en
 only while clk_scan is low. After scan_en falls it stays low for at least
 200 ns, and the next rising edge of clk_scan comes no earlier, more than twice
-the 75 ns that the second pulse needs; scan_en then stays high for at least one
+the 77 ns that the second pulse needs; scan_en then stays high for at least one
 clk_scan period before it falls again. The clock sources have a 50% duty cycle,
 as the constraints' waveforms state. test_mode is raised before the first shift
 with scan_en at 0, and the fast clocks stopped or the resets not yet released,
