@@ -208,3 +208,12 @@ and taps. ``runs/signoff.csv`` holds the figures of the last recorded sign-off.
      - 0
      - 0.381
      - Clock trees: OCC, inverter trunks and the flow's own tree; ``signoff.csv``
+   * - release 1.1, clean checkout of b047100, ``make signoff`` and ``--release``
+     - GDS, sign-off (PASS, 30 checks, twice), every own check passes, views
+     - +0.727
+     - 0
+     - +0.097
+     - 14
+     - 0
+     - 0.381
+     - Release 1.1

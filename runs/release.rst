@@ -1,3 +1,70 @@
+Release 1.1
+===========
+
+Release 1.1 of ``chinaberry_fhi`` is commit b047100, the clock rebuild of run
+record Clock trees: OCC, inverter trunks and the flow's own tree. It was
+cloned into an empty folder and built with the machine's tools only, at eight
+threads, the thread count of the recorded run.
+
+``make signoff`` rebuilt the block from synthesis to GDS and ran the sign-off
+command and the project's own checks in 20 minutes, and exited with 0::
+
+    SIGNOFF PASS chinaberry_fhi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    scan-shift: passed
+    four-state: passed
+    clock report: passed
+    clock domains: passed
+    occ gate: passed at the slow corner
+    occ gate: passed at the fast corner
+    occ rtl: passed
+    occ module: +test=core passed
+    occ module: +test=eth passed
+    floorplan check passed
+    prove-lead-mutant: the mutant's flag differs in a reachable cycle and its ports never do
+    catch-read-sync-mutant: the overflow run failed on the mutant, as it should
+    catch-reg-clock-mutant: the register clock mux's bench failed on the mutant, as it should
+
+``signoff run signoff/chinaberry_fhi.toml --release`` then ran the release bars
+on the same build in 11.5 minutes::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS chinaberry_fhi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure lies within the record of ``runs/signoff.csv`` (made on commit
+afb8935, whose layout inputs are the same), and the clock report gives the
+figures of the run record to the picosecond:
+
+=====================================  ==========================================
+Figure                                 Release 1.1
+=====================================  ==========================================
+clk_core insertion, func and capture   3.488 ns, 3.663 ns with the late derate
+clk_eth insertion, func and capture    3.039 ns, 3.191 ns with the late derate
+skew, clk_core / clk_eth               0.587 / 0.471 ns
+setup, func and capture, slow corner   +0.727 ns (typical +3.28, fast +4.17)
+setup, shift, slow corner              +4.03 ns
+hold, func / capture / shift, fast     +0.097 / +0.097 / +0.104 ns
+TNS, every mode and corner             0
+die, aspect                            1,872 x 1,848 um (3.459 mm2), 1.01
+utilization (project's rule)           43.8%
+IR drop, VDD / VSS                     0.070% / 0.038%
+power on the workload                  118 mW
+DRC, LVS, antennas, router             0, clean, 0, 0
+coverage, mutants                      100% / 99.7%, 28 of 30 and 20 of 20
+=====================================  ==========================================
+
+No row stands in ``signoff/pending``. Two mutants count as survivors in the
+sign-off, the scheduler's lead-flag constant and clk_scan stuck at the register
+clock mux; ``make signoff`` runs the proof of the first and the bench that
+catches the second.
+
+``make views`` then built the hand-off views from the same checkout in 5.5
+minutes at four threads, and read each one back (``views: read-back of
+build/views passed``): GDS, LEF, Liberty for func, shift and capture at the
+three corners, the netlist with and without supply pins, SPEF at the three
+corners and the SDC of each mode. The timer read each mode's SDC back on the
+built layout with the source slacks (shift: setup 4.009, 5.254 and 4.936 ns and
+hold 0.508, 0.106 and 0.220 ns at ss, ff and tt).
+
 Release 1.0
 ===========
 
