@@ -43,6 +43,46 @@ puts $figures "clocks $mode $corner [lsort [lmap clock [all_clocks] {get_name $c
 
 set block [ord::get_db_block]
 
+# Enable checks at the OCC clock selects: the worst setup and hold slack of the checks that end on each
+# enable pin, and the clock they are taken against. Paths with no capturing clock there (a max_delay from
+# test_mode) are no such check.
+proc enable_slack {pin delay} {
+  set worst {}
+  foreach path [find_timing_paths -to $pin -path_delay $delay -group_path_count 20 -endpoint_path_count 20] {
+    set clock [get_property $path endpoint_clock]
+    if {$clock eq ""} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {![llength $worst] || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_name $clock]]
+    }
+  }
+  return $worst
+}
+
+foreach select $::env(CLOCK_SELECTS) {
+  foreach enable_pin {A2 B2} {
+    set pin [get_pins -quiet $select/$enable_pin]
+    if {![llength $pin]} {
+      puts $figures "fault $mode $corner - no pin $select/$enable_pin"
+      continue
+    }
+    set setup [enable_slack $pin max]
+    set hold [enable_slack $pin min]
+    set clocks [lsort -unique [list [lindex $setup 1] [lindex $hold 1]]]
+    set clocks [lsearch -all -inline -not -exact $clocks {}]
+    puts $figures [format "enable %s %s %s %s %s %s %s" $mode $corner $select $enable_pin \
+      [expr {[llength $clocks] ? [join $clocks ,] : "-"}] \
+      [expr {[llength $setup] ? [format %.3f [lindex $setup 0]] : "-"}] \
+      [expr {[llength $hold] ? [format %.3f [lindex $hold 0]] : "-"}]]
+  }
+}
+if {$::env(CHECK_ENABLES_ONLY)} {
+  close $figures
+  exit
+}
+
 # how a clock input pin passes the clock on: invert, pass, or none for a sink or a data pin
 proc clock_stage {iterm} {
   set master [[[$iterm getInst] getMaster] getName]

@@ -46,6 +46,8 @@ LAYOUTS = {
     "fault": (("mode", str), ("corner", str), ("clock", str), ("text", None)),
     "slew": (("mode", str), ("corner", str), ("clock", str), ("pins", int), ("over", int), ("worst", float),
              ("limit", float), ("worst_pin", str)),
+    "enable": (("mode", str), ("corner", str), ("select", str), ("pin", str), ("clock", str),
+               ("setup", optional_float), ("hold", optional_float)),
 }
 LAYOUTS["ahead"] = LAYOUTS["tree"]
 LAYOUTS["fork"] = LAYOUTS["occ"]
@@ -141,6 +143,9 @@ def main():
     parser.add_argument("--port-groups", required=True, help="PORTS CLOCK pairs")
     parser.add_argument("--tree-modes", required=True)
     parser.add_argument("--tree-corner", required=True)
+    parser.add_argument("--selects", required=True, help="clock select cells of the OCCs")
+    parser.add_argument("--enables", required=True, help="MODE=PIN,PIN: the enable pins checked in each mode")
+    parser.add_argument("--enable-modes", default="", help="modes read for the enable checks alone")
     parser.add_argument("--output", required=True)
     parser.add_argument("figures", nargs="+")
     arguments = parser.parse_args()
@@ -151,7 +156,16 @@ def main():
     tree_corner = arguments.tree_corner
     duty_corners = arguments.duty_corners.split()
     port_groups = arguments.port_groups.split()[0::2]
+    selects = arguments.selects.split()
+    enable_modes = arguments.enable_modes.split()
     faults = []
+    enable_pins = {}
+    for item in arguments.enables.split():
+        mode, separator, pins = item.partition("=")
+        if not separator:
+            faults.append(f"enable checks of {item}: no '=' between the mode and its pins")
+            continue
+        enable_pins[mode] = [pin for pin in pins.split(",") if pin]
     for name in budgets:
         if name not in BUDGETS:
             faults.append(f"budget of an unknown segment {name}, not one of {', '.join(BUDGETS)}")
@@ -357,12 +371,54 @@ def main():
                              f"{row['low']:6.3f}  {row['shortest_high']:10.3f} {row['shortest_low']:9.3f}  "
                              f"{'FAIL' if short else 'PASS'}")
 
+    # enable checks at the clock selects in every session
+    lines += ["", "Enable checks at the OCC clock selects: the worst slack of setup to the rising edge and of hold past "
+              "the falling edge of the clock beside each enable, in ns with the constraints' derates:", "",
+              f"{'mode':8} {'corner':7} {'select':34} {'pin':3} {'clock':9} {'setup':>7} {'hold':>7}  result"]
+    for mode, corner, _ in sessions:
+        if mode not in enable_pins:
+            faults.append(f"enable checks in {mode}: the mode has no list of enable pins")
+            continue
+        for select_cell in selects:
+            for pin in ("A2", "B2"):
+                found = [row for row in rows if row["kind"] == "enable" and row["mode"] == mode
+                                       and row["corner"] == corner and row["select"] == select_cell and row["pin"] == pin]
+                subject = f"enable check of {select_cell}/{pin} in {mode} at {corner}"
+                if len(found) != 1:
+                    faults.append(f"{subject}: no figures")
+                    lines.append(f"{mode:8} {corner:7} {select_cell:34} {pin:3} {'missing':>9}  FAIL")
+                    continue
+                row = found[0]
+                expected = pin in enable_pins[mode]
+                setup_text = "-" if row["setup"] is None else f"{row['setup']:.3f}"
+                hold_text = "-" if row["hold"] is None else f"{row['hold']:.3f}"
+                if expected:
+                    result = "PASS"
+                    for check in ("setup", "hold"):
+                        if row[check] is None:
+                            result = "FAIL"
+                            faults.append(f"{subject}: no {check} check")
+                        elif row[check] < 0:
+                            result = "FAIL"
+                            faults.append(f"{subject}: {check} slack {row[check]:.3f}")
+                elif row["setup"] is None and row["hold"] is None:
+                    result = "constant"
+                else:
+                    result = "FAIL"
+                    faults.append(f"{subject}: checked, but the mode's list holds a constant there")
+                lines.append(f"{mode:8} {corner:7} {select_cell:34} {pin:3} {row['clock']:9} {setup_text:>7} "
+                             f"{hold_text:>7}  {result}")
+
     # clock pin slew of every clock in every session
     lines += ["", "Slew at the clock pins of registers, latches, clock gates and macros, against the Liberty "
               "max_transition or a lower clock-path limit of the constraints; the pin with the least margin:", "",
               f"{'mode':8} {'corner':7} {'clock':9} {'pins':>6} {'over':>5} {'slew ns':>8} {'limit ns':>8}  "
               "result  pin"]
     for mode, corner, clocks in sessions:
+        if mode in enable_modes:
+            for row in select("fault", mode=mode, corner=corner):
+                faults.append(f"{row['clock']} in {mode} at {corner}: {row['text']}")
+            continue
         for clock in clocks:
             found = select("slew", mode=mode, corner=corner, clock=clock)
             subject = f"slew of {clock} in {mode} at {corner}"

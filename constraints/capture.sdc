@@ -11,6 +11,9 @@ source $constraints/clk_scan.sdc
 
 set occ_clock pulse
 source $constraints/clock_select.sdc
+# the scan select is a constant here, the fast enable is not
+set occ_enables {B2}
+source $constraints/occ_enables.sdc
 
 source $constraints/environment.sdc
 

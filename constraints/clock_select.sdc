@@ -6,8 +6,8 @@
 # The enables (A2 and B2) are no clock paths. The fast enable leaves the enable latch, which the raw clock
 # opens, and the timer would carry the latch's arrival through the select into the whole tree as a
 # second, later arrival of the clock. Each enable changes only while its clock is low, by the latch or by
-# the tester's rule for scan_en, which the OCC simulation checks at every phase, so both arcs to the
-# output are disabled.
+# the tester's rule for scan_en, so both arcs to the output are disabled, and occ_enables.sdc checks each
+# enable against its clock at the select's pins.
 set deselected [dict get {fast A1 pulse A1 scan B1} $occ_clock]
 foreach occ {u_occ_core u_occ_eth} {
   set select_cell [get_cells -quiet $occ.u_clock_select.u_gate]

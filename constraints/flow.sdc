@@ -37,7 +37,7 @@ set_input_delay {*}$outside -clock_fall -max 10.0 [get_ports scan_en]
 set_input_delay {*}$outside -clock_fall -min 0.0 [get_ports scan_en]
 
 # The OCCs' clock select enables are no clock paths (see clock_select.sdc); their changes reach the clock
-# only while the clock they gate is low.
+# only while the clock they gate is low, which the enable checks time.
 foreach occ {u_occ_core u_occ_eth} {
   set select_cell [get_cells -quiet $occ.u_clock_select.u_gate]
   if {[llength $select_cell]} {
@@ -45,6 +45,9 @@ foreach occ {u_occ_core u_occ_eth} {
     set_disable_timing -from B2 -to X $select_cell
   }
 }
+
+set occ_enables {B2 A2}
+source $constraints/occ_enables.sdc
 
 # test_mode is set before the clocks start and held through a test
 set_max_delay 12.2 -from [get_ports test_mode]

@@ -11,6 +11,9 @@ source $constraints/clk_reg.sdc
 
 set occ_clock fast
 source $constraints/clock_select.sdc
+# the scan select is a constant here, while the fast enable leaves a latch that the timer does not hold
+set occ_enables {B2}
+source $constraints/occ_enables.sdc
 
 source $constraints/environment.sdc
 

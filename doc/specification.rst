@@ -121,10 +121,38 @@ synchronized scan_en is 1 and has run out when scan_en rises again, so the fast
 enable does not change then either. Neither side is cut by the other. The
 latch's gate pin and the clock select's fast input share the port buffer's net,
 so the enable's hold margin at the select is the latch's gate-to-output delay
-(0.17 ns at the fast corner). The timer checks the fast enable against the raw fast clock and the scan
-select against clk_scan as clock gating checks at the clock select. Under the
-case analysis of each mode the scan select is a constant, so every register
-sees one clock.
+and the AND gate behind it. Under the case analysis of each mode the scan
+select is a constant, so every register sees one clock.
+
+The arcs from the enables to the select's output are disabled, so that the
+latch's arrival is not carried into the tree as a second arrival of the
+clock. Each enable is instead timed against the clock beside it by a data
+check at the select's pins: set up before the rising edge of that clock and
+held past its falling edge. The timer takes a data check as zero-cycle, so a
+multicycle setting moves setup to the rising edge after the enable's launch
+and hold to the launching falling edge. The flow's constraints check both
+enables, since test_mode and scan_en are free there. The func and capture
+modes check the fast enable, and no sign-off mode checks the scan select,
+which is a constant in each of them.
+
+.. list-table:: Enable checks at the clock selects
+   :header-rows: 1
+
+   * - Enable
+     - Clock
+     - Launched by
+     - Constraints
+   * - B2, fast enable
+     - raw fast clock at B1
+     - enable latch, at the falling edge
+     - flow, func, capture
+   * - A2, scan select
+     - clk_scan at A1
+     - scan_en, after the falling edge of clk_scan
+     - flow
+
+The clock report gives each check's slack in every mode and corner, and the
+OCC simulation watches both enables of each select at its pins.
 
 The control registers run on the raw fast clock and are not scan flops. A
 two-stage synchronizer samples scan_en. When its output falls, and
