@@ -121,15 +121,20 @@ CLOCK_PORT_GROUPS = rx_* clk_eth tx_* clk_core sym_time* clk_core reg_* clk_reg
 CLOCK_ROOTS = clk_core u_occ_core.u_clock_select.u_gate,u_occ_core.u_mode_mux.u_mux \
   clk_eth u_occ_eth.u_clock_select.u_gate,u_occ_eth.u_mode_mux.u_mux
 CLOCK_MODES = func shift capture
+# enable checks at the OCC clock selects: the pins checked in each mode, and the flow's constraints read for
+# them alone, because only there are test_mode and scan_en free
+CLOCK_SELECTS = u_occ_core.u_clock_select.u_gate u_occ_eth.u_clock_select.u_gate
+CLOCK_ENABLE_CHECKS = func=B2 shift= capture=B2 flow=A2,B2
+CLOCK_ENABLE_MODES = flow
 CLOCK_TREE_MODES = func capture
 CLOCK_TREE_CORNER = slow
 CLOCK_EXTRA_SDC =
 CLOCK_CORNERS = slow typical fast
-CLOCK_FIGURES = $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(CLOCK_DIR)/$(mode)_$(corner).figures))
+CLOCK_FIGURES = $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES) $(CLOCK_ENABLE_MODES),$(CLOCK_DIR)/$(mode)_$(corner).figures))
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 .PHONY: check-clock-report-slew-bad check-clock-report-derate-bad check-clock-report-figures-bad \
-  check-clock-report-budget-bad check-clock-report-duty-bad
+  check-clock-report-budget-bad check-clock-report-duty-bad check-clock-report-enable-bad
 
 check-clock-report:
 	@test -n "$(CLOCK_SOURCE)" || { echo "clock report: no placed layout in $(BUILD)"; exit 1; }
@@ -145,10 +150,12 @@ check-clock-report:
 	  env CHECK_DEF=$(CLOCK_SOURCE) CHECK_CORNER=$$corner CHECK_RC_RULES=$(RC_RULES).$$rules.calibre \
 	    CHECK_SPEF=$(CLOCK_DIR)/$$corner.spef \
 	    $(call check_layout,checks/clock_parasitics.tcl,$(CLOCK_DIR)/parasitics_$$corner.log); \
-	  for mode in $(CLOCK_MODES); do \
+	  for mode in $(CLOCK_MODES) $(CLOCK_ENABLE_MODES); do \
 	    echo "clock report: $$mode at the $$corner corner"; \
+	    enables_only=$$(case " $(CLOCK_ENABLE_MODES) " in *" $$mode "*) echo 1;; *) echo 0;; esac); \
 	    env CHECK_DEF=$(CLOCK_SOURCE) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs $(SRAM_LIBS)" \
 	      CHECK_SPEF=$(CLOCK_DIR)/$$corner.spef CHECK_SDC="constraints/$$mode.sdc $(CLOCK_EXTRA_SDC)" \
+	      CHECK_ENABLES_ONLY=$$enables_only CLOCK_SELECTS="$(CLOCK_SELECTS)" \
 	      CHECK_FIGURES=$(CLOCK_DIR)/$${mode}_$$corner.figures CHECK_TREE_BUILT=$(CLOCK_TREE_BUILT) \
 	      CLOCK_ROOTS="$(CLOCK_ROOTS)" CLOCK_TREE_MODES="$(CLOCK_TREE_MODES)" CLOCK_TREE_CORNER=$(CLOCK_TREE_CORNER) \
 	      CLOCK_DUTY_CORNERS="$(CLOCK_DUTY_CORNERS)" CLOCK_HOLD_CORNER=$(CLOCK_HOLD_CORNER) \
@@ -161,12 +168,13 @@ check-clock-report:
 	  --duty $(CLOCK_DUTY) --duty-corners "$(CLOCK_DUTY_CORNERS)" --hold-corner $(CLOCK_HOLD_CORNER) \
 	  --port-groups "$(CLOCK_PORT_GROUPS)" \
 	  --tree-modes "$(CLOCK_TREE_MODES)" --tree-corner $(CLOCK_TREE_CORNER) \
+	  --selects "$(CLOCK_SELECTS)" --enables "$(CLOCK_ENABLE_CHECKS)" --enable-modes "$(CLOCK_ENABLE_MODES)" \
 	  --output $(CHECKS_DIR)/clock_report.txt $(CLOCK_FIGURES)
 
 check-clock-report-bad:
 	@status=0; \
 	for target in check-clock-report-slew-bad check-clock-report-derate-bad check-clock-report-budget-bad \
-	    check-clock-report-duty-bad check-clock-report-figures-bad; do \
+	    check-clock-report-duty-bad check-clock-report-enable-bad check-clock-report-figures-bad; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make $$target failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -249,13 +257,23 @@ check-clock-report-duty-bad:
 	@printf '%s\n' 'set_clock_latency -source -fall 1.5 [get_clocks clk_core]' > $(CLOCK_DUTY_DIR)/late_fall.sdc
 	@$(call clock_bad_run,$(CLOCK_DUTY_DIR),$(CLOCK_DUTY_RUN) CLOCK_EXTRA_SDC=$(CLOCK_DUTY_DIR)/late_fall.sdc,$(CLOCK_DUTY_FAULTS),a low phase of clk_core below its limit)
 
+# the fast enable of the core clock select cut out of its checks by a false path, at the slow corner
+CLOCK_ENABLE_DIR = $(CHECKS_DIR)/clock_enable_bad
+CLOCK_ENABLE_RUN = $(CLOCK_TREE_RUN)
+CLOCK_ENABLE_FAULTS = ^clock report: enable check of u_occ_core.u_clock_select.u_gate/B2 in [a-z]+ at slow: no (setup|hold) check$$
+
+check-clock-report-enable-bad:
+	$(call clock_open_run,$(CLOCK_ENABLE_DIR),$(CLOCK_ENABLE_RUN))
+	@$(call clock_bad_run,$(CLOCK_ENABLE_DIR),$(CLOCK_ENABLE_RUN) CLOCK_EXTRA_SDC=$(CHECK_CASES)/enable_check_cut.sdc,$(CLOCK_ENABLE_FAULTS),a missing enable check)
+
 # figures with a line cut short, a tap lost and the earliest sink below no trunk cell
 check-clock-report-figures-bad:
 	@mkdir -p $(CHECKS_DIR)
 	@if python3 checks/clock_summary.py --layout $(CHECK_CASES)/clock_defects.figures --insertion 100 \
 	    --skew clk_core=100 $(foreach budget,$(CLOCK_BUDGETS),--budget $(budget)) --duty $(CLOCK_DUTY) \
 	    --duty-corners slow --hold-corner fast --port-groups "$(CLOCK_PORT_GROUPS)" --tree-modes func \
-	    --tree-corner slow --output $(CHECKS_DIR)/clock_defects.txt \
+	    --tree-corner slow --selects "$(CLOCK_SELECTS)" --enables "$(CLOCK_ENABLE_CHECKS)" \
+	    --enable-modes "$(CLOCK_ENABLE_MODES)" --output $(CHECKS_DIR)/clock_defects.txt \
 	    $(CHECK_CASES)/clock_defects.figures > $(CHECKS_DIR)/clock_defects.log 2>&1; then \
 	  echo "the clock report passed defective figures"; exit 1; fi
 	@grep -E '^clock report: ' $(CHECKS_DIR)/clock_defects.log

@@ -3,6 +3,9 @@
 OCC_DIR ?= build/occ_gate
 OCC_TIMEOUT ?= 600
 OCC_BENCH = tb/occ_sweep_tb.sv
+# the enables at each clock select, watched from inside the bench
+OCC_WATCH = checks/occ_enable_watch.sv
+OCC_SELECTS = CORE=u_occ_core.u_clock_select.u_gate ETH=u_occ_eth.u_clock_select.u_gate
 OCC_SOURCE = $(BUILD)/final/$(DESIGN_NAME).def
 OCC_CORNERS = slow fast
 OCC_CORNER ?= slow
@@ -30,6 +33,14 @@ occ_rules_fast = min
 occ_value_fast = min
 
 .PHONY: check-occ-gate check-occ-gate-bad check-occ-rtl occ-gate-corner
+
+# each enable of both clock selects seen to change in test mode, never while its clock was high
+define occ_watched
+	test "$$(grep -c -E '^occ enable: (core|eth) [AB]2 changed [1-9][0-9]* times in test mode$$' $(1))" -eq 4 \
+	  || { echo "occ enable: an enable was not seen to change, or the watch did not report"; exit 1; }; \
+	grep -q '^occ enable: 0 changes while the clock was high$$' $(1) \
+	  || { echo "occ enable: an enable changed while its clock was high"; exit 1; }
+endef
 
 check-occ-gate:
 	@status=0; \
@@ -62,15 +73,21 @@ occ-gate-corner:
 	  test "$$(echo "$$found" | grep -c .)" -eq 1 || { echo "occ gate: no single register $$name in the netlist: $$found" >&2; exit 1; }; \
 	  printf '`define OCC_%s_SINK dut.%s .CLK\n' "$$domain" "$$found"; \
 	done > $(OCC_CORNER_DIR)/sinks.svh
+	@for select in $(OCC_SELECTS); do \
+	  domain=$${select%%=*}; name=$${select#*=}; \
+	  grep -q -F " \\$$name " $(OCC_CORNER_DIR)/netlist.v || { echo "occ gate: no clock select $$name in the netlist" >&2; exit 1; }; \
+	  printf '`define OCC_%s_SELECT occ_sweep_tb.dut.\\%s \n' "$$domain" "$$name"; \
+	done >> $(OCC_CORNER_DIR)/sinks.svh
 	@cat $(OCC_CORNER_DIR)/sinks.svh
 
 	timeout $(OCC_TIMEOUT) poppy sim --threads $(THREADS) --seed 1 --top occ_sweep_tb +no_notifier \
 	  $(foreach sdf,$(OCC_CORNER_DIR)/layout.sdf $(OCC_EXTRA_SDF),-sdf $(occ_value_$(OCC_CORNER)):occ_sweep_tb.dut=$(sdf)) \
 	  -tchk_report $(OCC_CORNER_DIR)/violations.txt $(CELL_MODELS) $(SRAM_MODELS) $(OCC_CORNER_DIR)/netlist.v \
-	  $(OCC_CORNER_DIR)/sinks.svh $(OCC_BENCH) +steps=$(OCC_STEPS) > $(OCC_CORNER_DIR)/simulation.log 2>&1 \
+	  $(OCC_CORNER_DIR)/sinks.svh $(OCC_BENCH) $(OCC_WATCH) +steps=$(OCC_STEPS) > $(OCC_CORNER_DIR)/simulation.log 2>&1 \
 	  || { status=$$?; grep -v -E 'warning|^\[sdf\]' $(OCC_CORNER_DIR)/simulation.log | tail -30; echo "$(OCC_CORNER_DIR)/simulation.log: failed with exit $$status"; exit 1; }
 
-	@grep -E '^(occ sweep:|BENCH FAIL)' $(OCC_CORNER_DIR)/simulation.log || true
+	@grep -E '^(occ sweep:|occ enable:|BENCH FAIL)' $(OCC_CORNER_DIR)/simulation.log || true
+	@$(call occ_watched,$(OCC_CORNER_DIR)/simulation.log)
 
 # every cell, arc and wire of the SDF annotated
 	@summary=$$(grep -F '[sdf] $(OCC_CORNER_DIR)/layout.sdf ' $(OCC_CORNER_DIR)/simulation.log); \
@@ -108,8 +125,9 @@ check-occ-gate-bad:
 	  echo "the OCC simulation passed a late fast enable"; exit 1; fi
 	@grep -E '^BENCH FAIL' $(OCC_DIR)/bad.log | head -4
 	@grep -q '^BENCH FAIL .*: clk_core pulse high for ' $(OCC_DIR)/bad.log || { tail -20 $(OCC_DIR)/bad.log; echo "the OCC simulation failed, but not on a clipped pulse"; exit 1; }
-	@if grep -E '^BENCH FAIL .*(clk_eth (pulse|low)|clk_eth sink)' $(OCC_DIR)/bad.log; then echo "the OCC simulation failed the Ethernet OCC too"; exit 1; fi
-	@echo "the OCC simulation rejected the clipped clk_core pulse, as it should"
+	@grep -q '^BENCH FAIL .*occ enable: core B2 changed to [01] while its clock was 1' $(OCC_DIR)/bad.log || { echo "the enable watch missed the late fast enable"; exit 1; }
+	@if grep -E '^BENCH FAIL .*(clk_eth (pulse|low)|clk_eth sink|occ enable: (eth|core A2))' $(OCC_DIR)/bad.log; then echo "the OCC simulation failed the Ethernet OCC or the scan side too"; exit 1; fi
+	@echo "the OCC simulation rejected the clipped clk_core pulse and the enable watch the late fast enable, as they should"
 
 # RTL: four states in the simulator, and Verilator as sign-off builds a bench, from all-ones and random starts
 OCC_RTL_DIR = $(OCC_DIR)/rtl
@@ -118,9 +136,10 @@ OCC_RTL_RUNS = +test=core +test=eth
 check-occ-rtl:
 	rm -rf $(OCC_RTL_DIR) && mkdir -p $(OCC_RTL_DIR)
 	timeout $(OCC_TIMEOUT) poppy sim -DFUNCTIONAL -DUNIT_DELAY= --threads $(THREADS) --seed 1 --top occ_sweep_tb \
-	  $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) $(OCC_BENCH) > $(OCC_RTL_DIR)/simulation.log 2>&1 \
+	  $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) $(OCC_BENCH) $(OCC_WATCH) > $(OCC_RTL_DIR)/simulation.log 2>&1 \
 	  || { status=$$?; tail -30 $(OCC_RTL_DIR)/simulation.log; echo "$(OCC_RTL_DIR)/simulation.log: failed with exit $$status"; exit 1; }
-	@grep -E '^occ sweep:' $(OCC_RTL_DIR)/simulation.log
+	@grep -E '^occ (sweep|enable):' $(OCC_RTL_DIR)/simulation.log
+	@$(call occ_watched,$(OCC_RTL_DIR)/simulation.log)
 	@if grep -E '^BENCH FAIL' $(OCC_RTL_DIR)/simulation.log; then exit 1; fi
 	@grep -q '^BENCH PASS$$' $(OCC_RTL_DIR)/simulation.log || { tail -20 $(OCC_RTL_DIR)/simulation.log; echo "occ rtl: no pass line"; exit 1; }
 	timeout $(OCC_TIMEOUT) verilator --binary --timing -j $(THREADS) -Wno-fatal --x-initial unique --x-assign unique \
