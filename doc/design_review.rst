@@ -391,3 +391,44 @@ every path.
      - test_mode rises and falls only with scan_en at 0 and the fast clocks
        stopped (or the resets held before the first shift).
      - specification, On-chip clock controller
+
+Changes for release 1.2
+-----------------------
+
+Release 1.2 adds spare cells and the enable checks at the OCC clock selects,
+and renames one register array so that the sign-off's RTL comparison pairs it
+by name. The block's function is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The RTL comparison flattens the scheduler's unpacked closed-line count
+       array with queue 0 at the top, while synthesis names the bits by queue
+       and bit, so the comparison paired them by their values in its random
+       runs. Those runs never set bits 5 and 6, so queue 0's found no partner
+       and closed_held[0] did not compare, and the counts and flags had been
+       listed as retimed although synthesis keeps them.
+     - minor
+     - The counts are a packed array, numbered alike by synthesis and the
+       comparison, and the retimed entry is removed. Synthesis gives the same
+       netlist once the bit names are mapped (21,955 cells, 7,826 registers).
+     - sign-off rtl (7,849 of 7,849 registers proved, none left to the random
+       runs); ``make equivalence``
+   * - E2
+     - Review row C3 held that the flow's timer inferred gating checks at the
+       clock selects. Since the enable arcs were disabled, the only paths to
+       A2 and B2 were the 12.2 ns bound from test_mode, so no static check
+       covered the fast enable in capture or the scan select.
+     - serious
+     - Data checks of each enable against the clock beside it, in the flow's
+       constraints and in func and capture (Specification, On-chip clock
+       controller); row C3 is corrected.
+     - check-clock-report (enable checks); sign-off slack; check-occ-gate
+       (enable watch)

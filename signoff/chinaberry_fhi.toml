@@ -61,10 +61,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-[[retimed]]
-registers = ["u_scheduler.closed_count*", "u_scheduler.closed_held*"]
-reason = "the RTL comparison pairs the closed-line count bits of the three queues by their random-run values where the RTL names them by a flat index; the upper bits never change in those runs, and it paired two of queue 2's with queue 0's, so queue 0's flag seemed to differ. Synthesis keeps all 21 count bits and the three flags by name, the routed netlist is proved equal to the synthesised one, and what they feed rests on the random runs"
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
