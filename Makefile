@@ -20,7 +20,7 @@ export VIEWS_DIR = $(CURDIR)/$(BUILD)/views
 SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(VIEWS_DIR)/$(name)_TT_1p8V_25C.lib)
 SRAM_LEFS = $(foreach name,$(SRAM_NAMES),$(VIEWS_DIR)/$(name).lef)
 NETLIST = $(BUILD)/synth/$(DESIGN_NAME).v
-PLACED_DEF = $(BUILD)/9_repair.def
+PLACED_DEF = $(BUILD)/9_spares.def
 
 include tools/tools.mk
 include tools/checks.mk
@@ -112,10 +112,15 @@ $(STAMPS)/9_repair: FORCE $(BUILD)/8_place.odb flow/place.tcl $(LAYOUT_COMMON)
 $(BUILD)/9_repair.odb: $(STAMPS)/9_repair
 	PLACE_STEP=repair $(call layout,flow/place.tcl,$(BUILD)/8_place.odb,$@,$(LOGS)/9_repair.log)
 
-$(STAMPS)/10_clock: FORCE $(BUILD)/9_repair.odb flow/clock.tcl $(LAYOUT_COMMON)
+$(STAMPS)/9_spares: FORCE $(BUILD)/9_repair.odb flow/spares.tcl $(LAYOUT_COMMON)
+	$(stamp)
+$(BUILD)/9_spares.odb: $(STAMPS)/9_spares
+	$(call layout,flow/spares.tcl,$(BUILD)/9_repair.odb,$@,$(LOGS)/9_spares.log)
+
+$(STAMPS)/10_clock: FORCE $(BUILD)/9_spares.odb flow/clock.tcl $(LAYOUT_COMMON)
 	$(stamp)
 $(BUILD)/10_clock.odb: $(STAMPS)/10_clock
-	$(call layout,flow/clock.tcl,$(BUILD)/9_repair.odb,$@,$(LOGS)/10_clock.log)
+	$(call layout,flow/clock.tcl,$(BUILD)/9_spares.odb,$@,$(LOGS)/10_clock.log)
 
 $(STAMPS)/11_clock_repair: FORCE $(BUILD)/10_clock.odb flow/clock_repair.tcl $(LAYOUT_COMMON)
 	$(stamp)
@@ -154,18 +159,18 @@ SIGNOFF_OPTIONS ?=
 signoff: $(FINAL).gds
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	for target in checks check-occ-gate check-occ-rtl check-occ-module check-floorplan mutants-answered catch-reg-clock-mutant; do \
+	for target in checks check-occ-gate check-occ-rtl check-occ-module check-floorplan check-spares mutants-answered catch-reg-clock-mutant; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make $$target failed"; status=1; }; \
 	done; \
 	exit $$status
 
 # global route straight after placement, to compare floorplans before the clock tree
-$(BUILD)/9_route_trial.odb: $(BUILD)/9_repair.odb flow/route.tcl
+$(BUILD)/9_route_trial.odb: $(BUILD)/9_spares.odb flow/route.tcl
 	ROUTE_STEP=trial $(call layout,flow/route.tcl,$<,$@,$(LOGS)/9_route_trial.log)
 route-trial: $(BUILD)/9_route_trial.odb
 
 floorplan: $(BUILD)/5_scan.odb
-place: $(BUILD)/9_repair.odb
+place: $(BUILD)/9_spares.odb
 
 # synthesis through global placement and stitching, with the checks that stop the flow
 $(STAMPS)/ci-flow: FORCE $(BUILD)/7_stitch.odb flow/check.tcl $(LAYOUT_COMMON)
@@ -186,7 +191,7 @@ equivalence: $(BUILD)/7_stitch.checked
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF)
 
-$(PLACED_DEF): $(BUILD)/9_repair.odb
+$(PLACED_DEF): $(BUILD)/9_spares.odb
 
 check-floorplan: $(PLACED_DEF) check-floorplan-bad
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/config.mk

@@ -153,6 +153,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--output", required=True, help="plusargs file for the testbench")
+    parser.add_argument("--spares", default="", help="name prefix of spare flops, which stand outside the chains")
     arguments = parser.parse_args()
 
     try:
@@ -164,6 +165,10 @@ def main():
 
     for chain, flops, lockups, last in results:
         print(f"scan chains: chain {chain} flops {flops} lockup latches {lockups} last {last}")
+    spares = [name for name in unchained if arguments.spares and name.startswith(arguments.spares)]
+    unchained = [name for name in unchained if name not in spares]
+    if spares:
+        print(f"scan chains: {len(spares)} spare flops on no chain, such as {spares[0]}")
     if unchained:
         print(f"scan chains: {len(unchained)} scan flops on no chain, such as {unchained[0]}", file=sys.stderr)
         return 1

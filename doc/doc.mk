@@ -27,3 +27,34 @@ pin-map-bad:
 	$(call pin_map_rejects,off_edge,off every edge)
 	$(call pin_map_rejects,unparsed,unparsed line)
 	@echo "pin_map.py rejected every bad case, as it should"
+
+# spare cell table of the integration notes, from the final layout, which the script also checks
+SPARE_DEF ?= build/flow/final/$(DESIGN_NAME).def
+SPARE_TABLE_ARGS = --lef $(SC_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --prefix $(SPARE_PREFIX) \
+  --cells "$(SPARE_CELLS)" --tie $(TIE_CELL) --trunks "$(CLOCK_TRUNKS) $(CLOCK_BUFFER_TRUNKS)"
+
+.PHONY: spare-table spare-table-bad check-spares
+
+spare-table: spare-table-bad
+	python3 scripts/spare_cells.py $(SPARE_TABLE_ARGS) --def $(SPARE_DEF) --output doc/spare_cells.rst
+
+# the spares of the final layout checked, and the committed table found to be that layout's
+check-spares: spare-table-bad
+	@mkdir -p $(DOCS_DIR)
+	python3 scripts/spare_cells.py $(SPARE_TABLE_ARGS) --def $(SPARE_DEF) --output $(DOCS_DIR)/spare_cells.rst
+	@cmp -s $(DOCS_DIR)/spare_cells.rst doc/spare_cells.rst || \
+	  { diff $(DOCS_DIR)/spare_cells.rst doc/spare_cells.rst | head -10; echo "doc/spare_cells.rst is not the table of $(SPARE_DEF); run make spare-table"; exit 1; }
+	@echo "the spare cells of $(SPARE_DEF) pass, and doc/spare_cells.rst is their table"
+
+# the check must reject a spare that was resized and one that was left free to move
+spare-table-bad: $(SPARE_DEF)
+	@mkdir -p $(DOCS_DIR)
+	sed -e 's/^\(    - $(SPARE_PREFIX)0\.inv_1 \)sky130_fd_sc_hd__inv_2 /\1sky130_fd_sc_hd__inv_4 /' \
+	  -e 's/^\(    - $(SPARE_PREFIX)1\.nand2_1 .*\) FIXED /\1 PLACED /' $(SPARE_DEF) > $(DOCS_DIR)/spare_bad.def
+	@if python3 scripts/spare_cells.py $(SPARE_TABLE_ARGS) --def $(DOCS_DIR)/spare_bad.def > $(DOCS_DIR)/spare_bad.log 2>&1; then \
+	  echo "spare_cells.py passed a resized spare and a free one"; exit 1; fi
+	@cat $(DOCS_DIR)/spare_bad.log
+	@grep -q '$(SPARE_PREFIX)0 holds 14 cells, not the mix' $(DOCS_DIR)/spare_bad.log \
+	  && grep -q '$(SPARE_PREFIX)1.nand2_1 is PLACED, not FIXED' $(DOCS_DIR)/spare_bad.log \
+	  || { echo "spare_cells.py missed the resized or the free spare"; exit 1; }
+	@echo "spare_cells.py rejected the resized and the free spare, as it should"

@@ -261,6 +261,53 @@ falls below the limit. Each fast domain is captured in windows of its own, and
 the 200 ns wait is more than twice the 77 ns that the second pulse needs. The
 clock sources have a 50% duty cycle.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+The block holds 42 clusters of 14 spare cells each, 40 in the spine and 2 in
+the opening for slice 0's egress, so that a functional fix can be made in the
+metal and via layers alone. A cluster has two scan flops (sdfxtp_1 and
+sdfrtp_1), two each of inv_2, nand2_1 and nor2_1, one each of a21oi_1, o21ai_1,
+mux2_1, xor2_1 and buf_8, and a conb_1 tie cell of its own. Its inputs are tied
+low (RESET_B high) by that tie cell, its outputs are open, and its flops hang
+on a leaf of the clock tree of the registers around it, outside the scan
+chains. A cell is named ``spare_<cluster>.<kind>_<index>``, where the kind is
+the cell's name without its drive strength (``spare_12.nand2_2`` is the second
+NAND gate of cluster 12). The tie cell is ``spare_<cluster>.tie`` and its nets
+are ``spare_<cluster>.tie_low`` and ``spare_<cluster>.tie_high``. The mix, the
+count and the spacing are derived in the specification (Chinaberry-FHI
+specification, Spare cells), and the table of clusters is in the section
+Figures of the routed layout.
+
+A metal-only fix is made on the routed database of the release:
+
+1. Synthesize the changed RTL. No tool computes the patch, so the changed
+   cone of each register is mapped by hand onto spare cells of the nearest
+   clusters, every one within about 100 um of the registers that it joins.
+2. Detach the chosen input pins from their cluster's tie nets and connect them
+   and the outputs to the nets of the fix. A spare flop keeps its clock pin on
+   its leaf. A flop that must be scanned is stitched between two flops of a
+   chain of the same clock, and the chain lengths of the scan check follow.
+3. Leave every cell in its place, fill included. No cell is added, removed,
+   moved or resized, so the base layers stay as they are.
+4. Remove the wires of every net whose pins changed and route those nets again
+   on the routed database, with the other wires kept. Antenna faults of the
+   new wires are cleared by routing (a change of layer), because a diode is a
+   new cell.
+5. Sign off with the new netlist as the synthesized one and a frozen section
+   whose start is a copy of the release's final DEF, for example:
+
+   .. code-block:: toml
+
+      [frozen]
+      start = "build/release/chinaberry_fhi.def"
+      keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+      reason = "metal-only fix on the spare cells"
+
+   The clock tree and its sinks are unchanged, because every spare flop was a
+   sink before the fix. The netlist and the logic change by intent and are not
+   kept.
+
 SRAM views
 ----------
 
@@ -666,3 +713,13 @@ none on the other (OCC simulation).
    * - clk_eth last fall, from the fall of scan_en
      - 81.14 ns
      - 74.12 ns
+
+Spare cells
+~~~~~~~~~~~
+
+The table below is of the layout with spare cells (run record Spare cells),
+generated from its final DEF by ``make spare-table``. The other figures of this
+section stay those of the release 1.1 layout until the layout with spare cells
+is signed off as a whole.
+
+.. include:: spare_cells.rst

@@ -1004,6 +1004,152 @@ has its own buffer tree. In shift, scan_en settles long before the first
 clk_scan edge: the tester raises it with clk_scan low and the shift mode times
 it against the 40 ns scan period.
 
+Spare cells
+-----------
+
+The layout holds clusters of spare cells, so that a functional fix found after
+sign-off can be made in the metal and via layers alone. Every cluster has the
+same mix of cells and a tie cell of its own. Its cells are placed, powered and
+tied off, and they stand outside the scan chains until a fix connects them.
+
+The fixes that this block is most likely to need are small changes in the
+units that hold its configuration and its counts. Each takes the cells below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Unit
+     - Cells
+   * - a register field bit with its write enable and read-back
+     - register file (``reg_file``)
+     - sdfrtp_1, mux2_1 for the load, nand2_1 and nor2_1 for the address
+       term, a21oi_1 into the read multiplexer, inv_2: 6
+   * - an address decode term corrected or added
+     - register file
+     - nand2_1, nor2_1, o21ai_1, inv_2: 3 to 4
+   * - one more bit of a count
+     - writer (``rx_writer``) or scheduler (``scheduler``)
+     - sdfxtp_1, xor2_1 for the sum, nand2_1 and inv_2 for the carry: 4
+   * - a comparator term of a bound or a deadline corrected or added
+     - writer or scheduler
+     - xor2_1, nor2_1 or nand2_1, a21oi_1 or o21ai_1: 3
+   * - a flag of the egress set, cleared or moved
+     - egress (``tx_output``)
+     - sdfrtp_1, o21ai_1 for set and clear, inv_2, buf_8 to carry the flag to
+       the four slices: 4
+
+A cluster takes the largest of these fixes together with one small fix beside
+it. It therefore holds two flops, one with a reset and one without, two each of
+inv_2, nand2_1 and nor2_1, and one each of a21oi_1, o21ai_1, mux2_1, xor2_1 and
+buf_8, with one conb_1 tie cell: 14 cells and 128.9 um2. The flops are the scan
+types of the design (sky130_fd_sc_hd__sdfxtp_1 and sdfrtp_1), so that a fix can
+stitch a used flop into a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - Reach
+     - 100 um
+     - the new nets of a fix stay local and need no buffer
+   * - Pitch of the grid over the spine
+     - 140 um
+     - no point of a square grid lies farther than the pitch over the square
+       root of two (99 um) from a grid point
+   * - Spacing along a strip
+     - 200 um at most
+     - twice the reach, since a strip is thin
+   * - Registers within reach of a kept point
+     - 4 or more
+     - a point without a register group nearby takes no cluster
+   * - Clearance
+     - 20 um
+     - from the trunk lanes and from the mouths of the spans between macro
+       rows and of the gaps beside the descriptor
+   * - Depth of a mouth
+     - 150 um into a column, or into the spine above a gap
+     - where global routing is tightest
+
+The grid covers the spine between the halos and above the descriptor's 30 um
+strip (465.7 x 1,306.5 um) in four columns and ten rows, and the opening for
+slice 0's egress in bank 1's south band (400 x 36 um) in one line of two
+points. The row channels and the other bands take no cluster. They hold no
+cells by design, and global routing keeps back only a tenth of met1 there, so
+cells there would take the tracks of the nets that cross the column. The trunk
+lanes are those of the clock structure: the spine lane at the middle between
+the columns and the south lane 4 um above the core's south edge, each 16 um
+wide for the three clocks. The gaps beside the descriptor carry about 80 and
+110 nets into the spine, and their mouths reach 150 um above the descriptor's
+strip. Every grid point is moved to the nearest place where its cluster keeps
+clear of them, and kept where at least four registers stand within 100 um. This
+gives 42 clusters (40 in the spine, 2 in the opening) and 588 cells, 2.1% of
+the standard cells of the routed layout. 43 of the 7,814 registers behind the
+clock trees stand farther than 100 um from every cluster: the output registers
+of egress slices 1 to 3 in bank 1's channels and north band, the sym_time
+registers in the west gap beside the descriptor, a few egress registers in the
+east gap and three reset synchronizers. A fix there takes the nearest cluster
+of the spine or of the opening.
+
+Every input of a cluster is tied by its own conb_1, so that a fix detaches only
+pins within the cluster. The tie cell is padded by one site on each side like
+every conb_1 of the design, which keeps the kit's npc.2 rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Net
+   * - D, SCD and SCE of both flops, every gate input
+     - the tie cell's LO
+   * - RESET_B of sdfrtp_1
+     - the tie cell's HI
+   * - CLK of both flops
+     - the root of the clock of the registers around the cluster, before the
+       tree is built
+   * - every output
+     - none
+
+The flops hang on the clock tree. Each cluster takes the clock that most
+registers within its reach use (the output of an OCC's clock select for clk_core
+or clk_eth, or of the clk_reg test mux), and the tree takes its flops as
+register sinks. A fix that uses a spare flop then leaves the tree as it was
+built and timed. A flop with its clock tied off would need a new branch from a
+leaf drawn in metal, with a delay that the tree was never balanced for, a
+changed load on that leaf and a new clock report.
+
+The spare flops weigh nothing when the trunk's sinks are split into parts, and
+they join the tree only after the leaves of the design's own registers are
+formed, so the taps, the register leaves, the branch and the upper inverters
+stay as they would be without spares. A spare flop within half a leaf's span
+(60 um) of a leaf buffer joins that leaf. The others stand where the registers
+sit behind clock gates, far from any leaf buffer, and are gathered into leaves
+of their own (clkbuf_16, at most 28 flops within 120 um), each driven by the
+nearest branch inverter. Counted as registers, the spare flops moved the taps
+and added an upper inverter to the south tap, and clk_core insertion rose to
+3.665 ns (3.848 ns with the derate) with 0.770 ns of skew. Hung on the nearest
+register leaf however far, 38 of them saw up to 302 ps of clock slew at the
+typical corner, against the 150 ps that sign-off allows.
+
+The cost is 84 more clock sinks (72 on clk_core and 12 on clk_eth, 1.1% of the
+fast sinks), 23 leaf buffers for them, and the clock power of 84 idle flops.
+
+A cluster is placed once, in a stage of its own between timing repair and the
+clock tree (``9_spares``). Only its cells move in legalization, with every other
+cell locked and the keep-outs blocked, and they are then fixed. The gates, the
+tie cells and the tie nets are marked so that repair and buffering leave them.
+The flops are not marked, because the tree builder cannot reconnect the clock
+pin of a marked cell, but they are fixed and lie on no timing path, so repair
+leaves them too. ``make spare-table`` checks the final layout for this: every
+cluster holds its mix unresized and fixed, its inputs are on its own tie nets,
+its outputs are open and its flops reach a clock root.
+
+The spare flops stand outside the scan chains, with SCE low, and the scan check
+counts the flops named ``spare_*`` apart from the chains. A fix that uses one
+either stitches it into a chain or leaves it out, where it keeps that name.
+
 RTL freeze
 ----------
 

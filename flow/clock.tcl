@@ -417,9 +417,17 @@ foreach {clock root offset legs} $::env(CLOCK_TRUNKS) {
   lassign [$root_inst getLocation] x y
   set root_x [microns $x]
   set root_y [microns $y]
+  # Spare flops weigh nothing in the split into parts, so that the taps stand where the design's own
+  # sinks put them. Each joins the part whose span holds it.
   set sinks {}
+  set spares {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match $::env(SPARE_PREFIX)* [[$iterm getInst] getName]]} {
+      lappend spares [list $iterm {*}[sink_place $iterm]]
+    } else {
       lappend sinks [list $iterm {*}[sink_place $iterm]]
     }
   }
@@ -466,6 +474,20 @@ foreach {clock root offset legs} $::env(CLOCK_TRUNKS) {
       $iterm connect $tap
     }
     lappend tap_nets [$tap getName]
+  }
+  foreach spare $spares {
+    set spare_y [lindex $spare 2]
+    set nearest {}
+    foreach part $parts tap $taps tap_y $tap_ys {
+      set ys [lmap sink $part {lindex $sink 2}]
+      set gap [expr {max(0, [tcl::mathfunc::min {*}$ys] - $spare_y, $spare_y - [tcl::mathfunc::max {*}$ys])}]
+      if {$nearest eq "" || $gap < [lindex $nearest 0]
+          || ($gap == [lindex $nearest 0] && abs($tap_y - $spare_y) < [lindex $nearest 1])} {
+        set nearest [list $gap [expr {abs($tap_y - $spare_y)}] $tap]
+      }
+    }
+    [lindex $spare 0] disconnect
+    [lindex $spare 0] connect [lindex $nearest 2]
   }
   puts "clock: $clock trunk of $trunk_count cells to ([format %.0f [lindex $end 0]], [format %.0f $centre_y]), legs of [join $counts /] cells to $legs tap(s)"
 }
@@ -527,6 +549,7 @@ foreach tap_net $tap_nets {
   regsub {_trunk(_[a-z0-9_]+)?_[0-9]+$} $tap_name {_branch\1} tree_name
   regsub {_branch} $tree_name {_leaf} leaf_name
   set registers {}
+  set spares {}
   set gates {}
   set macros {}
   foreach iterm [$tap getITerms] {
@@ -535,7 +558,9 @@ foreach tap_net $tap_nets {
     }
     set inst [$iterm getInst]
     lassign [$inst getLocation] x y
-    if {[[$inst getMaster] isBlock]} {
+    if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+      lappend spares [list $iterm [microns $x] [microns $y] 1]
+    } elseif {[[$inst getMaster] isBlock]} {
       set box [$iterm getBBox]
       lappend macros [list $iterm [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
         [microns [expr {([$box yMin] + [$box yMax]) / 2}]] 1]
@@ -545,13 +570,39 @@ foreach tap_net $tap_nets {
       lappend registers [list $iterm [microns $x] [microns $y] 1]
     }
   }
+  # Spare flops join a leaf once the leaves are formed, so that they change no group of the design's own
+  # sinks. A spare within half a leaf's span of a leaf buffer takes that buffer, and the others get leaves
+  # of their own on the nearest branch inverter.
+  if {![llength $registers]} {
+    set registers $spares
+    set spares {}
+  }
   set level_items $gates
   set count 0
+  set leaf_nets {}
   foreach group [split_groups $registers $leaf_limit $::env(CLOCK_LEAF_SPAN)] {
     set name ${leaf_name}_$count
-    drive_group $group $leaf_cell $name [group_centre $group] $tap
+    lappend leaf_nets [list [drive_group $group $leaf_cell $name [group_centre $group] $tap] {*}[group_centre $group]]
     lappend level_items [driver_item $name]
     incr count
+  }
+  set far_spares {}
+  foreach spare $spares {
+    lassign $spare iterm spare_x spare_y
+    set nearest {}
+    foreach leaf $leaf_nets {
+      lassign $leaf leaf_net leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $spare_x) + abs($leaf_y - $spare_y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $leaf_net]
+      }
+    }
+    if {[lindex $nearest 0] <= $::env(CLOCK_LEAF_SPAN) / 2.0} {
+      $iterm disconnect
+      $iterm connect [lindex $nearest 1]
+    } else {
+      lappend far_spares $spare
+    }
   }
   set leaves $count
   # SRAM clock pins, two at most to a branch. Each pin's leaf buffer stands beside it, and the branch
@@ -569,7 +620,9 @@ foreach tap_net $tap_nets {
     lappend macro_items $items
     lappend macro_places [spine_place [group_centre $group]]
   }
+  set leaf_count $count
   # inverter levels in pairs; the SRAM leaves form branches of their own on the first level
+  set branch_nets {}
   set level 0
   while {$level == 0 || $level % 2 || [llength $level_items] > $tap_limit} {
     set next {}
@@ -584,9 +637,13 @@ foreach tap_net $tap_nets {
       set groups [concat $groups $macro_items]
       set places [concat $places $macro_places]
     }
+    set register_branches [expr {[llength $groups] - ($level == 0 ? [llength $macro_items] : 0)}]
     foreach group $groups place $places {
       set name ${tree_name}_${level}_$count
-      drive_group $group $branch_cell $name $place $tap
+      set branch_net [drive_group $group $branch_cell $name $place $tap]
+      if {$level == 0 && $count < $register_branches} {
+        lappend branch_nets [list $branch_net {*}$place]
+      }
       lappend next [driver_item $name]
       incr count
     }
@@ -594,7 +651,22 @@ foreach tap_net $tap_nets {
     set level_items $next
     incr level
   }
-  puts "clock: $tap_name drives [llength $level_items] inverters over $level levels, $leaves register leaves, [llength $macros] SRAM pins, [llength $gates] clock gates"
+  set spare_leaves 0
+  foreach group [expr {[llength $far_spares] ? [split_groups $far_spares $leaf_limit $::env(CLOCK_LEAF_SPAN)] : {}}] {
+    lassign [group_centre $group] group_x group_y
+    set nearest {}
+    foreach branch $branch_nets {
+      lassign $branch branch_net branch_x branch_y
+      set distance [expr {abs($branch_x - $group_x) + abs($branch_y - $group_y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $branch_net]
+      }
+    }
+    drive_group $group $leaf_cell ${leaf_name}_$leaf_count [list $group_x $group_y] [lindex $nearest 1]
+    incr leaf_count
+    incr spare_leaves
+  }
+  puts "clock: $tap_name drives [llength $level_items] inverters over $level levels, $leaves register leaves, [llength $macros] SRAM pins, [llength $gates] clock gates, [llength $spares] spare flops, $spare_leaves spare leaves"
 }
 global_connect
 detailed_placement

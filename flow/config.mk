@@ -86,6 +86,22 @@ export SCAN_EARLY_TREES = u_occ_eth.u_clock_select.u_gate u_reg_clock_mux.u_mux.
 # placement
 export PLACE_DENSITY = 0.60
 
+# Spare cells for metal-only fixes: one cluster of the mix below and a tie cell at each point of a grid of
+# SPARE_PITCH um over the spine and along the cell openings, kept where SPARE_MIN_REGISTERS registers stand
+# within SPARE_REACH um. Clusters keep SPARE_CLEARANCE um off the trunk lanes and off the mouths of the
+# row spans and of the descriptor's gaps, which reach SPARE_MOUTH um into a column or the spine
+# (specification, Spare cells).
+export SPARE_PREFIX = spare_
+export SPARE_CELLS = sky130_fd_sc_hd__inv_2 2 sky130_fd_sc_hd__nand2_1 2 sky130_fd_sc_hd__nor2_1 2 \
+  sky130_fd_sc_hd__a21oi_1 1 sky130_fd_sc_hd__o21ai_1 1 sky130_fd_sc_hd__mux2_1 1 sky130_fd_sc_hd__xor2_1 1 \
+  sky130_fd_sc_hd__buf_8 1 sky130_fd_sc_hd__sdfxtp_1 1 sky130_fd_sc_hd__sdfrtp_1 1
+export SPARE_PITCH = 140
+export SPARE_REACH = 100
+export SPARE_MIN_REGISTERS = 4
+export SPARE_CLEARANCE = 20
+export SPARE_MOUTH = 150
+export SPARE_ROW_LENGTH = 20
+
 # clock trees. Each fast clock's entry gives the clock, the root behind its OCC, the lane offset in um
 # and the number of taps; the core trunk forks in the middle of the spine into two legs. The trunk cell
 # and its step follow from the slow-corner Liberty (specification, Clock structure).

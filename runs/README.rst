@@ -217,3 +217,13 @@ and taps. ``runs/signoff.csv`` holds the figures of the last recorded sign-off.
      - 0
      - 0.381
      - Release 1.1
+   * - spare cells, 42 clusters of 14 before the clock tree
+     - GDS, sign-off of structure, equivalence, RTL, crossings, clocks, slack
+       and electrical (PASS), own checks pass
+     - +0.703
+     - 0
+     - +0.085
+     - 10
+     - 0
+     - 0.387
+     - Spare cells

@@ -434,6 +434,7 @@ def main():
 
     # scan chains
     scan_flops = {name for name, c in components.items() if re.search(r"__se?df", c["master"])}
+    spare_prefix = settings.get("SPARE_PREFIX", "")
     driver_of = {}
     pin_net = {}
     for net, pins_of_net in nets.items():
@@ -480,8 +481,13 @@ def main():
         lengths = [len(chain) for chain in chains]
         print(f"scan: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops")
         faults.extend(inverting)
-        if sum(lengths) != len(scan_flops):
-            faults.append(f"chains hold {sum(lengths)} of {len(scan_flops)} scan flops")
+        # spare flops stand outside the chains until a fix stitches them in
+        chained = {name for chain in chains for name in chain}
+        spares = {name for name in scan_flops - chained if spare_prefix and name.startswith(spare_prefix)}
+        if spares:
+            print(f"scan: {len(spares)} spare flops outside the chains")
+        if sum(lengths) != len(scan_flops - spares):
+            faults.append(f"chains hold {sum(lengths)} of {len(scan_flops - spares)} scan flops")
         if max(lengths) - min(lengths) > max(1, max(lengths) // 100):
             faults.append(f"chain lengths differ: {lengths}")
         for index, chain in enumerate(chains):

@@ -1,0 +1,374 @@
+source [file dirname [info script]]/setup.tcl
+
+set block [ord::get_db_block]
+set halo $::env(MACRO_HALO)
+set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
+
+proc microns {value} {
+  return [[ord::get_db_block] dbuToMicrons $value]
+}
+
+proc dbu {value} {
+  return [[ord::get_db_block] micronsToDbu $value]
+}
+
+# clock roots
+set roots [dict create]
+foreach {clock root offset legs} $::env(CLOCK_TRUNKS) {
+  dict set roots $root $clock
+}
+foreach {clock root offset step} $::env(CLOCK_BUFFER_TRUNKS) {
+  dict set roots $root $clock
+}
+set lane_offsets [concat [lmap {clock root offset legs} $::env(CLOCK_TRUNKS) {set offset}] \
+  [lmap {clock root offset step} $::env(CLOCK_BUFFER_TRUNKS) {set offset}]]
+set lane_width [tcl::mathfunc::max {*}$lane_offsets]
+
+# the root net behind a clock pin, back through clock gates; empty for a raw clock
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set step 0} {$step < 8 && $net ne "NULL"} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[dict exists $::roots [$inst getName]]} {
+      return [$inst getName]
+    }
+    if {![regexp {dlclkp} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm CLK] getNet]
+  }
+  return ""
+}
+
+# registers with their places and roots
+set registers {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [regexp {dlclkp} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root $clock_pin]
+  if {$root eq ""} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend registers [list [$inst getName] [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $root]
+}
+puts "spares: [llength $registers] registers behind [dict size $roots] clock roots"
+
+# columns, spine and descriptor, as the clock stage finds them
+set core [$block getCoreArea]
+lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {microns $value}] \
+  core_x0 core_y0 core_x1 core_y1
+set spine_west $core_x0
+set spine_east $core_x1
+set columns [dict create 0 {} 1 {}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set macro [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+  if {[regexp {u_bank([01])_} [$inst getName] -> bank]} {
+    dict lappend columns $bank $macro
+    if {$bank == 0} {
+      set spine_west [expr {max($spine_west, [lindex $macro 2])}]
+    } else {
+      set spine_east [expr {min($spine_east, [lindex $macro 0])}]
+    }
+  } else {
+    set descriptor $macro
+  }
+}
+set spine_lane [expr {($spine_west + $spine_east) / 2}]
+set south_lane [expr {$core_y0 + 4}]
+set clearance $::env(SPARE_CLEARANCE)
+set mouth $::env(SPARE_MOUTH)
+
+# keep-outs: the trunk lanes
+set keepouts [list \
+  [list [expr {$spine_lane - $clearance}] $core_y0 [expr {$spine_lane + $lane_width + $clearance}] $core_y1] \
+  [list $core_x0 [expr {$south_lane - $clearance}] [expr {$spine_lane + $lane_width + $clearance}] \
+    [expr {$south_lane + $lane_width + $clearance}]]]
+
+# the mouths of the spans between the macro rows, on the spine's side of each column
+foreach bank {0 1} {
+  set macros [lsort -real -index 1 [dict get $columns $bank]]
+  set x0 [lindex $macros 0 0]
+  set x1 [lindex $macros 0 2]
+  set edges [list $core_y0]
+  foreach macro $macros {
+    lappend edges [expr {[lindex $macro 1] - $halo}] [expr {[lindex $macro 3] + $halo}]
+  }
+  lappend edges $core_y1
+  foreach {low high} $edges {
+    if {$high - $low < 5} {
+      continue
+    }
+    if {$bank == 0} {
+      lappend keepouts [list [expr {$x1 - $mouth}] [expr {$low - $clearance}] [expr {$x1 + $clearance}] \
+        [expr {$high + $clearance}]]
+    } else {
+      lappend keepouts [list [expr {$x0 - $clearance}] [expr {$low - $clearance}] [expr {$x0 + $mouth}] \
+        [expr {$high + $clearance}]]
+    }
+  }
+}
+
+# the mouths of the gaps beside the descriptor, where their nets fan out into the spine
+lassign $descriptor descriptor_x0 descriptor_y0 descriptor_x1 descriptor_y1
+set spine_floor [expr {$descriptor_y1 + $::env(DESCRIPTOR_CLEARANCE)}]
+foreach {x0 x1} [list $spine_west $descriptor_x0 $descriptor_x1 $spine_east] {
+  lappend keepouts [list [expr {$x0 - $clearance}] $core_y0 [expr {$x1 + $clearance}] [expr {$spine_floor + $mouth}]]
+}
+
+# Areas: the spine above the descriptor's clearance, and the openings for cells in the bands as strips.
+# The channels take no cluster, because cells there cost the tracks of the nets that cross the column.
+set areas [list [list spine [expr {$spine_west + $halo}] $spine_floor [expr {$spine_east - $halo}] $core_y1]]
+foreach opening $::env(CELL_OPENINGS) {
+  lappend areas [list strip {*}$opening]
+}
+
+# cells of a cluster, in the order that they are laid out
+set cluster_cells {}
+foreach {cell count} $::env(SPARE_CELLS) {
+  for {set index 0} {$index < $count} {incr index} {
+    lappend cluster_cells $cell
+  }
+}
+lappend cluster_cells $::env(TIE_CELL)
+set cluster_width 0.0
+foreach cell $cluster_cells {
+  set cluster_width [expr {$cluster_width + [microns [[[ord::get_db] findMaster $cell] getWidth]]}]
+}
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set row_length $::env(SPARE_ROW_LENGTH)
+set cluster_rows [expr {int(ceil($cluster_width / $row_length))}]
+set half_x [expr {$row_length / 2 + 2}]
+set half_y [expr {$cluster_rows * $row_height / 2 + 1}]
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $ax1 > $bx0 && $ay0 < $by1 && $ay1 > $by0}]
+}
+
+proc inside {box area} {
+  lassign $box x0 y0 x1 y1
+  lassign $area ax0 ay0 ax1 ay1
+  return [expr {$x0 >= $ax0 && $y0 >= $ay0 && $x1 <= $ax1 && $y1 <= $ay1}]
+}
+
+# the nearest point to x y whose cluster stays in the area and off every keep-out, by steps of 2 um
+proc clear_point {x y area} {
+  set best {}
+  set limit [expr {$::env(SPARE_PITCH) / 2.0}]
+  for {set dx 0} {$dx <= $limit} {incr dx 2} {
+    for {set dy 0} {$dy <= $limit} {incr dy 2} {
+      foreach sx {1 -1} sy {1 -1} {
+        set px [expr {$x + $sx * $dx}]
+        set py [expr {$y + $sy * $dy}]
+        set box [list [expr {$px - $::half_x}] [expr {$py - $::half_y}] [expr {$px + $::half_x}] [expr {$py + $::half_y}]]
+        if {![inside $box $area]} {
+          continue
+        }
+        set free 1
+        foreach keepout $::keepouts {
+          if {[overlaps $box $keepout]} {
+            set free 0
+            break
+          }
+        }
+        set distance [expr {hypot($dx, $dy)}]
+        if {$free && ($best eq "" || $distance < [lindex $best 2])} {
+          set best [list $px $py $distance]
+        }
+      }
+    }
+  }
+  return [lrange $best 0 1]
+}
+
+# registers within reach of a point, counted by root
+proc nearby {x y} {
+  set counts [dict create]
+  foreach register $::registers {
+    lassign $register name rx ry root
+    if {hypot($rx - $x, $ry - $y) <= $::env(SPARE_REACH)} {
+      dict incr counts $root
+    }
+  }
+  return $counts
+}
+
+# Grid points over each area at no more than the pitch. A strip takes one line along its middle, with
+# points up to twice the reach apart. A point is moved clear of the keep-outs and kept where enough
+# registers stand within reach.
+set pitch $::env(SPARE_PITCH)
+set points {}
+foreach area $areas {
+  lassign $area kind x0 y0 x1 y1
+  set step [expr {$kind eq "strip" ? 2.0 * $::env(SPARE_REACH) : $pitch}]
+  set across [expr {max(1, int(ceil(double($x1 - $x0) / $step)))}]
+  set up [expr {$kind eq "strip" ? 1 : max(1, int(ceil(double($y1 - $y0) / $pitch)))}]
+  for {set row 0} {$row < $up} {incr row} {
+    for {set column 0} {$column < $across} {incr column} {
+      set x [expr {$x0 + ($column + 0.5) * ($x1 - $x0) / $across}]
+      set y [expr {$y0 + ($row + 0.5) * ($y1 - $y0) / $up}]
+      set point [clear_point $x $y [lrange $area 1 4]]
+      if {$point eq ""} {
+        puts [format "spares: no clear place near (%.1f, %.1f)" $x $y]
+        continue
+      }
+      set counts [nearby {*}$point]
+      set total [tcl::mathop::+ 0 {*}[dict values $counts]]
+      if {$total < $::env(SPARE_MIN_REGISTERS)} {
+        puts [format "spares: (%.1f, %.1f) left out, %d registers within %g um" {*}$point $total $::env(SPARE_REACH)]
+        continue
+      }
+      set root [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+      lappend points [list {*}$point $root $total]
+    }
+  }
+}
+
+# Each cluster: its cells in rows around its point, every input on its own tie cell (low, and high for
+# resets), outputs open, and the flops' clock on the root net of the registers around it.
+set spare_insts {}
+set index 0
+foreach point $points {
+  lassign $point x y root total
+  set name $::env(SPARE_PREFIX)$index
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TIE_CELL)] $name.tie]
+  set low [odb::dbNet_create $block $name.tie_low]
+  set high [odb::dbNet_create $block $name.tie_high]
+  [$tie findITerm LO] connect $low
+  [$tie findITerm HI] connect $high
+  set clock_net [[[$block findInst $root] findITerm X] getNet]
+  set left [expr {$x - $row_length / 2}]
+  set row_y [expr {$y - $cluster_rows * $row_height / 2}]
+  set cursor $left
+  set kinds [dict create]
+  foreach cell $cluster_cells {
+    set master [[ord::get_db] findMaster $cell]
+    if {$cell eq $::env(TIE_CELL)} {
+      set inst $tie
+    } else {
+      regsub {_[0-9]+$} [regsub {^.*__} $cell {}] {} kind
+      dict incr kinds $kind
+      set inst [odb::dbInst_create $block $master $name.${kind}_[dict get $kinds $kind]]
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
+          continue
+        }
+        switch [$mterm getName] {
+          CLK { [$inst findITerm CLK] connect $clock_net }
+          RESET_B { [$inst findITerm RESET_B] connect $high }
+          default { [$inst findITerm [$mterm getName]] connect $low }
+        }
+      }
+    }
+    set width [microns [$master getWidth]]
+    if {$cursor + $width > $left + $row_length} {
+      set cursor $left
+      set row_y [expr {$row_y + $row_height}]
+    }
+    $inst setLocation [dbu $cursor] [dbu $row_y]
+    $inst setPlacementStatus PLACED
+    set cursor [expr {$cursor + $width + 0.46}]
+    lappend spare_insts $inst
+  }
+  puts [format "spares: %s at (%.1f, %.1f) on %s, %d registers within %g um" $name $x $y \
+    [dict get $roots $root] $total $::env(SPARE_REACH)]
+  incr index
+}
+global_connect
+
+# Only the spares move in legalization: the other cells are locked around it and set free again after,
+# and the keep-outs are blocked for it alone.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set blockages {}
+foreach keepout $keepouts {
+  lassign $keepout x0 y0 x1 y1
+  lappend blockages [odb::dbBlockage_create $block [dbu [expr {max($x0, $core_x0)}]] [dbu [expr {max($y0, $core_y0)}]] \
+    [dbu [expr {min($x1, $core_x1)}]] [dbu [expr {min($y1, $core_y1)}]]]
+}
+detailed_placement -max_displacement $::env(SPARE_PITCH)
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The gates and tie cells are kept from repair and buffering. The flops are not, because the tree builder
+# refuses to reconnect the clock pin of a cell marked so (ODB-0370).
+set faults 0
+foreach inst $spare_insts {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set place [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+  foreach keepout $keepouts {
+    if {[overlaps $place $keepout]} {
+      puts "spares: [$inst getName] at ([lindex $place 0], [lindex $place 1]) lies in a keep-out"
+      incr faults
+    }
+  }
+  if {[$inst findITerm CLK] eq "NULL"} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[string match $::env(SPARE_PREFIX)*.tie_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+if {$faults} {
+  error "spares: $faults cells in keep-outs"
+}
+check_placement -verbose
+
+# coverage: the registers farther from every cluster than the reach
+set far 0
+set farthest 0.0
+foreach register $registers {
+  lassign $register name rx ry root
+  set nearest 1e9
+  foreach point $points {
+    set nearest [expr {min($nearest, hypot($rx - [lindex $point 0], $ry - [lindex $point 1]))}]
+  }
+  if {$nearest > $::env(SPARE_REACH)} {
+    incr far
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_name $name
+  }
+}
+set placed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![regexp {__(tap|fill|decap)} [[$inst getMaster] getName]]} {
+    incr placed
+  }
+}
+puts [format "spares: %d clusters of %d cells, %d cells in all, %.2f%% of %d cells" [llength $points] \
+  [llength $cluster_cells] [llength $spare_insts] [expr {100.0 * [llength $spare_insts] / $placed}] $placed]
+puts [format "spares: %d of %d registers farther than %g um from a cluster, the farthest %s at %.0f um" $far \
+  [llength $registers] $::env(SPARE_REACH) $farthest_name $farthest]
+
+estimate_parasitics -placement
+report_design_area
+report_clock_slacks
+
+save_stage
