@@ -10,7 +10,7 @@ SRAM_MODELS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/verilog/$(name).v)
 
 # layouts: the final one, else the stitched placement for scan, else the latest stage for the clock trees
 FINAL_LAYOUT = $(wildcard $(BUILD)/final/$(DESIGN_NAME).v $(BUILD)/final/$(DESIGN_NAME).def)
-LAYOUT_STAGES = 14_fill 13_route 12_global_route 11_clock_repair 10_clock 9_repair
+LAYOUT_STAGES = 14_fill 13_route 12_global_route 11_clock_repair 10_clock 9_spares 9_repair
 
 .PHONY: checks checks-bad check-scan-shift check-scan-shift-bad check-four-state check-four-state-rtl \
   check-four-state-netlist check-four-state-bad check-clock-report check-clock-report-bad check-clock-domains \
@@ -59,7 +59,7 @@ check-scan-shift:
 	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 	$(call layout_netlist,$(SCAN_SOURCE),$(SCAN_DIR)/netlist.v,$(SCAN_DIR)/layout.log)
 	python3 checks/scan_chains.py --netlist $(SCAN_DIR)/netlist.v --top $(DESIGN_NAME) --chains $(SCAN_CHAINS) \
-	  --output $(SCAN_DIR)/chains.f
+	  --spares $(SPARE_PREFIX) --output $(SCAN_DIR)/chains.f
 	$(call check_simulation,scan_shift_tb,$(SCAN_DIR)/netlist.v checks/scan_shift_tb.sv -f $(SCAN_DIR)/chains.f,$(SCAN_DIR)/simulation.log,scan-shift: passed)
 
 check-scan-shift-bad:
@@ -73,6 +73,14 @@ check-scan-shift-bad:
 	done
 	@if grep -E '^scan-shift: chain [01467]: ' $(CHECKS_DIR)/scan_shift_bad.log; then echo "scan-shift failed a good chain"; exit 1; fi
 	@echo "scan-shift rejected the broken chains 2, 3 and 5, as it should"
+	@if python3 checks/scan_chains.py --netlist $(CHECK_CASES)/scan_spares.v --top $(DESIGN_NAME) --chains 1 \
+	    --spares $(SPARE_PREFIX) --output $(CHECKS_DIR)/scan_spares.f > $(CHECKS_DIR)/scan_spares.log 2>&1; then \
+	  echo "scan-shift passed a scan flop that stands on no chain and is no spare"; exit 1; fi
+	@cat $(CHECKS_DIR)/scan_spares.log
+	@grep -q '^scan chains: 1 scan flops on no chain, such as u_writer.lost$$' $(CHECKS_DIR)/scan_spares.log \
+	  && grep -q '^scan chains: 1 spare flops on no chain' $(CHECKS_DIR)/scan_spares.log \
+	  || { echo "scan-shift did not tell the missed flop from the spare"; exit 1; }
+	@echo "scan-shift rejected the flop on no chain and let the spare stand outside, as it should"
 
 # four-state outputs after reset, on the RTL and on the final netlist once the flow has written it
 FOUR_STATE_DIR = $(CHECKS_DIR)/four_state
@@ -108,7 +116,7 @@ check-four-state-bad:
 # registers on the port paths, and clock pin slew in every mode and corner
 CLOCK_DIR = $(CHECKS_DIR)/clock
 CLOCK_SOURCE = $(firstword $(wildcard $(BUILD)/final/$(DESIGN_NAME).def $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(stage).def)))
-CLOCK_TREE_BUILT = $(if $(filter %/9_repair.def,$(CLOCK_SOURCE)),0,1)
+CLOCK_TREE_BUILT = $(if $(filter %/9_spares.def %/9_repair.def,$(CLOCK_SOURCE)),0,1)
 CLOCK_INSERTION_LIMIT = 3.8
 CLOCK_LATE_DERATE = 1.05
 CLOCK_SKEW_LIMITS = clk_core=0.7 clk_eth=0.5
