@@ -825,7 +825,13 @@ loads); a tap drives at most 8 upper inverters. The SRAM
 leaves stand beside their pins and form branches of their own, at most two pins
 each, whose inverters stand in the spine above the descriptor and drive the
 long wires to the macros' outer corners. The
-tap drives the upper inverters. Every fast register or SRAM pin therefore sees
+tap drives the upper inverters, each at the centre of its loads, with one
+exception: the upper inverter of the egress opening in bank 1's south band,
+about 1.1 mm from the south tap through the east gap, stands halfway between
+the tap and its loads. At the far end it left the whole wire on the tap, and
+every sink of the south tap waited for it (0.15 ns of tap spread); beside the
+tap it left the whole wire on the inverter, and the opening's registers became
+the latest sinks. Every fast register or SRAM pin therefore sees
 the port buffer, the clock select, four trunk cells, two inverters and a leaf
 buffer or clock gate: nine cells. The tree builder was left out below the fast taps because
 it added one to three levels even below clock gates of 30 registers.

@@ -542,9 +542,25 @@ if {$::env(CLOCK_TAP_TREE) eq "builder"} {
   set builder_nets $tap_nets
   set tap_nets {}
 }
+# An upper inverter whose loads lie in the south band beside the descriptor, such as those of the egress
+# opening, stands halfway between the tap and its loads, where it lands in the east gap. The long wire is
+# then shared between the tap and the inverter, so neither the tap's other sinks nor the opening's wait for
+# all of it. Groups in the spine, the gaps and the channels keep their places at the centre of their loads.
+proc tap_side {place tap_place} {
+  lassign $place x y
+  lassign $tap_place tap_x tap_y
+  lassign $::descriptor_box x0 y0 x1 y1
+  if {$y > $y1 || ($x > $::spine_west && $x < $::spine_east)} {
+    return $place
+  }
+  return [list [expr {($x + $tap_x) / 2}] [expr {($y + $tap_y) / 2}]]
+}
+
 foreach tap_net $tap_nets {
   set tap [$block findNet $tap_net]
   set tap_name [[[$tap getFirstOutput] getInst] getName]
+  lassign [[[$tap getFirstOutput] getInst] getLocation] tap_x tap_y
+  set tap_place [list [microns $tap_x] [microns $tap_y]]
   # clk_core_trunk_s_n_0 gives clk_core_branch_s_n, clk_core_trunk_2_0 gives clk_core_branch_2
   regsub {_trunk(_[a-z0-9_]+)?_[0-9]+$} $tap_name {_branch\1} tree_name
   regsub {_branch} $tree_name {_leaf} leaf_name
@@ -636,6 +652,8 @@ foreach tap_net $tap_nets {
     if {$level == 0} {
       set groups [concat $groups $macro_items]
       set places [concat $places $macro_places]
+    } else {
+      set places [lmap place $places {tap_side $place $tap_place}]
     }
     set register_branches [expr {[llength $groups] - ($level == 0 ? [llength $macro_items] : 0)}]
     foreach group $groups place $places {
