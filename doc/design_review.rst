@@ -331,13 +331,15 @@ every path.
        a22o cell, so the fast enable and the scan select are not timed
        against their clocks there.
      - serious
-     - No constraint was added. The flow's timer does infer the four gating
-       checks (slack +1.5 ns or more at the slow corner after global
-       routing), the enable's hold margin is the latch's own delay behind the
-       shared clock net, and the OCC simulation on the routed netlist with SDF
-       at the slow and fast corners checks every pulse at a register pin.
-       Listed as a weakness.
-     - check-occ-gate (slow and fast SDF)
+     - Corrected for release 1.2 (row E2). The first answer held that the
+       flow's timer inferred the four gating checks; with the enable arcs
+       disabled, neither timer had any check there. Each enable is now timed
+       by a data check against the clock beside it, set up before its rising
+       edge and held past its falling edge: both enables in the flow's
+       constraints, the fast enable in func and capture, where the scan
+       select is a constant. Slack on the release 1.2 layout: see row E2.
+     - check-clock-report (enable checks); sign-off slack; check-occ-gate
+       (slow and fast SDF, enable watch)
    * - C4
      - scan_en is a constant in every sign-off mode, so its edges against
        clk_scan are timed nowhere in sign-off.
