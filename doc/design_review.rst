@@ -431,6 +431,9 @@ by name. The block's function is unchanged.
      - serious
      - Data checks of each enable against the clock beside it, in the flow's
        constraints and in func and capture (Specification, On-chip clock
-       controller); row C3 is corrected.
+       controller); row C3 is corrected. On the release 1.2 layout the fast
+       enable has setup +4.55 / +4.91 ns (core / Ethernet select) at the slow
+       corner and hold +0.19 / +0.18 ns at the fast corner, and the scan
+       select, in the flow's constraints, setup +1.95 ns and hold +2.09 ns.
      - check-clock-report (enable checks); sign-off slack; check-occ-gate
        (enable watch)

@@ -379,7 +379,9 @@ that folder.
      - ``make views``
      - written by the timer from the mode constraints on the routed layout,
        with every port budget resolved to a number, and with no source line
-       and no path of the build machine
+       and no path of the build machine; func and capture carry the data
+       checks of the OCC clock selects' fast enables with their multicycle
+       settings
 
 The corners are ss_100C_1v60 (slow, max RC), tt_025C_1v80 (typical) and
 ff_n40C_1v95 (fast, min RC), each with 5% on-chip variation on cells and
@@ -393,13 +395,12 @@ models, or flat from the netlist and SPEF.
 Figures of the routed layout
 ----------------------------
 
-The figures in this section belong to the layout of the clock rebuild, made
-from commit afb8935 and signed off with SIGNOFF PASS in func, shift and
-capture. A new
-layout replaces every figure here. Every run below was made on that layout,
+The figures in this section belong to the layout of release 1.2, made from
+commit 6bda18b and signed off with SIGNOFF PASS in func, shift and capture. A
+new layout replaces every figure here. Every run below was made on that layout,
 and the run column names the one that gives each figure:
 
-- sign-off, the sign-off of commit afb8935 (``make signoff``),
+- sign-off, the sign-off of commit 6bda18b (``make signoff``),
 - clock report, ``make check-clock-report`` on the final layout,
 - floorplan check, ``make check-floorplan`` on the placed layout of the same
   flow run,
@@ -425,7 +426,7 @@ Outline, pins and supply
      - 1,861.62 x 1,836.00 um
      - sign-off
    * - Utilization by the project's rule, placed
-     - 43.8% (0.338 mm2 of cells over 0.772 mm2)
+     - 44.4% (0.343 mm2 of cells over 0.772 mm2, spare cells included)
      - floorplan check
    * - Signal pins
      - 146 north, 152 east, 111 south, 0 west
@@ -458,13 +459,13 @@ Outline, pins and supply
        edge: 67 of VDD from y 27.80 um, 68 of VSS from y 10.12 um
      - LEF
    * - Static IR drop inside the block, VDD
-     - 1.25 mV, 0.070% of 1.8 V and 2.3% of the 3% budget
+     - 1.02 mV, 0.056% of 1.8 V and 1.9% of the 3% budget
      - sign-off
    * - Static IR drop inside the block, VSS
-     - 0.69 mV, 0.038% of 1.8 V and 1.3% of the 3% budget
+     - 0.65 mV, 0.036% of 1.8 V and 1.2% of the 3% budget
      - sign-off
    * - Power of the sign-off workload, typical corner
-     - 118 mW
+     - 119 mW
      - sign-off
 
 The LEF also lists two short VSS pieces on met5, 2.5 um wide, that lie inside
@@ -494,23 +495,24 @@ see 0.28 to 0.29 ns (clock report).
      - Run
    * - clk_core
      - func and capture
-     - 2.901 to 3.488 ns
-     - 3.663 ns
-     - 0.587 ns
+     - 2.962 to 3.504 ns
+     - 3.679 ns
+     - 0.542 ns
      - clock report
    * - clk_eth
      - func and capture
-     - 2.568 to 3.039 ns
-     - 3.191 ns
-     - 0.471 ns
+     - 2.598 to 2.996 ns
+     - 3.145 ns
+     - 0.398 ns
      - clock report
 
 The latest sink of each tree takes its insertion from these segments, in ns
 without derate at the slow corner, with the cells that each passes (clock
 report). On clk_core it is a skid register of the egress
-(``u_tx.g_skid[1].entry_word[22]``) behind a clock gate copy in the south
-quarter; the four taps of the core trunk arrive within 0.123 ns. On clk_eth it
-is ``u_rx_fifo.gen_word[7].word_bits[38]`` behind its gate.
+(``u_tx.g_skid[1].entry_word[11]``) behind a clock gate copy in the egress
+opening of the south band; the four taps of the core trunk arrive within
+0.030 ns. On clk_eth it is ``u_rx_fifo.gen_word[7].word_bits[102]`` behind its
+gate.
 
 .. list-table::
    :header-rows: 1
@@ -520,28 +522,28 @@ is ``u_rx_fifo.gen_word[7].word_bits[38]`` behind its gate.
      - clk_eth
    * - port and OCC (port buffer, clock select)
      - 0.625 (2)
-     - 0.630 (2)
+     - 0.628 (2)
    * - trunk (clkinv_16, to the tap's output)
-     - 1.602 (4)
-     - 1.230 (4)
+     - 1.598 (4)
+     - 1.237 (4)
    * - upper tree (upper and branch inverter)
-     - 0.820 (2)
-     - 0.801 (2)
+     - 0.856 (2)
+     - 0.747 (2)
    * - lower tree (wire)
-     - 0.003
+     - 0.002
      - 0.001
    * - leaf (clkbuf_16 or clock gate)
-     - 0.438 (1)
-     - 0.377 (1)
+     - 0.423 (1)
+     - 0.383 (1)
    * - total
-     - 3.488 (9)
-     - 3.039 (9)
+     - 3.504 (9)
+     - 2.996 (9)
 
 Each capture pulse and the low phase between them stay above 40% of the
-period at every clock pin: the shortest high phase is 6.149 ns on clk_core and
-6.436 ns on clk_eth at the slow corner, the shortest low phase 5.907 and
-6.266 ns. Clock pin slews are under 0.20 ns at the slow corner and 0.11 ns at
-the typical one.
+period at every clock pin: the shortest high phase is 6.170 ns on clk_core and
+6.446 ns on clk_eth at the slow corner, the shortest low phase 5.916 and
+6.261 ns. Clock pin slews are at most 0.20 ns at the slow corner and 147 ps at
+the typical one (sign-off, limit 150 ps).
 
 The port budgets count from these mean clock arrivals at the port registers
 (sign-off):
@@ -556,45 +558,42 @@ The port budgets count from these mean clock arrivals at the port registers
      - Fast
    * - clk_core
      - func
-     - 3.19 ns
-     - 1.79 ns
-     - 1.21 ns
+     - 3.22 ns
+     - 1.81 ns
+     - 1.23 ns
    * - clk_eth
      - func
-     - 2.74 ns
-     - 1.54 ns
-     - 1.04 ns
+     - 2.76 ns
+     - 1.55 ns
+     - 1.05 ns
    * - clk_reg
      - func
-     - 2.71 ns
-     - 1.52 ns
-     - 1.00 ns
+     - 2.90 ns
+     - 1.64 ns
+     - 1.08 ns
    * - clk_core
      - capture
-     - 3.19 ns
-     - 1.79 ns
-     - 1.21 ns
+     - 3.22 ns
+     - 1.81 ns
+     - 1.23 ns
    * - clk_eth
      - capture
-     - 2.74 ns
-     - 1.54 ns
-     - 1.04 ns
+     - 2.76 ns
+     - 1.55 ns
+     - 1.05 ns
    * - clk_scan
      - capture
-     - 2.73 ns
-     - 1.53 ns
-     - 1.01 ns
+     - 2.93 ns
+     - 1.65 ns
+     - 1.09 ns
    * - clk_scan
      - shift
-     - 3.13 ns
-     - 1.75 ns
-     - 1.19 ns
+     - 3.17 ns
+     - 1.78 ns
+     - 1.20 ns
 
-The port registers of a clock lie within 0.404 ns of its mean arrival, the
-widest spread being that of clk_scan in shift at the slow corner. Those of
-clk_core lie within 0.271 ns, those of clk_eth within 0.096 ns and those of
-clk_reg within 0.006 ns (sign-off). The worst slacks of each mode and corner
-are (sign-off):
+The port registers of every clock lie within 0.264 ns of its mean arrival
+(sign-off). The worst slacks of each mode and corner are (sign-off):
 
 .. list-table::
    :header-rows: 1
@@ -607,74 +606,98 @@ are (sign-off):
      - Hold, typical
      - Hold, fast
    * - func
-     - +0.727 ns
-     - +3.276 ns
-     - +4.171 ns
-     - +0.485 ns
-     - +0.216 ns
-     - +0.097 ns
+     - +0.897 ns
+     - +2.937 ns
+     - +3.913 ns
+     - +0.362 ns
+     - +0.144 ns
+     - +0.060 ns
    * - shift
-     - +4.031 ns
-     - +4.943 ns
-     - +5.258 ns
-     - +0.485 ns
-     - +0.216 ns
-     - +0.104 ns
+     - +4.158 ns
+     - +5.009 ns
+     - +5.296 ns
+     - +0.493 ns
+     - +0.210 ns
+     - +0.108 ns
    * - capture
-     - +0.727 ns
-     - +3.276 ns
-     - +4.171 ns
-     - +0.485 ns
-     - +0.216 ns
-     - +0.097 ns
+     - +0.897 ns
+     - +2.937 ns
+     - +3.913 ns
+     - +0.362 ns
+     - +0.144 ns
+     - +0.060 ns
+
+The worst hold path at the fast corner is ``sym_time[2]`` into
+``u_scheduler.u_deadline.time_pin[2]``. Each enable of the OCC clock selects is
+timed against the clock beside it (clock report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Enable
+     - Constraints
+     - Setup, slow
+     - Hold, fast
+   * - fast enable (B2), core select
+     - flow, func, capture
+     - +4.550 ns
+     - +0.193 ns
+   * - fast enable (B2), Ethernet select
+     - flow, func, capture
+     - +4.907 ns
+     - +0.181 ns
+   * - scan select (A2), both selects
+     - flow
+     - +1.951 ns
+     - +2.094 ns
 
 Scan chains
 ~~~~~~~~~~~
 
-The chains hold 7,814 scan flops, 6,361 on clk_core, 1,329 on clk_eth and 124
-on clk_reg (scan shift). Chains 0 to 5 hold clk_core flops only. Chains 6 and 7
-run from clk_core through clk_eth to clk_reg and end on a clk_reg flop. Each of
-them has two lockup latches, one where it passes from clk_core to clk_eth and
-one where it passes from clk_eth to clk_reg, four in all.
+The chains hold 7,814 scan flops, and the 84 spare flops stand outside them
+(scan shift). Chains 0 to 5 hold clk_core flops only. Chains 6 and 7 run from
+clk_core through clk_eth to clk_reg and end on a clk_reg flop. Each of them has
+two lockup latches, one where it passes from clk_core to clk_eth and one where
+it passes from clk_eth to clk_reg, four in all.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Flops
-     - clk_core, clk_eth, clk_reg
+     - Lockup latches
      - Last flop
    * - 0
      - 976
-     - 976, 0, 0
-     - ``u_writer.ring_tail[1][3]``
+     - 0
+     - ``u_writer.gen_queue[1].frame_count[0]``
    * - 1
      - 977
-     - 977, 0, 0
-     - ``u_reg_file.gen_counter[18].value[30]``
+     - 0
+     - ``u_reg_file.gen_counter[10].value[30]``
    * - 2
      - 977
-     - 977, 0, 0
-     - ``u_match.gen_entry[28].entry_valid``
+     - 0
+     - ``u_match.gen_entry[18].entry_valid``
    * - 3
      - 977
-     - 977, 0, 0
-     - ``u_match.gen_entry[7].entry_valid``
+     - 0
+     - ``u_match.gen_entry[10].entry_valid``
    * - 4
      - 976
-     - 976, 0, 0
-     - ``u_match.gen_entry[32].entry_valid``
+     - 0
+     - ``u_match.gen_entry[36].entry_valid``
    * - 5
      - 977
-     - 977, 0, 0
+     - 0
      - ``u_match.match_valid``
    * - 6
      - 976
-     - 250, 664, 62
-     - ``u_reg_frontend.reg_rdata[13]``
+     - 2
+     - ``u_reg_frontend.reg_rdata[10]``
    * - 7
      - 978
-     - 251, 665, 62
+     - 2
      - ``u_reset_reg.u_sync.sync_stage2``
 
 Every chain shifted its traced length with no fault in simulation of the final
@@ -696,30 +719,31 @@ none on the other (OCC simulation).
      - Slow
      - Fast
    * - clk_core shortest high, shortest low (limit 4.88 ns)
-     - 6.287 ns, 5.920 ns
-     - 6.208 ns, 5.999 ns
+     - 6.234 ns, 5.973 ns
+     - 6.119 ns, 6.088 ns
    * - clk_eth shortest high, shortest low (limit 5.12 ns)
-     - 6.739 ns, 6.061 ns
-     - 6.554 ns, 6.246 ns
+     - 6.520 ns, 6.280 ns
+     - 6.417 ns, 6.383 ns
    * - clk_core first pulse, from the fall of scan_en
-     - 3.91 to 4.91 periods
-     - 3.32 to 4.31 periods
+     - 3.51 to 4.51 periods
+     - 3.19 to 4.19 periods
    * - clk_eth first pulse, from the fall of scan_en
-     - 3.82 to 4.81 periods
-     - 3.29 to 4.28 periods
+     - 3.45 to 4.45 periods
+     - 3.16 to 4.16 periods
    * - clk_core last fall, from the fall of scan_en
-     - 78.37 ns
-     - 71.06 ns
+     - 73.47 ns
+     - 69.42 ns
    * - clk_eth last fall, from the fall of scan_en
-     - 81.14 ns
-     - 74.12 ns
+     - 76.22 ns
+     - 72.50 ns
+
+The enable watch saw every enable change in test mode and none while its clock
+was high, at both corners (OCC simulation).
 
 Spare cells
 ~~~~~~~~~~~
 
-The table below is of the layout with spare cells (run record Spare cells),
-generated from its final DEF by ``make spare-table``. The other figures of this
-section stay those of the release 1.1 layout until the layout with spare cells
-is signed off as a whole.
+The table below is generated from the final DEF by ``make spare-table``, and
+``make signoff`` requires it to be that layout's.
 
 .. include:: spare_cells.rst

@@ -928,9 +928,9 @@ Each budget is its segment's worst case from these figures. The worst cases do
 not fall on one sink, so they add up to more than the target (3.85 ns raw); the
 target itself is judged on the latest sink. The aim of 3.4 ns with the derate,
 which would leave room for an ECO and the typical-only macro views, is not
-reached: the routed layout's latest clk_core sink is at 3.79 ns with the
-derate, 0.01 ns inside the target, with six stages before the tree at about
-2.3 ns. The measured figures are in the README and
+reached: the latest clk_core sink of the release 1.2 layout is at 3.504 ns,
+3.679 ns with the derate, 0.12 ns inside the target, with six stages before the
+tree at about 2.2 ns. The measured figures are in the README and
 the run record Clock trees: OCC, inverter trunks and the flow's own tree. The
 buffer read path (data half a period after the falling edge of the macro clock,
 typical-only view) is timed with the macro clocks as built.
@@ -1159,10 +1159,14 @@ either stitches it into a chain or leaves it out, where it keeps that name.
 RTL freeze
 ----------
 
-Release 1.0 of the block is commit 8269dd0, whose layout is the one that this
-specification describes. The RTL is frozen at commit 5338067. Its synthesis gives 21,948 cells
-(7,824 registers). The redesigned floorplan fixes the outline at 1,872 x
+The RTL is frozen at commit 5338067. Its synthesis gives 21,948 cells
+(7,824 registers). Two changes followed, each with its reason and review rows:
+the OCC's clock select for release 1.1 (commit 22616e7), and the scheduler's
+closed-line counts as a packed array for release 1.2 (commit 5668d03), which
+changes names alone, so that the sign-off's RTL comparison pairs them. Release
+1.2 synthesizes to 21,946 cells (7,826 registers) and its layout is the one
+that this specification describes. The redesigned floorplan fixes the outline at 1,872 x
 1,848 um (3.459 mm2, core 1,861.6 x 1,836.0 um, aspect 1.01), the die area goal
-of 3.46 mm2 that 45% starting utilization gives; its layout places 0.338 mm2 of
+of 3.46 mm2 that 45% starting utilization gives; the release 1.0 layout placed 0.338 mm2 of
 standard cells at 43.6% by the project's rule. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit.

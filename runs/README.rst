@@ -227,3 +227,31 @@ and taps. ``runs/signoff.csv`` holds the figures of the last recorded sign-off.
      - 0
      - 0.387
      - Spare cells
+   * - new scheduler names, enable checks and spare cells together
+     - GDS, clock report (FAIL: clk_core 3.834 ns with the derate)
+     - +0.779
+     - 0
+     - not read
+     - 10
+     - 0
+     - not read
+     - Release 1.2 changes
+   * - places of the upper inverter of the egress opening (four rules)
+     - global route to GDS, clock report
+     - +0.78 to +0.90
+     - 0
+     - not read
+     - 16 to 299
+     - 0
+     - not read
+     - Release 1.2 changes
+   * - opening's inverter halfway to the south tap, clean checkout of 6bda18b,
+       ``make signoff`` with ``--record``
+     - GDS, sign-off (PASS, figures recorded), every own check passes
+     - +0.897
+     - 0
+     - +0.060
+     - 35
+     - 0
+     - 0.387
+     - Release 1.2 changes; ``signoff.csv``

@@ -9,6 +9,10 @@ specification, Spare cells). Every layout below was built from synthesis with
 ``make final THREADS=4`` and judged with ``make check-clock-report`` and the
 first global route's overflow in ``build/flow/logs/12_global_route.log``.
 
+These runs were made on the release 1.1 RTL. The layout that went into
+release 1.2, with the scheduler's new register names and the enable checks as
+well, is compared with release 1.1 in the run record Release 1.2 changes.
+
 Attempts
 --------
 
