@@ -291,6 +291,9 @@ views: $(HANDOFF_VIEWS)
 READBACK = $(HANDOFF)
 READBACK_WORK = $(READBACK)/readback
 READBACK_FILES = $(patsubst $(HANDOFF)/%,$(READBACK)/%,$(HANDOFF_VIEWS))
+# The timer reads the multicycle settings on the clock selects' enable pins before their data checks make
+# those pins end points, and warns; the settings take effect once it times (the enable slack shows it).
+VIEWS_ENABLE_WARNING = ^Warning 1551: .* 'u_occ_(core|eth)\.u_clock_select\.u_gate/[AB]2' is not a valid endpoint\.$$
 READBACK_SESSION = timeout $(HANDOFF_TIMEOUT) env VIEWS_OUT=$(READBACK) SRAM_DIR=$(SRAM_DIR) sta -no_splash -exit flow/handoff_readback.tcl
 views-readback:
 	@rm -rf $(READBACK_WORK) && mkdir -p $(READBACK_WORK)
@@ -309,7 +312,7 @@ views-readback:
 	    VIEW_CHECK=constraints VIEW_SOURCE=$$source VIEW_MODE=$$mode VIEW_CORNERS="$(HANDOFF_CORNERS)" \
 	      VIEW_SETUP=$(READBACK_WORK)/$${mode}_$$source.setup \
 	      $(READBACK_SESSION) > $$log 2>&1 || { tail -5 $$log; echo "views: $$log: failed"; status=1; }; \
-	    if grep -E '^(Error|Warning)' $$log | grep -v '^Warning 1140:'; then echo "views: $$log: the timer complained"; status=1; fi; \
+	    if grep -E '^(Error|Warning)' $$log | grep -v '^Warning 1140:' | grep -v -E "$(VIEWS_ENABLE_WARNING)"; then echo "views: $$log: the timer complained"; status=1; fi; \
 	  done; \
 	  python3 scripts/check_views.py compare --mode $$mode $(READBACK_WORK)/$${mode}_1.setup $(READBACK_WORK)/$${mode}_0.setup \
 	    $(READBACK_WORK)/constraints_$${mode}_1.log $(READBACK_WORK)/constraints_$${mode}_0.log || status=1; \

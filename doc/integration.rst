@@ -432,10 +432,10 @@ Outline, pins and supply
      - 146 north, 152 east, 111 south, 0 west
      - floorplan check, LEF
    * - Line input pins (rx_*)
-     - north edge, x 713.62 to 873.84 um, met2
+     - north edge, x 713.62 to 888.56 um, met2
      - LEF
    * - Egress data pins (tx_tdata, tx_tkeep)
-     - east edge, four groups of 36 pins at y 6.99 to 39.93 um, 905.95 to
+     - east edge, four groups of 36 pins at y 6.31 to 39.93 um, 905.95 to
        943.65 um, 1,362.23 to 1,397.21 um and 1,815.79 to 1,839.89 um, met3
      - LEF
    * - Egress handshake pins (tx_tvalid, tx_tready, tx_tlast, tx_tuser)
@@ -445,7 +445,7 @@ Outline, pins and supply
      - south edge, x 1,149.24 to 1,183.42 um, met2
      - LEF
    * - sym_time
-     - south edge, x 716.38 to 722.96 um, met2
+     - south edge, x 715.00 to 722.96 um, met2
      - LEF
    * - Clocks, resets, test_mode, test_occ_sel, scan_en
      - south edge, x 175.42 to 179.70 um, met2
