@@ -399,7 +399,16 @@ Changes for release 1.2
 
 Release 1.2 adds spare cells and the enable checks at the OCC clock selects,
 and renames one register array so that the sign-off's RTL comparison pairs it
-by name. The block's function is unchanged.
+by name. The block's function is unchanged. Rows E1 and E2 come from the
+sign-off's reports. A reviewer who had no part in this work then read only the
+requirements and the Spare cells and On-chip clock controller sections of the
+specification, worked concrete cases through them on the routed layout with
+the kit's Liberty and technology LEF (fixes made with the nearest cluster's
+spares, a spare flop on a leaf, a spare stitched into a chain, the antenna
+rule on long ECO wires, the enable checks at every phase of test_mode and
+scan_en) and reported the faults E3 to E10. The cluster contents, their ties
+and open outputs, the spare flops on the leaves, a stitch within one tree and
+the enable checks where the section places them were found as stated.
 
 .. list-table::
    :header-rows: 1
@@ -437,3 +446,87 @@ by name. The block's function is unchanged.
        select, in the flow's constraints, setup +1.95 ns and hold +2.09 ns.
      - check-clock-report (enable checks); sign-off slack; check-occ-gate
        (enable watch)
+   * - E3
+     - The reach of 100 um and the 140 um pitch were derived as straight-line
+       distance, but wire is Manhattan: the centre of a grid square is 140 um
+       of wire from its corners, and counted as wire 588 registers, not 43,
+       are farther than 100 um from every cluster. Most fixes made with the
+       nearest cluster have a net of 104 to 250 um.
+     - moderate
+     - The section states the reach as 100 um in a straight line and 140 um
+       of wire, and gives both counts. The worst slew of those nets is
+       0.91 ns at the slow corner with the spare gates as drivers, against
+       1.5 ns, so the pitch stands and no fix needs a buffer.
+     - specification, Spare cells (the review's nets on the routed layout)
+   * - E4
+     - A cluster holds one sdfrtp_1 and one xor2_1, but 93 of the 128 count
+       bits of the writer and scheduler have a reset, so a field bit with a
+       count bit, or with an egress flag, needs two reset flops, and a count
+       bit with a comparator term needs two xor2_1. The count fix also named
+       a flop without reset and ignored counts that count down.
+     - moderate
+     - The fix table takes sdfrtp_1 for a count bit and the mux2_1 for a
+       borrow, and the section says which pairs take their second flop or
+       gate from the next cluster, one pitch away. A mix of two sdfrtp_1 and
+       two xor2_1 (16 cells) was laid out and gave 12 tracks of overflow and
+       3.61 ns of derated insertion, but one detoured net broke the 1.5 ns
+       slew limit (1.55 ns, and 2.22 ns at a 30% repair margin), so it is not
+       in this release.
+     - specification, Spare cells; run record Release 1.2 changes
+   * - E5
+     - The egress flag fix carried one flag from one cluster's buf_8 to the
+       four slices: 1.9 mm of wire, over the antenna ratio on met3 and met4
+       into flop inputs (4,806 against 3,313), and a met3 branch that reaches
+       its driver only through met4 is over 400 at 184 um. The mix has no
+       diode.
+     - moderate
+     - A flag is made in the cluster nearest each slice, and an ECO wire that
+       reaches its driver only through a higher layer climbs within about
+       40 um of met3, or 90 um of met1 and met2, of its gate.
+     - specification, Spare cells; integration notes, Spare cells and
+       metal-only fixes
+   * - E6
+     - A spare flop on the clk_eth tree stitched between two clk_core flops of
+       a chain misses hold in shift by 0.09 ns at the fast corner, because the
+       trees' arrivals differ by 0.36 ns and the mix has no lockup latch.
+     - moderate
+     - A spare flop is stitched only between flops of its own clock tree
+       (hold +0.20 ns at the fast corner), or left out of the chains.
+     - specification, Spare cells; integration notes, Spare cells and
+       metal-only fixes
+   * - E7
+     - A fast clock stopped high when test_mode rises leaves the enable latch
+       holding the 1 of functional mode; the fast enable then follows scan_en
+       while the clock is high, and the first fall of scan_en puts a rising
+       edge on that domain even when the other one is selected. No check
+       covers it, since the clock is stopped and clk_scan and the fast clocks
+       are exclusive in the flow's constraints.
+     - serious
+     - The test protocol stops each fast clock low, or runs it one whole
+       period after test_mode rises and before scan_en first rises.
+       ``checks/occ_park_tb.sv`` runs the OCC with the clock parked low (no
+       stray edge) and parked high, its bad case (one stray edge).
+     - check-occ-park; specification, On-chip clock controller; integration
+       notes, Test
+   * - E8
+     - The multicycle settings in ``occ_enables.sdc`` draw the warning "not a
+       valid endpoint" (STA-1551), so the review took them as matching
+       nothing and the timer's default as already right.
+     - minor
+     - Not a fault of the design: with the settings removed, the sign-off's
+       timer takes the fast enable at -7.67 ns of setup and +12.93 ns of hold
+       on the same layout, with them at +4.54 and +0.72 ns. The section now
+       names the warning, and the views' read-back lets exactly it through.
+     - check-clock-report (enable checks); sign-off slack
+   * - E9
+     - The section gave 23 leaf buffers for the spare flops; the layout has 26.
+     - minor
+     - Corrected from the final layout.
+     - specification, Spare cells
+   * - E10
+     - The two clusters of the egress opening stand 201.8 um apart, against
+       "200 um at most" along a strip.
+     - minor
+     - The section says about 200 um; the opening's registers all lie within
+       about 100 um of one of them.
+     - specification, Spare cells

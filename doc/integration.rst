@@ -225,17 +225,20 @@ then clk_reg, with a lockup latch (sky130_fd_sc_hd__dlxtn, named
 chain ends on the first stage of a synchronizer, and each ends on a flop with a
 reset, so every scan_out is known after reset in functional mode. The
 functional clock gates take scan_en on their test enable, and scan_en has a
-buffer tree of its own. Chain lengths and the domains of each chain are given
-in the section Figures of the routed layout.
+buffer tree of its own. Chain lengths and lockup latches are given in the
+section Figures of the routed layout.
 
 A test runs as follows.
 
-1. With scan_en at 0, and clk_core and clk_eth stopped or the resets not yet
-   released, set test_mode to 1. It stays at 1 until the test ends, and falls
+1. With scan_en at 0, and clk_core and clk_eth stopped low or the resets not
+   yet released, set test_mode to 1. A fast clock stopped high would leave its
+   OCC's enable latch holding the 1 of functional mode, and the first fall of
+   scan_en would then clock that domain. It stays at 1 until the test ends, and falls
    only with scan_en at 0 and the fast clocks stopped. Changed at an arbitrary
    phase of a running fast clock it can clip a pulse, and with scan_en at 1 it
    can pass both clocks at once.
-2. Start clk_core and clk_eth, which run freely for the whole test.
+2. Start clk_core and clk_eth, at least one whole period before scan_en first
+   rises. They run freely for the whole test.
 3. Shift with scan_en at 1 on clk_scan. The tester drives scan_in from 1 ns to
    10 ns after the clk_scan edge and samples scan_out 10 ns before the next.
    While scan_en is 1, set test_occ_sel to the fast domain of the next capture
@@ -287,13 +290,22 @@ A metal-only fix is made on the routed database of the release:
 2. Detach the chosen input pins from their cluster's tie nets and connect them
    and the outputs to the nets of the fix. A spare flop keeps its clock pin on
    its leaf. A flop that must be scanned is stitched between two flops of a
-   chain of the same clock, and the chain lengths of the scan check follow.
+   chain on its own clock tree (hold in shift is then +0.20 ns or more at the
+   fast corner); stitched between flops of another tree it misses hold in
+   shift by up to 0.09 ns, since the mix has no lockup latch. The chain
+   lengths of the scan check follow. A used sdfrtp_1 has its RESET_B moved
+   from the tie's HI to the reset of its domain.
 3. Leave every cell in its place, fill included. No cell is added, removed,
    moved or resized, so the base layers stay as they are.
 4. Remove the wires of every net whose pins changed and route those nets again
    on the routed database, with the other wires kept. Antenna faults of the
-   new wires are cleared by routing (a change of layer), because a diode is a
-   new cell.
+   new wires are cleared by routing, because a diode is a new cell: a wire
+   that reaches its driver only through a higher layer jumps up within about
+   40 um of met3, or 90 um of met1 and met2, of the gate it drives. A net of
+   more than about 1 mm on met3 and met4 into flop inputs is over the ratio
+   even so, which is why a fix is made from the clusters nearest its
+   registers and a flag for several egress slices takes a cluster beside
+   each slice.
 5. Sign off with the new netlist as the synthesized one and a frozen section
    whose start is a copy of the release's final DEF, for example:
 

@@ -130,7 +130,11 @@ clock. Each enable is instead timed against the clock beside it by a data
 check at the select's pins: set up before the rising edge of that clock and
 held past its falling edge. The timer takes a data check as zero-cycle, so a
 multicycle setting moves setup to the rising edge after the enable's launch
-and hold to the launching falling edge. The flow's constraints check both
+and hold to the launching falling edge. Both timers warn while they read the
+setting (STA-1551), because the data check has not yet made the pin an end
+point, and apply it once they time: without it the sign-off's timer takes the
+core select's fast enable at -7.67 ns of setup and +12.93 ns of hold on the
+release 1.2 layout (placement parasitics), with it at +4.54 and +0.72 ns. The flow's constraints check both
 enables, since test_mode and scan_en are free there. The func and capture
 modes check the fast enable, and no sign-off mode checks the scan select,
 which is a constant in each of them.
@@ -192,7 +196,13 @@ clk_scan period before it falls again. The clock sources have a 50% duty cycle,
 as the constraints' waveforms state. test_mode is raised before the first shift
 with scan_en at 0, and the fast clocks stopped or the resets not yet released,
 and it is held through the test; it falls only with scan_en at 0 and the fast
-clocks stopped. Raised or lowered at an arbitrary phase of a running fast clock
+clocks stopped. A fast clock is stopped low, or runs at least one whole period
+after test_mode rises and before scan_en first rises. Stopped high, it leaves
+the enable latch closed on the 1 of functional mode, so the fast enable
+follows scan_en while the clock is high, and the first fall of scan_en puts a
+rising edge on that domain's tree even when the other domain is selected. No
+timing check sees that case, because the fast clock is stopped; the OCC park
+check shows it with the clock parked high and shows none with it parked low. Raised or lowered at an arbitrary phase of a running fast clock
 it can clip one pulse, and with scan_en at 1 it can pass both clocks at once.
 
 Resets
@@ -1036,19 +1046,28 @@ units that hold its configuration and its counts. Each takes the cells below:
      - nand2_1, nor2_1, o21ai_1, inv_2: 3 to 4
    * - one more bit of a count
      - writer (``rx_writer``) or scheduler (``scheduler``)
-     - sdfxtp_1, xor2_1 for the sum, nand2_1 and inv_2 for the carry: 4
+     - sdfrtp_1 (93 of the 128 count bits there have a reset; sdfxtp_1 for
+       the others), xor2_1 for the sum, nand2_1 and inv_2 for the carry: 4
    * - a comparator term of a bound or a deadline corrected or added
      - writer or scheduler
      - xor2_1, nor2_1 or nand2_1, a21oi_1 or o21ai_1: 3
    * - a flag of the egress set, cleared or moved
      - egress (``tx_output``)
-     - sdfrtp_1, o21ai_1 for set and clear, inv_2, buf_8 to carry the flag to
-       the four slices: 4
+     - sdfrtp_1, o21ai_1 for set and clear, inv_2, and buf_8 where the flag
+       has many loads: 3 to 4 in the cluster nearest each slice
 
-A cluster takes the largest of these fixes together with one small fix beside
-it. It therefore holds two flops, one with a reset and one without, two each of
-inv_2, nand2_1 and nor2_1, and one each of a21oi_1, o21ai_1, mux2_1, xor2_1 and
-buf_8, with one conb_1 tie cell: 14 cells and 128.9 um2. The flops are the scan
+A cluster takes the largest of these fixes together with a decode or
+comparator term beside it. It therefore holds two flops, one with a reset and
+one without, two each of inv_2, nand2_1 and nor2_1, and one each of a21oi_1,
+o21ai_1, mux2_1, xor2_1 and buf_8, with one conb_1 tie cell: 14 cells and
+128.9 um2. Two fixes that each need a flop with a reset (a field bit with a
+count bit or with an egress flag), and a count bit with a comparator term,
+which need two xor2_1, take the second flop or gate from the next cluster, one
+pitch away. A count that also counts down (frame_count, used_lines,
+closed_count) takes the mux2_1 for the borrow. A flag for the four egress
+slices is made in the cluster nearest each slice: carried from one cluster it
+would be a net of 1.9 mm, which buf_8 drives (0.78 ns of slew at the slow
+corner) but which breaks the antenna ratio on met3 and met4 into flop inputs. The flops are the scan
 types of the design (sky130_fd_sc_hd__sdfxtp_1 and sdfrtp_1), so that a fix can
 stitch a used flop into a chain.
 
@@ -1059,14 +1078,15 @@ stitch a used flop into a chain.
      - Value
      - Reason
    * - Reach
-     - 100 um
+     - 100 um in a straight line, 140 um of wire
      - the new nets of a fix stay local and need no buffer
    * - Pitch of the grid over the spine
      - 140 um
      - no point of a square grid lies farther than the pitch over the square
-       root of two (99 um) from a grid point
+       root of two (99 um) from a grid point in a straight line, and the
+       centre of a square is one pitch of wire from its corners
    * - Spacing along a strip
-     - 200 um at most
+     - about 200 um
      - twice the reach, since a strip is thin
    * - Registers within reach of a kept point
      - 4 or more
@@ -1097,7 +1117,11 @@ clock trees stand farther than 100 um from every cluster: the output registers
 of egress slices 1 to 3 in bank 1's channels and north band, the sym_time
 registers in the west gap beside the descriptor, a few egress registers in the
 east gap and three reset synchronizers. A fix there takes the nearest cluster
-of the spine or of the opening.
+of the spine or of the opening. Counted as wire, 588 registers stand farther
+than 100 um from every cluster and 44 farther than 140 um. The nets of the
+listed fixes made from the nearest clusters are 85 to 250 um long, and with
+the spare gates as drivers their slew stays at or below 0.91 ns at the slow
+corner, against the limit of 1.5 ns, so none needs a buffer.
 
 Every input of a cluster is tied by its own conb_1, so that a fix detaches only
 pins within the cluster. The tie cell is padded by one site on each side like
@@ -1140,7 +1164,9 @@ register leaf however far, 38 of them saw up to 302 ps of clock slew at the
 typical corner, against the 150 ps that sign-off allows.
 
 The cost is 84 more clock sinks (72 on clk_core and 12 on clk_eth, 1.1% of the
-fast sinks), 23 leaf buffers for them, and the clock power of 84 idle flops.
+fast sinks), 26 leaf buffers for them, and the clock power of 84 idle flops.
+A leaf that takes spare flops arrives up to 23 ps later than without them, and
+insertion and skew of the trees are unchanged.
 
 A cluster is placed once, in a stage of its own between timing repair and the
 clock tree (``9_spares``). Only its cells move in legalization, with every other
@@ -1155,6 +1181,13 @@ its outputs are open and its flops reach a clock root.
 The spare flops stand outside the scan chains, with SCE low, and the scan check
 counts the flops named ``spare_*`` apart from the chains. A fix that uses one
 either stitches it into a chain or leaves it out, where it keeps that name.
+It is stitched only between two flops on its own clock tree, where hold in
+shift keeps +0.20 ns at the fast corner. Between flops of another tree the
+trees' arrivals differ by up to 0.36 ns in shift, and without a lockup latch
+in the mix hold then fails (-0.09 ns at the fast corner). An ECO wire that
+reaches its driver only through a higher layer climbs to the top layer within
+about 40 um of met3, or 90 um of met1 and met2, of the gate it drives, since
+the mix holds no diode.
 
 RTL freeze
 ----------

@@ -134,6 +134,31 @@ budget counts from, and the flow saw it closer. Repairing the flow's input hold
 against inputs 0.15 ns early (last row above) took the default placement to
 322 tracks and was not kept.
 
+A spare mix for two fixes with reset flops
+------------------------------------------
+
+The review (design review rows E3 to E10) found that a cluster of one
+sdfrtp_1 and one xor2_1 cannot hold a field bit together with a count bit,
+since most count bits have a reset. A mix with two sdfrtp_1 and two xor2_1 (16
+cells, 672 in all) was laid out from the same placement, since the spare
+stage locks every other cell:
+
+====================================  ==================  ==================
+Figure                                14 cells (kept)     16 cells
+====================================  ==================  ==================
+clk_core insertion, raw / derated     3.504 / 3.679 ns    3.437 / 3.609 ns
+clk_core skew                         0.542 ns            0.469 ns
+global-route overflow                 35 tracks           12 tracks
+slew at the slow corner               within 1.5 ns       1.551 ns at one buffer input
+the same, 30% repair margin           not run             2.216 ns at another
+====================================  ==================  ==================
+
+Both misses are the input of a load_slew buffer in the chain from the east gap
+into the spine, whose wire detailed routing lengthened after global routing had
+judged it. No stage repairs a routed layout yet, so the 16-cell mix is not in
+this release, and the section says which pairs of fixes take their second flop
+or gate from the next cluster.
+
 Before and after
 ----------------
 
@@ -181,3 +206,5 @@ What failed or went unchecked
 - The upper tree of the latest clk_core sink is 0.856 ns of its 0.9 ns budget.
 - No metal-only fix was made on this layout; the steps in the integration
   notes are untried.
+- The flow has no repair stage on the routed database, which the 16-cell mix
+  needed for one detoured net.
