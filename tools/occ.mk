@@ -158,6 +158,25 @@ check-occ-rtl:
 	done
 	@echo "occ rtl: passed"
 
+# entry into test mode with the fast clock stopped: parked low, no edge but the shift's may leave the OCC;
+# parked high, the bad case, the fall of scan_en passes one, which is why the test protocol stops it low
+OCC_PARK_FILES = rtl/cell_sync.sv rtl/cell_clock_latch.sv rtl/cell_clock_select.sv rtl/occ.sv checks/occ_park_tb.sv
+
+.PHONY: check-occ-park
+check-occ-park:
+	@mkdir -p $(OCC_DIR)/park
+	@for park in low high; do \
+	  timeout $(OCC_TIMEOUT) poppy sim --threads $(THREADS) --seed 1 --top occ_park_tb \
+	    $(CELL_MODELS) $(OCC_PARK_FILES) +park=$$park > $(OCC_DIR)/park/$$park.log 2>&1 \
+	    || { tail -10 $(OCC_DIR)/park/$$park.log; echo "occ park: the $$park run failed to run"; exit 1; }; \
+	  grep '^occ park:' $(OCC_DIR)/park/$$park.log || { echo "occ park: the $$park run gave no figures"; exit 1; }; \
+	done
+	@grep -q '^BENCH PASS$$' $(OCC_DIR)/park/low.log && ! grep -q 'BENCH FAIL' $(OCC_DIR)/park/low.log \
+	  || { echo "occ park: an edge left the OCC with the fast clock parked low"; exit 1; }
+	@grep -q '^BENCH FAIL: 1 edges besides the clk_scan pulses$$' $(OCC_DIR)/park/high.log \
+	  || { echo "occ park: the run with the fast clock parked high did not show the stray edge"; exit 1; }
+	@echo "occ park: parked low passes, and parked high passes one stray edge, as the protocol expects"
+
 # the module bench of the OCC, in the simulator, for the core and the Ethernet clock
 OCC_MODULE_FILES = rtl/cell_sync.sv rtl/cell_clock_latch.sv rtl/cell_clock_select.sv rtl/occ.sv tb/occ_tb.sv
 
