@@ -255,3 +255,12 @@ and taps. ``runs/signoff.csv`` holds the figures of the last recorded sign-off.
      - 0
      - 0.387
      - Release 1.2 changes; ``signoff.csv``
+   * - release 1.2, clean checkout of b1f7548, ``make signoff`` and ``--release``
+     - GDS, sign-off (PASS, 30 checks, twice), every own check passes, views
+     - +0.897
+     - 0
+     - +0.060
+     - 35
+     - 0
+     - 0.387
+     - Release 1.2

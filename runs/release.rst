@@ -1,3 +1,81 @@
+Release 1.2
+===========
+
+Release 1.2 of ``chinaberry_fhi`` is commit b1f7548: spare cells, the enable
+checks at the OCC clock selects and the scheduler's counts compared by name
+(run records Spare cells and Release 1.2 changes, design review rows E1 to
+E10). It was cloned into an empty folder beside the project and built with the
+machine's tools only, at eight threads, the thread count of the recorded run.
+
+``make signoff`` rebuilt the block from synthesis to GDS and ran the sign-off
+command and the project's own checks in 14.7 minutes, and exited with 0. Its
+final DEF is byte for byte that of the recorded run on commit 6bda18b::
+
+    SIGNOFF PASS chinaberry_fhi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    scan-shift: passed
+    four-state: passed
+    clock report: passed
+    clock domains: passed
+    occ gate: passed at the slow corner
+    occ gate: passed at the fast corner
+    occ rtl: passed
+    occ module: +test=core passed
+    occ module: +test=eth passed
+    occ park: parked low passes, and parked high passes one stray edge, as the protocol expects
+    floorplan check passed
+    the spare cells of build/flow/final/chinaberry_fhi.def pass, and doc/spare_cells.rst is their table
+    prove-lead-mutant: the mutant's flag differs in a reachable cycle and its ports never do
+    catch-read-sync-mutant: the overflow run failed on the mutant, as it should
+    catch-reg-clock-mutant: the register clock mux's bench failed on the mutant, as it should
+
+``signoff run signoff/chinaberry_fhi.toml --release`` then ran the release bars
+on the same build in 10 minutes::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS chinaberry_fhi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure lies within the record of ``runs/signoff.csv``, and the clock
+report gives:
+
+=====================================  ==========================================
+Figure                                 Release 1.2
+=====================================  ==========================================
+clk_core insertion, func and capture   3.504 ns, 3.679 ns with the late derate
+clk_eth insertion, func and capture    2.996 ns, 3.145 ns with the late derate
+skew, clk_core / clk_eth               0.542 / 0.398 ns
+setup, func and capture                +0.897 / +2.937 / +3.913 ns (slow, typical, fast)
+setup, shift                           +4.158 / +5.009 / +5.296 ns
+hold, func and capture                 +0.362 / +0.144 / +0.060 ns (slow, typical, fast)
+hold, shift                            +0.493 / +0.210 / +0.108 ns
+TNS, every mode and corner             0
+fast enable checks, core select        setup +4.550 / +5.153 / +5.367 ns, hold +0.716 / +0.329 / +0.193 ns
+fast enable checks, Ethernet select    setup +4.907 / +5.468 / +5.670 ns, hold +0.694 / +0.313 / +0.181 ns
+scan select checks, flow's constraints setup +1.951 / +5.002 / +6.321 ns, hold +5.885 / +3.219 / +2.094 ns
+die, aspect                            1,872 x 1,848 um (3.459 mm2), 1.01
+utilization (project's rule)           44.4%
+spare cells                            42 clusters of 14, 588 cells, 140 um grid
+IR drop, VDD / VSS                     0.056% / 0.036%
+power on the workload                  119 mW
+global-route overflow                  35 tracks
+DRC, LVS, antennas, router             0, clean, 0, 0
+coverage, mutants                      100% / 99.7%, 28 of 30 and 20 of 20
+=====================================  ==========================================
+
+The enable checks are given for the slow, typical and fast corner; func and
+capture give the same figures for the fast enables. No row stands in
+``signoff/pending``. Two mutants count as survivors in the sign-off, as in
+release 1.1, and ``make signoff`` runs the proof of the first and the bench
+that catches the second.
+
+``make views`` then built the hand-off views from the same checkout in 3.3
+minutes at eight threads, and read each one back (``views: read-back of
+build/views passed``): GDS, LEF, Liberty for func, shift and capture at the
+three corners, the netlist with and without supply pins, SPEF at the three
+corners and the SDC of each mode. The timer read each mode's SDC back on the
+built layout with the source slacks (func: setup 1.047, 3.064 and 4.007 ns and
+hold 0.399, 0.162 and 0.075 ns at ss, tt and ff; these sessions use the
+timer's own extraction, not the sign-off's).
+
 Release 1.1
 ===========
 
