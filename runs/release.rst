@@ -76,6 +76,10 @@ built layout with the source slacks (func: setup 1.047, 3.064 and 4.007 ns and
 hold 0.399, 0.162 and 0.075 ns at ss, tt and ff; these sessions use the
 timer's own extraction, not the sign-off's).
 
+Release 1.1 stays buildable from its commit: a clone of b047100 built with
+``make final`` on the same day gave a final DEF byte for byte that of the
+release 1.1 build.
+
 Release 1.1
 ===========
 
