@@ -208,12 +208,14 @@ writes. Reserved bits read as zero.
      - STATUS
      - RO
      -
-     - [3:0] queue q holds at least one frame; [8] the line input is in reset
+     - [3:0] queue q holds at least one frame; [7:4] the last write to
+       BOUNDS_q was refused (bit 4 + q); [8] the line input is in reset
    * - 0x04 + q
      - BOUNDS_q
      - RW
      - base 256 q, limit 256 q + 255
-     - [9:0] base line, [25:16] limit line of queue q's region
+     - [9:0] base line, [25:16] limit line of queue q's region; a write is
+       refused while queue q holds a frame
    * - 0x08
      - DEADLINE_U
      - RW
@@ -299,6 +301,32 @@ Entries i run from 0 to TABLE_DEPTH - 1 (48 in this build); addresses of entries
 beyond the table, and 0x43 + 4 i, are unmapped. Counters are 32 bits and wrap. A
 write to a counter clears it.
 
+Bounds writes
+~~~~~~~~~~~~~
+
+A write to BOUNDS_q takes effect in one clk_core cycle, its execute cycle. It is
+refused when queue q holds a frame in that cycle, that is, when STATUS bit q
+would read 1. A refused write leaves BOUNDS_q as it was and sets STATUS bit
+4 + q. An accepted write loads base and limit and clears STATUS bit 4 + q. The
+bit is also cleared by rst_core_n. Reads of STATUS and writes to other
+addresses, BOUNDS of other queues included, leave it. A refused write is
+acknowledged like any other write, with reg_rdata zero, and the port's timing
+is the same for both outcomes.
+
+A queue holds a frame from the clk_core cycle after the one in which the frame
+is admitted up to and including the cycle in which its last frame is released
+(its last beat read from the buffer). A write in the admission cycle therefore
+finds the queue empty and is accepted, and a write in the release cycle finds it
+holding the frame and is refused. A frame that is arriving for queue q and not
+yet admitted does not make the queue hold a frame, so the host still changes
+bounds only while no frame for the queue is arriving (see Where requests meet).
+
+A limit below or equal to the base is accepted. Such a region never has 128 free
+lines, so every frame for the queue is then dropped as full (FULL_DROPS) until
+the bounds are written again.
+
+Release 1.2 accepts every bounds write, and its STATUS bits 7:4 read zero.
+
 Where requests meet
 -------------------
 
@@ -316,14 +344,21 @@ Where requests meet
      - The read returns the value before the increment; the increment is kept.
    * - A counter is written in the cycle in which it increments
      - The counter reads 1 afterwards: the clear and then the increment.
-   * - Queue bounds are written while the queue holds or receives frames
-     - The new bounds take effect at once for the write and read lines that step
-       past a limit, and the queue's free-line count is computed from the new
-       size. Frames already stored may then be sent with data from lines of the
-       new region, which is not defined. The counts and the order of frames stay
-       correct. The host changes bounds only while STATUS shows the queue empty
-       and no frame for it is arriving; the next admitted frame then starts at
-       the new base.
+   * - Queue bounds are written while the queue holds a frame
+     - The write is refused and STATUS bit 4 + q is set (see Bounds writes).
+       The stored frames are sent unchanged.
+   * - Queue bounds are written while a frame for the queue is arriving and not
+       yet admitted, or in the cycle in which it is admitted
+     - The write is accepted. The new bounds take effect at once for the write
+       and read lines that step past a limit, and the queue's free-line count is
+       computed from the new size. That frame may then be sent with data from
+       lines of the new region, which is not defined. The counts and the order
+       of frames stay correct. The host changes bounds only while STATUS shows
+       the queue empty and no frame for it is arriving; the next admitted frame
+       then starts at the new base.
+   * - Queue bounds are written in the cycle in which the queue's last frame is
+       released
+     - The write is refused, since the queue still holds that frame.
    * - Two or more queues become ready at one 64-byte boundary
      - The highest-priority queue is served; the others wait in priority order.
    * - A queue becomes ready at a boundary of its own frame in progress
@@ -366,8 +401,8 @@ Resets
      - Effect at the ports
      - Minimum length
    * - rst_core_n
-     - tx_tvalid low; stored frames, counters, table valid bits and registers
-       cleared; line input beats dropped until the first frame that starts after
+     - tx_tvalid low; stored frames, counters, table valid bits, registers and
+       the refusal bits of STATUS cleared; line input beats dropped until the first frame that starts after
        the release (a frame that starts within 150 ns of the release may be
        dropped whole); no register acknowledge
      - 250 ns
