@@ -346,3 +346,53 @@ views-bad: $(HANDOFF_VIEWS)
 	@echo "the read-back rejected the truncated abstract and the source line, as it should"
 
 .PHONY: views views-readback views-bad
+
+# Release 1.3: the bounds-write change, made as a metal-only change on release 1.2's routed database. The
+# RTL and testbench of release 1.2 stay as they are; the patches in eco/ are applied to copies of them.
+ECO_BUILD := build/eco
+ECO_SOURCES := $(ECO_BUILD)/src
+ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco-sources
+$(ECO_BUILD)/stamps/sources: FORCE $(RTL_FILES) $(wildcard tb/*) $(ECO_PATCHES)
+	$(stamp)
+$(ECO_SOURCES)/applied: $(ECO_BUILD)/stamps/sources
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	touch $@
+eco-sources: $(ECO_SOURCES)/applied
+
+# the patched RTL, synthesized by the unchanged synthesis script: the netlist that the change is proved against
+ECO_NETLIST = $(ECO_BUILD)/synth/$(DESIGN_NAME).v
+$(ECO_BUILD)/stamps/synth: FORCE $(ECO_SOURCES)/applied $(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk flow/config.mk \
+    $(wildcard constraints/*.sdc) $(SRAM_LIBS) $(SRAM_LEFS)
+	$(stamp)
+$(ECO_NETLIST): RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_NETLIST): $(ECO_BUILD)/stamps/synth
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/synth/reports
+	rm -rf $(ECO_BUILD)/synth/stages
+	$(call synthesize,$@,$(ECO_BUILD)/synth/stages,$(ECO_BUILD)/synth/reports,$(ECO_BUILD)/logs/synth.log)
+	grep -h 'FLOW-040' $(ECO_BUILD)/logs/synth.log
+eco-synth: $(ECO_NETLIST)
+.PHONY: eco-synth
+
+# the change on release 1.2's routed and filled database: spare cells reconnected and the touched nets routed
+# again, with no cell added, removed or moved
+ECO_FINAL = $(ECO_BUILD)/final/$(DESIGN_NAME)
+$(ECO_BUILD)/stamps/15_eco: FORCE $(BUILD)/14_fill.odb flow/eco.tcl eco/gates.tcl $(LAYOUT_COMMON)
+	$(stamp)
+$(ECO_BUILD)/15_eco.odb: $(ECO_BUILD)/stamps/15_eco
+	@mkdir -p $(ECO_BUILD)/logs
+	$(call layout,flow/eco.tcl,$(BUILD)/14_fill.odb,$@,$(ECO_BUILD)/logs/15_eco.log)
+	grep '^eco: ' $(ECO_BUILD)/logs/15_eco.log | grep -v -E '^eco: (found|spare|u_|[a-z_]+\.)' || true
+
+$(ECO_FINAL).gds: $(ECO_BUILD)/15_eco.odb scripts/stream_gds.py
+	@mkdir -p $(@D)
+	cp $(ECO_BUILD)/15_eco.def $(ECO_FINAL).def
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(ECO_FINAL).def --lef $(TECH_LEF) --lef $(SC_LEF) \
+	  $(foreach lef,$(SRAM_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS) $(SRAM_GDS),--gds $(gds)) \
+	  --layers $(PLATFORM_DIR)/sky130hd.lyt --output $@ > $(ECO_BUILD)/logs/stream.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/stream.log; exit 1; }
+eco: $(ECO_FINAL).gds $(ECO_NETLIST)
+.PHONY: eco
