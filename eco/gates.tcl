@@ -27,12 +27,14 @@ gate spare_9.mux2_1   {S eco_load_0 A0 eco_flag_0 A1 eco_refuse_n_0} {X eco_flag
 flop spare_9.sdfrtp_1 {D eco_flag_next_0 RESET_B reset}          {Q eco_flag_0}     "STATUS bit 4, refused write to queue 0"
 cut  hold_0 B eco_refuse_n_0                                                         "queue 0's bounds load refused"
 
-# queue 1 and the read-back of queues 0 and 1, in the cluster east of the register file
+# Queue 1's write term, flag 2 and the read-back of queues 0 and 1, in the cluster east of the register file.
+# Flags 1 and 2 stand one cluster east of their write terms, so that no gate drives more than one pitch
+# of wire (two pitches, from spare_5 to spare_7, gave 66 fF on a nor2_1 against its 50 fF at the slow corner).
 gate spare_6.nor2_1   {A write_n B decode_1}                     {Y eco_load_1}     "bounds write to queue 1"
 gate spare_6.nand2_1  {A eco_load_1 B empty_1}                   {Y eco_refuse_n_1} "refusal of queue 1's bounds write"
-gate spare_6.mux2_1   {S eco_load_1 A0 eco_flag_1 A1 eco_refuse_n_1} {X eco_flag_next_1} "flag 1 set or cleared by the write"
-flop spare_6.sdfrtp_1 {D eco_flag_next_1 RESET_B reset}          {Q eco_flag_1}     "STATUS bit 5, refused write to queue 1"
 cut  hold_1 B eco_refuse_n_1                                                         "queue 1's bounds load refused"
+gate spare_6.mux2_1   {S eco_load_2 A0 eco_flag_2 A1 eco_refuse_n_2} {X eco_flag_next_2} "flag 2 set or cleared by the write"
+flop spare_6.sdfrtp_1 {D eco_flag_next_2 RESET_B reset}          {Q eco_flag_2}     "STATUS bit 6, refused write to queue 2"
 gate spare_6.nor2_2   {A status_n}                               {Y eco_status}     "STATUS addressed, B tied low"
 gate spare_6.inv_2    {A rdata_4}                                {Y eco_rdata_n_4}  "read data bit 4 inverted"
 gate spare_6.nand2_2  {A eco_status B eco_flag_0}                {Y eco_status_n_4} "flag 0 read"
@@ -52,9 +54,9 @@ gate spare_5.mux2_1   {S eco_load_3 A0 eco_flag_3 A1 eco_refuse_n_3} {X eco_flag
 flop spare_5.sdfrtp_1 {D eco_flag_next_3 RESET_B reset}          {Q eco_flag_3}     "STATUS bit 7, refused write to queue 3"
 cut  hold_3 B eco_refuse_n_3                                                         "queue 3's bounds load refused"
 
-# flag 2 and the read-back of queues 2 and 3, in the cluster beside the read data registers
-gate spare_7.mux2_1   {S eco_load_2 A0 eco_flag_2 A1 eco_refuse_n_2} {X eco_flag_next_2} "flag 2 set or cleared by the write"
-flop spare_7.sdfrtp_1 {D eco_flag_next_2 RESET_B reset}          {Q eco_flag_2}     "STATUS bit 6, refused write to queue 2"
+# flag 1 and the read-back of queues 2 and 3, in the cluster beside the read data registers
+gate spare_7.mux2_1   {S eco_load_1 A0 eco_flag_1 A1 eco_refuse_n_1} {X eco_flag_next_1} "flag 1 set or cleared by the write"
+flop spare_7.sdfrtp_1 {D eco_flag_next_1 RESET_B reset}          {Q eco_flag_1}     "STATUS bit 5, refused write to queue 1"
 gate spare_7.a21oi_1  {A1 eco_status A2 eco_flag_2 B1 rdata_6}   {Y eco_rdata_n_6}  "read data bit 6 with flag 2, inverted"
 gate spare_7.inv_1    {A eco_rdata_n_6}                          {Y eco_rdata_6}    "read data bit 6"
 cut  core_rdata_6 D eco_rdata_6                                                     "read data bit 6"
