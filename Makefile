@@ -156,10 +156,12 @@ final: $(FINAL).gds
 
 # SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_OPTIONS ?=
-signoff: $(FINAL).gds
+# release 1.2 and the change of release 1.3 on it, each signed off, with the own checks on both layouts
+signoff: $(FINAL).gds eco
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	for target in checks check-occ-gate check-occ-rtl check-occ-module check-occ-park check-floorplan check-spares mutants-answered catch-reg-clock-mutant; do \
+	signoff run signoff/$(DESIGN_NAME)_eco.toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	for target in checks check-occ-gate check-occ-rtl check-occ-module check-occ-park check-floorplan check-spares mutants-answered catch-reg-clock-mutant eco-checks; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make $$target failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -207,6 +209,7 @@ check-floorplan-bad:
 ci:
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants || status=1; \
+	$(MAKE) eco-sources && signoff run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench || status=1; \
 	for target in check-tools ci-flow equivalence early check-floorplan check-occ-park mutants-answered catch-reg-clock-mutant; do \
 	  $(MAKE) $$target || { echo "make $$target failed"; status=1; }; \
 	done; \
@@ -396,3 +399,18 @@ $(ECO_FINAL).gds: $(ECO_BUILD)/15_eco.odb scripts/stream_gds.py
 	  --layers $(PLATFORM_DIR)/sky130hd.lyt --output $@ > $(ECO_BUILD)/logs/stream.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/stream.log; exit 1; }
 eco: $(ECO_FINAL).gds $(ECO_NETLIST)
 .PHONY: eco
+$(ECO_FINAL).def: $(ECO_FINAL).gds
+
+# The project's own checks on the layout of release 1.3, run as those of release 1.2 with the build folder,
+# the RTL and the check folders of the change. Its placement is release 1.2's, so the floorplan check reads
+# the final layout.
+ECO_CHECK_SETTINGS = BUILD=$(ECO_BUILD) VIEWS_DIR=$(VIEWS_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+  CHECKS_DIR=$(ECO_BUILD)/checks OCC_DIR=$(ECO_BUILD)/occ_gate
+.PHONY: eco-checks
+eco-checks: $(ECO_FINAL).gds
+	@status=0; \
+	for target in checks check-eco-paths check-eco-paths-bad check-occ-gate check-occ-rtl; do \
+	  $(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) $$target || { echo "make $$target on release 1.3 failed"; status=1; }; \
+	done; \
+	python3 scripts/check_floorplan.py --def $(ECO_FINAL).def --settings flow/config.mk || status=1; \
+	exit $$status

@@ -124,3 +124,19 @@ scheme = "static"
 modes = ["capture"]
 from = ["reg_req", "reg_write", "reg_addr", "reg_wdata", "test_occ_sel"]
 reason = "held by the tester through a capture: the register port is idle in test, and test_occ_sel is set before the clocks start"
+
+# the change itself, broken in the patched copy of the register file: each must fail the bench
+[[fault]]
+name = "refusal_dropped"
+patch = "eco/faults/refusal_dropped.patch"
+fails = "bench"
+
+[[fault]]
+name = "flag_never_set"
+patch = "eco/faults/flag_never_set.patch"
+fails = "bench"
+
+[[fault]]
+name = "flag_never_cleared"
+patch = "eco/faults/flag_never_cleared.patch"
+fails = "bench"
