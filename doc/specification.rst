@@ -1189,6 +1189,111 @@ reaches its driver only through a higher layer climbs to the top layer within
 about 40 um of met3, or 90 um of met1 and met2, of the gate it drives, since
 the mix holds no diode.
 
+Release 1.3: bounds writes checked
+----------------------------------
+
+Release 1.2 takes every write to BOUNDS_q. A write while the queue holds frames
+moves the region under them, and they may then be sent with data from lines of
+the new region. Release 1.3 refuses such a write and records the refusal in
+STATUS (Chinaberry-FHI interface, Bounds writes). The change is made in metal on
+the routed database of release 1.2, from its spare cells.
+
+Function
+~~~~~~~~
+
+In the register file the bounds write is the execute cycle of a write whose
+held address is 0x04 to 0x07. It is refused when ``queue_nonempty[q]`` is 1 in
+that cycle, which is the writer's ``frame_count != 0`` of the addressed queue,
+the same term that STATUS bit q reads. A refused write leaves base and limit as
+they were. Each queue has a refusal flag (``bounds_refused[q]``, reset by
+rst_core_n) that every bounds write to the queue loads with the refusal, so an
+accepted write clears it. The flags read as STATUS bits 7:4. The access
+pipeline, its acknowledge and its read data after a write are unchanged.
+
+The writer raises frame_count at the end of the admission cycle and lowers it at
+the end of the release cycle. A write in the admission cycle therefore sees 0
+and is accepted, and one in the release cycle sees 1 and is refused. A frame
+that has not been admitted is not counted, so a write while a frame for the
+queue is arriving is accepted as in release 1.2, and the host rule for that
+case stays.
+
+The refusal rests on frame_count alone and does not compare the new limit with
+the new base. A limit at or below the base is accepted as before. The writer
+admits a frame only when the region has 128 free lines, and the room margin
+that it registers from such bounds is negative (the span's sign bit forces
+0xF80 below the base, and the span 0 gives -127 at it), so no frame is ever
+admitted and every frame for the queue is dropped as full. A comparison of
+limit and base would have cost a 10-bit borrow chain of one xor2_1 and one
+mux2_1 a bit, spread over ten clusters, and about 9 ns of the 11.84 ns that the
+path has.
+
+Gates and clusters
+~~~~~~~~~~~~~~~~~~
+
+Synthesis of release 1.2 built the load of each BOUNDS_q register as a
+multiplexer in front of its D pin, all twenty of a queue behind one two-input
+OR gate (the hold gate) of the inverted write strobe and the queue's address
+term. The hold gate's output fans out through inverters and buffers, so its
+address input is the one net that gates all twenty loads. The STATUS bits 3:0
+are read through gates that combine the writer's queue-empty nets with one
+STATUS select net, active low, and bits 7:4 of the read data enter their
+registers (``core_rdata[7:4]``) from one net each. The change therefore takes
+these cells for each queue q (the gate file gives every cell with its cluster):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - Nets
+   * - write to BOUNDS_q as addressed
+     - nor2_1
+     - load = NOR(write strobe inverted, address term)
+   * - refusal into the hold gate
+     - nand2_1
+     - refuse_n = NAND(load, queue empty), moved onto the hold gate's address
+       input, so the hold gate holds the registers for a refused write
+   * - refusal flag
+     - mux2_1, sdfrtp_1
+     - flag <= load ? refuse_n : flag, which is 1 for a refused and 0 for an
+       accepted write
+   * - read-back into core_rdata[4 + q]
+     - a21oi_1 and inv_2, or inv_2, nand2_1 and a NAND from o21ai_1 or nand2_1
+     - read data | (STATUS selected & flag)
+
+One inverter (a nor2_1 with its second input tied low) makes the STATUS select
+active high for all four. The change uses 27 spare cells of four clusters next
+to the register file (spare_5, spare_6, spare_7 and spare_9), four of them
+sdfrtp_1 flops. The write side of queues 2 and 3 sits west of the register
+file, near the queue-empty nets of the writer, queue 0 north of it and queue 1
+east of it, and the read-back beside the read data registers in spare_6 and
+spare_7. A cluster holds one mux2_1 and one sdfrtp_1, so flags 0 and 2 stand
+in clusters away from the write terms of their queues, and their nets are the
+longest of the change (about 160 to 320 um of routed wire).
+
+Each flag takes the core reset from the reset net of the nearest register of
+the register file, and keeps its clock pin on the leaf of the clk_core tree
+that it was hung on in release 1.2. It is stitched into the scan chain between
+two flops of that same leaf, nearest first, so its chain grows by one flop and
+shift hold keeps the margin of a chain within one tree.
+
+Build and proof
+~~~~~~~~~~~~~~~
+
+The RTL, testbench and scripts of release 1.2 are not changed, and make
+rebuilds its routed database byte for byte. The RTL and testbench changes are
+patches that make applies to copies of the release's sources. The ECO stage
+(``15_eco``) reads release 1.2's filled database, finds the hold gates, the
+address terms, the write strobe, the queue-empty nets, the STATUS select and
+the read data nets by their structure (the registers in each net's fan-in),
+connects the spare cells as the gate file says, stitches the flags, removes the
+wires of every net whose pins changed and routes those nets again. It adds,
+removes, moves and resizes no cell, fill included. The sign-off of release 1.3
+compares the result with release 1.2's final layout (ports, pins and their
+order, outline, base layers and clock tree kept), proves the layout's netlist
+equal to the patched RTL synthesized by the unchanged script and to the patched
+RTL itself, and runs the patched testbench.
+
 RTL freeze
 ----------
 
