@@ -401,10 +401,11 @@ eco: $(ECO_FINAL).gds $(ECO_NETLIST)
 .PHONY: eco
 $(ECO_FINAL).def: $(ECO_FINAL).gds
 
-# The project's own checks on the layout of release 1.3, run as those of release 1.2 with the build folder,
-# the RTL and the check folders of the change. Its placement is release 1.2's, so the floorplan check reads
-# the final layout.
-ECO_CHECK_SETTINGS = BUILD=$(ECO_BUILD) VIEWS_DIR=$(VIEWS_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+# The project's own checks on the layout of release 1.3, run as those of release 1.2 with the layout, the
+# RTL and the check folders of the change. Its placement is release 1.2's, so the floorplan check reads the
+# final layout.
+ECO_CHECK_SETTINGS = SCAN_SOURCE=$(ECO_FINAL).def FOUR_STATE_SOURCE=$(ECO_FINAL).def CLOCK_SOURCE=$(ECO_FINAL).def \
+  CLOCK_DOMAIN_SOURCE=$(ECO_FINAL).def OCC_SOURCE=$(ECO_FINAL).def RTL_FILES="$(ECO_RTL_FILES)" \
   CHECKS_DIR=$(ECO_BUILD)/checks OCC_DIR=$(ECO_BUILD)/occ_gate
 .PHONY: eco-checks
 eco-checks: $(ECO_FINAL).gds

@@ -33,13 +33,12 @@ foreach net $eco_nets {
   }
 }
 
-# slew at each load of the change's nets, against the limit of the constraints
-set limit [sta::max_slew_check_limit]
+# worst slew at the loads of each net of the change, in ns
 foreach net $eco_nets {
   set worst 0.0
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
     foreach rise {rise fall} {
-      set slew [sta::time_sta_ui [get_property $pin slew_max_$rise]]
+      set slew [get_property $pin slew_max_$rise]
       set worst [expr {max($worst, $slew)}]
     }
   }

@@ -530,3 +530,77 @@ the enable checks where the section places them were found as stated.
      - The section says about 200 um; the opening's registers all lie within
        about 100 um of one of them.
      - specification, Spare cells
+
+Release 1.3: bounds writes checked
+----------------------------------
+
+The change was reviewed twice. Before the RTL patch, a reviewer with only the
+requirements and the plan worked the first version through (row B1). After the
+first layout of the change, a reviewer who had no part in it read the
+requirements, the specification's section on release 1.3 and the gate file, and
+worked each case of the tests through the gates and the netlists (rows B2 to
+B4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B1
+     - The first version also refused a limit below the base, with a 10-bit
+       borrow chain of one xor2_1 and one mux2_1 a bit. A cluster holds one of
+       each, so the chain runs through ten clusters 100 to 135 um apart, each
+       mux2_1 into 100 um of wire falls in 0.8 to 0.9 ns at the slow corner,
+       and the path comes to 11.6 to 14.6 ns against 11.84 ns.
+     - serious
+     - The comparison is dropped. The writer already admits no frame to a
+       region whose limit is at or below its base, so such a write is
+       accepted, and the specification states that the queue then drops every
+       frame as full. The refusal rests on STATUS bit q alone.
+     - check-eco-paths (setup of the change's paths in func, capture and
+       shift); bounds (limit below and equal to the base)
+   * - B2
+     - The first gate mapping drove ``eco_load_2`` from spare_5.nor2_1 to the
+       flag of queue 2 in spare_7, two pitches away: 292.6 um of wire, 66.1 fF
+       against the cell's 50.4 fF and 1.90 ns of slew at the slow corner, and
+       the load path of limit[2] fell from +4.73 to +0.855 ns.
+     - serious
+     - Flags 1 and 2 stand one cluster east of their write terms, so that no
+       spare gate drives two pitches of wire. Sign-off's electrical check
+       passes, with 1.40 ns of slew on ``eco_load_2``.
+     - sign-off electrical; check-eco-paths
+   * - B3
+     - At the reviewed commit the bench of release 1.3 was release 1.2's,
+       whose model accepts every bounds write, so the refusal was proved equal
+       to the patched RTL but never simulated, and a fault that drops it would
+       pass.
+     - minor
+     - The testbench patch models the refusal and the flags and adds the run
+       ``bounds``. The faults that drop the refusal or stick a flag are
+       sign-off faults of the configuration of release 1.3.
+     - bounds; sign-off faults
+   * - B4
+     - The four flags all stand in chain 1, which grows from 977 to 981 flops,
+       while the documents still gave 976 to 978 flops a chain. The tester's
+       chain table and shift count follow the longest chain.
+     - minor
+     - The chain lengths of release 1.3 are given in the specification and
+       the integration notes.
+     - check-scan-shift on the layout of release 1.3
+
+The second reviewer also worked through, and found as the documents state: the
+polarity of every net that the ECO stage binds by its structure (the inverted
+write strobe, the four address terms, the STATUS select and the four
+queue-empty nets, each over its whole register fan-in); the gates' functions
+over random inputs against the patched RTL; no path from an address term to a
+bounds register but through the moved input of its hold gate; no flag in the
+read data of a write or of another address, because the read data registers
+load only in the read's last step; the cases of admission and release cycles,
+a limit at or below the base, and writes to other addresses; the flags' resets
+on the core reset tree; the stitches between flops of one leaf, with shift hold
+of at least 0.22 ns and the flags' own feedback at least 0.30 ns at the fast
+corner; and no cell added, removed or resized.

@@ -320,6 +320,37 @@ A metal-only fix is made on the routed database of the release:
    sink before the fix. The netlist and the logic change by intent and are not
    kept.
 
+The fix of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is the first fix made this way: the refusal of bounds writes
+(Chinaberry-FHI interface, Bounds writes). It uses 27 spare cells of spare_5,
+spare_6, spare_7 and spare_9, four of them sdfrtp_1 flops for the refusal
+flags, and leaves 561. The gate file ``eco/gates.tcl`` gives every used cell
+with its connections and function, and the table of the section Spare cells
+below marks them. The steps above were followed by a stage of the flow
+(``flow/eco.tcl``), which finds the nets to join by their structure in the
+routed database of release 1.2, so that make repeats it exactly:
+
+- Four hold-gate inputs and the D pins of ``core_rdata[7:4]`` were moved, and
+  the new gates were connected to the nets of the write strobe, the address
+  terms, the queue-empty nets, the STATUS select and the read data.
+- Each flag takes the core reset from the reset net of the nearest register of
+  the register file, keeps its clock on its leaf and is stitched between two
+  flops of that leaf. The four flags fall into chain 1, which grows from 977
+  to 981 flops. The chains of release 1.3 have 976 to 981 flops, and the
+  tester shifts 981 cycles a pattern.
+- Routing again only the touched nets left no violation, and two antenna
+  faults that global routing found on the new nets were cleared by jumpers, in
+  metal alone. The first mapping carried one gate's output over two cluster
+  pitches and broke that cell's capacitance limit at the slow corner, so a
+  gate of a fix should drive no more than one pitch of wire (about 140 um of
+  routed wire, 35 fF).
+
+The sign-off configuration ``signoff/chinaberry_fhi_eco.toml`` holds the
+frozen section of the fix, with the routed layout of release 1.2, rebuilt by
+make, as its start.
+
 SRAM views
 ----------
 
@@ -666,8 +697,9 @@ timed against the clock beside it (clock report):
 Scan chains
 ~~~~~~~~~~~
 
-The chains hold 7,814 scan flops, and the 84 spare flops stand outside them
-(scan shift). Chains 0 to 5 hold clk_core flops only. Chains 6 and 7 run from
+The chains of release 1.2 hold 7,814 scan flops, and its 84 spare flops stand
+outside them (scan shift). Release 1.3 stitches its four refusal flags into
+chain 1, which then holds 981 flops, and leaves 80 spare flops outside. Chains 0 to 5 hold clk_core flops only. Chains 6 and 7 run from
 clk_core through clk_eth to clk_reg and end on a clk_reg flop. Each of them has
 two lockup latches, one where it passes from clk_core to clk_eth and one where
 it passes from clk_eth to clk_reg, four in all.
@@ -684,7 +716,7 @@ it passes from clk_eth to clk_reg, four in all.
      - 0
      - ``u_writer.gen_queue[1].frame_count[0]``
    * - 1
-     - 977
+     - 977 (981 in release 1.3)
      - 0
      - ``u_reg_file.gen_counter[10].value[30]``
    * - 2

@@ -1005,7 +1005,7 @@ Scan
 ----
 
 Every register but the OCC control registers is a scan flop, in eight chains of
-976 to 978 flops, stitched by location after the first global placement and
+976 to 978 flops (976 to 981 in release 1.3, whose refusal flags join chain 1), stitched by location after the first global placement and
 ordered by clock domain, with a lockup latch (sky130_fd_sc_hd__dlxtn_1) where a
 chain passes from one tree to another. In shift every tree runs on clk_scan,
 and the clk_eth and clk_reg trees arrive before the core tree, so the stitching
