@@ -146,12 +146,15 @@ $(BUILD)/14_fill.odb: $(STAMPS)/14_fill
 FINAL = $(BUILD)/final/$(DESIGN_NAME)
 CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+# (a run of the views for release 1.3 points FINAL at that layout, which has a rule of its own below)
+ifeq ($(FINAL),$(BUILD)/final/$(DESIGN_NAME))
 $(FINAL).gds: $(BUILD)/14_fill.odb scripts/stream_gds.py
 	@mkdir -p $(@D)
 	cp $(BUILD)/14_fill.def $(FINAL).def
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(FINAL).def --lef $(TECH_LEF) --lef $(SC_LEF) \
 	  $(foreach lef,$(SRAM_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS) $(SRAM_GDS),--gds $(gds)) \
 	  --layers $(PLATFORM_DIR)/sky130hd.lyt --output $@ > $(LOGS)/stream.log 2>&1 || { tail -20 $(LOGS)/stream.log; exit 1; }
+endif
 final: $(FINAL).gds
 
 # SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv
@@ -415,3 +418,8 @@ eco-checks: $(ECO_FINAL).gds
 	done; \
 	python3 scripts/check_floorplan.py --def $(ECO_FINAL).def --settings flow/config.mk || status=1; \
 	exit $$status
+
+# hand-off views of the layout of release 1.3, each read back
+.PHONY: eco-views
+eco-views: $(ECO_FINAL).gds
+	$(MAKE) --no-print-directory views FINAL=$(ECO_FINAL) HANDOFF=$(ECO_BUILD)/views
