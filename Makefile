@@ -391,7 +391,7 @@ $(ECO_BUILD)/stamps/15_eco: FORCE $(BUILD)/14_fill.odb flow/eco.tcl eco/gates.tc
 	$(stamp)
 $(ECO_BUILD)/15_eco.odb: $(ECO_BUILD)/stamps/15_eco
 	@mkdir -p $(ECO_BUILD)/logs
-	$(call layout,flow/eco.tcl,$(BUILD)/14_fill.odb,$@,$(ECO_BUILD)/logs/15_eco.log)
+	ECO_RC_RULES=$(RC_RULES).max.calibre $(call layout,flow/eco.tcl,$(BUILD)/14_fill.odb,$@,$(ECO_BUILD)/logs/15_eco.log)
 	grep '^eco: ' $(ECO_BUILD)/logs/15_eco.log | grep -v -E '^eco: (found|spare|u_|[a-z_]+\.)' || true
 
 $(ECO_FINAL).gds: $(ECO_BUILD)/15_eco.odb scripts/stream_gds.py

@@ -39,13 +39,13 @@ SPARE_TABLE_ARGS = --lef $(SC_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --pr
 .PHONY: spare-table spare-table-bad check-spares
 
 spare-table: spare-table-bad
-	python3 scripts/spare_cells.py $(SPARE_TABLE_ARGS) --def $(SPARE_ECO_DEF) --used $(SPARE_GATES) --output doc/spare_cells.rst
+	python3 scripts/spare_cells.py $(SPARE_TABLE_ARGS) --def $(SPARE_ECO_DEF) --used $(SPARE_GATES) --base-def $(SPARE_DEF) --output doc/spare_cells.rst
 
 # the spares of both layouts checked, and the committed table found to be that of release 1.3
 check-spares: spare-table-bad
 	@mkdir -p $(DOCS_DIR)
 	python3 scripts/spare_cells.py $(SPARE_TABLE_ARGS) --def $(SPARE_DEF)
-	python3 scripts/spare_cells.py $(SPARE_TABLE_ARGS) --def $(SPARE_ECO_DEF) --used $(SPARE_GATES) --output $(DOCS_DIR)/spare_cells.rst
+	python3 scripts/spare_cells.py $(SPARE_TABLE_ARGS) --def $(SPARE_ECO_DEF) --used $(SPARE_GATES) --base-def $(SPARE_DEF) --output $(DOCS_DIR)/spare_cells.rst
 	@cmp -s $(DOCS_DIR)/spare_cells.rst doc/spare_cells.rst || \
 	  { diff $(DOCS_DIR)/spare_cells.rst doc/spare_cells.rst | head -10; echo "doc/spare_cells.rst is not the table of $(SPARE_ECO_DEF); run make spare-table"; exit 1; }
 	@echo "the spare cells of $(SPARE_DEF) and $(SPARE_ECO_DEF) pass, and doc/spare_cells.rst is the table of the second"

@@ -409,5 +409,10 @@ dict for {name net} $touched {
 }
 close $table
 
+# parasitics of the slow corner with maximum RC, for the stage's own reports
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $::env(ECO_RC_RULES)
+write_spef [file rootname $::env(STAGE_OUTPUT)].spef
+
 save_stage
 write_verilog -remove_cells [list $::env(TAP_CELL_NAME) {*}$::env(FILL_CELLS)] [file rootname $::env(STAGE_OUTPUT)].v

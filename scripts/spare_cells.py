@@ -127,6 +127,7 @@ def main():
     parser.add_argument("--trunks", required=True,
                         help="the clock trunks as the flow's settings give them: clock, root and two more words each")
     parser.add_argument("--used", help="gate file of a change that uses spare cells")
+    parser.add_argument("--base-def", help="final DEF of the release that the change is made on")
     parser.add_argument("--output", help="table for the integration notes")
     arguments = parser.parse_args()
 
@@ -252,6 +253,10 @@ def main():
              f"spare cells in all. Positions are the centre of each cluster in um from the block's south-west "
              f"corner.", ""]
     if used:
+        if arguments.base_def:
+            base = hashlib.sha256(Path(arguments.base_def).read_bytes()).hexdigest()[:12]
+            lines += [f"The layout is that of release 1.2 (DEF sha256 {base}..., rebuilt from "
+                      f"``{arguments.base_def}``) with the change of release 1.3 in metal.", ""]
         lines += [f"The change of release 1.3 uses {len(used)} of them in "
                   f"{sum(1 for row in rows if row[6])} clusters (its gate file, ``{arguments.used}``), "
                   f"and {total - len(used)} are left. A used cell is connected as that file says, and a used flop "

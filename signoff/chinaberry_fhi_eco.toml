@@ -1,3 +1,7 @@
+# Release 1.3, the bounds-write change made in metal on release 1.2. Modes, macros, ports, crossings and
+# the other settings are those of signoff/chinaberry_fhi.toml. What differs: the design names the patched
+# copies of the RTL and testbench, the synthesized netlist is the patched RTL's, the layout is the ECO's,
+# the frozen section compares it with release 1.2's layout, and the faults break the change itself.
 include = "signoff/chinaberry_fhi_eco.limits.toml"
 design = "eco/design.json"
 
