@@ -423,3 +423,12 @@ eco-checks: $(ECO_FINAL).gds
 .PHONY: eco-views
 eco-views: $(ECO_FINAL).gds
 	$(MAKE) --no-print-directory views FINAL=$(ECO_FINAL) HANDOFF=$(ECO_BUILD)/views
+
+# picture of the change: its spare cells in red, the free ones in orange, the register file in purple, its
+# new nets in blue and the nets that it moved onto release 1.2's pins in green
+ECO_PICTURE ?= runs/eco_layout.png
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL).gds
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/eco_picture.py --def $(ECO_FINAL).def --lef $(TECH_LEF) --lef $(SC_LEF) \
+	  $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --gates eco/gates.tcl --prefix $(SPARE_PREFIX) --unit u_reg_file \
+	  --nets eco_ --output $(ECO_PICTURE) 2> $(ECO_BUILD)/logs/picture.log
