@@ -357,15 +357,15 @@ views-bad: $(HANDOFF_VIEWS)
 # RTL and testbench of release 1.2 stay as they are; the patches in eco/ are applied to copies of them.
 ECO_BUILD := build/eco
 ECO_SOURCES := $(ECO_BUILD)/src
-ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/model.patch
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(RTL_FILES))
 
 .PHONY: eco-sources
-$(ECO_BUILD)/stamps/sources: FORCE $(RTL_FILES) $(wildcard tb/*) $(ECO_PATCHES)
+$(ECO_BUILD)/stamps/sources: FORCE $(RTL_FILES) $(wildcard tb/* model/*.py model/*.rst) $(ECO_PATCHES)
 	$(stamp)
 $(ECO_SOURCES)/applied: $(ECO_BUILD)/stamps/sources
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb $(ECO_SOURCES)/
+	cp -r rtl tb model $(ECO_SOURCES)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
 	touch $@
 eco-sources: $(ECO_SOURCES)/applied
@@ -432,3 +432,9 @@ eco-picture: $(ECO_FINAL).gds
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/eco_picture.py --def $(ECO_FINAL).def --lef $(TECH_LEF) --lef $(SC_LEF) \
 	  $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --gates eco/gates.tcl --prefix $(SPARE_PREFIX) --unit u_reg_file \
 	  --nets eco_ --output $(ECO_PICTURE) 2> $(ECO_BUILD)/logs/picture.log
+
+# the reference model of release 1.3 and its self-test, on the patched copy
+.PHONY: eco-model
+eco-model: $(ECO_SOURCES)/applied
+	ln -sfn $(CURDIR)/tests $(ECO_SOURCES)/tests
+	cd $(ECO_SOURCES) && python3 model/test_model.py && python3 model/gen_cases.py --check

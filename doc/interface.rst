@@ -314,10 +314,19 @@ acknowledged like any other write, with reg_rdata zero, and the port's timing
 is the same for both outcomes.
 
 A queue holds a frame from the clk_core cycle after the one in which the frame
-is admitted up to and including the cycle in which its last frame is released
-(its last beat read from the buffer). A write in the admission cycle therefore
-finds the queue empty and is accepted, and a write in the release cycle finds it
-holding the frame and is refused. A frame that is arriving for queue q and not
+is admitted up to and including the cycle in which its last frame is released.
+The release cycle is the cycle after the one in which the read of the frame's
+last beat is issued to the buffer (or, for a late frame, in which it is
+dropped), and in it the block takes the frame's lines back. A write in the
+admission cycle therefore finds the queue empty and is accepted, and a write in
+the release cycle finds it holding the frame and is refused.
+
+A read of STATUS samples bit q one clk_core cycle after its own execute cycle,
+together with the acknowledge, while counters are sampled in the execute cycle.
+A STATUS read and a bounds write issued with the same timing at the port
+therefore see the queue one cycle apart: the write is refused exactly when a
+STATUS read whose request reached the core one clk_core cycle earlier would
+read bit q as 1. A frame that is arriving for queue q and not
 yet admitted does not make the queue hold a frame, so the host still changes
 bounds only while no frame for the queue is arriving (see Where requests meet).
 

@@ -1211,7 +1211,11 @@ accepted write clears it. The flags read as STATUS bits 7:4. The access
 pipeline, its acknowledge and its read data after a write are unchanged.
 
 The writer raises frame_count at the end of the admission cycle and lowers it at
-the end of the release cycle. A write in the admission cycle therefore sees 0
+the end of the release cycle, the cycle after the scheduler issues the read of
+a frame's last line (or drops a late frame), in which the writer takes the
+lines back (Scheduler). A STATUS read takes its word one cycle after its
+execute cycle, so it sees frame_count one cycle later than a write of the same
+port timing. A write in the admission cycle therefore sees 0
 and is accepted, and one in the release cycle sees 1 and is refused. A frame
 that has not been admitted is not counted, so a write while a frame for the
 queue is arriving is accepted as in release 1.2, and the host rule for that

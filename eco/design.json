@@ -78,7 +78,7 @@
       "build/eco/src/tb/cases.list",
       "tests/cases"
     ],
-    "seconds": 23,
+    "seconds": 26,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -91,11 +91,12 @@
       "+test=resets",
       "+test=occ",
       "+test=cases",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=bounds"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/chinaberry_model.py",
+  "model": "build/eco/src/model/chinaberry_model.py",
   "macros": [
     "sky130_sram_2kbyte_1rw1r_32x512_8",
     "sky130_sram_1kbyte_1rw1r_32x256_8"
