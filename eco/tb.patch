@@ -271,7 +271,7 @@
  
      // counters read and cleared while they increment
      for (int round = 0; round < 6; round++) begin
-@@ -1537,3 +1537,301 @@
+@@ -1537,3 +1537,303 @@
      overflow_high = cut_frames;
      check_counters("overflow at a stopped read side");
    endtask
@@ -558,9 +558,11 @@
 +      note($sformatf("sweep: writes refused at shifts %0d to %0d, STATUS bit 3 set at shifts %0d to %0d",
 +                     refused_first, refused_last, status_first, status_last));
 +      $display("FIGURE bounds_refusal_lag_cycles %0d", status_first - refused_first);
-+      if (refused_last - refused_first != status_last - status_first)
-+        fail($sformatf("sweep: writes refused in %0d cycles, but STATUS shows the frame for %0d",
-+                       refused_last - refused_first + 1, status_last - status_first + 1));
++
++      // STATUS samples a cycle after its execute cycle, so its run lies one shift above the refusals
++      if (status_first != refused_first + 1 || status_last != refused_last + 1)
++        fail($sformatf("sweep: STATUS bit 3 set at shifts %0d to %0d, expected %0d to %0d: writes refused at shifts %0d to %0d",
++                       status_first, status_last, refused_first + 1, refused_last + 1, refused_first, refused_last));
 +    end
 +  endtask
 +
