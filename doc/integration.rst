@@ -376,7 +376,8 @@ Views
 -----
 
 The hand-off views are written from the final layout into ``build/views``
-and are never committed. ``make views`` builds the final layout where needed
+(release 1.3's into ``build/eco/views`` by ``make eco-views``) and are never
+committed. ``make views`` builds the final layout where needed
 (``make final``), writes every view and reads each one back in the program that
 takes it in. ``make pin-map`` writes the Chinaberry-FHI pin map from the LEF of
 that folder.
@@ -452,6 +453,15 @@ and the run column names the one that gives each figure:
 - OCC simulation, ``make check-occ-gate`` on the routed netlist with SDF at the
   slow and fast corners,
 - LEF, the abstract written by ``make views`` and read by ``make pin-map``.
+
+The layout of release 1.3 is this layout with the change in metal, and the
+figures below hold for it too, as its sign-off, clock report, scan shift and
+OCC simulation of commit d8df6db (``make signoff`` with ``--record``) give
+them, except for these: clk_core insertion 3.505 ns (3.681 ns with the
+derate), clk_eth 2.996 ns (3.146 ns) with a skew of 0.397 ns, the worst clock
+pin slew 148.0 ps at ``u_reg_file.base[1][6]``, chain 1 with 981 flops and 80
+spare flops outside the chains, and the spare cell table, which is release
+1.3's. Its pins, outline, supply and placement are release 1.2's.
 
 Outline, pins and supply
 ~~~~~~~~~~~~~~~~~~~~~~~~

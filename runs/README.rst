@@ -5,7 +5,9 @@ Each row is a run that decided something; its record in this folder gives the
 paths, the cause and the fix. Slacks are at the slow corner (ss, 100 C, 1.60 V)
 with 5% OCV, the clock uncertainty, scan flops and clock gates; before the clock
 tree the clocks are ideal. Area is the standard-cell area without fill, decap
-and taps. ``runs/signoff.csv`` holds the figures of the last recorded sign-off.
+and taps. ``runs/signoff.csv`` holds the figures of the last recorded sign-off of
+each configuration. For the change of release 1.3, overflow is that of its
+incremental global route of the touched nets.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +266,21 @@ and taps. ``runs/signoff.csv`` holds the figures of the last recorded sign-off.
      - 0
      - 0.387
      - Release 1.2
+   * - release 1.3 change on release 1.2's database, first gate mapping
+     - ECO stage, sign-off (FAIL: electrical, 66.1 fF on a nor2_1)
+     - +0.855
+     - 0
+     - +0.060
+     - 3
+     - 0
+     - 0.387
+     - Release 1.3: the bounds-write change in metal
+   * - release 1.3 change, flags one cluster east of their write terms (kept)
+     - ECO stage, sign-off (PASS, figures recorded), every own check passes on both layouts
+     - +0.897
+     - 0
+     - +0.060
+     - 1
+     - 0
+     - 0.387
+     - Release 1.3: the bounds-write change in metal; ``signoff.csv``
