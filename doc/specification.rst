@@ -1268,18 +1268,21 @@ these cells for each queue q (the gate file gives every cell with its cluster):
 One inverter (a nor2_1 with its second input tied low) makes the STATUS select
 active high for all four. The change uses 27 spare cells of four clusters next
 to the register file (spare_5, spare_6, spare_7 and spare_9), four of them
-sdfrtp_1 flops. The write side of queues 2 and 3 sits west of the register
-file, near the queue-empty nets of the writer, queue 0 north of it and queue 1
-east of it, and the read-back beside the read data registers in spare_6 and
-spare_7. A cluster holds one mux2_1 and one sdfrtp_1, so flags 0 and 2 stand
-in clusters away from the write terms of their queues, and their nets are the
-longest of the change (about 160 to 320 um of routed wire).
+sdfrtp_1 flops. The write terms of queues 2 and 3 sit west of the register
+file, near the queue-empty nets of the writer, queue 0's north of it and
+queue 1's east of it, and the read-back beside the read data registers in
+spare_6 and spare_7. A cluster holds one mux2_1 and one sdfrtp_1, so flags 1
+and 2 stand one cluster east of their write terms, in spare_7 and spare_6. No
+spare gate then drives more than one cluster pitch of wire (at most 233 um,
+within the cells' capacitance limits at the slow corner), and the longest nets
+of the change are the flags' own, driven by the flops (up to 305 um).
 
 Each flag takes the core reset from the reset net of the nearest register of
 the register file, and keeps its clock pin on the leaf of the clk_core tree
 that it was hung on in release 1.2. It is stitched into the scan chain between
-two flops of that same leaf, nearest first, so its chain grows by one flop and
-shift hold keeps the margin of a chain within one tree.
+two flops of that same leaf, nearest first, so that shift hold keeps the
+margin of a chain within one tree. All four nearest pairs lie in chain 1, which
+grows from 977 to 981 flops.
 
 Build and proof
 ~~~~~~~~~~~~~~~
