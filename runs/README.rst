@@ -284,3 +284,14 @@ incremental global route of the touched nets.
      - 0
      - 0.387
      - Release 1.3: the bounds-write change in metal; ``signoff.csv``
+   * - release 1.3, clean checkout of b15d207, ``make signoff``, ``--release`` on
+       both configurations, ``make eco-views``
+     - GDS of both layouts, sign-off (PASS, 30 and 32 checks, twice each),
+       every own check passes on both layouts, views
+     - +0.897
+     - 0
+     - +0.060
+     - 1
+     - 0
+     - 0.387
+     - Release

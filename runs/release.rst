@@ -1,3 +1,95 @@
+Release 1.3
+===========
+
+Release 1.3 of ``chinaberry_fhi`` is the refusal of bounds writes, made in
+metal on release 1.2 (run record Release 1.3: the bounds-write change in metal,
+design review rows B1 to B4). Commit b15d207 was cloned into an empty folder
+beside the project and built with the machine's tools only, at eight threads,
+the thread count of the recorded run, with an empty home folder as CI gives.
+The commits after b15d207 change documents and run records only.
+
+``make signoff`` rebuilt release 1.2 from synthesis to GDS, made the change on
+its routed database, ran the sign-off command on both configurations and the
+project's own checks on both layouts in 34.5 minutes, and exited with 0. Both
+final DEFs are byte for byte those of the recorded run on commit d8df6db
+(release 1.2's sha256 30984144c87c..., release 1.3's af031f0592a6...)::
+
+    SIGNOFF PASS chinaberry_fhi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  frozen       6 of 6 items passed, 142 s
+    PASS  faults       3 of 3 items passed, 121 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS chinaberry_fhi_eco: 32 passed; not applicable: rebuilt, levels
+
+The own checks on release 1.2's layout printed::
+
+    scan-shift: passed
+    four-state: passed
+    clock report: passed
+    clock domains: passed
+    occ gate: passed at the slow corner
+    occ gate: passed at the fast corner
+    occ rtl: passed
+    occ module: +test=core passed
+    occ module: +test=eth passed
+    occ park: parked low passes, and parked high passes one stray edge, as the protocol expects
+    floorplan check passed
+    the spare cells of build/flow/final/chinaberry_fhi.def and build/eco/final/chinaberry_fhi.def pass, and doc/spare_cells.rst is the table of the second
+    prove-lead-mutant: the mutant's flag differs in a reachable cycle and its ports never do
+    catch-read-sync-mutant: the overflow run failed on the mutant, as it should
+    catch-reg-clock-mutant: the register clock mux's bench failed on the mutant, as it should
+
+and on release 1.3's layout (``make eco-checks``)::
+
+    scan-shift: passed
+    four-state: passed
+    clock report: passed
+    clock domains: passed
+    eco paths: passed, 27 nets in 3 modes, setup at slow, hold at fast, slew under 1.5 ns
+    occ gate: passed at the slow corner
+    occ gate: passed at the fast corner
+    occ rtl: passed
+    floorplan check passed
+
+A first clean run of the same commit had been started without a home folder
+in the environment. Its LVS extractor crashed at start-up (a segmentation
+fault before it read the layout), so that run's release 1.2 sign-off ended in
+SIGNOFF FAIL on lvs, and it was stopped. It is not counted.
+
+``signoff run signoff/chinaberry_fhi.toml --release`` then ran the release bars
+on the same build in 10.8 minutes::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS chinaberry_fhi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``signoff run signoff/chinaberry_fhi_eco.toml --release`` ran the release bars
+of release 1.3 in 14.5 minutes::
+
+    PASS  frozen       6 of 6 items passed, 128 s
+    PASS  faults       3 of 3 items passed, 132 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS chinaberry_fhi_eco: 32 passed; not applicable: rebuilt, levels
+
+The figures of both layouts are those of run record Release 1.3 (its table of
+release 1.2 against release 1.3), to the picosecond for the clock reports and
+within the record of ``runs/signoff.csv`` for the sign-off. No row stands in
+``signoff/pending``.
+
+``make eco-views`` then built the hand-off views of release 1.3 from the same
+checkout in 3.8 minutes at eight threads into ``build/eco/views``, and read
+each one back (``views: read-back of build/eco/views passed``): GDS, LEF,
+Liberty for func, shift and capture at the three corners, the netlist with and
+without supply pins, SPEF at the three corners and the SDC of each mode. The
+timer read each mode's SDC back on the built layout with the source slacks
+(func: setup 1.046, 3.064 and 4.007 ns and hold 0.398, 0.161 and 0.075 ns at
+ss, tt and ff, against 1.047, 3.064 and 4.007 and 0.399, 0.162 and 0.075 for
+release 1.2; these sessions use the timer's own extraction, not the
+sign-off's). The pin map written from release 1.3's LEF is the committed one,
+line for line but its source path.
+
+Release 1.2 stays buildable from b1f7548, whose files this release leaves as
+they are: the clean build of b15d207 rebuilt release 1.2's final DEF byte for
+byte from them.
+
 Release 1.2
 ===========
 
