@@ -146,25 +146,21 @@ $(BUILD)/14_fill.odb: $(STAMPS)/14_fill
 FINAL = $(BUILD)/final/$(DESIGN_NAME)
 CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
-# (a run of the views for release 1.3 points FINAL at that layout, which has a rule of its own below)
-ifeq ($(FINAL),$(BUILD)/final/$(DESIGN_NAME))
 $(FINAL).gds: $(BUILD)/14_fill.odb scripts/stream_gds.py
 	@mkdir -p $(@D)
 	cp $(BUILD)/14_fill.def $(FINAL).def
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(FINAL).def --lef $(TECH_LEF) --lef $(SC_LEF) \
 	  $(foreach lef,$(SRAM_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS) $(SRAM_GDS),--gds $(gds)) \
 	  --layers $(PLATFORM_DIR)/sky130hd.lyt --output $@ > $(LOGS)/stream.log 2>&1 || { tail -20 $(LOGS)/stream.log; exit 1; }
-endif
 final: $(FINAL).gds
 
 # SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_OPTIONS ?=
-# release 1.2 and the change of release 1.3 on it, each signed off, with the own checks on both layouts
-signoff: $(FINAL).gds eco
+# the sign-off command, then the project's own checks
+signoff: $(FINAL).gds
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	signoff run signoff/$(DESIGN_NAME)_eco.toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	for target in checks check-occ-gate check-occ-rtl check-occ-module check-occ-park check-floorplan check-spares mutants-answered catch-reg-clock-mutant eco-checks; do \
+	for target in checks check-occ-gate check-occ-rtl check-occ-module check-occ-park check-floorplan check-spares mutants-answered catch-reg-clock-mutant; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make $$target failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -212,7 +208,6 @@ check-floorplan-bad:
 ci:
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants || status=1; \
-	$(MAKE) eco-sources && signoff run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench || status=1; \
 	for target in check-tools ci-flow equivalence early check-floorplan check-occ-park mutants-answered catch-reg-clock-mutant; do \
 	  $(MAKE) $$target || { echo "make $$target failed"; status=1; }; \
 	done; \
@@ -352,89 +347,3 @@ views-bad: $(HANDOFF_VIEWS)
 	@echo "the read-back rejected the truncated abstract and the source line, as it should"
 
 .PHONY: views views-readback views-bad
-
-# Release 1.3: the bounds-write change, made as a metal-only change on release 1.2's routed database. The
-# RTL and testbench of release 1.2 stay as they are; the patches in eco/ are applied to copies of them.
-ECO_BUILD := build/eco
-ECO_SOURCES := $(ECO_BUILD)/src
-ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/model.patch
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(RTL_FILES))
-
-.PHONY: eco-sources
-$(ECO_BUILD)/stamps/sources: FORCE $(RTL_FILES) $(wildcard tb/* model/*.py model/*.rst) $(ECO_PATCHES)
-	$(stamp)
-$(ECO_SOURCES)/applied: $(ECO_BUILD)/stamps/sources
-	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb model $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
-	touch $@
-eco-sources: $(ECO_SOURCES)/applied
-
-# the patched RTL, synthesized by the unchanged synthesis script: the netlist that the change is proved against
-ECO_NETLIST = $(ECO_BUILD)/synth/$(DESIGN_NAME).v
-$(ECO_BUILD)/stamps/synth: FORCE $(ECO_SOURCES)/applied $(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk flow/config.mk \
-    $(wildcard constraints/*.sdc) $(SRAM_LIBS) $(SRAM_LEFS)
-	$(stamp)
-$(ECO_NETLIST): RTL_FILES = $(ECO_RTL_FILES)
-$(ECO_NETLIST): $(ECO_BUILD)/stamps/synth
-	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/synth/reports
-	rm -rf $(ECO_BUILD)/synth/stages
-	$(call synthesize,$@,$(ECO_BUILD)/synth/stages,$(ECO_BUILD)/synth/reports,$(ECO_BUILD)/logs/synth.log)
-	grep -h 'FLOW-040' $(ECO_BUILD)/logs/synth.log
-eco-synth: $(ECO_NETLIST)
-.PHONY: eco-synth
-
-# the change on release 1.2's routed and filled database: spare cells reconnected and the touched nets routed
-# again, with no cell added, removed or moved
-ECO_FINAL = $(ECO_BUILD)/final/$(DESIGN_NAME)
-$(ECO_BUILD)/stamps/15_eco: FORCE $(BUILD)/14_fill.odb flow/eco.tcl eco/gates.tcl $(LAYOUT_COMMON)
-	$(stamp)
-$(ECO_BUILD)/15_eco.odb: $(ECO_BUILD)/stamps/15_eco
-	@mkdir -p $(ECO_BUILD)/logs
-	ECO_RC_RULES=$(RC_RULES).max.calibre $(call layout,flow/eco.tcl,$(BUILD)/14_fill.odb,$@,$(ECO_BUILD)/logs/15_eco.log)
-	grep '^eco: ' $(ECO_BUILD)/logs/15_eco.log | grep -v -E '^eco: (found|spare|u_|[a-z_]+\.)' || true
-
-$(ECO_FINAL).gds: $(ECO_BUILD)/15_eco.odb scripts/stream_gds.py
-	@mkdir -p $(@D)
-	cp $(ECO_BUILD)/15_eco.def $(ECO_FINAL).def
-	$(PYTHON_EXE) scripts/stream_gds.py --def $(ECO_FINAL).def --lef $(TECH_LEF) --lef $(SC_LEF) \
-	  $(foreach lef,$(SRAM_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS) $(SRAM_GDS),--gds $(gds)) \
-	  --layers $(PLATFORM_DIR)/sky130hd.lyt --output $@ > $(ECO_BUILD)/logs/stream.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/stream.log; exit 1; }
-eco: $(ECO_FINAL).gds $(ECO_NETLIST)
-.PHONY: eco
-$(ECO_FINAL).def: $(ECO_FINAL).gds
-
-# The project's own checks on the layout of release 1.3, run as those of release 1.2 with the layout, the
-# RTL and the check folders of the change. Its placement is release 1.2's, so the floorplan check reads the
-# final layout.
-ECO_CHECK_SETTINGS = SCAN_SOURCE=$(ECO_FINAL).def FOUR_STATE_SOURCE=$(ECO_FINAL).def CLOCK_SOURCE=$(ECO_FINAL).def \
-  CLOCK_DOMAIN_SOURCE=$(ECO_FINAL).def OCC_SOURCE=$(ECO_FINAL).def RTL_FILES="$(ECO_RTL_FILES)" \
-  CHECKS_DIR=$(ECO_BUILD)/checks OCC_DIR=$(ECO_BUILD)/occ_gate
-.PHONY: eco-checks
-eco-checks: $(ECO_FINAL).gds
-	@status=0; \
-	for target in checks check-eco-paths check-eco-paths-bad check-occ-gate check-occ-rtl; do \
-	  $(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) $$target || { echo "make $$target on release 1.3 failed"; status=1; }; \
-	done; \
-	python3 scripts/check_floorplan.py --def $(ECO_FINAL).def --settings flow/config.mk || status=1; \
-	exit $$status
-
-# hand-off views of the layout of release 1.3, each read back
-.PHONY: eco-views
-eco-views: $(ECO_FINAL).gds
-	$(MAKE) --no-print-directory views FINAL=$(ECO_FINAL) HANDOFF=$(ECO_BUILD)/views
-
-# picture of the change: its spare cells in red, the free ones in orange, the register file in purple, its
-# new nets in blue and the nets that it moved onto release 1.2's pins in green
-ECO_PICTURE ?= runs/eco_layout.png
-.PHONY: eco-picture
-eco-picture: $(ECO_FINAL).gds
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/eco_picture.py --def $(ECO_FINAL).def --lef $(TECH_LEF) --lef $(SC_LEF) \
-	  $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --gates eco/gates.tcl --prefix $(SPARE_PREFIX) --unit u_reg_file \
-	  --nets eco_ --output $(ECO_PICTURE) 2> $(ECO_BUILD)/logs/picture.log
-
-# the reference model of release 1.3 and its self-test, on the patched copy
-.PHONY: eco-model
-eco-model: $(ECO_SOURCES)/applied
-	ln -sfn $(CURDIR)/tests $(ECO_SOURCES)/tests
-	cd $(ECO_SOURCES) && python3 model/test_model.py && python3 model/gen_cases.py --check

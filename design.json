@@ -78,7 +78,7 @@
       "tb/cases.list",
       "tests/cases"
     ],
-    "seconds": 23,
+    "seconds": 26,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -91,7 +91,8 @@
       "+test=resets",
       "+test=occ",
       "+test=cases",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=bounds"
     ]
   },
   "spec": "doc/specification.rst",

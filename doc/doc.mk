@@ -28,30 +28,26 @@ pin-map-bad:
 	$(call pin_map_rejects,unparsed,unparsed line)
 	@echo "pin_map.py rejected every bad case, as it should"
 
-# Spare cell table of the integration notes, from the layout of release 1.3 with the cells that its change
-# uses, which the script also checks. Release 1.2's layout is checked with every spare free.
+# spare cell table of the integration notes, from the final layout, which the script also checks
 SPARE_DEF ?= build/flow/final/$(DESIGN_NAME).def
-SPARE_ECO_DEF ?= build/eco/final/$(DESIGN_NAME).def
-SPARE_GATES = eco/gates.tcl
 SPARE_TABLE_ARGS = --lef $(SC_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --prefix $(SPARE_PREFIX) \
   --cells "$(SPARE_CELLS)" --tie $(TIE_CELL) --trunks "$(CLOCK_TRUNKS) $(CLOCK_BUFFER_TRUNKS)"
 
 .PHONY: spare-table spare-table-bad check-spares
 
 spare-table: spare-table-bad
-	python3 scripts/spare_cells.py $(SPARE_TABLE_ARGS) --def $(SPARE_ECO_DEF) --used $(SPARE_GATES) --base-def $(SPARE_DEF) --output doc/spare_cells.rst
+	python3 scripts/spare_cells.py $(SPARE_TABLE_ARGS) --def $(SPARE_DEF) --output doc/spare_cells.rst
 
-# the spares of both layouts checked, and the committed table found to be that of release 1.3
+# the spares of the final layout checked, and the committed table found to be that layout's
 check-spares: spare-table-bad
 	@mkdir -p $(DOCS_DIR)
-	python3 scripts/spare_cells.py $(SPARE_TABLE_ARGS) --def $(SPARE_DEF)
-	python3 scripts/spare_cells.py $(SPARE_TABLE_ARGS) --def $(SPARE_ECO_DEF) --used $(SPARE_GATES) --base-def $(SPARE_DEF) --output $(DOCS_DIR)/spare_cells.rst
+	python3 scripts/spare_cells.py $(SPARE_TABLE_ARGS) --def $(SPARE_DEF) --output $(DOCS_DIR)/spare_cells.rst
 	@cmp -s $(DOCS_DIR)/spare_cells.rst doc/spare_cells.rst || \
-	  { diff $(DOCS_DIR)/spare_cells.rst doc/spare_cells.rst | head -10; echo "doc/spare_cells.rst is not the table of $(SPARE_ECO_DEF); run make spare-table"; exit 1; }
-	@echo "the spare cells of $(SPARE_DEF) and $(SPARE_ECO_DEF) pass, and doc/spare_cells.rst is the table of the second"
+	  { diff $(DOCS_DIR)/spare_cells.rst doc/spare_cells.rst | head -10; echo "doc/spare_cells.rst is not the table of $(SPARE_DEF); run make spare-table"; exit 1; }
+	@echo "the spare cells of $(SPARE_DEF) pass, and doc/spare_cells.rst is their table"
 
 # the check must reject a spare that was resized and one that was left free to move
-spare-table-bad: $(SPARE_DEF) $(SPARE_ECO_DEF)
+spare-table-bad: $(SPARE_DEF)
 	@mkdir -p $(DOCS_DIR)
 	sed -e 's/^\(    - $(SPARE_PREFIX)0\.inv_1 \)sky130_fd_sc_hd__inv_2 /\1sky130_fd_sc_hd__inv_4 /' \
 	  -e 's/^\(    - $(SPARE_PREFIX)1\.nand2_1 .*\) FIXED /\1 PLACED /' $(SPARE_DEF) > $(DOCS_DIR)/spare_bad.def
@@ -62,7 +58,3 @@ spare-table-bad: $(SPARE_DEF) $(SPARE_ECO_DEF)
 	  && grep -q '$(SPARE_PREFIX)1.nand2_1 is PLACED, not FIXED' $(DOCS_DIR)/spare_bad.log \
 	  || { echo "spare_cells.py missed the resized or the free spare"; exit 1; }
 	@echo "spare_cells.py rejected the resized and the free spare, as it should"
-	@if python3 scripts/spare_cells.py $(SPARE_TABLE_ARGS) --def $(SPARE_ECO_DEF) > $(DOCS_DIR)/spare_used_bad.log 2>&1; then \
-	  echo "spare_cells.py passed spares in use that no gate file names"; exit 1; fi
-	@grep -q 'not an open output' $(DOCS_DIR)/spare_used_bad.log || { echo "spare_cells.py missed the spares in use"; exit 1; }
-	@echo "spare_cells.py rejected the spares that release 1.3 uses when no gate file names them, as it should"

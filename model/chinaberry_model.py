@@ -202,6 +202,7 @@ class ChinaberryModel:
         self.numerology_field = 0
         self.base = [256 * q for q in range(QUEUES)]
         self.limit = [256 * q + 255 for q in range(QUEUES)]
+        self.refused = [False] * QUEUES
         self.window = {1: 14, 2: 14}
         self.entries = [Entry() for _ in range(TABLE_DEPTH)]
         self.counters = {address: 0 for address in COUNTER_NAMES}
@@ -224,11 +225,14 @@ class ChinaberryModel:
         elif BOUNDS <= address < BOUNDS + QUEUES:
             queue = address - BOUNDS
             if self.queues[queue].frames:
-                raise AmbiguousOutcome(f"bounds of queue {queue} written while it holds frames")
+                # Only a held egress keeps a frame surely stored, and a late frame leaves even then.
+                if not self.egress_held or all(frame.late for frame in self.queues[queue].frames):
+                    raise AmbiguousOutcome(f"bounds of queue {queue} written while it may hold frames")
+                self.refused[queue] = True
+                return
             self.base[queue] = data & 0x3FF
             self.limit[queue] = data >> 16 & 0x3FF
-            if self.limit[queue] < self.base[queue]:
-                raise ValueError("limit line below base line")
+            self.refused[queue] = False
             self.queues[queue].write_line = self.base[queue]
         elif address in (DEADLINE_U, DEADLINE_LPU):
             self._require_quiet_uplane("DEADLINE")
@@ -256,7 +260,10 @@ class ChinaberryModel:
         if address == CONFIG:
             return self.numerology_field
         if address == STATUS:
-            return sum(1 << q for q in range(QUEUES) if self.queues[q].frames)
+            status = 0
+            for queue in range(QUEUES):
+                status |= (bool(self.queues[queue].frames) << queue) | (self.refused[queue] << (4 + queue))
+            return status
         if BOUNDS <= address < BOUNDS + QUEUES:
             queue = address - BOUNDS
             return self.limit[queue] << 16 | self.base[queue]
@@ -300,7 +307,8 @@ class ChinaberryModel:
     # admission
 
     def region_size(self, queue):
-        return self.limit[queue] - self.base[queue] + 1
+        """Lines of the region, none when the limit is below the base."""
+        return max(self.limit[queue] - self.base[queue] + 1, 0)
 
     def _admission(self, queue):
         held = self.queues[queue].frames

@@ -198,6 +198,60 @@ def test_admission_that_depends_on_timing():
     assert model.receive(header() + bytes(50)).kind == cm.SENT
 
 
+def test_bounds_refused_while_held():
+    model = model_with_entry(queue=1)
+    model.hold_egress(True)
+    model.receive(header() + bytes(50))
+    model.receive(ecpri())
+    model.write_register(cm.BOUNDS + 3, 1000 << 16 | 800)
+    model.write_register(cm.BOUNDS + 2, 700 << 16 | 600)
+    assert model.read_register(cm.BOUNDS + 3) == 1023 << 16 | 768
+    assert model.read_register(cm.BOUNDS + 2) == 700 << 16 | 600
+    assert model.read_register(cm.STATUS) == 0x8A
+    model.write_register(cm.BOUNDS + 1, 511 << 16 | 256)
+    assert model.read_register(cm.STATUS) == 0xAA
+    model.write_register(cm.STATUS, 0)
+    model.write_register(cm.RX_FRAMES + 3, 0)
+    assert model.read_register(cm.STATUS) == 0xAA
+
+    model.release_oldest(3)
+    assert model.read_register(cm.STATUS) == 0xA2
+    model.write_register(cm.BOUNDS + 3, 1000 << 16 | 800)
+    assert model.read_register(cm.BOUNDS + 3) == 1000 << 16 | 800
+    assert model.read_register(cm.STATUS) == 0x22
+    assert model.receive(header()).kind == cm.SENT
+    assert model.start_lines(3) == [800]
+
+    model.reset()
+    assert model.read_register(cm.STATUS) == 0
+
+
+def test_bounds_write_that_depends_on_timing():
+    model = cm.ChinaberryModel()
+    model.receive(header())
+    try:
+        model.write_register(cm.BOUNDS + 3, 1000 << 16 | 800)
+    except cm.AmbiguousOutcome:
+        pass
+    else:
+        raise AssertionError("the outcome should depend on whether the frame has left")
+    model.drain()
+    model.write_register(cm.BOUNDS + 3, 1000 << 16 | 800)
+    assert model.read_register(cm.STATUS) == 0
+
+
+def test_limit_at_or_below_base():
+    model = cm.ChinaberryModel()
+    for base, limit in ((900, 800), (512, 511), (400, 400)):
+        model.write_register(cm.BOUNDS + 3, limit << 16 | base)
+        assert model.read_register(cm.BOUNDS + 3) == limit << 16 | base
+        assert model.receive(header()).kind == cm.FULL
+    assert model.read_register(cm.FULL_DROPS + 3) == 3
+    assert model.read_register(cm.RX_FRAMES + 3) == 0
+    model.write_register(cm.BOUNDS + 3, 1023 << 16 | 768)
+    assert model.receive(header()).kind == cm.SENT
+
+
 def test_registers():
     model = cm.ChinaberryModel()
     assert model.read_register(cm.ID) == 0x43424648

@@ -69,22 +69,6 @@ def read_def(path):
     return components, pin_nets, net_pins
 
 
-def read_gates(path):
-    """Spare cells that a change uses, from its gate file: name, the pins that it names, and its role."""
-    used = {}
-    line_rule = re.compile(r'^(gate|flop)\s+(\S+)\s+\{([^}]*)\}\s+\{([^}]*)\}\s+"([^"]*)"\s*$')
-    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
-        if not line.strip() or line.lstrip().startswith("#") or line.startswith("cut "):
-            continue
-        match = line_rule.match(line)
-        if not match:
-            raise ValueError(f"{path}:{number}: unparsed line")
-        kind, name, inputs, outputs, role = match.groups()
-        words = (inputs + " " + outputs).split()
-        used[name] = {"kind": kind, "pins": dict(zip(words[::2], words[1::2])), "role": role}
-    return used
-
-
 def clock_of(net, roots, pin_nets, net_pins):
     """The clock whose root drives a net, back through buffers, inverters and clock gates."""
     for _ in range(40):
@@ -126,8 +110,6 @@ def main():
     parser.add_argument("--tie", required=True, help="the tie cell of a cluster")
     parser.add_argument("--trunks", required=True,
                         help="the clock trunks as the flow's settings give them: clock, root and two more words each")
-    parser.add_argument("--used", help="gate file of a change that uses spare cells")
-    parser.add_argument("--base-def", help="final DEF of the release that the change is made on")
     parser.add_argument("--output", help="table for the integration notes")
     arguments = parser.parse_args()
 
@@ -142,15 +124,6 @@ def main():
         print(f"spare cells: {arguments.def_path} does not read: {error}", file=sys.stderr)
         return 1
     sizes = read_sizes(arguments.lef)
-    try:
-        used = read_gates(arguments.used) if arguments.used else {}
-    except (OSError, ValueError) as error:
-        print(f"spare cells: {error}", file=sys.stderr)
-        return 1
-    for name in used:
-        if name not in components:
-            print(f"spare cells: {name} of the gate file is not in {arguments.def_path}", file=sys.stderr)
-            return 1
 
     faults = []
     clusters = defaultdict(dict)
@@ -189,17 +162,8 @@ def main():
             if component["status"] != "FIXED":
                 faults.append(f"{name} is {component['status']}, not FIXED")
             master = component["master"]
-            named = used.get(name, {}).get("pins", {})
             for pin, net in pins_of[name]:
                 if master == arguments.tie:
-                    continue
-                if pin in named:
-                    if net.startswith(f"{cluster}.tie_"):
-                        faults.append(f"{name} {pin} is still on {net}, though the gate file connects it")
-                    continue
-                if name in used and pin in ("SCD", "SCE"):
-                    if net.startswith(f"{cluster}.tie_"):
-                        faults.append(f"{name} {pin} is on {net}: a used flop must stand in a scan chain")
                     continue
                 if pin in OUTPUT_PINS:
                     others = [other for other in net_pins[net] if other[0] != name]
@@ -228,8 +192,7 @@ def main():
         x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2
         y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2
         place = place_of(x, y, macros) if len(macros) == 8 else "-"
-        in_use = sum(1 for name in cells if name in used)
-        rows.append((cluster, place, x, y, ", ".join(sorted(clocks)) or "-", len(cells), in_use))
+        rows.append((cluster, place, x, y, ", ".join(sorted(clocks)) or "-", len(cells)))
 
     for fault in faults:
         print(f"spare cells: {fault}", file=sys.stderr)
@@ -241,8 +204,7 @@ def main():
     places = Counter(row[1] for row in rows)
     clocks = Counter(row[4] for row in rows)
     print(f"spare cells: {len(rows)} clusters, {total} cells, "
-          + ", ".join(f"{count} on {clock}" for clock, count in sorted(clocks.items()))
-          + (f", {len(used)} in use and {total - len(used)} left" if used else ""))
+          + ", ".join(f"{count} on {clock}" for clock, count in sorted(clocks.items())))
     if not arguments.output:
         return 0
 
@@ -252,30 +214,14 @@ def main():
              f"(DEF sha256 {digest}...). It holds {len(rows)} clusters of {sum(mix.values())} cells, {total} "
              f"spare cells in all. Positions are the centre of each cluster in um from the block's south-west "
              f"corner.", ""]
-    if used:
-        if arguments.base_def:
-            base = hashlib.sha256(Path(arguments.base_def).read_bytes()).hexdigest()[:12]
-            lines += [f"The layout is that of release 1.2 (DEF sha256 {base}..., rebuilt from "
-                      f"``{arguments.base_def}``) with the change of release 1.3 in metal.", ""]
-        lines += [f"The change of release 1.3 uses {len(used)} of them in "
-                  f"{sum(1 for row in rows if row[6])} clusters (its gate file, ``{arguments.used}``), "
-                  f"and {total - len(used)} are left. A used cell is connected as that file says, and a used flop "
-                  f"stands in a scan chain.", ""]
     kind_rows = [("Cell", "In a cluster", "In all")]
     for cell in sorted(mix, key=lambda cell: (cell == arguments.tie, "df" in cell, cell)):
         kind_rows.append((f"``{cell}``", str(mix[cell]), str(kinds[cell])))
     place_rows = [("Place", "Clusters")] + [(place, str(count)) for place, count in sorted(places.items())]
-    cluster_rows = [("Cluster", "Place", "x", "y", "Clock", "Cells") + (("Used",) if used else ())]
-    for cluster, place, x, y, clock, count, in_use in rows:
-        cluster_rows.append((f"``{cluster}``", place, f"{x:.1f}", f"{y:.1f}", clock, str(count))
-                            + ((str(in_use),) if used else ()))
-    tables = [kind_rows, place_rows, cluster_rows]
-    if used:
-        used_rows = [("Cell", "Type", "Function")]
-        for name, gate in used.items():
-            used_rows.append((f"``{name}``", components[name]["master"].split("__")[-1], gate["role"]))
-        tables.append(used_rows)
-    for table in tables:
+    cluster_rows = [("Cluster", "Place", "x", "y", "Clock", "Cells")]
+    for cluster, place, x, y, clock, count in rows:
+        cluster_rows.append((f"``{cluster}``", place, f"{x:.1f}", f"{y:.1f}", clock, str(count)))
+    for table in (kind_rows, place_rows, cluster_rows):
         widths = [max(len(row[column]) for row in table) for column in range(len(table[0]))]
         rule = "  ".join("=" * width for width in widths)
         lines.append(rule)

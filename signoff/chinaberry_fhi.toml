@@ -120,3 +120,19 @@ scheme = "static"
 modes = ["capture"]
 from = ["reg_req", "reg_write", "reg_addr", "reg_wdata", "test_occ_sel"]
 reason = "held by the tester through a capture: the register port is idle in test, and test_occ_sel is set before the clocks start"
+
+# the bounds-write refusal and its flags, each broken on purpose: each must fail the bench
+[[fault]]
+name = "refusal_dropped"
+patch = "tests/cases/faults/refusal_dropped.patch"
+fails = "bench"
+
+[[fault]]
+name = "flag_never_set"
+patch = "tests/cases/faults/flag_never_set.patch"
+fails = "bench"
+
+[[fault]]
+name = "flag_never_cleared"
+patch = "tests/cases/faults/flag_never_cleared.patch"
+fails = "bench"

@@ -1,146 +1,0 @@
-# Release 1.3, the bounds-write change made in metal on release 1.2. Modes, macros, ports, crossings and
-# the other settings are those of signoff/chinaberry_fhi.toml. What differs: the design names the patched
-# copies of the RTL and testbench, the synthesized netlist is the patched RTL's, the layout is the ECO's,
-# the frozen section compares it with release 1.2's layout, and the faults break the change itself.
-include = "signoff/chinaberry_fhi_eco.limits.toml"
-design = "eco/design.json"
-
-[vars]
-layout = "build/eco/final/chinaberry_fhi"
-
-[files]
-synth = "build/eco/synth/chinaberry_fhi.v"
-def = "$layout.def"
-gds = "$layout.gds"
-
-# release 1.2's routed and filled layout, rebuilt by make from its own sources
-[frozen]
-start = "build/flow/final/chinaberry_fhi.def"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-
-# the board
-[[timing.port]]
-name = "*"
-driver = "sky130_fd_sc_hd__buf_4"
-load_ff = 10
-
-# the tester, in shift
-[[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [1.0, 10.0]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift"]
-output_ns = [0.0, 10.0]
-
-[[timing.macro_pin]]
-name = [
-  "u_buffer.u_bank*_slice*.u_macro/addr0",
-  "u_buffer.u_bank*_slice*.u_macro/addr1",
-  "u_buffer.u_bank*_slice*.u_macro/wmask0",
-  "u_descriptors.u_ram.u_macro/addr0",
-  "u_descriptors.u_ram.u_macro/addr1",
-  "u_descriptors.u_ram.u_macro/wmask0",
-]
-reason = "the SRAM views ask 0.04 ns of slew on address and mask pins, which no cell of the kit drives; the SDC's 1.5 ns limit holds there"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock tree to the next; they hold the data for the later tree in shift"
-
-[[allow]]
-what = "latch"
-names = ["u_occ_core.u_enable_latch.u_latch", "u_occ_eth.u_enable_latch.u_latch"]
-reason = "the enable latch of each OCC's clock select, open while the raw fast clock is low, so that the enable changes only in the low phase and every pulse is whole"
-
-# crossings in functional mode
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_rx_fifo.write_gray", "u_rx_fifo.read_gray"]
-reason = "FIFO pointers in Gray code, one bit changing at a time, each through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_frontend.req_level", "u_reg_file.core_ack_level"]
-reason = "request and acknowledge levels of the four-phase register handshake"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reset_core.u_sync.sync_stage2", "u_reset_eth.u_sync.sync_stage2", "u_rx_fifo.read_side_clear"]
-reason = "reset levels that tell one domain of another's reset (core_ready, eth_in_reset and read_side_clear)"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_rx_fifo.gen_word[*].word_bits"]
-reason = "FIFO words, read only behind the synchronized write pointer and stable while it shows them"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_frontend.held_addr", "u_reg_frontend.held_wdata", "u_reg_frontend.held_write"]
-reason = "address, data and write flag held stable while the request level is high"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_file.core_rdata"]
-reason = "read data held stable while the acknowledge level is high"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rst_core_n", "rst_eth_n", "rst_reg_n"]
-reason = "each reset is released through a two-stage reset synchronizer in its own domain"
-
-# crossings in capture mode
-[[crossing]]
-scheme = "other"
-modes = ["capture"]
-from = ["rst_core_n", "rst_eth_n", "rst_reg_n"]
-reason = "in test mode the reset ports bypass the synchronizers and drive the clears; the tester changes them only while the clocks are stopped"
-
-[[crossing]]
-scheme = "static"
-modes = ["capture"]
-from = ["reg_req", "reg_write", "reg_addr", "reg_wdata", "test_occ_sel"]
-reason = "held by the tester through a capture: the register port is idle in test, and test_occ_sel is set before the clocks start"
-
-# the change itself, broken in the patched copy of the register file: each must fail the bench
-[[fault]]
-name = "refusal_dropped"
-patch = "eco/faults/refusal_dropped.patch"
-fails = "bench"
-
-[[fault]]
-name = "flag_never_set"
-patch = "eco/faults/flag_never_set.patch"
-fails = "bench"
-
-[[fault]]
-name = "flag_never_cleared"
-patch = "eco/faults/flag_never_cleared.patch"
-fails = "bench"
