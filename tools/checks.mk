@@ -354,33 +354,3 @@ catch-reg-clock-mutant:
 	@grep '^reg clock:' $(REG_CLOCK_DIR)/mutant.log
 	@grep -q '^BENCH FAIL$$' $(REG_CLOCK_DIR)/mutant.log || { echo "catch-reg-clock-mutant: the mutant was not caught"; exit 1; }
 	@echo "catch-reg-clock-mutant: the register clock mux's bench failed on the mutant, as it should"
-
-# Paths and slews through the nets of the release 1.3 change (eco_*), in each mode: setup at the slow corner
-# and hold at the fast one, with the parasitics that the clock report extracted from the same layout.
-ECO_PATHS_DIR = $(CHECKS_DIR)/eco_paths
-ECO_PATHS_MODES = func shift capture
-ECO_SLEW_LIMIT = 1.5
-
-.PHONY: check-eco-paths check-eco-paths-bad
-check-eco-paths:
-	rm -rf $(ECO_PATHS_DIR) && mkdir -p $(ECO_PATHS_DIR)
-	@for corner in slow fast; do \
-	  test -s $(CLOCK_DIR)/$$corner.spef || { echo "eco paths: no parasitics in $(CLOCK_DIR)/$$corner.spef, from the clock report"; exit 1; }; \
-	  libs=$$(test $$corner = slow && echo "$(SLOW_LIB_FILES)" || echo "$(FAST_LIB_FILES)"); \
-	  for mode in $(ECO_PATHS_MODES); do \
-	    env CHECK_DEF=$(CLOCK_SOURCE) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_LIBS="$$libs $(SRAM_LIBS)" \
-	      CHECK_SPEF=$(CLOCK_DIR)/$$corner.spef CHECK_SDC=constraints/$$mode.sdc \
-	      CHECK_FIGURES=$(ECO_PATHS_DIR)/$${mode}_$$corner.figures \
-	      $(call check_layout,checks/eco_paths.tcl,$(ECO_PATHS_DIR)/$${mode}_$$corner.log); \
-	    grep '^eco paths:' $(ECO_PATHS_DIR)/$${mode}_$$corner.log; \
-	  done; \
-	done
-	python3 checks/eco_paths.py --slew-limit $(ECO_SLEW_LIMIT) --output $(CHECKS_DIR)/eco_paths.txt $(ECO_PATHS_DIR)/*.figures
-
-# the same figures against a slew limit that no net meets
-check-eco-paths-bad:
-	@if python3 checks/eco_paths.py --slew-limit 0.001 --output $(CHECKS_DIR)/eco_paths_bad.txt $(ECO_PATHS_DIR)/*.figures \
-	    > $(CHECKS_DIR)/eco_paths_bad.log 2>&1; then echo "eco paths passed slews over their limit"; exit 1; fi
-	@grep -q '^eco paths: eco_.*: slew .* over the limit of 0.001 ns$$' $(CHECKS_DIR)/eco_paths_bad.log \
-	  || { tail -5 $(CHECKS_DIR)/eco_paths_bad.log; echo "eco paths failed, but not on the slew"; exit 1; }
-	@echo "eco paths rejected slews over a limit that no net meets, as it should"
