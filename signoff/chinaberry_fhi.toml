@@ -121,7 +121,8 @@ modes = ["capture"]
 from = ["reg_req", "reg_write", "reg_addr", "reg_wdata", "test_occ_sel"]
 reason = "held by the tester through a capture: the register port is idle in test, and test_occ_sel is set before the clocks start"
 
-# the bounds-write refusal and its flags, each broken on purpose: each must fail the bench
+# the bounds-write refusal and its flags, and the closing edge of the macro port clocks, each broken on
+# purpose: each must fail the bench
 [[fault]]
 name = "refusal_dropped"
 patch = "tests/cases/faults/refusal_dropped.patch"
@@ -135,4 +136,9 @@ fails = "bench"
 [[fault]]
 name = "flag_never_cleared"
 patch = "tests/cases/faults/flag_never_cleared.patch"
+fails = "bench"
+
+[[fault]]
+name = "closing_edge_dropped"
+patch = "tests/cases/faults/closing_edge_dropped.patch"
 fails = "bench"
