@@ -108,7 +108,9 @@ clock must run while its domain's reset is asserted.
 Each OCC passes its functional clock while test_mode is 0. In test mode it
 passes clk_scan while scan_en is 1. While scan_en is 0 it passes the two
 capture pulses described under Test if test_occ_sel selects it, and no edge
-otherwise. The clk_reg mux passes clk_scan whenever test_mode is 1.
+otherwise. The clk_reg mux passes clk_scan whenever test_mode is 1. Behind the
+core OCC each SRAM macro port takes its clock through a gate of its own, which
+passes only some of these edges (Macro port clocks).
 
 Resets
 ------
@@ -264,6 +266,43 @@ falls below the limit. Each fast domain is captured in windows of its own, and
 the 200 ns wait is more than twice the 77 ns that the second pulse needs. The
 clock sources have a 50% duty cycle.
 
+Macro port clocks
+-----------------
+
+Each port of the nine SRAM macros takes its clock through a clock gate of its
+own (sky130_fd_sc_hd__sdlclkp_4) beside its clock pin, 18 in all. A gate's
+enable is the port's select in the current cycle or in the previous one, the
+latter held in a scan flop (``write_last`` or ``read_last``) that the
+synchronized core reset sets to 1. Its test enable is scan_en. A macro port
+sees these rising edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Edges at a macro clock pin
+   * - func
+     - the clk_core edge of each cycle in which the port is selected and of
+       the cycle after it, every edge while the core reset is asserted, and
+       the first edge after its release
+   * - shift
+     - every clk_scan edge, because scan_en is 1
+   * - capture
+     - each capture pulse at which the gate's enable is high, because the
+       tester loaded a 1 into the port's last-cycle register or the captured
+       logic selects the port
+
+The edge after a selected one finds the chip select high and closes the
+access, which the macro otherwise holds open while its clock stays low. A port
+that was selected in neither the current nor the previous cycle gets no edge.
+
+The macros' share of the workload power in the sign-off is an estimate. The
+views charge the same energy for every edge at a port's clock pin whether its
+chip select is asserted or not, so the sign-off figure credits the gates with
+the whole energy of every edge that they remove. In silicon a deselected port
+draws less, because the macro gates its own internal clocks with the chip
+select, and the saving there is smaller than the sign-off figure shows.
+
 Spare cells and metal-only fixes
 --------------------------------
 
@@ -286,7 +325,10 @@ A metal-only fix is made on the routed database of the release:
 
 1. Synthesize the changed RTL. No tool computes the patch, so the changed
    cone of each register is mapped by hand onto spare cells of the nearest
-   clusters, every one within about 100 um of the registers that it joins.
+   clusters, every one within about 100 um of the registers that it joins. A
+   spare gate drives no more than one cluster pitch of wire (about 140 um of
+   routed wire, 35 fF). In release 1.3 a spare gate that drove two pitches
+   broke its capacitance limit at the slow corner.
 2. Detach the chosen input pins from their cluster's tie nets and connect them
    and the outputs to the nets of the fix. A spare flop keeps its clock pin on
    its leaf. A flop that must be scanned is stitched between two flops of a
@@ -320,36 +362,9 @@ A metal-only fix is made on the routed database of the release:
    sink before the fix. The netlist and the logic change by intent and are not
    kept.
 
-The fix of release 1.3
-~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.3 is the first fix made this way: the refusal of bounds writes
-(Chinaberry-FHI interface, Bounds writes). It uses 27 spare cells of spare_5,
-spare_6, spare_7 and spare_9, four of them sdfrtp_1 flops for the refusal
-flags, and leaves 561. The gate file ``eco/gates.tcl`` gives every used cell
-with its connections and function, and the table of the section Spare cells
-below marks them. The steps above were followed by a stage of the flow
-(``flow/eco.tcl``), which finds the nets to join by their structure in the
-routed database of release 1.2, so that make repeats it exactly:
-
-- Four hold-gate inputs and the D pins of ``core_rdata[7:4]`` were moved, and
-  the new gates were connected to the nets of the write strobe, the address
-  terms, the queue-empty nets, the STATUS select and the read data.
-- Each flag takes the core reset from the reset net of the nearest register of
-  the register file, keeps its clock on its leaf and is stitched between two
-  flops of that leaf. The four flags fall into chain 1, which grows from 977
-  to 981 flops. The chains of release 1.3 have 976 to 981 flops, and the
-  tester shifts 981 cycles a pattern.
-- Routing again only the touched nets left no violation, and two antenna
-  faults that global routing found on the new nets were cleared by jumpers, in
-  metal alone. The first mapping carried one gate's output over two cluster
-  pitches and broke that cell's capacitance limit at the slow corner, so a
-  gate of a fix should drive no more than one pitch of wire (about 140 um of
-  routed wire, 35 fF).
-
-The sign-off configuration ``signoff/chinaberry_fhi_eco.toml`` holds the
-frozen section of the fix, with the routed layout of release 1.2, rebuilt by
-make, as its start.
+Release 1.3 was made this way on the routed database of release 1.2, from 27
+spare cells of four clusters (run record Release 1.3: the bounds-write change
+in metal). Release 2.0 holds that function in its RTL and is laid out afresh.
 
 SRAM views
 ----------
@@ -365,7 +380,8 @@ following rest on it:
 - the clock-pin load of the macros, which are leaves of the clk_core tree, in
   the insertion delay and skew,
 - the timing of the read data, which the macros give after the falling edge of
-  clk_core.
+  clk_core,
+- the macros' share of the workload power (Macro port clocks).
 
 The views ask 0.04 ns of slew on the address and mask pins, which no cell of
 the kit can drive. These pins are held to the constraints' 1.5 ns limit
@@ -375,9 +391,8 @@ have views at the slow and fast corners.
 Views
 -----
 
-The hand-off views are written from the final layout into ``build/views``
-(release 1.3's into ``build/eco/views`` by ``make eco-views``) and are never
-committed. ``make views`` builds the final layout where needed
+The hand-off views are written from the final layout into ``build/views`` and
+are never committed. ``make views`` builds the final layout where needed
 (``make final``), writes every view and reads each one back in the program that
 takes it in. ``make pin-map`` writes the Chinaberry-FHI pin map from the LEF of
 that folder.
@@ -440,9 +455,11 @@ Figures of the routed layout
 ----------------------------
 
 The figures in this section belong to the layout of release 1.2, made from
-commit 6bda18b and signed off with SIGNOFF PASS in func, shift and capture. A
-new layout replaces every figure here. Every run below was made on that layout,
-and the run column names the one that gives each figure:
+commit 6bda18b and signed off with SIGNOFF PASS in func, shift and capture, and
+to release 1.3, which is that layout with a change in metal. Release 2.0 is a
+new layout that has not been signed off, so none of these figures is its own,
+and its sign-off replaces every figure here. Every run below was made on the
+layout of release 1.2, and the run column names the one that gives each figure:
 
 - sign-off, the sign-off of commit 6bda18b (``make signoff``),
 - clock report, ``make check-clock-report`` on the final layout,
@@ -454,14 +471,14 @@ and the run column names the one that gives each figure:
   slow and fast corners,
 - LEF, the abstract written by ``make views`` and read by ``make pin-map``.
 
-The layout of release 1.3 is this layout with the change in metal, and the
-figures below hold for it too, as its sign-off, clock report, scan shift and
-OCC simulation of commit d8df6db (``make signoff`` with ``--record``) give
-them, except for these: clk_core insertion 3.505 ns (3.681 ns with the
-derate), clk_eth 2.996 ns (3.146 ns) with a skew of 0.397 ns, the worst clock
-pin slew 148.0 ps at ``u_reg_file.base[1][6]``, chain 1 with 981 flops and 80
-spare flops outside the chains, and the spare cell table, which is release
-1.3's. Its pins, outline, supply and placement are release 1.2's.
+The figures below hold for release 1.3 too, as its sign-off, clock report,
+scan shift and OCC simulation of commit d8df6db (``make signoff`` with
+``--record``) give them, except for these: clk_core insertion 3.505 ns
+(3.681 ns with the derate), clk_eth 2.996 ns (3.146 ns) with a skew of
+0.397 ns, the worst clock pin slew 148.0 ps at ``u_reg_file.base[1][6]``,
+chain 1 with 981 flops and 80 spare flops outside the chains, and the spare
+cell table, which is release 1.3's. Its pins, outline, supply and placement
+are release 1.2's.
 
 Outline, pins and supply
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -334,7 +334,7 @@ A limit below or equal to the base is accepted. Such a region never has 128 free
 lines, so every frame for the queue is then dropped as full (FULL_DROPS) until
 the bounds are written again.
 
-Release 1.2 accepts every bounds write, and its STATUS bits 7:4 read zero.
+Release 1.2 accepted every bounds write, and its STATUS bits 7:4 read zero.
 
 Where requests meet
 -------------------

@@ -40,10 +40,12 @@ Data flow
        drops, truncation and cut frames
    * - Packet buffer
      - ``packet_buffer``
-     - Eight ``sram_512x32`` wrappers as two banks of four 32-bit slices
+     - Eight ``sram_512x32`` wrappers as two banks of four 32-bit slices, with
+       a clock gate for each macro port
    * - Descriptor store
      - ``descriptor_store``
-     - One ``sram_256x32`` wrapper, a ring of 64 descriptors per queue
+     - One ``sram_256x32`` wrapper with a clock gate for each macro port, a
+       ring of 64 descriptors per queue
    * - Scheduler
      - ``scheduler``
      - Head descriptors, deadline check and late drop, strict priority,
@@ -64,10 +66,15 @@ Data flow
      - sky130 clock gate with test enable, clock mux, synchronizer flops
 
 A beat is 16 bytes and fills one line of the packet buffer, so the buffer holds
-1,024 lines. Line ``L`` is in bank ``L[0]`` at macro address ``L[9:1]``, and
+1,024 lines. Line ``L`` is in bank ``L[9]`` at macro address ``L[8:0]``, and
 slice ``S`` of the bank holds bytes ``4S`` to ``4S+3`` of the line. Each macro is
 written on port 0 and read on port 1, so a write and a read can go to any lines
-in the same cycle.
+in the same cycle. Lines 0 to 511 are in bank 0 and lines 512 to 1,023 in
+bank 1, so the lines of a frame stay in one bank unless its queue's region
+spans line 512, and a run of writes or reads costs one closing edge of that
+bank's port clocks (Macro port clocks). With the bank taken from line bit 0,
+consecutive lines would alternate between the banks, and each port would be
+clocked in about 74% of the cycles of a stream.
 
 Clocks
 ------
@@ -567,11 +574,49 @@ The scheduler tracks the egress by credits: four at reset, one taken at each
 issued line and one returned for each beat accepted at the port, from a
 registered copy of tx_tvalid and tx_tready. The read data reaches the read
 register of ``tx_output`` one cycle after the issue, with the bank selected by
-the line's bit 0, and then the output register or the three-entry skid buffer.
+the line's bit 9, and then the output register or the three-entry skid buffer.
 tx_tready drives the load enable of the output register and the skid buffer
 directly, because the low-PHY decides at each edge from tready at that edge.
 The four credits cover the loop from issue to read register to output register
 to the returned credit.
+
+Register file
+-------------
+
+The register file runs one access at a time from the front end's held bus, in
+three clk_core cycles: the copy, in which the address is decoded into
+registers, the execute cycle, in which a write takes effect and a counter is
+sampled for a read, and the read-out, in which the table, configuration and
+status words are sampled into the read data registers with the acknowledge.
+
+A bounds write is the execute cycle of a write whose address is 0x04 to 0x07.
+It is refused when ``queue_nonempty[q]`` is 1 in that cycle, which is the
+writer's ``frame_count != 0`` of the addressed queue, the same term that STATUS
+bit q reads. A refused write leaves base and limit as they were. Each queue has
+a refusal flag (``bounds_refused[q]``, reset by rst_core_n) that every bounds
+write to the queue loads with the refusal, so an accepted write clears it. The
+flags read as STATUS bits 7:4. The access pipeline, its acknowledge and its
+read data after a write are the same for both outcomes. Release 1.2 took every
+bounds write, so a write while the queue held frames moved the region under
+them, and they could then be sent with data from lines of the new region.
+
+The writer raises frame_count at the end of the admission cycle and lowers it at
+the end of the release cycle, the cycle after the scheduler issues the read of
+a frame's last line (or drops a late frame), in which the writer takes the
+lines back (Scheduler). A STATUS read takes its word one cycle after its
+execute cycle, so it sees frame_count one cycle later than a write of the same
+port timing. A write in the admission cycle therefore sees 0 and is accepted,
+and one in the release cycle sees 1 and is refused. A frame that has not been
+admitted is not counted, so a write while a frame for the queue is arriving is
+accepted, and the host keeps to the interface's rule for that case
+(Chinaberry-FHI interface, Where requests meet).
+
+The refusal rests on frame_count alone and does not compare the new limit with
+the new base, which keeps the interface of release 1.3. A limit at or below the
+base is accepted. The writer admits a frame only when the region has 128 free
+lines, and the room margin that it registers from such bounds is negative (the
+span's sign bit forces 0xF80 below the base, and the span 0 gives -127 at it),
+so no frame is admitted and every frame for the queue is dropped as full.
 
 Latency
 -------
@@ -811,9 +856,9 @@ horizontal legs on met3 and vertical legs on met4. The trunk cells are spaced
 evenly over the whole path, at most 1 mm apart. The clk_core trunk ends in the
 middle of its registers (a clock gate counting for the registers behind it) and
 forks there once into four legs, one to the centre of each quarter of its
-registers, where the leg's cell is the quarter's tap; an SRAM clock pin counts
-as a leaf group of 28 registers there. The legs are 190 to 460 um long and the
-taps drive five to eight loads, so the taps arrive within 0.2 ns of each other.
+registers, where the leg's cell is the quarter's tap; an SRAM clock pin, with
+the port gate in front of it, counts as a leaf group of 28 registers there.
+The legs are 190 to 460 um long and the taps drive five to eight loads, so the taps arrive within 0.2 ns of each other.
 The clk_eth trunk ends in one tap among the input FIFO's write registers at the
 north end of the spine. Every path from
 an OCC to a tap passes an even number of inverters: three trunk cells and the
@@ -824,27 +869,27 @@ below it.
 
 Below each fast tap the flow builds the tree itself, from the sinks up.
 Registers and latches are gathered into compact groups of at most 28 within
-120 um, each under a leaf clkbuf_16 at its centre. A clock gate with more than
-five registers is copied once for each group of at most five registers within
-120 um; each copy takes the same clock, enable and test enable, stands among
-its registers and takes the place of a leaf buffer. Each SRAM clock pin gets a
-leaf buffer of its own beside the pin. Leaf buffers and clock gates are gathered
-under branch inverters (clkinv_16, at most 16 loads within 200 um) at the
-centre of their loads, and branch inverters under upper inverters (at most 5
-loads); a tap drives at most 8 upper inverters. The SRAM
-leaves stand beside their pins and form branches of their own, at most two pins
-each, whose inverters stand in the spine above the descriptor and drive the
-long wires to the macros' outer corners. The
-tap drives the upper inverters, each at the centre of its loads, with one
-exception: the upper inverter of the egress opening in bank 1's south band,
-about 1.1 mm from the south tap through the east gap, stands halfway between
-the tap and its loads. At the far end it left the whole wire on the tap, and
-every sink of the south tap waited for it (0.15 ns of tap spread); beside the
-tap it left the whole wire on the inverter, and the opening's registers became
-the latest sinks. Every fast register or SRAM pin therefore sees
-the port buffer, the clock select, four trunk cells, two inverters and a leaf
-buffer or clock gate: nine cells. The tree builder was left out below the fast taps because
-it added one to three levels even below clock gates of 30 registers.
+120 um, each under a leaf clkbuf_16 at its centre. A clock gate with more than five
+registers is copied once for each group of at most five registers within 120 um;
+each copy takes the same clock, enable and test enable, stands among its
+registers and takes the place of a leaf buffer. Each SRAM clock pin is driven by
+its port gate, which stands beside the pin (Macro port clocks). Leaf buffers and
+clock gates are gathered under branch inverters (clkinv_16, at most 16 loads
+within 200 um) at the centre of their loads, and branch inverters under upper
+inverters (at most 5 loads); a tap drives at most 8 upper inverters. Each port
+gate forms a branch of its own, whose inverter stands in the spine above the
+descriptor and drives the wire to the gate, a long one for port 1 at the
+column's outer edge. The tap drives the upper inverters, each at the centre of
+its loads, with one exception: the upper inverter of the egress opening in bank
+1's south band, about 1.1 mm from the south tap through the east gap, stands
+halfway between the tap and its loads. At the far end it left the whole wire on
+the tap, and every sink of the south tap waited for it (0.15 ns of tap spread);
+beside the tap it left the whole wire on the inverter, and the opening's
+registers became the latest sinks. Every fast register or SRAM pin therefore
+sees the port buffer, the clock select, four trunk cells, two inverters and a
+leaf buffer or clock gate (the port gate for an SRAM pin): nine cells. The tree
+builder was left out below the fast taps because it added one to three levels
+even below clock gates of 30 registers.
 
 The cells and steps follow from the slow-corner Liberty (ss, 100 C, 1.60 V) and
 about 0.2 fF of double-width trunk wire per um, settled over a chain of equal
@@ -945,6 +990,59 @@ the run record Clock trees: OCC, inverter trunks and the flow's own tree. The
 buffer read path (data half a period after the falling edge of the macro clock,
 typical-only view) is timed with the macro clocks as built.
 
+Macro port clocks
+~~~~~~~~~~~~~~~~~
+
+Each port of the nine macros is clocked through a clock gate of its own in the
+wrapper (``cell_clock_gate``, sky130_fd_sc_hd__sdlclkp_4), 18 gates in all.
+``u_write_gate`` drives clk0 of the write port 0 and ``u_read_gate`` clk1 of
+the read port 1. The chip selects take no part in the gating (csb0 is the
+inverted write select and csb1 the inverted read select). The gates are there
+for the power on the workload. Release 1.3 drew 118.8 mW against the goal of
+100 mW, 84.6 mW of it in the macros, whose views charge 13.8 pJ for every
+clock edge at each port whether the port is selected or not.
+
+A gate's enable is the port's select in this cycle or in the last one. The
+macro samples csb at the rising edge of its clock and keeps the access open
+while the clock stays low, so every selected edge must be followed by an edge
+with csb high before the clock stops. With the select alone as the enable, the
+last access of a run would stay open until the port's next selected edge. A
+write left open would then meet a read of the same line on port 1, and the
+descriptor macro's last write would stay open for tens of cycles. The
+behavioural model of the macro does not show this, so the wrapper asserts that
+a selected cycle has its gate enabled and that the cycle after it does too
+(``a_write_open``, ``a_write_closed``, ``a_read_open``, ``a_read_closed``, off
+during the core reset and while scan_en is 1). The sign-off's fault
+``closing_edge_dropped`` makes the enable the select alone in the buffer
+macros' wrapper, and the testbench must fail on it through these assertions.
+
+The last-cycle registers (``write_last``, ``read_last``) are set asynchronously
+by rst_core_sync_n. The gate therefore passes every edge while the core reset
+is asserted and the first edge after its release. The enable is also known from
+reset on, which the gate-level workload simulation needs, since the activity of
+a gated macro clock comes from it.
+
+The test enable is scan_en, as for the block's other clock gates. In shift
+every clk_scan edge reaches the macros, as it did without the gates. In capture
+each gate follows its enable. The last-cycle registers are scan flops, so the
+tester loads them.
+
+Each gate stands beside its macro's clock pin, in the place of the leaf buffer
+that the pin had in release 1.3, and takes its clock from the same branch
+inverter in the spine. The pin keeps release 1.3's arrival to within the gate's
+delay against the leaf buffer's. The tree stage finds the gates by their
+connection, as the sdlclkp cells whose gated net drives exactly one SRAM clock
+pin. A gate is a cell on the capture path from the OCC to its macro, and the
+insertion judged in capture covers it.
+
+The enable must set up at the gate's clock pin, one gate delay (about 0.3 ns at
+the slow corner) ahead of the macro pin, so the select paths have that much less
+time than csb has at the macro. The clk1 gates of the buffer macros stand at
+the columns' outer edges beside the clk1 pins, and their enables run there
+beside csb1. A later macro clock shortens the read path from the macro and
+costs hold at the macro inputs. An earlier one takes setup from the macro
+inputs (address, select and write data).
+
 Ports and budgets
 -----------------
 
@@ -1004,10 +1102,12 @@ hold, which sign-off found needed at the fast corner.
 Scan
 ----
 
-Every register but the OCC control registers is a scan flop, in eight chains of
-976 to 978 flops (976 to 981 in release 1.3, whose refusal flags join chain 1), stitched by location after the first global placement and
-ordered by clock domain, with a lockup latch (sky130_fd_sc_hd__dlxtn_1) where a
-chain passes from one tree to another. In shift every tree runs on clk_scan,
+Every register but the OCC control registers is a scan flop, the last-cycle
+registers of the macro port clocks included. They form eight chains of nearly
+equal length (976 to 978 flops on the release 1.2 layout), stitched by
+location after the first global placement and ordered by clock domain, with a
+lockup latch (sky130_fd_sc_hd__dlxtn_1) where a chain passes from one tree to
+another. In shift every tree runs on clk_scan,
 and the clk_eth and clk_reg trees arrive before the core tree, so the stitching
 puts their flops inside the chains where it can, near the mean arrival that the
 scan port budgets count from. Chains 6 and 7 still start or end on a clk_reg
@@ -1015,9 +1115,9 @@ flop; the scan ports' registers lie within 0.37 ns of their mean arrival in
 shift, against the 1.2 ns that sign-off allows. No chain ends
 on a synchronizer's first stage, and every chain ends on a flop with a reset, so
 scan_out is known after reset in functional mode. The functional clock gates
-take scan_en on their test enable, and scan_en
-has its own buffer tree. In shift, scan_en settles long before the first
-clk_scan edge: the tester raises it with clk_scan low and the shift mode times
+and the macro port gates take scan_en on their test enable, and scan_en has
+its own buffer tree. In shift, scan_en settles long before the first clk_scan
+edge: the tester raises it with clk_scan low and the shift mode times
 it against the 40 ns scan period.
 
 Spare cells
@@ -1184,122 +1284,21 @@ either stitches it into a chain or leaves it out, where it keeps that name.
 It is stitched only between two flops on its own clock tree, where hold in
 shift keeps +0.20 ns at the fast corner. Between flops of another tree the
 trees' arrivals differ by up to 0.36 ns in shift, and without a lockup latch
-in the mix hold then fails (-0.09 ns at the fast corner). An ECO wire that
+in the mix hold then fails (-0.09 ns at the fast corner). A wire of a fix that
 reaches its driver only through a higher layer climbs to the top layer within
 about 40 um of met3, or 90 um of met1 and met2, of the gate it drives, since
 the mix holds no diode.
 
-Release 1.3: bounds writes checked
-----------------------------------
+Releases
+--------
 
-Release 1.2 takes every write to BOUNDS_q. A write while the queue holds frames
-moves the region under them, and they may then be sent with data from lines of
-the new region. Release 1.3 refuses such a write and records the refusal in
-STATUS (Chinaberry-FHI interface, Bounds writes). The change is made in metal on
-the routed database of release 1.2, from its spare cells.
-
-Function
-~~~~~~~~
-
-In the register file the bounds write is the execute cycle of a write whose
-held address is 0x04 to 0x07. It is refused when ``queue_nonempty[q]`` is 1 in
-that cycle, which is the writer's ``frame_count != 0`` of the addressed queue,
-the same term that STATUS bit q reads. A refused write leaves base and limit as
-they were. Each queue has a refusal flag (``bounds_refused[q]``, reset by
-rst_core_n) that every bounds write to the queue loads with the refusal, so an
-accepted write clears it. The flags read as STATUS bits 7:4. The access
-pipeline, its acknowledge and its read data after a write are unchanged.
-
-The writer raises frame_count at the end of the admission cycle and lowers it at
-the end of the release cycle, the cycle after the scheduler issues the read of
-a frame's last line (or drops a late frame), in which the writer takes the
-lines back (Scheduler). A STATUS read takes its word one cycle after its
-execute cycle, so it sees frame_count one cycle later than a write of the same
-port timing. A write in the admission cycle therefore sees 0
-and is accepted, and one in the release cycle sees 1 and is refused. A frame
-that has not been admitted is not counted, so a write while a frame for the
-queue is arriving is accepted as in release 1.2, and the host rule for that
-case stays.
-
-The refusal rests on frame_count alone and does not compare the new limit with
-the new base. A limit at or below the base is accepted as before. The writer
-admits a frame only when the region has 128 free lines, and the room margin
-that it registers from such bounds is negative (the span's sign bit forces
-0xF80 below the base, and the span 0 gives -127 at it), so no frame is ever
-admitted and every frame for the queue is dropped as full. A comparison of
-limit and base would have cost a 10-bit borrow chain of one xor2_1 and one
-mux2_1 a bit, spread over ten clusters, and about 9 ns of the 11.84 ns that the
-path has.
-
-Gates and clusters
-~~~~~~~~~~~~~~~~~~
-
-Synthesis of release 1.2 built the load of each BOUNDS_q register as a
-multiplexer in front of its D pin, all twenty of a queue behind one two-input
-OR gate (the hold gate) of the inverted write strobe and the queue's address
-term. The hold gate's output fans out through inverters and buffers, so its
-address input is the one net that gates all twenty loads. The STATUS bits 3:0
-are read through gates that combine the writer's queue-empty nets with one
-STATUS select net, active low, and bits 7:4 of the read data enter their
-registers (``core_rdata[7:4]``) from one net each. The change therefore takes
-these cells for each queue q (the gate file gives every cell with its cluster):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Function
-     - Cells
-     - Nets
-   * - write to BOUNDS_q as addressed
-     - nor2_1
-     - load = NOR(write strobe inverted, address term)
-   * - refusal into the hold gate
-     - nand2_1
-     - refuse_n = NAND(load, queue empty), moved onto the hold gate's address
-       input, so the hold gate holds the registers for a refused write
-   * - refusal flag
-     - mux2_1, sdfrtp_1
-     - flag <= load ? refuse_n : flag, which is 1 for a refused and 0 for an
-       accepted write
-   * - read-back into core_rdata[4 + q]
-     - a21oi_1 and inv_2, or inv_2, nand2_1 and a NAND from o21ai_1 or nand2_1
-     - read data | (STATUS selected & flag)
-
-One inverter (a nor2_1 with its second input tied low) makes the STATUS select
-active high for all four. The change uses 27 spare cells of four clusters next
-to the register file (spare_5, spare_6, spare_7 and spare_9), four of them
-sdfrtp_1 flops. The write terms of queues 2 and 3 sit west of the register
-file, near the queue-empty nets of the writer, queue 0's north of it and
-queue 1's east of it, and the read-back beside the read data registers in
-spare_6 and spare_7. A cluster holds one mux2_1 and one sdfrtp_1, so flags 1
-and 2 stand one cluster east of their write terms, in spare_7 and spare_6. No
-spare gate then drives more than one cluster pitch of wire (at most 233 um,
-within the cells' capacitance limits at the slow corner), and the longest nets
-of the change are the flags' own, driven by the flops (up to 305 um).
-
-Each flag takes the core reset from the reset net of the nearest register of
-the register file, and keeps its clock pin on the leaf of the clk_core tree
-that it was hung on in release 1.2. It is stitched into the scan chain between
-two flops of that same leaf, nearest first, so that shift hold keeps the
-margin of a chain within one tree. All four nearest pairs lie in chain 1, which
-grows from 977 to 981 flops.
-
-Build and proof
-~~~~~~~~~~~~~~~
-
-The RTL, testbench and scripts of release 1.2 are not changed, and make
-rebuilds its routed database byte for byte. The RTL and testbench changes are
-patches that make applies to copies of the release's sources. The ECO stage
-(``15_eco``) reads release 1.2's filled database, finds the hold gates, the
-address terms, the write strobe, the queue-empty nets, the STATUS select and
-the read data nets by their structure (the registers in each net's fan-in),
-connects the spare cells as the gate file says, stitches the flags, removes the
-wires of every net whose pins changed and routes those nets again. It adds,
-removes, moves and resizes no cell, fill included. The sign-off of release 1.3
-compares the result with release 1.2's final layout (ports, pins and their
-order, outline, base layers and clock tree kept), proves the layout's netlist
-equal to the patched RTL synthesized by the unchanged script and to the patched
-RTL itself, and runs the patched testbench.
+Release 1.2 (commit b1f7548) took every bounds write. Release 1.3 (commit
+b15d207) is release 1.2 with the bounds-write refusal and its STATUS flags
+made in metal from the spare cells, and its record is the run record
+Release 1.3: the bounds-write change in metal. Release 2.0 is a new
+implementation, with RTL, synthesis and layout made afresh, which holds the
+refusal in its RTL and adds the macro port clock gates and the banking by line
+bit 9.
 
 RTL freeze
 ----------
@@ -1309,9 +1308,13 @@ The RTL is frozen at commit 5338067. Its synthesis gives 21,948 cells
 the OCC's clock select for release 1.1 (commit 22616e7), and the scheduler's
 closed-line counts as a packed array for release 1.2 (commit 5668d03), which
 changes names alone, so that the sign-off's RTL comparison pairs them. Release
-1.2 synthesizes to 21,946 cells (7,826 registers) and its layout is the one
-that this specification describes. The redesigned floorplan fixes the outline at 1,872 x
-1,848 um (3.459 mm2, core 1,861.6 x 1,836.0 um, aspect 1.01), the die area goal
+1.2 synthesizes to 21,946 cells (7,826 registers), and the layout figures of
+this specification are those of its layout. Release 2.0 makes three more
+changes. The bounds-write refusal and its flags (Register file) bring the
+interface of release 1.3 into the RTL. The macro port clock gates (Macro port
+clocks) and the banking by line bit 9 (Data flow) lower the power on the
+workload, which was over its goal in release 1.3. The redesigned floorplan
+fixes the outline at 1,872 x 1,848 um (3.459 mm2, core 1,861.6 x 1,836.0 um, aspect 1.01), the die area goal
 of 3.46 mm2 that 45% starting utilization gives; the release 1.0 layout placed 0.338 mm2 of
 standard cells at 43.6% by the project's rule. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
