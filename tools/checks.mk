@@ -354,3 +354,38 @@ catch-reg-clock-mutant:
 	@grep '^reg clock:' $(REG_CLOCK_DIR)/mutant.log
 	@grep -q '^BENCH FAIL$$' $(REG_CLOCK_DIR)/mutant.log || { echo "catch-reg-clock-mutant: the mutant was not caught"; exit 1; }
 	@echo "catch-reg-clock-mutant: the register clock mux's bench failed on the mutant, as it should"
+
+# read_last inverted in u_bank1_slice2 alone. The macro model never shows the read that this leaves open, so the
+# workload run must fail on that slice's a_read_closed and on nothing else. The slice is given its own copy of
+# the wrapper because the other seven instances share the module.
+MUTANT_DIR ?= build/mutants
+CLOSING_DIR = $(MUTANT_DIR)/closing
+CLOSING_RTL = $(patsubst rtl/%,$(CLOSING_DIR)/rtl/%,$(RTL_FILES)) $(CLOSING_DIR)/rtl/sram_512x32_mutant.sv
+CLOSING_LOG = $(CLOSING_DIR)/workload.log
+BENCH_ARGUMENTS = $(shell python3 -c 'import json; bench = json.load(open("design.json"))["bench"]; \
+  print(" ".join(["-I" + path for path in bench["inc"]] + bench["files"]))')
+
+.PHONY: catch-closing-mutant
+catch-closing-mutant:
+	rm -rf $(CLOSING_DIR) && mkdir -p $(CLOSING_DIR)
+	cp -r rtl $(CLOSING_DIR)/rtl
+	sed -e 's/^module sram_512x32 (/module sram_512x32_mutant (/' -e 's/ = read_en | read_last;/ = read_en | ~read_last;/' \
+	  rtl/sram_512x32.sv > $(CLOSING_DIR)/rtl/sram_512x32_mutant.sv
+	sed -i 's/^  sram_512x32 u_bank1_slice2 (/  sram_512x32_mutant u_bank1_slice2 (/' $(CLOSING_DIR)/rtl/packet_buffer.sv
+	@test "$$(diff rtl/sram_512x32.sv $(CLOSING_DIR)/rtl/sram_512x32_mutant.sv | grep -c '^>')" = 2 \
+	  && test "$$(diff rtl/packet_buffer.sv $(CLOSING_DIR)/rtl/packet_buffer.sv | grep -c '^>')" = 1 \
+	  || { echo "catch-closing-mutant: the mutant did not apply"; exit 1; }
+	timeout $(CHECK_TIMEOUT) poppy sim -DFUNCTIONAL -DUNIT_DELAY= --threads $(THREADS) --seed 1 --top chinaberry_fhi_tb \
+	  $(CELL_MODELS) $(SRAM_MODELS) $(CLOSING_RTL) $(BENCH_ARGUMENTS) +test=workload +period_ns=12.207 \
+	  > $(CLOSING_LOG) 2>&1; echo $$? > $(CLOSING_DIR)/status
+	@grep -A 1 '^ERROR: ' $(CLOSING_LOG) | head -2
+	@grep -E '^(run workload|BENCH)' $(CLOSING_LOG) || true
+	@status=$$(cat $(CLOSING_DIR)/status); \
+	errors=$$(grep -c '^ERROR: ' $(CLOSING_LOG)); \
+	caught=$$(grep -c 'Scope: [^ ]*\.u_buffer\.u_bank1_slice2\.a_read_closed$$' $(CLOSING_LOG)); \
+	if [ $$status = 0 ]; then echo "catch-closing-mutant: the workload run passed the mutant"; exit 1; fi; \
+	if [ $$status != 1 ] || [ $$caught = 0 ] || [ $$errors != $$caught ] || ! grep -q '^BENCH PASS$$' $(CLOSING_LOG); then \
+	  echo "catch-closing-mutant: the workload run failed with exit $$status, but not on a_read_closed of u_bank1_slice2 alone ($$caught of $$errors errors)"; \
+	  exit 1; \
+	fi; \
+	echo "catch-closing-mutant: a_read_closed of u_bank1_slice2 failed $$caught times on the mutant, as it should"
