@@ -28,6 +28,7 @@ include model/model.mk
 include tools/occ.mk
 include doc/doc.mk
 include tb/mutants.mk
+include scripts/power.mk
 
 PYTHON_EXE ?= python3
 
@@ -160,7 +161,7 @@ SIGNOFF_OPTIONS ?=
 signoff: $(FINAL).gds
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	for target in checks check-occ-gate check-occ-rtl check-occ-module check-occ-park check-floorplan check-spares mutants-answered catch-reg-clock-mutant; do \
+	for target in checks check-occ-gate check-occ-rtl check-occ-module check-occ-park check-floorplan check-spares mutants-answered catch-reg-clock-mutant catch-closing-mutant; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make $$target failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -208,7 +209,7 @@ check-floorplan-bad:
 ci:
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants || status=1; \
-	for target in check-tools ci-flow equivalence early check-floorplan check-occ-park mutants-answered catch-reg-clock-mutant; do \
+	for target in check-tools ci-flow equivalence early check-floorplan check-occ-park mutants-answered catch-reg-clock-mutant catch-closing-mutant; do \
 	  $(MAKE) $$target || { echo "make $$target failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -71,11 +71,32 @@ proc sink_place {iterm} {
   return [list [microns $x] [microns $y]]
 }
 
-# registers behind a sink: one, all the loads of a clock gate, or a whole leaf group for an SRAM clock pin,
-# which takes a leaf buffer and a branch inverter of its own
+# the SRAM clock pin behind a port clock gate, or nothing for any other cell
+proc macro_gate_pin {inst} {
+  if {![regexp {dlclkp} [[$inst getMaster] getName]]} {
+    return {}
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    return {}
+  }
+  set pins {}
+  foreach load [$gated getITerms] {
+    if {![$load isOutputSignal]} {
+      lappend pins $load
+    }
+  }
+  if {[llength $pins] == 1 && [[[[lindex $pins 0] getInst] getMaster] isBlock]} {
+    return [lindex $pins 0]
+  }
+  return {}
+}
+
+# registers behind a sink: one, all the loads of a clock gate, or a whole leaf group for an SRAM clock pin
+# or its port gate, which takes a branch inverter of its own
 proc sink_weight {iterm} {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] || [macro_gate_pin $inst] ne ""} {
     return [lindex $::env(CLOCK_TREE_FANOUT) 0]
   }
   if {[regexp {dlclkp} [[$inst getMaster] getName]]} {
@@ -574,12 +595,17 @@ foreach tap_net $tap_nets {
     }
     set inst [$iterm getInst]
     lassign [$inst getLocation] x y
+    set gate_pin [macro_gate_pin $inst]
     if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
       lappend spares [list $iterm [microns $x] [microns $y] 1]
     } elseif {[[$inst getMaster] isBlock]} {
       set box [$iterm getBBox]
       lappend macros [list $iterm [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
         [microns [expr {([$box yMin] + [$box yMax]) / 2}]] 1]
+    } elseif {$gate_pin ne ""} {
+      set box [$gate_pin getBBox]
+      lappend macros [list $iterm [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [microns [expr {([$box yMin] + [$box yMax]) / 2}]] 1 $inst]
     } elseif {[regexp {dlclkp} [[$inst getMaster] getName]]} {
       lappend gates [list $iterm [microns $x] [microns $y] 1]
     } else {
@@ -621,13 +647,25 @@ foreach tap_net $tap_nets {
     }
   }
   set leaves $count
-  # SRAM clock pins, two at most to a branch. Each pin's leaf buffer stands beside it, and the branch
-  # inverter inside the spine, clear of the descriptor and the gaps beside it, drives the long wires.
+  # SRAM clock pins, CLOCK_MACRO_LOADS to a branch. A pin's port gate, or its leaf buffer where it has no
+  # gate, stands beside it, and the branch inverter inside the spine, clear of the descriptor and the gaps
+  # beside it, drives the long wires. A gate so stands where the leaf buffer stood, and the pin keeps the
+  # same branch inverter.
   set macro_items {}
   set macro_places {}
+  set macro_gates 0
   foreach group [expr {[llength $macros] ? [split_groups $macros $::env(CLOCK_MACRO_LOADS)] : {}}] {
     set items {}
     foreach macro $group {
+      set gate [lindex $macro 4]
+      if {$gate ne ""} {
+        lassign [free_point {*}[lrange $macro 1 2] 0 0] x y
+        $gate setLocation [$block micronsToDbu $x] [$block micronsToDbu $y]
+        $gate setPlacementStatus PLACED
+        lappend items [list [$gate findITerm CLK] $x $y 1]
+        incr macro_gates
+        continue
+      }
       set name ${leaf_name}_$count
       drive_group [list $macro] $leaf_cell $name [lrange $macro 1 2] $tap
       lappend items [driver_item $name]
@@ -684,7 +722,7 @@ foreach tap_net $tap_nets {
     incr leaf_count
     incr spare_leaves
   }
-  puts "clock: $tap_name drives [llength $level_items] inverters over $level levels, $leaves register leaves, [llength $macros] SRAM pins, [llength $gates] clock gates, [llength $spares] spare flops, $spare_leaves spare leaves"
+  puts "clock: $tap_name drives [llength $level_items] inverters over $level levels, $leaves register leaves, [llength $macros] SRAM pins ($macro_gates behind port gates), [llength $gates] clock gates, [llength $spares] spare flops, $spare_leaves spare leaves"
 }
 global_connect
 detailed_placement
@@ -730,6 +768,124 @@ set_propagated_clock [all_clocks]
 set reports [file dirname $::env(STAGE_OUTPUT)]/reports
 file mkdir $reports
 estimate_parasitics -placement
+
+# Clock cells below the taps take the smallest size of their kind at which every clock pin behind them
+# keeps CLOCK_SIZE_SLEW at the slow corner and no sink arrives later than the clock's latest sink did
+# before. Clock gates and leaf buffers go first, then the branch and upper inverters, level by level,
+# so that each driver is sized against the input pins of the cells that it drives as they end up.
+proc clock_cell_kind {inst} {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[regexp {dlclkp} $master]} {
+    return gate
+  }
+  if {[regexp {_leaf_} $name] && [regexp {clkbuf} $master]} {
+    return leaf
+  }
+  if {[regexp {_branch(_[a-z0-9]+)*_([0-9]+)_[0-9]+$} $name -> - level] && [regexp {clkinv} $master]} {
+    return branch$level
+  }
+  return {}
+}
+
+# the clock pins behind a cell, through the clock cells below it
+proc pins_behind {inst} {
+  set output {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  set pins {}
+  set sinks {}
+  if {$output eq "" || $output eq "NULL"} {
+    return [list $pins $sinks]
+  }
+  foreach load [$output getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} [$load getName]]]
+    lappend pins $pin
+    set load_inst [$load getInst]
+    if {[clock_cell_kind $load_inst] ne "" && [[$load getMTerm] getName] in {A CLK}} {
+      lassign [pins_behind $load_inst] below_pins below_sinks
+      set pins [concat $pins $below_pins]
+      set sinks [concat $sinks $below_sinks]
+    } else {
+      lappend sinks $pin
+    }
+  }
+  return [list $pins $sinks]
+}
+
+proc worst_of {pins property} {
+  set worst 0.0
+  foreach pin $pins {
+    set value [get_property $pin $property]
+    if {$value ne "" && $value > $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+# sinks that arrive later than their clock's latest sink did before sizing
+proc late_sinks {sinks} {
+  set late 0
+  foreach pin $sinks {
+    set name [get_full_name $pin]
+    if {[dict exists $::latest_of $name] && [get_property $pin arrival_max_rise] > [dict get $::latest_of $name]} {
+      incr late
+    }
+  }
+  return $late
+}
+
+set size_kinds $::env(CLOCK_SIZE_KINDS)
+set resized [dict create]
+if {[llength $size_kinds]} {
+  set ::latest_of [dict create]
+  foreach clock [lreverse $::env(CLOCK_PORTS)] {
+    set clock_sinks [all_registers -clock $clock -clock_pins]
+    set latest_arrival [worst_of $clock_sinks arrival_max_rise]
+    puts "clock: $clock latest sink before sizing [format %.3f $latest_arrival] ns"
+    foreach pin $clock_sinks {
+      dict set ::latest_of [get_full_name $pin] $latest_arrival
+    }
+  }
+  foreach kind $size_kinds {
+    set sizes $::env(CLOCK_SIZES_[string toupper [string trimright $kind 0123456789]])
+    foreach inst [$block getInsts] {
+      if {[clock_cell_kind $inst] ne $kind} {
+        continue
+      }
+      lassign [pins_behind $inst] pins sinks
+      # an SRAM clock pin keeps the arrival that its read and write paths were timed with
+      if {[lsearch -glob [lmap pin $sinks {get_full_name $pin}] *u_macro/clk*] >= 0} {
+        continue
+      }
+      set before [[$inst getMaster] getName]
+      foreach size $sizes {
+        if {$size eq $before} {
+          break
+        }
+        replace_cell [get_cells [$inst getName]] $size
+        if {[worst_of $pins slew_max] <= $::env(CLOCK_SIZE_SLEW) && [late_sinks $sinks] == 0} {
+          dict incr resized "$kind $before $size"
+          break
+        }
+        replace_cell [get_cells [$inst getName]] $before
+      }
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+dict for {change count} $resized {
+  puts "clock: resized $count $change"
+}
+
 report_clock_skew > $reports/clock_skew.txt
 report_clock_latency > $reports/clock_latency.txt
 report_check_types -max_slew -violators > $reports/clock_tree_slew.txt

@@ -17,7 +17,7 @@ set spine_west 0
 set spine_east $width
 set rows {}
 foreach inst [$block getInsts] {
-  if {![regexp {u_bank(\d)_slice(\d)} [$inst getName] -> bank slice]} {
+  if {![[$inst getMaster] isBlock] || ![regexp {u_bank(\d)_slice(\d)} [$inst getName] -> bank slice]} {
     continue
   }
   set box [$inst getBBox]

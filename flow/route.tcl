@@ -17,7 +17,7 @@ proc route_globally {args} {
   set spine_east [$core xMax]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    if {[regexp {u_bank(\d)_slice} [$inst getName] -> bank]} {
+    if {[[$inst getMaster] isBlock] && [regexp {u_bank(\d)_slice} [$inst getName] -> bank]} {
       if {$bank == 0} {
         set spine_west [expr {max($spine_west, [$box xMax])}]
       } else {
