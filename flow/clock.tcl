@@ -861,7 +861,9 @@ if {[llength $size_kinds]} {
         continue
       }
       lassign [pins_behind $inst] pins sinks
-      # an SRAM clock pin keeps the arrival that its read and write paths were timed with
+      # Cells with an SRAM clock pin behind them keep their size, so that a port gate and its branch
+      # inverter stay as strong as the leaf buffer and inverter that release 1.3 timed the macros with.
+      # Smaller siblings on a shared upper inverter still move the pin a little earlier.
       if {[lsearch -glob [lmap pin $sinks {get_full_name $pin}] *u_macro/clk*] >= 0} {
         continue
       }

@@ -35,56 +35,6 @@ switch $::env(PLACE_STEP) {
     foreach region [$block getRegions] {
       odb::dbRegion_destroy $region
     }
-
-    # The enable of an SRAM port gate and the register of the last cycle's select go into the spine, level
-    # with the gate and before the chains are stitched, so that only the enable crosses the bank column to
-    # a gate at its outer edge and the channels keep their tracks for the read data and the egress.
-    set core [$block getCoreArea]
-    set spine_west [$block dbuToMicrons [$core xMin]]
-    set spine_east [$block dbuToMicrons [$core xMax]]
-    foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock]} {
-        continue
-      }
-      set box [$inst getBBox]
-      if {[regexp {u_bank0_} [$inst getName]]} {
-        set spine_west [expr {max($spine_west, [$block dbuToMicrons [$box xMax]] + $::env(MACRO_HALO))}]
-      } elseif {[regexp {u_bank1_} [$inst getName]]} {
-        set spine_east [expr {min($spine_east, [$block dbuToMicrons [$box xMin]] - $::env(MACRO_HALO))}]
-      }
-    }
-    set moved 0
-    foreach inst [$block getInsts] {
-      if {![regexp {dlclkp} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set gated [[$inst findITerm GCLK] getNet]
-      if {[llength [$gated getITerms]] != 2
-          || [lsearch -exact [lmap iterm [$gated getITerms] {[[$iterm getInst] getMaster] isBlock}] 1] < 0} {
-        continue
-      }
-      set enable [[[$inst findITerm GATE] getNet] getFirstOutput]
-      if {$enable eq "NULL"} {
-        continue
-      }
-      set cells [list [$enable getInst]]
-      foreach iterm [[$enable getInst] getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-          continue
-        }
-        set source [[$iterm getNet] getFirstOutput]
-        if {$source ne "NULL" && [regexp {__s?e?df} [[[$source getInst] getMaster] getName]]} {
-          lappend cells [$source getInst]
-        }
-      }
-      lassign [$inst getLocation] x y
-      set spine_x [expr {min(max([$block dbuToMicrons $x], $spine_west), $spine_east)}]
-      foreach cell $cells {
-        $cell setLocation [$block micronsToDbu $spine_x] $y
-        incr moved
-      }
-    }
-    puts "place: $moved enable cells of SRAM port gates moved into the spine"
   }
   detail {
     # the OCCs and the register clock mux go to the south-west corner, beside the clock ports
