@@ -684,7 +684,27 @@ foreach tap_net $tap_nets {
     if {$level == 0} {
       set groups [split_groups $level_items $branch_limit $::env(CLOCK_BRANCH_SPAN)]
     } else {
-      set groups [split_groups $level_items $upper_limit]
+      # A branch farther than CLOCK_UPPER_REACH from the tap gets an upper inverter of its own, so that
+      # its long wire does not delay the branches that would share that inverter.
+      set far {}
+      set near {}
+      foreach item $level_items {
+        lassign $tap_place tap_x tap_y
+        set distance [expr {abs([lindex $item 1] - $tap_x) + abs([lindex $item 2] - $tap_y)}]
+        if {$level == 1 && $distance > $::env(CLOCK_UPPER_REACH)} {
+          lappend far [list $item]
+        } else {
+          lappend near $item
+        }
+      }
+      # One more load on each upper inverter keeps the tap within its limit, where two more levels of
+      # inverters would add about 0.5 ns to every sink of the tap.
+      set limit $upper_limit
+      set room [expr {$tap_limit - [llength $far]}]
+      if {$level == 1 && $room > 0 && ceil(double([llength $near]) / $upper_limit) > $room} {
+        set limit [expr {int(ceil(double([llength $near]) / $room))}]
+      }
+      set groups [concat [expr {[llength $near] ? [split_groups $near $limit] : {}}] $far]
     }
     set places [lmap group $groups {group_centre $group}]
     if {$level == 0} {
@@ -770,9 +790,9 @@ file mkdir $reports
 estimate_parasitics -placement
 
 # Clock cells below the taps take the smallest size of their kind at which every clock pin behind them
-# keeps CLOCK_SIZE_SLEW at the slow corner and no sink arrives later than the clock's latest sink did
-# before. Clock gates and leaf buffers go first, then the branch and upper inverters, level by level,
-# so that each driver is sized against the input pins of the cells that it drives as they end up.
+# keeps CLOCK_SIZE_SLEW at the slow corner and no sink behind them arrives late (late_sinks). Clock gates
+# and leaf buffers go first, then the branch and upper inverters, level by level, so that each driver is
+# sized against the input pins of the cells that it drives as they end up.
 proc clock_cell_kind {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -830,12 +850,19 @@ proc worst_of {pins property} {
   return $worst
 }
 
-# sinks that arrive later than their clock's latest sink did before sizing
+# Sinks that arrive later than their clock's latest sink did before sizing, or more than CLOCK_SIZE_DELAY
+# later than they did themselves. The placement estimate puts the latest sinks a little later than the
+# routed tree does, so the clock's latest alone would let the others slip up to it and widen the skew.
 proc late_sinks {sinks} {
   set late 0
   foreach pin $sinks {
     set name [get_full_name $pin]
-    if {[dict exists $::latest_of $name] && [get_property $pin arrival_max_rise] > [dict get $::latest_of $name]} {
+    if {![dict exists $::latest_of $name]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > [dict get $::latest_of $name]
+        || $arrival > [dict get $::arrival_of $name] + $::env(CLOCK_SIZE_DELAY)} {
       incr late
     }
   }
@@ -846,12 +873,14 @@ set size_kinds $::env(CLOCK_SIZE_KINDS)
 set resized [dict create]
 if {[llength $size_kinds]} {
   set ::latest_of [dict create]
+  set ::arrival_of [dict create]
   foreach clock [lreverse $::env(CLOCK_PORTS)] {
     set clock_sinks [all_registers -clock $clock -clock_pins]
     set latest_arrival [worst_of $clock_sinks arrival_max_rise]
     puts "clock: $clock latest sink before sizing [format %.3f $latest_arrival] ns"
     foreach pin $clock_sinks {
       dict set ::latest_of [get_full_name $pin] $latest_arrival
+      dict set ::arrival_of [get_full_name $pin] [get_property $pin arrival_max_rise]
     }
   }
   foreach kind $size_kinds {

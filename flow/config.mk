@@ -124,6 +124,9 @@ export CLOCK_MACRO_LOADS = 1
 export CLOCK_GATE_GROUP = 5
 export CLOCK_LEAF_SPAN = 120
 export CLOCK_BRANCH_SPAN = 200
+# A branch farther from its tap than this, in um, such as that of a reset synchronizer beside its port,
+# gets an upper inverter of its own
+export CLOCK_UPPER_REACH = 1500
 # the register clock: a buffer trunk (clock, root, lane offset, step in um) with the tree builder below
 export CLOCK_BUFFER_TRUNKS = clk_reg u_reg_clock_mux.u_mux.u_mux 16 1000
 # Sizing below the taps, by kind of cell (gate, leaf, branch0 for the branch inverters, branch1 for the
@@ -131,6 +134,7 @@ export CLOCK_BUFFER_TRUNKS = clk_reg u_reg_clock_mux.u_mux.u_mux 16 1000
 # leaves room under the sign-off's 150 ps at the typical corner (specification, Clock power).
 export CLOCK_SIZE_KINDS = gate leaf branch0 branch1
 export CLOCK_SIZE_SLEW = 0.18
+export CLOCK_SIZE_DELAY = 0.05
 export CLOCK_SIZES_GATE = sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_SIZES_LEAF = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CLOCK_SIZES_BRANCH = sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
