@@ -561,8 +561,8 @@ B4).
        region whose limit is at or below its base, so such a write is
        accepted, and the specification states that the queue then drops every
        frame as full. The refusal rests on STATUS bit q alone.
-     - check-eco-paths (setup of the change's paths in func, capture and
-       shift); bounds (limit below and equal to the base)
+     - the path check of release 1.3 (setup of the change's paths in func,
+       capture and shift); bounds (limit below and equal to the base)
    * - B2
      - The first gate mapping drove ``eco_load_2`` from spare_5.nor2_1 to the
        flag of queue 2 in spare_7, two pitches away: 292.6 um of wire, 66.1 fF
@@ -572,7 +572,7 @@ B4).
      - Flags 1 and 2 stand one cluster east of their write terms, so that no
        spare gate drives two pitches of wire. Sign-off's electrical check
        passes, with 1.40 ns of slew on ``eco_load_2``.
-     - sign-off electrical; check-eco-paths
+     - sign-off electrical; the path check of release 1.3
    * - B3
      - At the reviewed commit the bench of release 1.3 was release 1.2's,
        whose model accepts every bounds write, so the refusal was proved equal
@@ -604,3 +604,155 @@ a limit at or below the base, and writes to other addresses; the flags' resets
 on the core reset tree; the stitches between flops of one leaf, with shift hold
 of at least 0.22 ns and the flags' own feedback at least 0.30 ns at the fast
 corner; and no cell added, removed or resized.
+
+Release 2.0: power on the workload
+----------------------------------
+
+The plan for release 2.0 was reviewed before the RTL by a reviewer who had only
+the requirements and the plan (rows S1 to S4, with the plan's fixes). The
+change was then read by a second reviewer who had no part in it: the wrapper,
+the banking and the tree script's handling of the port gates, against rows S1
+to S4, with a frame through the buffer, a core reset in mid-frame, and shift
+and capture worked through (rows R1 to R7). Figures are those of the
+sign-off of the layout that release 2.0 keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - The macro samples csb at its rising edge and holds the access open
+       while its clock is low. A gate enabled by the select alone stops the
+       clock low after each access, so the last access stays open until the
+       port's next selected edge. With lines banked by bit 0, line 0 written
+       to bank 0 at edge E is still open at E+1 while bank 0's port 1 reads
+       it, and the descriptor macro's last write stays open for tens of
+       cycles. The behavioural model cannot show it.
+     - serious
+     - Each gate is enabled by the select in this cycle or the last one and
+       is on while the core reset is asserted, so every access is closed by
+       an edge with csb high. Lines are banked by line bit 9. Power on the
+       workload is 91.4 mW.
+     - wrapper assertions ``a_write_closed`` and ``a_read_closed``; sign-off
+       fault ``closing_edge_dropped`` (the select alone as enable) fails the
+       bench through them; the bench on the RTL and gate-level simulation of
+       both netlists; sign-off power
+   * - S2
+     - Smaller clock gates and leaf buffers raise clock pin slew, and the
+       sign-off's bar is 150 ps at the typical corner, reached at 148 ps in
+       release 1.3 behind a register file gate.
+     - minor
+     - A cell below the taps is made smaller only where every clock pin
+       behind it keeps 0.18 ns at the slow corner with placement parasitics.
+       The worst clock pin slew is 128.4 ps at the typical corner
+       (``u_tx.g_skid[2].entry_word[8]``), and at the slow corner 0.212 ns at
+       a register against 1.5 ns and 0.135 ns at a macro pin against 0.5 ns.
+     - sign-off clocks; the clock report's slew table
+   * - S3
+     - A clk1 gate at a column's outer edge takes the leaf buffer's place.
+       The gate's delay against the leaf buffer's, and the enable that must
+       reach the far gate beside csb1, were still to be measured.
+     - minor
+     - The gate takes the leaf buffer's place on the same branch inverter,
+       which keeps its size. The far clk1 pins are clocked at up to 3.545 ns
+       with the late derate at the slow corner (bank 0 slice 0; 3.507 ns in
+       release 1.3), in func and in capture. The enables of the buffer
+       macros' clk1 gates set up with 2.144 ns to spare at the slow corner,
+       the descriptor's with 2.059 ns.
+     - clock report insertion at the far clk1 pins in func and capture;
+       sign-off slack at the gates' GATE pins
+   * - S4
+     - An earlier capture clock at a macro gives hold more room and takes
+       setup from the address, select and write data. A later one, to be
+       expected from an added cell, costs hold at the macro inputs and
+       shortens the read path.
+     - minor
+     - Text corrected in the plan. Hold at the macro inputs at the fast corner
+       is at least 0.335 ns (descriptor din0, 0.286 ns in release 1.3) and
+       0.588 ns at the buffer macros (0.570 ns). Setup at the slow corner of
+       port 1's address is 2.720 ns at the buffer macros (3.189 ns) and
+       2.227 ns at the descriptor (1.788 ns), of csb1 3.246 and 3.583 ns
+       (3.185 and 3.283 ns).
+     - sign-off slack in func and capture at every corner
+   * - R1
+     - A first version moved each gate's enable cell and last-cycle register
+       into the spine, level with the gate's place after global placement,
+       before the tree stage put the gate beside its pin. Bank 0 slice 0's
+       read gate went from (81, 730) to (38, 33) um, 700 um from its enable
+       cells, and only 9 of the 18 gates kept their enable cells within 25 um
+       of their own height.
+     - minor
+     - The move was dropped. The enable cells stay where global placement
+       puts them, beside their gates.
+     - sign-off slack at the GATE pins
+   * - R2
+     - With that move the enable of bank 0 slice 1's read gate came from an
+       or2_4 in the spine over 669 um of wire and set up with 0.28 ns to spare
+       at global route, against 2.45 ns with the cells beside the gate.
+     - minor
+     - As R1.
+     - sign-off slack at the GATE pins (2.144 ns)
+   * - R3
+     - The tests named for rows S2 and S3, the clock report and a full
+       sign-off, had not been run on a layout of release 2.0.
+     - minor
+     - Both were run on the layout that release 2.0 keeps.
+     - the clock report; the release sign-off
+   * - R4
+     - In capture, an access that the shifted state opens at the last shift
+       edge (write_bank[0] at 1, so csb0 low) stays open through both capture
+       pulses when the pattern loads 0 into its last-cycle register and the
+       captured logic does not select the port, since the gate's enable is 0
+       at both pulses. Port 1 may read the same address meanwhile. In release
+       1.3 the first pulse closed it.
+     - minor
+     - The integration notes state the pattern rule: a pattern that observes
+       the macros' read data loads 1 into the 18 last-cycle registers, so
+       that the first capture pulse closes whatever the last shift edge
+       opened. The gates keep scan_en as their test enable, as the block's
+       other gates do.
+     - not simulated: the project's scan check flushes the chains and runs no
+       capture pattern through the macros
+   * - R5
+     - The sizing pass keeps the port gates and the inverters above them, but
+       shrinks their siblings on a shared upper inverter, so the
+       descriptor's clk1 is clocked at 3.366 ns with the late derate at the
+       slow corner against 3.437 ns in release 1.3. The flow's comment said
+       that the pins keep their arrival.
+     - none
+     - An earlier macro clock is the safe side here: the read path gains and
+       hold at the inputs improves (row S4). The comment and the specification
+       say what is kept.
+     - sign-off slack at the macro pins
+   * - R6
+     - The enable-cell move could have taken a shared select cell into the
+       spine.
+     - none
+     - The netlist's shared bank selects come from logic gates, which the
+       move did not take; the move was dropped in any case (R1).
+     -
+   * - R7
+     - The tree script could take a register-file gate of one register, or a
+       gate whose clock is not on a tap, for a port gate.
+     - none
+     - A port gate is a gated net with exactly one load on a macro, and only
+       the taps' loads are visited. The tree stage reports 18 SRAM pins
+       behind port gates (10, 4, 0 and 4 under the four core taps).
+     - the tree stage's report
+
+The second reviewer also worked through, and found as the documents state: a
+frame written into one bank, closed by the edge after its last line; a read of
+a line in the cycle after its write; back-to-back frames of queues in
+different banks, each bank closed by its own last-cycle register; the
+descriptor's post, write-back and prefetch read, each closed in the next cycle;
+a core reset asserted in either clock phase, with no glitch on the gated clock
+because the latch is shut while the clock is high, and the enable known from
+reset on; the recovery of the last-cycle registers (2.362 ns in func, 6.440 ns
+in capture at the slow corner, removal 1.499 ns at the fast corner); shift,
+where scan_en holds every gate open; and the change from shift to capture,
+where scan_en moves only while the clock is low.

@@ -296,6 +296,13 @@ The edge after a selected one finds the chip select high and closes the
 access, which the macro otherwise holds open while its clock stays low. A port
 that was selected in neither the current nor the previous cycle gets no edge.
 
+In shift the chip selects follow the shifted state, so the last shift edge can
+open an access. A capture pattern that loads 0 into that port's last-cycle
+register, and whose captured logic does not select the port, leaves the access
+open through both capture pulses. A pattern that observes the macros' read data
+must therefore load 1 into the 18 last-cycle registers, so that the first
+capture pulse closes whatever the last shift edge opened.
+
 The macros' share of the workload power in the sign-off is an estimate. The
 views charge the same energy for every edge at a port's clock pin whether its
 chip select is asserted or not, so the sign-off figure credits the gates with

@@ -809,7 +809,7 @@ straps at the west and east edges.
 Static drop is held to 3% of VDD per rail. The block takes at most a third of
 that (18 mV) and leaves the rest to the chip's straps, bumps and package. The
 grid is sized for the workload's power of 119 mW at 1.8 V (66 mA) measured on
-the first layout, of which the nine macros take 45 mW at 5 mW each and the
+the first layout (release 2.0 draws 91.7 mW), of which the nine macros take 45 mW at 5 mW each and the
 standard cells 74 mW (41 mA). The cells stand in the part of the spine open to
 them, about 0.48 x 1.34 mm, or 64 mA/mm2.
 
@@ -876,7 +876,14 @@ registers and takes the place of a leaf buffer. Each SRAM clock pin is driven by
 its port gate, which stands beside the pin (Macro port clocks). Leaf buffers and
 clock gates are gathered under branch inverters (clkinv_16, at most 16 loads
 within 200 um) at the centre of their loads, and branch inverters under upper
-inverters (at most 5 loads); a tap drives at most 8 upper inverters. Each port
+inverters (at most 5 loads); a tap drives at most 8 upper inverters. Where 5
+loads an upper inverter would need more than 8, each takes one more load rather
+than the tap getting two more levels of inverters, which would add about 0.5 ns
+to all of its sinks. A branch more than 1.5 mm from its tap, such as that of
+the clk_eth reset synchronizer beside its port at the south-west corner, takes
+an upper inverter of its own, so that its wire does not delay the branches
+that would share the inverter (clk_eth skew 0.645 ns with it shared, 0.465 ns
+alone, run record Release 2.0: power on the workload). Each port
 gate forms a branch of its own, whose inverter stands in the spine above the
 descriptor and drives the wire to the gate, a long one for port 1 at the
 column's outer edge. The tap drives the upper inverters, each at the centre of
@@ -983,9 +990,9 @@ Each budget is its segment's worst case from these figures. The worst cases do
 not fall on one sink, so they add up to more than the target (3.85 ns raw); the
 target itself is judged on the latest sink. The aim of 3.4 ns with the derate,
 which would leave room for an ECO and the typical-only macro views, is not
-reached: the latest clk_core sink of the release 1.2 layout is at 3.504 ns,
-3.679 ns with the derate, 0.12 ns inside the target, with six stages before the
-tree at about 2.2 ns. The measured figures are in the README and
+reached: the latest clk_core sink of the release 2.0 layout is at 3.449 ns,
+3.621 ns with the derate, 0.18 ns inside the target (3.504 and 3.679 ns on the
+release 1.2 layout), with six stages before the tree at about 2.2 ns. The measured figures are in the README and
 the run record Clock trees: OCC, inverter trunks and the flow's own tree. The
 buffer read path (data half a period after the falling edge of the macro clock,
 typical-only view) is timed with the macro clocks as built.
@@ -1029,8 +1036,10 @@ tester loads them.
 
 Each gate stands beside its macro's clock pin, in the place of the leaf buffer
 that the pin had in release 1.3, and takes its clock from the same branch
-inverter in the spine. The pin keeps release 1.3's arrival to within the gate's
-delay against the leaf buffer's. The tree stage finds the gates by their
+inverter in the spine, which keeps its size when the tree is sized (Clock
+power). The far clk1 pins are clocked at up to 3.545 ns with the derate at the
+slow corner (bank 0 slice 0), against 3.507 ns behind release 1.3's leaf
+buffers. The tree stage finds the gates by their
 connection, as the sdlclkp cells whose gated net drives exactly one SRAM clock
 pin. A gate is a cell on the capture path from the OCC to its macro, and the
 insertion judged in capture covers it.
@@ -1042,6 +1051,41 @@ the columns' outer edges beside the clk1 pins, and their enables run there
 beside csb1. A later macro clock shortens the read path from the macro and
 costs hold at the macro inputs. An earlier one takes setup from the macro
 inputs (address, select and write data).
+
+Clock power
+~~~~~~~~~~~
+
+Release 1.3's 118.8 mW on the workload split into 84.6 mW of macros (45.0 mW
+counted at 5 mW for each macro and 39.6 mW from their views) and 34.2 mW of
+standard cells: 11.7 mW in the tree's inverters and buffers, 4.2 mW in the 1,336
+clock gates, 10.1 mW in registers, 6.0 mW in buffers and 2.2 mW in logic (run
+record Power split of release 1.3). The macro port clocks take most of the
+macro part. Below the taps the tree and the gates are then sized from their
+loads.
+
+The tree stage first builds the tree as described above with every cell at its
+full size. It then takes each clock gate, then each leaf buffer, then each
+branch inverter and last each upper inverter, and gives it the smallest size of
+its kind (sdlclkp 1, 2 or 4, clkbuf 2, 4, 8 or 16, clkinv 2, 4, 8 or 16) at
+which every clock pin behind it, through the cells below it, keeps 0.18 ns of
+slew at the slow corner with placement parasitics, and no sink behind it
+arrives more than 0.05 ns later than before or later than its clock's latest
+sink did. The 0.18 ns leaves room under the sign-off's 150 ps at the typical
+corner, where slews run at about 0.7 times the slow corner's, and for the wire
+that routing adds. The 0.05 ns holds the skew, because the placement estimate
+puts the latest sinks a little later than the routed tree does. A cell with an
+SRAM clock pin behind it keeps its size, so that the port gates and their
+branch inverters stay as strong as the leaf buffers and inverters that the
+macros were timed with. Their smaller siblings on a shared upper inverter
+still move the macro pins a little earlier.
+
+Gates of one or two registers and gates whose enables are nearly always on were
+judged from the workload's activity. No gate's enable is on in more than 74%
+of the cycles. Of the gates that drive one or two registers, 18 are the port
+gates, which stay, and 60 are copies of the egress's gates (``u_tx``), with
+0.2 mW together. Removing one trades its clock pin for the
+clock pins of its registers at every cycle and a hold mux for each, so the 60
+could save at most that 0.2 mW and were left as they are.
 
 Ports and budgets
 -----------------
@@ -1104,7 +1148,7 @@ Scan
 
 Every register but the OCC control registers is a scan flop, the last-cycle
 registers of the macro port clocks included. They form eight chains of nearly
-equal length (976 to 978 flops on the release 1.2 layout), stitched by
+equal length (979 to 980 flops; 976 to 978 on the release 1.2 layout), stitched by
 location after the first global placement and ordered by clock domain, with a
 lockup latch (sky130_fd_sc_hd__dlxtn_1) where a chain passes from one tree to
 another. In shift every tree runs on clk_scan,
@@ -1212,12 +1256,14 @@ wide for the three clocks. The gaps beside the descriptor carry about 80 and
 strip. Every grid point is moved to the nearest place where its cluster keeps
 clear of them, and kept where at least four registers stand within 100 um. This
 gives 42 clusters (40 in the spine, 2 in the opening) and 588 cells, 2.1% of
-the standard cells of the routed layout. 43 of the 7,814 registers behind the
-clock trees stand farther than 100 um from every cluster: the output registers
-of egress slices 1 to 3 in bank 1's channels and north band, the sym_time
-registers in the west gap beside the descriptor, a few egress registers in the
-east gap and three reset synchronizers. A fix there takes the nearest cluster
-of the spine or of the opening. Counted as wire, 588 registers stand farther
+the standard cells of the routed layout. 49 of the 7,836 registers behind the
+clock trees stand farther than 100 um from every cluster (43 of 7,814 on the
+release 1.2 layout): the output registers of egress slices 1 to 3 in bank 1's
+channels and north band, the sym_time registers in the west gap beside the
+descriptor, a few egress registers in the east gap, the reset synchronizers
+beside their ports, and the last-cycle registers of the buffer macros' read
+ports beside their gates at the columns' outer edges. A fix there takes the
+nearest cluster of the spine or of the opening. Counted as wire, 588 registers stand farther
 than 100 um from every cluster and 44 farther than 140 um. The nets of the
 listed fixes made from the nearest clusters are 85 to 250 um long, and with
 the spare gates as drivers their slew stays at or below 0.91 ns at the slow
@@ -1308,8 +1354,10 @@ The RTL is frozen at commit 5338067. Its synthesis gives 21,948 cells
 the OCC's clock select for release 1.1 (commit 22616e7), and the scheduler's
 closed-line counts as a packed array for release 1.2 (commit 5668d03), which
 changes names alone, so that the sign-off's RTL comparison pairs them. Release
-1.2 synthesizes to 21,946 cells (7,826 registers), and the layout figures of
-this specification are those of its layout. Release 2.0 makes three more
+1.2 synthesizes to 21,946 cells (7,826 registers). Release 2.0 synthesizes
+to 22,028 cells (7,848 registers) and is placed at 27,865 cells, and the layout
+figures of this specification are those of its layout unless they name
+another. Release 2.0 makes three more
 changes. The bounds-write refusal and its flags (Register file) bring the
 interface of release 1.3 into the RTL. The macro port clock gates (Macro port
 clocks) and the banking by line bit 9 (Data flow) lower the power on the

@@ -7,7 +7,8 @@ with 5% OCV, the clock uncertainty, scan flops and clock gates; before the clock
 tree the clocks are ideal. Area is the standard-cell area without fill, decap
 and taps. ``runs/signoff.csv`` holds the figures of the last recorded sign-off of
 each configuration. For the change of release 1.3, overflow is that of its
-incremental global route of the touched nets.
+incremental global route of the touched nets. From release 2.0 on, overflow is
+that of the first global route, as for release 1.2's 35 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -295,3 +296,55 @@ incremental global route of the touched nets.
      - 0
      - 0.387
      - Release
+   * - release 2.0, first layout: port gates, banking by bit 9, no sizing
+     - GDS, sign-off (FAIL: electrical, DRC m4.7, record), clock report (FAIL:
+       clk_eth skew 0.645 ns)
+     - +1.035
+     - 0
+     - +0.036
+     - 256
+     - 2
+     - 0.391
+     - Release 2.0: power on the workload
+   * - release 2.0, tree sized below the taps (two sinking rules)
+     - GDS, sign-off (PASS but record), clock report (FAIL: clk_eth skew 0.565
+       and 0.599 ns)
+     - +0.724
+     - 0
+     - +0.109
+     - 520
+     - 0
+     - 0.383
+     - Release 2.0: power on the workload
+   * - release 2.0, reset synchronizer region, tap and span rules (three
+       layouts)
+     - GDS, clock report (FAIL: clk_core skew 0.809, 0.873 ns; clk_eth skew
+       0.597 ns)
+     - not read
+     - not read
+     - not read
+     - 232 to 514
+     - not checked
+     - not read
+     - Release 2.0: power on the workload
+   * - release 2.0, enable cells moved, keep-out, routability-driven placement
+       (six layouts)
+     - global route, power, sign-off of two (FAIL: electrical, antenna)
+     - not read
+     - not read
+     - not read
+     - 194 to 542
+     - not checked
+     - not read
+     - Release 2.0: power on the workload
+   * - release 2.0, far branch with its own upper inverter (kept), ``make
+       signoff`` with ``--record`` on 0be54a5
+     - GDS, sign-off (PASS, 30 checks, figures recorded), every own check
+       passes
+     - +1.263
+     - 0
+     - +0.106
+     - 521
+     - 0
+     - 0.384
+     - Release 2.0: power on the workload; ``signoff.csv``
