@@ -637,7 +637,7 @@ sign-off of the layout that release 2.0 keeps.
      - Each gate is enabled by the select in this cycle or the last one and
        is on while the core reset is asserted, so every access is closed by
        an edge with csb high. Lines are banked by line bit 9. Power on the
-       workload is 91.4 mW.
+       workload is 91.7 mW.
      - wrapper assertions ``a_write_closed`` and ``a_read_closed``; sign-off
        fault ``closing_edge_dropped`` (the select alone as enable) fails the
        bench through them; the bench on the RTL and gate-level simulation of

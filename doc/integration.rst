@@ -461,14 +461,13 @@ models, or flat from the netlist and SPEF.
 Figures of the routed layout
 ----------------------------
 
-The figures in this section belong to the layout of release 1.2, made from
-commit 6bda18b and signed off with SIGNOFF PASS in func, shift and capture, and
-to release 1.3, which is that layout with a change in metal. Release 2.0 is a
-new layout that has not been signed off, so none of these figures is its own,
-and its sign-off replaces every figure here. Every run below was made on the
-layout of release 1.2, and the run column names the one that gives each figure:
+The figures in this section belong to the layout of release 2.0. It was made
+by the flow of commit 0be54a5 and recorded by ``make signoff`` with
+``--record``, which gave SIGNOFF PASS in func, shift and capture. The release
+commit fb57d9d holds the same sources as 0be54a5. Every run below was made on
+that layout, and the run column names the one that gives each figure:
 
-- sign-off, the sign-off of commit 6bda18b (``make signoff``),
+- sign-off, that recorded run of ``make signoff``,
 - clock report, ``make check-clock-report`` on the final layout,
 - floorplan check, ``make check-floorplan`` on the placed layout of the same
   flow run,
@@ -478,14 +477,8 @@ layout of release 1.2, and the run column names the one that gives each figure:
   slow and fast corners,
 - LEF, the abstract written by ``make views`` and read by ``make pin-map``.
 
-The figures below hold for release 1.3 too, as its sign-off, clock report,
-scan shift and OCC simulation of commit d8df6db (``make signoff`` with
-``--record``) give them, except for these: clk_core insertion 3.505 ns
-(3.681 ns with the derate), clk_eth 2.996 ns (3.146 ns) with a skew of
-0.397 ns, the worst clock pin slew 148.0 ps at ``u_reg_file.base[1][6]``,
-chain 1 with 981 flops and 80 spare flops outside the chains, and the spare
-cell table, which is release 1.3's. Its pins, outline, supply and placement
-are release 1.2's.
+Releases 1.2 and 1.3 are described in these notes as of their own commits
+(b1f7548 and b15d207).
 
 Outline, pins and supply
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -503,13 +496,13 @@ Outline, pins and supply
      - 1,861.62 x 1,836.00 um
      - sign-off
    * - Utilization by the project's rule, placed
-     - 44.4% (0.343 mm2 of cells over 0.772 mm2, spare cells included)
+     - 44.5% (0.344 mm2 of cells over 0.772 mm2, spare cells included)
      - floorplan check
    * - Signal pins
      - 146 north, 152 east, 111 south, 0 west
      - floorplan check, LEF
    * - Line input pins (rx_*)
-     - north edge, x 713.62 to 888.56 um, met2
+     - north edge, x 831.84 to 1,065.66 um, met2
      - LEF
    * - Egress data pins (tx_tdata, tx_tkeep)
      - east edge, four groups of 36 pins at y 6.31 to 39.93 um, 905.95 to
@@ -522,10 +515,11 @@ Outline, pins and supply
      - south edge, x 1,149.24 to 1,183.42 um, met2
      - LEF
    * - sym_time
-     - south edge, x 715.00 to 722.96 um, met2
+     - south edge, x 718.68 to 722.96 um, met2
      - LEF
    * - Clocks, resets, test_mode, test_occ_sel, scan_en
-     - south edge, x 175.42 to 179.70 um, met2
+     - south edge, x 175.88 to 179.70 um except scan_en, which is at x 70.08
+       to 70.22 um, met2
      - LEF
    * - scan_in, scan_out
      - south edge, x 200.26 to 203.62 um (scan_in[7:0]) and 396.68 to
@@ -536,19 +530,20 @@ Outline, pins and supply
        edge: 67 of VDD from y 27.80 um, 68 of VSS from y 10.12 um
      - LEF
    * - Static IR drop inside the block, VDD
-     - 1.02 mV, 0.056% of 1.8 V and 1.9% of the 3% budget
+     - 1.11 mV, 0.062% of 1.8 V and 2.1% of the 3% budget
      - sign-off
    * - Static IR drop inside the block, VSS
-     - 0.65 mV, 0.036% of 1.8 V and 1.2% of the 3% budget
+     - 0.72 mV, 0.040% of 1.8 V and 1.3% of the 3% budget
      - sign-off
    * - Power of the sign-off workload, typical corner
-     - 119 mW
+     - 91.7 mW (118.8 mW in release 1.3)
      - sign-off
 
-The LEF also lists two short VSS pieces on met5, 2.5 um wide, that lie inside
-the outline and reach neither edge. They belong to the block's own grid and
-are joined to the VSS straps inside the block. The IR drop is computed with
-ideal supplies at the met5 pins, so the SoC grid's share is not included.
+The LEF also lists one short VDD piece on met5, 2.5 um wide, at y 1,380.85 um
+from x 1,198.42 to 1,634.26 um. It lies inside the outline and reaches neither
+edge. It is part of the block's own grid and is joined to the VDD straps inside
+the block. The IR drop is computed with ideal supplies at the met5 pins, so the
+SoC grid's share is not included.
 
 Clocks and timing
 ~~~~~~~~~~~~~~~~~
@@ -572,24 +567,24 @@ see 0.28 to 0.29 ns (clock report).
      - Run
    * - clk_core
      - func and capture
-     - 2.962 to 3.504 ns
-     - 3.679 ns
-     - 0.542 ns
+     - 2.888 to 3.449 ns
+     - 3.621 ns
+     - 0.561 ns
      - clock report
    * - clk_eth
      - func and capture
-     - 2.598 to 2.996 ns
-     - 3.145 ns
-     - 0.398 ns
+     - 2.566 to 3.031 ns
+     - 3.182 ns
+     - 0.465 ns
      - clock report
 
 The latest sink of each tree takes its insertion from these segments, in ns
 without derate at the slow corner, with the cells that each passes (clock
-report). On clk_core it is a skid register of the egress
-(``u_tx.g_skid[1].entry_word[11]``) behind a clock gate copy in the egress
-opening of the south band; the four taps of the core trunk arrive within
-0.030 ns. On clk_eth it is ``u_rx_fifo.gen_word[7].word_bits[102]`` behind its
-gate.
+report). On clk_core it is a mask register of match entry 29
+(``u_match.gen_entry[29].eaxc_mask[10]``) behind a copy of that entry's clock
+gate, and the four taps of the core trunk arrive within 0.067 ns. On clk_eth
+it is ``u_rx_fifo.gen_word[1].word_bits[39]`` behind its gate, on the single
+tap of that trunk.
 
 .. list-table::
    :header-rows: 1
@@ -598,29 +593,29 @@ gate.
      - clk_core
      - clk_eth
    * - port and OCC (port buffer, clock select)
+     - 0.635 (2)
      - 0.625 (2)
-     - 0.628 (2)
    * - trunk (clkinv_16, to the tap's output)
-     - 1.598 (4)
-     - 1.237 (4)
+     - 1.613 (4)
+     - 1.365 (4)
    * - upper tree (upper and branch inverter)
-     - 0.856 (2)
-     - 0.747 (2)
+     - 0.762 (2)
+     - 0.618 (2)
    * - lower tree (wire)
+     - 0.005
      - 0.002
-     - 0.001
-   * - leaf (clkbuf_16 or clock gate)
-     - 0.423 (1)
-     - 0.383 (1)
+   * - leaf (leaf buffer or clock gate)
+     - 0.434 (1)
+     - 0.421 (1)
    * - total
-     - 3.504 (9)
-     - 2.996 (9)
+     - 3.449 (9)
+     - 3.031 (9)
 
-Each capture pulse and the low phase between them stay above 40% of the
-period at every clock pin: the shortest high phase is 6.170 ns on clk_core and
-6.446 ns on clk_eth at the slow corner, the shortest low phase 5.916 and
-6.261 ns. Clock pin slews are at most 0.20 ns at the slow corner and 147 ps at
-the typical one (sign-off, limit 150 ps).
+At every clock pin each capture pulse and the low phase between them stay
+above 40% of the period. At the slow corner the shortest high phase is
+6.165 ns on clk_core and 6.478 ns on clk_eth, and the shortest low phase 5.904
+and 6.255 ns (clock report). Clock pin slews are at most 0.21 ns at the slow
+corner (clock report) and 128 ps at the typical one (sign-off, limit 150 ps).
 
 The port budgets count from these mean clock arrivals at the port registers
 (sign-off):
@@ -635,41 +630,41 @@ The port budgets count from these mean clock arrivals at the port registers
      - Fast
    * - clk_core
      - func
-     - 3.22 ns
-     - 1.81 ns
-     - 1.23 ns
+     - 3.24 ns
+     - 1.82 ns
+     - 1.24 ns
    * - clk_eth
      - func
-     - 2.76 ns
-     - 1.55 ns
-     - 1.05 ns
+     - 2.89 ns
+     - 1.62 ns
+     - 1.09 ns
    * - clk_reg
      - func
-     - 2.90 ns
-     - 1.64 ns
-     - 1.08 ns
+     - 3.13 ns
+     - 1.75 ns
+     - 1.16 ns
    * - clk_core
      - capture
-     - 3.22 ns
-     - 1.81 ns
-     - 1.23 ns
+     - 3.24 ns
+     - 1.82 ns
+     - 1.24 ns
    * - clk_eth
      - capture
-     - 2.76 ns
-     - 1.55 ns
-     - 1.05 ns
-   * - clk_scan
-     - capture
-     - 2.93 ns
-     - 1.65 ns
+     - 2.89 ns
+     - 1.62 ns
      - 1.09 ns
    * - clk_scan
+     - capture
+     - 3.15 ns
+     - 1.76 ns
+     - 1.17 ns
+   * - clk_scan
      - shift
-     - 3.17 ns
-     - 1.78 ns
-     - 1.20 ns
+     - 3.20 ns
+     - 1.80 ns
+     - 1.22 ns
 
-The port registers of every clock lie within 0.264 ns of its mean arrival
+The port registers of every clock lie within 0.277 ns of its mean arrival
 (sign-off). The worst slacks of each mode and corner are (sign-off):
 
 .. list-table::
@@ -683,30 +678,30 @@ The port registers of every clock lie within 0.264 ns of its mean arrival
      - Hold, typical
      - Hold, fast
    * - func
-     - +0.897 ns
-     - +2.937 ns
-     - +3.913 ns
-     - +0.362 ns
-     - +0.144 ns
-     - +0.060 ns
+     - +1.263 ns
+     - +3.253 ns
+     - +4.104 ns
+     - +0.478 ns
+     - +0.225 ns
+     - +0.106 ns
    * - shift
-     - +4.158 ns
-     - +5.009 ns
-     - +5.296 ns
-     - +0.493 ns
-     - +0.210 ns
-     - +0.108 ns
+     - +4.127 ns
+     - +4.991 ns
+     - +5.287 ns
+     - +0.499 ns
+     - +0.226 ns
+     - +0.112 ns
    * - capture
-     - +0.897 ns
-     - +2.937 ns
-     - +3.913 ns
-     - +0.362 ns
-     - +0.144 ns
-     - +0.060 ns
+     - +1.263 ns
+     - +3.253 ns
+     - +4.104 ns
+     - +0.499 ns
+     - +0.226 ns
+     - +0.112 ns
 
-The worst hold path at the fast corner is ``sym_time[2]`` into
-``u_scheduler.u_deadline.time_pin[2]``. Each enable of the OCC clock selects is
-timed against the clock beside it (clock report):
+The worst hold path at the fast corner is ``reg_addr[2]`` into
+``u_reg_frontend.addr_in[2]``. Each enable of the OCC clock selects is timed
+against the clock beside it (clock report):
 
 .. list-table::
    :header-rows: 1
@@ -717,23 +712,22 @@ timed against the clock beside it (clock report):
      - Hold, fast
    * - fast enable (B2), core select
      - flow, func, capture
-     - +4.550 ns
-     - +0.193 ns
+     - +4.555 ns
+     - +0.192 ns
    * - fast enable (B2), Ethernet select
      - flow, func, capture
-     - +4.907 ns
-     - +0.181 ns
+     - +4.910 ns
+     - +0.180 ns
    * - scan select (A2), both selects
      - flow
-     - +1.951 ns
-     - +2.094 ns
+     - +2.845 ns
+     - +1.916 ns
 
 Scan chains
 ~~~~~~~~~~~
 
-The chains of release 1.2 hold 7,814 scan flops, and its 84 spare flops stand
-outside them (scan shift). Release 1.3 stitches its four refusal flags into
-chain 1, which then holds 981 flops, and leaves 80 spare flops outside. Chains 0 to 5 hold clk_core flops only. Chains 6 and 7 run from
+The chains hold 7,836 scan flops, and the 84 spare flops stand outside them
+(scan shift). Chains 0 to 5 hold clk_core flops only. Chains 6 and 7 run from
 clk_core through clk_eth to clk_reg and end on a clk_reg flop. Each of them has
 two lockup latches, one where it passes from clk_core to clk_eth and one where
 it passes from clk_eth to clk_reg, four in all.
@@ -746,37 +740,37 @@ it passes from clk_eth to clk_reg, four in all.
      - Lockup latches
      - Last flop
    * - 0
-     - 976
+     - 979
      - 0
-     - ``u_writer.gen_queue[1].frame_count[0]``
+     - ``u_reg_file.base[0][1]``
    * - 1
-     - 977 (981 in release 1.3)
+     - 980
      - 0
-     - ``u_reg_file.gen_counter[10].value[30]``
+     - ``u_reg_file.gen_counter[17].value[0]``
    * - 2
-     - 977
+     - 979
      - 0
-     - ``u_match.gen_entry[18].entry_valid``
+     - ``u_match.gen_entry[31].entry_valid``
    * - 3
-     - 977
+     - 980
      - 0
-     - ``u_match.gen_entry[10].entry_valid``
+     - ``u_match.gen_entry[22].entry_valid``
    * - 4
-     - 976
+     - 979
      - 0
-     - ``u_match.gen_entry[36].entry_valid``
+     - ``u_match.gen_entry[15].entry_valid``
    * - 5
-     - 977
+     - 980
      - 0
-     - ``u_match.match_valid``
+     - ``u_rx_fifo.read_gray[3]``
    * - 6
-     - 976
+     - 979
      - 2
-     - ``u_reg_frontend.reg_rdata[10]``
+     - ``u_reg_frontend.req_level``
    * - 7
-     - 978
+     - 980
      - 2
-     - ``u_reset_reg.u_sync.sync_stage2``
+     - ``u_reg_frontend.u_ack_sync.sync_stage2``
 
 Every chain shifted its traced length with no fault in simulation of the final
 netlist (scan shift).
@@ -797,23 +791,23 @@ none on the other (OCC simulation).
      - Slow
      - Fast
    * - clk_core shortest high, shortest low (limit 4.88 ns)
-     - 6.234 ns, 5.973 ns
-     - 6.119 ns, 6.088 ns
+     - 6.223 ns, 5.984 ns
+     - 6.114 ns, 6.093 ns
    * - clk_eth shortest high, shortest low (limit 5.12 ns)
-     - 6.520 ns, 6.280 ns
-     - 6.417 ns, 6.383 ns
+     - 6.525 ns, 6.275 ns
+     - 6.410 ns, 6.390 ns
    * - clk_core first pulse, from the fall of scan_en
-     - 3.51 to 4.51 periods
-     - 3.19 to 4.19 periods
-   * - clk_eth first pulse, from the fall of scan_en
      - 3.45 to 4.45 periods
-     - 3.16 to 4.16 periods
+     - 3.17 to 4.17 periods
+   * - clk_eth first pulse, from the fall of scan_en
+     - 3.40 to 4.39 periods
+     - 3.16 to 4.15 periods
    * - clk_core last fall, from the fall of scan_en
-     - 73.47 ns
-     - 69.42 ns
+     - 72.70 ns
+     - 69.17 ns
    * - clk_eth last fall, from the fall of scan_en
-     - 76.22 ns
-     - 72.50 ns
+     - 75.55 ns
+     - 72.30 ns
 
 The enable watch saw every enable change in test mode and none while its clock
 was high, at both corners (OCC simulation).

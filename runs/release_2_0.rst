@@ -282,6 +282,15 @@ as before. The 8 last-cycle registers of the buffer macros' read ports are new
 among them, because placement puts them beside their gates at the columns'
 outer edges, and so are the core domain's reset synchronizer beside its port.
 
+Pins
+----
+
+The pins keep their edges, layers and regions, but the pin placer orders them
+afresh for the new netlist, so their positions within each region differ from
+release 1.3's (tx_tdata[40], for example, moved from y = 923.1 to 906.8 um on
+the east edge). The pin map is generated again from the
+LEF of release 2.0, and a top that wired release 1.3 must take the new one.
+
 What was not checked
 --------------------
 
