@@ -348,3 +348,13 @@ that of the first global route, as for release 1.2's 35 tracks.
      - 0
      - 0.384
      - Release 2.0: power on the workload; ``signoff.csv``
+   * - release 2.0, clean checkout of fb57d9d, ``make signoff``, ``--release``,
+       ``make views``
+     - GDS, sign-off (PASS, 31 checks, twice), every own check passes, views
+     - +1.263
+     - 0
+     - +0.106
+     - 521
+     - 0
+     - 0.384
+     - Release

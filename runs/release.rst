@@ -1,3 +1,89 @@
+Release 2.0
+===========
+
+Release 2.0 of ``chinaberry_fhi`` is a new implementation of the block with
+release 1.3's function in the RTL, the macro port clock gates, the banking by
+line bit 9 and the tree sized below the taps (run record Release 2.0: power on
+the workload, design review rows S1 to S4 and R1 to R7). Commit fb57d9d was
+cloned into an empty folder beside the project and built with the machine's
+tools only, at eight threads, the thread count of the recorded run, with an
+empty home folder as CI gives. The commits after fb57d9d change documents and
+run records only.
+
+``make signoff`` built the layout from synthesis to GDS, ran the sign-off
+command and the project's own checks in 23.5 minutes, and exited with 0. Its
+final DEF is byte for byte that of the recorded run on commit 0be54a5 (sha256
+c62c9cb2eb1a...)::
+
+    PASS  power        6 of 6 items passed
+    PASS  faults       4 of 4 items passed, 137 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS chinaberry_fhi: 31 passed; not applicable: frozen, rebuilt, levels
+
+The own checks printed::
+
+    scan-shift: passed
+    four-state: passed
+    four-state: passed
+    clock report: passed
+    clock domains: passed
+    occ gate: passed at the slow corner
+    occ gate: passed at the fast corner
+    occ rtl: passed
+    occ module: +test=core passed
+    occ module: +test=eth passed
+    occ park: parked low passes, and parked high passes one stray edge, as the protocol expects
+    floorplan check passed
+    the spare cells of build/flow/final/chinaberry_fhi.def pass, and doc/spare_cells.rst is their table
+    prove-lead-mutant: the mutant's flag differs in a reachable cycle and its ports never do
+    catch-read-sync-mutant: the overflow run failed on the mutant, as it should
+    catch-reg-clock-mutant: the register clock mux's bench failed on the mutant, as it should
+    catch-closing-mutant: a_read_closed of u_bank1_slice2 failed 252 times on the mutant, as it should
+
+``signoff run --release`` then took 18.2 minutes on the same build and passed
+with the release bars, nothing open::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS chinaberry_fhi: 31 passed; not applicable: frozen, rebuilt, levels
+
+CI (``.ci/run`` on a clean clone of e87ea1a, whose sources are fb57d9d's, with an
+empty home folder) exited with 0 in 9.7 minutes. The figures of the release
+against release 1.3 (sign-off and clock report):
+
+=====================================  ==========================================
+Figure                                 Release 2.0 (release 1.3)
+=====================================  ==========================================
+power on the workload                  91.7 mW (118.8 mW), goal at most 100 mW
+setup, slow, func / capture / shift    +1.263 / +1.263 / +4.127 ns
+hold, fast, func / capture / shift     +0.106 / +0.112 / +0.112 ns
+clk_core insertion, derated, skew      3.449, 3.621, 0.561 ns (3.505, 3.681, 0.542)
+clk_eth insertion, derated, skew       3.031, 3.182, 0.465 ns (2.996, 3.146, 0.397)
+worst clock pin slew, typical          128.4 ps (148.0 ps)
+cells synthesized, placed              22,028, 27,865
+global-route overflow                  521 tracks (35)
+registers beyond 100 um of a spare     49 of 7,836 (43 of 7,814)
+IR drop, VDD                           0.062% (0.056%)
+DRC, LVS, antennas, router             0, clean, 0, 0
+coverage, mutants                      100% / 100%, 27 of 30 and 20 of 20
+=====================================  ==========================================
+
+``make views`` then built the hand-off views from the same checkout in 4.7
+minutes, and read each one back (``views: read-back of build/views passed``).
+The LEF is byte for byte the one from which the pin map was generated:
+
+==========================================  =====================================
+View                                        Files
+==========================================  =====================================
+GDS                                         ``chinaberry_fhi.gds`` (70 MB)
+LEF, pins as built, met5 open               ``chinaberry_fhi.lef``
+Liberty, func, shift and capture            ``chinaberry_fhi_MODE_CORNER.lib``, nine
+netlist without and with supply pins        ``chinaberry_fhi.v``, ``chinaberry_fhi_supply.v``
+SPEF, slow, typical and fast corner         ``chinaberry_fhi_CORNER.spef``, three
+SDC per mode, port budgets resolved         ``func.sdc``, ``shift.sdc``, ``capture.sdc``
+==========================================  =====================================
+
+Release 1.3 stays buildable from b15d207, and release 1.2 from b1f7548.
+
 Release 1.3
 ===========
 
