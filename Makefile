@@ -26,13 +26,14 @@ include tools/tools.mk
 include tools/checks.mk
 include model/model.mk
 include tools/occ.mk
+include tools/capture.mk
 include doc/doc.mk
 include tb/mutants.mk
 include scripts/power.mk
 
 PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan place route-trial final signoff picture units ci-flow equivalence early check-floorplan check-floorplan-bad check-tools ci report clean FORCE
+.PHONY: start pin-table all synth floorplan place route-trial final signoff picture units ci-flow equivalence early check-floorplan check-floorplan-bad check-tools ci report clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes: each stamp holds their hashes and is rewritten
@@ -78,7 +79,7 @@ $(STAMPS)/2_macros: FORCE $(BUILD)/1_floorplan.odb flow/macros.tcl $(LAYOUT_COMM
 $(BUILD)/2_macros.odb: $(STAMPS)/2_macros
 	$(call layout,flow/macros.tcl,$(BUILD)/1_floorplan.odb,$@,$(LOGS)/2_macros.log)
 
-$(STAMPS)/3_pins: FORCE $(BUILD)/2_macros.odb flow/pins.tcl $(LAYOUT_COMMON)
+$(STAMPS)/3_pins: FORCE $(BUILD)/2_macros.odb flow/pins.tcl $(PIN_TABLE) $(LAYOUT_COMMON)
 	$(stamp)
 $(BUILD)/3_pins.odb: $(STAMPS)/3_pins
 	$(call layout,flow/pins.tcl,$(BUILD)/2_macros.odb,$@,$(LOGS)/3_pins.log)
@@ -103,10 +104,15 @@ $(STAMPS)/7_stitch: FORCE $(BUILD)/6_global.odb flow/scan.tcl $(LAYOUT_COMMON)
 $(BUILD)/7_stitch.odb: $(STAMPS)/7_stitch
 	SCAN_STEP=stitch $(call layout,flow/scan.tcl,$(BUILD)/6_global.odb,$@,$(LOGS)/7_stitch.log)
 
-$(STAMPS)/8_place: FORCE $(BUILD)/7_stitch.odb flow/place.tcl $(LAYOUT_COMMON)
+$(STAMPS)/7_resets: FORCE $(BUILD)/7_stitch.odb flow/resets.tcl $(LAYOUT_COMMON)
+	$(stamp)
+$(BUILD)/7_resets.odb: $(STAMPS)/7_resets
+	$(call layout,flow/resets.tcl,$(BUILD)/7_stitch.odb,$@,$(LOGS)/7_resets.log)
+
+$(STAMPS)/8_place: FORCE $(BUILD)/7_resets.odb flow/place.tcl $(LAYOUT_COMMON)
 	$(stamp)
 $(BUILD)/8_place.odb: $(STAMPS)/8_place
-	PLACE_STEP=detail $(call layout,flow/place.tcl,$(BUILD)/7_stitch.odb,$@,$(LOGS)/8_place.log)
+	PLACE_STEP=detail $(call layout,flow/place.tcl,$(BUILD)/7_resets.odb,$@,$(LOGS)/8_place.log)
 
 $(STAMPS)/9_repair: FORCE $(BUILD)/8_place.odb flow/place.tcl $(LAYOUT_COMMON)
 	$(stamp)
@@ -138,10 +144,15 @@ $(STAMPS)/13_route: FORCE $(BUILD)/12_global_route.odb flow/route.tcl $(LAYOUT_C
 $(BUILD)/13_route.odb: $(STAMPS)/13_route
 	ROUTE_STEP=detail $(call layout,flow/route.tcl,$(BUILD)/12_global_route.odb,$@,$(LOGS)/13_route.log)
 
-$(STAMPS)/14_fill: FORCE $(BUILD)/13_route.odb flow/route.tcl $(LAYOUT_COMMON)
+$(STAMPS)/13_eco: FORCE $(BUILD)/13_route.odb flow/eco.tcl $(LAYOUT_COMMON) $(wildcard constraints/*.sdc)
+	$(stamp)
+$(BUILD)/13_eco.odb: $(STAMPS)/13_eco
+	$(call layout,flow/eco.tcl,$(BUILD)/13_route.odb,$@,$(LOGS)/13_eco.log)
+
+$(STAMPS)/14_fill: FORCE $(BUILD)/13_eco.odb flow/route.tcl $(LAYOUT_COMMON)
 	$(stamp)
 $(BUILD)/14_fill.odb: $(STAMPS)/14_fill
-	ROUTE_STEP=fill $(call layout,flow/route.tcl,$(BUILD)/13_route.odb,$@,$(LOGS)/14_fill.log)
+	ROUTE_STEP=fill $(call layout,flow/route.tcl,$(BUILD)/13_eco.odb,$@,$(LOGS)/14_fill.log)
 
 # the layout that sign-off reads: the filled DEF and its GDS, with the cells and macros streamed in
 FINAL = $(BUILD)/final/$(DESIGN_NAME)
@@ -155,13 +166,30 @@ $(FINAL).gds: $(BUILD)/14_fill.odb scripts/stream_gds.py
 	  --layers $(PLATFORM_DIR)/sky130hd.lyt --output $@ > $(LOGS)/stream.log 2>&1 || { tail -20 $(LOGS)/stream.log; exit 1; }
 final: $(FINAL).gds
 
+# Release 2.0's layout, rebuilt from its commit at the thread count of its record, is the start of the
+# frozen check. A rebuild that differs from the recorded DEF stops the run.
+START = build/release_2_0
+START_COMMIT = fb57d9d
+START_SHA256 = c62c9cb2eb1a7cf86ce33d02abb82ff70db66ffbd6ee5e31a44fdfcc594a8cc2
+$(START)/$(DESIGN_NAME).def:
+	rm -rf $(START) && mkdir -p $(START)/src
+	git archive $(START_COMMIT) | tar -x -C $(START)/src
+	cd $(START)/src && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) final THREADS=8 > ../build.log 2>&1 || { tail -20 ../build.log; exit 1; }
+	echo "$(START_SHA256)  $(START)/src/build/flow/final/$(DESIGN_NAME).def" | sha256sum -c
+	cp $(START)/src/build/flow/final/$(DESIGN_NAME).def $@
+start: $(START)/$(DESIGN_NAME).def
+
+# the pin table, made from release 2.0's pins
+pin-table: $(START)/$(DESIGN_NAME).def
+	python3 scripts/pin_table.py $< --source "the final DEF of release 2.0 (commit $(START_COMMIT))" --output $(PIN_TABLE)
+
 # SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_OPTIONS ?=
 # the sign-off command, then the project's own checks
-signoff: $(FINAL).gds
+signoff: $(FINAL).gds $(START)/$(DESIGN_NAME).def
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	for target in checks check-occ-gate check-occ-rtl check-occ-module check-occ-park check-floorplan check-spares mutants-answered catch-reg-clock-mutant catch-closing-mutant; do \
+	for target in checks check-occ-gate check-occ-rtl check-occ-module check-occ-park check-capture-macros check-floorplan check-spares mutants-answered catch-reg-clock-mutant catch-closing-mutant; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make $$target failed"; status=1; }; \
 	done; \
 	exit $$status

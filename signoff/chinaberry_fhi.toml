@@ -9,6 +9,11 @@ synth = "build/flow/synth/chinaberry_fhi.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# release 2.0's final layout, rebuilt from its commit by make start
+[frozen]
+start = "build/release_2_0/chinaberry_fhi.def"
+reason = "a new layout of release 2.0's RTL that a top level wired to release 2.0 takes unchanged"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
