@@ -31,7 +31,8 @@ pin-map-bad:
 # spare cell table of the integration notes, from the final layout, which the script also checks
 SPARE_DEF ?= build/flow/final/$(DESIGN_NAME).def
 SPARE_TABLE_ARGS = --lef $(SC_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --prefix $(SPARE_PREFIX) \
-  --cells "$(SPARE_CELLS)" --tie $(TIE_CELL) --trunks "$(CLOCK_TRUNKS) $(CLOCK_BUFFER_TRUNKS)"
+  --cells "$(SPARE_CELLS)" --small-cells "$(SPARE_SMALL_CELLS)" --tie $(TIE_CELL) \
+  --trunks "$(CLOCK_TRUNKS) $(CLOCK_BUFFER_TRUNKS)" --reach $(SPARE_REACH) --share 1 3
 
 .PHONY: spare-table spare-table-bad check-spares
 

@@ -17,41 +17,28 @@ export PADDED_CELLS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 
 # floorplan: two buffer columns with the logic spine between them, drawn by coordinates in um. Each
 # column lists its south band and the channels above its first three rows; the north band is what is
-# left. The egress either has a gap of its own in bank 1's column (gap) or sends each slice through the
-# channel that takes its row's read data (channels). The first row is flipped, so that its write data
-# face the channel above it, clear of the descriptor macro at the south end of the spine. Bank 0's upper
+# left. Each egress slice sends its data through the channel that takes its row's read data, with the
+# handshake in the channel above slice 0. The first row is flipped, so that its write data face the
+# channel above it, clear of the descriptor macro at the south end of the spine. Bank 0's upper
 # channels leave rows for the buffers of its read data. The descriptor stands 20 um off the core edge, so
 # that the read data of bank 0's first row pass under it to the egress of slice 0, which stands in an
 # opening of bank 1's south band beside its tx pins.
-FLOORPLAN ?= channels
-ifeq ($(FLOORPLAN),gap)
-export DIE_WIDTH = 1838
-export DIE_HEIGHT = 1882
-export BANK0_CHANNELS = 102 28 28 28
-export BANK1_CHANNELS = 20 28 110 28
-export DESCRIPTOR_PLACE = 720.25 10 R270
-export RX_PINS = spine
-export REG_PINS = gaps
-export TX_PINS = gap
-export EGRESS_SLICE = 1
-export CELL_OPENINGS = {1663 880 1833 1000}
-else
 export DIE_WIDTH = 1872
 export DIE_HEIGHT = 1848
 export BANK0_CHANNELS = 42 28 38 38
 export BANK1_CHANNELS = 36 31 40 37
 export FLIPPED_SLICES = 0
 export DESCRIPTOR_PLACE = 733.25 25 R270
-export RX_PINS = spine
-export REG_PINS = swapped
 export TX_PINS = channels
 export EGRESS_SLICE = 0
-export CELL_OPENINGS = {1240 5 1640 41}
-endif
+export CELL_OPENINGS = {1240 5 1867 41}
+# Rows for the cells that stand beside macro pins: two rows beside the halo in front of each row's
+# dout1 pins and read port clock, for the read data buffers and the port's clock gate, the east gap for
+# the descriptor's read data buffers and the register port's input buffers, and bank 0's south band for
+# the OCCs and the port buffers of the south edge
+export ROW_OPENINGS = {5 5 693 47} {5 919 545 924.9} {5 1373 545 1379.1} {5 1827 545 1833.3} \
+  {1318 916 1867 922.1} {1318 1373 1867 1379.1} {1318 1825 1867 1830.6} {1158 165 1168 370} {1134 5 1169 33}
 export OUTER_BAND = 5
-FLIPPED_SLICES ?=
-export FLIPPED_SLICES
-export CHANNEL_BLOCKAGES_HARD = 0
 export DESCRIPTOR_GAP_BLOCKAGE = 1
 export DESCRIPTOR_CLEARANCE = 30
 export CORE_MARGIN = 5
@@ -66,7 +53,8 @@ export POWER_STRIPE_PITCH = 108.56
 export POWER_STRAP_WIDTH = 5.0
 export POWER_STRAP_PITCH = 27.2
 
-# pins and routing
+# pins, from the table of release 2.0's pins, and routing
+export PIN_TABLE = flow/pins.csv
 export PIN_LAYER_HORIZONTAL = met3
 export PIN_LAYER_VERTICAL = met2
 export MIN_ROUTING_LAYER = met1
@@ -85,6 +73,7 @@ export SCAN_EARLY_TREES = u_occ_eth.u_clock_select.u_gate u_reg_clock_mux.u_mux.
 
 # placement
 export PLACE_DENSITY = 0.60
+export PLACE_ELECTRICAL_MARGIN = 40
 
 # Spare cells for metal-only fixes: one cluster of the mix below and a tie cell at each point of a grid of
 # SPARE_PITCH um over the spine and along the cell openings, kept where SPARE_MIN_REGISTERS registers stand
@@ -101,6 +90,15 @@ export SPARE_MIN_REGISTERS = 4
 export SPARE_CLEARANCE = 20
 export SPARE_MOUTH = 150
 export SPARE_ROW_LENGTH = 20
+# Smaller clusters, in one row of SPARE_SMALL_ROW_LENGTH um that fits the openings for cells by pins, for
+# the registers that the grid leaves farther than the reach, kept SPARE_SMALL_MOUTH um off the mouths and
+# SPARE_SMALL_CLEARANCE um off the trunk lanes
+export SPARE_SMALL_CELLS = sky130_fd_sc_hd__inv_2 1 sky130_fd_sc_hd__nand2_1 1 sky130_fd_sc_hd__nor2_1 1 \
+  sky130_fd_sc_hd__a21oi_1 1 sky130_fd_sc_hd__mux2_1 1 sky130_fd_sc_hd__buf_8 1 sky130_fd_sc_hd__sdfxtp_1 1 \
+  sky130_fd_sc_hd__sdfrtp_1 1
+export SPARE_SMALL_MOUTH = 30
+export SPARE_SMALL_ROW_LENGTH = 60
+export SPARE_SMALL_CLEARANCE = 4
 
 # clock trees. Each fast clock's entry gives the clock, the root behind its OCC, the lane offset in um
 # and the number of taps; the core trunk forks in the middle of the spine into two legs. The trunk cell

@@ -37,8 +37,72 @@ switch $::env(PLACE_STEP) {
     }
   }
   detail {
-    # the OCCs and the register clock mux go to the south-west corner, beside the clock ports
     set block [ord::get_db_block]
+
+    # Global placement leaves a few cells in the blocked channels, bands and gaps, mostly egress registers
+    # drawn towards their tx pins. Each goes to the nearest edge of the spine, except the cells of a macro
+    # port's clock (gate, enable and last-cycle register), which belong beside its pin.
+    set core [$block getCoreArea]
+    set spine_west [$core xMin]
+    set spine_east [$core xMax]
+    set halo [$block micronsToDbu $::env(MACRO_HALO)]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] isBlock] && [regexp {u_bank(\d)_slice} [$inst getName] -> bank]} {
+        if {$bank == 0} {
+          set spine_west [expr {max($spine_west, [$box xMax] + $halo)}]
+        } else {
+          set spine_east [expr {min($spine_east, [$box xMin] - $halo)}]
+        }
+      }
+    }
+    set blocked [lmap blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+          [expr {[$box yMax] + $halo}]]
+      }
+    }
+    set returned 0
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || [string match u_buffer.u_bank*_slice*.* [$inst getName]]} {
+        continue
+      }
+      set moved 0
+      foreach pass {1 2 3} {
+        set box [$inst getBBox]
+        set inside {}
+        foreach area $blocked {
+          lassign $area x0 y0 x1 y1
+          if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            set inside $area
+            break
+          }
+        }
+        if {$inside eq ""} {
+          break
+        }
+        lassign $inside x0 y0 x1 y1
+        lassign [$inst getLocation] x y
+        if {$x0 >= $spine_east - $halo} {
+          set x [expr {$spine_east - [$box getDX]}]
+        } elseif {$x1 <= $spine_west + $halo} {
+          set x $spine_west
+        } else {
+          set y $y1
+        }
+        $inst setLocation $x $y
+        set moved 1
+      }
+      incr returned $moved
+    }
+    puts "place: $returned cells moved out of blocked areas into the spine"
+
+    # the OCCs and the register clock mux go to the south-west corner, beside the clock ports
     lassign $::env(CLOCK_CORNER) x y
     foreach inst [$block getInsts] {
       if {[string match u_occ_* [$inst getName]] || [string match u_reg_clock_mux.* [$inst getName]]} {
@@ -47,12 +111,65 @@ switch $::env(PLACE_STEP) {
     }
     # every data port meets a buffer of its own, and the clock ports get theirs with the tree
     buffer_ports -inputs -outputs
+
+    # An output port beside a channel or band that holds no cells keeps its buffer beside the register
+    # that drives it, so that the buffer drives the long wire to the pin.
+    set moved 0
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(tx|reg)_} [$bterm getName]]} {
+        continue
+      }
+      set net [$bterm getNet]
+      set buffer [[$net getFirstOutput] getInst]
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+          $buffer setLocation {*}[[[[$iterm getNet] getFirstOutput] getInst] getLocation]
+          incr moved
+        }
+      }
+    }
+    puts "place: $moved output port buffers moved beside their drivers"
+    # Routes around the gaps and channels run longer than the placement's estimate, so the repair keeps
+    # a margin, and the nets into the macros get their buffers here, beside their drivers, rather than
+    # stacked at the gaps' ends after global routing.
     estimate_parasitics -placement
-    repair_design
+    repair_design -slew_margin $::env(PLACE_ELECTRICAL_MARGIN) -cap_margin $::env(PLACE_ELECTRICAL_MARGIN)
     detailed_placement
     check_placement -verbose
     report_design_area
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+
+    # cells in each channel, band and gap that the floorplan blocks, outside the openings for cells by pins
+    set row_openings [lmap opening $::env(ROW_OPENINGS) {lmap value $opening {$block micronsToDbu $value}}]
+    set crowded 0
+    foreach blockage [$block getBlockages] {
+      set area [$blockage getBBox]
+      set cells 0
+      foreach inst [$block getInsts] {
+        set type [[$inst getMaster] getType]
+        if {![string match CORE* $type] || $type in {CORE_WELLTAP CORE_SPACER} || ![$inst isPlaced]} {
+          continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] >= [$area xMax] || [$box xMax] <= [$area xMin] || [$box yMin] >= [$area yMax] || [$box yMax] <= [$area yMin]} {
+          continue
+        }
+        set opened 0
+        foreach opening $row_openings {
+          lassign $opening x0 y0 x1 y1
+          if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+            set opened 1
+          }
+        }
+        incr cells [expr {!$opened}]
+      }
+      puts [format "place: channel %.2f %.2f %.2f %.2f holds %d cells" {*}[lmap value \
+        [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]] {$block dbuToMicrons $value}] $cells]
+      incr crowded [expr {$cells > 0}]
+    }
+    if {$crowded} {
+      error "place: $crowded channels hold cells"
+    }
   }
   repair {
     # setup repair, with both corners loaded so that resizing for the slow one does not break the fast one

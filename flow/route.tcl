@@ -6,22 +6,25 @@ set reports [file dirname $::env(STAGE_OUTPUT)]/reports
 file mkdir $reports
 set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
 
-# Cells stand in the spine above the descriptor macro and in the openings of CELL_OPENINGS. The channels,
-# bands and the south end of the spine hold no more than a few buffers, so there the lower layers keep back
-# only ROUTE_CHANNEL_ADJUST for pin access. Each layer is held back by its channel share everywhere, and the
-# cell areas lose the rest of their own share on top.
+# Cells stand in the spine above the descriptor macro and in the openings of CELL_OPENINGS and
+# ROW_OPENINGS. The channels, bands, the macros' halos and the south end of the spine hold none, so there
+# the lower layers keep back only ROUTE_CHANNEL_ADJUST for pin access. Each layer is held back by its
+# channel share everywhere, and the spine loses the rest of its cells' share on top. An opening loses that
+# rest in proportion to its cell density against the placement's target density, since most openings hold
+# a few buffers beside macro pins and some are as full as the spine (specification, Routing).
 proc route_globally {args} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set spine_west [$core xMin]
   set spine_east [$core xMax]
+  set halo [$block micronsToDbu $::env(MACRO_HALO)]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[[$inst getMaster] isBlock] && [regexp {u_bank(\d)_slice} [$inst getName] -> bank]} {
       if {$bank == 0} {
-        set spine_west [expr {max($spine_west, [$box xMax])}]
+        set spine_west [expr {max($spine_west, [$box xMax] + $halo)}]
       } else {
-        set spine_east [expr {min($spine_east, [$box xMin])}]
+        set spine_east [expr {min($spine_east, [$box xMin] - $halo)}]
       }
     } elseif {[[$inst getMaster] isBlock]} {
       set descriptor $box
@@ -29,15 +32,49 @@ proc route_globally {args} {
   }
   set spine [list $spine_west [expr {[$descriptor yMax] + [$block micronsToDbu $::env(DESCRIPTOR_CLEARANCE)]}] \
     $spine_east [$core yMax]]
-  set cells [concat [list [lmap value $spine {$block dbuToMicrons $value}]] $::env(CELL_OPENINGS)]
+  set areas [list [list [lmap value $spine {$block dbuToMicrons $value}] 1.0]]
+
+  # each opening's cell density over its rows
+  foreach opening [concat $::env(CELL_OPENINGS) $::env(ROW_OPENINGS)] {
+    lassign [lmap value $opening {$block micronsToDbu $value}] x0 y0 x1 y1
+    set row_area 0.0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set width [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+      set height [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+      if {$width > 0 && $height > 0} {
+        set row_area [expr {$row_area + double($width) * $height}]
+      }
+    }
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+      set type [[$inst getMaster] getType]
+      if {![string match CORE* $type] || $type in {CORE_WELLTAP CORE_SPACER}} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
+      }
+    }
+    set density [expr {$row_area > 0 ? $cell_area / $row_area : 0.0}]
+    set weight [expr {min(1.0, $density / $::env(PLACE_DENSITY))}]
+    lappend areas [list $opening $weight]
+    puts [format "route: opening %s: cell density %.3f, %.0f%% of the cells' share held back" $opening $density \
+      [expr {100 * $weight}]]
+  }
 
   foreach layer {met1 met2 met3 met4} {
     set share $::env(ROUTE_ADJUST_[string toupper $layer])
     set open [dict get [dict merge [list $layer $share] $::env(ROUTE_CHANNEL_ADJUST)] $layer]
     set_global_routing_layer_adjustment $layer $open
     if {$share > $open} {
-      foreach area $cells {
-        set_global_routing_region_adjustment $area -layer $layer -adjustment [expr {1 - (1 - $share) / (1 - $open)}]
+      foreach area $areas {
+        lassign $area box weight
+        set held [expr {$open + ($share - $open) * $weight}]
+        set_global_routing_region_adjustment $box -layer $layer -adjustment [expr {1 - (1 - $held) / (1 - $open)}]
       }
     }
   }

@@ -52,14 +52,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set root [clock_root $clock_pin]
-  if {$root eq ""} {
-    continue
-  }
   set box [$inst getBBox]
   lappend registers [list [$inst getName] [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $root]
 }
-puts "spares: [llength $registers] registers behind [dict size $roots] clock roots"
+puts "spares: [llength $registers] registers, [llength [lsearch -all -not -exact -index 3 $registers {}]] of them behind [dict size $roots] clock roots"
 
 # columns, spine and descriptor, as the clock stage finds them
 set core [$block getCoreArea]
@@ -164,21 +161,27 @@ proc inside {box area} {
   return [expr {$x0 >= $ax0 && $y0 >= $ay0 && $x1 <= $ax1 && $y1 <= $ay1}]
 }
 
-# the nearest point to x y whose cluster stays in the area and off every keep-out, by steps of 2 um
-proc clear_point {x y area} {
+# the nearest point to x y whose cluster stays in the area and off every keep-out, by steps of 2 um, or
+# of half a micron for the small clusters, which must fit openings of two rows
+proc clear_point {x y area {keepouts ""} {half_x ""} {half_y ""} {step 2}} {
+  if {$keepouts eq ""} {
+    set keepouts $::keepouts
+    set half_x $::half_x
+    set half_y $::half_y
+  }
   set best {}
   set limit [expr {$::env(SPARE_PITCH) / 2.0}]
-  for {set dx 0} {$dx <= $limit} {incr dx 2} {
-    for {set dy 0} {$dy <= $limit} {incr dy 2} {
+  for {set dx 0} {$dx <= $limit} {set dx [expr {$dx + $step}]} {
+    for {set dy 0} {$dy <= $limit} {set dy [expr {$dy + $step}]} {
       foreach sx {1 -1} sy {1 -1} {
         set px [expr {$x + $sx * $dx}]
         set py [expr {$y + $sy * $dy}]
-        set box [list [expr {$px - $::half_x}] [expr {$py - $::half_y}] [expr {$px + $::half_x}] [expr {$py + $::half_y}]]
+        set box [list [expr {$px - $half_x}] [expr {$py - $half_y}] [expr {$px + $half_x}] [expr {$py + $half_y}]]
         if {![inside $box $area]} {
           continue
         }
         set free 1
-        foreach keepout $::keepouts {
+        foreach keepout $keepouts {
           if {[overlaps $box $keepout]} {
             set free 0
             break
@@ -206,6 +209,22 @@ proc nearby {x y} {
   return $counts
 }
 
+# the clock root of most registers in a count, or of the nearest register behind a root
+proc main_root {counts x y} {
+  dict unset counts {}
+  if {[dict size $counts]} {
+    return [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  }
+  set best {}
+  foreach register $::registers {
+    lassign $register name rx ry root
+    if {$root ne "" && ($best eq "" || hypot($rx - $x, $ry - $y) < [lindex $best 1])} {
+      set best [list $root [expr {hypot($rx - $x, $ry - $y)}]]
+    }
+  }
+  return [lindex $best 0]
+}
+
 # Grid points over each area at no more than the pitch. A strip takes one line along its middle, with
 # points up to twice the reach apart. A point is moved clear of the keep-outs and kept where enough
 # registers stand within reach.
@@ -231,10 +250,96 @@ foreach area $areas {
         puts [format "spares: (%.1f, %.1f) left out, %d registers within %g um" {*}$point $total $::env(SPARE_REACH)]
         continue
       }
-      set root [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
-      lappend points [list {*}$point $root $total]
+      lappend points [list {*}$point [main_root $counts {*}$point] $total $cluster_cells]
     }
   }
+}
+
+# Registers that no grid cluster reaches get smaller clusters of their own, first where most of them stand
+# together. These stand beside the mouths rather than clear of them, and also in the openings for cells by
+# pins, where the read ports' last-cycle registers are.
+set small_cells {}
+foreach {cell count} $::env(SPARE_SMALL_CELLS) {
+  for {set index 0} {$index < $count} {incr index} {
+    lappend small_cells $cell
+  }
+}
+lappend small_cells $::env(TIE_CELL)
+set small_width 0.0
+foreach cell $small_cells {
+  set small_width [expr {$small_width + [microns [[[ord::get_db] findMaster $cell] getWidth]]}]
+}
+set small_row_length $::env(SPARE_SMALL_ROW_LENGTH)
+set small_rows [expr {int(ceil($small_width / $small_row_length))}]
+set small_half_y [expr {$small_rows * $row_height / 2 + 1}]
+set small_clearance $::env(SPARE_SMALL_CLEARANCE)
+set small_keepouts [list \
+  [list [expr {$spine_lane - $small_clearance}] $core_y0 [expr {$spine_lane + $lane_width + $small_clearance}] $core_y1] \
+  [list $core_x0 [expr {$south_lane - $small_clearance}] [expr {$spine_lane + $lane_width + $small_clearance}] \
+    [expr {$south_lane + $lane_width + $small_clearance}]]]
+foreach bank {0 1} {
+  set macros [lsort -real -index 1 [dict get $columns $bank]]
+  set x0 [lindex $macros 0 0]
+  set x1 [lindex $macros 0 2]
+  set edges [list $core_y0]
+  foreach macro $macros {
+    lappend edges [expr {[lindex $macro 1] - $halo}] [expr {[lindex $macro 3] + $halo}]
+  }
+  lappend edges $core_y1
+  foreach {low high} $edges {
+    if {$high - $low < 5} {
+      continue
+    }
+    if {$bank == 0} {
+      lappend small_keepouts [list [expr {$x1 - $::env(SPARE_SMALL_MOUTH)}] $low [expr {$x1 + $clearance}] $high]
+    } else {
+      lappend small_keepouts [list [expr {$x0 - $clearance}] $low [expr {$x0 + $::env(SPARE_SMALL_MOUTH)}] $high]
+    }
+  }
+}
+set small_areas [concat [lmap area $areas {lrange $area 1 4}] $::env(ROW_OPENINGS)]
+
+proc reached {register points} {
+  lassign $register name rx ry
+  foreach point $points {
+    if {hypot($rx - [lindex $point 0], $ry - [lindex $point 1]) <= $::env(SPARE_REACH)} {
+      return 1
+    }
+  }
+  return 0
+}
+set far [lmap register $registers {expr {[reached $register $points] ? [continue] : $register}}]
+set unplaced 0
+while {[llength $far]} {
+  set best {}
+  foreach register $far {
+    lassign $register name rx ry root
+    set near [llength [lmap other $far {
+      expr {hypot([lindex $other 1] - $rx, [lindex $other 2] - $ry) <= $::env(SPARE_REACH) ? 1 : [continue]}
+    }]]
+    if {$best eq "" || $near > [lindex $best 1]} {
+      set best [list $register $near]
+    }
+  }
+  lassign [lindex $best 0] name rx ry root
+  set point {}
+  foreach area $small_areas {
+    set candidate [clear_point $rx $ry $area $small_keepouts [expr {$small_row_length / 2 + 2}] $small_half_y 0.5]
+    if {$candidate ne "" && ($point eq "" || hypot([lindex $candidate 0] - $rx, [lindex $candidate 1] - $ry)
+        < hypot([lindex $point 0] - $rx, [lindex $point 1] - $ry))} {
+      set point $candidate
+    }
+  }
+  if {$point eq "" || hypot([lindex $point 0] - $rx, [lindex $point 1] - $ry) > $::env(SPARE_REACH)} {
+    puts [format "spares: no place for a small cluster within reach of %s at (%.1f, %.1f)" $name $rx $ry]
+    set far [lsearch -all -inline -not -exact -index 0 $far $name]
+    incr unplaced
+    continue
+  }
+  set counts [nearby {*}$point]
+  set total [tcl::mathop::+ 0 {*}[dict values $counts]]
+  lappend points [list {*}$point [main_root $counts {*}$point] $total $small_cells]
+  set far [lmap register $far {expr {[reached $register [lrange $points end end]] ? [continue] : $register}}]
 }
 
 # Each cluster: its cells in rows around its point, every input on its own tie cell (low, and high for
@@ -242,7 +347,7 @@ foreach area $areas {
 set spare_insts {}
 set index 0
 foreach point $points {
-  lassign $point x y root total
+  lassign $point x y root total cells
   set name $::env(SPARE_PREFIX)$index
   set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TIE_CELL)] $name.tie]
   set low [odb::dbNet_create $block $name.tie_low]
@@ -250,11 +355,13 @@ foreach point $points {
   [$tie findITerm LO] connect $low
   [$tie findITerm HI] connect $high
   set clock_net [[[$block findInst $root] findITerm X] getNet]
-  set left [expr {$x - $row_length / 2}]
-  set row_y [expr {$y - $cluster_rows * $row_height / 2}]
+  set length [expr {$cells eq $cluster_cells ? $row_length : $small_row_length}]
+  set left [expr {$x - $length / 2}]
+  set rows [expr {$cells eq $cluster_cells ? $cluster_rows : $small_rows}]
+  set row_y [expr {$y - $rows * $row_height / 2}]
   set cursor $left
   set kinds [dict create]
-  foreach cell $cluster_cells {
+  foreach cell $cells {
     set master [[ord::get_db] findMaster $cell]
     if {$cell eq $::env(TIE_CELL)} {
       set inst $tie
@@ -274,7 +381,7 @@ foreach point $points {
       }
     }
     set width [microns [$master getWidth]]
-    if {$cursor + $width > $left + $row_length} {
+    if {$cursor + $width > $left + $length} {
       set cursor $left
       set row_y [expr {$row_y + $row_height}]
     }
@@ -283,7 +390,7 @@ foreach point $points {
     set cursor [expr {$cursor + $width + 0.46}]
     lappend spare_insts $inst
   }
-  puts [format "spares: %s at (%.1f, %.1f) on %s, %d registers within %g um" $name $x $y \
+  puts [format "spares: %s of %d cells at (%.1f, %.1f) on %s, %d registers within %g um" $name [llength $cells] $x $y \
     [dict get $roots $root] $total $::env(SPARE_REACH)]
   incr index
 }
@@ -298,15 +405,33 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set blockages {}
-foreach keepout $keepouts {
-  lassign $keepout x0 y0 x1 y1
-  lappend blockages [odb::dbBlockage_create $block [dbu [expr {max($x0, $core_x0)}]] [dbu [expr {max($y0, $core_y0)}]] \
-    [dbu [expr {min($x1, $core_x1)}]] [dbu [expr {min($y1, $core_y1)}]]]
-}
-detailed_placement -max_displacement $::env(SPARE_PITCH)
-foreach blockage $blockages {
-  odb::dbBlockage_destroy $blockage
+# the grid clusters first, clear of the wide keep-outs, then the small ones beside the mouths
+foreach kind {grid small} {
+  set moving {}
+  foreach inst $spare_insts {
+    set cluster [lindex $points [string range [lindex [split [$inst getName] .] 0] [string length $::env(SPARE_PREFIX)] end]]
+    if {([lindex $cluster 4] eq $cluster_cells) == ($kind eq "grid")} {
+      lappend moving $inst
+    } else {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set blockages {}
+  foreach keepout [expr {$kind eq "grid" ? $keepouts : $small_keepouts}] {
+    lassign $keepout x0 y0 x1 y1
+    lappend blockages [odb::dbBlockage_create $block [dbu [expr {max($x0, $core_x0)}]] [dbu [expr {max($y0, $core_y0)}]] \
+      [dbu [expr {min($x1, $core_x1)}]] [dbu [expr {min($y1, $core_y1)}]]]
+  }
+  foreach inst $moving {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement -max_displacement $::env(SPARE_PITCH)
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $moving {
+    $inst setPlacementStatus LOCKED
+  }
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -319,7 +444,8 @@ foreach inst $spare_insts {
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   set place [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
-  foreach keepout $keepouts {
+  set cluster [lindex $points [string range [lindex [split [$inst getName] .] 0] [string length $::env(SPARE_PREFIX)] end]]
+  foreach keepout [expr {[lindex $cluster 4] eq $cluster_cells ? $keepouts : $small_keepouts}] {
     if {[overlaps $place $keepout]} {
       puts "spares: [$inst getName] at ([lindex $place 0], [lindex $place 1]) lies in a keep-out"
       incr faults
@@ -362,8 +488,13 @@ foreach inst [$block getInsts] {
     incr placed
   }
 }
-puts [format "spares: %d clusters of %d cells, %d cells in all, %.2f%% of %d cells" [llength $points] \
-  [llength $cluster_cells] [llength $spare_insts] [expr {100.0 * [llength $spare_insts] / $placed}] $placed]
+set small [llength [lsearch -all -exact -index 4 $points $small_cells]]
+puts [format "spares: %d clusters of %d cells and %d of %d, %d cells in all, %.2f%% of %d cells" \
+  [expr {[llength $points] - $small}] [llength $cluster_cells] $small [llength $small_cells] [llength $spare_insts] \
+  [expr {100.0 * [llength $spare_insts] / $placed}] $placed]
+if {$unplaced} {
+  puts "spares: $unplaced registers found no place for a small cluster within reach"
+}
 puts [format "spares: %d of %d registers farther than %g um from a cluster, the farthest %s at %.0f um" $far \
   [llength $registers] $::env(SPARE_REACH) $farthest_name $farthest]
 

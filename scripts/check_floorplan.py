@@ -23,6 +23,8 @@ MAX_ASPECT = 1.2
 EDGE_REACH = 2.0
 SPINE_REACH = 60.0
 CONTROL_SPAN = (20.0, 180.0)
+# bottom edges of bank 1's rows in release 2.0's final layout: the tx pins fill the channels between them
+RELEASE_2_0_BANK1_ROWS = (40.95, 488.39, 944.67, 1398.23)
 SCAN_SPAN = (200.0, 400.0)
 EPSILON = 0.001
 
@@ -289,6 +291,11 @@ def main():
                 faults.append(f"bank {bank} {label} is {span:.2f} um, not {wanted:g} um within a met3 pitch")
         if spans[-1] < 0:
             faults.append(f"bank {bank} runs {-spans[-1]:.2f} um past the core")
+    if 1 in row_spans:
+        for slice, ((low, high), kept) in enumerate(zip(row_spans[1], RELEASE_2_0_BANK1_ROWS)):
+            if abs(low - kept) > EPSILON:
+                faults.append(f"bank 1 slice {slice} stands at y {low:g}, not at release 2.0's {kept:g}, "
+                              "which its tx pins fix")
 
     # descriptor
     descriptor = [name for name, macro in macros.items() if macro["master"] == DESCRIPTOR]
@@ -324,9 +331,12 @@ def main():
     if len(intruders) > 5:
         faults.append(f"{len(intruders) - 5} more cells lie in keep-outs")
 
-    # placement blockages over the bands, the row channels and the gaps beside the descriptor
-    hard = settings.get("CHANNEL_BLOCKAGES_HARD", "0") == "1"
-    openings = [tuple(float(v) for v in box.split()) for box in re.findall(r"\{([^}]*)\}", settings.get("CELL_OPENINGS", ""))]
+    # The bands, the row channels and the gaps beside the descriptor carry wires and hold no cell: global
+    # placement is blocked there, and rows stand only in the openings for cells.
+    def boxes_of(name):
+        return [tuple(float(v) for v in box.split()) for box in re.findall(r"\{([^}]*)\}", settings.get(name, ""))]
+
+    openings = boxes_of("CELL_OPENINGS") + boxes_of("ROW_OPENINGS")
     wanted = []
     for bank, spans in row_spans.items():
         x0, x1 = (core[0], spine_west) if bank == 0 else (spine_east, core[2])
@@ -334,25 +344,40 @@ def main():
         labels = ["south band"] + [f"channel above slice {slice}" for slice in range(3)] + ["north band"]
         for label, low, high in zip(labels, edges[::2], edges[1::2]):
             if high > low:
-                wanted.append((f"bank {bank} {label}", (x0, low, x1, high), not hard))
+                wanted.append((f"bank {bank} {label}", (x0, low, x1, high)))
     if settings.get("DESCRIPTOR_GAP_BLOCKAGE", "0") == "1" and len(descriptor) == 1:
         dx0, dy0, dx1, dy1 = boxes[descriptor[0]]
         top = dy1 + float(settings.get("DESCRIPTOR_CLEARANCE", halo))
-        wanted.append(("west gap beside the descriptor", (spine_west, core[1], dx0, top), True))
-        wanted.append(("east gap beside the descriptor", (dx1, core[1], spine_east, top), True))
-        wanted.append(("band below the descriptor", (dx0, core[1], dx1, dy0), True))
-        wanted.append(("strip above the descriptor", (dx0, dy1, dx1, top), True))
-    for label, frame, soft in wanted:
+        wanted.append(("west gap beside the descriptor", (spine_west, core[1], dx0, top)))
+        wanted.append(("east gap beside the descriptor", (dx1, core[1], spine_east, top)))
+        wanted.append(("band below the descriptor", (dx0, core[1], dx1, dy0)))
+        wanted.append(("strip above the descriptor", (dx0, dy1, dx1, top)))
+    row_boxes = [(x, y, x + count * step, y + 2.72) for x, y, count, step in rows]
+    cell_boxes = {}
+    for name, component in components.items():
+        if name in macros or not component["place"] or component["master"] not in sizes:
+            continue
+        if sizes[component["master"]][2] in ("CORE WELLTAP", "CORE SPACER"):
+            continue
+        cell_boxes[name] = box_of(component, sizes)
+    crowded = {}
+    for label, frame in wanted:
         cover = [clip(blockage["box"], frame) for blockage in blockages]
-        open_area = union_area([box for box in (clip(opening, frame) for opening in openings) if box])
+        open_boxes = [box for box in (clip(opening, frame) for opening in openings) if box]
+        open_area = union_area(open_boxes)
         missing = (frame[2] - frame[0]) * (frame[3] - frame[1]) - open_area - union_area([box for box in cover if box])
         if missing > 1.0:
             faults.append(f"{label} has {missing:.0f} um2 without a placement blockage")
-        kinds = {blockage["soft"] for blockage, box in zip(blockages, cover) if box}
-        if soft and False in kinds:
-            faults.append(f"{label} has a hard placement blockage, not a soft one")
-        if not soft and True in kinds:
-            faults.append(f"{label} has a soft placement blockage, not a hard one (CHANNEL_BLOCKAGES_HARD)")
+        row_area = union_area([box for box in (clip(row, frame) for row in row_boxes) if box])
+        opened_rows = union_area([box for box in (clip(row, opening) for row in row_boxes for opening in open_boxes) if box])
+        if row_area - opened_rows > 1.0:
+            faults.append(f"{label} has {row_area - opened_rows:.0f} um2 of rows outside the openings for cells")
+        inside = [name for name, box in cell_boxes.items() if clip(box, frame)
+                  and not any(clip(box, opening) == box for opening in open_boxes)]
+        crowded[label] = len(inside)
+        if inside:
+            faults.append(f"{label} holds {len(inside)} cells outside the openings, such as {inside[0]}")
+    print("cells outside the openings: " + ", ".join(f"{label} {count}" for label, count in crowded.items()))
 
     # pin sides
     def span_above(slice):
