@@ -71,6 +71,20 @@ export SCAN_LOCKUP_CELL = sky130_fd_sc_hd__dlxtn_1
 # lie inside chains.
 export SCAN_EARLY_TREES = u_occ_eth.u_clock_select.u_gate u_reg_clock_mux.u_mux.u_mux
 
+# Reset trees, built after global placement and before the repair: reset, synchronizer and trunk lane
+# offset in um from the middle of the spine; a trunk cell every RESET_TRUNK_STEP um along its lane, with
+# a branch buffer for each region of up to RESET_REGION_SIZE loads within RESET_REGION_SPAN um and tap
+# buffers above RESET_TAP_FANOUT regions (specification, Resets)
+export RESET_TREES = core u_reset_core -40 eth u_reset_eth -52 reg u_reset_reg -64
+export RESET_TRUNK_CELL = sky130_fd_sc_hd__buf_16
+export RESET_TRUNK_STEP = 600
+export RESET_TRUNK_RULE = met3:met4 *2
+export RESET_BRANCH_CELL = sky130_fd_sc_hd__buf_8
+export RESET_REGION_SIZE = 40
+export RESET_REGION_SPAN = 150
+export RESET_TAP_FANOUT = 8
+export RESET_LANE_CLEARANCE = 20
+
 # placement
 export PLACE_DENSITY = 0.60
 export PLACE_ELECTRICAL_MARGIN = 40
@@ -156,6 +170,13 @@ export ROUTE_ITERATIONS = 64
 # Global routing leaves under 20 tracks over the adjusted capacity at single gcell edges beside bank 1's
 # channel mouths, which detailed routing clears, so that overflow is let through.
 export ROUTE_ALLOW_CONGESTION = 1
+
+# post-route ECO: extraction rules, the margins that its repair keeps, and the rounds of repair and
+# rerouting before it gives up
+export ECO_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.05
+export ECO_ROUNDS = 3
 
 # fill
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8

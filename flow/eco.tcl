@@ -1,0 +1,318 @@
+source [file dirname [info script]]/setup.tcl
+
+# a tie cell or and2_0 beside some cells breaks the kit's npc.2 rule
+set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
+
+set block [ord::get_db_block]
+set reports [file dirname $::env(STAGE_OUTPUT)]/reports
+file mkdir $reports
+set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
+set changes [open $reports/${stage}_changes.txt w]
+
+proc note {text} {
+  puts "eco: $text"
+  puts $::changes $text
+}
+
+proc fail {text} {
+  close $::changes
+  error "eco: $text"
+}
+
+# parasitics
+set parasitics [file rootname $::env(STAGE_OUTPUT)]_spef
+file mkdir $parasitics
+set rc_rules $::env(ECO_RC_RULES)
+set scenes [dict create]
+proc extract {} {
+  foreach {corner rules} {slow max fast min} {
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $::rc_rules.$rules.calibre
+    write_spef $::parasitics/$corner.spef
+  }
+  dict for {scene place} $::scenes {
+    read_spef -corner $scene $::parasitics/[lindex $place 1].spef
+  }
+}
+extract
+
+# Each mode gets a scene at each corner and its sign-off constraints, read after the parasitics as at
+# sign-off. The first mode takes over the scenes of the setup and drops the flow constraints. With two
+# corners loaded, the register that port delays count from is chosen over both, so port paths can read
+# a few ps off a session with one corner.
+set libraries [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)]
+foreach name $::env(SRAM_NAMES) {
+  foreach corner {slow fast} {
+    dict lappend libraries $corner $::env(VIEWS_DIR)/${name}_TT_1p8V_25C.lib
+  }
+}
+set modes {func shift capture}
+foreach mode $modes {
+  set_mode $mode
+  foreach corner {slow fast} {
+    if {$mode eq [lindex $modes 0]} {
+      set scene $corner
+    } else {
+      set scene ${mode}_$corner
+      define_scene $scene -mode $mode -liberty [dict get $libraries $corner]
+    }
+    read_spef -corner $scene $parasitics/$corner.spef
+    dict set scenes $scene [list $mode $corner]
+  }
+  read_sdc [file dirname $::env(FLOW_SDC)]/$mode.sdc
+  set_propagated_clock [all_clocks]
+}
+
+# worst setup and hold slack and the slew and load violators of each scene
+proc measure {} {
+  set figures [dict create]
+  dict for {scene place} $::scenes {
+    with_output_to_variable slews {report_check_types -scenes $scene -max_slew -violators}
+    with_output_to_variable loads {report_check_types -scenes $scene -max_capacitance -violators}
+    dict set figures $scene [list [worst_slack -max -scene $scene] [worst_slack -min -scene $scene] \
+      [regexp -all {\(VIOLATED\)} $slews] [regexp -all {\(VIOLATED\)} $loads]]
+  }
+  return $figures
+}
+
+proc worst {figures} {
+  set setup 1e30
+  set hold 1e30
+  set electrical 0
+  dict for {scene values} $figures {
+    lassign $values scene_setup scene_hold slews loads
+    set setup [expr {min($setup, $scene_setup)}]
+    set hold [expr {min($hold, $scene_hold)}]
+    incr electrical [expr {$slews + $loads}]
+  }
+  return [list $setup $hold $electrical]
+}
+
+proc failing {figures} {
+  lassign [worst $figures] setup hold electrical
+  expr {$setup < 0 || $hold < 0 || $electrical > 0}
+}
+
+proc report_figures {label figures} {
+  dict for {scene values} $figures {
+    lassign $values setup hold slews loads
+    note [format "%-6s %-7s %-4s setup %7.3f hold %7.3f slew violators %d cap violators %d" $label \
+      {*}[dict get $::scenes $scene] $setup $hold $slews $loads]
+  }
+}
+
+set figures [measure]
+report_figures before $figures
+
+# the master and place of each cell, and each net's pins with the master and place of their cells
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set ends [lmap bterm [$net getBTerms] {$bterm getName}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend ends [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $ends]
+  }
+  return $pins
+}
+
+# only new and resized cells move
+proc legalize {cells} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+        && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# every net whose pins changed or moved loses its wires
+proc unroute_changed {pins} {
+  set count 0
+  dict for {name ends} [net_pins] {
+    if {![dict exists $pins $name] || [dict get $pins $name] ne $ends} {
+      set net [[ord::get_db_block] findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set ::rerouted $name 1
+      incr count
+    }
+  }
+  return $count
+}
+
+# The incremental routes take none of the routing stage's layer adjustments. That stage's global route
+# exceeds its adjusted capacity by design, so the overflow would come back wherever a changed net crosses
+# those edges. Overflow is read from the congestion markers of each route, once those that the routing
+# stage left are removed.
+proc route_incrementally {name} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  if {[catch {global_route -end_incremental -congestion_report_file $::reports/${::stage}_$name.rpt} message]} {
+    fail "global route $name failed: $message"
+  }
+  set edges 0
+  set overflow 0
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    foreach marker [$category getAllMarkers] {
+      incr edges
+      if {[regexp {(\d+)\s*$} [$marker getComment] -> tracks]} {
+        incr overflow $tracks
+      }
+    }
+  }
+  note "global route $name: overflow $overflow tracks on $edges gcell edges"
+  if {$edges > 0} {
+    fail "global route $name ends with an overflow of $overflow tracks on $edges gcell edges"
+  }
+}
+
+# every rule that the router checks, over the whole layout
+proc rule_violations {} {
+  drt::check_drc -output_file $::reports/${::stage}_drc_check.rpt
+  [[ord::get_db_block] findMarkerCategory DRC] getMarkerCount
+}
+
+set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $reports/${stage}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
+
+# spare cells stay free for metal-only changes
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend spares $inst
+  }
+}
+
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set rounds $::env(ECO_ROUNDS)
+set original [cell_states]
+set rerouted [dict create]
+for {set round 1} {$round <= $rounds && [failing $figures]} {incr round} {
+  set cells [cell_states]
+  set pins [net_pins]
+
+  # Sizing and buffering only, with no pin swaps, copies, removed buffers or clock changes. Each repair
+  # runs only where its own check fails, because hold repair also pads ends that meet hold narrowly.
+  # Rerouted nets can come out slower than the repair's estimate of them, so later rounds repair the
+  # limits with the flow's electrical margin.
+  lassign [worst $figures] setup hold electrical
+  global_route -start_incremental
+  if {$electrical > 0 && $round == 1} {
+    repair_design
+  } elseif {$electrical > 0} {
+    repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+  }
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+      -skip_last_gasp
+  }
+  if {$hold < 0} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  legalize $cells
+  note "round $round: [unroute_changed $pins] nets to route again"
+  route_incrementally round$round
+
+  detailed_route {*}$route_args
+  set drc [rule_violations]
+  set antennas [check_antennas -report_file $reports/${stage}_antenna.txt]
+  note "round $round: detailed route leaves $drc violations and $antennas antenna violations"
+  if {$drc > 0} {
+    fail "detailed route leaves $drc violations, see $reports/${stage}_drc_check.rpt"
+  }
+
+  # rerouted long nets can break antenna rules again
+  for {set pass 1} {$antennas > 0 && $pass <= 3} {incr pass} {
+    set cells [cell_states]
+    set pins [net_pins]
+    global_route -start_incremental
+    repair_antennas
+    legalize $cells
+    note "round $round: antenna repair $pass, [unroute_changed $pins] nets to route again"
+    route_incrementally round${round}_antenna$pass
+    detailed_route {*}$route_args
+    set drc [rule_violations]
+    set antennas [check_antennas -report_file $reports/${stage}_antenna.txt]
+    note "round $round: detailed route leaves $drc violations and $antennas antenna violations"
+    if {$drc > 0} {
+      fail "detailed route after antenna repair leaves $drc violations, see $reports/${stage}_drc_check.rpt"
+    }
+  }
+  if {$antennas > 0} {
+    fail "$antennas antenna violations remain, see $reports/${stage}_antenna.txt"
+  }
+
+  extract
+  set figures [measure]
+  report_figures round$round $figures
+}
+
+foreach inst $spares {
+  $inst setDoNotTouch 0
+}
+
+# changes against the routed database
+if {$round == 1} {
+  note "every mode and corner is clean, nothing changed"
+} else {
+  set final [cell_states]
+  dict for {name state} $final {
+    set master [lindex $state 0]
+    if {![dict exists $original $name]} {
+      note "added $name $master"
+    } elseif {[lindex [dict get $original $name] 0] ne $master} {
+      note "resized $name [lindex [dict get $original $name] 0] -> $master"
+    } elseif {[dict get $original $name] ne $state} {
+      note "moved $name $master"
+    }
+  }
+  dict for {name state} $original {
+    if {![dict exists $final $name]} {
+      note "removed $name [lindex $state 0]"
+    }
+  }
+  foreach name [dict keys $rerouted] {
+    puts $changes "rerouted $name"
+  }
+  note "[dict size $rerouted] nets rerouted, listed in $reports/${stage}_changes.txt"
+  report_figures after $figures
+}
+if {[failing $figures]} {
+  fail "timing or limits still fail after [expr {$round - 1}] rounds"
+}
+close $changes
+
+report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical.txt
+report_checks -path_delay max -group_path_count 5 > $reports/${stage}_setup.txt
+report_checks -path_delay min -group_path_count 5 > $reports/${stage}_hold.txt
+
+save_stage
