@@ -33,7 +33,7 @@ include scripts/power.mk
 
 PYTHON_EXE ?= python3
 
-.PHONY: start pin-table all synth floorplan place route-trial final signoff picture units ci-flow equivalence early check-floorplan check-floorplan-bad check-tools ci report clean FORCE
+.PHONY: start pin-table perturbed all synth floorplan place route-trial final signoff picture units ci-flow equivalence early check-floorplan check-floorplan-bad check-tools ci report clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes: each stamp holds their hashes and is rewritten
@@ -194,6 +194,25 @@ signoff: $(FINAL).gds $(START)/$(DESIGN_NAME).def
 	done; \
 	exit $$status
 
+# The kept flow with the placement density target 0.02 lower and higher. Each layout must end every
+# global route with no overflow and meet the clock report's limits, or the kept layout is rejected.
+PERTURBED_DENSITIES = 0.58 0.62
+perturbed:
+	@status=0; \
+	for density in $(PERTURBED_DENSITIES); do \
+	  build=build/perturbed_$$density; \
+	  $(MAKE) --no-print-directory BUILD=$$build PLACE_DENSITY=$$density $$build/14_fill.odb > $$build.log 2>&1 \
+	    || { tail -5 $$build.log; echo "perturbed $$density: the flow failed"; status=1; continue; }; \
+	  grep -h '^route: .* route overflow\|^eco: global route' $$build/logs/12_global_route.log $$build/logs/13_eco.log \
+	    | sed "s/^/perturbed $$density: /"; \
+	  if grep -q '^route: .* route overflow [1-9]' $$build/logs/12_global_route.log; then \
+	    echo "perturbed $$density: global routing ends with overflow"; status=1; fi; \
+	  $(MAKE) --no-print-directory BUILD=$$build CHECKS_DIR=$$build/checks check-clock-report > $$build/clock.log 2>&1 \
+	    || { echo "perturbed $$density: the clock report fails its limits"; status=1; }; \
+	  grep -h '^tree ' $$build/checks/clock_report.txt | sed "s/^/perturbed $$density: /"; \
+	done; \
+	exit $$status
+
 # global route straight after placement, to compare floorplans before the clock tree
 $(BUILD)/9_route_trial.odb: $(BUILD)/9_spares.odb flow/route.tcl
 	ROUTE_STEP=trial $(call layout,flow/route.tcl,$<,$@,$(LOGS)/9_route_trial.log)
@@ -226,12 +245,20 @@ $(PLACED_DEF): $(BUILD)/9_spares.odb
 check-floorplan: $(PLACED_DEF) check-floorplan-bad
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/config.mk
 
-# the check must reject a layout that breaks the floorplan
-check-floorplan-bad:
+# the check must reject a layout that breaks the floorplan, and the placed layout with a spare cell moved
+# into bank 1's channel above slice 1
+FLOORPLAN_CELL_DEF = build/checks/floorplan_cell.def
+check-floorplan-bad: $(PLACED_DEF)
 	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad.def --settings flow/config.mk; then \
 	  echo "check_floorplan.py passed a bad floorplan"; exit 1; \
 	else \
 	  echo "check_floorplan.py rejected the bad floorplan, as it should"; fi
+	@mkdir -p $(dir $(FLOORPLAN_CELL_DEF))
+	sed -E 's/^(    - $(SPARE_PREFIX)0\.inv_1 .*\+ (FIXED|FIRM|PLACED) )\( [0-9]+ [0-9]+ \)/\1( 1500000 930000 )/' $(PLACED_DEF) > $(FLOORPLAN_CELL_DEF)
+	@if python3 scripts/check_floorplan.py --def $(FLOORPLAN_CELL_DEF) --settings flow/config.mk > $(FLOORPLAN_CELL_DEF).log 2>&1; then \
+	  echo "check_floorplan.py passed a cell in a channel"; exit 1; fi
+	@grep 'bank 1 channel above slice 1 holds 1 cells outside the openings' $(FLOORPLAN_CELL_DEF).log \
+	  || { echo "check_floorplan.py missed the cell in the channel"; exit 1; }
 
 # every step runs, and the first failure decides the exit code
 ci:

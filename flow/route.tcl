@@ -81,6 +81,23 @@ proc route_globally {args} {
   global_route -verbose {*}$args
 }
 
+# overflow of the route just made, from its congestion markers
+proc report_overflow {name} {
+  set edges 0
+  set overflow 0
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    foreach marker [$category getAllMarkers] {
+      incr edges
+      if {[regexp {(\d+)\s*$} [$marker getComment] -> tracks]} {
+        incr overflow $tracks
+      }
+    }
+    odb::dbMarkerCategory_destroy $category
+  }
+  puts "route: $name route overflow $overflow tracks on $edges gcell edges"
+}
+
 switch $::env(ROUTE_STEP) {
   trial {
     route_globally -allow_congestion -congestion_report_file $reports/${stage}_congestion.rpt
@@ -90,6 +107,7 @@ switch $::env(ROUTE_STEP) {
     # overflow is let through where the settings say so, and detailed routing judges it
     set allow [expr {$::env(ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
     route_globally {*}$allow -congestion_report_file $reports/${stage}_congestion.rpt
+    report_overflow first
 
     # repair on the routes, rerouting only what moved
     estimate_parasitics -global_routing
@@ -99,6 +117,7 @@ switch $::env(ROUTE_STEP) {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
     detailed_placement
     global_route -end_incremental {*}$allow -congestion_report_file $reports/${stage}_congestion_repair.rpt
+    report_overflow repair
 
     # long nets into high gates get diodes before the wires are drawn
     repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
@@ -110,6 +129,7 @@ switch $::env(ROUTE_STEP) {
     repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
     detailed_placement
     global_route -end_incremental {*}$allow -congestion_report_file $reports/${stage}_congestion_antenna.rpt
+    report_overflow electrical
     check_placement -verbose
     estimate_parasitics -global_routing
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
