@@ -389,3 +389,46 @@ catch-closing-mutant:
 	  exit 1; \
 	fi; \
 	echo "catch-closing-mutant: a_read_closed of u_bank1_slice2 failed $$caught times on the mutant, as it should"
+
+# Reset pins behind each synchronizer's test mux, the latest release at them and their recovery and
+# removal slack, in func on the routed layout. Only the core reset has an arrival limit.
+RESET_DIR = $(CHECKS_DIR)/reset
+RESET_SOURCE = $(BUILD)/final/$(DESIGN_NAME).def
+RESET_DOMAINS = core eth reg
+RESET_ARRIVAL_LIMIT = 5
+RESET_CORNERS = slow fast
+RESET_EXTRA_SDC =
+RESET_LIBS_slow = $(SLOW_LIB_FILES)
+RESET_LIBS_fast = $(FAST_LIB_FILES)
+RESET_RULES_slow = max
+RESET_RULES_fast = min
+
+.PHONY: check-reset-report check-reset-report-bad
+
+check-reset-report:
+	@[ -f "$(RESET_SOURCE)" ] || { echo "reset report: no routed layout $(RESET_SOURCE)"; exit 1; }
+	rm -rf $(RESET_DIR) && mkdir -p $(RESET_DIR)
+	@$(foreach corner,$(RESET_CORNERS),echo "reset report: $(corner) corner"; \
+	  env CHECK_DEF=$(RESET_SOURCE) CHECK_CORNER=$(corner) CHECK_RC_RULES=$(RC_RULES).$(RESET_RULES_$(corner)).calibre \
+	    CHECK_SPEF=$(RESET_DIR)/$(corner).spef \
+	    $(call check_layout,checks/clock_parasitics.tcl,$(RESET_DIR)/parasitics_$(corner).log); \
+	  env CHECK_DEF=$(RESET_SOURCE) CHECK_CORNER=$(corner) CHECK_LIBS="$(RESET_LIBS_$(corner)) $(SRAM_LIBS)" \
+	    CHECK_SPEF=$(RESET_DIR)/$(corner).spef CHECK_SDC="constraints/func.sdc $(RESET_EXTRA_SDC)" \
+	    CHECK_FIGURES=$(RESET_DIR)/$(corner).figures RESET_DOMAINS="$(RESET_DOMAINS)" \
+	    $(call check_layout,checks/reset_report.tcl,$(RESET_DIR)/$(corner).log);)
+	python3 checks/reset_summary.py --layout $(RESET_SOURCE) --domains "$(RESET_DOMAINS)" \
+	  --corners "$(RESET_CORNERS)" --arrival-corner slow --arrival-limit core=$(RESET_ARRIVAL_LIMIT) \
+	  --output $(RESET_DIR)/reset_report.txt $(foreach corner,$(RESET_CORNERS),$(RESET_DIR)/$(corner).figures)
+
+# the same layout against a core arrival limit of 1 ns, below the tree's own delay
+RESET_BAD_DIR = $(CHECKS_DIR)/reset_bad
+
+check-reset-report-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(MAKE) --no-print-directory check-reset-report RESET_ARRIVAL_LIMIT=1 RESET_DIR=$(RESET_BAD_DIR) \
+	    > $(RESET_BAD_DIR).log 2>&1; then \
+	  echo "the reset report passed a core reset arrival over 1 ns"; exit 1; fi
+	@grep -E '^reset report: ' $(RESET_BAD_DIR).log
+	@grep -q -E '^reset report: core reset arrives [0-9.]+ ns after .* over the limit of 1 ns' $(RESET_BAD_DIR).log \
+	  || { echo "the reset report failed, but not on the core arrival"; exit 1; }
+	@echo "the reset report rejected the core arrival over 1 ns, as it should"
