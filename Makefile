@@ -33,7 +33,7 @@ include scripts/power.mk
 
 PYTHON_EXE ?= python3
 
-.PHONY: start pin-table perturbed all synth floorplan place route-trial final signoff picture units ci-flow equivalence early check-floorplan check-floorplan-bad check-tools ci report clean FORCE
+.PHONY: start pin-table perturbed check-supply-pins all synth floorplan place route-trial final signoff picture units ci-flow equivalence early check-floorplan check-floorplan-bad check-tools ci report clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes: each stamp holds their hashes and is rewritten
@@ -74,7 +74,7 @@ $(BUILD)/1_floorplan.odb: $(STAMPS)/1_floorplan
 	@mkdir -p $(LOGS)
 	$(call layout,flow/floorplan.tcl,$(NETLIST),$@,$(LOGS)/1_floorplan.log)
 
-$(STAMPS)/2_macros: FORCE $(BUILD)/1_floorplan.odb flow/macros.tcl $(LAYOUT_COMMON)
+$(STAMPS)/2_macros: FORCE $(BUILD)/1_floorplan.odb flow/macros.tcl flow/rows.tcl $(LAYOUT_COMMON)
 	$(stamp)
 $(BUILD)/2_macros.odb: $(STAMPS)/2_macros
 	$(call layout,flow/macros.tcl,$(BUILD)/1_floorplan.odb,$@,$(LOGS)/2_macros.log)
@@ -94,7 +94,7 @@ $(STAMPS)/5_scan: FORCE $(BUILD)/4_pdn.odb flow/scan.tcl $(LAYOUT_COMMON)
 $(BUILD)/5_scan.odb: $(STAMPS)/5_scan
 	SCAN_STEP=replace $(call layout,flow/scan.tcl,$(BUILD)/4_pdn.odb,$@,$(LOGS)/5_scan.log)
 
-$(STAMPS)/6_global: FORCE $(BUILD)/5_scan.odb flow/place.tcl $(LAYOUT_COMMON)
+$(STAMPS)/6_global: FORCE $(BUILD)/5_scan.odb flow/place.tcl flow/rows.tcl $(LAYOUT_COMMON)
 	$(stamp)
 $(BUILD)/6_global.odb: $(STAMPS)/6_global
 	PLACE_STEP=global $(call layout,flow/place.tcl,$(BUILD)/5_scan.odb,$@,$(LOGS)/6_global.log)
@@ -134,7 +134,7 @@ $(STAMPS)/11_clock_repair: FORCE $(BUILD)/10_clock.odb flow/clock_repair.tcl $(L
 $(BUILD)/11_clock_repair.odb: $(STAMPS)/11_clock_repair
 	$(call layout,flow/clock_repair.tcl,$(BUILD)/10_clock.odb,$@,$(LOGS)/11_clock_repair.log)
 
-$(STAMPS)/12_global_route: FORCE $(BUILD)/11_clock_repair.odb flow/route.tcl $(LAYOUT_COMMON)
+$(STAMPS)/12_global_route: FORCE $(BUILD)/11_clock_repair.odb flow/route.tcl flow/rows.tcl $(LAYOUT_COMMON)
 	$(stamp)
 $(BUILD)/12_global_route.odb: $(STAMPS)/12_global_route
 	ROUTE_STEP=global $(call layout,flow/route.tcl,$(BUILD)/11_clock_repair.odb,$@,$(LOGS)/12_global_route.log)
@@ -183,13 +183,36 @@ start: $(START)/$(DESIGN_NAME).def
 pin-table: $(START)/$(DESIGN_NAME).def
 	python3 scripts/pin_table.py $< --source "the final DEF of release 2.0 (commit $(START_COMMIT))" --output $(PIN_TABLE)
 
+# The frozen check compares the signal pins. The supply pins' shapes at the west and east edges, where
+# the top level meets the met5 straps, must be release 2.0's too; the short straps inside the block that
+# join a macro's supply are not compared.
+SUPPLY_PINS = build/checks/supply_pins
+check-supply-pins: $(START)/$(DESIGN_NAME).def
+	@mkdir -p $(SUPPLY_PINS)
+	python3 scripts/pin_table.py --supply $< --source "release 2.0" --output $(SUPPLY_PINS)/start.csv
+	python3 scripts/pin_table.py --supply $(FINAL).def --source "$(FINAL).def" --output $(SUPPLY_PINS)/final.csv
+	@for table in start final; do \
+	  awk -F, 'NR > 2 && ($$3 == 0 || $$5 == $(DIE_WIDTH))' $(SUPPLY_PINS)/$$table.csv > $(SUPPLY_PINS)/$$table.txt; \
+	done
+	@test -s $(SUPPLY_PINS)/start.txt || { echo "supply pins: no edge shape in release 2.0's table"; exit 1; }
+	@diff $(SUPPLY_PINS)/start.txt $(SUPPLY_PINS)/final.txt > $(SUPPLY_PINS)/diff.txt \
+	  || { head -6 $(SUPPLY_PINS)/diff.txt; echo "supply pins: $(FINAL).def differs from release 2.0"; exit 1; }
+	@echo "supply pins: the shapes of $(FINAL).def are release 2.0's"
+	@sed '$$d' $(SUPPLY_PINS)/final.txt > $(SUPPLY_PINS)/cut.txt
+	@if cmp -s $(SUPPLY_PINS)/start.txt $(SUPPLY_PINS)/cut.txt; then \
+	  echo "supply pins: a table with a shape dropped compares equal"; exit 1; fi
+	@echo "supply pins: a table with one shape dropped differs, as it should"
+
 # SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_OPTIONS ?=
 # the sign-off command, then the project's own checks
 signoff: $(FINAL).gds $(START)/$(DESIGN_NAME).def
+	echo "$(START_SHA256)  $(START)/$(DESIGN_NAME).def" | sha256sum -c
+	@if echo "$(START_SHA256)  $(FINAL).def" | sha256sum -c --status; then \
+	  echo "$(FINAL).def is release 2.0's layout, not a layout of this flow"; exit 1; fi
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	for target in checks check-occ-gate check-occ-rtl check-occ-module check-occ-park check-capture-macros check-floorplan check-spares mutants-answered catch-reg-clock-mutant catch-closing-mutant; do \
+	for target in checks check-occ-gate check-occ-rtl check-occ-module check-occ-park check-capture-macros check-reset-report check-reset-report-bad check-supply-pins check-floorplan check-spares mutants-answered catch-reg-clock-mutant catch-closing-mutant; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make $$target failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -136,8 +136,7 @@ export CLOCK_MACRO_LOADS = 1
 export CLOCK_GATE_GROUP = 5
 export CLOCK_LEAF_SPAN = 120
 export CLOCK_BRANCH_SPAN = 200
-# A branch farther from its tap than this, in um, such as that of a reset synchronizer beside its port,
-# gets an upper inverter of its own
+# a branch farther from its tap than this, in um, gets an upper inverter of its own
 export CLOCK_UPPER_REACH = 1500
 # the register clock: a buffer trunk (clock, root, lane offset, step in um) with the tree builder below
 export CLOCK_BUFFER_TRUNKS = clk_reg u_reg_clock_mux.u_mux.u_mux 16 1000

@@ -35,9 +35,26 @@ switch $::env(PLACE_STEP) {
     foreach region [$block getRegions] {
       odb::dbRegion_destroy $region
     }
-  }
-  detail {
-    set block [ord::get_db_block]
+
+    # The gaps beside and below the descriptor lose their rows only now, because the power grid needs
+    # their rails to reach the spine's supply: without them the spine's VDD rails and stripes were cut
+    # off from the straps.
+    source [file dirname [info script]]/rows.tcl
+    set row_openings [lmap opening $::env(ROW_OPENINGS) {lmap value $opening {$block micronsToDbu $value}}]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && ![regexp {u_bank\d_slice} [$inst getName]]} {
+        set descriptor [$inst getBBox]
+      }
+    }
+    foreach blockage [$block getBlockages] {
+      set area [$blockage getBBox]
+      if {[$area yMin] <= [$descriptor yMin] && [$area yMax] > [$descriptor yMax]} {
+        set gaps [list [list [$area xMin] [$area yMin] [$area xMax] [$descriptor yMax]]]
+        foreach bare [subtract $gaps $row_openings] {
+          remove_rows {*}$bare
+        }
+      }
+    }
 
     # Global placement leaves a few cells in the blocked channels, bands and gaps, mostly egress registers
     # drawn towards their tx pins. Each goes to the nearest edge of the spine, except the cells of a macro
@@ -101,6 +118,48 @@ switch $::env(PLACE_STEP) {
       incr returned $moved
     }
     puts "place: $returned cells moved out of blocked areas into the spine"
+
+    # A macro port's clock gate stands beside the port's clock pin (the clock stage puts it there), and
+    # its enable cell and the last-cycle register that feeds it go with it, so that the enable stays short
+    set ported 0
+    foreach inst [$block getInsts] {
+      if {![regexp {dlclkp} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set gated [[$inst findITerm GCLK] getNet]
+      set loads [lmap load [$gated getITerms] {expr {[$load isOutputSignal] ? [continue] : $load}}]
+      if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+        continue
+      }
+      set pin [[lindex $loads 0] getBBox]
+      set place [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+      set enable [[[$inst findITerm GATE] getNet] getFirstOutput]
+      if {$enable eq "NULL"} {
+        continue
+      }
+      # the last-cycle register is the flop into the enable whose D is the enable's other input, the select
+      set cells [list [$enable getInst]]
+      set inputs [lmap input [[$enable getInst] getITerms] {
+        expr {[$input isInputSignal] && [$input getNet] ne "NULL" ? [$input getNet] : [continue]}
+      }]
+      foreach net $inputs {
+        set source [$net getFirstOutput]
+        if {$source eq "NULL" || [[$source getInst] findITerm D] eq "NULL"} {
+          continue
+        }
+        if {[[[$source getInst] findITerm D] getNet] in $inputs} {
+          lappend cells [$source getInst]
+        }
+      }
+      foreach cell $cells {
+        $cell setLocation {*}$place
+        incr ported
+      }
+    }
+    puts "place: $ported enable cells and last-cycle registers moved beside their port's clock pin"
+  }
+  detail {
+    set block [ord::get_db_block]
 
     # the OCCs and the register clock mux go to the south-west corner, beside the clock ports
     lassign $::env(CLOCK_CORNER) x y

@@ -28,8 +28,11 @@ foreach inst [$block getInsts] {
     set descriptor_top [microns [$box yMax]]
   }
 }
-set ::area [list [expr {$spine_west + $halo}] [expr {$descriptor_top + $::env(DESCRIPTOR_CLEARANCE)}] \
+set ::spine [list [expr {$spine_west + $halo}] [expr {$descriptor_top + $::env(DESCRIPTOR_CLEARANCE)}] \
   [expr {$spine_east - $halo}] [expr {[microns [$core yMax]] - 3}]]
+
+# the openings for cells in the columns and gaps, where loads beside macro pins stand
+set ::openings [concat $::env(CELL_OPENINGS) $::env(ROW_OPENINGS)]
 set middle [expr {($spine_west + $spine_east) / 2}]
 
 # rows and their fixed cells
@@ -46,8 +49,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# a place in the spine, off the clock lanes
+# A place in the spine off the clock lanes, or in an opening for cells where the point lies in one. The
+# area that it stands in is kept for the search of free sites.
 proc cell_place {x y width} {
+  set ::area $::spine
+  foreach opening $::openings {
+    lassign $opening x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      set ::area [list $x0 $y0 $x1 [expr {$y1 - 3}]]
+      return [list [expr {min($x, $x1 - $width)}] $y]
+    }
+  }
   lassign $::area x0 y0 x1 y1
   set x [expr {min(max($x, $x0), $x1 - $width)}]
   set y [expr {min(max($y, $y0), $y1)}]

@@ -5,6 +5,7 @@ set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 set reports [file dirname $::env(STAGE_OUTPUT)]/reports
 file mkdir $reports
 set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
+source [file dirname [info script]]/rows.tcl
 
 # Cells stand in the spine above the descriptor macro and in the openings of CELL_OPENINGS and
 # ROW_OPENINGS. The channels, bands, the macros' halos and the south end of the spine hold none, so there
@@ -18,21 +19,30 @@ proc route_globally {args} {
   set spine_west [$core xMin]
   set spine_east [$core xMax]
   set halo [$block micronsToDbu $::env(MACRO_HALO)]
+  set halos {}
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock] && [regexp {u_bank(\d)_slice} [$inst getName] -> bank]} {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend halos [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+      [expr {[$box yMax] + $halo}]]
+    if {[regexp {u_bank(\d)_slice} [$inst getName] -> bank]} {
       if {$bank == 0} {
-        set spine_west [expr {max($spine_west, [$box xMax] + $halo)}]
+        set spine_west [expr {max($spine_west, [$box xMax])}]
       } else {
-        set spine_east [expr {min($spine_east, [$box xMin] - $halo)}]
+        set spine_east [expr {min($spine_east, [$box xMin])}]
       }
-    } elseif {[[$inst getMaster] isBlock]} {
+    } else {
       set descriptor $box
     }
   }
   set spine [list $spine_west [expr {[$descriptor yMax] + [$block micronsToDbu $::env(DESCRIPTOR_CLEARANCE)]}] \
     $spine_east [$core yMax]]
-  set areas [list [list [lmap value $spine {$block dbuToMicrons $value}] 1.0]]
+  set areas {}
+  foreach piece [subtract [list $spine] $halos] {
+    lappend areas [list [lmap value $piece {$block dbuToMicrons $value}] 1.0]
+  }
 
   # each opening's cell density over its rows
   foreach opening [concat $::env(CELL_OPENINGS) $::env(ROW_OPENINGS)] {

@@ -1,0 +1,56 @@
+# boxes less the parts that other boxes cover, all as {x0 y0 x1 y1}
+proc subtract {pieces holes} {
+  foreach hole $holes {
+    lassign $hole hx0 hy0 hx1 hy1
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece px0 py0 px1 py1
+      if {$hx0 >= $px1 || $hx1 <= $px0 || $hy0 >= $py1 || $hy1 <= $py0} {
+        lappend kept $piece
+        continue
+      }
+      if {$hx0 > $px0} { lappend kept [list $px0 $py0 $hx0 $py1] }
+      if {$hx1 < $px1} { lappend kept [list $hx1 $py0 $px1 $py1] }
+      if {$hy0 > $py0} { lappend kept [list [expr {max($px0, $hx0)}] $py0 [expr {min($px1, $hx1)}] $hy0] }
+      if {$hy1 < $py1} { lappend kept [list [expr {max($px0, $hx0)}] $hy1 [expr {min($px1, $hx1)}] $py1] }
+    }
+    set pieces $kept
+  }
+  return $pieces
+}
+
+# Rows are taken out of a blocked area, so that no cell can be legalized into it. A row that reaches into
+# the area keeps its sites on either side, and tap cells in the area go with their rows.
+proc remove_rows {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+      set box [$inst getBBox]
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $x1 || [$box xMax] <= $x0 || [$box yMin] >= $y1 || [$box yMax] <= $y0} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set step [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set sites [$row getSiteCount]
+    set west [expr {max(0, ($x0 - $origin_x) / $step)}]
+    set east_start [expr {min($sites, ($x1 - $origin_x + $step - 1) / $step)}]
+    odb::dbRow_destroy $row
+    if {$west > 0} {
+      odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL $west $step
+    }
+    if {$east_start < $sites} {
+      odb::dbRow_create $block ${name}_e $site [expr {$origin_x + $east_start * $step}] $origin_y $orient HORIZONTAL \
+        [expr {$sites - $east_start}] $step
+    }
+  }
+}
