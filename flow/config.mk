@@ -31,14 +31,17 @@ export FLIPPED_SLICES = 0
 export DESCRIPTOR_PLACE = 733.25 25 R270
 export TX_PINS = channels
 export EGRESS_SLICE = 0
-export CELL_OPENINGS = {1240 5 1867 41}
+export CELL_OPENINGS = {1240 5 1640 41}
 # Rows for the cells that stand beside macro pins: two rows beside the halo in front of each row's
 # dout1 pins and read port clock, for the read data buffers and the port's clock gate, the east gap for
 # the descriptor's read data buffers and the register port's input buffers, and bank 0's south band for
 # the OCCs and the port buffers of the south edge
-export ROW_OPENINGS = {5 5 693 47} {5 919 545 924.9} {5 1373 545 1379.1} {5 1827 545 1833.3} \
+export ROW_OPENINGS = {5 5 693 47} {1760 5 1867 41} {5 919 545 924.9} {5 1373 545 1379.1} {5 1827 545 1833.3} \
   {1318 916 1867 922.1} {1318 1373 1867 1379.1} {1318 1825 1867 1830.6} {1158 165 1168 370} {1134 5 1169 33}
 export OUTER_BAND = 5
+export MOUTH_DENSITY = 30
+export MOUTH_DEPTH = 80
+export MOUTH_REACH = 30
 export DESCRIPTOR_GAP_BLOCKAGE = 1
 export DESCRIPTOR_CLEARANCE = 30
 export CORE_MARGIN = 5
@@ -88,6 +91,7 @@ export RESET_LANE_CLEARANCE = 20
 # placement
 export PLACE_DENSITY = 0.60
 export PLACE_ELECTRICAL_MARGIN = 40
+export MACRO_DRIVE_CELL = sky130_fd_sc_hd__buf_8
 
 # Spare cells for metal-only fixes: one cluster of the mix below and a tie cell at each point of a grid of
 # SPARE_PITCH um over the spine and along the cell openings, kept where SPARE_MIN_REGISTERS registers stand
@@ -170,12 +174,14 @@ export ROUTE_ITERATIONS = 64
 # channel mouths, which detailed routing clears, so that overflow is let through.
 export ROUTE_ALLOW_CONGESTION = 1
 
-# post-route ECO: extraction rules, the margins that its repair keeps, and the rounds of repair and
-# rerouting before it gives up
+# post-route ECO: extraction rules, the margins that its repair keeps, the rounds of repair and rerouting
+# before it gives up, and its slew limit
 export ECO_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
 export ECO_ROUNDS = 3
+# the slew limit of the ECO's repair, 10% below the sign-off's 1.5 ns
+export ECO_MAX_SLEW = 1.35
 
 # fill
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8

@@ -61,6 +61,10 @@ foreach mode $modes {
   }
   read_sdc [file dirname $::env(FLOW_SDC)]/$mode.sdc
   set_propagated_clock [all_clocks]
+
+  # The sign-off's extraction gave 0.08 ns more slew than this stage's on a long net into a macro pin, so
+  # slew is held to a limit below the sign-off's.
+  set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 }
 
 # worst setup and hold slack and the slew and load violators of each scene
@@ -88,9 +92,11 @@ proc worst {figures} {
   return [list $setup $hold $electrical]
 }
 
+# The sign-off's extraction differs from this stage's by a few tens of ps, so slack under the stage's
+# margins counts as failing.
 proc failing {figures} {
   lassign [worst $figures] setup hold electrical
-  expr {$setup < 0 || $hold < 0 || $electrical > 0}
+  expr {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $electrical > 0}
 }
 
 proc report_figures {label figures} {
@@ -221,21 +227,18 @@ for {set round 1} {$round <= $rounds && [failing $figures]} {incr round} {
   set pins [net_pins]
 
   # Sizing and buffering only, with no pin swaps, copies, removed buffers or clock changes. Each repair
-  # runs only where its own check fails, because hold repair also pads ends that meet hold narrowly.
-  # Rerouted nets can come out slower than the repair's estimate of them, so later rounds repair the
-  # limits with the flow's electrical margin.
+  # runs only where its own check falls short of its margin, because hold repair also pads ends that
+  # meet hold narrowly.
   lassign [worst $figures] setup hold electrical
   global_route -start_incremental
-  if {$electrical > 0 && $round == 1} {
+  if {$electrical > 0} {
     repair_design
-  } elseif {$electrical > 0} {
-    repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
   }
-  if {$setup < 0} {
+  if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
       -skip_last_gasp
   }
-  if {$hold < 0} {
+  if {$hold < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
   }
   legalize $cells

@@ -194,6 +194,27 @@ if {$::env(DESCRIPTOR_GAP_BLOCKAGE)} {
   }
   incr blocked
 }
+# Global placement packs the egress in front of the channel mouths, where the wires of each channel
+# enter the spine, so the placer keeps the density there below MOUTH_DENSITY percent over MOUTH_DEPTH um
+# of the spine and MOUTH_REACH um above and below each channel. The blockage binds global placement only.
+set capped 0
+foreach bank {0 1} {
+  set spans [lsort -real -index 0 [lmap slice {0 1 2 3} {
+    set box [[$block findInst u_buffer.u_bank${bank}_slice${slice}.u_macro] getBBox]
+    list [$box yMin] [$box yMax] [expr {$bank == 0 ? [$box xMax] : [$box xMin]}]
+  }]]
+  foreach lower [lrange $spans 0 end-1] upper [lrange $spans 1 end] {
+    set edge [lindex $lower 2]
+    set x0 [expr {$bank == 0 ? $edge : $edge - [dbu $::env(MOUTH_DEPTH)]}]
+    set x1 [expr {$bank == 0 ? $edge + [dbu $::env(MOUTH_DEPTH)] : $edge}]
+    set blockage [odb::dbBlockage_create $block $x0 [expr {[lindex $lower 1] - [dbu $::env(MOUTH_REACH)]}] \
+      $x1 [expr {[lindex $upper 0] + [dbu $::env(MOUTH_REACH)]}]]
+    $blockage setSoft
+    $blockage setMaxDensity $::env(MOUTH_DENSITY)
+    incr capped
+  }
+}
+puts "macros: $capped channel mouths capped at $::env(MOUTH_DENSITY)% density"
 puts "macros: $blocked channel blockages"
 foreach bank {0 1} {
   puts "macros: bank $bank at x [lindex $column_x $bank], rows at [join [dict values [dict get $row_y $bank]] {, }]"

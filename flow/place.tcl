@@ -48,7 +48,7 @@ switch $::env(PLACE_STEP) {
     }
     foreach blockage [$block getBlockages] {
       set area [$blockage getBBox]
-      if {[$area yMin] <= [$descriptor yMin] && [$area yMax] > [$descriptor yMax]} {
+      if {[$blockage getMaxDensity] == 0 && [$area yMin] <= [$descriptor yMin] && [$area yMax] > [$descriptor yMax]} {
         set gaps [list [list [$area xMin] [$area yMin] [$area xMax] [$descriptor yMax]]]
         foreach bare [subtract $gaps $row_openings] {
           remove_rows {*}$bare
@@ -74,6 +74,7 @@ switch $::env(PLACE_STEP) {
       }
     }
     set blocked [lmap blockage [$block getBlockages] {
+      if {[$blockage getMaxDensity] > 0} { continue }
       set box [$blockage getBBox]
       list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }]
@@ -168,6 +169,44 @@ switch $::env(PLACE_STEP) {
         $inst setLocation [$block micronsToDbu $x] [$block micronsToDbu $y]
       }
     }
+    # The nets into the macro pins below the spine, which face the gaps beside the descriptor or the
+    # first row channels, run several hundred um where no cell can stand. Each takes a strong buffer
+    # beside its driver, kept from later resizing, so that no repair has to stack buffers at the gaps'
+    # ends and the wire to the pin keeps its slew.
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && ![regexp {u_bank\d_slice} [$inst getName]]} {
+        set descriptor [$inst getBBox]
+      }
+    }
+    set floor [expr {[$descriptor yMax] + [$block micronsToDbu $::env(DESCRIPTOR_CLEARANCE)]}]
+    set loads [dict create]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"
+            || [string match clk* [[$iterm getMTerm] getName]] || [[$iterm getBBox] yMax] >= $floor} {
+          continue
+        }
+        dict lappend loads [$net getName] [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    set driven 0
+    dict for {name pins} $loads {
+      set driver [[$block findNet $name] getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] isFixed]} {
+        continue
+      }
+      set place [lmap value [[$driver getInst] getLocation] {$block dbuToMicrons $value}]
+      set buffer [insert_buffer -buffer_cell $::env(MACRO_DRIVE_CELL) -load_pins [get_pins $pins] -location $place \
+        -buffer_name macro_drive -net_name macro_drive]
+      [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+      incr driven
+    }
+    puts "place: $driven nets into macro pins below the spine driven by a buffer beside their driver"
+
     # every data port meets a buffer of its own, and the clock ports get theirs with the tree
     buffer_ports -inputs -outputs
 
@@ -202,6 +241,9 @@ switch $::env(PLACE_STEP) {
     set row_openings [lmap opening $::env(ROW_OPENINGS) {lmap value $opening {$block micronsToDbu $value}}]
     set crowded 0
     foreach blockage [$block getBlockages] {
+      if {[$blockage getMaxDensity] > 0} {
+        continue
+      }
       set area [$blockage getBBox]
       set cells 0
       foreach inst [$block getInsts] {

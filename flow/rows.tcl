@@ -19,15 +19,39 @@ proc subtract {pieces holes} {
   return $pieces
 }
 
+# A tap cell at the start of a row piece that has none within the tap distance; taps holds the spans of
+# the taps on the piece's row
+proc tap_row {row taps} {
+  set block [ord::get_db_block]
+  set box [$row getBBox]
+  set reach [$block micronsToDbu 14]
+  foreach span $taps {
+    lassign $span left right
+    if {$left >= [$box xMin] - $reach && $right <= [$box xMax] + $reach && $left < [$box xMax] && $right > [$box xMin]} {
+      return
+    }
+  }
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TAP_CELL_NAME)] [$row getName]_tap]
+  $tap setOrient [$row getOrient]
+  $tap setLocation [$box xMin] [$box yMin]
+  $tap setPlacementStatus FIRM
+}
+
 # Rows are taken out of a blocked area, so that no cell can be legalized into it. A row that reaches into
-# the area keeps its sites on either side, and tap cells in the area go with their rows.
+# the area keeps its sites on either side, and tap cells in the area go with their rows. Once the taps are
+# in, a piece that lost its taps gets one at its start.
 proc remove_rows {x0 y0 x1 y1} {
   set block [ord::get_db_block]
+  set tapped 0
+  set taps [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+      set tapped 1
       set box [$inst getBBox]
       if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
         odb::dbInst_destroy $inst
+      } else {
+        dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
       }
     }
   }
@@ -45,12 +69,22 @@ proc remove_rows {x0 y0 x1 y1} {
     set west [expr {max(0, ($x0 - $origin_x) / $step)}]
     set east_start [expr {min($sites, ($x1 - $origin_x + $step - 1) / $step)}]
     odb::dbRow_destroy $row
+    set pieces {}
     if {$west > 0} {
-      odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL $west $step
+      lappend pieces [odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL $west $step]
     }
     if {$east_start < $sites} {
-      odb::dbRow_create $block ${name}_e $site [expr {$origin_x + $east_start * $step}] $origin_y $orient HORIZONTAL \
-        [expr {$sites - $east_start}] $step
+      lappend pieces [odb::dbRow_create $block ${name}_e $site [expr {$origin_x + $east_start * $step}] $origin_y \
+        $orient HORIZONTAL [expr {$sites - $east_start}] $step]
     }
+    if {$tapped} {
+      foreach piece $pieces {
+        set row_y [[$piece getBBox] yMin]
+        tap_row $piece [expr {[dict exists $taps $row_y] ? [dict get $taps $row_y] : {}}]
+      }
+    }
+  }
+  if {$tapped} {
+    global_connect
   }
 }
