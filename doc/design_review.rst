@@ -756,3 +756,101 @@ reset on; the recovery of the last-cycle registers (2.362 ns in func, 6.440 ns
 in capture at the slow corner, removal 1.499 ns at the fast corner); shift,
 where scan_en holds every gate open; and the change from shift to capture,
 where scan_en moves only while the clock is low.
+
+Release 2.1: a pin-compatible layout revision
+---------------------------------------------
+
+The plan for release 2.1 was reviewed before the layout work by a reviewer who
+had the requirements, the plan and release 2.0's project (rows L1 to L8, with
+the plan's fixes). The change was then read by a second reviewer who had no
+part in it: the floorplan and placement changes, the pin table and the frozen
+start, the reset trees, the capture simulation and the ECO stage, against rows
+L1 to L8, with a tx pin followed from its register to the edge, a spare fix
+beside a far register, and shift and capture at a macro port worked through
+(rows V1 to V11). Figures are those of the layout that release 2.1 keeps
+unless a row names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - Release 2.0's tx pins fill each of bank 1's channel spans to within
+       about 1 um of both macro edges, so with the pins frozen bank 1's rows
+       cannot move to widen its crowded channels.
+     - serious
+     - Bank 1's rows stay where the pins put them (40.95, 488.39, 944.67 and
+       1,398.23 um). The fix is on the spine's side: cells that global
+       placement leaves in a channel go back to the spine's edge, each output
+       port's buffer stands beside its register, and the density in front of
+       each channel mouth is capped at 30%. @@L1@@
+     - the floorplan check, which holds bank 1's rows to release 2.0's; the
+       overflow of every global route (run record Release 2.1)
+   * - L2
+     - The router holds back only a pin-access share of a channel's tracks,
+       so cells in a channel use tracks that global routing counts as free,
+       and zero overflow can hide the congestion it is meant to catch.
+     - serious
+     - The channels, bands and gaps lose their rows, except openings for the
+       cells that must stand beside a macro pin or a port; each opening is
+       charged the cells' share in proportion to its cell density, and the
+       specification lists the openings (Floorplan, Channels and openings).
+       Small spare clusters stand in the openings beside the read ports,
+       where the last-cycle registers are, and nowhere else in a column.
+     - the placement stage's count of cells per channel (0, and the stage
+       stops otherwise); the floorplan check on the placed layout, seen to
+       reject a spare cell moved into a channel
+   * - L3
+     - A frozen check whose start is built from the committed pin table
+       compares the table with itself.
+     - serious
+     - The start is release 2.0's final DEF rebuilt from commit fb57d9d by
+       ``make start``, which checks its sha256 (c62c9cb2eb1a...) on every
+       ``make signoff``; the table is only the flow's input. The supply pins,
+       which the frozen check leaves out, are compared at the die edges by
+       ``make check-supply-pins``.
+     - sign-off frozen check (ports, pins, pin_order, outline: 4 of 4);
+       ``check-supply-pins``, seen to fail on a table with one shape dropped
+   * - L4
+     - A post-route stage that takes functional gate files would let a reused
+       spare pass.
+     - serious
+     - The ECO stage repairs timing and electrical violations only, keeps the
+       spares from repair, and reads no gate file. Metal-only functional
+       changes stay release 1.3's method at its commit.
+     - the ECO stage's report of what it changed
+   * - L5
+     - A monitor that judges at the end of the capture window fails a pattern
+       that follows the rule and opens a port at the second pulse, and passes
+       the bad load.
+     - serious
+     - The monitor judges at each capture pulse; one rule pattern opens five
+       ports at the second pulse and passes.
+     - ``make check-capture-macros``, slow and fast corners, failing on the
+       bad load with its three expected faults
+   * - L6
+     - Spare sites that miss far registers, and added clusters that take the
+       spares past 3%.
+     - minor
+     - Small clusters of 9 cells go where the registers out of reach stand.
+       @@L6@@
+     - the spare table and the spare check, which counts registers farther
+       than 100 um (seen to fail on a register moved away) and the share
+   * - L7
+     - Zero overflow asked only of the first route and the repair's, while
+       the antenna and electrical repairs and the ECO stage route again.
+     - minor
+     - Every global route reports its overflow. @@L7@@
+     - route logs of each stage (``route: ... overflow``, ``eco: global
+       route``)
+   * - L8
+     - A perturbed placement with poor skew standing beside a kept layout.
+     - minor
+     - ``make perturbed`` runs the kept flow at placement density targets
+       0.58 and 0.62 and fails on overflow or the clock report. @@L8@@
+     - clock report and overflow of the two perturbed runs

@@ -41,6 +41,14 @@ Chinaberry-FHI pin map, which ``make pin-map`` generates from the delivered
 LEF. Each pin is placed near the cells that it connects to, so the bits of a
 bus are not in index order along the edge.
 
+Release 2.1 is a new layout of release 2.0's RTL with release 2.0's pins:
+every signal pin has the same layer, shape, edge and place, the outline is
+the same, and the supply straps meet the west and east edges at the same
+places. A top level wired to release 2.0 takes release 2.1 unchanged. The
+sign-off's frozen check compares ports, pins, pin order and outline with
+release 2.0's final layout, rebuilt from its commit, and ``make
+check-supply-pins`` compares the supply pins at the edges.
+
 Signals inside the block are routed on met1 to met4, and met5 carries only the
 supply straps. The LEF closes li1 to met4 over the whole block except
 for a clearance around each signal pin, so the chip's router reaches the pins
@@ -301,7 +309,20 @@ open an access. A capture pattern that loads 0 into that port's last-cycle
 register, and whose captured logic does not select the port, leaves the access
 open through both capture pulses. A pattern that observes the macros' read data
 must therefore load 1 into the 18 last-cycle registers, so that the first
-capture pulse closes whatever the last shift edge opened.
+capture pulse closes whatever the last shift edge opened. An access that the
+second capture pulse opens stays open until the first unload shift edge,
+which closes it because scan_en opens every gate.
+
+``make check-capture-macros`` simulates this on the routed netlist with SDF at
+the slow and fast corners: the test protocol above with one clk_core capture,
+and a monitor on the 18 macro clock pins that judges each capture pulse. A
+port whose last edge had its chip select low must get an edge at that pulse,
+and the macro's other port must not be clocked while that access is open. The
+rule's loads pass, one of them opening five ports at the second pulse; a load
+of 0 into bank 0 slice 0's ``write_last`` with its write opened by the last
+shift edge fails on the open access at both pulses and on the read port
+clocked beside it. A clk_eth capture, in which the core macros get no pulse,
+was not simulated.
 
 The macros' share of the workload power in the sign-off is an estimate. The
 views charge the same energy for every edge at a port's clock pin whether its

@@ -264,6 +264,45 @@ clk_eth have no asynchronous reset, because clearing them asynchronously would
 move a pointer that the running core side still reads. They are cleared by the
 clocked rule above, which runs during rst_eth_n as well.
 
+Each reset reaches its registers through a buffer tree that the flow builds
+after global placement, before the placement's repair, and keeps from every
+later repair. Its root is the output of the synchronizer's test mux, and the
+synchronizer and the mux stand beside the root. A trunk of buf_16 cells runs
+along a lane of the spine on met3 and met4 with double width and spacing, a
+cell at most 600 um from the next. The reset pins are cut into regions of at
+most 40 within 150 um, each under a buf_8 at its centre on the nearest trunk
+cell; a trunk cell with more than 8 regions drives them through tap buffers.
+A region whose loads stand in an opening beside a macro pin (the last-cycle
+registers of the read ports) has its buffer in that opening.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Lane (um from the middle of the spine)
+     - Reset pins
+     - Latest arrival after the synchronizer's clock pin, slow corner
+   * - core
+     - -40
+     - 1,105
+     - @@CORE_ARRIVAL@@ ns (at most 5 ns)
+   * - eth
+     - -52
+     - 12
+     - @@ETH_ARRIVAL@@ ns
+   * - reg
+     - -64
+     - 40
+     - @@REG_ARRIVAL@@ ns
+
+The RTL is not changed, so the reset is not pipelined. In release 2.0 the
+placement's repair built the core reset as a chain of slew buffers of fanout
+one, which reached the last-cycle registers at the columns' outer edges
+10.3 ns after the synchronizer's clock pin with the late derate (9.9 ns
+without it), for 1.38 ns of recovery slack. ``make check-reset-report``
+measures the trees on the final layout with extracted parasitics and fails if
+the core reset arrives later than 5 ns or any recovery or removal check fails.
+
 Modes
 ~~~~~
 
@@ -712,10 +751,11 @@ Every met3 pin of both macros lies 0.19 um above a 0.68 um step inside the
 macro, so each row stands 0.15 um above a multiple of 0.68 um and every met3
 pin meets a met3 track. The met4 pins are on a 0.68 um pitch against 0.92 um
 met4 tracks, so at most 12 of the 107 of a buffer macro (11 of 108 on the
-descriptor) can meet one; the rows take that best phase. Each span above a row
-of bank 0 keeps rows outside the halos for the buffers of the read data, whose
-pins allow 27.6 fF: with 20.7 and 10.6 um above slices 2 and 3 the buffers had
-to stand at the spine and 93 read-data pins went over that limit.
+descriptor) can meet one; the rows take that best phase. The read data pins
+(dout1) allow 27.6 fF, so their buffers stand in two rows beside the halo in
+front of them (Channels and openings): with 20.7 and 10.6 um above slices 2
+and 3 of bank 0 the buffers had to stand at the spine and 93 read-data pins
+went over that limit.
 The egress (152 tx pins) crosses bank 1 through its channels and bands: each
 slice's data and byte enables leave through the span that takes the read data
 of its row, one pin on every met3 track, and the egress registers stand at the
@@ -744,10 +784,69 @@ it, the band below it, a strip 30 um deep above it and the row channels carry
 soft placement blockages, so the placer keeps cells out of them and the passing
 wires fan out before they reach the cells.
 
+Channels and openings
+~~~~~~~~~~~~~~~~~~~~~
+
+The channels, bands and gaps carry wires and hold no cells. Global routing
+holds back only a pin-access share of their tracks (10% of met1, none of met2
+and met4, 10% of met3), against 45%, 25%, 10% and 10% among the cells, so a
+cell standing there would take tracks that the router counts as free. Their
+placement rows are therefore removed, and only the openings below keep rows.
+Global placement is blocked in every opening but the egress opening. The
+legalizer finds rows in the others, and they take the cells that must stand
+beside a macro pin or a port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opening (x0, y0, x1, y1 in um)
+     - Cells
+   * - 1240, 5, 1867, 41
+     - egress of slice 0, beside its tx pins in bank 1's south band
+   * - 5, 5, 693, 47
+     - the OCCs, the port buffers of the south edge and the read data
+       buffers of bank 0 slice 0 in bank 0's south band
+   * - 5, 919, 545, 924.9; 5, 1373, 545, 1379.1; 5, 1827, 545, 1833.3
+     - two rows beside the halo in front of the dout1 pins of bank 0 slices 1
+       to 3 and their read port clocks: read data buffers, the port's clock
+       gate, its enable and last-cycle register
+   * - 1318, 916, 1867, 922.1; 1318, 1373, 1867, 1379.1; 1318, 1825, 1867,
+       1830.6
+     - the same for bank 1 slices 1 to 3
+   * - 1158, 165, 1168, 370
+     - the descriptor's read data buffers in the east gap, clear of the three
+       met4 stripes at 1139 to 1153 um
+   * - 1134, 5, 1169, 33
+     - the register port's input buffers below the east gap
+
+An opening's rows cost the channel tracks of their own (met1 rails and the
+stripes' via stacks), and its cells use tracks for their pins. Global routing
+holds back in each opening the channel share plus the rest of the cells'
+share in proportion to the opening's cell density against the placement
+target (0.60). The densities of the layout of release 2.1 are 0.52 in the
+egress opening, 0.63 among the register port buffers and 0.07 to 0.24 in the
+others, which then keep back 12% to 39% of the rest (routing stage log,
+``route: opening``).
+
+Global placement still leaves a few cells in a blocked area or over a macro,
+mostly egress registers drawn towards their tx pins. Before legalization each
+such cell moves to the nearest edge of the spine, except the cells of a macro
+port's clock, which belong beside its pin. Each output port's buffer stands
+beside the register that drives it and drives the long wire to the pin, so no
+repeater is left in a channel. The placement stage reports the cells in each
+blocked area outside the openings and stops if any holds one, and the
+floorplan check counts them again on the placed layout.
+
 The spine holds, from the north: the input FIFO under the line pins, the parser
 and writer, the match table, the register file, the scheduler and the egress,
 with the writer's hold registers and the egress registers beside the rows that
-they serve. The register front end stands beside the register pins. Pins:
+they serve. The register front end stands beside the register pins. Every pin
+has the layer and shape that release 2.0 gave it, so that a top level wired to
+that release takes this layout unchanged. The flow places them from a table
+(``flow/pins.csv``) that ``scripts/pin_table.py`` generates from release 2.0's
+final DEF, which ``make start`` rebuilds from its commit (fb57d9d) and checks
+against the recorded sha256. Bank 1's rows stay where those pins put them.
+Pins:
 
 .. list-table::
    :header-rows: 1
@@ -879,11 +978,13 @@ within 200 um) at the centre of their loads, and branch inverters under upper
 inverters (at most 5 loads); a tap drives at most 8 upper inverters. Where 5
 loads an upper inverter would need more than 8, each takes one more load rather
 than the tap getting two more levels of inverters, which would add about 0.5 ns
-to all of its sinks. A branch more than 1.5 mm from its tap, such as that of
-the clk_eth reset synchronizer beside its port at the south-west corner, takes
-an upper inverter of its own, so that its wire does not delay the branches
-that would share the inverter (clk_eth skew 0.645 ns with it shared, 0.465 ns
-alone, run record Release 2.0: power on the workload). Each port
+to all of its sinks. A branch more than 1.5 mm from its tap takes an upper
+inverter of its own, so that its wire does not delay the branches that would
+share the inverter. In release 2.0 that was the clk_eth reset synchronizer
+beside its port at the south-west corner (clk_eth skew 0.645 ns with it
+shared, 0.465 ns alone, run record Release 2.0: power on the workload); the
+synchronizers now stand at the roots of their reset trees in the spine
+(Resets). Each port
 gate forms a branch of its own, whose inverter stands in the spine above the
 descriptor and drives the wire to the gate, a long one for port 1 at the
 column's outer edge. The tap drives the upper inverters, each at the centre of
@@ -1245,29 +1346,35 @@ stitch a used flop into a chain.
 
 The grid covers the spine between the halos and above the descriptor's 30 um
 strip (465.7 x 1,306.5 um) in four columns and ten rows, and the opening for
-slice 0's egress in bank 1's south band (400 x 36 um) in one line of two
-points. The row channels and the other bands take no cluster. They hold no
-cells by design, and global routing keeps back only a tenth of met1 there, so
-cells there would take the tracks of the nets that cross the column. The trunk
-lanes are those of the clock structure: the spine lane at the middle between
-the columns and the south lane 4 um above the core's south edge, each 16 um
-wide for the three clocks. The gaps beside the descriptor carry about 80 and
-110 nets into the spine, and their mouths reach 150 um above the descriptor's
-strip. Every grid point is moved to the nearest place where its cluster keeps
-clear of them, and kept where at least four registers stand within 100 um. This
-gives 42 clusters (40 in the spine, 2 in the opening) and 588 cells, 2.1% of
-the standard cells of the routed layout. 49 of the 7,836 registers behind the
-clock trees stand farther than 100 um from every cluster (43 of 7,814 on the
-release 1.2 layout): the output registers of egress slices 1 to 3 in bank 1's
-channels and north band, the sym_time registers in the west gap beside the
-descriptor, a few egress registers in the east gap, the reset synchronizers
-beside their ports, and the last-cycle registers of the buffer macros' read
-ports beside their gates at the columns' outer edges. A fix there takes the
-nearest cluster of the spine or of the opening. Counted as wire, 588 registers stand farther
-than 100 um from every cluster and 44 farther than 140 um. The nets of the
-listed fixes made from the nearest clusters are 85 to 250 um long, and with
-the spare gates as drivers their slew stays at or below 0.91 ns at the slow
-corner, against the limit of 1.5 ns, so none needs a buffer.
+slice 0's egress in bank 1's south band (627 x 36 um) in one line of points
+200 um apart. The row channels and the other bands take no grid cluster. The
+trunk lanes are those of the clock structure: the spine lane at the middle
+between the columns and the south lane 4 um above the core's south edge, each
+16 um wide for the three clocks. The gaps beside the descriptor carry about 80
+and 110 nets into the spine, and their mouths reach 150 um above the
+descriptor's strip. Every grid point is moved to the nearest place where its
+cluster keeps clear of them, and kept where at least four registers stand
+within 100 um.
+
+Registers that no grid cluster reaches get a small cluster of their own: one
+each of inv_2, nand2_1, nor2_1, a21oi_1, mux2_1, buf_8, sdfxtp_1 and sdfrtp_1
+with a conb_1, 9 cells in one row of 60 um, which fits the two-row openings
+beside the macro pins. Small clusters keep 30 um off the mouths and 4 um off
+the trunk lanes, and may stand in the openings for cells by pins. The flow
+places them one at a time where most of the registers still out of reach
+stand together, until every register is within 100 um. The registers counted
+are every flip-flop of the design, the OCCs' own included. On the layout of
+release 2.1 this gives @@GRID@@ grid clusters and @@SMALL@@ small ones, @@SPARES@@
+cells, @@SHARE@@ of the standard cells, and every one of the @@REGS@@ registers
+stands within 100 um of a cluster (the spare table in the integration notes).
+Release 2.0 left 49 of 7,836 registers farther away: egress registers in bank
+1's channels, sym_time registers in the west gap, the reset synchronizers
+beside their ports and the last-cycle registers of the read ports at the
+columns' outer edges. Counted as wire, @@WIRE140@@ registers stand farther than
+140 um from every cluster. The nets of the listed fixes made from the nearest
+clusters are 85 to 250 um long, and with the spare gates as drivers their slew
+stays at or below 0.91 ns at the slow corner, against the limit of 1.5 ns, so
+none needs a buffer.
 
 Every input of a cluster is tied by its own conb_1, so that a fix detaches only
 pins within the cluster. The tie cell is padded by one site on each side like
@@ -1344,7 +1451,32 @@ made in metal from the spare cells, and its record is the run record
 Release 1.3: the bounds-write change in metal. Release 2.0 is a new
 implementation, with RTL, synthesis and layout made afresh, which holds the
 refusal in its RTL and adds the macro port clock gates and the banking by line
-bit 9.
+bit 9. Release 2.1 is a new layout of release 2.0's RTL with
+release 2.0's pins and outline: channels without cells, reset trees, spare
+clusters within reach of every register and a post-route ECO stage, with the
+capture through the macros simulated (run record Release 2.1: a
+pin-compatible layout).
+
+Post-route ECO
+--------------
+
+The flow's last stage before fill times the detailed-routed database with
+extracted parasitics (the kit's max rules at the slow corner, min at the
+fast) in func, shift and capture, and repairs what falls short: setup slack
+under 0.05 ns, hold slack under 0.05 ns, and slew or load over their limits,
+with slew held to 1.35 ns, 10% under the sign-off's 1.5 ns, because the
+sign-off's extraction gave 0.08 ns more on a long net into a macro pin. It
+repairs by sizing and inserted buffers only, with no pin swaps, cloned gates
+or removed buffers, keeps the spare cells from repair, moves only the new and
+resized cells, and routes again only the nets whose pins changed. Each
+incremental route must end with no overflow of the raw track capacity, and
+detailed routing with no violation or antenna fault, or the stage stops. The
+routing stage's shares held back for pin access are not applied there,
+because the routing stage's own routes end over that adjusted capacity (run
+record Release 2.1), so this test is the weaker one; it stops also if anything
+still falls short after three rounds. It writes what it changed, or that it
+changed nothing. A metal-only functional change is not made here: that stays
+release 1.3's method at its commit.
 
 RTL freeze
 ----------

@@ -37,7 +37,7 @@ export CELL_OPENINGS = {1240 5 1640 41}
 # the descriptor's read data buffers and the register port's input buffers, and bank 0's south band for
 # the OCCs and the port buffers of the south edge
 export ROW_OPENINGS = {5 5 693 47} {1760 5 1867 41} {5 919 545 924.9} {5 1373 545 1379.1} {5 1827 545 1833.3} \
-  {1318 916 1867 922.1} {1318 1373 1867 1379.1} {1318 1825 1867 1830.6} {1158 165 1168 370} {1134 5 1169 33}
+  {1318 916 1867 922.1} {1318 1373 1867 1379.1} {1318 1825 1867 1830.6} {1158 165 1168 370} {1134 5 1275 33}
 export OUTER_BAND = 5
 export MOUTH_DENSITY = 30
 export MOUTH_DEPTH = 80
@@ -116,6 +116,8 @@ export SPARE_SMALL_CELLS = sky130_fd_sc_hd__inv_2 1 sky130_fd_sc_hd__nand2_1 1 s
   sky130_fd_sc_hd__sdfrtp_1 1
 export SPARE_SMALL_MOUTH = 30
 export SPARE_SMALL_ROW_LENGTH = 60
+# the small clusters aim 5 um inside the reach, for the cells that later legalization moves
+export SPARE_PLACE_REACH = 95
 export SPARE_SMALL_CLEARANCE = 4
 
 # clock trees. Each fast clock's entry gives the clock, the root behind its OCC, the lane offset in um

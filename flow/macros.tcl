@@ -196,7 +196,8 @@ if {$::env(DESCRIPTOR_GAP_BLOCKAGE)} {
 }
 # Global placement packs the egress in front of the channel mouths, where the wires of each channel
 # enter the spine, so the placer keeps the density there below MOUTH_DENSITY percent over MOUTH_DEPTH um
-# of the spine and MOUTH_REACH um above and below each channel. The blockage binds global placement only.
+# of the spine and MOUTH_REACH um above and below each channel. The placement stage removes these blockages
+# once global placement is done.
 set capped 0
 foreach bank {0 1} {
   set spans [lsort -real -index 0 [lmap slice {0 1 2 3} {

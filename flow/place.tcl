@@ -36,6 +36,13 @@ switch $::env(PLACE_STEP) {
       odb::dbRegion_destroy $region
     }
 
+    # the density caps in front of the channel mouths bind global placement alone
+    foreach blockage [$block getBlockages] {
+      if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+      }
+    }
+
     # The gaps beside and below the descriptor lose their rows only now, because the power grid needs
     # their rails to reach the spine's supply: without them the spine's VDD rails and stripes were cut
     # off from the straps.
@@ -48,7 +55,7 @@ switch $::env(PLACE_STEP) {
     }
     foreach blockage [$block getBlockages] {
       set area [$blockage getBBox]
-      if {[$blockage getMaxDensity] == 0 && [$area yMin] <= [$descriptor yMin] && [$area yMax] > [$descriptor yMax]} {
+      if {[$area yMin] <= [$descriptor yMin] && [$area yMax] > [$descriptor yMax]} {
         set gaps [list [list [$area xMin] [$area yMin] [$area xMax] [$descriptor yMax]]]
         foreach bare [subtract $gaps $row_openings] {
           remove_rows {*}$bare
@@ -74,7 +81,6 @@ switch $::env(PLACE_STEP) {
       }
     }
     set blocked [lmap blockage [$block getBlockages] {
-      if {[$blockage getMaxDensity] > 0} { continue }
       set box [$blockage getBBox]
       list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }]
@@ -241,9 +247,6 @@ switch $::env(PLACE_STEP) {
     set row_openings [lmap opening $::env(ROW_OPENINGS) {lmap value $opening {$block micronsToDbu $value}}]
     set crowded 0
     foreach blockage [$block getBlockages] {
-      if {[$blockage getMaxDensity] > 0} {
-        continue
-      }
       set area [$blockage getBBox]
       set cells 0
       foreach inst [$block getInsts] {

@@ -161,35 +161,40 @@ proc inside {box area} {
   return [expr {$x0 >= $ax0 && $y0 >= $ay0 && $x1 <= $ax1 && $y1 <= $ay1}]
 }
 
-# the nearest point to x y whose cluster stays in the area and off every keep-out, by steps of 2 um, or
-# of half a micron for the small clusters, which must fit openings of two rows
-proc clear_point {x y area {keepouts ""} {half_x ""} {half_y ""} {step 2}} {
+# the nearest point to x y whose cluster stays in the area and off every keep-out, by steps of 2 um up to
+# half the pitch away, or of half a micron up to the reach for the small clusters, which must fit openings
+# of two rows
+proc clear_point {x y area {keepouts ""} {half_x ""} {half_y ""} {step 2} {limit ""}} {
   if {$keepouts eq ""} {
     set keepouts $::keepouts
     set half_x $::half_x
     set half_y $::half_y
   }
   set best {}
-  set limit [expr {$::env(SPARE_PITCH) / 2.0}]
+  if {$limit eq ""} {
+    set limit [expr {$::env(SPARE_PITCH) / 2.0}]
+  }
   for {set dx 0} {$dx <= $limit} {set dx [expr {$dx + $step}]} {
     for {set dy 0} {$dy <= $limit} {set dy [expr {$dy + $step}]} {
-      foreach sx {1 -1} sy {1 -1} {
-        set px [expr {$x + $sx * $dx}]
-        set py [expr {$y + $sy * $dy}]
-        set box [list [expr {$px - $half_x}] [expr {$py - $half_y}] [expr {$px + $half_x}] [expr {$py + $half_y}]]
-        if {![inside $box $area]} {
-          continue
-        }
-        set free 1
-        foreach keepout $keepouts {
-          if {[overlaps $box $keepout]} {
-            set free 0
-            break
+      foreach sx {1 -1} {
+        foreach sy {1 -1} {
+          set px [expr {$x + $sx * $dx}]
+          set py [expr {$y + $sy * $dy}]
+          set box [list [expr {$px - $half_x}] [expr {$py - $half_y}] [expr {$px + $half_x}] [expr {$py + $half_y}]]
+          if {![inside $box $area]} {
+            continue
           }
-        }
-        set distance [expr {hypot($dx, $dy)}]
-        if {$free && ($best eq "" || $distance < [lindex $best 2])} {
-          set best [list $px $py $distance]
+          set free 1
+          foreach keepout $keepouts {
+            if {[overlaps $box $keepout]} {
+              set free 0
+              break
+            }
+          }
+          set distance [expr {hypot($dx, $dy)}]
+          if {$free && ($best eq "" || $distance < [lindex $best 2])} {
+            set best [list $px $py $distance]
+          }
         }
       }
     }
@@ -302,7 +307,7 @@ set small_areas [concat [lmap area $areas {lrange $area 1 4}] $::env(ROW_OPENING
 proc reached {register points} {
   lassign $register name rx ry
   foreach point $points {
-    if {hypot($rx - [lindex $point 0], $ry - [lindex $point 1]) <= $::env(SPARE_REACH)} {
+    if {hypot($rx - [lindex $point 0], $ry - [lindex $point 1]) <= $::env(SPARE_PLACE_REACH)} {
       return 1
     }
   }
@@ -315,7 +320,7 @@ while {[llength $far]} {
   foreach register $far {
     lassign $register name rx ry root
     set near [llength [lmap other $far {
-      expr {hypot([lindex $other 1] - $rx, [lindex $other 2] - $ry) <= $::env(SPARE_REACH) ? 1 : [continue]}
+      expr {hypot([lindex $other 1] - $rx, [lindex $other 2] - $ry) <= $::env(SPARE_PLACE_REACH) ? 1 : [continue]}
     }]]
     if {$best eq "" || $near > [lindex $best 1]} {
       set best [list $register $near]
@@ -324,13 +329,14 @@ while {[llength $far]} {
   lassign [lindex $best 0] name rx ry root
   set point {}
   foreach area $small_areas {
-    set candidate [clear_point $rx $ry $area $small_keepouts [expr {$small_row_length / 2 + 2}] $small_half_y 0.5]
+    set candidate [clear_point $rx $ry $area $small_keepouts [expr {$small_row_length / 2 + 2}] $small_half_y 0.5 \
+      $::env(SPARE_PLACE_REACH)]
     if {$candidate ne "" && ($point eq "" || hypot([lindex $candidate 0] - $rx, [lindex $candidate 1] - $ry)
         < hypot([lindex $point 0] - $rx, [lindex $point 1] - $ry))} {
       set point $candidate
     }
   }
-  if {$point eq "" || hypot([lindex $point 0] - $rx, [lindex $point 1] - $ry) > $::env(SPARE_REACH)} {
+  if {$point eq "" || hypot([lindex $point 0] - $rx, [lindex $point 1] - $ry) > $::env(SPARE_PLACE_REACH)} {
     puts [format "spares: no place for a small cluster within reach of %s at (%.1f, %.1f)" $name $rx $ry]
     set far [lsearch -all -inline -not -exact -index 0 $far $name]
     incr unplaced

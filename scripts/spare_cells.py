@@ -209,7 +209,9 @@ def main():
                  and not name.startswith(arguments.prefix) and component["x"] is not None}
     far = []
     for name, component in registers.items():
-        nearest = min((((component["x"] - x) ** 2 + (component["y"] - y) ** 2) ** 0.5 for _, _, x, y, _, _ in rows),
+        width, height = sizes.get(component["master"], (0.0, 0.0))
+        centre_x, centre_y = component["x"] + width / 2, component["y"] + height / 2
+        nearest = min((((centre_x - x) ** 2 + (centre_y - y) ** 2) ** 0.5 for _, _, x, y, _, _ in rows),
                       default=float("inf"))
         if arguments.reach is not None and nearest > arguments.reach:
             far.append((nearest, name))
