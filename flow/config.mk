@@ -33,11 +33,14 @@ export TX_PINS = channels
 export EGRESS_SLICE = 0
 export CELL_OPENINGS = {1240 5 1640 41}
 # Rows for the cells that stand beside macro pins: two rows beside the halo in front of each row's
-# dout1 pins and read port clock, for the read data buffers and the port's clock gate, the east gap for
-# the descriptor's read data buffers and the register port's input buffers, and bank 0's south band for
-# the OCCs and the port buffers of the south edge
-export ROW_OPENINGS = {5 5 693 47} {1760 5 1867 41} {5 919 545 924.9} {5 1373 545 1379.1} {5 1827 545 1833.3} \
-  {1318 916 1867 922.1} {1318 1373 1867 1379.1} {1318 1825 1867 1830.6} {1158 165 1168 370} {1134 5 1275 33}
+# dout1 pins for the read data buffers, the whole height between the halos at each channel's outer end
+# for the read port's clock gate with its enable and last-cycle register, the east gap for the
+# descriptor's read data buffers and the register port's input buffers, and bank 0's south band for the
+# OCCs and the port buffers of the south edge
+export ROW_OPENINGS = {5 5 693 47} {1760 5 1867 41} \
+  {5 919 545 924.9} {5 1373 545 1379.1} {5 1827 545 1833.3} {5 919 150 935.8} {5 1373 150 1390} {5 1827 150 1843} \
+  {1318 916 1867 922.1} {1318 1373 1867 1379.1} {1318 1825 1867 1830.6} {1720 916 1867 933} {1720 1373 1867 1387.3} \
+  {1720 1825 1867 1843} {1158 165 1168 370} {1134 5 1169 33}
 export OUTER_BAND = 5
 export MOUTH_DENSITY = 30
 export MOUTH_DEPTH = 80
@@ -91,7 +94,9 @@ export RESET_LANE_CLEARANCE = 20
 # placement
 export PLACE_DENSITY = 0.60
 export PLACE_ELECTRICAL_MARGIN = 40
+# a net into the pins of several macros, such as the write mask, runs 2 mm from its driver
 export MACRO_DRIVE_CELL = sky130_fd_sc_hd__buf_8
+export MACRO_DRIVE_SHARED_CELL = sky130_fd_sc_hd__buf_16
 
 # Spare cells for metal-only fixes: one cluster of the mix below and a tie cell at each point of a grid of
 # SPARE_PITCH um over the spine and along the cell openings, kept where SPARE_MIN_REGISTERS registers stand
@@ -170,6 +175,7 @@ export ROUTE_ADJUST_MET3 = 0.10
 export ROUTE_ADJUST_MET4 = 0.10
 export ROUTE_CHANNEL_ADJUST = met1 0.10 met2 0 met4 0
 export ANTENNA_MARGIN = 30
+export ANTENNA_LOAD_REACH = 50
 export ELECTRICAL_MARGIN = 25
 export ROUTE_ITERATIONS = 64
 # Global routing leaves under 20 tracks over the adjusted capacity at single gcell edges beside bank 1's
@@ -182,8 +188,9 @@ export ECO_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky13
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
 export ECO_ROUNDS = 3
-# the slew limit of the ECO's repair, 10% below the sign-off's 1.5 ns
+# the slew limit of the ECO's repair, 10% below the sign-off's 1.5 ns, which it must meet
 export ECO_MAX_SLEW = 1.35
+export SIGNOFF_MAX_SLEW = 1.5
 
 # fill
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8

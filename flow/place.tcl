@@ -126,8 +126,22 @@ switch $::env(PLACE_STEP) {
     }
     puts "place: $returned cells moved out of blocked areas into the spine"
 
-    # A macro port's clock gate stands beside the port's clock pin (the clock stage puts it there), and
-    # its enable cell and the last-cycle register that feeds it go with it, so that the enable stays short
+    # A macro port's clock gate stands beside the port's clock pin (the clock stage puts it there). Where
+    # that pin is at a column's outer edge, the gate's enable cell and the last-cycle register that feeds
+    # it go with it, so that the enable does not cross the column.
+    set core [$block getCoreArea]
+    set spine_west [$core xMin]
+    set spine_east [$core xMax]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [regexp {u_bank(\d)_slice} [$inst getName] -> bank]} {
+        set box [$inst getBBox]
+        if {$bank == 0} {
+          set spine_west [expr {max($spine_west, [$box xMax])}]
+        } else {
+          set spine_east [expr {min($spine_east, [$box xMin])}]
+        }
+      }
+    }
     set ported 0
     foreach inst [$block getInsts] {
       if {![regexp {dlclkp} [[$inst getMaster] getName]]} {
@@ -140,6 +154,9 @@ switch $::env(PLACE_STEP) {
       }
       set pin [[lindex $loads 0] getBBox]
       set place [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+      if {[lindex $place 0] > $spine_west && [lindex $place 0] < $spine_east} {
+        continue
+      }
       set enable [[[$inst findITerm GATE] getNet] getFirstOutput]
       if {$enable eq "NULL"} {
         continue
@@ -206,7 +223,11 @@ switch $::env(PLACE_STEP) {
         continue
       }
       set place [lmap value [[$driver getInst] getLocation] {$block dbuToMicrons $value}]
-      set buffer [insert_buffer -buffer_cell $::env(MACRO_DRIVE_CELL) -load_pins [get_pins $pins] -location $place \
+      set cell $::env(MACRO_DRIVE_CELL)
+      if {[llength [lsort -unique [lmap pin $pins {file dirname $pin}]]] > 1} {
+        set cell $::env(MACRO_DRIVE_SHARED_CELL)
+      }
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location $place \
         -buffer_name macro_drive -net_name macro_drive]
       [$block findInst [get_full_name $buffer]] setDoNotTouch 1
       incr driven
