@@ -14,6 +14,9 @@ define synthesize
 	  gatesyn tools/synth.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 endef
 
+# the routing stages hold each clock net to its length by the place-and-route tool's own command
+export ROUTE_PRIORITY_SCRIPT = tools/route_priority.tcl
+
 # one layout stage: $(1) script, $(2) input, $(3) output, $(4) log
 define layout
 	env STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) laypnr -threads $(THREADS) -exit $(1) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
