@@ -134,22 +134,22 @@ $(STAMPS)/11_clock_repair: FORCE $(BUILD)/10_clock.odb flow/clock_repair.tcl $(L
 $(BUILD)/11_clock_repair.odb: $(STAMPS)/11_clock_repair
 	$(call layout,flow/clock_repair.tcl,$(BUILD)/10_clock.odb,$@,$(LOGS)/11_clock_repair.log)
 
-$(STAMPS)/12_global_route: FORCE $(BUILD)/11_clock_repair.odb flow/route.tcl flow/rows.tcl $(LAYOUT_COMMON)
+$(STAMPS)/12_global_route: FORCE $(BUILD)/11_clock_repair.odb flow/route.tcl flow/rows.tcl flow/antenna.tcl $(ROUTE_PRIORITY_SCRIPT) $(LAYOUT_COMMON)
 	$(stamp)
 $(BUILD)/12_global_route.odb: $(STAMPS)/12_global_route
 	ROUTE_STEP=global $(call layout,flow/route.tcl,$(BUILD)/11_clock_repair.odb,$@,$(LOGS)/12_global_route.log)
 
-$(STAMPS)/13_route: FORCE $(BUILD)/12_global_route.odb flow/route.tcl $(LAYOUT_COMMON)
+$(STAMPS)/13_route: FORCE $(BUILD)/12_global_route.odb flow/route.tcl $(ROUTE_PRIORITY_SCRIPT) $(LAYOUT_COMMON)
 	$(stamp)
 $(BUILD)/13_route.odb: $(STAMPS)/13_route
 	ROUTE_STEP=detail $(call layout,flow/route.tcl,$(BUILD)/12_global_route.odb,$@,$(LOGS)/13_route.log)
 
-$(STAMPS)/13_eco: FORCE $(BUILD)/13_route.odb flow/eco.tcl $(LAYOUT_COMMON) $(wildcard constraints/*.sdc)
+$(STAMPS)/13_eco: FORCE $(BUILD)/13_route.odb flow/eco.tcl flow/antenna.tcl $(ROUTE_PRIORITY_SCRIPT) $(LAYOUT_COMMON) $(wildcard constraints/*.sdc)
 	$(stamp)
 $(BUILD)/13_eco.odb: $(STAMPS)/13_eco
 	$(call layout,flow/eco.tcl,$(BUILD)/13_route.odb,$@,$(LOGS)/13_eco.log)
 
-$(STAMPS)/14_fill: FORCE $(BUILD)/13_eco.odb flow/route.tcl $(LAYOUT_COMMON)
+$(STAMPS)/14_fill: FORCE $(BUILD)/13_eco.odb flow/route.tcl $(ROUTE_PRIORITY_SCRIPT) $(LAYOUT_COMMON)
 	$(stamp)
 $(BUILD)/14_fill.odb: $(STAMPS)/14_fill
 	ROUTE_STEP=fill $(call layout,flow/route.tcl,$(BUILD)/13_eco.odb,$@,$(LOGS)/14_fill.log)

@@ -59,7 +59,7 @@ spare-table-bad: $(SPARE_DEF)
 	  && grep -q '$(SPARE_PREFIX)1.nand2_1 is PLACED, not FIXED' $(DOCS_DIR)/spare_bad.log \
 	  || { echo "spare_cells.py missed the resized or the free spare"; exit 1; }
 	@echo "spare_cells.py rejected the resized and the free spare, as it should"
-	sed -E 's/^(    - u_reset_core\.u_sync\.sync_stage1\$$_DFF_PN0_ .* )\( [0-9]+ [0-9]+ \)/\1( 1850000 1000000 )/' \
+	sed -E 's/^(    - u_reset_core\.u_sync\.sync_stage1\$$_DFF_PN0_ .* )\( [0-9]+ [0-9]+ \)/\1( 1520000 700000 )/' \
 	  $(SPARE_DEF) > $(DOCS_DIR)/spare_far.def
 	@if python3 scripts/spare_cells.py $(SPARE_TABLE_ARGS) --def $(DOCS_DIR)/spare_far.def > $(DOCS_DIR)/spare_far.log 2>&1; then \
 	  echo "spare_cells.py passed a register far from every cluster"; exit 1; fi

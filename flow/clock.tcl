@@ -917,6 +917,67 @@ dict for {change count} $resized {
   puts "clock: resized $count $change"
 }
 
+# A leaf whose registers all arrive more than CLOCK_BALANCE_SKEW before their clock's latest sink, such as
+# the lone last-cycle register of a port beside a tap, takes a clock delay cell in its place: the first of
+# CLOCK_BALANCE_CELLS that brings them within that skew, or else the slowest that keeps them ahead of the
+# latest sink. The cell's own delay stays within CLOCK_BALANCE_LEAF_DELAY and the slew at its registers
+# within CLOCK_SIZE_SLEW.
+proc earliest_of {pins} {
+  set earliest 1e30
+  foreach pin $pins {
+    set value [get_property $pin arrival_max_rise]
+    if {$value ne "" && $value < $earliest} {
+      set earliest $value
+    }
+  }
+  return $earliest
+}
+
+set balanced [dict create]
+set early_leaves 0
+if {[llength $size_kinds] && [llength $::env(CLOCK_BALANCE_CELLS)]} {
+  foreach inst [$block getInsts] {
+    if {[clock_cell_kind $inst] ne "leaf"} {
+      continue
+    }
+    lassign [pins_behind $inst] pins sinks
+    set names [lmap pin $sinks {get_full_name $pin}]
+    if {![llength $names] || [lsearch -glob $names *u_macro/clk*] >= 0 || ![dict exists $::latest_of [lindex $names 0]]} {
+      continue
+    }
+    set latest [dict get $::latest_of [lindex $names 0]]
+    set target [expr {$latest - $::env(CLOCK_BALANCE_SKEW)}]
+    if {[earliest_of $sinks] >= $target} {
+      continue
+    }
+    incr early_leaves
+    set input [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/A]
+    set before [[$inst getMaster] getName]
+    set kept $before
+    foreach cell $::env(CLOCK_BALANCE_CELLS) {
+      replace_cell [get_cells [$inst getName]] $cell
+      if {[worst_of $sinks arrival_max_rise] > $latest || [worst_of $pins slew_max] > $::env(CLOCK_SIZE_SLEW)
+          || [worst_of $sinks arrival_max_rise] - [get_property $input arrival_max_rise] > $::env(CLOCK_BALANCE_LEAF_DELAY)} {
+        break
+      }
+      set kept $cell
+      if {[earliest_of $sinks] >= $target} {
+        break
+      }
+    }
+    replace_cell [get_cells [$inst getName]] $kept
+    if {$kept ne $before} {
+      dict incr balanced "$before $kept"
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "clock: $early_leaves leaves with every register more than $::env(CLOCK_BALANCE_SKEW) ns ahead of the latest sink"
+dict for {change count} $balanced {
+  puts "clock: balanced $count leaves $change"
+}
+
 report_clock_skew > $reports/clock_skew.txt
 report_clock_latency > $reports/clock_latency.txt
 report_check_types -max_slew -violators > $reports/clock_tree_slew.txt

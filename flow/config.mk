@@ -160,6 +160,10 @@ export CLOCK_SIZE_DELAY = 0.05
 export CLOCK_SIZES_GATE = sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_SIZES_LEAF = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CLOCK_SIZES_BRANCH = sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+export CLOCK_BALANCE_SKEW = 0.5
+export CLOCK_BALANCE_LEAF_DELAY = 0.45
+export CLOCK_BALANCE_CELLS = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 \
+  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
 export CLOCK_MAX_SKEW = 0.3
 export CLOCK_MAX_SLEW = 0.19
 export CLOCK_TREE_CELLS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16

@@ -1,7 +1,13 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/antenna.tcl
 
 # a tie cell or and2_0 beside some cells breaks the kit's npc.2 rule
 set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
+
+# the clock nets route first, by a command of the router's own (tools/)
+if {[info exists ::env(ROUTE_PRIORITY_SCRIPT)] && $::env(ROUTE_PRIORITY_SCRIPT) ne ""} {
+  source $::env(ROUTE_PRIORITY_SCRIPT)
+}
 
 set block [ord::get_db_block]
 set reports [file dirname $::env(STAGE_OUTPUT)]/reports
@@ -205,6 +211,86 @@ proc rule_violations {} {
   [[ord::get_db_block] findMarkerCategory DRC] getMarkerCount
 }
 
+# Each pin over its slew or load limit has the driver of its net sized up, to the first larger size of
+# its kind that meets the limits at every scene, or the largest. The placement stage's repair inserted
+# and resized cells around the nets that it mended here, and left two pins above the sign-off's 1.5 ns.
+proc violators {} {
+  set pins [dict create]
+  dict for {scene place} $::scenes {
+    foreach check {-max_slew -max_capacitance} {
+      with_output_to_variable text {report_check_types -scenes $scene $check -violators}
+      foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+          dict set pins $pin 1
+        }
+      }
+    }
+  }
+  return [dict keys $pins]
+}
+
+proc electrical_count {} {
+  lassign [worst [measure]] setup hold electrical
+  return $electrical
+}
+
+proc size_up_drivers {} {
+  set block [ord::get_db_block]
+  set sized 0
+  set drivers [dict create]
+  foreach name [violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [$inst isFixed]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master -> base size]} {
+      continue
+    }
+    set larger {}
+    foreach lib_cell [get_lib_cells */${base}*] {
+      set cell [get_name $lib_cell]
+      if {[regexp "^[string map {. \\.} $base](\\d+)\$" $cell -> other] && $other > $size
+          && [[ord::get_db] findMaster $cell] ne "NULL"} {
+        lappend larger [list $other $cell]
+      }
+    }
+    set larger [lsort -unique -integer -index 0 $larger]
+    if {![llength $larger]} {
+      continue
+    }
+    set before [electrical_count]
+    set kept $master
+    foreach entry $larger {
+      set cell [lindex $entry 1]
+      replace_cell [get_cells $name] $cell
+      set kept $cell
+      if {[electrical_count] < $before} {
+        break
+      }
+    }
+    if {[electrical_count] >= $before} {
+      replace_cell [get_cells $name] $master
+    } else {
+      incr sized
+    }
+  }
+  return $sized
+}
+
 set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $reports/${stage}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
 
@@ -232,7 +318,7 @@ for {set round 1} {$round <= $rounds && [failing $figures]} {incr round} {
   lassign [worst $figures] setup hold electrical
   global_route -start_incremental
   if {$electrical > 0} {
-    repair_design
+    note "round $round: [size_up_drivers] drivers sized up"
   }
   if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
@@ -258,7 +344,9 @@ for {set round 1} {$round <= $rounds && [failing $figures]} {incr round} {
     set cells [cell_states]
     set pins [net_pins]
     global_route -start_incremental
+    set before [instance_names]
     repair_antennas
+    note "round $round: antenna repair $pass, [return_antenna_gates $before] antenna gates moved beside their net"
     legalize $cells
     note "round $round: antenna repair $pass, [unroute_changed $pins] nets to route again"
     route_incrementally round${round}_antenna$pass

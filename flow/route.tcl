@@ -6,6 +6,12 @@ set reports [file dirname $::env(STAGE_OUTPUT)]/reports
 file mkdir $reports
 set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
 source [file dirname [info script]]/rows.tcl
+source [file dirname [info script]]/antenna.tcl
+
+# the clock nets route first, by a command of the router's own (tools/)
+if {[info exists ::env(ROUTE_PRIORITY_SCRIPT)] && $::env(ROUTE_PRIORITY_SCRIPT) ne ""} {
+  source $::env(ROUTE_PRIORITY_SCRIPT)
+}
 
 # Cells stand in the spine above the descriptor macro and in the openings of CELL_OPENINGS and
 # ROW_OPENINGS. The channels, bands, the macros' halos and the south end of the spine hold none, so there
@@ -130,51 +136,9 @@ switch $::env(ROUTE_STEP) {
     report_overflow repair
 
     # long nets into high gates get diodes before the wires are drawn
-    set before [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-      dict set before [$inst getName] 1
-    }
+    set before [instance_names]
     repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
-
-    # Some of the gates with an open output that the repair adds in place of diodes land in the empty
-    # openings, up to 1 mm from their net, and the wire out to them broke the slew limit. Each goes
-    # beside the nearest other pin of its net.
-    set returned 0
-    set reach [[ord::get_db_block] micronsToDbu $::env(ANTENNA_LOAD_REACH)]
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[dict exists $before [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
-        continue
-      }
-      set input ""
-      set open 1
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          set open 0
-        } elseif {[$iterm isInputSignal]} {
-          set input $iterm
-        }
-      }
-      if {!$open || $input eq "" || [$input getNet] eq "NULL"} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      set nearest ""
-      foreach iterm [[$input getNet] getITerms] {
-        if {[$iterm getInst] eq $inst} {
-          continue
-        }
-        lassign [[$iterm getInst] getLocation] pin_x pin_y
-        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-          set nearest [list $distance $pin_x $pin_y]
-        }
-      }
-      if {$nearest ne "" && [lindex $nearest 0] > $reach} {
-        $inst setLocation {*}[lrange $nearest 1 2]
-        incr returned
-      }
-    }
-    puts "route: $returned antenna gates moved beside their net"
+    puts "route: [return_antenna_gates $before] antenna gates moved beside their net"
 
     # The diodes load the nets that they protect, and some SRAM outputs and port buffers then went over
     # their capacitance limit at sign-off, so the drivers are repaired once more with a margin.

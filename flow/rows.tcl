@@ -19,22 +19,39 @@ proc subtract {pieces holes} {
   return $pieces
 }
 
-# A tap cell at the start of a row piece that has none within the tap distance; taps holds the spans of
-# the taps on the piece's row
+# Tap cells at the start and at the end of a row piece where no tap stands within the tap distance;
+# taps holds the spans of the taps on the piece's row
 proc tap_row {row taps} {
   set block [ord::get_db_block]
   set box [$row getBBox]
   set reach [$block micronsToDbu 14]
+  set start_covered 0
+  set end_covered 0
   foreach span $taps {
     lassign $span left right
-    if {$left >= [$box xMin] - $reach && $right <= [$box xMax] + $reach && $left < [$box xMax] && $right > [$box xMin]} {
-      return
+    if {$left < [$box xMax] && $right > [$box xMin]} {
+      if {$left <= [$box xMin] + $reach} {
+        set start_covered 1
+      }
+      if {$right >= [$box xMax] - $reach} {
+        set end_covered 1
+      }
     }
   }
-  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TAP_CELL_NAME)] [$row getName]_tap]
-  $tap setOrient [$row getOrient]
-  $tap setLocation [$box xMin] [$box yMin]
-  $tap setPlacementStatus FIRM
+  set places {}
+  if {!$start_covered} {
+    lappend places [list start [$box xMin]]
+  }
+  if {!$end_covered && [$box xMax] - [$box xMin] > $reach} {
+    lappend places [list end [expr {[$box xMax] - [$row getSpacing]}]]
+  }
+  foreach place $places {
+    lassign $place side x
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TAP_CELL_NAME)] [$row getName]_tap_$side]
+    $tap setOrient [$row getOrient]
+    $tap setLocation $x [$box yMin]
+    $tap setPlacementStatus FIRM
+  }
 }
 
 # Rows are taken out of a blocked area, so that no cell can be legalized into it. A row that reaches into
