@@ -84,7 +84,7 @@ $(STAMPS)/3_pins: FORCE $(BUILD)/2_macros.odb flow/pins.tcl $(PIN_TABLE) $(LAYOU
 $(BUILD)/3_pins.odb: $(STAMPS)/3_pins
 	$(call layout,flow/pins.tcl,$(BUILD)/2_macros.odb,$@,$(LOGS)/3_pins.log)
 
-$(STAMPS)/4_pdn: FORCE $(BUILD)/3_pins.odb flow/pdn.tcl $(LAYOUT_COMMON)
+$(STAMPS)/4_pdn: FORCE $(BUILD)/3_pins.odb flow/pdn.tcl flow/rows.tcl $(LAYOUT_COMMON)
 	$(stamp)
 $(BUILD)/4_pdn.odb: $(STAMPS)/4_pdn
 	$(call layout,flow/pdn.tcl,$(BUILD)/3_pins.odb,$@,$(LOGS)/4_pdn.log)
@@ -198,10 +198,12 @@ check-supply-pins: $(START)/$(DESIGN_NAME).def
 	@diff $(SUPPLY_PINS)/start.txt $(SUPPLY_PINS)/final.txt > $(SUPPLY_PINS)/diff.txt \
 	  || { head -6 $(SUPPLY_PINS)/diff.txt; echo "supply pins: $(FINAL).def differs from release 2.0"; exit 1; }
 	@echo "supply pins: the shapes of $(FINAL).def are release 2.0's"
-	@sed '$$d' $(SUPPLY_PINS)/final.txt > $(SUPPLY_PINS)/cut.txt
-	@if cmp -s $(SUPPLY_PINS)/start.txt $(SUPPLY_PINS)/cut.txt; then \
-	  echo "supply pins: a table with a shape dropped compares equal"; exit 1; fi
-	@echo "supply pins: a table with one shape dropped differs, as it should"
+	@sed '/+ LAYER met5 ( -\?[0-9]* 440900 ) ( -\?[0-9]* 445900 )/d' $(FINAL).def > $(SUPPLY_PINS)/cut.def
+	@python3 scripts/pin_table.py --supply $(SUPPLY_PINS)/cut.def --source "$(FINAL).def less one strap" --output $(SUPPLY_PINS)/cut.csv
+	@awk -F, 'NR > 2 && ($$3 == 0 || $$5 == $(DIE_WIDTH))' $(SUPPLY_PINS)/cut.csv > $(SUPPLY_PINS)/cut.txt
+	@if diff -q $(SUPPLY_PINS)/start.txt $(SUPPLY_PINS)/cut.txt > /dev/null; then \
+	  echo "supply pins: a layout with one met5 strap and its edge pins removed compares equal"; exit 1; fi
+	@echo "supply pins: a layout with one met5 strap and its edge pins removed differs, as it should"
 
 # SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_OPTIONS ?=

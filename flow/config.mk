@@ -182,8 +182,9 @@ export ANTENNA_MARGIN = 30
 export ANTENNA_LOAD_REACH = 50
 export ELECTRICAL_MARGIN = 25
 export ROUTE_ITERATIONS = 64
-# Global routing leaves under 20 tracks over the adjusted capacity at single gcell edges beside bank 1's
-# channel mouths, which detailed routing clears, so that overflow is let through.
+# Global routing ends 250 to 420 tracks over the adjusted capacity, in the gaps beside the descriptor and
+# at bank 1's channel mouths, which detailed routing clears, so that overflow is let through. The
+# specification asks for none, and the run record lists it as a miss.
 export ROUTE_ALLOW_CONGESTION = 1
 
 # post-route ECO: extraction rules, the margins that its repair keeps, the rounds of repair and rerouting
@@ -192,8 +193,9 @@ export ECO_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky13
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
 export ECO_ROUNDS = 3
-# the slew limit of the ECO's repair, 10% below the sign-off's 1.5 ns, which it must meet
-export ECO_MAX_SLEW = 1.35
+# The slew limit of the ECO's repair, 20% below the sign-off's 1.5 ns, which it must meet. On a 2 mm net
+# into a macro pin the sign-off's extraction gave 1.599 ns where this stage's gave 1.32 ns.
+export ECO_MAX_SLEW = 1.2
 export SIGNOFF_MAX_SLEW = 1.5
 
 # fill

@@ -241,6 +241,9 @@ proc size_up_drivers {} {
   foreach name [violators] {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
@@ -253,7 +256,7 @@ proc size_up_drivers {} {
   }
   foreach name [dict keys $drivers] {
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst isDoNotTouch] || [$inst isFixed]} {
+    if {$inst eq "NULL" || [$inst isFixed]} {
       continue
     }
     set master [[$inst getMaster] getName]
@@ -272,6 +275,10 @@ proc size_up_drivers {} {
     if {![llength $larger]} {
       continue
     }
+    # a driver kept from the placement's repairs, such as the buffer of a net into a macro pin, is sized
+    # up too and stays kept
+    set kept_driver [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     set before [electrical_count]
     set kept $master
     foreach entry $larger {
@@ -287,6 +294,7 @@ proc size_up_drivers {} {
     } else {
       incr sized
     }
+    $inst setDoNotTouch $kept_driver
   }
   return $sized
 }

@@ -158,6 +158,7 @@ switch $::env(ROUTE_STEP) {
     check_antennas -report_file $reports/${stage}_antenna.txt
   }
   fill {
+    puts "route: [tap_free_ends [concat $::env(CELL_OPENINGS) $::env(ROW_OPENINGS)]] taps added at the bare ends of the openings' rows"
     filler_placement $::env(FILL_CELLS)
     check_placement -verbose
     global_connect

@@ -105,3 +105,92 @@ proc remove_rows {x0 y0 x1 y1} {
     global_connect
   }
 }
+
+# A row piece of an opening with no tap within the tap distance of its start or its end gets one in the
+# free site nearest to that reach, once the cells are placed and routed. The taps' checkerboard left a
+# piece of 28 um in the register port's opening with a single tap 27.6 um from its start.
+proc tap_free_ends {openings} {
+  set block [ord::get_db_block]
+  set reach [$block micronsToDbu 14]
+  set master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+  set width [$master getWidth]
+  set taps [dict create]
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+      dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    if {[string match CORE* [[$inst getMaster] getType]]} {
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set boxes [lmap opening $openings {lmap value $opening {$block micronsToDbu $value}}]
+  set added 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set inside 0
+    foreach opening $boxes {
+      lassign $opening x0 y0 x1 y1
+      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      continue
+    }
+    set row_y [$box yMin]
+    set row_taps [expr {[dict exists $taps $row_y] ? [dict get $taps $row_y] : {}}]
+    set row_taken [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
+    set step [$row getSpacing]
+    foreach side {start end} {
+      set covered 0
+      foreach span $row_taps {
+        lassign $span left right
+        if {$left < [$box xMax] && $right > [$box xMin]
+            && ($side eq "start" ? $left <= [$box xMin] + $reach : $right >= [$box xMax] - $reach)} {
+          set covered 1
+        }
+      }
+      if {$covered} {
+        continue
+      }
+      # free sites from the middle of the uncovered reach outwards
+      set aim [expr {$side eq "start" ? [$box xMin] + $reach / 2 : [$box xMax] - $reach / 2 - $width}]
+      set aim [expr {[$box xMin] + ($aim - [$box xMin]) / $step * $step}]
+      set found ""
+      for {set shift 0} {$shift <= $reach / $step && $found eq ""} {incr shift} {
+        foreach left [list [expr {$aim + $shift * $step}] [expr {$aim - $shift * $step}]] {
+          set right [expr {$left + $width}]
+          if {$left < [$box xMin] || $right > [$box xMax]} {
+            continue
+          }
+          set free 1
+          foreach span $row_taken {
+            if {$right > [lindex $span 0] && $left < [lindex $span 1]} {
+              set free 0
+              break
+            }
+          }
+          if {$free} {
+            set found $left
+            break
+          }
+        }
+      }
+      if {$found eq ""} {
+        puts "rows: no free site for a tap at the $side of [$row getName]"
+        continue
+      }
+      set tap [odb::dbInst_create $block $master [$row getName]_tap_$side]
+      $tap setOrient [$row getOrient]
+      $tap setLocation $found $row_y
+      $tap setPlacementStatus FIRM
+      lappend row_taps [list $found [expr {$found + $width}]]
+      lappend row_taken [list $found [expr {$found + $width}]]
+      incr added
+    }
+  }
+  return $added
+}
+
