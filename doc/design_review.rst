@@ -767,8 +767,10 @@ part in it: the floorplan and placement changes, the pin table and the frozen
 start, the reset trees, the capture simulation and the ECO stage, against rows
 L1 to L8, with a tx pin followed from its register to the edge, a spare fix
 beside a far register, and shift and capture at a macro port worked through
-(rows V1 to V11). Figures are those of the layout that release 2.1 keeps
-unless a row names another.
+(rows V1 to V11, on an earlier layout). A third reviewer, also with no part in
+the change, read the flow that makes the kept layout and worked through the
+same three cases on it (rows V12 to V20). Figures are those of the layout that
+release 2.1 keeps unless a row names another.
 
 .. list-table::
    :header-rows: 1
@@ -788,7 +790,10 @@ unless a row names another.
        1,398.23 um). The fix is on the spine's side: cells that global
        placement leaves in a channel go back to the spine's edge, each output
        port's buffer stands beside its register, and the density in front of
-       each channel mouth is capped at 30%. @@L1@@
+       each channel mouth is capped at 30%. The upper mouths then hold 143 and
+       139 cells against 269 and 336, but global routing still ends over the
+       adjusted capacity there and in the gaps beside the descriptor, so the
+       row stays open.
      - the floorplan check, which holds bank 1's rows to release 2.0's; the
        overflow of every global route (run record Release 2.1)
    * - L2
@@ -838,19 +843,207 @@ unless a row names another.
        spares past 3%.
      - minor
      - Small clusters of 9 cells go where the registers out of reach stand.
-       @@L6@@
+       The kept layout has 52 clusters (42 on the grid, 10 small), 678 cells
+       or 2.41%, and no register farther than 100 um.
      - the spare table and the spare check, which counts registers farther
        than 100 um (seen to fail on a register moved away) and the share
    * - L7
      - Zero overflow asked only of the first route and the repair's, while
        the antenna and electrical repairs and the ECO stage route again.
      - minor
-     - Every global route reports its overflow. @@L7@@
+     - Every global route reports its overflow. The routing stage's three
+       routes end 245, 334 and 268 tracks over the adjusted capacity and the
+       ECO stage's with none, so the row stays open.
      - route logs of each stage (``route: ... overflow``, ``eco: global
        route``)
    * - L8
      - A perturbed placement with poor skew standing beside a kept layout.
      - minor
      - ``make perturbed`` runs the kept flow at placement density targets
-       0.58 and 0.62 and fails on overflow or the clock report. @@L8@@
+       0.58 and 0.62 and fails on overflow or the clock report. Both
+       perturbed layouts end global routing with overflow (961 and 268 tracks
+       at the first route) and the one at 0.62 misses the clock report's
+       upper-tree budget (0.924 ns against 0.9), so the row is open and the
+       kept layout fails its test.
      - clock report and overflow of the two perturbed runs
+   * - V1
+     - With the rows of the gaps beside and below the descriptor removed
+       before the power grid was built, the spine's VDD rails and stripes
+       there lost their straps, and the met5 strap at y 463 um lost its edge
+       pins.
+     - serious
+     - The gap rows stay until global placement is done and are removed
+       after it, so the grid is built over whole rows.
+     - sign-off power grid check; ``make check-supply-pins``
+   * - V2
+     - The strips in front of the channels, between the halos, were charged
+       a channel's pin-access share while cells stand in them.
+     - serious
+     - Those strips count as spine and are charged the cells' share; only the
+       halos count as free of cells.
+     - route logs of the routing stage (held-back share per opening)
+   * - V3
+     - The egress packed in front of bank 1's channel mouths (269 and 336
+       cells in release 2.0), where the tx nets enter the channels.
+     - serious
+     - The density in front of each mouth is capped at 30% during global
+       placement. The upper mouths hold 143 (69 egress) and 139 (78) cells,
+       against 269 (179) and 336 (199), and the overflow moved to the gaps.
+     - the mouth cell counts of the run record
+   * - V4
+     - The repair stacked slew buffers of the nets into macro pins below the
+       spine where the gaps meet the spine, which overflowed there and left a
+       din0 pin at 1.56 ns.
+     - serious
+     - Each net into a macro pin below the spine gets a kept buf_8 beside its
+       driver (138 nets), a buf_16 where the net reaches several macros. The
+       gap tops still overflow.
+     - sign-off electrical check; the overflow of every global route
+   * - V5
+     - A reset branch whose loads stand in an opening got its buffer in the
+       spine, 1.1 mm from them.
+     - minor
+     - A reset region inside an opening gets its branch buffer there.
+     - ``make check-reset-report``
+   * - V6
+     - The enable cells of the read ports' clock gates stood up to 890 um
+       from their gate.
+     - minor
+     - Where the port's clock pin is at a column's outer edge, the enable
+       cell and the last-cycle register that feeds it move to the gate after
+       global placement. Gates inside the spine's width keep their place.
+     - sign-off setup and hold of the gate enables
+   * - V7
+     - Small spare clusters stand in the openings, which row L2 keeps for
+       cells that must stand beside a macro pin.
+     - none
+     - Kept: the read ports' last-cycle registers stand in those openings,
+       and the nearest spine is 700 um away, so only a cluster there reaches
+       them.
+     - the spare check
+   * - V8
+     - The frozen check leaves the supply pins out, so a lost supply pin at
+       the die edge would pass sign-off.
+     - serious
+     - The supply shapes at the west and east edges are compared with
+       release 2.0's.
+     - ``make check-supply-pins``, seen to fail on a table with one shape
+       dropped
+   * - V9
+     - The specification, integration notes and review still described
+       release 2.0's channels, spares and resets.
+     - minor
+     - The documents describe release 2.1.
+     -
+   * - V10
+     - The start's sha256 was checked only when ``make start`` built it, so a
+       start edited in the build folder would pass.
+     - minor
+     - ``make signoff`` checks the start's sha256 before each run and
+       refuses a final DEF equal to release 2.0's.
+     - ``make signoff``
+   * - V11
+     - No perturbed placement had been run (row L8).
+     - minor
+     - ``make perturbed`` runs the flow at two placement densities. Both
+       fail (row L8).
+     - clock report and overflow of the two perturbed runs
+   * - V12
+     - The handshake outputs tx_tvalid, tx_tlast and tx_tuser[0] to [4],
+       whose pins lie in the channel above bank 1 slice 0, run from the
+       spine into the channel above slice 1, through a repeater that the
+       placement's repair put in that channel's opening (load_slew943 at
+       1832.2, 916.6 um for tx_tvalid), and 420 um down the die edge on
+       met4. Release 2.0 had the same detour.
+     - serious
+     - Open. Holding those nets to their length made the first global route
+       939 tracks; keeping the repair off them with a buf_8 at the port
+       buffer removed the repeater, but the router still took the channel
+       above slice 1 (the wire reaches y 943.7 um) and the first route
+       overflowed 812 tracks. Neither was kept. Timing of the outputs is met
+       at sign-off.
+     - sign-off output timing; the route of the nets in the final DEF
+   * - V13
+     - The openings hold cells that touch no macro pin or port: upper clock
+       inverters (clk_core_branch_1_1_6 at 1318.4, 919.4 um, which drives
+       branch inverters in the spine), a clk_eth trunk cell in the register
+       port's opening, a scan lockup latch and repair buffers. Global routing
+       charges each opening by its density when it starts, so the cells that
+       later stages add there are not charged.
+     - serious
+     - Open. ``scripts/opening_cells.py`` counts them on the final layout
+       (run record Release 2.1). Keeping the upper inverters inside the
+       spine's width was tried in one run together with two other changes,
+       whose first route overflowed 812 tracks, and was not kept for want of
+       a run of its own.
+     - ``scripts/opening_cells.py`` on the final DEF
+   * - V14
+     - Row V5's fix does not reach the last-cycle registers of the read ports
+       at the columns' outer edges: the placement moves them to the clock
+       pin's centre, just inside the macro, before the reset stage, which
+       then puts their reset buffer in the spine, 661 to 1,559 um away.
+     - minor
+     - Open. Moving them into the nearest opening instead gave each its
+       buffer there, and the reset tap that drives seven such buffers 700 to
+       1,500 um away then had 1.68 ns of slew, which no repair may mend on
+       a reset tree. The core reset still arrives within 5 ns.
+     - ``make check-reset-report``
+   * - V15
+     - The detailed router adds gates with an open output against antenna
+       faults, and one (antload33) stands 862 um from its net.
+     - minor
+     - Open. The return of such gates runs only after the antenna repair of
+       global routing and in the ECO stage. The ECO stage finds no slew or
+       load violation on those nets.
+     - the ECO stage's electrical report
+   * - V16
+     - ``make perturbed`` fails on any overflow, which the kept layout itself
+       has, and the flow's comment said that global routing leaves under 20
+       tracks.
+     - minor
+     - The comment gives the figures. The perturbed runs fail as they must
+       while the overflow remains, and their figures are in the run record.
+     - ``make perturbed``
+   * - V17
+     - The specification gave release 2.0's far registers as 49 of 7,836,
+       the count of scan flops, where the spare rule counts every flip-flop:
+       59 of 7,846.
+     - minor
+     - Both figures are given.
+     - ``scripts/spare_cells.py`` on release 2.0's DEF
+   * - V18
+     - The supply pin check's bad case dropped a line of its own table, so it
+       showed only that two different files differ.
+     - minor
+     - The bad case removes one met5 strap with its edge pins from the final
+       DEF, and the whole comparison must then fail.
+     - ``make check-supply-pins``
+   * - V19
+     - Pins and the frozen start.
+     - none
+     - All 409 signal pins of the final DEF equal the pin table and release
+       2.0's DEF in layer, shape and orientation, the start's sha256 is the
+       recorded one, bank 1's rows are at 40.95, 488.39, 944.67 and
+       1,398.23 um, and no cell stands in a channel or band outside an
+       opening.
+     -
+   * - V20
+     - The capture check's bad load.
+     - none
+     - At both corners it fails on exactly its three listed faults, and the
+       rule loads pass; one opens five ports at the second pulse.
+     - ``make check-capture-macros``
+
+Rows V12 to V20 come from a third reading, of the flow of the kept layout, in
+which a tx pin, a spare fix and a read port were followed through the final
+layout. tx_tdata[40] runs from its register in the spine (1132.1, 884.0 um)
+through its port buffer 31 um away and 707 um of met1 above slice 1's top edge
+to its pin, with no cell in the channel, where release 2.0 had two buffers on
+the path. The read port's last-cycle register of bank 1 slice 2, 666 um from
+any cluster in release 2.0, stands 11.9 um from cluster spare_49 of 9 cells,
+all fixed and tied off, whose nor2_1 and inv_2 make a one-gate fix of the
+port's enable. At bank 1 slice 1's read port the rule pattern loads the
+last-cycle register 1, so the first capture pulse closes the access that the
+last shift edge opened, and the second passes no edge; the bad load leaves the
+write of bank 0 slice 0 open at both pulses, which is the fault it is meant to
+show.

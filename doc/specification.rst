@@ -285,15 +285,15 @@ registers of the read ports) has its buffer in that opening.
    * - core
      - -40
      - 1,105
-     - @@CORE_ARRIVAL@@ ns (at most 5 ns)
+     - 3.565 ns (at most 5 ns)
    * - eth
      - -52
      - 12
-     - @@ETH_ARRIVAL@@ ns
+     - 2.049 ns
    * - reg
      - -64
      - 40
-     - @@REG_ARRIVAL@@ ns
+     - 1.857 ns
 
 The RTL is not changed, so the reset is not pipelined. In release 2.0 the
 placement's repair built the core reset as a chain of slew buffers of fanout
@@ -801,8 +801,10 @@ beside a macro pin or a port.
 
    * - Opening (x0, y0, x1, y1 in um)
      - Cells
-   * - 1240, 5, 1867, 41
+   * - 1240, 5, 1640, 41
      - egress of slice 0, beside its tx pins in bank 1's south band
+   * - 1760, 5, 1867, 41
+     - bank 1 slice 0's read port clock gate at the band's east end
    * - 5, 5, 693, 47
      - the OCCs, the port buffers of the south edge and the read data
        buffers of bank 0 slice 0 in bank 0's south band
@@ -810,8 +812,13 @@ beside a macro pin or a port.
      - two rows beside the halo in front of the dout1 pins of bank 0 slices 1
        to 3 and their read port clocks: read data buffers, the port's clock
        gate, its enable and last-cycle register
+   * - 5, 919, 150, 935.8; 5, 1373, 150, 1390; 5, 1827, 150, 1843
+     - the whole height between the halos at the outer end of those
+       channels, where the read port's clock pin is: the port's clock gate,
+       its enable cell and last-cycle register
    * - 1318, 916, 1867, 922.1; 1318, 1373, 1867, 1379.1; 1318, 1825, 1867,
-       1830.6
+       1830.6; 1720, 916, 1867, 933; 1720, 1373, 1867, 1387.3; 1720, 1825,
+       1867, 1843
      - the same for bank 1 slices 1 to 3
    * - 1158, 165, 1168, 370
      - the descriptor's read data buffers in the east gap, clear of the three
@@ -823,19 +830,48 @@ An opening's rows cost the channel tracks of their own (met1 rails and the
 stripes' via stacks), and its cells use tracks for their pins. Global routing
 holds back in each opening the channel share plus the rest of the cells'
 share in proportion to the opening's cell density against the placement
-target (0.60). The densities of the layout of release 2.1 are 0.52 in the
-egress opening, 0.63 among the register port buffers and 0.07 to 0.24 in the
-others, which then keep back 12% to 39% of the rest (routing stage log,
+target (0.60). The densities of the layout of release 2.1 are 0.73 in the
+egress opening, 0.56 among the register port buffers and 0.08 to 0.20 in the
+others, which then keep back 13% to 32% of the rest (routing stage log,
 ``route: opening``).
 
 Global placement still leaves a few cells in a blocked area or over a macro,
-mostly egress registers drawn towards their tx pins. Before legalization each
-such cell moves to the nearest edge of the spine, except the cells of a macro
-port's clock, which belong beside its pin. Each output port's buffer stands
+mostly egress registers drawn towards their tx pins. Once it is done each such
+cell moves to the nearest edge of the spine, except the cells of a macro
+port's clock. A port gate at a column's outer edge takes its enable cell and
+last-cycle register with it to the pin. Each output port's buffer stands
 beside the register that drives it and drives the long wire to the pin, so no
-repeater is left in a channel. The placement stage reports the cells in each
-blocked area outside the openings and stops if any holds one, and the
-floorplan check counts them again on the placed layout.
+repeater is left in a channel, and each net into a macro pin below the spine
+(the first rows of both banks and the descriptor's west side, 138 nets) gets a
+buf_8 beside its driver, kept from resizing, because the repair after global
+routing otherwise stacked its slew buffers where the gaps meet the spine. A
+net into several macros, such as the write mask shared by the first rows and
+the descriptor, runs about 2 mm and gets a buf_16. In
+front of each channel mouth, over 80 um of the spine and 30 um above and below
+the channel, global placement keeps the cell density under 30%, so that the
+egress spreads along the spine's east edge rather than packing at the mouths.
+The placement stage reports the cells in each blocked area outside the
+openings and stops if any holds one, and the floorplan check counts them again
+on the placed layout.
+
+The antenna repair after global routing adds, besides diodes, gates with an
+open output whose inputs load a long net, and it put some of them in the
+nearly empty openings, up to 1 mm from their net. The wire out to one of them
+gave a register's D pin 1.46 ns of slew. Each such gate farther than 50 um
+from every other pin of its net therefore moves beside the nearest of them
+before the electrical repair.
+
+The gaps beside and below the descriptor lose their rows only after global
+placement: the power grid's VDD rails and stripes of the spine reach the
+straps through the rails of those rows, and with the rows removed before the
+grid the spine's VDD was cut off and the met5 strap at y 463 um, with its edge
+pins, was not drawn. A row piece that loses its taps when rows are removed
+gets one at its start. The taps' checkerboard left a piece of 28 um in the
+register port's opening with a single tap 27.6 um from its start, so the fill
+stage, once every cell is placed and routed, puts a tap cell in the free site
+nearest the middle of each opening row's end that stands farther than 14 um
+from a tap of its own row. Taps carry no signal pin, so the routed wires stay,
+and the layout before fill is unchanged.
 
 The spine holds, from the north: the input FIFO under the line pins, the parser
 and writer, the match table, the register file, the scheduler and the egress,
@@ -1180,6 +1216,25 @@ branch inverters stay as strong as the leaf buffers and inverters that the
 macros were timed with. Their smaller siblings on a shared upper inverter
 still move the macro pins a little earlier.
 
+A leaf whose registers all arrive more than 0.5 ns before their clock's latest
+sink, such as the lone last-cycle register of a write port beside its tap, then
+takes a clock delay cell in its place: the first of clkbuf_1 and clkdlybuf4s15,
+s18, s25 and s50 (each size 1) that brings its registers within 0.5 ns of the
+latest sink, or else the slowest that keeps them ahead of it, with the cell's
+own delay within 0.45 ns and its registers' slew within 0.18 ns. On the layout
+of release 2.1 this changes 11 leaves (4 to clkdlybuf4s18_1, 7 to
+clkdlybuf4s15_1) and moves clk_core's earliest sink from 2.797 to 2.961 ns at
+the slow corner, so the skew falls from 0.711 to 0.541 ns. Without it, the
+routed trees of release 2.1 kept a write port's last-cycle register at
+2.797 ns against a latest sink at 3.508 ns.
+
+The routing stages hold each clock net to 1.5 times the half perimeter of its
+pins plus 40 um, so that clock nets route first and give way last in crowded
+gcells. On an earlier layout the branch into bank 1's south band was routed
+round the crowded east gap, through the channel between slices 1 and 2 and
+down the east edge, 1.4 mm in all, and its egress registers arrived at
+3.801 ns.
+
 Gates of one or two registers and gates whose enables are nearly always on were
 judged from the workload's activity. No gate's enable is on in more than 74%
 of the cycles. Of the gates that drive one or two registers, 18 are the port
@@ -1364,14 +1419,15 @@ the trunk lanes, and may stand in the openings for cells by pins. The flow
 places them one at a time where most of the registers still out of reach
 stand together, until every register is within 100 um. The registers counted
 are every flip-flop of the design, the OCCs' own included. On the layout of
-release 2.1 this gives @@GRID@@ grid clusters and @@SMALL@@ small ones, @@SPARES@@
-cells, @@SHARE@@ of the standard cells, and every one of the @@REGS@@ registers
-stands within 100 um of a cluster (the spare table in the integration notes).
-Release 2.0 left 49 of 7,836 registers farther away: egress registers in bank
+release 2.1 this gives 42 grid clusters and 10 small ones, 678 cells, 2.41%
+of the 28,136 standard cells of the final layout, and every one of the 7,846
+registers stands within 100 um of a cluster, the farthest (u_tx.tx_tdata[55])
+89 um away (the spare table in the integration notes).
+Counted so, release 2.0 left 59 of 7,846 registers farther away (49 of its
+7,836 scan flops in its own record): egress registers in bank
 1's channels, sym_time registers in the west gap, the reset synchronizers
 beside their ports and the last-cycle registers of the read ports at the
-columns' outer edges. Counted as wire, @@WIRE140@@ registers stand farther than
-140 um from every cluster. The nets of the listed fixes made from the nearest
+columns' outer edges. The nets of the listed fixes made from the nearest
 clusters are 85 to 250 um long, and with the spare gates as drivers their slew
 stays at or below 0.91 ns at the slow corner, against the limit of 1.5 ns, so
 none needs a buffer.
@@ -1464,17 +1520,23 @@ The flow's last stage before fill times the detailed-routed database with
 extracted parasitics (the kit's max rules at the slow corner, min at the
 fast) in func, shift and capture, and repairs what falls short: setup slack
 under 0.05 ns, hold slack under 0.05 ns, and slew or load over their limits,
-with slew held to 1.35 ns, 10% under the sign-off's 1.5 ns, because the
-sign-off's extraction gave 0.08 ns more on a long net into a macro pin. It
-repairs by sizing and inserted buffers only, with no pin swaps, cloned gates
-or removed buffers, keeps the spare cells from repair, moves only the new and
-resized cells, and routes again only the nets whose pins changed. Each
+with slew held to 1.2 ns, 20% under the sign-off's 1.5 ns, because on a net
+into a macro pin that routing took 2 mm round the crowded east gap the
+sign-off's extraction gave 1.599 ns where this stage's gave 1.32 ns. Setup
+and hold are repaired by sizing and inserted buffers, with no pin swaps,
+cloned gates or removed buffers. A pin over its slew or load limit, a port's
+included, has the driver of its net sized up, kept drivers too, to the first
+larger size of its kind that lowers the count of violators, because the general electrical repair resized
+neighbouring drivers down on two layouts and left pins over 1.5 ns that had
+been under it. The stage keeps the spare cells from repair, moves only the new
+and resized cells, and routes again only the nets whose pins changed. Each
 incremental route must end with no overflow of the raw track capacity, and
 detailed routing with no violation or antenna fault, or the stage stops. The
 routing stage's shares held back for pin access are not applied there,
 because the routing stage's own routes end over that adjusted capacity (run
-record Release 2.1), so this test is the weaker one; it stops also if anything
-still falls short after three rounds. It writes what it changed, or that it
+record Release 2.1), so this test is the weaker one. What three rounds leave short of the stage's
+margins is judged against the sign-off's own limits, no negative slack and
+1.5 ns of slew, and the stage stops if any is broken. It writes what it changed, or that it
 changed nothing. A metal-only functional change is not made here: that stays
 release 1.3's method at its commit.
 
