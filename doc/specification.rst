@@ -1420,7 +1420,7 @@ places them one at a time where most of the registers still out of reach
 stand together, until every register is within 100 um. The registers counted
 are every flip-flop of the design, the OCCs' own included. On the layout of
 release 2.1 this gives 42 grid clusters and 10 small ones, 678 cells, 2.41%
-of the 28,136 standard cells of the final layout, and every one of the 7,846
+of the 28,134 standard cells of the final layout, and every one of the 7,846
 registers stands within 100 um of a cluster, the farthest (u_tx.tx_tdata[55])
 89 um away (the spare table in the integration notes).
 Counted so, release 2.0 left 59 of 7,846 registers farther away (49 of its

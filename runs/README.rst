@@ -358,3 +358,30 @@ that of the first global route, as for release 1.2's 35 tracks.
      - 0
      - 0.384
      - Release
+   * - release 2.1, kept layout, ``make signoff --record``
+     - GDS, sign-off (PASS, 31 checks), every own check passes
+     - +0.981
+     - 0
+     - +0.075
+     - 245
+     - 0
+     - 0.386
+     - Release 2.1: a pin-compatible layout; ``signoff.csv``
+   * - release 2.1's flow at placement density 0.58
+     - GDS, clock report
+     - not timed
+     - not timed
+     - not timed
+     - 961
+     - not checked
+     - not read
+     - Release 2.1: a pin-compatible layout
+   * - release 2.1's flow at placement density 0.62
+     - GDS, clock report (fails its upper-tree budget)
+     - not timed
+     - not timed
+     - not timed
+     - 268
+     - not checked
+     - not read
+     - Release 2.1: a pin-compatible layout

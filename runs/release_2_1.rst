@@ -9,7 +9,11 @@ layout work went after release 2.0's listed misses: global-route overflow at
 bank 1's channel mouths, registers out of reach of a spare cluster, the core
 reset's chain of slew buffers, and the capture case of review row R4 that no
 simulation had run; the flow also gained a post-route ECO stage. Every run is
-at eight threads. The figures of the kept layout come from @@SOURCE@@.
+at eight threads. The figures of the kept layout come from ``make signoff THREADS=8
+SIGNOFF_OPTIONS=--record`` on commit adcaa65 (SIGNOFF PASS, 31 checks, in 32
+minutes), whose own checks all passed but the spare check: its committed
+table was that of the layout before the ECO stage's last change, and the table
+was made again for the release commit.
 
 .. image:: layout.png
    :width: 480
@@ -339,7 +343,7 @@ Spares
 The grid clusters are those of release 2.0's rules. Registers that no grid
 cluster reaches get small clusters of 9 cells in one row, placed where most of
 them stand together. On the kept layout there are 42 grid clusters of 14 cells
-and 10 small ones of 9, 678 cells or 2.41% of the 28,136 standard cells, and
+and 10 small ones of 9, 678 cells or 2.41% of the 28,134 standard cells, and
 no register stands farther than 100 um from a cluster (the farthest,
 u_tx.tx_tdata[55], 89 um), against 59 of 7,846 registers in release 2.0 by
 the same count. One small cluster stands in bank 0's south band beside the
@@ -656,7 +660,7 @@ Release 2.0 against release 2.1
      - +0.075 / +0.075 / +0.096
    * - cells after synthesis, in the routed layout
      - 22,028, 27,865
-     - 22,028, 28,136
+     - 22,028, 28,134
    * - wire length (mm)
      - 2,059
      - 2,104
