@@ -716,8 +716,9 @@ sign-off of the layout that release 2.0 keeps.
        that the first capture pulse closes whatever the last shift edge
        opened. The gates keep scan_en as their test enable, as the block's
        other gates do.
-     - not simulated: the project's scan check flushes the chains and runs no
-       capture pattern through the macros
+     - ``make check-capture-macros`` from release 2.1: the routed netlist
+       with SDF at the slow and fast corners, passing on the rule's loads and
+       failing on a load that breaks it. In release 2.0 nothing simulated it.
    * - R5
      - The sizing pass keeps the port gates and the inverters above them, but
        shrinks their siblings on a shared upper inverter, so the

@@ -1507,7 +1507,7 @@ made in metal from the spare cells, and its record is the run record
 Release 1.3: the bounds-write change in metal. Release 2.0 is a new
 implementation, with RTL, synthesis and layout made afresh, which holds the
 refusal in its RTL and adds the macro port clock gates and the banking by line
-bit 9. Release 2.1 is a new layout of release 2.0's RTL with
+bit 9. Release 2.1 (commit d1f862a) is a new layout of release 2.0's RTL with
 release 2.0's pins and outline: channels without cells, reset trees, spare
 clusters within reach of every register and a post-route ECO stage, with the
 capture through the macros simulated (run record Release 2.1: a

@@ -385,3 +385,13 @@ that of the first global route, as for release 1.2's 35 tracks.
      - not checked
      - not read
      - Release 2.1: a pin-compatible layout
+   * - release 2.1, clean checkout of d1f862a, ``make signoff``, ``--release``,
+       ``make views``
+     - GDS, sign-off (PASS, 32 checks, twice), every own check passes, views
+     - +0.981
+     - 0
+     - +0.075
+     - 245
+     - 0
+     - 0.386
+     - Release

@@ -1,3 +1,104 @@
+Release 2.1
+===========
+
+Release 2.1 of ``chinaberry_fhi`` is a new layout of release 2.0's RTL with
+release 2.0's pins, pin shapes, pin order and outline (run record Release 2.1:
+a pin-compatible layout, design review rows L1 to L8 and V1 to V20). Commit
+d1f862a was cloned into an empty folder beside the project and built with the
+machine's tools only, at eight threads, the thread count of the recorded run,
+with an empty home folder as CI gives. The commits after d1f862a change
+documents and run records only.
+
+``make signoff`` built release 2.0's layout from fb57d9d as the frozen
+check's start (its sha256 c62c9cb2eb1a... checked), built release 2.1 from
+synthesis to GDS, ran the sign-off command and the project's own checks in
+33.2 minutes, and exited with 0. Its final DEF is byte for byte that of the
+recorded run on commit adcaa65 (sha256 104529c4f920...)::
+
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  frozen       4 of 4 items passed, 146 s
+    PASS  faults       4 of 4 items passed, 164 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS chinaberry_fhi: 32 passed; not applicable: rebuilt, levels
+
+The own checks printed::
+
+    scan-shift: passed
+    four-state: passed
+    four-state: passed
+    clock report: passed
+    clock domains: passed
+    occ gate: passed at the slow corner
+    occ gate: passed at the fast corner
+    occ rtl: passed
+    occ module: +test=core passed
+    occ module: +test=eth passed
+    capture macros: the rule-following loads passed at the slow corner
+    capture macros: the bad load failed at the slow corner on the write of bank 0 slice 0 left open, as it should
+    capture macros: the rule-following loads passed at the fast corner
+    capture macros: the bad load failed at the fast corner on the write of bank 0 slice 0 left open, as it should
+    reset report: passed
+    the reset report rejected the core arrival over 1 ns, as it should
+    supply pins: the shapes of build/flow/final/chinaberry_fhi.def are release 2.0's
+    supply pins: a layout with one met5 strap and its edge pins removed differs, as it should
+    floorplan check passed
+    the spare cells of build/flow/final/chinaberry_fhi.def pass, and doc/spare_cells.rst is their table
+    prove-lead-mutant: the mutant's flag differs in a reachable cycle and its ports never do
+    catch-read-sync-mutant: the overflow run failed on the mutant, as it should
+    catch-reg-clock-mutant: the register clock mux's bench failed on the mutant, as it should
+    catch-closing-mutant: a_read_closed of u_bank1_slice2 failed 252 times on the mutant, as it should
+
+``signoff run --release`` then took 17.4 minutes on the same build and passed
+with the release bars, nothing open::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS chinaberry_fhi: 32 passed; not applicable: rebuilt, levels
+
+CI (``.ci/run`` on a clean clone of d1f862a with an empty home folder) exited
+with 0 in 9.9 minutes. The figures of the release against release 2.0
+(sign-off, clock report, reset report and spare check):
+
+=====================================  ==========================================
+Figure                                 Release 2.1 (release 2.0)
+=====================================  ==========================================
+power on the workload                  91.9 mW (91.7 mW), goal at most 100 mW
+setup, slow, func / capture / shift    +0.981 / +0.981 / +4.217 ns
+hold, fast, func / capture / shift     +0.075 / +0.075 / +0.096 ns
+clk_core insertion, derated, skew      3.504, 3.679, 0.541 ns (3.449, 3.621, 0.561)
+clk_eth insertion, derated, skew       2.844, 2.986, 0.266 ns (3.031, 3.182, 0.465)
+worst clock pin slew, typical          140.2 ps (128.4 ps)
+cells synthesized, placed              22,028, 28,134 (22,028, 27,865)
+global-route overflow, first route     245 tracks (510), 334 and 268 later
+registers beyond 100 um of a spare     0 of 7,846 (59 of 7,846)
+core reset arrival, slow               3.565 ns (10.347 ns)
+IR drop, VDD                           0.176% (0.062%)
+DRC, LVS, antennas, router             0, clean, 0, 0
+coverage, mutants                      100% / 100%, 27 of 30 and 20 of 20
+=====================================  ==========================================
+
+``make views`` then built the hand-off views from the same checkout in 4.6
+minutes, and read each one back (``views: read-back of build/views passed``).
+The LEF (sha256 2cb10de5e3cf...) is byte for byte the one from which the pin
+map was generated, and the pin map's rows are release 2.0's line for line:
+
+==========================================  =====================================
+View                                        Files
+==========================================  =====================================
+GDS                                         ``chinaberry_fhi.gds`` (69 MB)
+LEF, pins as built, met5 open               ``chinaberry_fhi.lef``
+Liberty, func, shift and capture            ``chinaberry_fhi_MODE_CORNER.lib``, nine
+netlist without and with supply pins        ``chinaberry_fhi.v``, ``chinaberry_fhi_supply.v``
+SPEF, slow, typical and fast corner         ``chinaberry_fhi_CORNER.spef``, three
+SDC per mode, port budgets resolved         ``func.sdc``, ``shift.sdc``, ``capture.sdc``
+==========================================  =====================================
+
+Not met in this release, as the run record lists: global routing ends over the
+adjusted capacity in every route of the routing stage, and the two perturbed
+layouts fail row L8's test.
+
+Release 2.0 stays buildable from fb57d9d, release 1.3 from b15d207 and
+release 1.2 from b1f7548.
+
 Release 2.0
 ===========
 
