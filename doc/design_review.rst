@@ -821,7 +821,8 @@ release 2.1 keeps unless a row names another.
        which the frozen check leaves out, are compared at the die edges by
        ``make check-supply-pins``.
      - sign-off frozen check (ports, pins, pin_order, outline: 4 of 4);
-       ``check-supply-pins``, seen to fail on a table with one shape dropped
+       ``check-supply-pins``, seen to fail on a layout with one met5 strap
+       and its edge pins removed
    * - L4
      - A post-route stage that takes functional gate files would let a reused
        spare pass.
@@ -928,8 +929,8 @@ release 2.1 keeps unless a row names another.
      - serious
      - The supply shapes at the west and east edges are compared with
        release 2.0's.
-     - ``make check-supply-pins``, seen to fail on a table with one shape
-       dropped
+     - ``make check-supply-pins``, seen to fail on a layout with one met5
+       strap and its edge pins removed
    * - V9
      - The specification, integration notes and review still described
        release 2.0's channels, spares and resets.

@@ -334,11 +334,14 @@ select, and the saving there is smaller than the sign-off figure shows.
 Spare cells and metal-only fixes
 --------------------------------
 
-The block holds 42 clusters of 14 spare cells each, 40 in the spine and 2 in
-the opening for slice 0's egress, so that a functional fix can be made in the
-metal and via layers alone. A cluster has two scan flops (sdfxtp_1 and
-sdfrtp_1), two each of inv_2, nand2_1 and nor2_1, one each of a21oi_1, o21ai_1,
-mux2_1, xor2_1 and buf_8, and a conb_1 tie cell of its own. Its inputs are tied
+The block holds 52 clusters of spare cells, so that a functional fix can be
+made in the metal and via layers alone: 42 of 14 cells on a grid, 40 in the
+spine and 2 in the opening for slice 0's egress, and 10 small ones of 9 cells
+where the grid does not reach every register within 100 um. A grid cluster has
+two scan flops (sdfxtp_1 and sdfrtp_1), two each of inv_2, nand2_1 and nor2_1,
+one each of a21oi_1, o21ai_1, mux2_1, xor2_1 and buf_8, and a conb_1 tie cell
+of its own. A small cluster has one each of inv_2, nand2_1, nor2_1, a21oi_1,
+mux2_1, buf_8, sdfxtp_1 and sdfrtp_1, with its conb_1. Its inputs are tied
 low (RESET_B high) by that tie cell, its outputs are open, and its flops hang
 on a leaf of the clock tree of the registers around it, outside the scan
 chains. A cell is named ``spare_<cluster>.<kind>_<index>``, where the kind is
@@ -502,7 +505,7 @@ this one give release 2.0's figures and were not made again for release 2.1.
      - 3.17 mV (0.176%) / 1.07 mV (0.060%)
      - 1.11 mV (0.062%) / 0.72 mV (0.040%)
    * - clk_core insertion, slow, raw and with late derate; skew
-     - 2.963 to 3.504 ns, 3.679 ns; 0.541 ns
+     - 2.969 to 3.508 ns, 3.683 ns; 0.539 ns
      - 2.888 to 3.449 ns, 3.621 ns; 0.561 ns
    * - clk_eth insertion, slow, raw and with late derate; skew
      - 2.578 to 2.844 ns, 2.986 ns; 0.266 ns

@@ -272,8 +272,11 @@ along a lane of the spine on met3 and met4 with double width and spacing, a
 cell at most 600 um from the next. The reset pins are cut into regions of at
 most 40 within 150 um, each under a buf_8 at its centre on the nearest trunk
 cell; a trunk cell with more than 8 regions drives them through tap buffers.
-A region whose loads stand in an opening beside a macro pin (the last-cycle
-registers of the read ports) has its buffer in that opening.
+A region whose loads stand in an opening beside a macro pin has its buffer in
+that opening. The read ports' last-cycle registers at the columns' outer edges
+still stand at their clock pin, just inside the macro, when the trees are
+built, so their regions' buffers stand in the spine, 661 to 1,559 um away
+(design review, row V14).
 
 .. list-table::
    :header-rows: 1
@@ -910,8 +913,9 @@ Pins:
      - x 200 to 400 um
 
 Utilization, by the project's rule (standard-cell area without fill, decap or
-taps over the core left by the macros and their halos), is 43.8% at placement:
-0.338 mm2 of cells over 0.772 mm2. The outline meets the die area goal.
+taps over the core left by the macros and their halos), is 45.0% at placement
+in release 2.1, spare cells included: 0.347 mm2 of cells over 0.772 mm2
+(floorplan check). The outline meets the die area goal.
 
 Three arrangements were compared at global routing with the clock tree in (run
 record Floorplan: the logic spine). An egress gap of 110 um in bank 1's column
@@ -927,9 +931,12 @@ the 5 um band under it, bank 0's first channel mouth and bank 1's channel above
 slice 1, with the cell areas' reservations also held back in channels that hold
 no cells. The channel reservations, the raised descriptor, the blocked strip
 above it, slice 0's egress opening and the resized channels took global routing
-to 14 tracks over the adjusted capacity at single gcell edges, which detailed
-routing clears with no violation (run record Clock trees: OCC, inverter trunks
-and the flow's own tree).
+of release 1.2 to 14 tracks over the adjusted capacity at single gcell edges,
+which detailed routing cleared with no violation (run record Clock trees: OCC,
+inverter trunks and the flow's own tree). Release 2.0 ended its first route
+510 tracks over, and release 2.1 ends its three routes 245, 334 and 268 tracks
+over, in the gaps beside the descriptor and at bank 1's channel between slices
+1 and 2 (run record Release 2.1: a pin-compatible layout).
 
 Power grid
 ----------
@@ -1223,17 +1230,16 @@ s18, s25 and s50 (each size 1) that brings its registers within 0.5 ns of the
 latest sink, or else the slowest that keeps them ahead of it, with the cell's
 own delay within 0.45 ns and its registers' slew within 0.18 ns. On the layout
 of release 2.1 this changes 11 leaves (4 to clkdlybuf4s18_1, 7 to
-clkdlybuf4s15_1) and moves clk_core's earliest sink from 2.797 to 2.961 ns at
-the slow corner, so the skew falls from 0.711 to 0.541 ns. Without it, the
-routed trees of release 2.1 kept a write port's last-cycle register at
-2.797 ns against a latest sink at 3.508 ns.
+clkdlybuf4s15_1). The same flow without it left a write port's last-cycle
+register at 2.797 ns against a latest sink at 3.508 ns at the slow corner, a
+skew of 0.711 ns; with it, clk_core's sinks arrive from 2.969 to 3.508 ns, a
+skew of 0.539 ns (clock report).
 
 The routing stages hold each clock net to 1.5 times the half perimeter of its
 pins plus 40 um, so that clock nets route first and give way last in crowded
 gcells. On an earlier layout the branch into bank 1's south band was routed
 round the crowded east gap, through the channel between slices 1 and 2 and
-down the east edge, 1.4 mm in all, and its egress registers arrived at
-3.801 ns.
+down the east edge, and its egress registers arrived at 3.801 ns.
 
 Gates of one or two registers and gates whose enables are nearly always on were
 judged from the workload's activity. No gate's enable is on in more than 74%

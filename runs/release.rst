@@ -64,7 +64,7 @@ Figure                                 Release 2.1 (release 2.0)
 power on the workload                  91.9 mW (91.7 mW), goal at most 100 mW
 setup, slow, func / capture / shift    +0.981 / +0.981 / +4.217 ns
 hold, fast, func / capture / shift     +0.075 / +0.075 / +0.096 ns
-clk_core insertion, derated, skew      3.504, 3.679, 0.541 ns (3.449, 3.621, 0.561)
+clk_core insertion, derated, skew      3.508, 3.683, 0.539 ns (3.449, 3.621, 0.561)
 clk_eth insertion, derated, skew       2.844, 2.986, 0.266 ns (3.031, 3.182, 0.465)
 worst clock pin slew, typical          140.2 ps (128.4 ps)
 cells synthesized, placed              22,028, 28,134 (22,028, 27,865)
@@ -329,7 +329,7 @@ hold, shift                            +0.493 / +0.210 / +0.108 ns
 TNS, every mode and corner             0
 fast enable checks, core select        setup +4.550 / +5.153 / +5.367 ns, hold +0.716 / +0.329 / +0.193 ns
 fast enable checks, Ethernet select    setup +4.907 / +5.468 / +5.670 ns, hold +0.694 / +0.313 / +0.181 ns
-scan select checks, flow's constraints setup +1.951 / +5.002 / +6.321 ns, hold +5.885 / +3.219 / +2.094 ns
+scan select checks, flow's SDC         setup +1.951 / +5.002 / +6.321 ns, hold +5.885 / +3.219 / +2.094 ns
 die, aspect                            1,872 x 1,848 um (3.459 mm2), 1.01
 utilization (project's rule)           44.4%
 spare cells                            42 clusters of 14, 588 cells, 140 um grid

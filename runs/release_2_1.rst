@@ -8,8 +8,10 @@ release 2.0's, and the sign-off's frozen check compares them with release
 layout work went after release 2.0's listed misses: global-route overflow at
 bank 1's channel mouths, registers out of reach of a spare cluster, the core
 reset's chain of slew buffers, and the capture case of review row R4 that no
-simulation had run; the flow also gained a post-route ECO stage. Every run is
-at eight threads. The figures of the kept layout come from ``make signoff THREADS=8
+simulation had run; the flow also gained a post-route ECO stage. Every run
+of the kept layout is at eight threads; the perturbed runs and the experiments
+ran at four, and the flow gives the same final DEF at four and at eight
+threads. The figures of the kept layout come from ``make signoff THREADS=8
 SIGNOFF_OPTIONS=--record`` on commit adcaa65 (SIGNOFF PASS, 31 checks, in 32
 minutes), whose own checks all passed but the spare check: its committed
 table was that of the layout before the ECO stage's last change, and the table
@@ -450,8 +452,8 @@ ports judges at each capture pulse.
      - clocks none, the write still open
      - fail with the three expected faults, at both corners
 
-At the slow corner the first capture pulse reaches the macro pins 2.383 to
-2.864 ns after the OCC's output (0.891 to 1.066 ns at the fast corner), and the
+At the slow corner the first capture pulse reaches the macro pins 2.389 to
+2.864 ns after the OCC's output (0.892 to 1.066 ns at the fast corner), and the
 run reports no timing-check violation in shift and capture outside the
 synchronizers' first stages. Each corner takes about 25 s.
 
@@ -502,8 +504,7 @@ Clock tree
 The first layouts of this work met the tree's limits by chance or not at all.
 On one, clk_core's branch into bank 1's south band, which feeds the egress of
 slice 0, was routed round the crowded east gap, through the channel between
-bank 1's slices 1 and 2 and down the die edge, 2.4 mm for a net whose pins
-span 1 mm; its registers arrived at 3.801 ns, 3.991 ns with the late derate,
+bank 1's slices 1 and 2 and down the die edge; its registers arrived at 3.801 ns, 3.991 ns with the late derate,
 over the limit of 3.8 ns, and the sign-off's clocks check failed port skew
 (tx_tkeep[0] 0.560 ns from the mean, at most 0.5 ns). On the next, with that
 net routed straight, the skew was 0.711 ns (at most 0.7 ns), between a write
@@ -521,11 +522,11 @@ tried: on one with taps added at the power grid the same branch was routed
 
 ::
 
-    tree   func     slow    clk_core    6493   2.963   3.504   3.679   0.541  within limits
+    tree   func     slow    clk_core    6493   2.969   3.508   3.683   0.539  within limits
     tree   func     slow    clk_eth     1345   2.578   2.844   2.986   0.266  within limits
-    tree   capture  slow    clk_core    6493   2.963   3.504   3.679   0.541  within limits
+    tree   capture  slow    clk_core    6493   2.969   3.508   3.683   0.539  within limits
     tree   capture  slow    clk_eth     1345   2.578   2.844   2.986   0.266  within limits
-    func     slow    tx_*       clk_core    158  3.343  3.343  2.967  3.411  -0.376      -  PASS
+    func     slow    tx_*       clk_core    158  3.348  3.348  2.972  3.416  -0.376      -  PASS
 
 Sign-off runs
 -------------
@@ -572,7 +573,7 @@ the same final DEF.
    * - kept, density 0.60
      - 245, 334, 268
      - 0
-     - 3.679, 0.541
+     - 3.683, 0.539
      - 2.986, 0.266
      - pass
    * - density 0.58
@@ -614,8 +615,8 @@ Release 2.0 against release 2.1
      - 59 of 7,846
      - 0 of 7,846
    * - spare cells, share of the standard cells
-     - 588, 2.3% (42 clusters)
-     - 678, 2.41% (52 clusters)
+     - 588, 2.11% of the routed cells (42 clusters)
+     - 678, 2.41% of the routed cells (52 clusters)
    * - cells in front of bank 1's upper mouths (egress among them)
      - 269 (179), 336 (199)
      - 143 (69), 139 (78)
@@ -642,7 +643,7 @@ Release 2.0 against release 2.1
      - 10.1, 4.0, 10.1, 6.9, 1.6
    * - clk_core insertion with derate, skew (ns)
      - 3.621, 0.56
-     - 3.679, 0.541
+     - 3.683, 0.539
    * - clk_eth insertion with derate, skew (ns)
      - 3.182, 0.47
      - 2.986, 0.266
