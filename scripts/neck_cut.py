@@ -1,0 +1,228 @@
+#!/usr/bin/env python3
+"""Counts the nets that must cross the line at the descriptor macro's top edge between the two banks, and
+sets them against the tracks that the global router gave the gaps beside the descriptor there."""
+import argparse
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+DESCRIPTOR = "sky130_sram_1kbyte_1rw1r_32x256_8"
+BANK = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+
+def macro_pins(lef):
+    text = Path(lef).read_text()
+    size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", text)
+    if not size:
+        sys.exit(f"neck cut: no SIZE in {lef}")
+    pins = {}
+    for match in re.finditer(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\n", text, re.M | re.S):
+        box = re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", match.group(2))
+        if box:
+            x0, y0, x1, y1 = map(float, box.groups())
+            pins[match.group(1)] = ((x0 + x1) / 2, (y0 + y1) / 2)
+    return float(size.group(1)), float(size.group(2)), pins
+
+
+def place(point, origin, orientation, width, height):
+    x, y = point
+    # DEF orientations map the master's box onto the placed box with its lower left at the origin
+    mapped = {
+        "N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+        "E": (y, width - x), "W": (height - y, x), "FE": (height - y, width - x), "FW": (y, x),
+    }[orientation]
+    return origin[0] + mapped[0], origin[1] + mapped[1]
+
+
+def router_row(report, line, x0, x1):
+    # Capacity and usage of the gcells on the row below the line that overlap the gap, from the congestion
+    # report, which lists a gcell only while it is over capacity.
+    text = Path(report).read_text()
+    capacity = usage = 0
+    columns = set()
+    sizes = Counter()
+    for match in re.finditer(r"violation type: Vertical congestion\s+srcs:[^\n]*\n\s+comment: capacity:(\d+) "
+                             r"usage:(\d+)[^\n]*\n\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text):
+        left, bottom, right, top = map(float, match.group(3, 4, 5, 6))
+        sizes[round(right - left, 3)] += 1
+        if bottom <= line < top and left < x1 and right > x0 and left not in columns:
+            capacity += int(match.group(1))
+            usage += int(match.group(2))
+            columns.add(left)
+    if not sizes:
+        return 0, 0, 0, 0
+    size = sizes.most_common(1)[0][0]
+    expected = len({int(x // size) for x in (x0 + step * 0.01 * (x1 - x0) for step in range(101))})
+    return len(columns), expected, capacity, usage
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("--lef", nargs=2, required=True, help="the bank and descriptor macros' LEFs")
+    parser.add_argument("--congestion", help="a congestion report of the same layout")
+    arguments = parser.parse_args()
+
+    masters = {}
+    for lef in arguments.lef:
+        width, height, pins = macro_pins(lef)
+        masters[Path(lef).stem] = (width, height, pins)
+    for name in (BANK, DESCRIPTOR):
+        if name not in masters:
+            sys.exit(f"neck cut: no LEF of {name}")
+
+    text = Path(arguments.def_file).read_text()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    places = {}
+    for match in re.finditer(r"^\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)",
+                             components, re.M):
+        places[match.group(1)] = (match.group(2), (int(match.group(3)) / scale, int(match.group(4)) / scale),
+                                  match.group(5))
+
+    # the line and the gaps beside the descriptor
+    descriptor = [name for name, (master, _, _) in places.items() if master == DESCRIPTOR]
+    banks = [(name, origin, orientation) for name, (master, origin, orientation) in places.items()
+             if master == BANK]
+    if len(descriptor) != 1 or not banks:
+        sys.exit("neck cut: the descriptor or the banks are not placed")
+    _, origin, orientation = places[descriptor[0]]
+    width, height, _ = masters[DESCRIPTOR]
+    across = orientation in ("E", "W", "FE", "FW")
+    descriptor_box = (origin[0], origin[1], origin[0] + (height if across else width),
+                      origin[1] + (width if across else height))
+    line = descriptor_box[3]
+    bank_width = masters[BANK][0]
+    west_edge = max(origin[0] + bank_width for _, origin, _ in banks if origin[0] < descriptor_box[0])
+    east_edge = min(origin[0] for _, origin, _ in banks if origin[0] > descriptor_box[2])
+    necks = {"west": (west_edge, descriptor_box[0]), "east": (descriptor_box[2], east_edge)}
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    die_west, die_east = int(die.group(1)) / scale, int(die.group(3)) / scale
+    strips = {"west": (die_west, min(origin[0] for _, origin, _ in banks)),
+              "east": (max(origin[0] + bank_width for _, origin, _ in banks), die_east)}
+    tracks = {}
+    for layer in ("met2", "met4"):
+        grid = re.search(rf"^TRACKS X (-?\d+) DO (\d+) STEP (\d+) LAYER {layer} ;", text, re.M)
+        if not grid:
+            sys.exit(f"neck cut: no vertical tracks of {layer}")
+        tracks[layer] = [(int(grid.group(1)) + index * int(grid.group(3))) / scale for index in range(int(grid.group(2)))]
+
+    ports = {}
+    pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    for block in pins.split(";\n"):
+        name = re.search(r"- (\S+) \+ NET", block)
+        at = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block)
+        if name and at:
+            ports[name.group(1)] = (int(at.group(1)) / scale, int(at.group(2)) / scale)
+
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not nets:
+        sys.exit(f"neck cut: no NETS in {arguments.def_file}")
+    terminals = {}
+    for block in nets.group(1).split(";\n"):
+        head = re.search(r"^\s*- (\S+)", block)
+        if not head:
+            continue
+        found = []
+        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", block.split("+ ROUTED")[0]):
+            if instance == "PIN":
+                if pin not in ports:
+                    sys.exit(f"neck cut: port {pin} is not placed")
+                x, y = ports[pin]
+                found.append((None, "port " + re.sub(r"\[\d+\]$", "", pin), y))
+            elif instance in places:
+                master, origin, orientation = places[instance]
+                if master in masters:
+                    width, height, macro = masters[master]
+                    if pin not in macro:
+                        sys.exit(f"neck cut: no pin {pin} in {master}")
+                    x, y = place(macro[pin], origin, orientation, width, height)
+                    owner = "descriptor" if master == DESCRIPTOR else "bank row 0 or 1"
+                    found.append((None, owner + " " + re.sub(r"\[\d+\]$", "", pin), y))
+                else:
+                    found.append((instance, None, origin[1]))
+            else:
+                sys.exit(f"neck cut: {instance} is not placed")
+        terminals[head.group(1)] = found
+    cell_nets = {}
+    for net, found in terminals.items():
+        for instance, _, _ in found:
+            if instance:
+                cell_nets.setdefault(instance, []).append(net)
+
+    # a cell below the line counts as what it serves there: a port or a macro pin behind up to four cells
+    def serves(instance):
+        seen = {instance}
+        front = [instance]
+        for _ in range(4):
+            reached = set()
+            following = []
+            for cell in front:
+                for net in cell_nets.get(cell, []):
+                    for other, kind, y in terminals[net]:
+                        if y >= line:
+                            continue
+                        if kind:
+                            reached.add(kind)
+                        elif other not in seen:
+                            seen.add(other)
+                            following.append(other)
+            if reached:
+                return reached
+            front = following
+        x = places[instance][1][0]
+        side = "west of" if x < descriptor_box[0] else "east of" if x >= descriptor_box[2] else "under"
+        return {f"cell {side} the descriptor"}
+
+    kinds = Counter()
+    crossing = 0
+    for net, found in terminals.items():
+        south = set()
+        for instance, kind, y in found:
+            if y < line:
+                south |= serves(instance) if instance else {kind}
+        if south and any(y >= line for _, _, y in found):
+            crossing += 1
+            kinds[" + ".join(sorted(south))] += 1
+
+    print(f"neck cut: line at y {line:.2f} um, gaps x {necks['west'][0]:.2f} to {necks['west'][1]:.2f} and "
+          f"{necks['east'][0]:.2f} to {necks['east'][1]:.2f} um")
+    print(f"neck cut: {crossing} nets have pins on both sides of the line")
+    buckets = Counter()
+    for kind, count in kinds.items():
+        if "port tx_" in kind:
+            bucket = "tx ports below the line, with the egress cells that serve them"
+        elif "port " in kind:
+            bucket = "ports on the south edge, with their buffers"
+        elif "descriptor " in kind:
+            bucket = "descriptor pins, with their buffers"
+        elif "bank row " in kind:
+            bucket = "pins of the banks' first two rows below the line, with their buffers"
+        else:
+            bucket = "other cells below the line"
+        buckets[bucket] += count
+    for bucket, count in buckets.most_common():
+        print(f"neck cut:   {count:4d}  {bucket}")
+    for name, (x0, x1) in strips.items():
+        count = sum(1 for layer in tracks.values() for x in layer if x0 < x < x1)
+        print(f"neck cut: {name} strip between the die edge and the banks, x {x0:.2f} to {x1:.2f} um: "
+              f"{count} vertical tracks on met2 and met4 before any blockage")
+    if arguments.congestion:
+        total_capacity = total_usage = 0
+        known = True
+        for name, (x0, x1) in necks.items():
+            columns, expected, capacity, usage = router_row(arguments.congestion, line - 10.0, x0, x1)
+            print(f"neck cut: {name} gap, {columns} of the {expected} gcells on the row below the line over capacity: "
+                  f"capacity {capacity}, usage {usage} vertical tracks")
+            known = known and columns == expected
+            total_capacity += capacity
+            total_usage += usage
+        if known:
+            print(f"neck cut: both gaps: capacity {total_capacity}, usage {total_usage} vertical tracks")
+        else:
+            print("neck cut: both gaps: not every gcell is in the report, so their capacity is not known")
+
+
+if __name__ == "__main__":
+    main()
