@@ -33,7 +33,7 @@ include scripts/power.mk
 
 PYTHON_EXE ?= python3
 
-.PHONY: start pin-table perturbed check-supply-pins all synth floorplan place route-trial final signoff picture units ci-flow equivalence early check-floorplan check-floorplan-bad check-tools ci report clean FORCE
+.PHONY: start pin-table perturbed neck-cut check-supply-pins all synth floorplan place route-trial final signoff picture units ci-flow equivalence early check-floorplan check-floorplan-bad check-tools ci report clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes: each stamp holds their hashes and is rewritten
@@ -237,6 +237,12 @@ perturbed:
 	  grep -h '^tree ' $$build/checks/clock_report.txt | sed "s/^/perturbed $$density: /"; \
 	done; \
 	exit $$status
+
+# The nets that must cross the line at the descriptor's top edge, against the tracks of the gaps beside it
+# after the routing stage's repair, where each of their gcells is over capacity
+neck-cut: $(BUILD)/12_global_route.odb
+	python3 scripts/neck_cut.py $(BUILD)/12_global_route.def --lef $(SRAM_LEFS) \
+	  --congestion $(BUILD)/reports/12_global_route_congestion_repair.rpt
 
 # global route straight after placement, to compare floorplans before the clock tree
 $(BUILD)/9_route_trial.odb: $(BUILD)/9_spares.odb flow/route.tcl

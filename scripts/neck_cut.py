@@ -190,11 +190,14 @@ def main():
           f"{necks['east'][0]:.2f} to {necks['east'][1]:.2f} um")
     print(f"neck cut: {crossing} nets have pins on both sides of the line")
     buckets = Counter()
+    south_ports = Counter()
     for kind, count in kinds.items():
         if "port tx_" in kind:
             bucket = "tx ports below the line, with the egress cells that serve them"
         elif "port " in kind:
             bucket = "ports on the south edge, with their buffers"
+            for port in re.findall(r"port (\S+)", kind):
+                south_ports[port] += count
         elif "descriptor " in kind:
             bucket = "descriptor pins, with their buffers"
         elif "bank row " in kind:
@@ -204,6 +207,8 @@ def main():
         buckets[bucket] += count
     for bucket, count in buckets.most_common():
         print(f"neck cut:   {count:4d}  {bucket}")
+    print("neck cut: nets by south-edge port (a net on several ports counts in each): " +
+          ", ".join(f"{port} {count}" for port, count in south_ports.most_common()))
     for name, (x0, x1) in strips.items():
         count = sum(1 for layer in tracks.values() for x in layer if x0 < x < x1)
         print(f"neck cut: {name} strip between the die edge and the banks, x {x0:.2f} to {x1:.2f} um: "
