@@ -855,9 +855,13 @@ release 2.1 keeps unless a row names another.
      - minor
      - Every global route reports its overflow. The routing stage's three
        routes end 245, 334 and 268 tracks over the adjusted capacity and the
-       ECO stage's with none, so the row stays open.
+       ECO stage's with none, so the row stays open. 405 nets must cross the
+       line at the descriptor's top edge, where the two gaps give 309 tracks,
+       and 402 of them serve pins that this release keeps in place, so no
+       placement of this floorplan meets the row. It stands in
+       ``signoff/pending`` as ``route-overflow``.
      - route logs of each stage (``route: ... overflow``, ``eco: global
-       route``)
+       route``); ``make neck-cut``
    * - L8
      - A perturbed placement with poor skew standing beside a kept layout.
      - minor
@@ -866,8 +870,11 @@ release 2.1 keeps unless a row names another.
        perturbed layouts end global routing with overflow (961 and 268 tracks
        at the first route) and the one at 0.62 misses the clock report's
        upper-tree budget (0.924 ns against 0.9), so the row is open and the
-       kept layout fails its test.
-     - clock report and overflow of the two perturbed runs
+       kept layout fails its test. They carry 410 and 414 nets across the
+       descriptor's top edge against the same 309 tracks, the cause of row
+       L7. The row stands in ``signoff/pending`` as ``perturbed``.
+     - clock report and overflow of the two perturbed runs; ``make
+       neck-cut`` on each
    * - V1
      - With the rows of the gaps beside and below the descriptor removed
        before the power grid was built, the spine's VDD rails and stripes

@@ -7,7 +7,8 @@ a pin-compatible layout, design review rows L1 to L8 and V1 to V20). Commit
 d1f862a was cloned into an empty folder beside the project and built with the
 machine's tools only, at eight threads, the thread count of the recorded run,
 with an empty home folder as CI gives. The commits after d1f862a change
-documents and run records only.
+documents, run records, the analysis script behind ``make neck-cut`` and
+``signoff/pending``, none of which changes the layout.
 
 ``make signoff`` built release 2.0's layout from fb57d9d as the frozen
 check's start (its sha256 c62c9cb2eb1a... checked), built release 2.1 from
@@ -94,7 +95,14 @@ SDC per mode, port budgets resolved         ``func.sdc``, ``shift.sdc``, ``captu
 
 Not met in this release, as the run record lists: global routing ends over the
 adjusted capacity in every route of the routing stage, and the two perturbed
-layouts fail row L8's test.
+layouts fail row L8's test. Both rest on the floorplan that the release keeps
+(run record Release 2.1, section Nets across the descriptor's top edge), and
+commit d90a2a9 lists them in ``signoff/pending`` under the project's own keys
+``route-overflow`` and ``perturbed``. With those rows listed, ``signoff run``
+and ``signoff run --release`` on the kept layout's build (final DEF sha256
+104529c4f920...) each gave::
+
+    SIGNOFF PASS chinaberry_fhi: 32 passed; not applicable: rebuilt, levels
 
 Release 2.0 stays buildable from fb57d9d, release 1.3 from b15d207 and
 release 1.2 from b1f7548.

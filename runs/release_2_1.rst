@@ -595,6 +595,81 @@ misses a segment budget of the clock report, so by row L8 the kept layout is
 rejected: the overflow and the tree's margin at the south band still move
 with small changes of placement.
 
+Nets across the descriptor's top edge
+-------------------------------------
+
+A net between the spine and a pin below the descriptor's top edge (y 504.45
+um) crosses that line in one of the two gaps beside the descriptor or in the
+strips between the die edge and the banks, because the macros cover the rest
+of it. ``make neck-cut`` (``scripts/neck_cut.py``) counts the nets of the
+routing stage's database that have pins on both sides of the line and groups
+them by what they serve below it, following up to four cells from a cell
+below the line to a port or a macro pin. It reads the gaps' vertical capacity
+and usage at the line from the congestion report of the route after repair,
+in which every gcell of that row in both gaps is over capacity. On the kept
+layout (build of ``make signoff --record`` on adcaa65):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Below the line
+     - Nets
+   * - pins of the first two rows of both banks, with their buffers
+     - 174
+   * - ports on the south edge, with their buffers (the register port on 75
+       of them, scan_in on 11, sym_time on 10, scan_out on 8, and the
+       clocks, resets and scan enable)
+     - 111
+   * - descriptor pins, with their buffers
+     - 88
+   * - tx ports below the line, with the egress cells that serve them
+     - 29
+   * - other cells
+     - 3
+
+The same count on the other layouts of this floorplan, each from its own
+build (release 2.0 from ``make start``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Nets across the line
+     - Gaps' capacity (vertical tracks)
+     - Gaps' usage after repair
+   * - release 2.0
+     - 394
+     - 309
+     - 362
+   * - release 2.1, kept
+     - 405
+     - 309
+     - 359
+   * - density 0.58
+     - 410
+     - 309
+     - 358
+   * - density 0.62
+     - 414
+     - 309
+     - 351
+
+402 of the kept layout's 405 nets serve pins whose places this release keeps:
+release 2.0's pins, bank 1's rows, and the descriptor at the south end of the
+spine, round which release 2.0's pins were placed. The gaps give 309 tracks
+and the strips at the die edge 33 and 32 before any blockage, so even with
+every track used 31 nets would have no way across, and the strips are reached
+only through channels 683 um long that carry their own rows' pins. The router
+sends what the gaps cannot take round bank 1 slice 1 through the channel
+between slices 1 and 2, where the first route's overflow outside the gaps
+stands. No placement or repair of this floorplan can therefore end global
+routing without overflow, and the perturbed layouts, which carry the same
+nets, fail for the same reason. The count falls only with fewer pins below
+the line: the register port's 75 nets under the east gap and the other south
+edge ports, which a pin-compatible release keeps, or a descriptor moved out
+of the south end of the spine. Both misses stand in ``signoff/pending``
+(``route-overflow`` and ``perturbed``) with these figures.
+
 Release 2.0 against release 2.1
 -------------------------------
 
@@ -697,9 +772,10 @@ Not checked or not met
 
 - Global routing of the kept layout ends with 245, 334 and 268 tracks over the
   adjusted capacity in its three routes, against the specification's zero.
-  Detailed routing was started with that overflow. The gap tops beside the
-  descriptor carry more nets than they have tracks, and the write data of
-  the first rows of both banks cross both of them.
+  Detailed routing was started with that overflow. 405 nets must cross the
+  line at the descriptor's top edge, where the gaps give 309 tracks (section
+  Nets across the descriptor's top edge), so the floor is set by the pins
+  and rows that this release keeps.
 - The perturbed layouts at placement densities 0.58 and 0.62 both end global
   routing with overflow, and the one at 0.62 misses the clock report's
   upper-tree budget, so the kept layout fails row L8's test.
