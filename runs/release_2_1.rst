@@ -662,12 +662,18 @@ every track used 31 nets would have no way across, and the strips are reached
 only through channels 683 um long that carry their own rows' pins. The router
 sends what the gaps cannot take round bank 1 slice 1 through the channel
 between slices 1 and 2, where the first route's overflow outside the gaps
-stands. No placement or repair of this floorplan can therefore end global
-routing without overflow, and the perturbed layouts, which carry the same
-nets, fail for the same reason. The count falls only with fewer pins below
+stands. With this netlist no placement or repair of the floorplan can
+therefore end global routing without overflow, and the perturbed layouts,
+which carry the same nets, fail for the same reason. The count falls only with fewer pins below
 the line: the register port's 75 nets under the east gap and the other south
 edge ports, which a pin-compatible release keeps, or a descriptor moved out
-of the south end of the spine. Both misses stand in ``signoff/pending``
+of the south end of the spine. The 64 write-data bits that the first two rows
+of both banks share are driven as one net a bank, so each bit crosses the
+line twice. Driving each bit across once, and under the descriptor to the
+other bank, would still leave 341 nets for the gaps' 309 tracks, and would
+move that load into the lower halves of the gaps and the strip under the
+descriptor, where the register port and the descriptor's data run, so it was
+not tried. Both misses stand in ``signoff/pending``
 (``route-overflow`` and ``perturbed``) with these figures.
 
 Release 2.0 against release 2.1
