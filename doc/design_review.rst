@@ -858,7 +858,7 @@ release 2.1 keeps unless a row names another.
        ECO stage's with none, so the row stays open. 405 nets must cross the
        line at the descriptor's top edge, where the two gaps give 309 tracks,
        and 402 of them serve pins that this release keeps in place, so no
-       placement of this floorplan meets the row. It stands in
+       placement of this netlist on this floorplan meets the row. It stands in
        ``signoff/pending`` as ``route-overflow``.
      - route logs of each stage (``route: ... overflow``, ``eco: global
        route``); ``make neck-cut``
