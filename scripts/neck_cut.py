@@ -35,26 +35,18 @@ def place(point, origin, orientation, width, height):
     return origin[0] + mapped[0], origin[1] + mapped[1]
 
 
-def router_row(report, line, x0, x1):
-    # Capacity and usage of the gcells on the row below the line that overlap the gap, from the congestion
-    # report, which lists a gcell only while it is over capacity.
+def router_row(report, bottom, top, columns):
+    # Capacity and usage of the gcells in one row over the gap, from the congestion report, which lists a
+    # gcell only while it is over capacity: the figures stand only when every gcell of the row is listed.
     text = Path(report).read_text()
-    capacity = usage = 0
-    columns = set()
-    sizes = Counter()
+    listed = {}
     for match in re.finditer(r"violation type: Vertical congestion\s+srcs:[^\n]*\n\s+comment: capacity:(\d+) "
                              r"usage:(\d+)[^\n]*\n\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text):
-        left, bottom, right, top = map(float, match.group(3, 4, 5, 6))
-        sizes[round(right - left, 3)] += 1
-        if bottom <= line < top and left < x1 and right > x0 and left not in columns:
-            capacity += int(match.group(1))
-            usage += int(match.group(2))
-            columns.add(left)
-    if not sizes:
-        return 0, 0, 0, 0
-    size = sizes.most_common(1)[0][0]
-    expected = len({int(x // size) for x in (x0 + step * 0.01 * (x1 - x0) for step in range(101))})
-    return len(columns), expected, capacity, usage
+        left, low, _, high = map(float, match.group(3, 4, 5, 6))
+        if abs(low - bottom) < 0.01 and abs(high - top) < 0.01:
+            listed[round(left, 2)] = (int(match.group(1)), int(match.group(2)))
+    found = [listed[column] for column in columns if column in listed]
+    return len(found), sum(capacity for capacity, _ in found), sum(usage for _, usage in found)
 
 
 def main():
@@ -63,6 +55,9 @@ def main():
     parser.add_argument("--lef", nargs=2, required=True, help="the bank and descriptor macros' LEFs")
     parser.add_argument("--congestion", help="a congestion report of the same layout")
     arguments = parser.parse_args()
+    for path in [arguments.def_file, *arguments.lef, *([arguments.congestion] if arguments.congestion else [])]:
+        if not Path(path).is_file():
+            sys.exit(f"neck cut: no file {path}")
 
     masters = {}
     for lef in arguments.lef:
@@ -93,6 +88,8 @@ def main():
     descriptor_box = (origin[0], origin[1], origin[0] + (height if across else width),
                       origin[1] + (width if across else height))
     line = descriptor_box[3]
+    # the descriptor's pins on its top edge lie just under the line and are reached from above it
+    edge = 1.0
     bank_width = masters[BANK][0]
     west_edge = max(origin[0] + bank_width for _, origin, _ in banks if origin[0] < descriptor_box[0])
     east_edge = min(origin[0] for _, origin, _ in banks if origin[0] > descriptor_box[2])
@@ -138,7 +135,8 @@ def main():
                     if pin not in macro:
                         sys.exit(f"neck cut: no pin {pin} in {master}")
                     x, y = place(macro[pin], origin, orientation, width, height)
-                    owner = "descriptor" if master == DESCRIPTOR else "bank row 0 or 1"
+                    bank = re.search(r"u_bank(\d)_", instance)
+                    owner = "descriptor" if master == DESCRIPTOR else f"bank {bank.group(1) if bank else '?'} row"
                     found.append((None, owner + " " + re.sub(r"\[\d+\]$", "", pin), y))
                 else:
                     found.append((instance, None, origin[1]))
@@ -161,7 +159,7 @@ def main():
             for cell in front:
                 for net in cell_nets.get(cell, []):
                     for other, kind, y in terminals[net]:
-                        if y >= line:
+                        if y >= line - edge:
                             continue
                         if kind:
                             reached.add(kind)
@@ -180,9 +178,9 @@ def main():
     for net, found in terminals.items():
         south = set()
         for instance, kind, y in found:
-            if y < line:
+            if y < line - edge:
                 south |= serves(instance) if instance else {kind}
-        if south and any(y >= line for _, _, y in found):
+        if south and any(y >= line - edge for _, _, y in found):
             crossing += 1
             kinds[" + ".join(sorted(south))] += 1
 
@@ -200,8 +198,12 @@ def main():
                 south_ports[port] += count
         elif "descriptor " in kind:
             bucket = "descriptor pins, with their buffers"
-        elif "bank row " in kind:
-            bucket = "pins of the banks' first two rows below the line, with their buffers"
+        elif "bank 0 row" in kind and "bank 1 row" in kind:
+            bucket = "pins of both banks' first two rows below the line, with their buffers"
+        elif "bank 0 row" in kind:
+            bucket = "pins of bank 0's first two rows below the line, with their buffers"
+        elif "bank 1 row" in kind:
+            bucket = "pins of bank 1's first two rows below the line, with their buffers"
         else:
             bucket = "other cells below the line"
         buckets[bucket] += count
@@ -209,24 +211,39 @@ def main():
         print(f"neck cut:   {count:4d}  {bucket}")
     print("neck cut: nets by south-edge port (a net on several ports counts in each): " +
           ", ".join(f"{port} {count}" for port, count in south_ports.most_common()))
-    for name, (x0, x1) in strips.items():
+    for name, (x0, x1) in list(necks.items()) + list(strips.items()):
         count = sum(1 for layer in tracks.values() for x in layer if x0 < x < x1)
-        print(f"neck cut: {name} strip between the die edge and the banks, x {x0:.2f} to {x1:.2f} um: "
-              f"{count} vertical tracks on met2 and met4 before any blockage")
+        where = "gap beside the descriptor" if (x0, x1) in necks.values() else "strip between the die edge and the banks"
+        print(f"neck cut: {name} {where}, x {x0:.2f} to {x1:.2f} um: {count} vertical tracks on met2 and met4 "
+              f"before any blockage")
     if arguments.congestion:
+        grid = re.search(r"^GCELLGRID Y (-?\d+) DO (\d+) STEP (\d+) ;", text, re.M)
+        columns_grid = re.search(r"^GCELLGRID X (-?\d+) DO (\d+) STEP (\d+) ;", text, re.M)
+        if not grid or not columns_grid:
+            sys.exit(f"neck cut: no gcell grid in {arguments.def_file}")
+        start, step = int(grid.group(1)) / scale, int(grid.group(3)) / scale
+        row = int((line - start) // step) - 1
+        bottom, top = start + row * step, start + (row + 1) * step
+        column_start, column_step = int(columns_grid.group(1)) / scale, int(columns_grid.group(3)) / scale
         total_capacity = total_usage = 0
         known = True
         for name, (x0, x1) in necks.items():
-            columns, expected, capacity, usage = router_row(arguments.congestion, line - 10.0, x0, x1)
-            print(f"neck cut: {name} gap, {columns} of the {expected} gcells on the row below the line over capacity: "
-                  f"capacity {capacity}, usage {usage} vertical tracks")
-            known = known and columns == expected
+            first = int((x0 - column_start) // column_step)
+            last = int((x1 - column_start) // column_step)
+            columns = [round(column_start + index * column_step, 2) for index in range(first, last + 1)]
+            listed, capacity, usage = router_row(arguments.congestion, bottom, top, columns)
+            if listed == len(columns):
+                print(f"neck cut: {name} gap, the {listed} gcells of the row y {bottom:.2f} to {top:.2f} um over it, all "
+                      f"over capacity: capacity {capacity}, usage {usage} vertical tracks")
+            else:
+                print(f"neck cut: {name} gap, {listed} of the {len(columns)} gcells of the row y {bottom:.2f} to "
+                      f"{top:.2f} um over capacity, so the row's capacity is not in the report")
+                known = False
             total_capacity += capacity
             total_usage += usage
-        if known:
-            print(f"neck cut: both gaps: capacity {total_capacity}, usage {total_usage} vertical tracks")
-        else:
-            print("neck cut: both gaps: not every gcell is in the report, so their capacity is not known")
+        if not known:
+            sys.exit("neck cut: the gaps' capacity is not known")
+        print(f"neck cut: both gaps: capacity {total_capacity}, usage {total_usage} vertical tracks")
 
 
 if __name__ == "__main__":
