@@ -855,11 +855,13 @@ release 2.1 keeps unless a row names another.
      - minor
      - Every global route reports its overflow. The routing stage's three
        routes end 245, 334 and 268 tracks over the adjusted capacity and the
-       ECO stage's with none, so the row stays open. 405 nets must cross the
-       line at the descriptor's top edge, where the two gaps give 309 tracks,
-       and 402 of them serve pins that this release keeps in place, so no
-       placement of this netlist on this floorplan meets the row. It stands in
-       ``signoff/pending`` as ``route-overflow``.
+       ECO stage's with none, so the row stays open. 397 nets must cross the
+       line at the descriptor's top edge, where the router's gcells over the
+       two gaps hold 308 vertical tracks and the die-edge strips 65 more, so
+       no placement of this netlist on this floorplan meets the row. Driving
+       the 64 write-data bits that both banks' first rows share across once
+       is the one change that the count does not rule out, and it was not
+       tried. The row stands in ``signoff/pending`` as ``route-overflow``.
      - route logs of each stage (``route: ... overflow``, ``eco: global
        route``); ``make neck-cut``
    * - L8
@@ -870,8 +872,8 @@ release 2.1 keeps unless a row names another.
        perturbed layouts end global routing with overflow (961 and 268 tracks
        at the first route) and the one at 0.62 misses the clock report's
        upper-tree budget (0.924 ns against 0.9), so the row is open and the
-       kept layout fails its test. They carry 410 and 414 nets across the
-       descriptor's top edge against the same 309 tracks, the cause of row
+       kept layout fails its test. They carry 402 and 406 nets across the
+       descriptor's top edge against the same 308 tracks, the cause of row
        L7. The row stands in ``signoff/pending`` as ``perturbed``.
      - clock report and overflow of the two perturbed runs; ``make
        neck-cut`` on each

@@ -95,8 +95,9 @@ SDC per mode, port budgets resolved         ``func.sdc``, ``shift.sdc``, ``captu
 
 Not met in this release, as the run record lists: global routing ends over the
 adjusted capacity in every route of the routing stage, and the two perturbed
-layouts fail row L8's test. Both rest on the floorplan that the release keeps
-(run record Release 2.1, section Nets across the descriptor's top edge), and
+layouts fail row L8's test. Both rest on the nets that must cross the
+descriptor's top edge (run record Release 2.1, section Nets across the
+descriptor's top edge), and
 commit d90a2a9 lists them in ``signoff/pending`` under the project's own keys
 ``route-overflow`` and ``perturbed``. With those rows listed, ``signoff run``
 and ``signoff run --release`` on the kept layout's build (final DEF sha256

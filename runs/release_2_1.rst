@@ -600,81 +600,101 @@ Nets across the descriptor's top edge
 
 A net between the spine and a pin below the descriptor's top edge (y 504.45
 um) crosses that line in one of the two gaps beside the descriptor or in the
-strips between the die edge and the banks, because the macros cover the rest
-of it. ``make neck-cut`` (``scripts/neck_cut.py``) counts the nets of the
-routing stage's database that have pins on both sides of the line and groups
-them by what they serve below it, following up to four cells from a cell
-below the line to a port or a macro pin. It reads the gaps' vertical capacity
-and usage at the line from the congestion report of the route after repair,
-in which every gcell of that row in both gaps is over capacity. On the kept
-layout (build of ``make signoff --record`` on adcaa65):
+strips between the die edge and the banks, because the macros block the
+vertical layers over the rest of it but for slivers at their edges. ``make
+neck-cut`` (``scripts/neck_cut.py``) counts the nets of the routing stage's
+database that have pins on both sides of the line, and groups them by what
+they serve below it, following up to four cells from a cell below the line to
+a port or a macro pin. The descriptor's pins on its top edge count as above
+the line. From the congestion report of the route after repair it reads the
+capacity and usage of the gcells of the row just under the line (y 496.8 to
+503.7 um) that overlap the gaps, and it stops unless every one of them is in
+the report. On the kept layout (the build of ``make signoff --record`` on
+adcaa65):
 
 .. list-table::
    :header-rows: 1
 
    * - Below the line
      - Nets
-   * - pins of the first two rows of both banks, with their buffers
-     - 174
    * - ports on the south edge, with their buffers (the register port on 75
        of them, scan_in on 11, sym_time on 10, scan_out on 8, and the
        clocks, resets and scan enable)
      - 111
+   * - pins of bank 1's first two rows, with their buffers
+     - 86
+   * - pins of bank 0's first two rows, with their buffers
+     - 81
    * - descriptor pins, with their buffers
-     - 88
+     - 79
    * - tx ports below the line, with the egress cells that serve them
      - 29
+   * - pins of both banks' first two rows
+     - 8
    * - other cells
      - 3
+   * - total
+     - 397
 
-The same count on the other layouts of this floorplan, each from its own
-build (release 2.0 from ``make start``):
+The gaps hold 130 and 157 vertical tracks on met2 and met4, and the strips 33
+and 32, before any blockage. The router's gcells over the gaps, which reach a
+little over the macros' edges, hold 138 and 170. The same count on each
+layout of this floorplan, from its own build (release 2.0 from ``make
+start``):
 
 .. list-table::
    :header-rows: 1
 
    * - Layout
      - Nets across the line
-     - Gaps' capacity (vertical tracks)
-     - Gaps' usage after repair
+     - Gaps' gcells: capacity (vertical tracks)
+     - Usage after repair
    * - release 2.0
-     - 394
-     - 309
-     - 362
+     - 385
+     - 308
+     - 365
    * - release 2.1, kept
-     - 405
-     - 309
+     - 397
+     - 308
      - 359
    * - density 0.58
-     - 410
-     - 309
-     - 358
+     - 402
+     - 308
+     - 359
    * - density 0.62
-     - 414
-     - 309
+     - 406
+     - 308
      - 351
 
-402 of the kept layout's 405 nets serve pins whose places this release keeps:
-release 2.0's pins, bank 1's rows, and the descriptor at the south end of the
-spine, round which release 2.0's pins were placed. The gaps give 309 tracks
-and the strips at the die edge 33 and 32 before any blockage, so even with
-every track used 31 nets would have no way across, and the strips are reached
-only through channels 683 um long that carry their own rows' pins. The router
-sends what the gaps cannot take round bank 1 slice 1 through the channel
-between slices 1 and 2, where the first route's overflow outside the gaps
-stands. With this netlist no placement or repair of the floorplan can
-therefore end global routing without overflow, and the perturbed layouts,
-which carry the same nets, fail for the same reason. The count falls only with fewer pins below
-the line: the register port's 75 nets under the east gap and the other south
-edge ports, which a pin-compatible release keeps, or a descriptor moved out
-of the south end of the spine. The 64 write-data bits that the first two rows
-of both banks share are driven as one net a bank, so each bit crosses the
-line twice. Driving each bit across once, and under the descriptor to the
-other bank, would still leave 341 nets for the gaps' 309 tracks, and would
-move that load into the lower halves of the gaps and the strip under the
-descriptor, where the register port and the descriptor's data run, so it was
-not tried. Both misses stand in ``signoff/pending``
-(``route-overflow`` and ``perturbed``) with these figures.
+The global router counts vertical capacity on met2 and met4 only. With every
+gcell over the gaps and every track of the strips used, 308 + 33 + 32 = 373
+nets could cross, so 24 of the kept layout's 397 have no track in its model,
+wherever the cells stand, and the rest only if the strips, which are reached
+through channels 683 um long that carry their own rows' pins, are full. The
+router sends what the gaps cannot take round bank 1 slice 1 through the
+channel between slices 1 and 2, where the first route's overflow outside the
+gaps stands. Detailed routing has more room: the final layout's wires also
+cross the line in the gaps on met1 and met3, against their preferred
+direction, and it ends with no violation. With this netlist the floorplan
+cannot therefore end global routing without overflow, and the perturbed
+layouts, which carry more of the same nets, fail for the same reason.
+
+The count falls only with fewer nets below the line. The 111 nets of the
+south edge's ports and the 86 of bank 1's rows follow pins and rows that this
+release keeps. Bank 0's rows may move, but its first channel clears the line
+only with its first row at y 88 um or higher, which leaves 89 um for its
+three channels and its north band together, against 130 um now. The
+descriptor's 79 nets would follow it anywhere in the spine, where its sides
+leave the same two gaps at some pair of channel mouths. The one change that
+the count does not rule out is in the netlist: the 64 write-data bits that the
+first two rows of both banks share are driven as one net a bank, so each bit
+crosses the line twice, and driving each across once would leave 333 nets for
+373 tracks. Each bit would then run from below the line to the other bank
+through the lower half of a gap and the strip under the descriptor, where the
+south edge's ports, the descriptor's data and bank 0 slice 0's read data
+already run, so those places would fill instead. It was not tried. Both
+misses stand in ``signoff/pending`` (``route-overflow`` and ``perturbed``)
+with these figures.
 
 Release 2.0 against release 2.1
 -------------------------------
@@ -778,10 +798,13 @@ Not checked or not met
 
 - Global routing of the kept layout ends with 245, 334 and 268 tracks over the
   adjusted capacity in its three routes, against the specification's zero.
-  Detailed routing was started with that overflow. 405 nets must cross the
-  line at the descriptor's top edge, where the gaps give 309 tracks (section
-  Nets across the descriptor's top edge), so the floor is set by the pins
-  and rows that this release keeps.
+  Detailed routing was started with that overflow. 397 nets must cross the
+  line at the descriptor's top edge, where the router's gcells over the two
+  gaps hold 308 vertical tracks and the die-edge strips 65 more (section
+  Nets across the descriptor's top edge), so this netlist on this floorplan
+  cannot route globally without overflow. Driving the 64 write-data bits
+  that both banks' first rows share across the line once is the one change
+  that the count does not rule out, and it was not tried.
 - The perturbed layouts at placement densities 0.58 and 0.62 both end global
   routing with overflow, and the one at 0.62 misses the clock report's
   upper-tree budget, so the kept layout fails row L8's test.
