@@ -137,12 +137,19 @@ CLOCK_ENABLE_MODES = flow
 CLOCK_TREE_MODES = func capture
 CLOCK_TREE_CORNER = slow
 CLOCK_EXTRA_SDC =
+# Sinks whose segments are printed and judged on every layout, besides the earliest and the latest. Each is
+# named by its clock pin, its instance or its register without the cell suffix (here the register of
+# tx_tdata[0] and the first register of rx_tdata[0]).
+CLOCK_NAMED_SINKS = u_tx.tx_tdata[0] u_rx_fifo.input_data[0]
+# tree nets longer than this in um are listed with their planned length
+CLOCK_LONG_NET = 500
 CLOCK_CORNERS = slow typical fast
 CLOCK_FIGURES = $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES) $(CLOCK_ENABLE_MODES),$(CLOCK_DIR)/$(mode)_$(corner).figures))
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 .PHONY: check-clock-report-slew-bad check-clock-report-derate-bad check-clock-report-figures-bad \
-  check-clock-report-budget-bad check-clock-report-duty-bad check-clock-report-enable-bad
+  check-clock-report-budget-bad check-clock-report-duty-bad check-clock-report-enable-bad \
+  check-clock-report-named-bad
 
 check-clock-report:
 	@test -n "$(CLOCK_SOURCE)" || { echo "clock report: no placed layout in $(BUILD)"; exit 1; }
@@ -168,6 +175,7 @@ check-clock-report:
 	      CLOCK_ROOTS="$(CLOCK_ROOTS)" CLOCK_TREE_MODES="$(CLOCK_TREE_MODES)" CLOCK_TREE_CORNER=$(CLOCK_TREE_CORNER) \
 	      CLOCK_DUTY_CORNERS="$(CLOCK_DUTY_CORNERS)" CLOCK_HOLD_CORNER=$(CLOCK_HOLD_CORNER) \
 	      CLOCK_PORT_GROUPS="$(CLOCK_PORT_GROUPS)" CLOCK_LATE_DERATE=$(CLOCK_LATE_DERATE) \
+	      CLOCK_NAMED_SINKS='$(CLOCK_NAMED_SINKS)' \
 	      $(call check_layout,checks/clock_report.tcl,$(CLOCK_DIR)/$${mode}_$$corner.log); \
 	  done; \
 	done
@@ -177,12 +185,14 @@ check-clock-report:
 	  --port-groups "$(CLOCK_PORT_GROUPS)" \
 	  --tree-modes "$(CLOCK_TREE_MODES)" --tree-corner $(CLOCK_TREE_CORNER) \
 	  --selects "$(CLOCK_SELECTS)" --enables "$(CLOCK_ENABLE_CHECKS)" --enable-modes "$(CLOCK_ENABLE_MODES)" \
+	  --named-sinks '$(CLOCK_NAMED_SINKS)' --long-net $(CLOCK_LONG_NET) \
 	  --output $(CHECKS_DIR)/clock_report.txt $(CLOCK_FIGURES)
 
 check-clock-report-bad:
 	@status=0; \
 	for target in check-clock-report-slew-bad check-clock-report-derate-bad check-clock-report-budget-bad \
-	    check-clock-report-duty-bad check-clock-report-enable-bad check-clock-report-figures-bad; do \
+	    check-clock-report-duty-bad check-clock-report-enable-bad check-clock-report-named-bad \
+	    check-clock-report-figures-bad; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make $$target failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -243,7 +253,7 @@ check-clock-report-derate-bad:
 # a leaf budget 10% below the shortest leaf of the judged sinks, found by the first run
 CLOCK_BUDGET_DIR = $(CHECKS_DIR)/clock_budget_bad
 CLOCK_BUDGET_RUN = $(CLOCK_TREE_RUN) CLOCK_BUDGETS="port_occ=100 trunk=100 spread=100 upper=100 lower=100 leaf=$$leaf"
-CLOCK_BUDGET_FAULTS = sink in [a-z]+: leaf [0-9.]+ over its budget of
+CLOCK_BUDGET_FAULTS = sink( [^ ]+)? in [a-z]+: leaf [0-9.]+ over its budget of
 
 check-clock-report-budget-bad:
 	$(call clock_open_run,$(CLOCK_BUDGET_DIR),$(CLOCK_TREE_RUN))
@@ -274,6 +284,15 @@ check-clock-report-enable-bad:
 	$(call clock_open_run,$(CLOCK_ENABLE_DIR),$(CLOCK_ENABLE_RUN))
 	@$(call clock_bad_run,$(CLOCK_ENABLE_DIR),$(CLOCK_ENABLE_RUN) CLOCK_EXTRA_SDC=$(CHECK_CASES)/enable_check_cut.sdc,$(CLOCK_ENABLE_FAULTS),a missing enable check)
 
+# a named sink that the layout lacks, beside the two that it holds
+CLOCK_NAMED_DIR = $(CHECKS_DIR)/clock_named_bad
+CLOCK_NAMED_RUN = $(CLOCK_TREE_RUN) CLOCK_NAMED_SINKS='$(value CLOCK_NAMED_SINKS) u_tx.missing_register'
+CLOCK_NAMED_FAULTS = ^clock report: named sink u_tx\.missing_register in [a-z]+: no such register in the layout$$
+
+check-clock-report-named-bad:
+	$(call clock_open_run,$(CLOCK_NAMED_DIR),$(CLOCK_TREE_RUN))
+	@$(call clock_bad_run,$(CLOCK_NAMED_DIR),$(CLOCK_NAMED_RUN),$(CLOCK_NAMED_FAULTS),a named sink that the layout lacks)
+
 # figures with a line cut short, a tap lost and the earliest sink below no trunk cell
 check-clock-report-figures-bad:
 	@mkdir -p $(CHECKS_DIR)
@@ -281,7 +300,7 @@ check-clock-report-figures-bad:
 	    --skew clk_core=100 $(foreach budget,$(CLOCK_BUDGETS),--budget $(budget)) --duty $(CLOCK_DUTY) \
 	    --duty-corners slow --hold-corner fast --port-groups "$(CLOCK_PORT_GROUPS)" --tree-modes func \
 	    --tree-corner slow --selects "$(CLOCK_SELECTS)" --enables "$(CLOCK_ENABLE_CHECKS)" \
-	    --enable-modes "$(CLOCK_ENABLE_MODES)" --output $(CHECKS_DIR)/clock_defects.txt \
+	    --enable-modes "$(CLOCK_ENABLE_MODES)" --long-net $(CLOCK_LONG_NET) --output $(CHECKS_DIR)/clock_defects.txt \
 	    $(CHECK_CASES)/clock_defects.figures > $(CHECKS_DIR)/clock_defects.log 2>&1; then \
 	  echo "the clock report passed defective figures"; exit 1; fi
 	@grep -E '^clock report: ' $(CHECKS_DIR)/clock_defects.log
