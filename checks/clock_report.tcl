@@ -152,9 +152,9 @@ proc source_network {clock} {
   return $pins
 }
 
-# Below the OCC output: each trunk cell with the trunk cell above it (empty at the OCC), and each clock
-# input pin with the trunk cell above it, the stage input that drives its net and the last branch cell
-# above that net.
+# Below the OCC output: each trunk cell with the trunk cell above it (empty at the OCC), each clock input
+# pin with the trunk cell above it, the stage input that drives its net and the last branch cell above
+# that net, and the nets of the tree.
 proc tree_places {root_net trunk_prefix branch_prefix} {
   set trunks [dict create]
   set places [dict create]
@@ -189,7 +189,7 @@ proc tree_places {root_net trunk_prefix branch_prefix} {
       }
     }
   }
-  return [list $trunks $places]
+  return [list $trunks $places [dict keys $seen]]
 }
 
 proc clock_names {pin} {
@@ -318,6 +318,67 @@ proc segment_line {clock which sink_name iterm parity root} {
     {*}$arrivals {*}[lrange $cells 1 end]]]
 }
 
+# routed length of a wire in um, along the centre lines of its segments
+proc wire_length {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set last {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $last]} {
+        set length [expr {$length + abs([lindex $point 0] - [lindex $last 0])
+          + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
+    } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                $odb::dbWireDecoder_VWIRE]} {
+      set last {}
+    }
+  }
+  return [[ord::get_db_block] dbuToMicrons $length]
+}
+
+# A net of the tree with its driver, loads, routed length and planned length, which is the half perimeter
+# of its pins' lower left corners as the router's hold on clock nets takes it. An unrouted net is
+# written with a routed length of -.
+proc net_line {clock net} {
+  set driver -
+  set loads 0
+  set corners {}
+  foreach iterm [$net getITerms] {
+    lappend corners [$iterm getBBox]
+    if {[$iterm isOutputSignal]} {
+      set driver [get_full_name [sta::db_to_sta_pin $iterm]]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend corners [$bterm getBBox]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver [$bterm getName]
+    } else {
+      incr loads
+    }
+  }
+  set planned 0.0
+  if {[llength $corners] >= 2} {
+    set xs [lmap box $corners {$box xMin}]
+    set ys [lmap box $corners {$box yMin}]
+    set planned [[ord::get_db_block] dbuToMicrons [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  }
+  set wire [$net getWire]
+  set routed -
+  if {$wire ne "NULL"} {
+    set routed [format %.3f [wire_length $wire]]
+  }
+  return [format "net %s %s %s %s %s %d %s %.3f" $::mode $::corner $clock [string map {\\ {}} [$net getName]] \
+    $driver $loads $routed $planned]
+}
+
 # high and low phase at a pin, from its arrivals of both edges against the source waveform
 proc phases {pin period} {
   set rise [get_property $pin arrival_max_rise]
@@ -429,7 +490,7 @@ proc tree_figures {clock roots} {
     error "none of the OCC outputs [join [split $roots ,] {, }] is in the layout"
   }
   set root_pin [output_pin $block $root]
-  lassign [tree_places [$root_pin getNet] ${clock}_trunk ${clock}_branch] trunks places
+  lassign [tree_places [$root_pin getNet] ${clock}_trunk ${clock}_branch] trunks places nets
   set network [clock_network [[$block findBTerm $clock] getNet]]
   set ::network $network
 
@@ -579,13 +640,85 @@ proc tree_figures {clock roots} {
       puts $figures [segment_line $clock $which $name $iterm [dict get $network $iterm] $root]
     }
   }
+
+  # named sinks, by clock pin, instance or register name
+  foreach named $::env(CLOCK_NAMED_SINKS) {
+    set matches {}
+    foreach sink $arrivals {
+      set pin [lindex $sink 1]
+      set inst [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set register [lindex [split $inst {$}] 0]
+      if {$named in [list $pin $inst $register]} {
+        lappend matches $sink
+      }
+    }
+    if {![llength $matches]} {
+      continue
+    }
+    dict set ::named_found $named $clock
+    if {[llength $matches] > 1} {
+      puts $figures "fault $mode $corner $clock named sink $named: [llength $matches] sinks match, such as\
+        [lindex $matches 0 1] and [lindex $matches 1 1]"
+      continue
+    }
+    lassign [lindex $matches 0] arrival name iterm
+    if {[catch {segment_line $clock named $name $iterm [dict get $network $iterm] $root} line]} {
+      puts $figures "fault $mode $corner $clock named sink $named: [lindex [split $line \n] 0]"
+    } else {
+      puts $figures $line
+    }
+  }
+
+  foreach net $nets {
+    puts $figures [net_line $clock $net]
+  }
 }
 
+# a layout before detailed routing has no wires, so its tree nets have no routed length
+set routed_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    incr routed_nets
+  }
+}
+
+set named_found [dict create]
+set failed_trees {}
 if {$mode in $tree_modes} {
+  puts $figures "wires $mode $corner $routed_nets"
   foreach {clock roots} $::env(CLOCK_ROOTS) {
     if {[catch {tree_figures $clock $roots} message]} {
       puts $figures "fault $mode $corner $clock [lindex [split $message \n] 0]"
+      lappend failed_trees $clock
     }
+  }
+}
+
+# A named sink that no tree holds is a fault, since its segments would otherwise go missing unseen.
+if {$mode in $tree_modes && $tree_corner} {
+  set fast_clocks [join [dict keys $::env(CLOCK_ROOTS)] " and "]
+  foreach named $::env(CLOCK_NAMED_SINKS) {
+    if {[dict exists $named_found $named]} {
+      continue
+    }
+    set register [lindex [split $named /] 0]
+    set held [expr {[$block findInst $register] ne "NULL"}]
+    if {!$held} {
+      foreach inst [$block getInsts] {
+        if {[string first "$register\$" [string map {\\ {}} [$inst getName]]] == 0} {
+          set held 1
+          break
+        }
+      }
+    }
+    if {[llength $failed_trees]} {
+      set text "not found, as the tree of [join $failed_trees { and }] could not be traced"
+    } elseif {$held} {
+      set text "in the layout, but no sink of the trees of $fast_clocks"
+    } else {
+      set text "no such register in the layout"
+    }
+    puts $figures "fault $mode $corner - named sink $named: $text"
   }
 }
 

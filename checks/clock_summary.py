@@ -2,6 +2,7 @@
 """Judge the clock figures of each mode and corner against the tree limits and write the clock report."""
 
 import argparse
+import re
 import sys
 
 # points of a sink's clock path, and the segments between neighbouring points with their budget names
@@ -9,6 +10,7 @@ POINTS = ("port", "OCC output", "tap", "branch driver", "last stage", "sink")
 SEGMENTS = (("port and OCC", "port_occ"), ("trunk", "trunk"), ("upper tree", "upper"), ("lower tree", "lower"),
             ("leaf", "leaf"))
 BUDGETS = ("port_occ", "trunk", "spread", "upper", "lower", "leaf")
+BAND_TAP = re.compile(r"_trunk_band_\d+/")
 
 
 def optional_float(text):
@@ -48,6 +50,9 @@ LAYOUTS = {
              ("limit", float), ("worst_pin", str)),
     "enable": (("mode", str), ("corner", str), ("select", str), ("pin", str), ("clock", str),
                ("setup", optional_float), ("hold", optional_float)),
+    "wires": (("mode", str), ("corner", str), ("nets", int)),
+    "net": (("mode", str), ("corner", str), ("clock", str), ("net", str), ("driver", str), ("loads", int),
+            ("routed", optional_float), ("planned", float)),
 }
 LAYOUTS["ahead"] = LAYOUTS["tree"]
 LAYOUTS["fork"] = LAYOUTS["occ"]
@@ -82,7 +87,7 @@ def parse_line(words):
         raise ValueError
     if kind in ("derated", "ahead", "tree") and row.get("group", "tree") not in ("tree", "ahead"):
         raise ValueError
-    if kind == "segments" and row["sink"] not in ("earliest", "latest"):
+    if kind == "segments" and row["sink"] not in ("earliest", "latest", "named"):
         raise ValueError
     if kind == "ports" and row["status"] != "timed" or kind == "untimed" and row["status"] != "untimed":
         raise ValueError
@@ -131,6 +136,29 @@ def spans(row):
     return pieces
 
 
+def missing_points(row, subject):
+    """A fault for each point that the sink's clock path does not pass, with the pieces that it does."""
+    texts = []
+    for index, arrival in enumerate(points(row)):
+        if arrival is not None:
+            continue
+        touched = [SEGMENTS[step][0] for step in (index - 1, index) if 0 <= step < len(SEGMENTS)]
+        text = (f"{subject}: no {POINTS[index]} on the clock path of {row['pin']}, "
+                f"so the {' and the '.join(touched)} cannot be measured")
+        pieces = [piece for piece in spans(row) if " to " in piece[0]]
+        if pieces:
+            text += "; " + ", ".join(f"{name} {delay:.3f} ns in {plural(passed, 'cell')}"
+                                     for name, delay, passed in pieces)
+        texts.append(text)
+    return texts
+
+
+def names_sink(name, pin):
+    """Whether a named sink stands for a clock pin: the pin, its instance, or its register without the cell suffix."""
+    instance = pin.rpartition("/")[0]
+    return name in (pin, instance, instance.partition("$")[0])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--layout", required=True, help="the DEF that the figures come from")
@@ -146,6 +174,8 @@ def main():
     parser.add_argument("--selects", required=True, help="clock select cells of the OCCs")
     parser.add_argument("--enables", required=True, help="MODE=PIN,PIN: the enable pins checked in each mode")
     parser.add_argument("--enable-modes", default="", help="modes read for the enable checks alone")
+    parser.add_argument("--named-sinks", default="", help="sinks whose segments are printed and judged")
+    parser.add_argument("--long-net", type=float, required=True, help="least routed length in um of a listed net")
     parser.add_argument("--output", required=True)
     parser.add_argument("figures", nargs="+")
     arguments = parser.parse_args()
@@ -158,6 +188,7 @@ def main():
     port_groups = arguments.port_groups.split()[0::2]
     selects = arguments.selects.split()
     enable_modes = arguments.enable_modes.split()
+    named_sinks = arguments.named_sinks.split()
     faults = []
     enable_pins = {}
     for item in arguments.enables.split():
@@ -211,11 +242,13 @@ def main():
     point_lines = []
     segment_lines = []
     sink_lines = []
+    named_lines = []
+    named_point_lines = []
     for mode in tree_modes:
         for clock, skew_limit in skew_limits.items():
             where = {"mode": mode, "corner": tree_corner, "clock": clock}
             for row in select("fault", **where):
-                if not row["text"].startswith("ports "):
+                if not row["text"].startswith(("ports ", "named sink ")):
                     faults.append(f"{clock} tree in {mode}: {row['text']}")
 
             # trunk points
@@ -239,6 +272,13 @@ def main():
                                    f"{row['cells']} trunk cells, {row['sinks']} sinks, latest {row['latest']:.3f}")
                 if row["sinks"] == 0:
                     faults.append(f"{clock} tree in {mode}: the tap {row['pin']} drives no sink")
+            # A band leg's tap is held back until its sinks' mean arrival meets the other sinks', so it is
+            # left out of the spread of the fork's taps.
+            band_taps = [row for row in taps if BAND_TAP.search(row["pin"])]
+            taps = [row for row in taps if row not in band_taps]
+            if band_taps:
+                point_lines.append(f"{mode:8} {clock:9} {'band':6} {len(band_taps)} tap{'s' if len(band_taps) > 1 else ''} "
+                                   "of band legs, balanced at their sinks and not in the spread")
             if taps:
                 spread = taps[-1]["arrival"] - taps[0]["arrival"]
                 text = f"{mode:8} {clock:9} {'spread':6} {spread:8.3f}  {len(taps)} tap{'s' if len(taps) > 1 else ''}"
@@ -251,7 +291,7 @@ def main():
                 point_lines.append(text)
 
             # segments of the earliest and the latest sink against their budgets
-            segments = {row["sink"]: row for row in select("segments", **where)}
+            segments = {row["sink"]: row for row in select("segments", **where) if row["sink"] != "named"}
             for which in ("earliest", "latest"):
                 if which not in segments:
                     faults.append(f"{clock} tree in {mode}: no segment points for the {which} sink")
@@ -283,18 +323,34 @@ def main():
                 where_text = ", ".join(f"{POINTS[index]} {name}" for index, name in
                                        ((2, row["tap"]), (3, row["branch"]), (4, row["last_stage"])))
                 sink_lines.append(f"{mode:8} {clock:9} {which:8} {row['pin']}: {where_text}")
-                arrivals = points(row)
-                for index, arrival in enumerate(arrivals):
-                    if arrival is not None:
+                faults.extend(missing_points(row, f"{clock} {which} sink in {mode}"))
+
+            # segments of the named sinks against the same budgets
+            for row in select("segments", sink="named", **where):
+                subject = f"{clock} named sink {row['pin']} in {mode}"
+                for index, (name, key) in enumerate(SEGMENTS):
+                    budget = budgets.get(key)
+                    text = f"{mode:8} {clock:9} {name:13} {'-' if budget is None else f'{budget:.3f}':>7}"
+                    found = segment(row, index)
+                    if found is None:
+                        named_lines.append(f"{text}  {'missing':>8} {'':>5} FAIL  {row['pin']}")
                         continue
-                    touched = [SEGMENTS[step][0] for step in (index - 1, index) if 0 <= step < len(SEGMENTS)]
-                    text = (f"{clock} {which} sink in {mode}: no {POINTS[index]} on the clock path of {row['pin']}, "
-                            f"so the {' and the '.join(touched)} cannot be measured")
-                    pieces = [piece for piece in spans(row) if " to " in piece[0]]
-                    if pieces:
-                        text += "; " + ", ".join(f"{name} {delay:.3f} ns in {plural(passed, 'cell')}"
-                                                 for name, delay, passed in pieces)
-                    faults.append(text)
+                    delay, passed = found
+                    result = "PASS" if budget is not None and delay <= budget else "FAIL"
+                    named_lines.append(f"{text}  {delay:8.3f} {passed:5d} {result}  {row['pin']}")
+                    if budget is not None and delay > budget:
+                        faults.append(f"{subject}: {name} {delay:.3f} over its budget of {budget:g}, "
+                                      f"{plural(passed, 'cell')}")
+                total = f"{mode:8} {clock:9} {'total':13} {'':>7}"
+                if row["arrival"] is not None and row["cells"] is not None:
+                    total += f"  {row['arrival'] - row['port']:8.3f} {row['cells']:5d}       {row['pin']}"
+                else:
+                    total += f"  {'missing':>8} {'':5}       {row['pin']}"
+                named_lines.append(total)
+                where_text = ", ".join(f"{POINTS[index]} {name}" for index, name in
+                                       ((2, row["tap"]), (3, row["branch"]), (4, row["last_stage"])))
+                named_point_lines.append(f"{mode:8} {clock:9} {row['pin']}: {where_text}")
+                faults.extend(missing_points(row, subject))
 
             # judgement of each group
             groups = select("tree", **where) + select("ahead", **where)
@@ -336,6 +392,54 @@ def main():
                              f"{row['earliest']:7.3f} {row['latest']:7.3f} {derated_text} {skew_text}  {result}")
                 faults.extend(f"{clock} {group} in {mode}: {text}" for _, text in over)
 
+    # every named sink has its segments or a fault in each mode
+    for mode in tree_modes:
+        where = {"mode": mode, "corner": tree_corner}
+        traced = [row["pin"] for row in select("segments", sink="named", **where)]
+        told = [row for row in select("fault", **where) if row["text"].startswith("named sink ")]
+        for name in named_sinks:
+            matches = [pin for pin in traced if names_sink(name, pin)]
+            reasons = [row for row in told if row["text"].startswith(f"named sink {name}: ")]
+            for row in reasons:
+                subject = f"named sink {name} in {mode}"
+                if row["clock"] != "-":
+                    subject = f"{row['clock']} {subject}"
+                faults.append(f"{subject}: {row['text'][len(f'named sink {name}: '):]}")
+            if len(matches) > 1:
+                faults.append(f"named sink {name} in {mode}: {len(matches)} sinks, {', '.join(matches)}")
+            elif not matches and not reasons:
+                faults.append(f"named sink {name} in {mode}: no segment points")
+        for row in told:
+            if not any(row["text"].startswith(f"named sink {name}: ") for name in named_sinks):
+                faults.append(f"{row['clock']} in {mode}: {row['text']}")
+
+    # long nets of the trees, and any net left without wires
+    fast_clocks = list(skew_limits)
+    net_lines = []
+    for mode in tree_modes:
+        where = {"mode": mode, "corner": tree_corner}
+        wires = select("wires", **where)
+        if len(wires) != 1:
+            faults.append(f"no count of routed nets in {mode} at the {tree_corner} corner")
+            continue
+        if wires[0]["nets"] == 0:
+            net_lines.append(f"{mode:8} routed lengths are not available, as the layout holds no routed wires")
+            continue
+        nets = [row for row in select("net", **where) if row["clock"] in fast_clocks]
+        unrouted = [row for row in nets if row["routed"] is None and row["driver"] != "-" and row["loads"] > 0]
+        long_nets = [row for row in nets if row["routed"] is not None and row["routed"] > arguments.long_net]
+        for row in sorted(long_nets, key=lambda row: row["routed"], reverse=True) + unrouted:
+            routed = "unrouted" if row["routed"] is None else f"{row['routed']:.3f}"
+            ratio = f"{row['routed'] / row['planned']:.2f}" if row["routed"] is not None and row["planned"] else "-"
+            net_lines.append(f"{mode:8} {row['clock']:9} {routed:>10} {row['planned']:10.3f} {ratio:>6}  "
+                             f"{row['net']:34} {row['driver']}")
+        for row in unrouted:
+            faults.append(f"{row['clock']} net {row['net']} in {mode}: no routed wires, with the driver "
+                          f"{row['driver']} and {plural(row['loads'], 'load')}")
+        counts = ", ".join(f"{sum(row['clock'] == clock for row in nets)} of {clock}" for clock in fast_clocks)
+        net_lines.append(f"{mode:8} {len(long_nets)} of the {len(nets)} tree nets ({counts}) over "
+                         f"{arguments.long_net:g} um")
+
     lines += ["", "Trunk points, in ns without derates:", "",
               f"{'mode':8} {'clock':9} {'point':6} {'arrival':>8}  pin"]
     lines += point_lines
@@ -345,6 +449,16 @@ def main():
               f"  {'latest':>8} {'cells':>5}"]
     lines += segment_lines
     lines += ["", "Points of the two sinks:", ""] + sink_lines
+    lines += ["", f"Segments of the named sinks at the {tree_corner} corner, in ns without derates, against the same "
+              "budgets:", "",
+              f"{'mode':8} {'clock':9} {'segment':13} {'budget':>7}  {'named':>8} {'cells':>5} {'':4}  sink"]
+    lines += named_lines
+    lines += ["", "Points of the named sinks:", ""] + named_point_lines
+    lines += ["", f"Nets of the trees of {' and '.join(fast_clocks)} from the OCC output down with over "
+              f"{arguments.long_net:g} um of routed wire, longest first. The planned length is the half perimeter "
+              "of the box of the net's pins, from which the router's hold on clock nets counts:", "",
+              f"{'mode':8} {'clock':9} {'routed um':>10} {'planned um':>10} {'ratio':>6}  {'net':34} driver"]
+    lines += net_lines
 
     # duty cycle at the latest sink and over the whole tree
     lines += ["", f"High and low phase at the latest sink of each tree, and the shortest of each over all its "
@@ -437,6 +551,8 @@ def main():
             lines.append(f"{mode:8} {corner:7} {clock:9} {row['pins']:6d} {row['over']:5d} {row['worst']:8.3f} "
                          f"{row['limit']:8.3f}  {result:6}  {row['worst_pin']}")
         for row in select("fault", mode=mode, corner=corner):
+            if mode in tree_modes and corner == tree_corner and row["text"].startswith("named sink "):
+                continue
             if (mode not in tree_modes or corner != tree_corner or row["clock"] not in skew_limits
                     or row["text"].startswith("ports ")):
                 faults.append(f"{row['clock']} in {mode} at {corner}: {row['text']}")
