@@ -238,11 +238,38 @@ perturbed:
 	done; \
 	exit $$status
 
-# The nets that must cross the line at the descriptor's top edge, against the tracks of the gaps beside it
-# after the routing stage's repair, where each of their gcells is over capacity
-neck-cut: $(BUILD)/12_global_route.odb
-	python3 scripts/neck_cut.py $(BUILD)/12_global_route.def --lef $(SRAM_LEFS) \
-	  --congestion $(BUILD)/reports/12_global_route_congestion_repair.rpt
+# The nets that must cross the line at the descriptor's top edge, against the capacity and usage of the
+# router's gcells over the gaps beside it. The blocked share of each gcell comes from the routing stage's
+# first route made again on its input, the usage from the route that the stage saved.
+NECK = $(BUILD)/neck
+$(NECK)/blocked.csv: $(BUILD)/11_clock_repair.odb scripts/neck_grid.tcl flow/route.tcl flow/rows.tcl \
+    $(ROUTE_PRIORITY_SCRIPT) $(LAYOUT_COMMON)
+	@mkdir -p $(@D)
+	NECK_STEP=blocked $(call layout,scripts/neck_grid.tcl,$<,$@,$(NECK)/blocked.log)
+	@grep '^route: opening' $(LOGS)/12_global_route.log > $(NECK)/openings.txt \
+	  && grep '^route: opening' $(NECK)/blocked.log | cmp -s - $(NECK)/openings.txt \
+	  || { rm -f $@; echo "$(NECK)/blocked.log: the openings' shares differ from the routing stage's" \
+	    "(PLACE_DENSITY=$(PLACE_DENSITY))"; exit 1; }
+$(NECK)/grid.csv: $(BUILD)/12_global_route.odb $(NECK)/blocked.csv
+	NECK_STEP=grid NECK_BLOCKED=$(NECK)/blocked.csv $(call layout,scripts/neck_grid.tcl,$<,$@,$(NECK)/grid.log)
+neck-cut: $(NECK)/grid.csv
+	python3 scripts/neck_cut.py $(BUILD)/12_global_route.def --lef $(SRAM_LEFS) --grid $(NECK)/grid.csv
+
+# the cut must stop without its grid file, and with the gcell of the row at the descriptor's west edge
+# taken out of it
+.PHONY: neck-cut-bad
+neck-cut-bad: $(NECK)/grid.csv
+	@if python3 scripts/neck_cut.py $(BUILD)/12_global_route.def --lef $(SRAM_LEFS) --grid $(NECK)/absent.csv \
+	    > $(NECK)/absent.log 2>&1; then echo "neck_cut.py ran without its grid file"; exit 1; fi
+	@grep 'neck cut: no file $(NECK)/absent.csv' $(NECK)/absent.log \
+	  || { echo "neck_cut.py missed the absent grid file"; exit 1; }
+	awk -F, -v x=$(word 1,$(DESCRIPTOR_PLACE)) 'NR == 1 || $$1 >= x - 1 || $$2 < x - 1' $(NECK)/grid.csv \
+	  > $(NECK)/short.csv
+	@if python3 scripts/neck_cut.py $(BUILD)/12_global_route.def --lef $(SRAM_LEFS) --grid $(NECK)/short.csv \
+	    > $(NECK)/short.log 2>&1; then echo "neck_cut.py passed a grid without a gcell of the west gap"; exit 1; fi
+	@grep 'neck cut: gcell x .* is not in $(NECK)/short.csv' $(NECK)/short.log \
+	  || { echo "neck_cut.py missed the gcell taken out"; exit 1; }
+	@echo "neck_cut.py stopped on both bad grids, as it should"
 
 # global route straight after placement, to compare floorplans before the clock tree
 $(BUILD)/9_route_trial.odb: $(BUILD)/9_spares.odb flow/route.tcl

@@ -2,6 +2,7 @@
 """Counts the nets that must cross the line at the descriptor macro's top edge between the two banks, and
 sets them against the tracks that the global router gave the gaps beside the descriptor there."""
 import argparse
+import csv
 import re
 import sys
 from collections import Counter
@@ -35,27 +36,28 @@ def place(point, origin, orientation, width, height):
     return origin[0] + mapped[0], origin[1] + mapped[1]
 
 
-def router_row(report, bottom, top, columns):
-    # Capacity and usage of the gcells in one row over the gap, from the congestion report, which lists a
-    # gcell only while it is over capacity: the figures stand only when every gcell of the row is listed.
-    text = Path(report).read_text()
-    listed = {}
-    for match in re.finditer(r"violation type: Vertical congestion\s+srcs:[^\n]*\n\s+comment: capacity:(\d+) "
-                             r"usage:(\d+)[^\n]*\n\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text):
-        left, low, _, high = map(float, match.group(3, 4, 5, 6))
-        if abs(low - bottom) < 0.01 and abs(high - top) < 0.01:
-            listed[round(left, 2)] = (int(match.group(1)), int(match.group(2)))
-    found = [listed[column] for column in columns if column in listed]
-    return len(found), sum(capacity for capacity, _ in found), sum(usage for _, usage in found)
+def grid_row(path, bottom, top):
+    # capacity and usage of each gcell of one row, by layer, keyed by the gcell's west edge
+    cells = {}
+    try:
+        with open(path, newline="") as stream:
+            for row in csv.DictReader(stream):
+                if abs(float(row["y0"]) - bottom) < 0.01 and abs(float(row["y1"]) - top) < 0.01:
+                    cells.setdefault(round(float(row["x0"]), 2), {})[row["layer"]] = (int(row["capacity"]),
+                                                                                      int(row["usage"]))
+    except (KeyError, TypeError, ValueError) as error:
+        sys.exit(f"neck cut: {path} does not read as a gcell table ({error})")
+    return cells
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs=2, required=True, help="the bank and descriptor macros' LEFs")
-    parser.add_argument("--congestion", help="a congestion report of the same layout")
+    parser.add_argument("--grid", required=True, help="the router's gcells of the row under the line, as the "
+                        "saved route holds them")
     arguments = parser.parse_args()
-    for path in [arguments.def_file, *arguments.lef, *([arguments.congestion] if arguments.congestion else [])]:
+    for path in [arguments.def_file, *arguments.lef, arguments.grid]:
         if not Path(path).is_file():
             sys.exit(f"neck cut: no file {path}")
 
@@ -216,34 +218,44 @@ def main():
         where = "gap beside the descriptor" if (x0, x1) in necks.values() else "strip between the die edge and the banks"
         print(f"neck cut: {name} {where}, x {x0:.2f} to {x1:.2f} um: {count} vertical tracks on met2 and met4 "
               f"before any blockage")
-    if arguments.congestion:
-        grid = re.search(r"^GCELLGRID Y (-?\d+) DO (\d+) STEP (\d+) ;", text, re.M)
-        columns_grid = re.search(r"^GCELLGRID X (-?\d+) DO (\d+) STEP (\d+) ;", text, re.M)
-        if not grid or not columns_grid:
-            sys.exit(f"neck cut: no gcell grid in {arguments.def_file}")
-        start, step = int(grid.group(1)) / scale, int(grid.group(3)) / scale
-        row = int((line - start) // step) - 1
-        bottom, top = start + row * step, start + (row + 1) * step
-        column_start, column_step = int(columns_grid.group(1)) / scale, int(columns_grid.group(3)) / scale
-        total_capacity = total_usage = 0
-        known = True
-        for name, (x0, x1) in necks.items():
-            first = int((x0 - column_start) // column_step)
-            last = int((x1 - column_start) // column_step)
-            columns = [round(column_start + index * column_step, 2) for index in range(first, last + 1)]
-            listed, capacity, usage = router_row(arguments.congestion, bottom, top, columns)
-            if listed == len(columns):
-                print(f"neck cut: {name} gap, the {listed} gcells of the row y {bottom:.2f} to {top:.2f} um over it, all "
-                      f"over capacity: capacity {capacity}, usage {usage} vertical tracks")
-            else:
-                print(f"neck cut: {name} gap, {listed} of the {len(columns)} gcells of the row y {bottom:.2f} to "
-                      f"{top:.2f} um over capacity, so the row's capacity is not in the report")
-                known = False
-            total_capacity += capacity
-            total_usage += usage
-        if not known:
-            sys.exit("neck cut: the gaps' capacity is not known")
-        print(f"neck cut: both gaps: capacity {total_capacity}, usage {total_usage} vertical tracks")
+
+    # the router's gcells of the row just under the line
+    grid = re.search(r"^GCELLGRID Y (-?\d+) DO (\d+) STEP (\d+) ;", text, re.M)
+    columns_grid = re.search(r"^GCELLGRID X (-?\d+) DO (\d+) STEP (\d+) ;", text, re.M)
+    if not grid or not columns_grid:
+        sys.exit(f"neck cut: no gcell grid in {arguments.def_file}")
+    start, step = int(grid.group(1)) / scale, int(grid.group(3)) / scale
+    row = int((line - start) // step) - 1
+    bottom, top = start + row * step, start + (row + 1) * step
+    column_start, column_step = int(columns_grid.group(1)) / scale, int(columns_grid.group(3)) / scale
+    cells = grid_row(arguments.grid, bottom, top)
+    if not cells:
+        sys.exit(f"neck cut: {arguments.grid} holds no gcell of the row y {bottom:.2f} to {top:.2f} um")
+    layers = sorted(tracks)
+
+    total_capacity = total_usage = 0
+    for name, (x0, x1) in necks.items():
+        first = int((x0 - column_start) // column_step)
+        last = int((x1 - column_start) // column_step)
+        columns = [round(column_start + index * column_step, 2) for index in range(first, last + 1)]
+        for column in columns:
+            if sorted(cells.get(column, {})) != layers:
+                sys.exit(f"neck cut: gcell x {column:.2f} to {column + column_step:.2f} um of the row y {bottom:.2f} "
+                         f"to {top:.2f} um is not in {arguments.grid} on every layer of {', '.join(layers)}")
+        by_layer = {layer: [sum(cells[column][layer][index] for column in columns) for index in (0, 1)]
+                    for layer in layers}
+        capacity = sum(figures[0] for figures in by_layer.values())
+        usage = sum(figures[1] for figures in by_layer.values())
+        over = sum(1 for column in columns if sum(cells[column][layer][1] - cells[column][layer][0]
+                                                  for layer in layers) > 0)
+        print(f"neck cut: {name} gap, the {len(columns)} gcells of the row y {bottom:.2f} to {top:.2f} um over it, "
+              f"{over} over capacity: capacity {capacity}, usage {usage} vertical tracks (capacity and usage "
+              + ", ".join(f"on {layer} {figures[0]} and {figures[1]}" for layer, figures in by_layer.items()) + ")")
+        total_capacity += capacity
+        total_usage += usage
+    print(f"neck cut: both gaps: capacity {total_capacity}, usage {total_usage} vertical tracks")
+    print("neck cut: the capacity is the global router's after the routing stage's layer adjustments and blocked "
+          "shares, not the raw tracks above, and the usage is that of the stage's last route")
 
 
 if __name__ == "__main__":
