@@ -33,7 +33,7 @@ include scripts/power.mk
 
 PYTHON_EXE ?= python3
 
-.PHONY: start pin-table perturbed neck-cut check-supply-pins all synth floorplan place route-trial final signoff picture units ci-flow equivalence early check-floorplan check-floorplan-bad check-tools ci report clean FORCE
+.PHONY: start pin-table neck-cut check-supply-pins all synth floorplan place route-trial final signoff picture units ci-flow equivalence early check-floorplan check-floorplan-bad check-tools ci report clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes: each stamp holds their hashes and is rewritten
@@ -219,24 +219,142 @@ signoff: $(FINAL).gds $(START)/$(DESIGN_NAME).def
 	done; \
 	exit $$status
 
-# The kept flow with the placement density target 0.02 lower and higher. Each layout must end every
-# global route with no overflow and meet the clock report's limits, or the kept layout is rejected.
+# The kept flow beside the same flow at placement density targets 0.02 lower and higher, each built to its
+# final layout in a folder of its own. Each layout is judged by the sign-off's logic, timing, layout and
+# decks groups and by the clock report at a tighter insertion bar. Global-route overflow is printed and not
+# judged: the routing stage's routes count against the adjusted capacity, the ECO's incremental routes
+# against the raw one, so the two sets of figures are never compared.
 PERTURBED_DENSITIES = 0.58 0.62
-perturbed:
+ROBUSTNESS = build/robustness
+ROBUSTNESS_LAYOUTS = kept $(foreach density,$(PERTURBED_DENSITIES),perturbed_$(density))
+ROBUSTNESS_INSERTION_LIMIT = 3.7
+ROBUSTNESS_GROUPS = logic,timing,layout,decks
+# the checks of those groups, each of which must be in a run's report
+ROBUSTNESS_CHECKS = size equiv rtl structure crossings frozen placement macros grid routing antenna power ir \
+  drc lvs corners parasitics slack clocks electrical sdc constrained exceptions
+robustness_build = $(if $(filter kept,$(1)),build/flow,build/$(1))
+robustness_density = $(if $(filter perturbed_%,$(1)),PLACE_DENSITY=$(patsubst perturbed_%,%,$(1)))
+
+.PHONY: robustness robustness-layout robustness-summary robustness-bad
+
+# The three flows run side by side, each make at THREADS. The sign-off runs and clock reports then run one
+# at a time, and every layout is judged even after another has failed.
+robustness:
+	@mkdir -p $(ROBUSTNESS)
+	@rm -f $(foreach name,$(ROBUSTNESS_LAYOUTS),$(ROBUSTNESS)/$(name).build.status $(ROBUSTNESS)/$(name).row)
+	@echo "robustness: building $(ROBUSTNESS_LAYOUTS), logs in $(ROBUSTNESS)/*.build.log"
+	@$(foreach name,$(ROBUSTNESS_LAYOUTS),{ \
+	  $(MAKE) --no-print-directory BUILD=$(call robustness_build,$(name)) $(call robustness_density,$(name)) \
+	    $(call robustness_build,$(name))/final/$(DESIGN_NAME).gds > $(ROBUSTNESS)/$(name).build.log 2>&1; \
+	  echo $$? > $(ROBUSTNESS)/$(name).build.status; } & ) wait
 	@status=0; \
-	for density in $(PERTURBED_DENSITIES); do \
-	  build=build/perturbed_$$density; \
-	  $(MAKE) --no-print-directory BUILD=$$build PLACE_DENSITY=$$density $$build/14_fill.odb > $$build.log 2>&1 \
-	    || { tail -5 $$build.log; echo "perturbed $$density: the flow failed"; status=1; continue; }; \
-	  grep -h '^route: .* route overflow\|^eco: global route' $$build/logs/12_global_route.log $$build/logs/13_eco.log \
-	    | sed "s/^/perturbed $$density: /"; \
-	  if grep -q '^route: .* route overflow [1-9]' $$build/logs/12_global_route.log; then \
-	    echo "perturbed $$density: global routing ends with overflow"; status=1; fi; \
-	  $(MAKE) --no-print-directory BUILD=$$build CHECKS_DIR=$$build/checks check-clock-report > $$build/clock.log 2>&1 \
-	    || { echo "perturbed $$density: the clock report fails its limits"; status=1; }; \
-	  grep -h '^tree ' $$build/checks/clock_report.txt | sed "s/^/perturbed $$density: /"; \
+	for name in $(ROBUSTNESS_LAYOUTS); do \
+	  if [ "$$(cat $(ROBUSTNESS)/$$name.build.status 2>/dev/null)" != 0 ]; then \
+	    tail -5 $(ROBUSTNESS)/$$name.build.log; echo "robustness $$name: the flow failed"; \
+	    printf '%-16s %-9s %-6s %-13s %-38s %s\n' $$name "no flow" - - - - > $(ROBUSTNESS)/$$name.row; \
+	    status=1; continue; \
+	  fi; \
+	  $(MAKE) --no-print-directory robustness-layout ROBUSTNESS_NAME=$$name || status=1; \
 	done; \
+	$(MAKE) --no-print-directory robustness-summary || status=1; \
 	exit $$status
+
+# one layout already built: sign-off, the inputs that it read, overflow and the clock report
+ROBUSTNESS_NAME =
+ROBUSTNESS_BUILD = $(call robustness_build,$(ROBUSTNESS_NAME))
+ROBUSTNESS_OUT = $(ROBUSTNESS)/$(ROBUSTNESS_NAME)
+ROBUSTNESS_FILES = $(ROBUSTNESS_BUILD)/final/$(DESIGN_NAME).def $(ROBUSTNESS_BUILD)/final/$(DESIGN_NAME).gds \
+  $(ROBUSTNESS_BUILD)/synth/$(DESIGN_NAME).v
+robustness-layout:
+	@test -n "$(ROBUSTNESS_NAME)" || { echo "robustness: give ROBUSTNESS_NAME, one of $(ROBUSTNESS_LAYOUTS)"; exit 1; }
+	@mkdir -p $(ROBUSTNESS)
+	@rm -f $(ROBUSTNESS_OUT).row
+	@status=0; signoff=pass; clock=pass; name=$(ROBUSTNESS_NAME); \
+	echo "robustness $$name: signoff run on $(ROBUSTNESS_BUILD), logs in $(ROBUSTNESS_OUT)"; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --only $(ROBUSTNESS_GROUPS) --out $(ROBUSTNESS_OUT) \
+	  -D build=$(ROBUSTNESS_BUILD) > $(ROBUSTNESS_OUT).signoff.log 2>&1 || signoff=FAIL; \
+	grep -E '^(FAIL|ERROR|OPEN|SIGNOFF) ' $(ROBUSTNESS_OUT).signoff.log | sed "s/^/robustness $$name: /"; \
+	python3 scripts/robustness_check.py inputs $(ROBUSTNESS_OUT)/report.json $(ROBUSTNESS_FILES) || signoff=FAIL; \
+	python3 scripts/robustness_check.py checks $(ROBUSTNESS_OUT)/report.json --expect $(ROBUSTNESS_CHECKS) || signoff=FAIL; \
+	\
+	routes=unread; increments=unread; \
+	if [ -r $(ROBUSTNESS_BUILD)/logs/12_global_route.log ]; then \
+	  grep -h '^route: .* route overflow ' $(ROBUSTNESS_BUILD)/logs/12_global_route.log \
+	    | sed "s/^/robustness $$name: adjusted capacity: /"; \
+	  routes=$$(sed -n 's/^route: \(.*\) route overflow \([0-9]*\) tracks.*/\1 \2/p' $(ROBUSTNESS_BUILD)/logs/12_global_route.log \
+	    | paste -s -d, - | sed 's/,/, /g'); \
+	fi; \
+	if [ -z "$$routes" ] || [ "$$routes" = unread ]; then \
+	  echo "robustness $$name: no route overflow line in $(ROBUSTNESS_BUILD)/logs/12_global_route.log"; routes=unread; status=1; fi; \
+	if [ -r $(ROBUSTNESS_BUILD)/logs/13_eco.log ]; then \
+	  grep -h '^eco: global route ' $(ROBUSTNESS_BUILD)/logs/13_eco.log | sed "s/^/robustness $$name: raw capacity: /"; \
+	  increments=$$(sed -n 's/^eco: global route \(.*\): overflow \([0-9]*\) tracks.*/\1 \2/p' $(ROBUSTNESS_BUILD)/logs/13_eco.log \
+	    | paste -s -d, - | sed 's/,/, /g'); \
+	  increments=$${increments:-none}; \
+	else \
+	  echo "robustness $$name: no $(ROBUSTNESS_BUILD)/logs/13_eco.log"; status=1; \
+	fi; \
+	\
+	$(MAKE) --no-print-directory check-clock-report BUILD=$(ROBUSTNESS_BUILD) CHECKS_DIR=$(ROBUSTNESS_OUT)/checks \
+	  CLOCK_INSERTION_LIMIT=$(ROBUSTNESS_INSERTION_LIMIT) > $(ROBUSTNESS_OUT).clock.log 2>&1 \
+	  || { tail -5 $(ROBUSTNESS_OUT).clock.log; clock=FAIL; }; \
+	grep -h '^tree ' $(ROBUSTNESS_OUT)/checks/clock_report.txt 2>/dev/null | sed "s/^/robustness $$name: /"; \
+	\
+	def=missing; \
+	if [ -r $(ROBUSTNESS_BUILD)/final/$(DESIGN_NAME).def ]; then \
+	  def=$$(sha256sum < $(ROBUSTNESS_BUILD)/final/$(DESIGN_NAME).def | cut -c1-12); fi; \
+	printf '%-16s %-9s %-6s %-13s %-38s %s\n' $$name $$signoff $$clock $$def "$$routes" "$$increments" \
+	  > $(ROBUSTNESS_OUT).row; \
+	if [ $$signoff != pass ] || [ $$clock != pass ]; then status=1; fi; \
+	exit $$status
+
+robustness-summary:
+	@printf '%-16s %-9s %-6s %-13s %-38s %s\n' layout sign-off clock "DEF sha256" \
+	  "routing stage (adjusted capacity)" "ECO (raw capacity)"
+	@status=0; \
+	for name in $(ROBUSTNESS_LAYOUTS); do \
+	  cat $(ROBUSTNESS)/$$name.row 2>/dev/null || { echo "$$name: not judged"; status=1; continue; }; \
+	  { grep -q "^$$name  *pass  *pass " $(ROBUSTNESS)/$$name.row && ! grep -q unread $(ROBUSTNESS)/$$name.row; } || status=1; \
+	done; \
+	for name in $(ROBUSTNESS_LAYOUTS); do \
+	  if [ -r $(ROBUSTNESS)/$$name/checks/clock_report.txt ]; then \
+	    grep -h '^tree ' $(ROBUSTNESS)/$$name/checks/clock_report.txt | sed "s/^/$$name: /"; \
+	  else \
+	    echo "$$name: no clock report"; \
+	  fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "robustness: FAILED"; else echo "robustness: every layout passed"; fi; \
+	exit $$status
+
+# The check of what a run read must reject the kept run's report set against a perturbed layout's DEF, as
+# the report stands (the DEF is not among its inputs) and with the kept DEF's entry renamed to that DEF (the
+# content under that path is another layout's). The check of the statuses must reject the report with its
+# first check open, and a missing report.
+ROBUSTNESS_BAD = $(ROBUSTNESS)/bad
+ROBUSTNESS_BAD_REPORT = $(ROBUSTNESS)/kept/report.json
+ROBUSTNESS_BAD_DEF = build/perturbed_0.58/final/$(DESIGN_NAME).def
+
+# one bad case: $(1) name, $(2) the script's arguments, $(3) the fault that it must print
+define robustness_rejects
+	@if python3 scripts/robustness_check.py $(2) > $(ROBUSTNESS_BAD)/$(1).log 2>&1; then \
+	  cat $(ROBUSTNESS_BAD)/$(1).log; echo "robustness_check.py passed the $(1) case"; exit 1; fi
+	@sed 's/^/$(1): /' $(ROBUSTNESS_BAD)/$(1).log
+	@grep -q -E '$(3)' $(ROBUSTNESS_BAD)/$(1).log || { echo "robustness_check.py rejected the $(1) case for another reason"; exit 1; }
+endef
+
+robustness-bad:
+	@rm -rf $(ROBUSTNESS_BAD) && mkdir -p $(ROBUSTNESS_BAD)
+	@test -s $(ROBUSTNESS_BAD_REPORT) || { echo "robustness: no $(ROBUSTNESS_BAD_REPORT)"; exit 1; }
+	@test -s $(ROBUSTNESS_BAD_DEF) || { echo "robustness: no $(ROBUSTNESS_BAD_DEF)"; exit 1; }
+	sed 's|"$(call robustness_build,kept)/final/$(DESIGN_NAME).def":|"$(ROBUSTNESS_BAD_DEF)":|' $(ROBUSTNESS_BAD_REPORT) > $(ROBUSTNESS_BAD)/renamed.json
+	@grep -q '"$(ROBUSTNESS_BAD_DEF)":' $(ROBUSTNESS_BAD)/renamed.json || { echo "robustness: the kept DEF's entry was not renamed"; exit 1; }
+	sed '0,/"status": "pass"/s//"status": "open"/' $(ROBUSTNESS_BAD_REPORT) > $(ROBUSTNESS_BAD)/open.json
+	@grep -q '"status": "open"' $(ROBUSTNESS_BAD)/open.json || { echo "robustness: no check was opened"; exit 1; }
+	$(call robustness_rejects,absent,inputs $(ROBUSTNESS_BAD_REPORT) $(ROBUSTNESS_BAD_DEF),is not among the run.s inputs)
+	$(call robustness_rejects,renamed,inputs $(ROBUSTNESS_BAD)/renamed.json $(ROBUSTNESS_BAD_DEF),the run read [0-9a-f]{12}$(comma) the file is [0-9a-f]{12})
+	$(call robustness_rejects,open,checks $(ROBUSTNESS_BAD)/open.json,: open$(comma) [0-9]+ of [0-9]+ items passed)
+	$(call robustness_rejects,missing,checks $(ROBUSTNESS_BAD)/missing.json,No such file)
+	@echo "robustness_check.py rejected the four bad cases, as it should"
 
 # The nets that must cross the line at the descriptor's top edge, against the capacity and usage of the
 # router's gcells over the gaps beside it. The blocked share of each gcell comes from the routing stage's

@@ -2,10 +2,11 @@ include = "signoff/chinaberry_fhi.limits.toml"
 design = "design.json"
 
 [vars]
-layout = "build/flow/final/chinaberry_fhi"
+build = "build/flow"
+layout = "$build/final/chinaberry_fhi"
 
 [files]
-synth = "build/flow/synth/chinaberry_fhi.v"
+synth = "$build/synth/chinaberry_fhi.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
