@@ -97,6 +97,7 @@ export PLACE_ELECTRICAL_MARGIN = 40
 # a net into the pins of several macros, such as the write mask, runs 2 mm from its driver
 export MACRO_DRIVE_CELL = sky130_fd_sc_hd__buf_8
 export MACRO_DRIVE_SHARED_CELL = sky130_fd_sc_hd__buf_16
+export MACRO_DRIVE_SHARED_PINS = 8
 
 # Spare cells for metal-only fixes: one cluster of the mix below and a tie cell at each point of a grid of
 # SPARE_PITCH um over the spine and along the cell openings, kept where SPARE_MIN_REGISTERS registers stand

@@ -223,14 +223,23 @@ switch $::env(PLACE_STEP) {
         continue
       }
       set place [lmap value [[$driver getInst] getLocation] {$block dbuToMicrons $value}]
+      set macros [lsort -unique [lmap pin $pins {file dirname $pin}]]
       set cell $::env(MACRO_DRIVE_CELL)
-      if {[llength [lsort -unique [lmap pin $pins {file dirname $pin}]]] > 1} {
+      set groups [list $pins]
+      if {[llength $macros] > 1} {
         set cell $::env(MACRO_DRIVE_SHARED_CELL)
+        # A net into more pins than one strong buffer keeps within the slew limit over the gaps, such as
+        # the write mask of five macros, takes a buffer for each macro.
+        if {[llength $pins] > $::env(MACRO_DRIVE_SHARED_PINS)} {
+          set groups [lmap macro $macros {lsearch -all -inline -glob $pins $macro/*}]
+        }
       }
-      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location $place \
-        -buffer_name macro_drive -net_name macro_drive]
-      [$block findInst [get_full_name $buffer]] setDoNotTouch 1
-      incr driven
+      foreach group $groups {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $group] -location $place \
+          -buffer_name macro_drive -net_name macro_drive]
+        [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+        incr driven
+      }
     }
     puts "place: $driven nets into macro pins below the spine driven by a buffer beside their driver"
 
