@@ -40,6 +40,11 @@ proc lane_point {lanes lane x y offset} {
   return [expr {$axis eq "x" ? [list $value $y] : [list $x $value]}]
 }
 
+proc in_box {x y box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+
 proc sink_centre {sinks} {
   set sum_x 0.0
   set sum_y 0.0
@@ -352,6 +357,7 @@ set trunk_cell $::env(CLOCK_TRUNK_CELL)
 set inverting [regexp {__(clk)?inv_} $trunk_cell]
 set step $::env(CLOCK_TRUNK_STEP)
 set ::trunk_nets {}
+set ::band_taps {}
 set tap_nets {}
 
 proc path_length {points} {
@@ -442,14 +448,21 @@ foreach {clock root offset legs} $::env(CLOCK_TRUNKS) {
   # sinks put them. Each joins the part whose span holds it.
   set sinks {}
   set spares {}
+  set band_sinks {}
+  set band_box [expr {[dict exists $::env(CLOCK_BAND_LEGS) $clock] ? [dict get $::env(CLOCK_BAND_LEGS) $clock] : {}}]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    if {[string match $::env(SPARE_PREFIX)* [[$iterm getInst] getName]]} {
-      lappend spares [list $iterm {*}[sink_place $iterm]]
+    set sink [list $iterm {*}[sink_place $iterm]]
+    set inst [$iterm getInst]
+    if {[llength $band_box] && ![[$inst getMaster] isBlock] && [macro_gate_pin $inst] eq ""
+        && [in_box {*}[lrange $sink 1 2] $band_box]} {
+      lappend band_sinks $sink
+    } elseif {[string match $::env(SPARE_PREFIX)* [[$iterm getInst] getName]]} {
+      lappend spares $sink
     } else {
-      lappend sinks [list $iterm {*}[sink_place $iterm]]
+      lappend sinks $sink
     }
   }
   set parts [weighted_parts $sinks $legs]
@@ -511,6 +524,39 @@ foreach {clock root offset legs} $::env(CLOCK_TRUNKS) {
     [lindex $spare 0] connect [lindex $nearest 2]
   }
   puts "clock: $clock trunk of $trunk_count cells to ([format %.0f [lindex $end 0]], [format %.0f $centre_y]), legs of [join $counts /] cells to $legs tap(s)"
+
+  # The sinks in the south band east of the descriptor, the egress of slice 0 among them, take a leg of
+  # their own from the OCC. It runs along the south lane under the descriptor, so that no
+  # branch of theirs crosses the east gap, where global routing is over capacity and a clock wire's
+  # length moved from one layout to the next. The leg has as many inversions as the trunk to a tap.
+  if {[llength $band_sinks]} {
+    lassign [dict get $lanes south] - lane_y
+    set lane_y [expr {$lane_y + $offset}]
+    lassign $::descriptor_box x0 y0 x1 y1
+    lassign [sink_centre $band_sinks] band_x band_y
+    set band_count [expr {$trunk_count + [tcl::mathop::+ 0 {*}$counts]}]
+    if {$band_count < 4} {
+      error "clock: the band leg of $clock needs at least 4 cells, $band_count asked"
+    }
+    # a small buffer at the OCC keeps the leg's load off the trunk
+    set root_net [[$root_inst findITerm X] getNet]
+    set start [clock_cell $::env(CLOCK_BAND_FIRST_CELL) ${clock}_band_start [list [expr {$root_x + 10}] $root_y] $root_net]
+    lappend ::trunk_nets [$root_net getName]
+    set places [list [list [expr {$root_x + 20}] $lane_y] [list [expr {$::spine_west - 15}] $lane_y] \
+      [list [expr {$x1 + 5}] $lane_y] [list $band_x [expr {max($lane_y, $band_y)}]]]
+    while {[llength $places] < $band_count} {
+      set places [linsert $places end-1 [lindex $places end]]
+    }
+    set band_tap [cell_chain $start $places ${clock}_trunk_band $trunk_cell]
+    foreach sink $band_sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $band_tap
+    }
+    lappend tap_nets [$band_tap getName]
+    lappend ::band_taps $clock [$band_tap getName]
+    puts "clock: $clock band leg of $band_count cells to ([format %.0f $band_x], [format %.0f $band_y]) for [llength $band_sinks] sinks"
+  }
 }
 
 # the register clock: a buffer trunk to its tap, with the tree builder below
@@ -563,16 +609,19 @@ if {$::env(CLOCK_TAP_TREE) eq "builder"} {
   set builder_nets $tap_nets
   set tap_nets {}
 }
-# An upper inverter whose loads lie in the south band beside the descriptor, such as those of the egress
-# opening, stands halfway between the tap and its loads, where it lands in the east gap. The long wire is
-# then shared between the tap and the inverter, so neither the tap's other sinks nor the opening's wait for
-# all of it. Groups in the spine, the gaps and the channels keep their places at the centre of their loads.
+# An upper inverter whose loads lie in a channel stands at the channel's mouth in the spine, so that the
+# tap's own net stays short and its other sinks do not wait for the wire into the channel. One whose loads
+# lie in a band beside the descriptor stands halfway between the tap and its loads, sharing the long wire
+# with the tap. Groups in the spine keep their places at the centre of their loads.
 proc tap_side {place tap_place} {
   lassign $place x y
   lassign $tap_place tap_x tap_y
   lassign $::descriptor_box x0 y0 x1 y1
-  if {$y > $y1 || ($x > $::spine_west && $x < $::spine_east)} {
+  if {$x > $::spine_west && $x < $::spine_east} {
     return $place
+  }
+  if {$y > $y1} {
+    return [list [expr {$x < $::spine_west ? $::spine_west + 10 : $::spine_east - 20}] $y]
   }
   return [list [expr {($x + $tap_x) / 2}] [expr {($y + $tap_y) / 2}]]
 }
@@ -867,6 +916,62 @@ proc late_sinks {sinks} {
     }
   }
   return $late
+}
+
+# A band leg is shorter than the trunk to the other taps, and its sinks lie close together, so they
+# arrive early. Clock delay cells go in ahead of the leg's last cell, one at a time and each the one that
+# brings the mean arrival of the leg's sinks nearest to CLOCK_BAND_OFFSET ns after that of the clock's
+# other sinks, until they are within CLOCK_BAND_TOLERANCE ns of it. The offset makes up for the placement
+# estimate, which puts the leg's sinks later against the others than the routed tree does.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / max(1, [llength $pins])}]
+}
+
+foreach {clock band_net} $::band_taps {
+  set driver [[[$block findNet $band_net] getFirstOutput] getInst]
+  set band_pins [lindex [pins_behind $driver] 1]
+  set band_names [lmap pin $band_pins {get_full_name $pin}]
+  set other_pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_full_name $pin] ni $band_names} {
+      lappend other_pins $pin
+    }
+  }
+  set last_input [[$driver findITerm A] getNet]
+  lassign [$driver getLocation] x y
+  set place [list [expr {[microns $x] - 10}] [microns $y]]
+  set added 0
+  while {$added < $::env(CLOCK_BAND_DELAYS)} {
+    set early [expr {[mean_arrival $other_pins] + $::env(CLOCK_BAND_OFFSET) - [mean_arrival $band_pins]}]
+    if {$early <= $::env(CLOCK_BAND_TOLERANCE)} {
+      break
+    }
+    set buffer [insert_buffer -buffer_cell [lindex $::env(CLOCK_BAND_DELAY_CELLS) 0] -net [$last_input getName] \
+      -location $place -buffer_name ${clock}_band_delay_$added -net_name ${clock}_band_delay_$added]
+    set name [get_full_name $buffer]
+    estimate_parasitics -placement
+    set best {}
+    foreach cell $::env(CLOCK_BAND_DELAY_CELLS) {
+      replace_cell [get_cells $name] $cell
+      set gap [expr {abs([mean_arrival $other_pins] + $::env(CLOCK_BAND_OFFSET) - [mean_arrival $band_pins])}]
+      if {$best eq "" || $gap < [lindex $best 0]} {
+        set best [list $gap $cell]
+      }
+    }
+    replace_cell [get_cells $name] [lindex $best 1]
+    puts "clock: $clock band leg $early ns early, takes [lindex $best 1]"
+    set last_input [[[[ord::get_db_block] findInst $name] findITerm X] getNet]
+    incr added
+  }
+  puts "clock: $clock band leg sinks [format %.3f [mean_arrival $band_pins]] ns, others [format %.3f [mean_arrival $other_pins]] ns, $added delay cells"
+}
+if {[llength $::band_taps]} {
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 set size_kinds $::env(CLOCK_SIZE_KINDS)

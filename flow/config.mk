@@ -148,6 +148,17 @@ export CLOCK_MACRO_LOADS = 1
 export CLOCK_GATE_GROUP = 5
 export CLOCK_LEAF_SPAN = 120
 export CLOCK_BRANCH_SPAN = 200
+# The sinks inside a box in um take a leg of their own from the OCC along the south lane, behind a small
+# buffer, with up to CLOCK_BAND_DELAYS clock delay cells that bring their mean arrival within
+# CLOCK_BAND_TOLERANCE ns of CLOCK_BAND_OFFSET ns after the other sinks' at the placement estimate
+# (specification, Clock structure)
+export CLOCK_BAND_LEGS = clk_core {1134 5 1867 41}
+export CLOCK_BAND_FIRST_CELL = sky130_fd_sc_hd__clkbuf_4
+export CLOCK_BAND_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 \
+  sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkbuf_4
+export CLOCK_BAND_DELAYS = 3
+export CLOCK_BAND_TOLERANCE = 0.05
+export CLOCK_BAND_OFFSET = 0.2
 # a branch farther from its tap than this, in um, gets an upper inverter of its own
 export CLOCK_UPPER_REACH = 1500
 # the register clock: a buffer trunk (clock, root, lane offset, step in um) with the tree builder below
