@@ -203,7 +203,7 @@ export ROUTE_ALLOW_CONGESTION = 1
 # before it gives up, and its slew limit
 export ECO_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 export ECO_SETUP_MARGIN = 0.05
-export ECO_HOLD_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.12
 export ECO_ROUNDS = 3
 # The slew limit of the ECO's repair, 20% below the sign-off's 1.5 ns, which it must meet. On a 2 mm net
 # into a macro pin the sign-off's extraction gave 1.599 ns where this stage's gave 1.32 ns.
