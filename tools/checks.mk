@@ -120,7 +120,9 @@ CLOCK_TREE_BUILT = $(if $(filter %/9_spares.def %/9_repair.def,$(CLOCK_SOURCE)),
 CLOCK_INSERTION_LIMIT = 3.8
 CLOCK_LATE_DERATE = 1.05
 CLOCK_SKEW_LIMITS = clk_core=0.7 clk_eth=0.5
-CLOCK_BUDGETS = port_occ=0.70 trunk=1.75 spread=0.20 upper=0.90 lower=0.03 leaf=0.47
+# Segment budgets in ns without derates (specification, Clock structure): those of a path through the fork
+# add up to 3.7 ns, and band is the trunk of a band leg with its delay cells
+CLOCK_BUDGETS = port_occ=0.67 trunk=1.66 band=1.90 spread=0.20 upper=0.83 lower=0.03 leaf=0.51
 CLOCK_DUTY = 0.40
 CLOCK_DUTY_CORNERS = slow fast
 CLOCK_HOLD_CORNER = fast
@@ -201,7 +203,7 @@ check-clock-report-bad:
 # fault, and must fail on that fault alone. Faults of the first run, such as a segment that the layout
 # lacks, stand in both and are left out of the comparison.
 CLOCK_OPEN_LIMITS = CLOCK_INSERTION_LIMIT=100 CLOCK_SKEW_LIMITS="clk_core=100 clk_eth=100" CLOCK_DUTY=0 \
-  CLOCK_BUDGETS="port_occ=100 trunk=100 spread=100 upper=100 lower=100 leaf=100"
+  CLOCK_BUDGETS="port_occ=100 trunk=100 band=100 spread=100 upper=100 lower=100 leaf=100"
 
 # the judged faults of a run's log, sorted
 clock_faults = grep '^clock report: ' $(1) | grep -v -E '^clock report: ([a-z]+ at the [a-z]+ corner|passed|failed, [0-9]+ faults)$$' | LC_ALL=C sort
@@ -252,7 +254,7 @@ check-clock-report-derate-bad:
 
 # a leaf budget 10% below the shortest leaf of the judged sinks, found by the first run
 CLOCK_BUDGET_DIR = $(CHECKS_DIR)/clock_budget_bad
-CLOCK_BUDGET_RUN = $(CLOCK_TREE_RUN) CLOCK_BUDGETS="port_occ=100 trunk=100 spread=100 upper=100 lower=100 leaf=$$leaf"
+CLOCK_BUDGET_RUN = $(CLOCK_TREE_RUN) CLOCK_BUDGETS="port_occ=100 trunk=100 band=100 spread=100 upper=100 lower=100 leaf=$$leaf"
 CLOCK_BUDGET_FAULTS = sink( [^ ]+)? in [a-z]+: leaf [0-9.]+ over its budget of
 
 check-clock-report-budget-bad:
