@@ -9,8 +9,15 @@ import sys
 POINTS = ("port", "OCC output", "tap", "branch driver", "last stage", "sink")
 SEGMENTS = (("port and OCC", "port_occ"), ("trunk", "trunk"), ("upper tree", "upper"), ("lower tree", "lower"),
             ("leaf", "leaf"))
-BUDGETS = ("port_occ", "trunk", "spread", "upper", "lower", "leaf")
+BUDGETS = ("port_occ", "trunk", "band", "spread", "upper", "lower", "leaf")
 BAND_TAP = re.compile(r"_trunk_band_\d+/")
+
+
+def budget_of(budgets, key, row):
+    """A sink below a band leg's tap is judged on its trunk against the band budget, where one is given."""
+    if key == "trunk" and row and BAND_TAP.search(str(row.get("tap")) + "/") and "band" in budgets:
+        return budgets["band"]
+    return budgets.get(key)
 
 
 def optional_float(text):
@@ -305,11 +312,12 @@ def main():
                         text += f"  {'missing':>8} {'':>5} FAIL"
                         continue
                     delay, passed = found
-                    result = "PASS" if budget is not None and delay <= budget else "FAIL"
+                    limit = budget_of(budgets, key, row)
+                    result = "PASS" if limit is not None and delay <= limit else "FAIL"
                     text += f"  {delay:8.3f} {passed:5d} {result}"
-                    if budget is not None and delay > budget:
+                    if limit is not None and delay > limit:
                         faults.append(f"{clock} {which} sink in {mode}: {name} {delay:.3f} over its budget of "
-                                      f"{budget:g}, {plural(passed, 'cell')}")
+                                      f"{limit:g}, {plural(passed, 'cell')}")
                 segment_lines.append(text)
             totals = f"{mode:8} {clock:9} {'total':13} {'':>7}"
             for which in ("earliest", "latest"):
@@ -329,7 +337,7 @@ def main():
             for row in select("segments", sink="named", **where):
                 subject = f"{clock} named sink {row['pin']} in {mode}"
                 for index, (name, key) in enumerate(SEGMENTS):
-                    budget = budgets.get(key)
+                    budget = budget_of(budgets, key, row)
                     text = f"{mode:8} {clock:9} {name:13} {'-' if budget is None else f'{budget:.3f}':>7}"
                     found = segment(row, index)
                     if found is None:
