@@ -27,11 +27,17 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# The kit's SRAM abstracts carry no antenna gate area, so their input pins count as no gate: a net into
+# macro pins alone is never judged, and one that also reaches a cell is judged as if the macros had no
+# gates. The flow's run-time copies give each input pin 0.06 um2, one small gate, and the antenna check
+# reads the same copies as the flow's repair.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # the board
 [[timing.port]]
