@@ -848,8 +848,11 @@ repeater is left in a channel, and each net into a macro pin below the spine
 (the first rows of both banks and the descriptor's west side, 138 nets) gets a
 buf_8 beside its driver, kept from resizing, because the repair after global
 routing otherwise stacked its slew buffers where the gaps meet the spine. A
-net into several macros, such as the write mask shared by the first rows and
-the descriptor, runs about 2 mm and gets a buf_16. In
+net into several macros runs about 2 mm and gets a buf_16. The write mask,
+shared by the first two rows of both banks and the descriptor (20 pins),
+gets one buf_16 for each macro, all beside the driver, because a single
+buffer left its pins at 1.80 ns of slew at the slow corner on the layout at
+placement density 0.62 (run record Release 2.2). In
 front of each channel mouth, over 80 um of the spine and 30 um above and below
 the channel, global placement keeps the cell density under 30%, so that the
 egress spreads along the spine's east edge rather than packing at the mouths.
@@ -934,9 +937,13 @@ above it, slice 0's egress opening and the resized channels took global routing
 of release 1.2 to 14 tracks over the adjusted capacity at single gcell edges,
 which detailed routing cleared with no violation (run record Clock trees: OCC,
 inverter trunks and the flow's own tree). Release 2.0 ended its first route
-510 tracks over, and release 2.1 ends its three routes 245, 334 and 268 tracks
-over, in the gaps beside the descriptor and at bank 1's channel between slices
-1 and 2 (run record Release 2.1: a pin-compatible layout).
+510 tracks over, release 2.1 its three routes 245, 334 and 268 tracks over,
+and release 2.2 558, 395 and 365, in the gaps beside the descriptor and at
+bank 1's channel between slices 1 and 2 (run record Release 2.2: closure that
+holds when the placement moves). These figures are against the routing
+stage's adjusted capacity. Between 402 and 406 nets must cross the line at
+the descriptor's top edge on every layout tried, where the router's gcells
+over the two gaps hold 308 vertical tracks (``make neck-cut``).
 
 Power grid
 ----------
@@ -1009,6 +1016,29 @@ cell stands at the clock select, so the select drives one short wire. clk_reg ke
 clkbuf_16 trunk to one tap at the register front end, with the tree builder
 below it.
 
+The clk_core sinks in bank 1's south band (the box x 1,134 to 1,867 um, y 5
+to 41 um, which holds the egress of slice 0 and bank 1 slice 0's read port
+registers, 86 to 91 sinks) take a band leg of their own, so that no clock wire
+reaches them through the east gap. Global routing is over capacity there on
+every layout, and in release 2.1 the branch that fed the egress opening from
+the south tap ran 973 um on the kept layout and 2,360 um on another, which
+moved its registers by up to 0.3 ns. The leg starts at a clkbuf_4 beside the
+clock select, which keeps its load off the trunk, and runs east along the
+south lane under the descriptor on the trunk's rule: one clkinv_16 at the
+select, one at the west end of the strip under the descriptor (x 678 um), one
+at its east end (x 1,145 um) and the leg's tap at the centre of its sinks,
+four inverters as on the trunk. The leg's sinks lie close together, so they
+arrive about 0.65 ns before the others at the clock stage. Clock delay cells
+(clkdlybuf4s50_2, s25_2 and s18_2, clkbuf_4) go in ahead of the tap, one at a
+time, each the one that brings the mean arrival of the leg's sinks nearest to
+0.2 ns after the mean of the other sinks, until they are within 0.05 ns of
+it. The 0.2 ns makes up for the placement estimate, which puts the leg's sinks
+about 0.3 ns later against the others than the routed tree does. On the three
+layouts of release 2.2 the leg takes one or two delay cells (clkdlybuf4s18_2,
+and a clkbuf_4 on two of them), and the trunk of its sinks, from the clock
+select to the tap, is 1.733 to 1.839 ns at every layout, because cells, not
+the routing, make most of it.
+
 Below each fast tap the flow builds the tree itself, from the sinks up.
 Registers and latches are gathered into compact groups of at most 28 within
 120 um, each under a leaf clkbuf_16 at its centre. A clock gate with more than five
@@ -1031,14 +1061,19 @@ synchronizers now stand at the roots of their reset trees in the spine
 gate forms a branch of its own, whose inverter stands in the spine above the
 descriptor and drives the wire to the gate, a long one for port 1 at the
 column's outer edge. The tap drives the upper inverters, each at the centre of
-its loads, with one exception: the upper inverter of the egress opening in bank
-1's south band, about 1.1 mm from the south tap through the east gap, stands
-halfway between the tap and its loads. At the far end it left the whole wire on
-the tap, and every sink of the south tap waited for it (0.15 ns of tap spread);
-beside the tap it left the whole wire on the inverter, and the opening's
-registers became the latest sinks. Every fast register or SRAM pin therefore
-sees the port buffer, the clock select, four trunk cells, two inverters and a
-leaf buffer or clock gate (the port gate for an SRAM pin): nine cells. The tree
+its loads in the spine. An upper inverter whose loads lie in a channel stands
+at the channel's mouth in the spine (10 um inside bank 0's edge, 20 um inside
+bank 1's), so that the tap's own net stays short and its other sinks do not
+wait for the wire into the channel. On release 2.1's layout those inverters
+stood in the channels' openings and the tap of the second quarter drove
+1,334 um of wire; at the mouths the latest clk_core sink came 0.065 ns
+earlier on the kept layout and 0.08 ns earlier at density 0.58. Every fast
+register or SRAM pin below a tap of the fork therefore sees the port buffer,
+the clock select, four trunk cells, two inverters and a leaf buffer or clock
+gate (the port gate for an SRAM pin): nine cells. A sink of the band leg sees
+the port buffer, the clock select, the leg's buffer, its four inverters, one
+or two delay cells, two inverters and a leaf buffer or clock gate: eleven or
+twelve. The tree
 builder was left out below the fast taps because it added one to three levels
 even below clock gates of 30 registers.
 
@@ -1083,12 +1118,20 @@ clock gate 0.48 ns. A gate with five registers and its short wire is about
 Insertion is the arrival of the rising edge at a register or SRAM clock pin
 behind the OCC, from the clock port, at the slow corner with max RC extraction
 of the routed layout, judged with a late derate of 5% on cells and nets against
-3.8 ns in func and capture. Skew is the latest minus the earliest arrival
+3.8 ns in func and capture. The robustness run (``make robustness``) judges
+the kept layout and the same flow at placement densities 0.58 and 0.62
+against 3.7 ns, so that the target holds with 0.1 ns to spare where the
+placement moves. Skew is the latest minus the earliest arrival
 without derates, against 0.7 ns on clk_core and 0.5 ns on clk_eth. The OCC's
 control registers on the raw clock count for insertion only. The project's
 clock report (``make check-clock-report``) prints each segment's share and
-stage count for the earliest and the latest sink and compares it with its
-budget, which is the same in func and capture:
+stage count for the earliest and the latest sink and for two named sinks, the
+register of tx_tdata[0] (clk_core, on the band leg) and the first register of
+rx_tdata[0] (clk_eth), and compares it with its budget, which is the same in
+func and capture. It also lists every net of the fast trees that is routed
+longer than 500 um, with its planned length, the half perimeter of its pins
+from which the routing stage's hold on clock nets counts. The budgets of a
+path through the fork add up to 3.7 ns without derates:
 
 .. list-table::
    :header-rows: 1
@@ -1100,19 +1143,23 @@ budget, which is the same in func and capture:
    * - port and OCC
      - clock port to the clock select's output
      - port buffer, clock select
-     - 0.70 ns
+     - 0.67 ns
    * - trunk
      - clock select's output to the tap's output
      - four trunk cells: three to the fork and the leg's, which is the tap
-     - 1.75 ns
+     - 1.66 ns
+   * - band leg
+     - clock select's output to the band leg's tap, in place of the trunk
+     - the leg's buffer, four inverters and its delay cells
+     - 1.90 ns
    * - tap spread
-     - earliest to latest tap
+     - earliest to latest tap of the fork
      - one fork into legs of 190 to 460 um, taps of 5 to 8 loads
      - 0.20 ns
    * - upper tree
      - tap's output to the branch inverter's output
      - upper and branch inverter
-     - 0.90 ns
+     - 0.83 ns
    * - lower tree
      - branch inverter's output to the last stage's input
      - wire only
@@ -1120,7 +1167,7 @@ budget, which is the same in func and capture:
    * - leaf
      - last stage to the clock pin
      - one clkbuf_16 or clock gate
-     - 0.47 ns
+     - 0.51 ns
 
 The port and OCC segment is the port buffer into the OCC (0.28 ns) and the clock
 select into the first trunk cell (0.39 ns at 0.05 pF). A trunk stage at up to
@@ -1130,9 +1177,16 @@ select into the first trunk cell (0.39 ns at 0.05 pF). A trunk stage at up to
 0.35 pF, 0.4 ns), a branch inverter up to 16 leaf buffers or gates within
 200 um (about 0.2 pF, 0.25 ns), each with the slew of the stage before, and the
 leaf is a clkbuf_16 with 28 registers or a gate with five (0.40 to 0.45 ns).
-Each budget is its segment's worst case from these figures. The worst cases do
-not fall on one sink, so they add up to more than the target (3.85 ns raw); the
-target itself is judged on the latest sink. The aim of 3.4 ns with the derate,
+The budgets follow the worst segments measured on the three layouts of release
+2.2 (port and OCC 0.655 ns, trunk 1.637 ns, upper tree 0.819 ns, lower tree
+0.014 ns, leaf 0.438 ns), and those of a path through the fork add up to
+3.7 ns without derates. The band leg's trunk carries the delay that its short
+upper tree lacks, so it has a budget of its own, and its tap is left out of
+the spread. With the 5% late derate the fork's budgets come to 3.885 ns, so
+a sink within every budget is not thereby within the 3.7 ns bar. No set of
+budgets that adds up to 3.7 ns with the derate (3.524 ns raw) covers the
+three layouts, whose worst segments come to 3.563 ns together because they
+fall on different sinks and layouts. The bar itself is judged on every sink. The aim of 3.4 ns with the derate,
 which would leave room for an ECO and the typical-only macro views, is not
 reached: the latest clk_core sink of the release 2.0 layout is at 3.449 ns,
 3.621 ns with the derate, 0.18 ns inside the target (3.504 and 3.679 ns on the
@@ -1233,7 +1287,8 @@ of release 2.1 this changes 11 leaves (4 to clkdlybuf4s18_1, 7 to
 clkdlybuf4s15_1). The same flow without it left a write port's last-cycle
 register at 2.797 ns against a latest sink at 3.508 ns at the slow corner, a
 skew of 0.711 ns; with it, clk_core's sinks arrive from 2.969 to 3.508 ns, a
-skew of 0.539 ns (clock report).
+skew of 0.539 ns (clock report). On the kept layout of release 2.2 it changes
+22 leaves (3 to clkdlybuf4s18_1, 19 to clkdlybuf4s15_1).
 
 The routing stages hold each clock net to 1.5 times the half perimeter of its
 pins plus 40 um, so that clock nets route first and give way last in crowded
@@ -1517,7 +1572,12 @@ bit 9. Release 2.1 (commit d1f862a) is a new layout of release 2.0's RTL with
 release 2.0's pins and outline: channels without cells, reset trees, spare
 clusters within reach of every register and a post-route ECO stage, with the
 capture through the macros simulated (run record Release 2.1: a
-pin-compatible layout).
+pin-compatible layout). Release 2.2 is a new layout of the same RTL with
+release 2.1's pins, whose closure holds when the placement moves: the band
+leg of the clock tree, channel upper inverters at the mouths, a buffer for
+each macro on the write mask, the ECO stage's hold margin of 0.12 ns, and
+the robustness run over three placement densities (run record Release 2.2:
+closure that holds when the placement moves).
 
 Post-route ECO
 --------------
@@ -1525,7 +1585,7 @@ Post-route ECO
 The flow's last stage before fill times the detailed-routed database with
 extracted parasitics (the kit's max rules at the slow corner, min at the
 fast) in func, shift and capture, and repairs what falls short: setup slack
-under 0.05 ns, hold slack under 0.05 ns, and slew or load over their limits,
+under 0.05 ns, hold slack under 0.12 ns, and slew or load over their limits,
 with slew held to 1.2 ns, 20% under the sign-off's 1.5 ns, because on a net
 into a macro pin that routing took 2 mm round the crowded east gap the
 sign-off's extraction gave 1.599 ns where this stage's gave 1.32 ns. Setup
@@ -1545,6 +1605,13 @@ margins is judged against the sign-off's own limits, no negative slack and
 1.5 ns of slew, and the stage stops if any is broken. It writes what it changed, or that it
 changed nothing. A metal-only functional change is not made here: that stays
 release 1.3's method at its commit.
+
+The hold margin is the sign-off's aim of 0.1 ns at the fast corner plus the
+gap between this stage's extraction and the sign-off's, which read 0.083 and
+0.075 ns on the same layout of release 2.1, with room to spare. With the
+earlier 0.05 ns the stage changed nothing for hold, since the placement's
+repair already kept 0.1 ns there. Hold at an SRAM pin is an estimate, because
+the fast corner uses the macros' typical view.
 
 RTL freeze
 ----------
