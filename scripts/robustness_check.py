@@ -48,8 +48,8 @@ def inputs(report, files):
     return faults
 
 
-# A check passes, or is n/a with a reason. An open check fails too, because a pending row excuses nothing
-# in this run.
+# A check passes, or is n/a with a reason where it is not one of the expected checks, which must pass. An
+# open check fails too, because a pending row excuses nothing in this run.
 def checks(report, expected):
     results = report.get("checks")
     if not isinstance(results, dict) or not results:
@@ -66,7 +66,7 @@ def checks(report, expected):
             faults.append(f"{name}: no items")
             continue
         missed = [item for item in items if item.get("status") != "pass"]
-        if status == "n/a" and not missed:
+        if status == "n/a" and not missed and name not in expected:
             if not result.get("notes"):
                 faults.append(f"{name}: n/a without a reason")
             continue
@@ -86,9 +86,9 @@ def main():
     read = commands.add_parser("inputs", help="each file is among the run's inputs, with its sha256")
     read.add_argument("report")
     read.add_argument("files", nargs="+")
-    judge = commands.add_parser("checks", help="every check passed, or is n/a with a reason")
+    judge = commands.add_parser("checks", help="every expected check passed, and any other passed or is n/a with a reason")
     judge.add_argument("report")
-    judge.add_argument("--expect", nargs="*", default=[], help="checks that must be in the report")
+    judge.add_argument("--expect", nargs="*", default=[], help="checks that must be in the report and pass")
     arguments = parser.parse_args()
 
     report = load(arguments.report)
