@@ -29,8 +29,9 @@ sdc = ["constraints/capture.sdc"]
 
 # The kit's SRAM abstracts carry no antenna gate area, so their input pins count as no gate: a net into
 # macro pins alone is never judged, and one that also reaches a cell is judged as if the macros had no
-# gates. The flow's run-time copies give each input pin 0.06 um2, one small gate, and the antenna check
-# reads the same copies as the flow's repair.
+# gates. The flow's run-time copies give each input pin 0.06 um2, and the antenna check reads the same
+# copies as the flow's repair. Each such pin reaches the D input of the macro's input flop, an nfet of
+# 1 um and a pfet of 3 um at 0.15 um in the kit's netlist of the macro, so 0.6 um2 of gate.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
