@@ -314,6 +314,8 @@ def main():
                     delay, passed = found
                     limit = budget_of(budgets, key, row)
                     result = "PASS" if limit is not None and delay <= limit else "FAIL"
+                    if limit != budget:
+                        result += f" against the band's {limit:.3f}"
                     text += f"  {delay:8.3f} {passed:5d} {result}"
                     if limit is not None and delay > limit:
                         faults.append(f"{clock} {which} sink in {mode}: {name} {delay:.3f} over its budget of "
