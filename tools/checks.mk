@@ -151,7 +151,7 @@ RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 .PHONY: check-clock-report-slew-bad check-clock-report-derate-bad check-clock-report-figures-bad \
   check-clock-report-budget-bad check-clock-report-duty-bad check-clock-report-enable-bad \
-  check-clock-report-named-bad
+  check-clock-report-named-bad check-clock-report-band-bad
 
 check-clock-report:
 	@test -n "$(CLOCK_SOURCE)" || { echo "clock report: no placed layout in $(BUILD)"; exit 1; }
@@ -194,7 +194,7 @@ check-clock-report-bad:
 	@status=0; \
 	for target in check-clock-report-slew-bad check-clock-report-derate-bad check-clock-report-budget-bad \
 	    check-clock-report-duty-bad check-clock-report-enable-bad check-clock-report-named-bad \
-	    check-clock-report-figures-bad; do \
+	    check-clock-report-band-bad check-clock-report-figures-bad; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make $$target failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -294,6 +294,16 @@ CLOCK_NAMED_FAULTS = ^clock report: named sink u_tx\.missing_register in [a-z]+:
 check-clock-report-named-bad:
 	$(call clock_open_run,$(CLOCK_NAMED_DIR),$(CLOCK_TREE_RUN))
 	@$(call clock_bad_run,$(CLOCK_NAMED_DIR),$(CLOCK_NAMED_RUN),$(CLOCK_NAMED_FAULTS),a named sink that the layout lacks)
+
+# a band budget of 1 ns, under any band leg, which holds a buffer and four clkinv_16 after the select:
+# exactly the sinks below the band leg's tap must fail on their trunk
+CLOCK_BAND_DIR = $(CHECKS_DIR)/clock_band_bad
+CLOCK_BAND_RUN = $(CLOCK_TREE_RUN) CLOCK_BUDGETS="port_occ=100 trunk=100 band=1 spread=100 upper=100 lower=100 leaf=100"
+CLOCK_BAND_FAULTS = : trunk [0-9.]+ over its budget of 1, [0-9]+ cells$$
+
+check-clock-report-band-bad:
+	$(call clock_open_run,$(CLOCK_BAND_DIR),$(CLOCK_TREE_RUN))
+	@$(call clock_bad_run,$(CLOCK_BAND_DIR),$(CLOCK_BAND_RUN),$(CLOCK_BAND_FAULTS),a band leg over its budget)
 
 # figures with a line cut short, a tap lost and the earliest sink below no trunk cell
 check-clock-report-figures-bad:
