@@ -50,10 +50,11 @@ $(STAMPS)/views: FORCE flow/views.py $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/li
 $(SRAM_LIBS) $(SRAM_LEFS) &: $(STAMPS)/views
 	python3 flow/views.py $(VIEWS_DIR) $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_TT_1p8V_25C.lib $(SRAM_DIR)/lef/$(name).lef)
 
-# synthesis, with top parameters given on the command line (PARAMETERS="TABLE_DEPTH=32") kept in the build
+# synthesis, with top parameters given on the command line (PARAMETERS="TABLE_DEPTH=32") kept in the build,
+# and the placement density and thread count, which give another layout of the same sources
 $(BUILD)/parameters: FORCE
 	@mkdir -p $(@D)
-	@echo '$(PARAMETERS)' > $@.new
+	@echo '$(PARAMETERS) PLACE_DENSITY=$(PLACE_DENSITY) THREADS=$(THREADS)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(STAMPS)/synth: FORCE $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/config.mk \
     $(wildcard constraints/*.sdc) $(SRAM_LIBS) $(SRAM_LEFS) $(BUILD)/parameters
@@ -264,7 +265,7 @@ ROBUSTNESS_NAME =
 ROBUSTNESS_BUILD = $(call robustness_build,$(ROBUSTNESS_NAME))
 ROBUSTNESS_OUT = $(ROBUSTNESS)/$(ROBUSTNESS_NAME)
 ROBUSTNESS_FILES = $(ROBUSTNESS_BUILD)/final/$(DESIGN_NAME).def $(ROBUSTNESS_BUILD)/final/$(DESIGN_NAME).gds \
-  $(ROBUSTNESS_BUILD)/synth/$(DESIGN_NAME).v
+  $(ROBUSTNESS_BUILD)/synth/$(DESIGN_NAME).v $(foreach name,$(SRAM_NAMES),$(ROBUSTNESS_BUILD)/views/$(name).lef)
 robustness-layout:
 	@test -n "$(ROBUSTNESS_NAME)" || { echo "robustness: give ROBUSTNESS_NAME, one of $(ROBUSTNESS_LAYOUTS)"; exit 1; }
 	@mkdir -p $(ROBUSTNESS)
@@ -350,11 +351,17 @@ robustness-bad:
 	@grep -q '"$(ROBUSTNESS_BAD_DEF)":' $(ROBUSTNESS_BAD)/renamed.json || { echo "robustness: the kept DEF's entry was not renamed"; exit 1; }
 	sed '0,/"status": "pass"/s//"status": "open"/' $(ROBUSTNESS_BAD_REPORT) > $(ROBUSTNESS_BAD)/open.json
 	@grep -q '"status": "open"' $(ROBUSTNESS_BAD)/open.json || { echo "robustness: no check was opened"; exit 1; }
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); del r["checks"]["antenna"]; json.dump(r, open(sys.argv[2], "w"))' \
+	  $(ROBUSTNESS_BAD_REPORT) $(ROBUSTNESS_BAD)/dropped.json
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); c = r["checks"]["antenna"]; c["status"] = "n/a"; c["items"] = []; c["notes"] = ["nothing to judge"]; json.dump(r, open(sys.argv[2], "w"))' \
+	  $(ROBUSTNESS_BAD_REPORT) $(ROBUSTNESS_BAD)/inapplicable.json
 	$(call robustness_rejects,absent,inputs $(ROBUSTNESS_BAD_REPORT) $(ROBUSTNESS_BAD_DEF),is not among the run.s inputs)
 	$(call robustness_rejects,renamed,inputs $(ROBUSTNESS_BAD)/renamed.json $(ROBUSTNESS_BAD_DEF),the run read [0-9a-f]{12}$(comma) the file is [0-9a-f]{12})
 	$(call robustness_rejects,open,checks $(ROBUSTNESS_BAD)/open.json,: open$(comma) [0-9]+ of [0-9]+ items passed)
 	$(call robustness_rejects,missing,checks $(ROBUSTNESS_BAD)/missing.json,No such file)
-	@echo "robustness_check.py rejected the four bad cases, as it should"
+	$(call robustness_rejects,dropped,checks $(ROBUSTNESS_BAD)/dropped.json --expect $(ROBUSTNESS_CHECKS),antenna: not in the report)
+	$(call robustness_rejects,inapplicable,checks $(ROBUSTNESS_BAD)/inapplicable.json --expect $(ROBUSTNESS_CHECKS),antenna: n/a)
+	@echo "robustness_check.py rejected the six bad cases, as it should"
 
 # The nets that must cross the line at the descriptor's top edge, against the capacity and usage of the
 # router's gcells over the gaps beside it. The blocked share of each gcell comes from the routing stage's
