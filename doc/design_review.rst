@@ -1058,3 +1058,281 @@ last-cycle register 1, so the first capture pulse closes the access that the
 last shift edge opened, and the second passes no edge; the bad load leaves the
 write of bank 0 slice 0 open at both pulses, which is the fault it is meant to
 show.
+
+Release 2.2: closure that holds when the placement moves
+-----------------------------------------------------------
+
+Before release 2.2 a pin plan that would move slice 0's egress and part of
+the south edge's ports above the line at the descriptor's top edge was
+reviewed and withdrawn (rows N1 to N6), and the plan of release 2.2 was
+reviewed before the layout work (rows Q1 to Q8). A reviewer who had no part
+in the change then read the tree's change, the robustness run and the ECO
+stage's margin against those rows, and its findings follow them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - N1
+     - The pin plan moved slice 0's egress into the spine with its tx pins
+       above the line. Both banks' first row is flipped, so its dout1 pins
+       lie on the macros' south edge at y 41 to 48 um, below a spine that is
+       the descriptor there. The read capture and the bank mux would stand
+       above the line, and 64 read-data nets would cross it in place of the
+       29 tx nets.
+     - serious
+     - None inside the plan: slice 0's egress stays in the south band's
+       opening beside its tx pins, so those nets stay below the line.
+     - ``make neck-cut`` on release 2.1's kept layout
+   * - N2
+     - The plan's bar of 90% of the tracks counted 373 tracks, the router's
+       308 over the gaps and 65 raw tracks in the die-edge strips. Against
+       the router's 308 the plan's best case of 279 nets is 90.6% and the
+       perturbed layouts 92% and 94%. With rows N1 and N3 only the scan data
+       and the three resets can move, 22 of 397 nets, which leaves 375, or
+       122% of 308.
+     - serious
+     - None inside the plan.
+     - ``make neck-cut``
+   * - N3
+     - Driving the 64 write-data bits that both banks' first rows share
+       across the line once sends each down one gap to the strip under the
+       descriptor and up the other, adding 64 vertical wires to each gap's
+       lower half. At y 300 um the east gap holds 122 met2 and met4 wires
+       against 157 raw tracks and would hold about 172, and each bit grows
+       by 1.2 to 1.4 mm against 1.5 ns of slew at the din0 pins, where a 2 mm
+       net already reached 1.599 ns.
+     - serious
+     - Dropped.
+     - wire count at mid-height of each gap in the final DEF
+   * - N4
+     - A frozen check that keeps only ports and outline cannot fail while
+       the RTL is locked and the die unchanged, and the north and south
+       buses of release 2.1 are not in bit order, so a script that orders
+       each bus by bit would move pins that the plan keeps, unseen.
+     - serious
+     - Had the plan stood: keep pins and pin order, with exceptions that
+       name exactly the moved groups. Release 2.2 moves no pin.
+     - sign-off frozen check
+   * - N5
+     - Zero overflow is judged against the capacity that the flow's own
+       adjustments set (layer shares, channel share, opening weights); a
+       change of that model alone took release 2.0's first route from 510
+       to 191 tracks. The ECO stage's incremental routes take none of those
+       adjustments, so their zero is on raw capacity and cannot fail.
+     - serious
+     - Each overflow figure names its capacity model: the routing stage's
+       adjusted capacity, or the raw capacity of the ECO stage's routes,
+       which are not compared with the routing stage's. ``make robustness``
+       prints them apart.
+     - the route logs of each stage; ``make robustness``
+   * - N6
+     - The moves take at most 51 nets: scan_en, test_mode and test_occ_sel
+       feed the OCCs at the south-west corner, so moving them adds
+       crossings. Raising the descriptor by more than about 24 um puts bank
+       rows' csb0, clk0 and web0 pins (y 528 to 541 um) below the line, and
+       the floorplan check fixes bank 1's rows, the scan pins' edge and the
+       handshake's channel, so the moves would fail it. The neck cut read the
+       gaps' capacity only from the gcells that the congestion report lists,
+       so it could give no figure on a layout whose row is under capacity.
+     - minor
+     - Recorded. The neck cut now reads capacity and usage of every gcell of
+       the row from the router's grid, and stops on a missing or short grid.
+     - ``make neck-cut``, ``make neck-cut-bad``
+   * - Q1
+     - No check held the 3.7 ns bar: the clock report's limit is 3.8 ns, so
+       the layout at density 0.58, at 3.758 ns, read as within limits. The
+       segment budgets added up to 3.85 ns, so every segment could pass
+       while the bar was missed.
+     - serious
+     - The robustness run judges 3.7 ns on all three layouts, and ``make
+       signoff`` keeps the requirements' 3.8 ns. The budgets of a path
+       through the fork now add up to 3.7 ns without derates. With the
+       derate they add up to 3.885 ns, and no set that adds up to 3.524 ns
+       raw covers the three layouts (specification, Clock structure), so the
+       bar is judged on every sink and not through the budgets.
+     - the robustness run's clock reports
+   * - Q2
+     - ``make perturbed`` built only the filled database, while the
+       sign-off reads the final DEF and GDS and empties its own folder, so a
+       run on a perturbed layout without its own layout and folder judged
+       the kept DEF again and erased the kept run's report. It also failed on
+       any overflow, which the neck makes true on every layout.
+     - serious
+     - ``make robustness`` builds each layout's DEF and GDS, runs the
+       sign-off on each into ``build/robustness/NAME``, checks that the DEF,
+       GDS and netlist that the run read are that layout's, and prints
+       overflow without failing on it.
+     - the robustness run's three sign-off reports; ``make robustness-bad``
+   * - Q3
+     - The swing was routed clock wire: the branch into the egress opening
+       crossed the east gap, over capacity on every layout, and its routed
+       length moved insertion by up to 0.3 ns (973 um on the kept layout,
+       2,360 um on another).
+     - serious
+     - The registers of bank 1's south band take a band leg from the OCC
+       along the south lane under the descriptor, with delay cells that
+       balance them at the clock stage, so no clock wire reaches them
+       through the east gap (the two SRAM read gates there keep theirs, row
+       T1); the leg routes 1,394 to 1,400 um on the three layouts. Upper
+       inverters of loads outside the spine stand at its edge. The clock report
+       lists every tree net over 500 um with its planned length, and the
+       segments of two named sinks.
+     - the robustness run's clock reports
+   * - Q4
+     - Judging the perturbed layouts by timing, routing, DRC, LVS and
+       antennas alone left out placement legality and taps, the grid and IR
+       drop, the frozen check and equivalence, although an earlier layout of
+       release 2.1 failed taps and the ECO stage changes cells on every
+       layout.
+     - serious
+     - Every check of the logic, timing, layout and decks groups runs on
+       each layout.
+     - the robustness run's three sign-off reports
+   * - Q5
+     - The flow's repair kept 0.1 ns of hold, the ECO stage 0.05 ns, and the
+       stage's extraction read 0.083 ns where the sign-off read 0.075 ns, so
+       the stage changed nothing for hold. Margins at macro pins rest on the
+       typical view.
+     - minor
+     - The ECO stage's hold margin is 0.12 ns, above 0.1 ns by more than
+       that gap. A margin at a macro pin is stated as an estimate.
+     - sign-off hold at the fast corner
+   * - Q6
+     - "Setup at least release 2.1's" had no flow margin aiming at it, and
+       layouts of the same RTL moved setup by 0.28 ns.
+     - minor
+     - Dropped: setup is met in every mode and corner on each layout, with
+       its figure recorded.
+     - sign-off slack on the three layouts
+   * - Q7
+     - The clock report printed segments only for the earliest and the
+       latest sink, which differ between layouts, so the swing could not be
+       traced to a segment.
+     - minor
+     - Two named sinks, tx_tdata[0]'s register and rx_tdata[0]'s first
+       register, are printed and judged on every layout.
+     - clock report
+   * - Q8
+     - The plan said that the perturbed layouts were judged at global
+       routing alone; they went through detailed routing, the ECO stage and
+       fill, and their clock figures came from that DEF.
+     - minor
+     - Text corrected.
+     -
+   * - T1
+     - Port gates of the SRAM read ports in bank 1's south band stay off the
+       band leg: bank 1 slice 0's read gate (1,843.7, 24.5 um) hangs on a
+       branch from the spine that routes 1,251, 1,255 and 1,233 um on the
+       three layouts, 76 to 470 um of it in the east gap, and the
+       descriptor's read gate a 534 um net, 466 um of it in the gap. The read
+       data of bank 1 slice 0 that feeds the egress is launched from that
+       clock.
+     - minor
+     - Open. The statement that no clock wire reaches the band through the
+       east gap now holds for its registers and is qualified in the
+       specification; setup on the paths from that macro is +2.832, +1.387
+       and +1.111 ns at the slow corner. Moving the port gates onto the leg
+       changes the macros' clock timing and was not tried in this release.
+     - the clock report's long nets on the three layouts
+   * - T2
+     - The band leg's balance: the loop stops once the leg is no more than
+       0.05 ns early, so a leg up to 0.05 ns early or any amount late stops
+       it, and a cell is kept even if it widens the gap. At sign-off the
+       leg's sinks arrive 0.004, 0.039 and 0.132 ns before the other sinks'
+       mean on the three layouts, where the placement estimate put them 0.2 ns
+       after; the estimate's bias is 0.24 to 0.29 ns.
+     - minor
+     - Open in the code, which every layout of this release ran; the
+       specification gives the measured outcome. The smallest cell step
+       (about 0.095 ns) is under twice the tolerance, so no layout tried
+       overshoots.
+     - ``clock:`` lines of the clock stage's log; clock report
+   * - T3
+     - The clock report printed the fork's trunk budget (1.66 ns) on the rows
+       of band sinks that it judged against the band budget (1.90 ns).
+     - minor
+     - The row prints the budget that it was judged against.
+     - clock report
+   * - T4
+     - A band sink's budgets add up to 3.94 ns, and no bad case showed the
+       band budget failing.
+     - minor
+     - The specification states that only the fork's budgets add up to
+       3.7 ns. ``make check-clock-report-band-bad`` sets the band budget
+       under the band sinks' trunk and must fail on exactly those rows.
+     - ``make check-clock-report-bad``
+   * - T5
+     - The stamps hold the content of files only, so a build folder made at
+       another density or thread count would be judged as the one asked
+       for.
+     - minor
+     - ``$(BUILD)/parameters``, which the synthesis stamp reads, holds the
+       density and the thread count beside the top parameters.
+     - stamps of each build
+   * - T6
+     - The status check passed a check that was not applicable whatever its
+       note, and its bad cases never showed the check of an expected check
+       that is missing.
+     - minor
+     - Every expected check must pass. ``make robustness-bad`` also rejects
+       a report with an expected check taken out and one with a check made
+       not applicable.
+     - ``make robustness-bad``
+   * - T7
+     - Since the sign-off reads the run-time SRAM abstracts, they are inputs
+       of each run, which the identity check did not compare.
+     - minor
+     - The check compares them too.
+     - ``make robustness``
+   * - T8
+     - The run-time abstracts give every SRAM input 0.06 um2 of gate area
+       with no stated basis, and the sign-off now agrees with the flow's
+       repair by construction. Nets that reach only macro pins are judged
+       (559 on the kept layout, none before); nets that reach macro pins and
+       cells read lower ratios (444 at density 0.58).
+     - minor
+     - The basis is stated: each of those pins reaches the D input of the
+       macro's input flop, an nfet of 1 um and a pfet of 3 um at 0.15 um,
+       0.6 um2 of gate (the kit's SPICE netlist of the macro), ten times the
+       area given.
+     - sign-off antenna check on the three layouts
+   * - T9
+     - The run record said the ECO stage ends with no slew violator on every
+       layout; at density 0.62 one pin stays between its limit of 1.2 ns and
+       the sign-off's 1.5 ns, unnamed in its report, and the kept layout's
+       stage also added one antenna buffer (antbuf5419, buf_6).
+     - minor
+     - Text corrected.
+     -
+   * - T10
+     - The mouth rule moves every upper inverter outside the spine and above
+       the descriptor, not only those of channels: clk_core_branch_3_1_7
+       (1,157.8, 1,808.8 um) drives 743 um to loads in the band above bank 1
+       slice 3.
+     - minor
+     - Text corrected to the rule as built.
+     - clock report's long nets
+
+Rows T1 to T10 come from the review of the change. It also followed, and
+found as the documents state: the egress branch from the clock select to the
+register of tx_tdata[0] on the three layouts (the leg's nets 583, 459 and
+328 um on the kept layout, none of the band's 65 to 69 nets in the east gap,
+four inverters and two tree levels on both the fork's and the leg's paths);
+the inputs of the sign-off run at density 0.58 (DEF, GDS, netlist and SRAM
+abstracts equal to that build's files, release 2.0's DEF as the frozen start,
+23 of 23 checks passed); sign-off hold at the fast corner of at least
+0.140 ns in every mode on each layout, and 0.399, 0.386 and 0.446 ns at the
+worst SRAM pin, an estimate on the typical view; the arithmetic of the
+budgets; and the clock report's long nets and named sinks against the DEF.
+
+Rows L8 and V13 of release 2.1 change with this release. The perturbed
+layouts now pass every check of the logic, timing, layout and decks groups
+and the clock report at 3.7 ns, and their global-route overflow is row L7's.
+The upper inverters no longer stand in the openings; a clk_eth trunk cell, a
+lockup latch, the band's delay cells and repair buffers still do.
