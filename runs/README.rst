@@ -395,3 +395,24 @@ that of the first global route, as for release 1.2's 35 tracks.
      - 0
      - 0.386
      - Release
+   * - release 2.2, first ``make robustness`` on dfadcb9: kept layout and
+       densities 0.58 and 0.62
+     - GDS of each, sign-off's logic, timing, layout and decks groups on
+       each (0.58 fails its antenna check on one net), clock report at 3.7 ns
+     - +1.167, +1.014, +0.861
+     - 0
+     - +0.140, +0.141, +0.146
+     - 558, 864, 283
+     - 0
+     - 0.389
+     - Release 2.2: closure that holds when the placement moves
+   * - release 2.2, ``make robustness`` on 9a7f1e5, the sign-off reading the
+       run-time SRAM abstracts
+     - GDS of each, 23 of 23 checks on each, clock report at 3.7 ns on each
+     - +1.167, +1.014, +0.861
+     - 0
+     - +0.140, +0.141, +0.146
+     - 558, 864, 283
+     - 0
+     - 0.389
+     - Release 2.2: closure that holds when the placement moves
