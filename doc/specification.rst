@@ -1016,10 +1016,13 @@ cell stands at the clock select, so the select drives one short wire. clk_reg ke
 clkbuf_16 trunk to one tap at the register front end, with the tree builder
 below it.
 
-The clk_core sinks in bank 1's south band (the box x 1,134 to 1,867 um, y 5
-to 41 um, which holds the egress of slice 0 and bank 1 slice 0's read port
+The clk_core registers in bank 1's south band (the box x 1,134 to 1,867 um,
+y 5 to 41 um, which holds the egress of slice 0 and bank 1 slice 0's read port
 registers, 86 to 91 sinks) take a band leg of their own, so that no clock wire
-reaches them through the east gap. Global routing is over capacity there on
+reaches them through the east gap. The port gates of SRAM clock pins in the
+box (the read gates of bank 1 slice 0 and of the descriptor) keep their
+branches from the spine, as every port gate does, and those two still run
+through the gap. Global routing is over capacity there on
 every layout, and in release 2.1 the branch that fed the egress opening from
 the south tap ran 973 um on the kept layout and 2,360 um on another, which
 moved its registers by up to 0.3 ns. The leg starts at a clkbuf_4 beside the
@@ -1033,7 +1036,12 @@ arrive about 0.65 ns before the others at the clock stage. Clock delay cells
 time, each the one that brings the mean arrival of the leg's sinks nearest to
 0.2 ns after the mean of the other sinks, until they are within 0.05 ns of
 it. The 0.2 ns makes up for the placement estimate, which puts the leg's sinks
-about 0.3 ns later against the others than the routed tree does. On the three
+0.24 to 0.29 ns later against the others than the routed tree does, and was
+set from two runs of this work. At sign-off the leg's sinks arrive 0.004,
+0.039 and 0.132 ns before the mean of the other sinks on the three layouts of
+release 2.2. The loop stops once the leg is no more than 0.05 ns early; a
+cell that overshot would stay, which the smallest step of about 0.095 ns
+keeps from happening on these layouts. On the three
 layouts of release 2.2 the leg takes one or two delay cells (clkdlybuf4s18_2,
 and a clkbuf_4 on two of them), and the trunk of its sinks, from the clock
 select to the tap, is 1.733 to 1.839 ns at every layout, because cells, not
@@ -1061,10 +1069,11 @@ synchronizers now stand at the roots of their reset trees in the spine
 gate forms a branch of its own, whose inverter stands in the spine above the
 descriptor and drives the wire to the gate, a long one for port 1 at the
 column's outer edge. The tap drives the upper inverters, each at the centre of
-its loads in the spine. An upper inverter whose loads lie in a channel stands
-at the channel's mouth in the spine (10 um inside bank 0's edge, 20 um inside
-bank 1's), so that the tap's own net stays short and its other sinks do not
-wait for the wire into the channel. On release 2.1's layout those inverters
+its loads in the spine. An upper inverter whose loads lie outside the spine
+above the descriptor, in a channel or in the band above a column's top row,
+stands at the spine's edge at the height of its loads (10 um inside bank 0's
+edge, 20 um inside bank 1's), so that the tap's own net stays short and its
+other sinks do not wait for the wire out of the spine. On release 2.1's layout those inverters
 stood in the channels' openings and the tap of the second quarter drove
 1,334 um of wire; at the mouths the latest clk_core sink came 0.065 ns
 earlier on the kept layout and 0.08 ns earlier at density 0.58. Every fast
