@@ -1272,8 +1272,15 @@ stage's margin against those rows, and its findings follow them.
        another density or thread count would be judged as the one asked
        for.
      - minor
-     - ``$(BUILD)/parameters``, which the synthesis stamp reads, holds the
-       density and the thread count beside the top parameters.
+     - Partly fixed, and open. ``$(BUILD)/parameters`` holds the density and
+       the thread count beside the top parameters, but only the synthesis
+       stamp reads it: a build folder reused at another density or thread
+       count is synthesized again, and when the netlist comes out the same,
+       as it does, the layout stages are not made again, so a stale layout
+       is still judged. Every build of this release's runs started from an
+       empty folder or from the same settings. A target run on a recorded
+       build must be given its thread count (``THREADS=8``), or synthesis
+       runs again.
      - stamps of each build
    * - T6
      - The status check passed a check that was not applicable whatever its

@@ -64,17 +64,17 @@ the gaps:
      - Delay cells
      - tx_tdata[0]'s register: port and OCC, trunk, upper, lower, leaf (ns)
    * - kept
-     - 1,400
+     - 1,400 (1,416 planned)
      - 583 / 591, 459 / 468, 328 / 322
      - clkdlybuf4s18_2, clkbuf_4
      - 0.650, 1.837, 0.409, 0.002, 0.378 (3.276)
    * - density 0.58
-     - 1,395
+     - 1,395 (1,412 planned)
      - 582 / 590, 463 / 472, 318 / 321
      - clkdlybuf4s18_2, clkbuf_4
      - 0.655, 1.839, 0.405, 0.002, 0.401 (3.302)
    * - density 0.62
-     - 1,394
+     - 1,394 (1,417 planned)
      - 573 / 580, 466 / 474, 328 / 331
      - clkdlybuf4s18_2
      - 0.654, 1.733, 0.417, 0.001, 0.346 (3.151)
@@ -83,6 +83,16 @@ The routed lengths are the sums of each net's wire segments in the final DEF,
 the planned lengths the half perimeter of the placed cells' origins, and the
 segments are the clock report's at the slow corner without derates. The
 register of tx_tdata[0] is one of the report's two named sinks.
+
+The clock report lists 31, 31 and 32 tree nets routed over 500 um on the three
+layouts. The two-pin nets among them route within 4% of their planned length:
+the trunk's first net (1,394 um, 1.00), the branches of the read gates at the
+two south corners (1,251 and 1,268 um on the kept layout, 1.01 and 1.04) and
+the leg's first net. The nets above 1.3 times their planned length are taps'
+nets and branch inverters' nets of 8 to 14 loads, whose tree is longer than
+the half perimeter of its pins (kept: clk_core_trunk_1_0_net, 1,011 against
+609 um; 0.58: clk_core_branch_0_0_9_net, 753 against 357 um; 0.62:
+clk_core_branch_0_0_7_net, 744 against 343 um).
 
 With the band on a leg of its own the latest sinks moved into the spine, below
 the second and third taps. Their upper trees carried the wire of the upper
