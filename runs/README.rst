@@ -416,3 +416,25 @@ that of the first global route, as for release 1.2's 35 tracks.
      - 0
      - 0.389
      - Release 2.2: closure that holds when the placement moves
+   * - release 2.2, kept layout, ``make signoff --record`` on 9a7f1e5
+     - GDS, sign-off (PASS, 31 checks, figures recorded), every own check
+       passes
+     - +1.167
+     - 0
+     - +0.140
+     - 558
+     - 0
+     - 0.389
+     - Release 2.2: closure that holds when the placement moves;
+       ``signoff.csv``
+   * - release 2.2, clean checkout of c2f693c, ``make signoff``,
+       ``--release``, ``make views``, ``make robustness``
+     - GDS, sign-off (PASS, 32 checks, twice), every own check passes,
+       views, the three layouts of the robustness run
+     - +1.167
+     - 0
+     - +0.140
+     - 558
+     - 0
+     - 0.389
+     - Release

@@ -1,3 +1,119 @@
+Release 2.2
+===========
+
+Release 2.2 of ``chinaberry_fhi`` is a new layout of release 2.0's RTL with
+release 2.1's pins, pin shapes, pin order and outline, whose closure holds
+when the placement moves (run record Release 2.2: closure that holds when the
+placement moves, design review rows N1 to N6, Q1 to Q8 and T1 to T10). Commit
+c2f693c was cloned into an empty folder beside the project and built with the
+machine's tools only, at eight threads, the thread count of the recorded run,
+with an empty home folder as CI gives. The commits after c2f693c change
+documents, run records and the generated pin map only.
+
+``make signoff`` built release 2.0's layout from fb57d9d as the frozen check's
+start (its sha256 c62c9cb2eb1a... checked), built release 2.2 from synthesis
+to GDS, ran the sign-off command and the project's own checks in 30.7 minutes,
+and exited with 0. Its final DEF is byte for byte that of the recorded run on
+commit 9a7f1e5 (sha256 e1c2bbebcd6c...)::
+
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  frozen       4 of 4 items passed, 129 s
+    PASS  faults       4 of 4 items passed, 168 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS chinaberry_fhi: 32 passed; not applicable: rebuilt, levels
+
+The own checks printed::
+
+    scan-shift: passed
+    four-state: passed
+    four-state: passed
+    clock report: passed
+    clock domains: passed
+    occ gate: passed at the slow corner
+    occ gate: passed at the fast corner
+    occ rtl: passed
+    occ module: +test=core passed
+    occ module: +test=eth passed
+    capture macros: the rule-following loads passed at the slow corner
+    capture macros: the bad load failed at the slow corner on the write of bank 0 slice 0 left open, as it should
+    capture macros: the rule-following loads passed at the fast corner
+    capture macros: the bad load failed at the fast corner on the write of bank 0 slice 0 left open, as it should
+    reset report: passed
+    the reset report rejected the core arrival over 1 ns, as it should
+    supply pins: the shapes of build/flow/final/chinaberry_fhi.def are release 2.0's
+    supply pins: a layout with one met5 strap and its edge pins removed differs, as it should
+    check_floorplan.py rejected the bad floorplan, as it should
+    floorplan check passed
+    the spare cells of build/flow/final/chinaberry_fhi.def pass, and doc/spare_cells.rst is their table
+    prove-lead-mutant: the mutant's flag differs in a reachable cycle and its ports never do
+    catch-read-sync-mutant: the overflow run failed on the mutant, as it should
+    catch-reg-clock-mutant: the register clock mux's bench failed on the mutant, as it should
+    catch-closing-mutant: a_read_closed of u_bank1_slice2 failed 252 times on the mutant, as it should
+
+``signoff run --release`` then took 21.1 minutes on the same build and passed
+with the release bars, nothing open::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS chinaberry_fhi: 32 passed; not applicable: rebuilt, levels
+
+``make robustness THREADS=8`` then built the layouts at placement densities
+0.58 and 0.62 beside the kept one in the same checkout, judged each by the
+sign-off's logic, timing, layout and decks groups and by the clock report at
+3.7 ns, and exited with 0 in 36.6 minutes. Each sign-off run read its own
+layout's DEF, GDS, netlist and SRAM abstracts, and both perturbed DEFs are
+byte for byte those of the robustness run on 9a7f1e5::
+
+    layout           sign-off  clock  DEF sha256    routing stage (adjusted capacity)      ECO (raw capacity)
+    kept             pass      pass   e1c2bbebcd6c  first 558, repair 395, electrical 365  round1 0
+    perturbed_0.58   pass      pass   a5164291ed1c  first 864, repair 577, electrical 470  round1 0
+    perturbed_0.62   pass      pass   942427be7ebe  first 283, repair 370, electrical 368  round1 0, round2 0, round3 0
+    robustness: every layout passed
+
+CI (``.ci/run`` on a clean clone of c2f693c with an empty home folder) exited
+with 0 in 8.5 minutes. The figures of the release against release 2.1
+(sign-off, clock report, reset report and spare check):
+
+=====================================  ==========================================
+Figure                                 Release 2.2 (release 2.1)
+=====================================  ==========================================
+power on the workload                  92.0 mW (91.9 mW), goal at most 100 mW
+setup, slow, func / capture / shift    +1.167 / +1.167 / +4.217 ns
+hold, fast, func / capture / shift     +0.140 / +0.141 / +0.141 ns
+clk_core insertion, derated, skew      3.412, 3.582, 0.545 ns (3.508, 3.683, 0.539)
+clk_eth insertion, derated, skew       2.852, 2.995, 0.239 ns (2.844, 2.986, 0.266)
+worst clock pin slew, typical          138.0 ps (140.2 ps)
+cells synthesized, placed              22,028, 28,574 (22,028, 28,134)
+global-route overflow, first route     558 tracks (245), 395 and 365 later
+registers beyond 100 um of a spare     0 of 7,846
+core reset arrival, slow               3.443 ns (3.565 ns)
+IR drop, VDD                           0.092% (0.176%)
+DRC, LVS, antennas, router             0, clean, 0, 0
+coverage, mutants                      100% / 100%, 27 of 30 and 20 of 20
+=====================================  ==========================================
+
+``make views THREADS=8`` then built the hand-off views from the same checkout
+in 4.8 minutes, and read each one back (``views: read-back of build/views
+passed``). The LEF has sha256 8ddf131fdbcc...; ``make pin-map`` on it gives
+the committed pin map with every pin row unchanged, only the LEF's sha256
+line new:
+
+==========================================  =====================================
+View                                        Files
+==========================================  =====================================
+GDS                                         ``chinaberry_fhi.gds`` (69 MB)
+LEF, pins as built, met5 open               ``chinaberry_fhi.lef``
+Liberty, func, shift and capture            ``chinaberry_fhi_MODE_CORNER.lib``, nine
+netlist without and with supply pins        ``chinaberry_fhi.v``, ``chinaberry_fhi_supply.v``
+SPEF, slow, typical and fast corner         ``chinaberry_fhi_CORNER.spef``, three
+SDC per mode, port budgets resolved         ``func.sdc``, ``shift.sdc``, ``capture.sdc``
+==========================================  =====================================
+
+Not met in this release, as the run record lists: global routing ends over the
+adjusted capacity in every route of the routing stage on all three layouts,
+listed in ``signoff/pending`` under the project's own key ``route-overflow``.
+Release 2.1 stays buildable from d1f862a, release 2.0 from fb57d9d, release
+1.3 from b15d207 and release 1.2 from b1f7548.
+
 Release 2.1
 ===========
 
