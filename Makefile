@@ -66,8 +66,9 @@ $(NETLIST): $(STAMPS)/synth
 	grep -h 'FLOW-040' $(LOGS)/synth.log
 synth: $(NETLIST)
 
-# layout stages, each from the database of the one before
-LAYOUT_COMMON = flow/setup.tcl flow/config.mk tools/tools.mk $(wildcard constraints/*.sdc)
+# layout stages, each from the database of the one before, and each laid out again when the build's
+# parameters change, since a synthesis at other settings can give the same netlist
+LAYOUT_COMMON = flow/setup.tcl flow/config.mk tools/tools.mk $(wildcard constraints/*.sdc) $(BUILD)/parameters
 
 $(STAMPS)/1_floorplan: FORCE $(NETLIST) flow/floorplan.tcl $(SRAM_LEFS) $(SRAM_LIBS) $(LAYOUT_COMMON)
 	$(stamp)
@@ -206,6 +207,21 @@ check-supply-pins: $(START)/$(DESIGN_NAME).def
 	  echo "supply pins: a layout with one met5 strap and its edge pins removed compares equal"; exit 1; fi
 	@echo "supply pins: a layout with one met5 strap and its edge pins removed differs, as it should"
 
+# The sign-off's sdc check reads the macros' early check derate of 0.90 as help. It raises every hold
+# requirement only while each hold value of the views is negative, which this target checks in the views
+# that the sign-off reads.
+SRAM_HOLD_CASES = tests/cases/sram_hold
+.PHONY: check-sram-hold check-sram-hold-bad
+check-sram-hold:
+	python3 scripts/sram_hold_sign.py $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_TT_1p8V_25C.lib)
+
+check-sram-hold-bad:
+	@python3 scripts/sram_hold_sign.py $(SRAM_HOLD_CASES)/negative.lib || { echo "sram hold: failed the negative case"; exit 1; }
+	@for case in positive unparsed; do \
+	  if python3 scripts/sram_hold_sign.py $(SRAM_HOLD_CASES)/$$case.lib; then echo "sram hold: passed $$case.lib"; exit 1; fi; \
+	done
+	@echo "sram hold: rejected the positive and the unparsed hold value, as it should"
+
 # SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_OPTIONS ?=
 # the sign-off command, then the project's own checks
@@ -215,7 +231,7 @@ signoff: $(FINAL).gds $(START)/$(DESIGN_NAME).def
 	  echo "$(FINAL).def is release 2.0's layout, not a layout of this flow"; exit 1; fi
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	for target in checks check-occ-gate check-occ-rtl check-occ-module check-occ-park check-capture-macros check-reset-report check-reset-report-bad check-supply-pins check-floorplan check-spares mutants-answered catch-reg-clock-mutant catch-closing-mutant; do \
+	for target in checks check-sram-hold check-sram-hold-bad check-occ-gate check-occ-rtl check-occ-module check-occ-park check-capture-macros check-reset-report check-reset-report-bad check-supply-pins check-floorplan check-spares mutants-answered catch-reg-clock-mutant catch-closing-mutant; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make $$target failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -447,7 +463,7 @@ check-floorplan-bad: $(PLACED_DEF)
 ci:
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants || status=1; \
-	for target in check-tools ci-flow equivalence early check-floorplan check-occ-park mutants-answered catch-reg-clock-mutant catch-closing-mutant; do \
+	for target in check-tools check-sram-hold check-sram-hold-bad ci-flow equivalence early check-floorplan check-occ-park mutants-answered catch-reg-clock-mutant catch-closing-mutant; do \
 	  $(MAKE) $$target || { echo "make $$target failed"; status=1; }; \
 	done; \
 	exit $$status
