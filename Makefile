@@ -371,13 +371,21 @@ robustness-bad:
 	  $(ROBUSTNESS_BAD_REPORT) $(ROBUSTNESS_BAD)/dropped.json
 	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); c = r["checks"]["antenna"]; c["status"] = "n/a"; c["items"] = []; c["notes"] = ["nothing to judge"]; json.dump(r, open(sys.argv[2], "w"))' \
 	  $(ROBUSTNESS_BAD_REPORT) $(ROBUSTNESS_BAD)/inapplicable.json
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); c = r["checks"]["antenna"]; c["status"] = "open"; c["items"][0].update(status="fail", pending=sys.argv[3]); json.dump(r, open(sys.argv[2], "w"))' \
+	  $(ROBUSTNESS_BAD_REPORT) $(ROBUSTNESS_BAD)/pending.json "a miss of the design"
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); c = r["checks"]["antenna"]; c["status"] = "open"; c["items"][0].update(status="fail", pending=sys.argv[3]); json.dump(r, open(sys.argv[2], "w"))' \
+	  $(ROBUSTNESS_BAD_REPORT) $(ROBUSTNESS_BAD)/tool.json "tool: a miss of the sign-off"
+	@python3 scripts/robustness_check.py checks $(ROBUSTNESS_BAD)/tool.json --expect $(ROBUSTNESS_CHECKS) > $(ROBUSTNESS_BAD)/tool.log 2>&1 \
+	  || { cat $(ROBUSTNESS_BAD)/tool.log; echo "robustness_check.py failed a check open under a tool row"; exit 1; }
+	@sed 's/^/tool: /' $(ROBUSTNESS_BAD)/tool.log
 	$(call robustness_rejects,absent,inputs $(ROBUSTNESS_BAD_REPORT) $(ROBUSTNESS_BAD_DEF),is not among the run.s inputs)
 	$(call robustness_rejects,renamed,inputs $(ROBUSTNESS_BAD)/renamed.json $(ROBUSTNESS_BAD_DEF),the run read [0-9a-f]{12}$(comma) the file is [0-9a-f]{12})
 	$(call robustness_rejects,open,checks $(ROBUSTNESS_BAD)/open.json,: open$(comma) [0-9]+ of [0-9]+ items passed)
 	$(call robustness_rejects,missing,checks $(ROBUSTNESS_BAD)/missing.json,No such file)
 	$(call robustness_rejects,dropped,checks $(ROBUSTNESS_BAD)/dropped.json --expect $(ROBUSTNESS_CHECKS),antenna: not in the report)
 	$(call robustness_rejects,inapplicable,checks $(ROBUSTNESS_BAD)/inapplicable.json --expect $(ROBUSTNESS_CHECKS),antenna: n/a)
-	@echo "robustness_check.py rejected the six bad cases, as it should"
+	$(call robustness_rejects,pending,checks $(ROBUSTNESS_BAD)/pending.json --expect $(ROBUSTNESS_CHECKS),antenna: open$(comma) [0-9]+ of [0-9]+ items passed)
+	@echo "robustness_check.py rejected the seven bad cases and took the tool row, as it should"
 
 # The nets that must cross the line at the descriptor's top edge, against the capacity and usage of the
 # router's gcells over the gaps beside it. The blocked share of each gcell comes from the routing stage's

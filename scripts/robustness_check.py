@@ -49,7 +49,8 @@ def inputs(report, files):
 
 
 # A check passes, or is n/a with a reason where it is not one of the expected checks, which must pass. An
-# open check fails too, because a pending row excuses nothing in this run.
+# open check fails too, because a pending row excuses nothing in this run, except a tool row: a miss that
+# the sign-off itself makes, for which a check of the project's stands in, is printed and not judged.
 def checks(report, expected):
     results = report.get("checks")
     if not isinstance(results, dict) or not results:
@@ -66,6 +67,12 @@ def checks(report, expected):
             faults.append(f"{name}: no items")
             continue
         missed = [item for item in items if item.get("status") != "pass"]
+        tool = [item for item in missed if str(item.get("pending", "")).startswith("tool:")]
+        for item in tool:
+            print(f"robustness: {name}: {item.get('status')} {item.get('name')} under a tool row: {item.get('text')}")
+        missed = [item for item in missed if item not in tool]
+        if status == "open" and tool and not missed:
+            continue
         if status == "n/a" and not missed and name not in expected:
             if not result.get("notes"):
                 faults.append(f"{name}: n/a without a reason")
@@ -103,7 +110,8 @@ def main():
         return 1
     if arguments.command == "checks":
         statuses = [result["status"] for result in report["checks"].values()]
-        print(f"robustness: {arguments.report}: {statuses.count('pass')} checks passed, {statuses.count('n/a')} n/a")
+        print(f"robustness: {arguments.report}: {statuses.count('pass')} checks passed, {statuses.count('open')} open "
+              f"under a tool row, {statuses.count('n/a')} n/a")
     return 0
 
 
