@@ -30,6 +30,7 @@ include tools/capture.mk
 include doc/doc.mk
 include tb/mutants.mk
 include scripts/power.mk
+include scripts/sram_views.mk
 
 PYTHON_EXE ?= python3
 
@@ -471,7 +472,7 @@ check-floorplan-bad: $(PLACED_DEF)
 ci:
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants || status=1; \
-	for target in check-tools check-sram-hold check-sram-hold-bad ci-flow equivalence early check-floorplan check-occ-park mutants-answered catch-reg-clock-mutant catch-closing-mutant; do \
+	for target in check-tools check-sram-hold check-sram-hold-bad sram-corner-views ci-flow equivalence early check-floorplan check-occ-park mutants-answered catch-reg-clock-mutant catch-closing-mutant; do \
 	  $(MAKE) $$target || { echo "make $$target failed"; status=1; }; \
 	done; \
 	exit $$status
