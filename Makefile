@@ -27,6 +27,7 @@ include tools/checks.mk
 include model/model.mk
 include tools/occ.mk
 include tools/capture.mk
+include tools/sram_budget.mk
 include doc/doc.mk
 include tb/mutants.mk
 include scripts/power.mk
@@ -232,7 +233,7 @@ signoff: $(FINAL).gds $(START)/$(DESIGN_NAME).def
 	  echo "$(FINAL).def is release 2.0's layout, not a layout of this flow"; exit 1; fi
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	for target in checks check-sram-hold check-sram-hold-bad check-occ-gate check-occ-rtl check-occ-module check-occ-park check-capture-macros check-reset-report check-reset-report-bad check-supply-pins check-floorplan check-spares mutants-answered catch-reg-clock-mutant catch-closing-mutant; do \
+	for target in checks check-sram-hold check-sram-hold-bad sram-budget sram-budget-bad check-occ-gate check-occ-rtl check-occ-module check-occ-park check-capture-macros check-reset-report check-reset-report-bad check-supply-pins check-floorplan check-spares mutants-answered catch-reg-clock-mutant catch-closing-mutant; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make $$target failed"; status=1; }; \
 	done; \
 	exit $$status
