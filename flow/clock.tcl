@@ -56,7 +56,8 @@ proc sink_centre {sinks} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-# a sink's place; a clock gate stands for the centre of its own sinks
+# A sink's place. A clock gate stands for the centre of its own sinks, and an SRAM clock pin for its own
+# place, since the macro's origin lies up to 700 um from it.
 proc sink_place {iterm} {
   set inst [$iterm getInst]
   if {[regexp {dlclkp} [[$inst getMaster] getName]]} {
@@ -64,10 +65,18 @@ proc sink_place {iterm} {
     if {$gated ne "NULL" && [llength [$gated getITerms]] > 1} {
       set places {}
       foreach load [$gated getITerms] {
-        if {![$load isOutputSignal]} {
-          lassign [[$load getInst] getLocation] x y
-          lappend places [list {} [microns $x] [microns $y]]
+        if {[$load isOutputSignal]} {
+          continue
         }
+        if {[[[$load getInst] getMaster] isBlock]} {
+          lassign [$load getAvgXY] found x y
+          if {!$found} {
+            error "clock: no place for the pin [[$load getInst] getName]/[[$load getMTerm] getName]"
+          }
+        } else {
+          lassign [[$load getInst] getLocation] x y
+        }
+        lappend places [list {} [microns $x] [microns $y]]
       }
       return [sink_centre $places]
     }
@@ -456,8 +465,10 @@ foreach {clock root offset legs} $::env(CLOCK_TRUNKS) {
     }
     set sink [list $iterm {*}[sink_place $iterm]]
     set inst [$iterm getInst]
-    if {[llength $band_box] && ![[$inst getMaster] isBlock] && [macro_gate_pin $inst] eq ""
-        && [in_box {*}[lrange $sink 1 2] $band_box]} {
+    # the port gates that stand in the band are named, since a gate is placed beside its pin only later
+    set band_member [expr {[macro_gate_pin $inst] ne "" ? [$inst getName] in $::env(CLOCK_BAND_GATES)
+      : [llength $band_box] && ![[$inst getMaster] isBlock] && [in_box {*}[lrange $sink 1 2] $band_box]}]
+    if {$band_member} {
       lappend band_sinks $sink
     } elseif {[string match $::env(SPARE_PREFIX)* [[$iterm getInst] getName]]} {
       lappend spares $sink
@@ -525,10 +536,11 @@ foreach {clock root offset legs} $::env(CLOCK_TRUNKS) {
   }
   puts "clock: $clock trunk of $trunk_count cells to ([format %.0f [lindex $end 0]], [format %.0f $centre_y]), legs of [join $counts /] cells to $legs tap(s)"
 
-  # The sinks in the south band east of the descriptor, the egress of slice 0 among them, take a leg of
-  # their own from the OCC. It runs along the south lane under the descriptor, so that no
-  # branch of theirs crosses the east gap, where global routing is over capacity and a clock wire's
-  # length moved from one layout to the next. The leg has as many inversions as the trunk to a tap.
+  # The sinks in the south band east of the descriptor, the egress of slice 0 and the read gates of bank 1
+  # slice 0 and of the descriptor among them, take a leg of their own from the OCC. It runs along the
+  # south lane under the descriptor, so that no branch of theirs crosses the east gap, where global
+  # routing is over capacity and a clock wire's length moved from one layout to the next. The leg has as
+  # many inversions as the trunk to a tap.
   if {[llength $band_sinks]} {
     lassign [dict get $lanes south] - lane_y
     set lane_y [expr {$lane_y + $offset}]
@@ -721,7 +733,12 @@ foreach tap_net $tap_nets {
       incr count
     }
     lappend macro_items $items
-    lappend macro_places [spine_place [group_centre $group]]
+    # a band leg's SRAM branch stays in the band, beside its gates
+    if {[string match *_trunk_band_* $tap_name]} {
+      lappend macro_places [free_point {*}[group_centre $group] 0 0]
+    } else {
+      lappend macro_places [spine_place [group_centre $group]]
+    }
   }
   set leaf_count $count
   # inverter levels in pairs; the SRAM leaves form branches of their own on the first level

@@ -153,6 +153,9 @@ export CLOCK_BRANCH_SPAN = 200
 # CLOCK_BAND_TOLERANCE ns of CLOCK_BAND_OFFSET ns after the other sinks' at the placement estimate
 # (specification, Clock structure)
 export CLOCK_BAND_LEGS = clk_core {1134 5 1867 41}
+# the port gates that stand in that box once placed beside their clock pins, the read gates of bank 1
+# slice 0 and of the descriptor
+export CLOCK_BAND_GATES = u_buffer.u_bank1_slice0.u_read_gate.u_gate u_descriptors.u_ram.u_read_gate.u_gate
 export CLOCK_BAND_FIRST_CELL = sky130_fd_sc_hd__clkbuf_4
 export CLOCK_BAND_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 \
   sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkbuf_4
