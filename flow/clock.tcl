@@ -733,9 +733,12 @@ foreach tap_net $tap_nets {
       incr count
     }
     lappend macro_items $items
-    # a band leg's SRAM branch stays in the band, beside its gates
+    # A band leg's SRAM branch stays in the band, halfway between the tap and its gate. Beside the gate it
+    # would take the small opening at the descriptor's east edge and push that row's tap out of reach.
     if {[string match *_trunk_band_* $tap_name]} {
-      lappend macro_places [free_point {*}[group_centre $group] 0 0]
+      lassign [group_centre $group] x y
+      lassign $tap_place tap_um_x tap_um_y
+      lappend macro_places [free_point [expr {($x + $tap_um_x) / 2}] [expr {($y + $tap_um_y) / 2}] 0 0]
     } else {
       lappend macro_places [spine_place [group_centre $group]]
     }
