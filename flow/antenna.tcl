@@ -6,16 +6,29 @@ proc instance_names {} {
   return $names
 }
 
+# a pin's place; a macro's origin can lie hundreds of um from its pin
+proc pin_place {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      return [list $x $y]
+    }
+  }
+  return [[$iterm getInst] getLocation]
+}
+
 # Some of the gates with an open output that the antenna repair adds in place of diodes land in the empty
 # openings, up to 1 mm from their net, and the wire out to them broke the slew limit. Each gate added
 # since the names in before goes beside the nearest other pin of its net when it stands farther than
-# ANTENNA_LOAD_REACH from all of them.
+# ANTENNA_LOAD_REACH from all of them. With before empty, every such gate is taken, the detailed router's
+# too, and spare cells are left alone. The names of the gates moved are returned.
 proc return_antenna_gates {before} {
   set block [ord::get_db_block]
-  set returned 0
+  set returned {}
   set reach [$block micronsToDbu $::env(ANTENNA_LOAD_REACH)]
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
+    if {[dict exists $before [$inst getName]] || [[$inst getMaster] getType] ne "CORE"
+        || [string match $::env(SPARE_PREFIX)* [$inst getName]]} {
       continue
     }
     set input ""
@@ -36,7 +49,7 @@ proc return_antenna_gates {before} {
       if {[$iterm getInst] eq $inst} {
         continue
       }
-      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      lassign [pin_place $iterm] pin_x pin_y
       set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
       if {$nearest eq "" || $distance < [lindex $nearest 0]} {
         set nearest [list $distance $pin_x $pin_y]
@@ -44,7 +57,7 @@ proc return_antenna_gates {before} {
     }
     if {$nearest ne "" && [lindex $nearest 0] > $reach} {
       $inst setLocation {*}[lrange $nearest 1 2]
-      incr returned
+      lappend returned [$inst getName]
     }
   }
   return $returned

@@ -325,6 +325,15 @@ for {set round 1} {$round <= $rounds && [failing $figures]} {incr round} {
   # meet hold narrowly.
   lassign [worst $figures] setup hold electrical
   global_route -start_incremental
+  # The detailed router's antenna gates stay where it puts them, one 350 um from its net at placement
+  # density 0.62, whose wire out to it took a din0 pin to 1.58 ns of slew at sign-off.
+  if {$round == 1} {
+    set returned [return_antenna_gates [dict create]]
+    foreach name $returned {
+      dict unset cells $name
+    }
+    note "round $round: [llength $returned] antenna gates moved beside their net"
+  }
   if {$electrical > 0} {
     note "round $round: [size_up_drivers] drivers sized up"
   }
@@ -354,7 +363,7 @@ for {set round 1} {$round <= $rounds && [failing $figures]} {incr round} {
     global_route -start_incremental
     set before [instance_names]
     repair_antennas
-    note "round $round: antenna repair $pass, [return_antenna_gates $before] antenna gates moved beside their net"
+    note "round $round: antenna repair $pass, [llength [return_antenna_gates $before]] antenna gates moved beside their net"
     legalize $cells
     note "round $round: antenna repair $pass, [unroute_changed $pins] nets to route again"
     route_incrementally round${round}_antenna$pass

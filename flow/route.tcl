@@ -138,7 +138,7 @@ switch $::env(ROUTE_STEP) {
     # long nets into high gates get diodes before the wires are drawn
     set before [instance_names]
     repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
-    puts "route: [return_antenna_gates $before] antenna gates moved beside their net"
+    puts "route: [llength [return_antenna_gates $before]] antenna gates moved beside their net"
 
     # The diodes load the nets that they protect, and some SRAM outputs and port buffers then went over
     # their capacitance limit at sign-off, so the drivers are repaired once more with a margin.
