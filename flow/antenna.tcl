@@ -20,9 +20,10 @@ proc pin_place {iterm} {
 # Some of the gates with an open output that the antenna repair adds in place of diodes land in the empty
 # openings, up to 1 mm from their net, and the wire out to them broke the slew limit. Each gate added
 # since the names in before goes beside the nearest other pin of its net when it stands farther than
-# ANTENNA_LOAD_REACH from all of them. With before empty, every such gate is taken, the detailed router's
-# too, and spare cells are left alone. The names of the gates moved are returned.
-proc return_antenna_gates {before} {
+# ANTENNA_LOAD_REACH from all of them. With before empty, every such gate on one of the nets named in
+# only is taken, the detailed router's too, and spare cells are left alone. The names of the gates moved
+# are returned.
+proc return_antenna_gates {before {only {}}} {
   set block [ord::get_db_block]
   set returned {}
   set reach [$block micronsToDbu $::env(ANTENNA_LOAD_REACH)]
@@ -40,7 +41,8 @@ proc return_antenna_gates {before} {
         set input $iterm
       }
     }
-    if {!$open || $input eq "" || [$input getNet] eq "NULL"} {
+    if {!$open || $input eq "" || [$input getNet] eq "NULL"
+        || ([llength $only] && [[$input getNet] getName] ni $only)} {
       continue
     }
     lassign [$inst getLocation] x y

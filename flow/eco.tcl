@@ -326,13 +326,29 @@ for {set round 1} {$round <= $rounds && [failing $figures]} {incr round} {
   lassign [worst $figures] setup hold electrical
   global_route -start_incremental
   # The detailed router's antenna gates stay where it puts them, one 350 um from its net at placement
-  # density 0.62, whose wire out to it took a din0 pin to 1.58 ns of slew at sign-off.
-  if {$round == 1} {
-    set returned [return_antenna_gates [dict create]]
+  # density 0.62, whose wire out to it took a din0 pin to 1.58 ns of slew at sign-off. Those on a net
+  # over the slew or load limit move beside the net; moving every far gate overflowed the incremental
+  # route on all three layouts.
+  if {$electrical > 0} {
+    set nets {}
+    foreach name [violators] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+      }
+      set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+      if {$net ne ""} {
+        lappend nets [get_full_name $net]
+      }
+    }
+    set returned {}
+    if {[llength $nets]} {
+      set returned [return_antenna_gates [dict create] [lsort -unique $nets]]
+    }
     foreach name $returned {
       dict unset cells $name
     }
-    note "round $round: [llength $returned] antenna gates moved beside their net"
+    note "round $round: [llength $returned] antenna gates on [llength [lsort -unique $nets]] nets over the limits moved beside their net"
   }
   if {$electrical > 0} {
     note "round $round: [size_up_drivers] drivers sized up"
