@@ -148,7 +148,9 @@ $(STAMPS)/13_route: FORCE $(BUILD)/12_global_route.odb flow/route.tcl $(ROUTE_PR
 $(BUILD)/13_route.odb: $(STAMPS)/13_route
 	ROUTE_STEP=detail $(call layout,flow/route.tcl,$(BUILD)/12_global_route.odb,$@,$(LOGS)/13_route.log)
 
-$(STAMPS)/13_eco: FORCE $(BUILD)/13_route.odb flow/eco.tcl flow/antenna.tcl $(ROUTE_PRIORITY_SCRIPT) $(LAYOUT_COMMON) $(wildcard constraints/*.sdc)
+# the ECO stage holds each net that it routes again over the slew or load limit to its length
+export NET_LENGTH_SCRIPT = tools/net_length.tcl
+$(STAMPS)/13_eco: FORCE $(BUILD)/13_route.odb flow/eco.tcl flow/antenna.tcl $(ROUTE_PRIORITY_SCRIPT) $(NET_LENGTH_SCRIPT) $(LAYOUT_COMMON) $(wildcard constraints/*.sdc)
 	$(stamp)
 $(BUILD)/13_eco.odb: $(STAMPS)/13_eco
 	$(call layout,flow/eco.tcl,$(BUILD)/13_route.odb,$@,$(LOGS)/13_eco.log)

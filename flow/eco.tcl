@@ -8,6 +8,9 @@ set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 if {[info exists ::env(ROUTE_PRIORITY_SCRIPT)] && $::env(ROUTE_PRIORITY_SCRIPT) ne ""} {
   source $::env(ROUTE_PRIORITY_SCRIPT)
 }
+if {[info exists ::env(NET_LENGTH_SCRIPT)] && $::env(NET_LENGTH_SCRIPT) ne ""} {
+  source $::env(NET_LENGTH_SCRIPT)
+}
 
 set block [ord::get_db_block]
 set reports [file dirname $::env(STAGE_OUTPUT)]/reports
@@ -349,6 +352,29 @@ for {set round 1} {$round <= $rounds && [failing $figures]} {incr round} {
       dict unset cells $name
     }
     note "round $round: [llength $returned] antenna gates on [llength [lsort -unique $nets]] nets over the limits moved beside their net"
+    # Those nets route again, held to their length where the router can be asked to. A load pin taken
+    # off and put back marks a net whose pins did not move for the incremental route.
+    if {[llength [info commands hold_net_length]]} {
+      foreach name [lsort -unique $nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        set length [hold_net_length $name]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+            break
+          }
+        }
+        dict set ::rerouted $name 1
+        note "round $round: $name held to [format %.0f $length] um and routed again"
+      }
+    }
   }
   if {$electrical > 0} {
     note "round $round: [size_up_drivers] drivers sized up"
