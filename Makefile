@@ -47,10 +47,10 @@ define stamp
 endef
 
 # run-time views of the memories
-$(STAMPS)/views: FORCE flow/views.py $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_TT_1p8V_25C.lib $(SRAM_DIR)/lef/$(name).lef)
+$(STAMPS)/views: FORCE flow/views.py $(TECH_LEF_SOURCE) $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_TT_1p8V_25C.lib $(SRAM_DIR)/lef/$(name).lef)
 	$(stamp)
-$(SRAM_LIBS) $(SRAM_LEFS) &: $(STAMPS)/views
-	python3 flow/views.py $(VIEWS_DIR) $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_TT_1p8V_25C.lib $(SRAM_DIR)/lef/$(name).lef)
+$(SRAM_LIBS) $(SRAM_LEFS) $(TECH_LEF) &: $(STAMPS)/views
+	python3 flow/views.py $(VIEWS_DIR) $(TECH_LEF_SOURCE) $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_TT_1p8V_25C.lib $(SRAM_DIR)/lef/$(name).lef)
 
 # synthesis, with top parameters given on the command line (PARAMETERS="TABLE_DEPTH=32") kept in the build,
 # and the placement density and thread count, which give another layout of the same sources
@@ -59,7 +59,7 @@ $(BUILD)/parameters: FORCE
 	@echo '$(PARAMETERS) PLACE_DENSITY=$(PLACE_DENSITY) THREADS=$(THREADS)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(STAMPS)/synth: FORCE $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/config.mk \
-    $(wildcard constraints/*.sdc) $(SRAM_LIBS) $(SRAM_LEFS) $(BUILD)/parameters
+    $(wildcard constraints/*.sdc) $(SRAM_LIBS) $(SRAM_LEFS) $(TECH_LEF) $(BUILD)/parameters
 	$(stamp)
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(LOGS) $(BUILD)/synth/reports
@@ -72,7 +72,7 @@ synth: $(NETLIST)
 # parameters change, since a synthesis at other settings can give the same netlist
 LAYOUT_COMMON = flow/setup.tcl flow/config.mk tools/tools.mk $(wildcard constraints/*.sdc) $(BUILD)/parameters
 
-$(STAMPS)/1_floorplan: FORCE $(NETLIST) flow/floorplan.tcl $(SRAM_LEFS) $(SRAM_LIBS) $(LAYOUT_COMMON)
+$(STAMPS)/1_floorplan: FORCE $(NETLIST) flow/floorplan.tcl $(SRAM_LEFS) $(SRAM_LIBS) $(TECH_LEF) $(LAYOUT_COMMON)
 	$(stamp)
 $(BUILD)/1_floorplan.odb: $(STAMPS)/1_floorplan
 	@mkdir -p $(LOGS)

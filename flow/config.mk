@@ -2,7 +2,9 @@ export DESIGN_NAME = chinaberry_fhi
 
 # kit
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
-export TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+# the technology LEF is a run-time copy with the kit's minimum hole areas on met3 to met5 (flow/views.py)
+export TECH_LEF_SOURCE = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export TECH_LEF = $(VIEWS_DIR)/sky130_fd_sc_hd.tlef
 export SC_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 export CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
