@@ -191,18 +191,26 @@ proc route_incrementally {name} {
   if {[catch {global_route -end_incremental -congestion_report_file $::reports/${::stage}_$name.rpt} message]} {
     fail "global route $name failed: $message"
   }
+  # An edge counts when its usage is over its capacity. The router also marks edges that are full, such
+  # as one in the east gap with a capacity of 2 and a usage of 2 after the first round on the kept layout.
   set edges 0
   set overflow 0
+  set full 0
   set category [[ord::get_db_block] findMarkerCategory "Global route"]
   if {$category ne "NULL"} {
     foreach marker [$category getAllMarkers] {
-      incr edges
-      if {[regexp {(\d+)\s*$} [$marker getComment] -> tracks]} {
-        incr overflow $tracks
+      if {![regexp {capacity:(\d+)\s+usage:(\d+)} [$marker getComment] -> capacity usage]} {
+        fail "global route $name: unparsed congestion marker '[$marker getComment]'"
+      }
+      if {$usage > $capacity} {
+        incr edges
+        incr overflow [expr {$usage - $capacity}]
+      } else {
+        incr full
       }
     }
   }
-  note "global route $name: overflow $overflow tracks on $edges gcell edges"
+  note "global route $name: overflow $overflow tracks on $edges gcell edges, $full edges full"
   if {$edges > 0} {
     fail "global route $name ends with an overflow of $overflow tracks on $edges gcell edges"
   }
