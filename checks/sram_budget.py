@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Timing budget of each SRAM macro on the released layout, from the figures of the layout sessions."""
+"""Timing budget of each SRAM macro on the released layout, from the figures of the timing sessions."""
 import argparse
 import csv
 import hashlib
@@ -64,6 +64,9 @@ def check_inputs(args):
     for spef in args.spef:
         if not Path(spef).is_file():
             raise Stop(f"no parasitics {spef}")
+    for constraints in args.constraints:
+        if not Path(constraints).is_file():
+            raise Stop(f"no sign-off constraints {constraints}")
     for library in args.liberty:
         if not Path(library).is_file():
             raise Stop(f"no Liberty view {library}")
@@ -72,6 +75,64 @@ def check_inputs(args):
             raise Stop(f"no LEF view {lef}")
     print(f"sram budget inputs: {layout} (sha256 {found[:12]}) as signed off in {report}, "
           f"with {len(args.spef)} SPEF files and {len(args.liberty)} Liberty views")
+
+
+def first_difference(ours, theirs):
+    ours, theirs = ours.splitlines(), theirs.splitlines()
+    for line_number, (line, other) in enumerate(zip(ours, theirs), 1):
+        if line != other:
+            return line_number, line, other
+    if len(ours) != len(theirs):
+        line_number = min(len(ours), len(theirs)) + 1
+        return (line_number, ours[line_number - 1] if len(ours) >= line_number else "(end of file)",
+                theirs[line_number - 1] if len(theirs) >= line_number else "(end of file)")
+    return None
+
+
+def check_session(args):
+    faults = []
+    figures = read_figures([args.figures], faults)
+    if len(figures["session"]) != 1:
+        raise Stop(f"{args.figures} holds {len(figures['session'])} sessions, not one")
+    (mode, corner), = figures["session"]
+    judge_session(figures, (mode, corner), faults)
+
+    # The session's constraints are the same writer's output as the sign-off's, with no paths in them, so they
+    # must match line for line.
+    ours = Path(args.constraints)
+    theirs = Path(args.signoff_constraints)
+    if not ours.is_file():
+        faults.append(f"the {mode} session at {corner} wrote no constraints {ours}")
+    elif not theirs.is_file():
+        faults.append(f"no sign-off constraints {theirs}")
+    else:
+        difference = first_difference(ours.read_text(), theirs.read_text())
+        if difference:
+            line_number, line, other = difference
+            faults.append(f"the {mode} constraints at {corner} differ from the sign-off's {theirs} at line {line_number}: "
+                          f"'{line}' against '{other}'")
+
+    side, role = (0, "setup") if corner == "slow" else (1, "hold")
+    name = f"{role}_slack_{mode}_{args.corner_name}_ns"
+    try:
+        signed = number(json.loads(Path(args.report).read_text())["figures"][name])
+    except (OSError, ValueError, KeyError, TypeError):
+        raise Stop(f"{args.report} has no figure {name}")
+    worst = figures["worst"].get((mode, corner))
+    if worst is None:
+        faults.append(f"no worst slack in the {mode} figures at {corner}")
+    elif abs(worst[side] - signed) > TOLERANCE:
+        faults.append(f"the {mode} session at {corner} gives a worst {role} slack of {worst[side]:.6f} ns, "
+                      f"the sign-off's {name} is {signed:.6f} ns")
+
+    if faults:
+        for fault in faults[:40]:
+            print(f"sram budget: {fault}")
+        raise Stop(f"the {mode} session at {corner} disagrees with its inputs or the sign-off")
+    listed, missing, _, _ = figures["annotation"][mode, corner]
+    print(f"sram budget: {mode} at {corner} agrees with the sign-off, worst {role} slack {worst[side]:.6f} ns "
+          f"({name} {signed:.6f} ns), constraints as in {theirs}, parasitics on every timed net "
+          f"({listed} unannotated drivers without a load)")
 
 
 def bus_widths(master):
@@ -101,6 +162,10 @@ def number(text):
     return value
 
 
+def scale_of(units, variable):
+    return units["capacitance"] if "capacitance" in variable else units["time"]
+
+
 def conditions_of(fields, names):
     if fields[::2] != list(names):
         raise ValueError("conditions")
@@ -108,8 +173,9 @@ def conditions_of(fields, names):
 
 
 def read_figures(paths, faults):
-    figures = {"session": set(), "end": set(), "derate": {}, "macro": {}, "open": {}, "tie": {},
-               "parasitics": {}, "clock": {}, "width": {}, "pulse": {}, "read": {}, "check": {}, "axes": {}}
+    figures = {"session": set(), "end": set(), "derate": {}, "worst": {}, "annotation": {}, "macro": {}, "open": {},
+               "tie": {}, "clock": {}, "width": {}, "pulse": {}, "period": {}, "read": {}, "check": {}, "axes": {},
+               "units": {}}
     for path in paths:
         if not Path(path).is_file():
             faults.append(f"no figures {path}")
@@ -128,6 +194,10 @@ def read_figures(paths, faults):
                     faults.append(f"{mode} at {corner}: {' '.join(rest)}")
                 elif kind == "derate" and len(rest) == 2:
                     figures["derate"][session] = (number(rest[0]), number(rest[1]))
+                elif kind == "worst" and len(rest) == 2:
+                    figures["worst"][session] = (number(rest[0]), number(rest[1]))
+                elif kind == "annotation" and len(rest) == 4:
+                    figures["annotation"][session] = (int(rest[0]), int(rest[1]), rest[2], rest[3])
                 elif kind == "macro" and len(rest) == 2:
                     figures["macro"][session, rest[0]] = rest[1]
                 elif kind == "open" and len(rest) == 3:
@@ -135,17 +205,18 @@ def read_figures(paths, faults):
                 elif kind == "tie" and len(rest) == 7:
                     macro, pin, constant, traced, source, master, stages = rest
                     figures["tie"][session, macro, pin] = (constant, traced, source, master, int(stages))
-                elif kind == "parasitics" and len(rest) == 4:
-                    figures["parasitics"][session, rest[0]] = (int(rest[1]), int(rest[2]), rest[3])
                 elif kind == "clock" and len(rest) == 6:
                     macro, pin, rise, fall, load, driver = rest
                     figures["clock"][session, macro, pin] = (number(rise), number(fall), number(load), driver)
                 elif kind == "width" and len(rest) == 7:
                     macro, pin, clock, level, phase, view, period = rest
                     figures["width"][session, macro, pin, clock, level] = (number(phase), number(view), number(period))
-                elif kind == "pulse" and len(rest) == 5:
-                    macro, pin, level, required, actual = rest
-                    figures["pulse"][session, macro, pin, level] = (number(required), number(actual))
+                elif kind == "pulse" and len(rest) == 4:
+                    macro, pin, level, required = rest
+                    figures["pulse"][session, macro, pin, level] = number(required)
+                elif kind == "period" and len(rest) == 5:
+                    macro, pin, clock, period, view = rest
+                    figures["period"][session, macro, pin, clock] = (number(period), number(view))
                 elif kind == "read" and len(rest) == 13:
                     macro, pin, edge, slack, arrival, clock_arrival, raw, endpoint, clock = rest[:9]
                     if edge not in ("rise", "fall"):
@@ -166,8 +237,10 @@ def read_figures(paths, faults):
                     axes = rest[4:]
                     if len(axes) % 3:
                         raise ValueError("axes")
+                    units = {"time": TIME_UNITS[time_unit], "capacitance": CAP_UNITS[cap_unit]}
+                    figures["units"][session, master] = units
                     for index in range(0, len(axes), 3):
-                        scale = CAP_UNITS[cap_unit] if "capacitance" in axes[index] else TIME_UNITS[time_unit]
+                        scale = scale_of(units, axes[index])
                         figures["axes"][session, master, axes[index]] = (
                             number(axes[index + 1]) * scale, number(axes[index + 2]) * scale)
                 else:
@@ -175,6 +248,24 @@ def read_figures(paths, faults):
             except (ValueError, KeyError):
                 faults.append(f"unparsed line in {path}: {line}")
     return figures
+
+
+def judge_session(figures, session, faults):
+    mode, corner = session
+    if session not in figures["session"]:
+        faults.append(f"no {mode} session at the {corner} corner")
+    elif session not in figures["end"]:
+        faults.append(f"the {mode} figures at the {corner} corner end early")
+    elif session not in figures["derate"]:
+        faults.append(f"no SRAM derates in the {mode} figures at the {corner} corner")
+    elif session not in figures["annotation"]:
+        faults.append(f"no parasitic annotation figure in {mode} at {corner}")
+    else:
+        listed, missing, net, driver = figures["annotation"][session]
+        if missing:
+            nets = "net" if missing == 1 else "nets"
+            faults.append(f"{mode} at {corner}: the SPEF leaves {missing} timed {nets} without parasitics, such as "
+                          f"{net} driven by {driver}")
 
 
 class Budget:
@@ -197,13 +288,7 @@ class Budget:
         args, figures = self.args, self.figures
         for mode in args.modes:
             for corner in CORNERS:
-                session = (mode, corner)
-                if session not in figures["session"]:
-                    self.fault(f"no {mode} session at the {corner} corner")
-                elif session not in figures["end"]:
-                    self.fault(f"the {mode} figures at the {corner} corner end early")
-                elif session not in figures["derate"]:
-                    self.fault(f"no SRAM derates in the {mode} figures at the {corner} corner")
+                judge_session(figures, (mode, corner), self.faults)
         derates = self.derates()
         if derates is None:
             return
@@ -241,11 +326,10 @@ class Budget:
                 elif tie[0] != value or tie[1] != value:
                     self.fault(f"{macro}/{pin} is not held at {value}: the timer gives {tie[0]}, "
                                f"its net leads to {tie[2]} ({tie[3]})")
-        parasitics = figures["parasitics"].get((session, macro))
-        if parasitics is None:
-            self.fault(f"{macro} has no parasitics figure {where}")
-        elif parasitics[1]:
-            self.fault(f"{parasitics[1]} nets at {macro} have no parasitics {where}, such as {parasitics[2]}")
+        units = figures["units"].get((session, master))
+        if units is None:
+            self.fault(f"no library units of {master} {where}")
+            return
 
         for port, (clock_pin, buses) in self.args.ports.items():
             clock = figures["clock"].get((session, macro, clock_pin))
@@ -253,17 +337,18 @@ class Budget:
                 self.fault(f"{macro}/{clock_pin} has no clock figures {where}")
                 continue
             self.widths(session, macro, group, port, clock_pin, clock)
+            self.periods(session, macro, group, port, clock_pin, clock)
             for bus in buses:
                 for pin in pins_of(master, bus):
                     if bus.startswith("dout"):
-                        self.read(session, macro, group, port, clock_pin, pin, clock)
+                        self.read(session, macro, group, port, clock_pin, pin, clock, units)
                     else:
-                        self.check(session, macro, group, port, clock_pin, pin, clock)
+                        self.check(session, macro, group, port, clock_pin, pin, clock, units)
 
     def row(self, **fields):
         self.rows.append(fields)
 
-    def read(self, session, macro, group, port, clock_pin, pin, clock):
+    def read(self, session, macro, group, port, clock_pin, pin, clock, units):
         mode, corner = session
         late = corner == "slow"
         derate = self.late if late else self.early
@@ -279,15 +364,15 @@ class Budget:
                            f"{derate:g} is {raw:.4f} ns, the timer's arc gives {figure['raw']:.4f} ns")
             slack = figure["slack"]
             bound = timed + slack if late else timed - slack
+            conditions = {name: value * scale_of(units, name) for name, value in figure["conditions"].items()}
             self.row(macro=macro, group=group, port=port, mode=mode, corner=corner,
                      figure=f"{clock_pin} to {bus_of(pin)} {'latest' if late else 'earliest'}", symbol="r'",
                      pin=pin, edge=edge, slack=slack, timed=timed, raw=figure["raw"], test="<=" if late else ">=",
-                     kept=bound / derate, dropped=bound, derate=derate, path=figure["path"],
-                     clock_slew=figure["conditions"].get("input_net_transition"),
-                     pin_slew=None, load=figure["conditions"].get("total_output_net_capacitance"),
-                     clock_load=clock[2], axes=DELAY_AXES)
+                     derate=derate, factor=derate, bound=bound / derate, bound_one=bound, path=figure["path"],
+                     clock_slew=conditions.get("input_net_transition"), pin_slew=None,
+                     load=conditions.get("total_output_net_capacitance"), clock_load=clock[2], axes=DELAY_AXES)
 
-    def check(self, session, macro, group, port, clock_pin, pin, clock):
+    def check(self, session, macro, group, port, clock_pin, pin, clock, units):
         mode, corner = session
         role = "setup" if corner == "slow" else "hold"
         derate = self.late if role == "setup" else self.early
@@ -304,32 +389,34 @@ class Budget:
                 self.fault(f"{macro}/{pin} {edge} in {mode} at {corner}: the {role} margin {figure['margin']:.4f} ns "
                            f"over {derate:g} is {raw:.4f} ns, the timer's check arc gives {figure['raw']:.4f} ns")
             bound = figure["margin"] + figure["slack"]
+            conditions = {name: value * scale_of(units, name) for name, value in figure["conditions"].items()}
+            # The timer scales a hold value by the early derate, which is pessimistic for a negative value
+            # only. The hold bound takes the late factor, which is the pessimistic one for a positive value.
+            factor = self.late
             self.row(macro=macro, group=group, port=port, mode=mode, corner=corner,
                      figure=f"{role} {bus_of(pin)} on {clock_pin}", symbol="c'" if role == "setup" else "h'",
-                     pin=pin, edge=edge,
-                     slack=figure["slack"], timed=figure["margin"], raw=figure["raw"], test="<=",
-                     kept=bound / derate, dropped=bound, derate=derate, path=figure["path"],
-                     clock_slew=figure["conditions"].get("related_pin_transition"),
-                     pin_slew=figure["conditions"].get("constrained_pin_transition"), load=None,
-                     clock_load=clock[2], axes=CHECK_AXES)
+                     pin=pin, edge=edge, slack=figure["slack"], timed=figure["margin"], raw=figure["raw"], test="<=",
+                     derate=derate, factor=factor, bound=bound / factor, bound_one=bound, path=figure["path"],
+                     clock_slew=conditions.get("related_pin_transition"),
+                     pin_slew=conditions.get("constrained_pin_transition"), load=None, clock_load=clock[2],
+                     axes=CHECK_AXES)
 
     def widths(self, session, macro, group, port, clock_pin, clock):
         mode, corner = session
         for level in ("high", "low"):
             phases = {key[3]: value for key, value in self.figures["width"].items()
                       if key[:3] == (session, macro, clock_pin) and key[4] == level}
-            pulse = self.figures["pulse"].get((session, macro, clock_pin, level))
-            if not phases or pulse is None:
-                self.fault(f"{macro}/{clock_pin} has no {level} pulse figures in {mode} at {corner}")
+            asked = self.figures["pulse"].get((session, macro, clock_pin, level))
+            if not phases:
+                self.fault(f"{macro}/{clock_pin} has no {level} phase figures in {mode} at {corner}")
                 continue
-            shortest = min(phase for phase, view, period in phases.values())
-            if shortest > pulse[1] + TOLERANCE:
-                self.fault(f"{macro}/{clock_pin} {level} in {mode} at {corner}: the shortest phase of {shortest:.4f} ns "
-                           f"is longer than the timer's {pulse[1]:.4f} ns")
+            if asked is None:
+                self.fault(f"the constraints ask no {level} pulse width at {macro}/{clock_pin} in {mode} at {corner}")
+                continue
             for name, (phase, view, period) in sorted(phases.items()):
                 required = self.late * view
-                if abs(pulse[0] - required) > TOLERANCE:
-                    self.fault(f"{macro}/{clock_pin} {level} in {mode} at {corner}: the timer asks {pulse[0]:.4f} ns, "
+                if abs(asked - required) > TOLERANCE:
+                    self.fault(f"{macro}/{clock_pin} {level} in {mode} at {corner}: the constraints ask {asked:.4f} ns, "
                                f"not {self.late:g} times the view's {view:.4f} ns")
                 if phase < required:
                     self.fault(f"{macro}/{clock_pin} {level} phase of {name} in {mode} at {corner} is {phase:.4f} ns, "
@@ -337,14 +424,31 @@ class Budget:
                 self.row(macro=macro, group=group, port=port, mode=mode, corner=corner,
                          figure=f"{level} phase of {clock_pin}", symbol="w'", pin=clock_pin, edge=name,
                          slack=phase - required, timed=phase, raw=view, required=required, test="<=",
-                         kept=phase / self.late, dropped=phase, derate=self.late, path=f"period {period:g}",
-                         clock_slew=clock[0], pin_slew=clock[1], load=None, clock_load=clock[2], axes=())
+                         derate=self.late, factor=self.late, bound=phase / self.late, bound_one=phase,
+                         path=f"period {period:g}", clock_slew=clock[0], pin_slew=clock[1], load=None,
+                         clock_load=clock[2], axes=())
+
+    def periods(self, session, macro, group, port, clock_pin, clock):
+        mode, corner = session
+        periods = {key[3]: value for key, value in self.figures["period"].items()
+                   if key[:3] == (session, macro, clock_pin)}
+        if not periods:
+            self.fault(f"{macro}/{clock_pin} has no minimum period figure in {mode} at {corner}")
+        for name, (period, view) in sorted(periods.items()):
+            if period < view:
+                self.fault(f"{macro}/{clock_pin} in {mode} at {corner}: {name} has a period of {period:.4f} ns, "
+                           f"under the view's minimum period of {view:.4f} ns")
+            self.row(macro=macro, group=group, port=port, mode=mode, corner=corner,
+                     figure=f"period of {clock_pin}", symbol="p'", pin=clock_pin, edge=name,
+                     slack=period - view, timed=period, raw=view, test="<=", derate=1.0, factor=self.late,
+                     bound=period / self.late, bound_one=period, path=f"period {period:g}", clock_slew=clock[0],
+                     pin_slew=clock[1], load=None, clock_load=clock[2], axes=())
 
 
 def tightest(rows):
     if rows[0]["test"] == ">=":
-        return max(rows, key=lambda row: row["kept"])
-    return min(rows, key=lambda row: row["kept"])
+        return max(rows, key=lambda row: row["bound"])
+    return min(rows, key=lambda row: row["bound"])
 
 
 def grouped(rows, key):
@@ -386,13 +490,12 @@ def columns(rows):
 
 
 def figure_cells(row):
-    budget = row["symbol"]
-    if row["axes"] == ():
+    if "required" in row:
         value = f"{row['timed']:.4f} ({row['required']:.4f})"
     else:
         value = f"{row['timed']:.4f}"
     return [row["figure"], row["pin"], row["edge"], f"{row['slack']:.4f}", value, f"{row['raw']:.4f}",
-            f"{budget} {row['test']} {row['kept']:.4f}", f"{row['dropped']:.4f}"]
+            f"{row['factor']:g}", f"{row['symbol']} {row['test']} {row['bound']:.4f}", f"{row['bound_one']:.4f}"]
 
 
 def table(args, budget):
@@ -404,16 +507,20 @@ def table(args, budget):
              ""]
     notes = (
         f"Late figures are timed with the macros' cell and check derate of {budget.late:g}, early ones with "
-        f"{budget.early:g}. Each row gives the pin and edge whose bound on a new view's value is tightest, with k "
-        f"the derate as kept or 1 once corner views replace it: r' <= (D + S) / k for the latest read data, "
-        f"r' >= (De - H) / k for the earliest, c' <= (C + S) / k for setup, h' <= (Ch + H) / k for hold and "
-        f"w' <= phase / k for a pulse width. D, De, C and Ch are the arc delays and check values as timed, S and H "
-        f"the setup and hold slacks. A phase runs from the latest opening to the earliest closing edge, and its "
-        f"slack is the margin over the required width, which is given in parentheses. For a new view whose hold "
-        f"values are positive, the hold derate of {budget.early:g} is not pessimistic. A condition marked * lies "
-        f"outside the view's table axes, and the gate load is the load on the clock gate that drives the pin.")
+        f"{budget.early:g}. Each row gives the pin and edge whose bound on a new view's value is tightest, for the "
+        f"factor k in its row and for k = 1, which applies once corner views replace the derate. The bounds are "
+        f"r' <= (D + S) / k for the latest read data, r' >= (De - H) / k for the earliest, c' <= (C + S) / k for "
+        f"setup, h' <= (Ch + H) / k for hold, w' <= phase / k for a pulse width and p' <= T / k for the minimum "
+        f"period. D, De, C and Ch are the arc delays and check values as timed, S and H the setup and hold slacks "
+        f"and T the period of the clock at the pin. k is the derate, except for hold, where it is "
+        f"{budget.late:g}. The timer scales a hold value by {budget.early:g}, which is pessimistic for a negative "
+        f"value only, and a positive hold value needs the factor above 1. The minimum period is the view's own "
+        f"value, which the timer does not derate. A phase runs from the latest opening to the earliest closing "
+        f"edge, and its slack is the margin over the required width, which is given in parentheses. A condition "
+        f"marked * lies outside the view's table axes, and the gate load is the load on the clock gate that drives "
+        f"the pin.")
     lines += textwrap.wrap(notes, 110) + [""]
-    header = ["mode", "corner", "figure", "pin", "edge", "slack", "as timed", "view", "bound k = derate", "k = 1",
+    header = ["mode", "corner", "figure", "pin", "edge", "slack", "as timed", "view", "k", "bound", "k = 1",
               "path", "conditions"]
 
     full = grouped(rows, lambda row: (row["macro"], row["mode"], row["corner"], row["figure"]))
@@ -439,7 +546,7 @@ def table(args, budget):
         modes = [mode for mode in args.modes if any(
             other["mode"] == mode and other["macro"] == row["macro"] and other["corner"] == row["corner"]
             and other["pin"] == row["pin"] and other["edge"] == row["edge"]
-            and abs(other["kept"] - row["kept"]) < 1e-4 for other in groups[key])]
+            and abs(other["bound"] - row["bound"]) < 1e-4 for other in groups[key])]
         cells.append([f"{key[0]} {key[1]} port", row["macro"], ", ".join(modes), row["corner"]] + figure_cells(row)
                      + [row["path"], conditions(row, axes, masters)])
     lines += columns(cells)
@@ -455,7 +562,7 @@ def table(args, budget):
 
 
 def order(args, mode, corner, figure):
-    kinds = ["latest", "earliest", "setup", "hold", "phase"]
+    kinds = ["latest", "earliest", "setup", "hold", "phase", "period"]
     kind = next(index for index, name in enumerate(kinds) if name in figure.split())
     names = [name for clock_pin, buses in args.ports.values() for name in [clock_pin] + buses]
     position = next((index for index, name in enumerate(names) if name in figure.split()), len(names))
@@ -483,7 +590,7 @@ def write_csv(path, rows, budget):
     tight = {id(tightest(group)) for group in grouped(
         rows, lambda row: (row["macro"], row["mode"], row["corner"], row["figure"], row["pin"])).values()}
     fields = ["macro", "group", "port", "mode", "corner", "figure", "pin", "edge", "slack", "timed", "view", "test",
-              "derate", "bound_kept", "bound_dropped", "path", "clock_slew", "pin_slew", "load", "gate_load",
+              "derate", "factor", "bound", "bound_at_one", "path", "clock_slew", "pin_slew", "load", "gate_load",
               "binding"]
     with open(path, "w", newline="") as stream:
         writer = csv.writer(stream)
@@ -491,8 +598,8 @@ def write_csv(path, rows, budget):
         for row in rows:
             writer.writerow([row["macro"], row["group"], row["port"], row["mode"], row["corner"], row["figure"],
                              row["pin"], row["edge"], f"{row['slack']:.6f}", f"{row['timed']:.6f}",
-                             f"{row['raw']:.6f}", row["test"], f"{row['derate']:g}", f"{row['kept']:.6f}",
-                             f"{row['dropped']:.6f}", row["path"]]
+                             f"{row['raw']:.6f}", row["test"], f"{row['derate']:g}", f"{row['factor']:g}",
+                             f"{row['bound']:.6f}", f"{row['bound_one']:.6f}", row["path"]]
                             + ["" if row[name] is None else f"{row[name]:.6f}"
                                for name in ("clock_slew", "pin_slew", "load", "clock_load")]
                             + ["yes" if id(row) in tight else "no"])
@@ -533,6 +640,13 @@ def main():
     inputs.add_argument("--spef", action="append", default=[])
     inputs.add_argument("--liberty", action="append", default=[])
     inputs.add_argument("--lef", action="append", default=[])
+    inputs.add_argument("--constraints", action="append", default=[])
+    session = commands.add_parser("session", help="check one session against its inputs and the sign-off")
+    session.add_argument("--figures", required=True)
+    session.add_argument("--constraints", required=True)
+    session.add_argument("--signoff-constraints", required=True)
+    session.add_argument("--report", required=True)
+    session.add_argument("--corner-name", required=True)
     budget = commands.add_parser("table", help="judge the figures and write the table")
     budget.add_argument("--layout", required=True)
     budget.add_argument("--sha256", required=True)
@@ -548,6 +662,9 @@ def main():
     try:
         if args.command == "inputs":
             check_inputs(args)
+            return 0
+        if args.command == "session":
+            check_session(args)
             return 0
         args.modes = args.modes.split()
         args.macros = dict(args.macro)

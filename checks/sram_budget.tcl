@@ -1,9 +1,8 @@
-source [file dirname [info script]]/read_layout.tcl
-
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set side [dict get {slow max fast min} $corner]
 set figures [open $::env(CHECK_FIGURES) w]
+fconfigure $figures -buffering line
 
 proc record {kind args} {
   puts $::figures [join [list $kind $::mode $::corner {*}$args]]
@@ -16,9 +15,9 @@ proc fault {text} {
 foreach library $::env(CHECK_LIBS) {
   read_liberty $library
 }
+source [file dirname [info script]]/read_layout.tcl
 
-# The sign-off sets the timer's path divider to the SPEF's own, which the place-and-route tool cannot, so
-# only the default divider is accepted.
+# parasitics under the SPEF's own divider, as at sign-off
 set channel [open $::env(CHECK_SPEF)]
 set divider ""
 while {[gets $channel line] >= 0 && ![string match {\*NAME_MAP*} $line]} {
@@ -27,10 +26,16 @@ while {[gets $channel line] >= 0 && ![string match {\*NAME_MAP*} $line]} {
   }
 }
 close $channel
-if {$divider ne "/"} {
-  fault "the SPEF's divider is '$divider', not /"
+if {$divider eq ""} {
+  fault "no DIVIDER in the header of [file tail $::env(CHECK_SPEF)]"
+  set divider /
 }
-read_spef $::env(CHECK_SPEF)
+proc read_parasitics {} {
+  sta::set_path_divider $::divider
+  read_spef $::env(CHECK_SPEF)
+  sta::set_path_divider /
+}
+read_parasitics
 
 set ::clock_tree_built 1
 foreach sdc $::env(CHECK_SDC) {
@@ -41,10 +46,18 @@ foreach clock [all_clocks] {
     set_propagated_clock $clock
   }
 }
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 # as at sign-off: the constraints asked for arrivals, so the parasitics are read again for the final loads
-read_spef $::env(CHECK_SPEF)
+read_parasitics
 set_cmd_units -time ns -capacitance fF -resistance kohm
 record session [file tail $::env(CHECK_SPEF)] [llength $::env(CHECK_LIBS)]
+
+# worst slacks and the constraints as the timer holds them, for the comparison with the sign-off
+record worst [format %.6f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+  [format %.6f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+write_sdc -no_timestamp -digits 6 $::env(CHECK_CONSTRAINTS)
 
 if {[info exists ::sram_early_derate] && [info exists ::sram_late_derate]} {
   record derate $::sram_early_derate $::sram_late_derate
@@ -105,6 +118,26 @@ foreach inst $macros {
   }
 }
 
+# A report's text. with_output_to_variable returns nothing when called inside a proc, so the timer's own
+# redirection is used.
+proc report_text {args} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $args} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    error $message
+  }
+  return $text
+}
+
+proc timer_pin {iterm} {
+  set pin [sta::find_pin [$iterm getName]]
+  if {$pin eq "NULL"} {
+    error "the timer has no pin [$iterm getName]"
+  }
+  return $pin
+}
+
 # Tied inputs: the timer's constant at the pin, and the value and source found by following the net back
 # through buffers and inverters to a tie cell or a supply net.
 proc tie_source {iterm} {
@@ -130,10 +163,11 @@ proc tie_source {iterm} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    set cell [[sta::db_to_sta_inst $inst] liberty_cell]
-    set port [[sta::db_to_sta_pin $driver] liberty_port]
+    set pin [timer_pin $driver]
+    set cell [[$pin instance] liberty_cell]
+    set port [$pin liberty_port]
     set function [expr {$port eq "NULL" ? "" : [$port function]}]
-    set source [get_full_name [sta::db_to_sta_pin $driver]]
+    set source [get_full_name $pin]
     if {$function in {0 1}} {
       return [list [expr {$function != $inverted}] $source $master $stages]
     }
@@ -155,22 +189,66 @@ proc tie_source {iterm} {
 foreach inst $macros {
   foreach bus $::env(SRAM_BUDGET_TIED) {
     foreach iterm [bus_terms $inst $bus] {
-      set constant [sta::pin_sim_logic_value [sta::db_to_sta_pin $iterm]]
+      set constant [sta::pin_sim_logic_value [timer_pin $iterm]]
       record tie [$inst getName] [[$iterm getMTerm] getName] $constant {*}[tie_source $iterm]
     }
   }
 }
 
-# nets at the macro pins that the SPEF left unannotated
-with_output_to_variable text {
-  report_parasitic_annotation -report_unannotated
-}
-set unannotated [dict create]
+# Parasitics of every timed net. The extractor writes no net for a driver without a load (the open dout0 pins
+# among them), and the timer times no path through it, so only drivers with a load count.
+set text [report_text report_parasitic_annotation -report_unannotated]
+set counted 0
+set headings 0
+set drivers {}
 foreach line [split $text \n] {
-  if {[regexp {^\s+(\S+)$} $line -> pin]} {
-    dict set unannotated $pin 1
+  if {[regexp {^Found (\d+) (?:partially )?unannotated drivers\.$} $line -> count]} {
+    incr counted $count
+    incr headings
+  } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+    lappend drivers $driver
+  } elseif {![regexp {^(  \S+)?$} $line]} {
+    fault "unparsed line in the parasitic annotation report: $line"
   }
 }
+if {$headings != 2 || [llength $drivers] != $counted} {
+  fault "the parasitic annotation report counts $counted drivers in $headings lines and lists [llength $drivers]"
+}
+set missing {}
+foreach driver $drivers {
+  set pin [sta::find_pin $driver]
+  if {$pin eq "NULL"} {
+    fault "the parasitic annotation report lists $driver, which the timer cannot find"
+    continue
+  }
+  set loaded 0
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    if {[[$pins next] is_load]} {
+      set loaded 1
+    }
+  }
+  $pins finish
+  if {$loaded} {
+    set net [$pin net]
+    lappend missing [expr {$net eq "NULL" ? "-" : [get_full_name $net]}] [get_full_name $pin]
+  }
+}
+record annotation [llength $drivers] [expr {[llength $missing] / 2}] {*}[lrange [concat $missing - -] 0 1]
+
+# pulse widths that the constraints ask, as the timer wrote them back
+set widths [dict create]
+set channel [open $::env(CHECK_CONSTRAINTS)]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set_min_pulse_width(?: -(high|low))? (\S+) \[get_pins \{([^\}]*)\}\]$} $line -> level width pins]} {
+    foreach pin $pins {
+      foreach phase [expr {$level eq "" ? {high low} : $level}] {
+        dict set widths $pin $phase $width
+      }
+    }
+  }
+}
+close $channel
 
 # Clock arrivals at a pin, by clock, edge of the pin and side: {clock edge side} -> arrival. The timer
 # keeps one path tag per clock, edge and side at a clock pin.
@@ -230,9 +308,7 @@ proc arc_conditions {from to arc} {
   set marks {rise ^ fall v}
   set from_mark [dict get $marks [$arc from_edge_name]]
   set heading "[get_name $from] $from_mark -> [get_name $to] [dict get $marks [$arc to_edge_name]]"
-  with_output_to_variable text {
-    report_dcalc -from $from -to $to -$::side -digits 6
-  }
+  set text [report_text report_dcalc -from $from -to $to -$::side -digits 6]
   set conditions {}
   set inside 0
   foreach line [split $text \n] {
@@ -315,7 +391,7 @@ proc check_figures {inst clock_pin pin} {
 }
 
 # Pulse widths: the shortest high and low phase of each clock at the pin, from the latest opening and the
-# earliest closing edge, against the view's width arc, beside the timer's own pulse-width rows.
+# earliest closing edge, against the view's width arc and the width that the constraints ask.
 proc width_figures {inst clock_pin arrivals} {
   set name [$inst getName]
   set term [get_name $clock_pin]
@@ -351,15 +427,35 @@ proc width_figures {inst clock_pin arrivals} {
       }
     }
   }
-  set net [get_nets -of_objects $clock_pin]
-  with_output_to_variable text {
-    report_check_types -min_pulse_width -net [get_full_name $net] -max_count 10 -digits 6
-  }
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+) \((high|low)\)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> pin level required actual]
-        && $pin eq [get_full_name $clock_pin]} {
-      record pulse $name $term $level $required $actual
+  foreach level {high low} {
+    if {[dict exists $::widths [get_full_name $clock_pin] $level]} {
+      record pulse $name $term $level [dict get $::widths [get_full_name $clock_pin] $level]
     }
+  }
+}
+
+# Minimum period: the view's arc, which the timer does not derate, against the period of each clock at the pin
+proc period_figures {inst clock_pin} {
+  set name [$inst getName]
+  set term [get_name $clock_pin]
+  set view ""
+  foreach edge {rise fall} {
+    foreach found [macro_arc $clock_pin $clock_pin period $edge] {
+      lassign $found timing_edge arc
+      foreach delay [$timing_edge arc_delays $arc] {
+        set delay [sta::time_sta_ui $delay]
+        if {$view eq "" || $delay > $view} {
+          set view $delay
+        }
+      }
+    }
+  }
+  if {$view eq ""} {
+    fault "$name/$term: no minimum period arc"
+    return
+  }
+  foreach clock [lsort [lmap clock [get_property $clock_pin clocks] {get_name $clock}]] {
+    record period $name $term $clock [get_property [get_clocks $clock] period] $view
   }
 }
 
@@ -371,47 +467,31 @@ proc clock_conditions {inst clock_pin} {
     fault "[get_full_name $clock_pin]: [llength $drivers] drivers on its net"
     return
   }
+  set load [expr {[$net capacitance [sta::cmd_scene] $::side] * 1e15}]
   record clock [$inst getName] [get_name $clock_pin] [get_property $clock_pin slew_${::side}_rise] \
-    [get_property $clock_pin slew_${::side}_fall] [get_property $net capacitance] [get_full_name $drivers]
-}
-
-# timed nets at the macro pins that the SPEF left unannotated
-proc unannotated_nets {pins} {
-  set missing {}
-  foreach pin $pins {
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      if {[dict exists $::unannotated [get_full_name $driver]]} {
-        lappend missing [get_full_name $pin]
-      }
-    }
-  }
-  return $missing
+    [get_property $clock_pin slew_${::side}_fall] [format %.6f $load] [get_full_name $drivers]
 }
 
 foreach inst $macros {
   set name [$inst getName]
-  set timed {}
   foreach port [list $::env(SRAM_BUDGET_WRITE_PORT) $::env(SRAM_BUDGET_READ_PORT)] {
     set buses [lassign $port clock_term]
     set clock_pin [get_pins $name/$clock_term]
     set arrivals [clock_arrivals $clock_pin]
     width_figures $inst $clock_pin $arrivals
+    period_figures $inst $clock_pin
     clock_conditions $inst $clock_pin
-    lappend timed $clock_pin
     foreach bus $buses {
       foreach iterm [bus_terms $inst $bus] {
-        set pin [sta::db_to_sta_pin $iterm]
+        set pin [timer_pin $iterm]
         if {[$iterm isOutputSignal]} {
           read_figures $inst $clock_pin $pin $arrivals
         } else {
           check_figures $inst $clock_pin $pin
         }
-        lappend timed $pin
       }
     }
   }
-  set missing [unannotated_nets $timed]
-  record parasitics $name [llength $timed] [llength $missing] [expr {[llength $missing] ? [lindex $missing 0] : "-"}]
 }
 
 # the axes of the view's table templates, in the library's units
