@@ -315,132 +315,182 @@ proc reached {register points} {
 }
 set far [lmap register $registers {expr {[reached $register $points] ? [continue] : $register}}]
 set unplaced 0
-while {[llength $far]} {
-  set best {}
-  foreach register $far {
-    lassign $register name rx ry root
-    set near [llength [lmap other $far {
-      expr {hypot([lindex $other 1] - $rx, [lindex $other 2] - $ry) <= $::env(SPARE_PLACE_REACH) ? 1 : [continue]}
-    }]]
-    if {$best eq "" || $near > [lindex $best 1]} {
-      set best [list $register $near]
+# Small clusters, first where most of the registers in far stand together, each point added to points
+proc add_small_clusters {far} {
+  global points small_areas small_keepouts small_row_length small_half_y small_cells unplaced
+  while {[llength $far]} {
+    set best {}
+    foreach register $far {
+      lassign $register name rx ry root
+      set near [llength [lmap other $far {
+        expr {hypot([lindex $other 1] - $rx, [lindex $other 2] - $ry) <= $::env(SPARE_PLACE_REACH) ? 1 : [continue]}
+      }]]
+      if {$best eq "" || $near > [lindex $best 1]} {
+        set best [list $register $near]
+      }
     }
-  }
-  lassign [lindex $best 0] name rx ry root
-  set point {}
-  foreach area $small_areas {
-    set candidate [clear_point $rx $ry $area $small_keepouts [expr {$small_row_length / 2 + 2}] $small_half_y 0.5 \
-      $::env(SPARE_PLACE_REACH)]
-    if {$candidate ne "" && ($point eq "" || hypot([lindex $candidate 0] - $rx, [lindex $candidate 1] - $ry)
-        < hypot([lindex $point 0] - $rx, [lindex $point 1] - $ry))} {
-      set point $candidate
+    lassign [lindex $best 0] name rx ry root
+    set point {}
+    foreach area $small_areas {
+      set candidate [clear_point $rx $ry $area $small_keepouts [expr {$small_row_length / 2 + 2}] $small_half_y 0.5 \
+        $::env(SPARE_PLACE_REACH)]
+      if {$candidate ne "" && ($point eq "" || hypot([lindex $candidate 0] - $rx, [lindex $candidate 1] - $ry)
+          < hypot([lindex $point 0] - $rx, [lindex $point 1] - $ry))} {
+        set point $candidate
+      }
     }
+    if {$point eq "" || hypot([lindex $point 0] - $rx, [lindex $point 1] - $ry) > $::env(SPARE_PLACE_REACH)} {
+      puts [format "spares: no place for a small cluster within reach of %s at (%.1f, %.1f)" $name $rx $ry]
+      set far [lsearch -all -inline -not -exact -index 0 $far $name]
+      incr unplaced
+      continue
+    }
+    set counts [nearby {*}$point]
+    set total [tcl::mathop::+ 0 {*}[dict values $counts]]
+    lappend points [list {*}$point [main_root $counts {*}$point] $total $small_cells]
+    set far [lmap register $far {expr {[reached $register [lrange $points end end]] ? [continue] : $register}}]
   }
-  if {$point eq "" || hypot([lindex $point 0] - $rx, [lindex $point 1] - $ry) > $::env(SPARE_PLACE_REACH)} {
-    puts [format "spares: no place for a small cluster within reach of %s at (%.1f, %.1f)" $name $rx $ry]
-    set far [lsearch -all -inline -not -exact -index 0 $far $name]
-    incr unplaced
-    continue
-  }
-  set counts [nearby {*}$point]
-  set total [tcl::mathop::+ 0 {*}[dict values $counts]]
-  lappend points [list {*}$point [main_root $counts {*}$point] $total $small_cells]
-  set far [lmap register $far {expr {[reached $register [lrange $points end end]] ? [continue] : $register}}]
 }
+
+add_small_clusters $far
 
 # Each cluster: its cells in rows around its point, every input on its own tie cell (low, and high for
 # resets), outputs open, and the flops' clock on the root net of the registers around it.
 set spare_insts {}
-set index 0
-foreach point $points {
-  lassign $point x y root total cells
-  set name $::env(SPARE_PREFIX)$index
-  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TIE_CELL)] $name.tie]
-  set low [odb::dbNet_create $block $name.tie_low]
-  set high [odb::dbNet_create $block $name.tie_high]
-  [$tie findITerm LO] connect $low
-  [$tie findITerm HI] connect $high
-  set clock_net [[[$block findInst $root] findITerm X] getNet]
-  set length [expr {$cells eq $cluster_cells ? $row_length : $small_row_length}]
-  set left [expr {$x - $length / 2}]
-  set rows [expr {$cells eq $cluster_cells ? $cluster_rows : $small_rows}]
-  set row_y [expr {$y - $rows * $row_height / 2}]
-  set cursor $left
-  set kinds [dict create]
-  foreach cell $cells {
-    set master [[ord::get_db] findMaster $cell]
-    if {$cell eq $::env(TIE_CELL)} {
-      set inst $tie
-    } else {
-      regsub {_[0-9]+$} [regsub {^.*__} $cell {}] {} kind
-      dict incr kinds $kind
-      set inst [odb::dbInst_create $block $master $name.${kind}_[dict get $kinds $kind]]
-      foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
-          continue
-        }
-        switch [$mterm getName] {
-          CLK { [$inst findITerm CLK] connect $clock_net }
-          RESET_B { [$inst findITerm RESET_B] connect $high }
-          default { [$inst findITerm [$mterm getName]] connect $low }
+proc create_clusters {first} {
+  global block points roots cluster_cells row_length small_row_length cluster_rows small_rows row_height spare_insts
+  for {set index $first} {$index < [llength $points]} {incr index} {
+    set point [lindex $points $index]
+    lassign $point x y root total cells
+    set name $::env(SPARE_PREFIX)$index
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TIE_CELL)] $name.tie]
+    set low [odb::dbNet_create $block $name.tie_low]
+    set high [odb::dbNet_create $block $name.tie_high]
+    [$tie findITerm LO] connect $low
+    [$tie findITerm HI] connect $high
+    set clock_net [[[$block findInst $root] findITerm X] getNet]
+    set length [expr {$cells eq $cluster_cells ? $row_length : $small_row_length}]
+    set left [expr {$x - $length / 2}]
+    set rows [expr {$cells eq $cluster_cells ? $cluster_rows : $small_rows}]
+    set row_y [expr {$y - $rows * $row_height / 2}]
+    set cursor $left
+    set kinds [dict create]
+    foreach cell $cells {
+      set master [[ord::get_db] findMaster $cell]
+      if {$cell eq $::env(TIE_CELL)} {
+        set inst $tie
+      } else {
+        regsub {_[0-9]+$} [regsub {^.*__} $cell {}] {} kind
+        dict incr kinds $kind
+        set inst [odb::dbInst_create $block $master $name.${kind}_[dict get $kinds $kind]]
+        foreach mterm [$master getMTerms] {
+          if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
+            continue
+          }
+          switch [$mterm getName] {
+            CLK { [$inst findITerm CLK] connect $clock_net }
+            RESET_B { [$inst findITerm RESET_B] connect $high }
+            default { [$inst findITerm [$mterm getName]] connect $low }
+          }
         }
       }
+      set width [microns [$master getWidth]]
+      if {$cursor + $width > $left + $length} {
+        set cursor $left
+        set row_y [expr {$row_y + $row_height}]
+      }
+      $inst setLocation [dbu $cursor] [dbu $row_y]
+      $inst setPlacementStatus PLACED
+      set cursor [expr {$cursor + $width + 0.46}]
+      lappend spare_insts $inst
     }
-    set width [microns [$master getWidth]]
-    if {$cursor + $width > $left + $length} {
-      set cursor $left
-      set row_y [expr {$row_y + $row_height}]
-    }
-    $inst setLocation [dbu $cursor] [dbu $row_y]
-    $inst setPlacementStatus PLACED
-    set cursor [expr {$cursor + $width + 0.46}]
-    lappend spare_insts $inst
+    puts [format "spares: %s of %d cells at (%.1f, %.1f) on %s, %d registers within %g um" $name [llength $cells] $x $y \
+      [dict get $roots $root] $total $::env(SPARE_REACH)]
   }
-  puts [format "spares: %s of %d cells at (%.1f, %.1f) on %s, %d registers within %g um" $name [llength $cells] $x $y \
-    [dict get $roots $root] $total $::env(SPARE_REACH)]
-  incr index
 }
+
+create_clusters 0
 global_connect
 
 # Only the spares move in legalization: the other cells are locked around it and set free again after,
 # and the keep-outs are blocked for it alone.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match $::env(SPARE_PREFIX)* [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize_spares {insts} {
+  global block points cluster_cells keepouts small_keepouts core_x0 core_y0 core_x1 core_y1
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-# the grid clusters first, clear of the wide keep-outs, then the small ones beside the mouths
-foreach kind {grid small} {
-  set moving {}
-  foreach inst $spare_insts {
-    set cluster [lindex $points [string range [lindex [split [$inst getName] .] 0] [string length $::env(SPARE_PREFIX)] end]]
-    if {([lindex $cluster 4] eq $cluster_cells) == ($kind eq "grid")} {
-      lappend moving $inst
-    } else {
+  # the grid clusters first, clear of the wide keep-outs, then the small ones beside the mouths
+  foreach kind {grid small} {
+    set moving {}
+    foreach inst $insts {
+      set cluster [lindex $points [string range [lindex [split [$inst getName] .] 0] [string length $::env(SPARE_PREFIX)] end]]
+      if {([lindex $cluster 4] eq $cluster_cells) == ($kind eq "grid")} {
+        lappend moving $inst
+      } else {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    set blockages {}
+    foreach keepout [expr {$kind eq "grid" ? $keepouts : $small_keepouts}] {
+      lassign $keepout x0 y0 x1 y1
+      lappend blockages [odb::dbBlockage_create $block [dbu [expr {max($x0, $core_x0)}]] [dbu [expr {max($y0, $core_y0)}]] \
+        [dbu [expr {min($x1, $core_x1)}]] [dbu [expr {min($y1, $core_y1)}]]]
+    }
+    foreach inst $moving {
+      $inst setPlacementStatus PLACED
+    }
+    detailed_placement -max_displacement $::env(SPARE_PITCH)
+    foreach blockage $blockages {
+      odb::dbBlockage_destroy $blockage
+    }
+    foreach inst $moving {
       $inst setPlacementStatus LOCKED
     }
   }
-  set blockages {}
-  foreach keepout [expr {$kind eq "grid" ? $keepouts : $small_keepouts}] {
-    lassign $keepout x0 y0 x1 y1
-    lappend blockages [odb::dbBlockage_create $block [dbu [expr {max($x0, $core_x0)}]] [dbu [expr {max($y0, $core_y0)}]] \
-      [dbu [expr {min($x1, $core_x1)}]] [dbu [expr {min($y1, $core_y1)}]]]
-  }
-  foreach inst $moving {
+  foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  detailed_placement -max_displacement $::env(SPARE_PITCH)
-  foreach blockage $blockages {
-    odb::dbBlockage_destroy $blockage
-  }
-  foreach inst $moving {
-    $inst setPlacementStatus LOCKED
-  }
 }
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+legalize_spares $spare_insts
+
+# The middle of each cluster as legalized, which can lie tens of um from its point in a crowded band
+proc placed_centres {} {
+  global spare_insts
+  set boxes [dict create]
+  foreach inst $spare_insts {
+    set box [$inst getBBox]
+    set cluster [lindex [split [$inst getName] .] 0]
+    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $boxes $cluster]} {
+      lassign [dict get $boxes $cluster] x0 y0 x1 y1
+      set edges [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+    dict set boxes $cluster $edges
+  }
+  return [lmap {cluster box} $boxes {
+    lassign $box x0 y0 x1 y1
+    list [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]
+  }]
+}
+
+# Registers that legalization left beyond the aim of every cluster get small clusters of their own. In
+# bank 1's crowded south band a cluster spread by 35 um and left an egress register 115 um from it.
+set placed_points [placed_centres]
+set far [lmap register $registers {expr {[reached $register $placed_points] ? [continue] : $register}}]
+if {[llength $far]} {
+  puts "spares: [llength $far] registers beyond $::env(SPARE_PLACE_REACH) um of every cluster as placed"
+  set first [llength $points]
+  set first_inst [llength $spare_insts]
+  add_small_clusters $far
+  create_clusters $first
+  global_connect
+  legalize_spares [lrange $spare_insts $first_inst end]
 }
 
 # The gates and tie cells are kept from repair and buffering. The flops are not, because the tree builder
@@ -471,13 +521,14 @@ if {$faults} {
 }
 check_placement -verbose
 
-# coverage: the registers farther from every cluster than the reach
+# coverage: the registers farther than the reach from the middle of every cluster as placed
+set placed_points [placed_centres]
 set far 0
 set farthest 0.0
 foreach register $registers {
   lassign $register name rx ry root
   set nearest 1e9
-  foreach point $points {
+  foreach point $placed_points {
     set nearest [expr {min($nearest, hypot($rx - [lindex $point 0], $ry - [lindex $point 1]))}]
   }
   if {$nearest > $::env(SPARE_REACH)} {
@@ -503,6 +554,9 @@ if {$unplaced} {
 }
 puts [format "spares: %d of %d registers farther than %g um from a cluster, the farthest %s at %.0f um" $far \
   [llength $registers] $::env(SPARE_REACH) $farthest_name $farthest]
+if {$far} {
+  error "spares: $far registers stand farther than $::env(SPARE_REACH) um from every cluster as placed"
+}
 
 estimate_parasitics -placement
 report_design_area
