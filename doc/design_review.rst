@@ -1343,3 +1343,188 @@ layouts now pass every check of the logic, timing, layout and decks groups
 and the clock report at 3.7 ns, and their global-route overflow is row L7's.
 The upper inverters no longer stand in the openings; a clk_eth trunk cell, a
 lockup latch, the band's delay cells and repair buffers still do.
+
+Release 2.3: the SRAM timing budget
+-----------------------------------
+
+The plan of release 2.3 was reviewed before the work (rows M1 to M6). Rows
+M7 to M12 were found while the constraints, the budget and the layout were
+made, and a reviewer who had no part in the change then read the budget
+table against the timing reports and the constraint change against the
+timer's rules (rows U1 on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - A budget and a timed path for every port stops at the first macro,
+       because both wrappers leave dout0 open and tie web0 and wmask0, so no
+       path starts at a dout0.
+     - serious
+     - The budget lists the arcs that each port uses (clk0 with addr0, csb0
+       and din0; clk1 with addr1, csb1 and dout1), names dout0 as open and
+       web0 and wmask0 as tied, checks in the layout that dout0 drives
+       nothing and that web0 and wmask0 are held by tie cells, and stops
+       when a listed pin has no timed path.
+     - ``make sram-budget`` on the kept layout
+   * - M2
+     - The constraints derated the macros with ``-cell_delay`` only, so setup,
+       hold and pulse width at the macro pins were timed raw while the
+       integration notes called them derated. A budget of raw value plus
+       slack also misstates the read arc: with r 0.529 ns and S 1.167 ns it
+       allows 1.696 ns, but a view of 1.65 ns timed at 1.10 needs 1.815 ns
+       against 1.749 ns of room.
+     - serious
+     - The constraints derate the check arcs too (setup by 1.10, hold by
+       0.90) and set the pulse width at 1.10 times the view's. The read
+       bound is (1.10 r + S) / k and each check's (check as timed + slack) /
+       k, for k kept and k = 1.00.
+     - ``make sram-budget``; the sign-off's timing after the change
+   * - M3
+     - The older macro's SS and FF views are its TT view scaled by 1.10 and
+       0.90 with checks unchanged and the TT header, so they confirm the
+       derate only because they were made from it.
+     - serious
+     - The integration notes state that the kit gives no independent
+       process or check sensitivity. No factor is drawn from it.
+     - ``make sram-corner-views``
+   * - M4
+     - The older macro's 100 C view gives read data 13.2 times the 25 C
+       view (5.92 to 7.83 ns). Used as a basis it fails every read port.
+     - serious
+     - Every view is screened (scaled copy, header, bounds from the cells'
+       own corners), and 100 C is listed as not covered.
+     - ``make sram-corner-views`` and its bad cases
+   * - M5
+     - With the stamp fix, a budget run at the Makefile's default of four
+       threads lays the block out again and reports a layout that was never
+       released.
+     - serious
+     - The budget target builds nothing, runs at the release's eight
+       threads, and stops unless the final DEF's sha256 is the release's and
+       the build's parameters are the release's.
+     - ``make sram-budget-bad`` (release 2.0's DEF, missing parasitics)
+   * - M6
+     - The views' tables end at 0.04 ns of input slew, while clock pins see
+       up to about 0.3 ns and address pins up to 1.2 ns, and a new clock-pin
+       load moves the port gate's edge.
+     - minor
+     - Each figure is printed with its pin's slew and load and the load on
+       its port gate, with the slews beyond the views' index marked.
+     - the budget table
+   * - M7
+     - The sign-off's sdc check reads the early check derate of 0.90 as
+       help ("the derate helps, by 10%") in all three modes, because it
+       takes a check factor under 1 as easing the check. The timer applies
+       it to hold checks only, and every hold value of both views is
+       -0.056 ns, so it raises each requirement by 5.6 ps. A factor of 1.10,
+       which the check would take, would lower each one.
+     - serious
+     - None in the constraints. The three items stand in ``signoff/pending``
+       as a tool row, and ``make check-sram-hold`` stands in for them: it
+       fails unless every hold value of the views is negative. The
+       sign-off's verdict is therefore SIGNOFF OPEN, and ``signoff run
+       --release`` fails on the row.
+     - ``make signoff``; ``make check-sram-hold-bad``
+   * - M8
+     - The sign-off's own pulse-width check reads the views' width arcs and
+       not the constraints' minimum pulse width, and the timer's own
+       pulse-width report is empty for these clocks, so the derated width is
+       judged by no check of the sign-off.
+     - minor
+     - ``make sram-budget`` judges each macro clock pin's shortest phase
+       against 1.10 times the view's width and stops on a shortfall.
+     - ``make sram-budget``
+   * - M9
+     - Synthesis reads the derated constraints, so the netlist changed and
+       with it the placement. On the first layout of the new netlist the
+       read gate of bank 1 slice 0, fed from a spine branch, routed 1,999 um
+       round the east gap against 1,222 um planned, and the lower tree of
+       the latest clk_core sink took 0.086 ns against its budget of
+       0.03 ns, which failed the robustness run's clock report (review row
+       T1 of release 2.2).
+     - serious
+     - The read gates of bank 1 slice 0 and of the descriptor join the band
+       leg, with their branch inverters in the band.
+     - robustness run of release 2.3
+   * - M10
+     - In the trunk's split into quarters a port gate counted at its
+       macro's origin, up to 665 um from the clock pin that it drives (bank
+       1 slice 0's clk1 at 1,833 um against the origin at 1,179 um).
+     - minor
+     - A port gate counts at its SRAM clock pin.
+     - robustness run of release 2.3
+   * - M11
+     - With the band's SRAM branch inverter beside the descriptor's read
+       gate, the inverter took the small opening at the descriptor's east
+       edge, the row's tap went in 19.3 um from the gate, and the sign-off's
+       tap check failed on the kept layout.
+     - serious
+     - The band's SRAM branch inverters stand halfway between the band tap
+       and their gates.
+     - robustness run of release 2.3
+   * - M12
+     - The robustness run failed every layout on the tool row of M7, since
+       a pending row excused nothing there.
+     - minor
+     - A miss under a tool row is printed and not judged, and any other
+       pending row still fails.
+     - ``make robustness-bad`` (design-miss and tool-row cases)
+   * - M13
+     - At placement density 0.62 the detailed router's antenna gate
+       antload13 stood at (1,153.7, 905.8) um, 350 um from the other pins
+       of its net, and the net's 2,049 um wire gave din0[21] of bank 1
+       slice 1 1.58 ns of slew at sign-off (1.574 ns at din0[23] of bank 1
+       slice 0), against 1.5 ns; the ECO stage's own extraction kept them
+       under 1.5 ns. The gates' return also measured a macro pin at the
+       macro's origin. Review row V15 of release 2.1.
+     - serious
+     - In each round the ECO stage moves an antenna gate on a net over the
+       slew or load limit, farther than 50 um from its net, beside the
+       nearest pin, at the pin's own place, and routes that net again.
+       Moving every far gate (26 to 31 a layout) overflowed the incremental
+       global route by 3 to 8 tracks on all three layouts. Once the gate
+       was back, the two din0 nets still routed 2,040 um, so each net over
+       the limit is also routed again held to 1.5 times its half perimeter
+       and 40 um (610 and 605 um for those two), after which the stage's
+       first round left no slew violator at its 1.2 ns margin.
+     - robustness run of release 2.3
+   * - M14
+     - The platform's technology LEF gives the router a minimum hole area
+       on met1 and met2 only. The ECO stage's route of the port net
+       tx_tdata[73] left a 0.3 x 0.3 um hole in met4 at (1,871.0,
+       1,390.6) um, and the sign-off's DRC failed rule m4.7 (0.2 um2) on
+       the kept layout.
+     - serious
+     - The flow's technology LEF is a run-time copy with the kit's minimum
+       hole areas on met3, met4 and met5 (rules m3.7, m4.7, m5.7).
+     - robustness run of release 2.3
+   * - M15
+     - The ECO stage counted every congestion marker of an incremental
+       route as overflow, and the router also marks full edges: after the
+       first round on the kept layout one edge in the east gap read a
+       capacity of 2 and a usage of 2 (the router's own summary: over the
+       adjusted capacity by 1, with free tracks), and the stage stopped.
+     - minor
+     - An edge counts when its usage is over its capacity, as the
+       specification's raw-capacity rule says; full edges are printed, and
+       a marker that cannot be read stops the stage.
+     - robustness run of release 2.3
+   * - M16
+     - The spare stage counted the reach from each cluster's point, but
+       legalization spread a cluster in bank 1's crowded south band by
+       about 35 um. On the kept layout five egress registers stood up to
+       117 um from every cluster (u_tx.beat_word[1]), which ``make
+       check-spares`` fails, while the stage reported none.
+     - serious
+     - The stage measures from each cluster's middle as legalized, gives
+       registers beyond 95 um of every placed cluster a small cluster of
+       their own, and stops on a register farther than 100 um.
+     - ``make check-spares`` in ``make signoff``; the stage on the three
+       layouts of the robustness run

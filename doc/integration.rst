@@ -402,23 +402,99 @@ SRAM views
 ----------
 
 The sky130 SRAM macros (eight sky130_sram_2kbyte_1rw1r_32x512_8 and one
-sky130_sram_1kbyte_1rw1r_32x256_8) have a typical Liberty view only. The
-following rest on it:
+sky130_sram_1kbyte_1rw1r_32x256_8) have a typical Liberty view only (1.8 V,
+25 C). The following rest on it:
 
-- every delay and check at the macro pins at the slow and fast corners, which
-  is the typical figure derated by 10% (1.10 late, 0.90 early), and with it the
-  slacks of paths into and out of the macros and the block's slow and fast
-  Liberty models where such paths set them,
+- every delay and check at the macro pins at the slow and fast corners,
+  which is the typical figure derated by 10% (below), and with it the slacks
+  of paths into and out of the macros and the block's slow and fast Liberty
+  models where such paths set them,
 - the clock-pin load of the macros, which are leaves of the clk_core tree, in
   the insertion delay and skew,
 - the timing of the read data, which the macros give after the falling edge of
   clk_core,
 - the macros' share of the workload power (Macro port clocks).
 
+The constraints derate the macros' delays and checks by 1.10 late and 0.90
+early. The timer applies the late factor to the read delay on setup paths and
+to each setup check, and the early factor to the read delay on hold paths and
+to each hold check. The views' setup of 0.103 ns is so timed as 0.1133 ns,
+and their hold of -0.056 ns as -0.0504 ns, which raises each hold requirement
+because every hold value of the views is negative. A view with a positive hold
+value would need a factor above 1 on hold. The timer derates no pulse-width
+arc, so the constraints set each macro clock pin's minimum pulse width at
+1.10 times the view's (1.0758 ns on the buffer macros, 0.985 ns on the
+descriptor). The minimum period (1.956 and 1.791 ns) is not derated. The
+block's sign-off reads the early check factor as help and lists that in its
+pending rows, and its own pulse-width check reads the views' arcs raw, so the
+derated pulse width is judged by ``make sram-budget``.
+
 The views ask 0.04 ns of slew on the address and mask pins, which no cell of
 the kit can drive. These pins are held to the constraints' 1.5 ns limit
 instead. Every timing figure through a macro is an estimate until the macros
 have views at the slow and fast corners.
+
+Budget for new views
+~~~~~~~~~~~~~~~~~~~~
+
+``make sram-budget`` gives, for each macro and each arc that the design uses,
+the value that a new view may have and the released layout still pass. It
+reads the final DEF of release 2.3 (and stops on any other), the sign-off's
+extracted parasitics and the mode constraints, in func and capture at the
+slow and fast corners. The arcs are clk0 with addr0, csb0 and din0 on the
+write port 0 and clk1 with addr1, csb1 and dout1 on the read port 1. dout0 is
+open, and web0 and wmask0 are tied to 0 and 1 by tie cells, so they carry no
+budget. With the view's read delay r, the derate d = 1.10 and the slack S of
+the worst path from a dout1 pin at the slow corner, a new value r' passes
+while k r' <= 1.10 r + S, where k is the late derate in use with the new
+view. Setup takes the same form with the check as timed plus its slack,
+hold the same with 0.90 and the hold slack at the fast corner, and a pulse
+width w' passes while k w' is within the shortest phase at the pin. The
+bounds are given for k as kept (1.10 late, 0.90 early) and for k = 1.00, as
+would be used once views at the corners replace the derate. A new view's
+tables must be read at the conditions given with each figure, because the
+views' slew index ends at 0.04 ns and every clock pin and most data pins see
+more. The earliest read data is bounded by a negative number, so it binds no
+view, because read data leaves at the falling edge, half a period after the
+rising edge that its hold check is taken against.
+
+.. include:: sram_budget.rst
+
+The full table, every macro and mode, is in the run record
+(``runs/sram_budget.txt``).
+
+What the kit's corner views support
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit holds seven views of an older macro of the same generator,
+sram_1rw1r_32_256_8_sky130, and ``make sram-corner-views`` reads each against
+its TT_1p8V_25C view (``doc/sram_corner_views.rst``). None is a separate
+characterization. In every view the read delays and output transitions are
+the typical tables times one factor that fits every printed figure: 1.100 at
+SS, 0.900 at FF, 0.765 at 0 C, 13.18 at 100 C, 1.059 at 1.7 V and 0.948 at
+1.9 V. Setup (0.165 ns) and hold (-0.052 ns) are the same in every view, and
+the pulse width and minimum period move with the delays. The headers don't
+name the conditions either. SS and FF carry the typical header (process 1.0,
+1.8 V, 25 C), the 0 C and 100 C views keep a nominal temperature of 25 C, and
+the 1.7 V and 1.9 V views a nominal voltage of 1.8 V.
+
+The two temperature views describe no single trend (0.94% per degree from
+0 C to 25 C, 16.2% per degree from 25 C to 100 C), and the 100 C factor lies
+far beyond the largest move of any sky130_fd_sc_hd cell between tt_025C_1v80
+and tt_100C_1v80 (1.463). Its read data of 5.92 to 7.83 ns would not arrive
+within the 6.104 ns that clk_core leaves after the falling edge. The 1.7 V and
+1.9 V views agree with each other (5.9% and 5.2% per 0.1 V), but they are
+scaled copies like the rest. The older macro is not the design's macro in any
+case: against sky130_sram_1kbyte_1rw1r_32x256_8 its read data is 0.110 ns
+later, its setup 0.165 ns against 0.103 ns and its pulse width 0.0595 ns
+against 0.8955 ns.
+
+No corner factor is drawn from these views, so the kit covers no condition of
+the macros other than the typical one, and 100 C in particular is not
+covered. That the SS and FF views carry exactly the sign-off's factors
+confirms nothing, because they were made from the typical view with those
+factors. The macros' timing at the slow and fast corners rests on the derate
+of 1.10 and 0.90, which stays until views at the corners exist.
 
 Views
 -----

@@ -948,7 +948,11 @@ over the two gaps hold 308 vertical tracks (``make neck-cut``).
 Power grid
 ----------
 
-Signals route on met1 to met4 and met5 carries only power. The grid has met1
+Signals route on met1 to met4 and met5 carries only power. The router reads
+a run-time copy of the platform's technology LEF that adds the kit's minimum
+hole areas on met3 to met5 (0.2, 0.2 and 0.14 um2), which the platform gives
+on met1 and met2 only, because a route of the ECO stage left a 0.09 um2 hole
+in met4 beside a port. The grid has met1
 rails (0.48 um), met4 stripes over the standard cells and met5 straps over the
 whole block, joined to each macro's met4 supply pins. On the turned descriptor,
 whose supply bars run parallel to the straps, the strap offsets are chosen so
@@ -1018,11 +1022,17 @@ below it.
 
 The clk_core registers in bank 1's south band (the box x 1,134 to 1,867 um,
 y 5 to 41 um, which holds the egress of slice 0 and bank 1 slice 0's read port
-registers, 86 to 91 sinks) take a band leg of their own, so that no clock wire
-reaches them through the east gap. The port gates of SRAM clock pins in the
-box (the read gates of bank 1 slice 0 and of the descriptor) keep their
-branches from the spine, as every port gate does, and those two still run
-through the gap. Global routing is over capacity there on
+registers) take a band leg of their own, so that no clock wire reaches them
+through the east gap. The read gates of bank 1 slice 0 and of the descriptor,
+which stand in the box beside their clk1 pins, join the leg by name, because
+the tree places a port gate beside its pin only below the tap, and each takes
+its branch inverter in the band, halfway between the band's tap and the gate,
+rather than in the spine (87 to 95 sinks in all on the three layouts of
+release 2.3). Every other port gate keeps its branch from the spine. In the trunk's
+split into quarters a port gate counts at its SRAM clock pin, since the
+macro's origin lies up to 665 um from it. On release 2.3's netlist the read
+gate of bank 1 slice 0, fed from the spine, routed 1,999 um round the east
+gap (0.086 ns of lower tree against its 0.03 ns). Global routing is over capacity there on
 every layout, and in release 2.1 the branch that fed the egress opening from
 the south tap ran 973 um on the kept layout and 2,360 um on another, which
 moved its registers by up to 0.3 ns. The leg starts at a clkbuf_4 beside the
@@ -1042,10 +1052,12 @@ set from two runs of this work. At sign-off the leg's sinks arrive 0.004,
 release 2.2. The loop stops once the leg is no more than 0.05 ns early; a
 cell that overshot would stay, which the smallest step of about 0.095 ns
 keeps from happening on these layouts. On the three
-layouts of release 2.2 the leg takes one or two delay cells (clkdlybuf4s18_2,
+layouts of release 2.2 the leg took one or two delay cells (clkdlybuf4s18_2,
 and a clkbuf_4 on two of them), and the trunk of its sinks, from the clock
-select to the tap, is 1.733 to 1.839 ns at every layout, because cells, not
-the routing, make most of it.
+select to the tap, was 1.733 to 1.839 ns at every layout, because cells, not
+the routing, make most of it. On those of release 2.3 it takes one
+clkdlybuf4s18_2, which leaves its sinks 0.252 to 0.259 ns after the others'
+mean at the placement estimate.
 
 Below each fast tap the flow builds the tree itself, from the sinks up.
 Registers and latches are gathered into compact groups of at most 28 within
@@ -1244,7 +1256,8 @@ tester loads them.
 Each gate stands beside its macro's clock pin, in the place of the leaf buffer
 that the pin had in release 1.3, and takes its clock from the same branch
 inverter in the spine, which keeps its size when the tree is sized (Clock
-power). The far clk1 pins are clocked at up to 3.545 ns with the derate at the
+power). The read gates of bank 1 slice 0 and of the descriptor, in bank 1's
+south band, take theirs from the band leg instead (Clock structure). The far clk1 pins are clocked at up to 3.545 ns with the derate at the
 slow corner (bank 0 slice 0), against 3.507 ns behind release 1.3's leaf
 buffers. The tree stage finds the gates by their
 connection, as the sdlclkp cells whose gated net drives exactly one SRAM clock
@@ -1368,6 +1381,80 @@ Ports with no budget in a mode (scan data outside shift, data ports in shift,
 the register port in capture) carry nothing there and are bounded by a 12.2 ns
 maximum delay. The minimum input delay of 1.0 ns on scan_in is the tester's
 hold, which sign-off found needed at the fast corner.
+
+SRAM views
+----------
+
+The nine macros are timed from the memory generator's typical view (1.8 V,
+25 C) at every corner, because the kit holds no slow or fast view of them. The
+constraints derate the macros by 10% (1.10 late, 0.90 early) against 5% on
+cells and nets, on their delays and on their checks. The timer applies a
+factor to a check by the side of the path that it ends: the late factor to a
+setup check and the early factor to a hold check, whatever the sign of the
+check's value. It applies no derate to a pulse-width arc, so the constraints
+set each macro clock pin's minimum pulse width to the late factor times the
+view's value. The minimum period is not derated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc or check
+     - View
+     - Factor
+     - Timed
+   * - clk1 to dout1, after the falling edge (buffer, descriptor)
+     - 0.383 to 0.529 ns, 0.339 to 0.484 ns
+     - 1.10 on setup paths, 0.90 on hold paths
+     - 0.421 to 0.582 ns, 0.373 to 0.532 ns late
+   * - setup of addr, csb, din, web and wmask to the rising edge
+     - 0.103 ns
+     - 1.10
+     - 0.1133 ns
+   * - hold of the same pins
+     - -0.056 ns
+     - 0.90
+     - -0.0504 ns
+   * - minimum pulse width, high and low, clk0 and clk1 (buffer, descriptor)
+     - 0.978 ns, 0.8955 ns
+     - 1.10, set on the pins
+     - 1.0758 ns, 0.985 ns
+   * - minimum period (buffer, descriptor)
+     - 1.956 ns, 1.791 ns
+     - none
+     - 1.956 ns, 1.791 ns
+
+Every hold value of both views is -0.056 ns, so the early factor raises each
+hold requirement by 5.6 ps. A view with a positive hold value would need a
+factor above 1 there, and the constraints would have to change with it
+(``make check-sram-hold`` fails on such a view). The sign-off's sdc check
+reads any check factor under 1 as help and fails the early one in every
+mode, which ``signoff/pending`` lists as a tool row. The sign-off's own
+pulse-width check reads the view's arc and not the constraints' minimum, so
+the derated pulse width is judged by ``make sram-budget`` alone.
+
+Every slack through a macro is therefore an estimate. ``make sram-budget``
+gives, for each macro and each arc that the design uses, the value that a new
+view may have and still pass on the released layout, from the sign-off's
+extracted parasitics and constraints in func and capture at the slow and
+fast corners (integration notes, SRAM views). The arcs are clk0 with addr0,
+csb0 and din0 on the write port and clk1 with addr1, csb1 and dout1 on the
+read port. dout0 is open, and web0 and wmask0 are tied, so they carry no
+budget. With the view's read delay r, the derate d in the constraints and
+the slack S of the worst path from a dout1 pin, a new value r' passes while
+k r' <= d r + S, where k is the derate in use with the new view. The budget
+is given for k = 1.10, the derate kept, and k = 1.00, the derate dropped
+once views at the corners exist. The earliest read data, setup, hold and
+pulse width take the same form with their own factors. Each figure comes with
+the slew and load at its pin, because the views' slew index ends at 0.04 ns
+while the macro pins see more (clock pins about 0.18 ns at the slow corner),
+and a new view's tables must be read at those conditions.
+
+The kit also holds seven views of an older 32x256 macro of the same
+generator. ``make sram-corner-views`` reads them against its typical view
+(``doc/sram_corner_views.rst``). Each is the typical view times one factor,
+with setup and hold unchanged and the typical view's header, and the 100 C
+view is 13.2 times slower than the 25 C one, so none is a basis for a corner
+factor and the derate stays 1.10 and 0.90.
 
 Scan
 ----
@@ -1549,7 +1636,13 @@ insertion and skew of the trees are unchanged.
 
 A cluster is placed once, in a stage of its own between timing repair and the
 clock tree (``9_spares``). Only its cells move in legalization, with every other
-cell locked and the keep-outs blocked, and they are then fixed. The gates, the
+cell locked and the keep-outs blocked, and they are then fixed. The reach is
+then measured from each cluster's middle as legalized, and a register beyond
+95 um of every placed cluster gets a small cluster of its own, after which
+the stage stops on any register farther than 100 um. In bank 1's crowded
+south band legalization had spread a cluster by 35 um and left egress
+registers up to 117 um from every cluster on release 2.3's kept layout, while
+the count at the clusters' points read none. The gates, the
 tie cells and the tie nets are marked so that repair and buffering leave them.
 The flops are not marked, because the tree builder cannot reconnect the clock
 pin of a marked cell, but they are fixed and lie on no timing path, so repair
@@ -1604,8 +1697,21 @@ included, has the driver of its net sized up, kept drivers too, to the first
 larger size of its kind that lowers the count of violators, because the general electrical repair resized
 neighbouring drivers down on two layouts and left pins over 1.5 ns that had
 been under it. The stage keeps the spare cells from repair, moves only the new
-and resized cells, and routes again only the nets whose pins changed. Each
-incremental route must end with no overflow of the raw track capacity, and
+and resized cells, and routes again only the nets whose pins changed. In each
+round an antenna gate (an added cell whose output is open) on a net over the
+slew or load limit, the detailed router's included, that stands farther than
+50 um from the other pins of its net moves beside the nearest one, and its
+net is routed again, because at placement density 0.62 one such gate of the detailed router
+stood 350 um from its net and the 2,049 um wire out to it gave a din0 pin
+1.58 ns of slew at sign-off. Moving every far gate instead (26 to 31 on a
+layout) overflowed the stage's incremental global route on all three
+layouts. A macro's pin counts at its own place there, not at the macro's
+origin. Each net over the slew or load limit is also routed again, held
+like a clock net to 1.5 times the half perimeter of its pins and 40 um, since
+at the same density two din0 nets of bank 1 had routed 2,040 um round the
+crowded channels with no antenna gate on them. Each
+incremental route must end with no overflow of the raw track capacity
+(no gcell edge with a usage over its capacity; full edges are printed), and
 detailed routing with no violation or antenna fault, or the stage stops. The
 routing stage's shares held back for pin access are not applied there,
 because the routing stage's own routes end over that adjusted capacity (run
