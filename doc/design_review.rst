@@ -1528,3 +1528,83 @@ timer's rules (rows U1 on).
        their own, and stops on a register farther than 100 um.
      - ``make check-spares`` in ``make signoff``; the stage on the three
        layouts of the robustness run
+   * - U1
+     - A SPEF with a net missing on a macro path passed: the session only
+       checked the nets at macro pins. Without net4288 (load_slew4478/X, on
+       bank 1 slice 0's worst read path) the timer warned of one net without
+       parasitics, the table passed, and the read bound at dout1[3] went
+       from 1.971 to 2.884 ns.
+     - serious
+     - Any timed net without parasitics stops the target.
+     - ``make sram-budget-bad`` (a SPEF without one net of the register
+       file)
+   * - U2
+     - The sessions ran in the place-and-route tool, whose delay
+       calculation differed from the sign-off's timer by up to 22.3 ps on an
+       edge (a2bb2o_1 ``_2612_``) and 4.2 ps at a macro pin (bank 0 slice 0
+       addr0[6]), in places optimistic by 1.4 ps.
+     - minor
+     - The sessions run in OpenROAD, the sign-off's timer, and each
+       session's worst slack is compared with the sign-off's within 1 ps.
+       All 466 input pins then agree with the sign-off's slacks to 1 fs.
+     - ``make sram-budget``; ``make sram-budget-bad`` (a sign-off figure
+       2 ps off)
+   * - U3
+     - The integration notes included ``doc/sram_budget.rst`` and cited
+       ``runs/sram_budget.txt``, which did not exist.
+     - minor
+     - Both are written by ``make sram-budget-doc`` from the recorded
+       run's table.
+     - the documents of this release
+   * - U4
+     - "Every clock pin and most data pins see more than 0.04 ns" is false
+       at the fast corner, where 12 of 18 clock pins fall in 0.037 to
+       0.040 ns, and clock pins at the slow corner rise in 0.113 to
+       0.283 ns, not "about 0.18 ns".
+     - minor
+     - The documents give the slews as the table shows them, marked where
+       they pass the views' index.
+     - the budget table
+   * - U5
+     - The hold bound with the derate kept used k = 0.90, which is looser
+       than k = 1 and binds only a positive hold value, for which 0.90 is
+       not pessimistic.
+     - minor
+     - Hold bounds are given for k = 1.10 and 1.00.
+     - the budget table
+   * - U6
+     - The sign-off report hashes func.sdc, capture.sdc and shift.sdc but
+       not the files that they source, so a budget could read other
+       constraints than the sign-off did (a sign-off folder made before the
+       derate read the same func.sdc hash).
+     - minor
+     - Each session writes its constraints and compares them with the
+       sign-off's written constraints of that mode and corner, byte for
+       byte.
+     - ``make sram-budget-bad`` (constraints without the check derate)
+   * - U7
+     - The bad cases covered two of the target's stops.
+     - minor
+     - Cases for other build parameters, a SPEF without a net, constraints
+       that differ, a sign-off figure that differs and defective figures.
+       The pulse-width and tie checks still have no bad case.
+     - ``make sram-budget-bad``
+   * - U8
+     - The minimum period had no budget row.
+     - minor
+     - A row for each macro clock pin, p' <= T / k.
+     - the budget table
+
+Rows U1 to U8 come from the review of the budget. It also followed, and
+found as the documents state: the table against its own timing reports for
+bank 1 slice 0's read port, bank 0 slice 3's write port and the descriptor
+macro in func at both corners (startpoints and endpoints the same, the read
+delay to 2 fs, the checks at 0.1133 and -0.0504 ns, the view's values by
+hand at the pins' loads); hand recomputation of a latest read bound (bank 1
+slice 0 dout1[3], (0.4442 + 1.7242) / 1.1 = 1.971 ns), a hold bound
+(descriptor din0[0], (-0.0504 + 0.3774) / 0.9 = 0.363 ns, now given for
+k = 1.10 and 1.00) and a setup bound; the timer's rules for each check and
+the negative earliest-read bound; and that shift is never tighter than func
+or capture at a macro pin. The review read the layout of the first tree
+change (sha256 b73875dd9d50...); the figures of the release come from its
+final layout.
