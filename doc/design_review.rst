@@ -1412,8 +1412,9 @@ timer's rules (rows U1 on).
      - ``make sram-budget-bad`` (release 2.0's DEF, missing parasitics)
    * - M6
      - The views' tables end at 0.04 ns of input slew, while clock pins see
-       up to about 0.3 ns and address pins up to 1.2 ns, and a new clock-pin
-       load moves the port gate's edge.
+       up to 0.247 ns and input pins up to 1.257 ns at the slow corner on
+       the released layout, and a new clock-pin load moves the port gate's
+       edge.
      - minor
      - Each figure is printed with its pin's slew and load and the load on
        its port gate, with the slews beyond the views' index marked.

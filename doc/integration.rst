@@ -447,14 +447,19 @@ open, and web0 and wmask0 are tied to 0 and 1 by tie cells, so they carry no
 budget. With the view's read delay r, the derate d = 1.10 and the slack S of
 the worst path from a dout1 pin at the slow corner, a new value r' passes
 while k r' <= 1.10 r + S, where k is the late derate in use with the new
-view. Setup takes the same form with the check as timed plus its slack,
-hold the same with 0.90 and the hold slack at the fast corner, and a pulse
-width w' passes while k w' is within the shortest phase at the pin. The
-bounds are given for k as kept (1.10 late, 0.90 early) and for k = 1.00, as
-would be used once views at the corners replace the derate. A new view's
+view. Setup takes the same form with the check as timed plus its slack, and
+hold the same with the hold check as timed (0.90 times the view's) plus the
+hold slack at the fast corner. A hold bound is given for k = 1.10, because a
+new view's hold value can only bind where it is positive, and a positive
+value is pessimistic only under a factor above 1. A pulse width w' passes
+while k w' is within the shortest phase at the pin, and a minimum period p'
+while k p' is within the clock's period. The bounds are given for k as kept
+(1.10 late, 0.90 for the earliest read data) and for k = 1.00, as would be
+used once views at the corners replace the derate. A new view's
 tables must be read at the conditions given with each figure, because the
-views' slew index ends at 0.04 ns and every clock pin and most data pins see
-more. The earliest read data is bounded by a negative number, so it binds no
+views' slew index ends at 0.04 ns, while on the released layout the macros'
+clock pins see 0.084 to 0.247 ns at the slow corner and 0.038 to 0.094 ns at
+the fast one, and their input pins 0.070 to 1.257 ns and 0.030 to 0.616 ns. The earliest read data is bounded by a negative number, so it binds no
 view, because read data leaves at the falling edge, half a period after the
 rising edge that its hold check is taken against.
 

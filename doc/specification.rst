@@ -1443,11 +1443,13 @@ budget. With the view's read delay r, the derate d in the constraints and
 the slack S of the worst path from a dout1 pin, a new value r' passes while
 k r' <= d r + S, where k is the derate in use with the new view. The budget
 is given for k = 1.10, the derate kept, and k = 1.00, the derate dropped
-once views at the corners exist. The earliest read data, setup, hold and
-pulse width take the same form with their own factors. Each figure comes with
+once views at the corners exist. The earliest read data, setup, pulse width
+and minimum period take the same form with their own factors, and hold with
+1.10, since a new hold value binds only where it is positive. Each figure comes with
 the slew and load at its pin, because the views' slew index ends at 0.04 ns
-while the macro pins see more (clock pins about 0.18 ns at the slow corner),
-and a new view's tables must be read at those conditions.
+while the macro pins see more (clock pins 0.084 to 0.247 ns at the slow
+corner on the released layout), and a new view's tables must be read at
+those conditions.
 
 The kit also holds seven views of an older 32x256 macro of the same
 generator. ``make sram-corner-views`` reads them against its typical view
