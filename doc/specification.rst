@@ -1027,7 +1027,7 @@ through the east gap. The read gates of bank 1 slice 0 and of the descriptor,
 which stand in the box beside their clk1 pins, join the leg by name, because
 the tree places a port gate beside its pin only below the tap, and each takes
 its branch inverter in the band, halfway between the band's tap and the gate,
-rather than in the spine (87 to 95 sinks in all on the three layouts of
+rather than in the spine (87 to 97 sinks in all on the three layouts of
 release 2.3). Every other port gate keeps its branch from the spine. In the trunk's
 split into quarters a port gate counts at its SRAM clock pin, since the
 macro's origin lies up to 665 um from it. On release 2.3's netlist the read
@@ -1056,7 +1056,7 @@ layouts of release 2.2 the leg took one or two delay cells (clkdlybuf4s18_2,
 and a clkbuf_4 on two of them), and the trunk of its sinks, from the clock
 select to the tap, was 1.733 to 1.839 ns at every layout, because cells, not
 the routing, make most of it. On those of release 2.3 it takes one
-clkdlybuf4s18_2, which leaves its sinks 0.252 to 0.259 ns after the others'
+clkdlybuf4s18_2, which leaves its sinks 0.252 to 0.271 ns after the others'
 mean at the placement estimate.
 
 Below each fast tap the flow builds the tree itself, from the sinks up.

@@ -438,3 +438,46 @@ that of the first global route, as for release 1.2's 35 tracks.
      - 0
      - 0.389
      - Release
+   * - release 2.3, first layout of the netlist with derated SRAM checks,
+       ``make robustness`` (stopped)
+     - GDS of each; kept fails the clock report (lower tree 0.086 ns), 0.62
+       fails the slew of two din0 pins (1.58 ns); slacks are the ECO
+       stage's
+     - +0.767, +1.047, +0.516
+     - 0
+     - +0.141, +0.143, +0.142
+     - 798, 249, 694
+     - 0, 0, 2 slew
+     - 0.389
+     - Release 2.3: the SRAM timing budget
+   * - release 2.3, band leg with the two read gates, ``make robustness``
+     - GDS of each; kept fails taps (19.32 um), then DRC m4.7 after the
+       ECO changes; slacks are the ECO stage's
+     - +0.984, +0.978, +0.845
+     - 0
+     - +0.141, +0.143, +0.142
+     - 768, 312, 701
+     - 1 hole
+     - 0.389
+     - Release 2.3: the SRAM timing budget
+   * - release 2.3, ``make robustness`` on 2e2a85e's flow
+     - GDS of each; kept and 0.58 pass 22 of 23 checks with sdc open under
+       its tool row, 0.62 fails the clock pin slew (157.97 ps); clock report
+       at 3.7 ns passes on each
+     - +0.992, +1.030, +0.676
+     - 0
+     - +0.141, +0.142, +0.141
+     - 720, 312, 908
+     - 0
+     - 0.389
+     - Release 2.3: the SRAM timing budget
+   * - release 2.3, kept layout, ``make signoff --record`` on 2e2a85e
+     - GDS, sign-off (OPEN, 30 passed, sdc under the tool row, figures
+       recorded), every own check passes
+     - +0.992
+     - 0
+     - +0.141
+     - 720
+     - 0
+     - 0.389
+     - Release 2.3: the SRAM timing budget; ``signoff.csv``
