@@ -13,7 +13,7 @@ specification (Chinaberry-FHI interface).
 Two kinds of figures appear below. Those of the first sections follow from the
 RTL, the constraints and the locked limits and stay with the design. Those that
 depend on the routed layout are kept together in the last two sections,
-Figures of release 2.2 and Figures of release 2.0's layout, with the run that
+Figures of release 2.3 and Figures of release 2.0's layout, with the run that
 made each of them.
 
 Outline and pins
@@ -34,7 +34,7 @@ edge. The west edge has no signal pin. The pins are grouped by interface:
   data pins east of them.
 
 The outline and the stretch of edge that each group takes are given in the
-sections Figures of release 2.2 and Figures of release 2.0's layout.
+sections Figures of release 2.3 and Figures of release 2.0's layout.
 
 Every pin is listed with its edge, layer and position in the document
 Chinaberry-FHI pin map, which ``make pin-map`` generates from the delivered
@@ -45,7 +45,7 @@ Release 2.1 is a new layout of release 2.0's RTL with release 2.0's pins:
 every signal pin has the same layer, shape, edge and place, the outline is
 the same, and the supply straps meet the west and east edges at the same
 places. A top level wired to release 2.0 takes release 2.1 unchanged, and
-release 2.2, a new layout with release 2.1's pins, the same way. The
+releases 2.2 and 2.3, new layouts with release 2.1's pins, the same way. The
 sign-off's frozen check compares ports, pins, pin order and outline with
 release 2.0's final layout, rebuilt from its commit, and ``make
 check-supply-pins`` compares the supply pins at the edges.
@@ -70,7 +70,7 @@ through the one strap of each net that lies on its supply bars.
 Static IR drop is limited to 3% of the supply per rail, which is 54 mV. The
 share taken inside the block is measured from ideal supplies at its edge pins,
 with the power of the sign-off workload and 5 mW added for each SRAM macro, and
-is given in the sections Figures of release 2.2 and Figures of release 2.0's layout. The rest of the 3% is left
+is given in the sections Figures of release 2.3 and Figures of release 2.0's layout. The rest of the 3% is left
 for the SoC grid and the package up to the supply pins.
 
 Clocks
@@ -156,7 +156,7 @@ Each budget counts from the mean clock arrival at the port registers inside the
 block, not from the clock pin. An input value is the latest arrival of the input
 after that clock edge (the earliest is 0 ns, 1 ns on scan_in), and an output
 value is the time left outside the block before the next edge. The mean arrivals
-as built are given in the sections Figures of release 2.2 and Figures of release 2.0's layout, and the
+as built are given in the sections Figures of release 2.3 and Figures of release 2.0's layout, and the
 delivered Liberty models include them. The block is timed with a
 sky130_fd_sc_hd__buf_4 driving each input and 10 fF on each output.
 
@@ -237,7 +237,7 @@ chain ends on the first stage of a synchronizer, and each ends on a flop with a
 reset, so every scan_out is known after reset in functional mode. The
 functional clock gates take scan_en on their test enable, and scan_en has a
 buffer tree of its own. Chain lengths and lockup latches are given in the
-sections Figures of release 2.2 and Figures of release 2.0's layout.
+sections Figures of release 2.3 and Figures of release 2.0's layout.
 
 A test runs as follows.
 
@@ -335,10 +335,10 @@ select, and the saving there is smaller than the sign-off figure shows.
 Spare cells and metal-only fixes
 --------------------------------
 
-The block holds 52 clusters of spare cells, so that a functional fix can be
+The block holds 53 clusters of spare cells, so that a functional fix can be
 made in the metal and via layers alone: 42 of 14 cells on a grid, 40 in the
-spine and 2 in the opening for slice 0's egress, and 10 small ones of 9 cells
-where the grid does not reach every register within 100 um. A grid cluster has
+spine and 2 in the opening for slice 0's egress, and 11 small ones of 9 cells
+where the grid, as legalized, does not reach every register within 100 um. A grid cluster has
 two scan flops (sdfxtp_1 and sdfrtp_1), two each of inv_2, nand2_1 and nor2_1,
 one each of a21oi_1, o21ai_1, mux2_1, xor2_1 and buf_8, and a conb_1 tie cell
 of its own. A small cluster has one each of inv_2, nand2_1, nor2_1, a21oi_1,
@@ -350,7 +350,7 @@ the cell's name without its drive strength (``spare_12.nand2_2`` is the second
 NAND gate of cluster 12). The tie cell is ``spare_<cluster>.tie`` and its nets
 are ``spare_<cluster>.tie_low`` and ``spare_<cluster>.tie_high``. The mix, the
 count and the spacing are derived in the specification (Chinaberry-FHI
-specification, Spare cells), and the table of clusters of release 2.2 closes
+specification, Spare cells), and the table of clusters of release 2.3 closes
 these notes.
 
 A metal-only fix is made on the routed database of the release:
@@ -564,82 +564,74 @@ flat timing across a hierarchy does not apply to this flat block. Its own
 sign-off times the whole layout flat. The chip can time it through the Liberty
 models, or flat from the netlist and SPEF.
 
-Figures of release 2.2
+Figures of release 2.3
 ----------------------
 
-Release 2.2's layout differs from release 2.1's inside the outline only, with
-release 2.1's pins, so its views replace release 2.1's and the top's own timing
-is read again from them. The figures below are those of the kept layout of
-release 2.2 (run record Release 2.2: closure that holds when the placement
-moves), from its sign-off run, its clock report (``make check-clock-report``)
-and its scan shift check, beside release 2.1's. The subsections after this one
-give release 2.0's figures and were not made again.
+Release 2.3's layout differs from release 2.2's inside the outline only, with
+release 2.1's pins, so its views replace release 2.2's and the top's own timing
+is read again from them, now with the macros' checks derated. The figures
+below are those of the kept layout of release 2.3 (run record Release 2.3: the
+SRAM timing budget), from its recorded sign-off run, its clock report (``make
+check-clock-report``) and its scan shift check, beside release 2.2's. The
+subsections after this one give release 2.0's figures and were not made
+again.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Release 2.3
      - Release 2.2
-     - Release 2.1
    * - Power of the sign-off workload, typical corner
+     - 91.8 mW
      - 92.0 mW
-     - 91.9 mW
    * - Static IR drop inside the block, VDD / VSS
+     - 1.59 mV (0.088%) / 0.86 mV (0.048%)
      - 1.65 mV (0.092%) / 0.68 mV (0.038%)
-     - 3.17 mV (0.176%) / 1.07 mV (0.060%)
    * - clk_core insertion, slow, raw and with late derate; skew
+     - 2.808 to 3.371 ns, 3.539 ns; 0.563 ns
      - 2.867 to 3.412 ns, 3.582 ns; 0.545 ns
-     - 2.969 to 3.508 ns, 3.683 ns; 0.539 ns
    * - clk_eth insertion, slow, raw and with late derate; skew
+     - 2.564 to 2.824 ns, 2.965 ns; 0.260 ns
      - 2.613 to 2.852 ns, 2.995 ns; 0.239 ns
-     - 2.578 to 2.844 ns, 2.986 ns; 0.266 ns
    * - Mean clock arrival at the port registers, func, slow / typical / fast
+     - clk_core 3.158 / 1.779 / 1.208 ns, clk_eth 2.736 / 1.546 / 1.050 ns,
+       clk_reg 2.512 / 1.408 / 0.935 ns
      - clk_core 3.223 / 1.812 / 1.232 ns, clk_eth 2.787 / 1.570 / 1.065 ns,
        clk_reg 2.575 / 1.439 / 0.951 ns
-     - clk_core 3.297 / 1.867 / 1.264 ns, clk_eth 2.779 / 1.572 / 1.066 ns,
-       clk_reg 2.507 / 1.398 / 0.930 ns
    * - Mean clock arrival at the port registers, shift, clk_scan, slow /
        typical / fast
+     - 3.119 / 1.754 / 1.188 ns
      - 3.168 / 1.779 / 1.206 ns
-     - 3.224 / 1.821 / 1.231 ns
    * - Port registers from their clock's mean arrival, at worst
-     - 0.399 ns on clk_core (0.576 ns on clk_scan in shift, limit 1.2 ns)
-     - 0.379 ns on clk_core (0.698 ns on clk_scan)
+     - 0.392 ns on clk_core (0.577 ns on clk_scan in shift, limit 1.2 ns)
+     - 0.399 ns on clk_core (0.576 ns on clk_scan)
    * - Clock pin slew, typical corner
-     - 138 ps (limit 150 ps)
-     - 140 ps
+     - 135 ps (limit 150 ps)
+     - 138 ps
    * - Setup, slow corner, func / shift / capture
+     - +0.992 / +4.204 / +0.992 ns
      - +1.167 / +4.217 / +1.167 ns
-     - +0.981 / +4.217 / +0.981 ns
    * - Hold, fast corner, func / shift / capture
+     - +0.141 / +0.141 / +0.141 ns
      - +0.140 / +0.141 / +0.141 ns
-     - +0.075 / +0.096 / +0.075 ns
    * - OCC fast enables (B2), setup at the slow corner, core and Ethernet
        selects
+     - +4.550 ns, +4.834 ns
      - +4.539 ns, +4.886 ns
-     - +4.548 ns, +4.885 ns
    * - Scan chains
-     - 8 chains of 979 to 980 flops, ending on the same flops as release 2.1's
-     - 8 chains of 979 to 980 flops, two lockup latches in chains 6 and 7,
-       104 spare flops outside them
+     - 8 chains of 979 to 980 flops
+     - 8 chains of 979 to 980 flops
    * - Spare cells
-     - 52 clusters, 678 cells, every register within 100 um (the spare table)
+     - 53 clusters, 687 cells, every register within 100 um (the spare table)
      - 52 clusters, 678 cells
 
 The clk_core registers of bank 1's south band, the egress of slice 0 and its
-tx port registers among them, are clocked by a band leg of their own along the
-south edge (specification, Clock structure). Their arrival is balanced to the
-other sinks at the clock stage and varies less between layouts than before;
-on the three layouts of the robustness run the register of tx_tdata[0] is
-clocked at 3.151 to 3.302 ns at the slow corner without derates.
-
-The last flops of the chains differ
-from release 2.0's, since the chains are stitched by location. The chains
-end on ``u_reg_file.count_event[4]``, ``u_reg_file.count_event[17]``,
-``u_match.gen_entry[31].entry_valid``, ``u_match.gen_entry[24].entry_valid``,
-``u_match.gen_entry[40].entry_valid``, ``u_match.match_valid``,
-``u_reg_frontend.u_ready_sync.sync_stage2`` and
-``u_reg_frontend.u_ack_sync.sync_stage2``.
+tx port registers among them, and the read gates of bank 1 slice 0 and of the
+descriptor are clocked by a band leg of their own along the south edge
+(specification, Clock structure). The chains' last flops were not compared
+with release 2.2's in this release; the scan check traces every chain in
+the routed netlist.
 
 Figures of release 2.0's layout
 -------------------------------
@@ -998,7 +990,7 @@ was high, at both corners (OCC simulation).
 Spare cells
 ~~~~~~~~~~~
 
-The table below, unlike the rest of this section, is release 2.2's. It is
+The table below, unlike the rest of this section, is release 2.3's. It is
 generated from the final DEF by ``make spare-table``, and ``make signoff``
 requires it to be that layout's.
 
