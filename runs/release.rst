@@ -1,3 +1,103 @@
+Release 2.3
+===========
+
+Release 2.3 of ``chinaberry_fhi`` is a new layout of release 2.0's RTL with
+release 2.1's pins, pin shapes, pin order and outline, with the SRAM macros'
+checks derated and each macro's timing budget for new views (run record
+Release 2.3: the SRAM timing budget, design review rows M1 to M16 and U1 to
+U8). Commit aef64da was cloned into an empty folder beside the project and
+built with the machine's tools only, at eight threads, the thread count of the
+recorded run, with an empty home folder as CI gives. The commits after
+aef64da change documents, run records and the pending list's own rows only.
+
+``make signoff`` built release 2.0's layout from fb57d9d as the frozen check's
+start (its sha256 c62c9cb2eb1a... checked), built release 2.3 from synthesis
+to GDS, ran the sign-off command and the project's own checks in 33.8
+minutes, and exited with 0. Its final DEF is byte for byte that of the
+recorded run on commit 2e2a85e (sha256 7e50c295f807...), and its SRAM budget
+table is byte for byte the recorded one. The verdict is not PASS::
+
+    OPEN  sdc          32 of 35 items passed
+        fail derate/func: sky130_sram_2kbyte_1rw1r_32x512_8 -early -cell_check, sky130_sram_1kbyte_1rw1r_32x256_8 -early -cell_check: the derate helps, by 10%
+    PASS  faults       4 of 4 items passed, 134 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN chinaberry_fhi (not signed off): 31 passed; open: sdc; not applicable: rebuilt, levels
+
+The open items are the tool row of ``signoff/pending``: the sdc check reads
+the macros' early check derate of 0.90 as help, while every hold value of the
+views is negative, so the factor raises each hold requirement (``make
+check-sram-hold``). Every own check passed, among them::
+
+    scan-shift: passed
+    four-state: passed
+    clock report: passed
+    clock domains: passed
+    sram hold: rejected the positive and the unparsed hold value, as it should
+    sram budget: func at slow agrees with the sign-off, worst setup slack 0.992445 ns (setup_slack_func_ss_100C_1v60_ns 0.992445 ns), ...
+    sram budget: passed, 6248 figures in build/checks/sram_budget/budget.csv, ...
+    sram budget stopped on another layout, an unsigned layout, other build parameters, missing parasitics, a timed net
+      without parasitics, constraints unlike the sign-off's, a worst slack unlike the sign-off's and defective figures, as it should
+    occ gate: passed at the slow corner
+    occ gate: passed at the fast corner
+    occ rtl: Verilator +test=core from start 0: BENCH PASS
+    occ module: +test=core passed
+    occ park: parked low passes, and parked high passes one stray edge, as the protocol expects
+    capture macros: the rule-following loads passed at the slow corner
+    capture macros: the rule-following loads passed at the fast corner
+    reset report: passed
+    supply pins: the shapes of build/flow/final/chinaberry_fhi.def are release 2.0's
+    floorplan check passed
+    the spare cells of build/flow/final/chinaberry_fhi.def pass, and doc/spare_cells.rst is their table
+    catch-closing-mutant: a_read_closed of u_bank1_slice2 failed 252 times on the mutant, as it should
+
+``signoff run --release`` then took 15.4 minutes on the same build and failed
+with the release bars, under which a pending row excuses nothing::
+
+    FAIL  sdc          32 of 35 items passed
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL chinaberry_fhi (not signed off): 31 passed; failed: sdc; not applicable: rebuilt, levels
+
+``make views THREADS=8`` then built the hand-off views from the same checkout
+in 4.2 minutes, and read each one back (``views: read-back of build/views
+passed``). The LEF has sha256 cd8cd43a0a2f...; ``make pin-map`` on it gives
+the committed pin map with every pin row unchanged, only the LEF's sha256
+line new. The views are those of release 2.2's table: GDS, LEF, Liberty for
+func, shift and capture at three corners, netlists without and with supply
+pins, SPEF at three corners and SDC per mode with the port budgets resolved.
+
+The robustness run of release 2.3 was made in the project's own checkout on
+the flow of 2e2a85e and was not repeated here. It passes the kept layout and
+the layout at placement density 0.58 and fails the one at 0.62 on the clock
+pin slew at the typical corner (157.97 ps at three pins, limit 150 ps), the
+row ``robustness-clock-slew`` of ``signoff/pending`` (run record Release 2.3,
+Robustness run).
+
+=====================================  ==========================================
+Figure                                 Release 2.3 (release 2.2)
+=====================================  ==========================================
+sign-off verdict                       OPEN, 31 passed, sdc under the tool row (PASS, 32)
+power on the workload                  91.8 mW (92.0 mW), goal at most 100 mW
+setup, slow, func / capture / shift    +0.992 / +0.992 / +4.204 ns
+hold, fast, func / capture / shift     +0.141 / +0.141 / +0.141 ns
+clk_core insertion, derated, skew      3.371, 3.539, 0.563 ns (3.412, 3.582, 0.545)
+clk_eth insertion, derated, skew       2.824, 2.965, 0.260 ns (2.852, 2.995, 0.239)
+worst clock pin slew, typical          135.2 ps (138.0 ps)
+cells synthesized, placed              22,028, 28,507 (22,028, 28,574)
+global-route overflow, first route     720 tracks (558), 434 and 396 later
+registers beyond 100 um of a spare     0 of 7,846
+core reset arrival, slow               3.452 ns (3.443 ns)
+IR drop, VDD                           0.088% (0.092%)
+DRC, LVS, antennas, router             0, clean, 0, 0
+coverage, mutants                      100% / 100%, 27 of 30 and 20 of 20
+=====================================  ==========================================
+
+Not met in this release, as the run record lists: the sign-off's verdict is
+OPEN on the tool row; the robustness run fails at density 0.62; global
+routing ends over the adjusted capacity in every route of the routing stage
+on all three layouts (``route-overflow``). Release 2.2 stays buildable from
+c2f693c, release 2.1 from d1f862a, release 2.0 from fb57d9d, release 1.3 from
+b15d207 and release 1.2 from b1f7548.
+
 Release 2.2
 ===========
 
