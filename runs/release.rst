@@ -5,15 +5,21 @@ Release 2.3 of ``chinaberry_fhi`` is a new layout of release 2.0's RTL with
 release 2.1's pins, pin shapes, pin order and outline, with the SRAM macros'
 checks derated and each macro's timing budget for new views (run record
 Release 2.3: the SRAM timing budget, design review rows M1 to M16 and U1 to
-U8). Commit aef64da was cloned into an empty folder beside the project and
+U8). Commit a07372e was cloned into an empty folder beside the project and
 built with the machine's tools only, at eight threads, the thread count of the
-recorded run, with an empty home folder as CI gives. The commits after
-aef64da change documents, run records and the pending list's own rows only.
+recorded run, with an empty home folder as CI gives. It holds aef64da's RTL,
+constraints and flow, whose clean checkout gave the same results below, and
+adds documents, run records and one row in ``signoff/pending``: the early run
+counts only pending rows named for it, so CI's ``make early`` failed on
+aef64da on the same sdc items, and a07372e names the tool row for the early
+run too. CI (``.ci/run`` on a clean clone of
+a07372e with an empty home folder) exited with 0 in 6.1 minutes. The commits
+after a07372e change documents and run records only.
 
 ``make signoff`` built release 2.0's layout from fb57d9d as the frozen check's
 start (its sha256 c62c9cb2eb1a... checked), built release 2.3 from synthesis
-to GDS, ran the sign-off command and the project's own checks in 33.8
-minutes, and exited with 0. Its final DEF is byte for byte that of the
+to GDS, ran the sign-off command and the project's own checks in 28.3
+minutes on a07372e (33.8 on aef64da), and exited with 0. Its final DEF is byte for byte that of the
 recorded run on commit 2e2a85e (sha256 7e50c295f807...), and its SRAM budget
 table is byte for byte the recorded one. The verdict is not PASS::
 
@@ -50,15 +56,15 @@ check-sram-hold``). Every own check passed, among them::
     the spare cells of build/flow/final/chinaberry_fhi.def pass, and doc/spare_cells.rst is their table
     catch-closing-mutant: a_read_closed of u_bank1_slice2 failed 252 times on the mutant, as it should
 
-``signoff run --release`` then took 15.4 minutes on the same build and failed
+``signoff run --release`` then took 12.2 minutes on the same build (15.4 on aef64da) and failed
 with the release bars, under which a pending row excuses nothing::
 
     FAIL  sdc          32 of 35 items passed
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF FAIL chinaberry_fhi (not signed off): 31 passed; failed: sdc; not applicable: rebuilt, levels
 
-``make views THREADS=8`` then built the hand-off views from the same checkout
-in 4.2 minutes, and read each one back (``views: read-back of build/views
+``make views THREADS=8`` then built the hand-off views from aef64da's checkout
+(the same final DEF) in 4.2 minutes, and read each one back (``views: read-back of build/views
 passed``). The LEF has sha256 cd8cd43a0a2f...; ``make pin-map`` on it gives
 the committed pin map with every pin row unchanged, only the LEF's sha256
 line new. The views are those of release 2.2's table: GDS, LEF, Liberty for
