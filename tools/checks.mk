@@ -132,7 +132,7 @@ CLOCK_ROOTS = clk_core u_occ_core.u_clock_select.u_gate,u_occ_core.u_mode_mux.u_
   clk_eth u_occ_eth.u_clock_select.u_gate,u_occ_eth.u_mode_mux.u_mux
 CLOCK_MODES = func shift capture
 # enable checks at the OCC clock selects: the pins checked in each mode, and the flow's constraints read for
-# them alone, because only there are test_mode and scan_en free
+# them alone, because only there is the scan select free (shift holds it at the select's pin)
 CLOCK_SELECTS = u_occ_core.u_clock_select.u_gate u_occ_eth.u_clock_select.u_gate
 CLOCK_ENABLE_CHECKS = func=B2 shift= capture=B2 flow=A2,B2
 CLOCK_ENABLE_MODES = flow
