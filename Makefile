@@ -155,10 +155,34 @@ $(STAMPS)/13_eco: FORCE $(BUILD)/13_route.odb flow/eco.tcl flow/antenna.tcl $(RO
 $(BUILD)/13_eco.odb: $(STAMPS)/13_eco
 	$(call layout,flow/eco.tcl,$(BUILD)/13_route.odb,$@,$(LOGS)/13_eco.log)
 
-$(STAMPS)/14_fill: FORCE $(BUILD)/13_eco.odb flow/route.tcl $(ROUTE_PRIORITY_SCRIPT) $(LAYOUT_COMMON)
+# The open router's antenna check reads a macro's met3 pins otherwise than the place-and-route tool's and
+# is the one that sign-off runs. It lists the nets that it fails on the ECO's layout, the antenna stage
+# routes them again, and the check must then pass.
+export NET_LAYERS_SCRIPT = tools/net_layers.tcl
+ANTENNA_LEFS = $(TECH_LEF_SOURCE) $(SC_LEF) $(SRAM_LEFS)
+define open_antenna_check
+	env ANTENNA_LEFS="$(ANTENNA_LEFS)" ANTENNA_DEF=$(1) ANTENNA_REPORT=$(2) ANTENNA_NETS=$(3) \
+	  openroad -no_splash -no_init -threads 1 -exit flow/antenna_nets.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+	@grep '^antenna nets: ' $(4)
+endef
+$(STAMPS)/13_antenna_nets: FORCE $(BUILD)/13_eco.odb flow/antenna_nets.tcl
+	$(stamp)
+$(BUILD)/13_antenna_nets.txt: $(STAMPS)/13_antenna_nets
+	@mkdir -p $(BUILD)/reports
+	$(call open_antenna_check,$(BUILD)/13_eco.def,$(BUILD)/reports/13_eco_open_antenna.rpt,$@,$(LOGS)/13_antenna_nets.log)
+$(STAMPS)/13_antenna: FORCE $(BUILD)/13_eco.odb $(BUILD)/13_antenna_nets.txt flow/antenna_eco.tcl $(NET_LAYERS_SCRIPT) \
+    $(LAYOUT_COMMON)
+	$(stamp)
+$(BUILD)/13_antenna.odb: $(STAMPS)/13_antenna
+	ANTENNA_NETS=$(BUILD)/13_antenna_nets.txt $(call layout,flow/antenna_eco.tcl,$(BUILD)/13_eco.odb,$@,$(LOGS)/13_antenna.log)
+	$(call open_antenna_check,$(BUILD)/13_antenna.def,$(BUILD)/reports/13_antenna_open_antenna.rpt,$(BUILD)/13_antenna_left.txt,$(LOGS)/13_antenna_check.log)
+	@if [ -s $(BUILD)/13_antenna_left.txt ]; then \
+	  echo "$@: the open router's antenna check still fails $$(wc -l < $(BUILD)/13_antenna_left.txt) nets"; rm -f $@; exit 1; fi
+
+$(STAMPS)/14_fill: FORCE $(BUILD)/13_antenna.odb flow/route.tcl $(ROUTE_PRIORITY_SCRIPT) $(LAYOUT_COMMON)
 	$(stamp)
 $(BUILD)/14_fill.odb: $(STAMPS)/14_fill
-	ROUTE_STEP=fill $(call layout,flow/route.tcl,$(BUILD)/13_eco.odb,$@,$(LOGS)/14_fill.log)
+	ROUTE_STEP=fill $(call layout,flow/route.tcl,$(BUILD)/13_antenna.odb,$@,$(LOGS)/14_fill.log)
 
 # the layout that sign-off reads: the filled DEF and its GDS, with the cells and macros streamed in
 FINAL = $(BUILD)/final/$(DESIGN_NAME)
