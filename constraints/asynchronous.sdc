@@ -6,7 +6,8 @@ set_max_delay 12.2 -from $reset_inputs
 # the reset is asserted asynchronously and has no hold relation to any clock
 set_false_path -hold -from $reset_inputs
 
-# test_occ_sel is set before the clocks start and held through a test. The bound keeps its paths short.
+# test_occ_sel changes only while scan_en is 1, when each OCC holds its pulse counter at 0, and the
+# counter reads it only on the third or fourth fast edge after scan_en falls. The bound keeps its paths short.
 set_max_delay 12.2 -from [get_ports test_occ_sel]
-# held static through a test
+# no hold relation: it is read only edges after scan_en falls
 set_false_path -hold -from [get_ports test_occ_sel]

@@ -30,12 +30,6 @@ source $constraints/scan.sdc
 source $constraints/crossings.sdc
 source $constraints/asynchronous.sdc
 
-# The tester changes scan_en only while clk_scan is low, which the OCC's clock select needs, so its
-# delay counts from the falling edge.
-set outside [at_mean_arrival clk_scan]
-set_input_delay {*}$outside -clock_fall -max 10.0 [get_ports scan_en]
-set_input_delay {*}$outside -clock_fall -min 0.0 [get_ports scan_en]
-
 # The OCCs' clock select enables are no clock paths (see clock_select.sdc); their changes reach the clock
 # only while the clock they gate is low, which the enable checks time.
 foreach occ {u_occ_core u_occ_eth} {

@@ -2,8 +2,6 @@ set constraints [file dirname [info script]]
 
 # test mode: the test clock muxes pass clk_scan to every tree
 set_case_analysis 1 [get_ports test_mode]
-# shift: every scan flop takes its scan input, and the OCCs pass clk_scan
-set_case_analysis 1 [get_ports scan_en]
 
 source $constraints/clk_scan.sdc
 source $constraints/clk_core.sdc
@@ -11,6 +9,16 @@ source $constraints/clk_eth.sdc
 
 set occ_clock scan
 source $constraints/clock_select.sdc
+
+# OCCs in shift
+# scan_en is timed from its port here (scan.sdc), so the OCCs' own pins that it reaches are held at their
+# shift values instead: each clock select passes clk_scan. The scan select is checked against clk_scan in
+# the flow's constraints, and the path into the synchronizer, a crossing into the raw fast clock, is cut.
+foreach occ {u_occ_core u_occ_eth} {
+  set_case_analysis 1 [get_pins $occ.u_clock_select.u_gate/A2]
+  set_case_analysis 0 [get_pins $occ.u_clock_select.u_gate/B2]
+  set_case_analysis 1 [get_pins $occ.u_scan_en_sync.sync_stage1*/D]
+}
 
 source $constraints/environment.sdc
 

@@ -57,6 +57,11 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
 [[timing.macro_pin]]
 name = [
   "u_buffer.u_bank*_slice*.u_macro/addr0",
@@ -121,6 +126,19 @@ modes = ["func"]
 from = ["rst_core_n", "rst_eth_n", "rst_reg_n"]
 reason = "each reset is released through a two-stage reset synchronizer in its own domain"
 
+# crossings in shift mode
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_eth_n", "rst_reg_n", "rx_tdata", "rx_tkeep", "rx_tlast", "rx_tvalid", "tx_tready", "sym_time", "reg_req", "reg_write", "reg_addr", "reg_wdata"]
+reason = "shift leaves scan_en free so that its paths are timed, but the tester holds it at 1 across every shift edge, so each scan flop takes its scan input and these inputs reach no scan flop that captures; in test mode the resets drive the clears directly and change only while the clocks are stopped"
+
+[[crossing]]
+scheme = "static"
+modes = ["shift"]
+from = ["test_occ_sel"]
+reason = "read only by the OCCs' pulse counters on the raw fast clocks, which the synchronized scan_en holds at 0 while scan_en is 1; test_occ_sel changes only then, and is read on the third or fourth fast edge after scan_en falls"
+
 # crossings in capture mode
 [[crossing]]
 scheme = "other"
@@ -132,7 +150,7 @@ reason = "in test mode the reset ports bypass the synchronizers and drive the cl
 scheme = "static"
 modes = ["capture"]
 from = ["reg_req", "reg_write", "reg_addr", "reg_wdata", "test_occ_sel"]
-reason = "held by the tester through a capture: the register port is idle in test, and test_occ_sel is set before the clocks start"
+reason = "held by the tester through a capture: the register port is idle in test, and test_occ_sel changes only while scan_en is 1, when each OCC holds its pulse counter at 0, and is read on the third or fourth fast edge after scan_en falls"
 
 # the bounds-write refusal and its flags, and the closing edge of the macro port clocks, each broken on
 # purpose: each must fail the bench
