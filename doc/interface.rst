@@ -91,16 +91,18 @@ A frame is classified from its headers:
 An entry matches when it is valid and, for each of VLAN ID, PCP and eAxC, the
 frame's value equals the entry's value on every bit set in the entry's mask. The
 lowest matching index wins. The slot of an eCPRI frame is subframeId x
-2^numerology + slotId, modulo 64, and the symbol is the low four bits of
-symbolId, from the O-RAN application header that follows the 8-byte eCPRI common
-header.
+2^numerology + slotId, modulo 64, with the numerology in effect when the frame
+is classified, and the symbol is the low four bits of symbolId, from the O-RAN
+application header that follows the 8-byte eCPRI common header. Lateness is
+judged with N of the numerology in effect at each check.
 
 A classified frame is admitted when its queue's region has at least 128 free
 lines and fewer than 64 frames are stored in the queue (a frame stays stored
-until its last beat has been read from the buffer, at most four beats before it
-leaves); otherwise it is dropped
-whole (FULL_DROPS). A frame takes one line per 16 bytes. Frames longer than
-2,048 bytes are cut to 2,048 bytes and sent with the error flag (TRUNCATED).
+until the read of its last beat from the buffer has been issued, and a beat's
+read is issued at the earliest in the clk_core cycle after the transfer of the
+beat four places before it); otherwise it is dropped whole (FULL_DROPS). A frame
+takes one line per 16 bytes. Frames longer than 2,048 bytes are cut to 2,048
+bytes and sent with the error flag (TRUNCATED).
 
 Egress
 ------
@@ -144,14 +146,17 @@ Queues are served by strict priority: C-plane (0), U-plane (1), low-priority
 U-plane (2), management (3). A fragment that has started continues until its
 frame ends or until a 64-byte boundary of the frame (after 4, 8, 12 ... beats)
 at which a higher-priority queue has a frame ready; the fragment then ends with
-tlast and tx_tuser[3], and the next beat is the higher queue's. The pre-empted
-frame resumes later with tx_tuser[2] on every beat of its next fragment.
+tlast and tx_tuser[3], and the next beat is the higher queue's, unless that
+frame turns late in that cycle. The next fragment is then chosen again, and it
+can be the pre-empted frame's. The pre-empted frame resumes later with
+tx_tuser[2] on every beat of its next fragment.
 
 A frame is ready when it has a written beat that has not been sent. A frame that
 is still arriving counts as ready for pre-emption only once its writer is 8 beats
 ahead of the egress or its last beat is written; a frame that finds the egress
-idle starts at once. When two or more queues become ready at one boundary, the
-highest-priority one is served. A queue does not start a fragment while a
+idle starts at once. When no fragment is in progress, the highest-priority
+queue whose frame is received completely or 8 beats ahead of the egress starts,
+or else the highest-priority ready queue. A queue does not start a fragment while a
 higher-priority queue holds a frame that has been received completely and is
 neither sent nor dropped, even while that frame's descriptor is still being
 fetched or its deadline check is outstanding; the egress can then stay idle for
@@ -168,10 +173,13 @@ are never dropped for lateness.
 Latency and rate
 ~~~~~~~~~~~~~~~~
 
-A frame that finds every queue idle leaves its first beat at most 14 clk_core
-cycles after the clk_eth edge that took its first beat. While a queue is
-backlogged with frames of four beats or more and tx_tready is high, one beat
-leaves in every clk_core cycle.
+A frame that finds every queue idle, and whose beats up to beat 1 (beat 2 for
+an eCPRI frame with two tags) come on consecutive clk_eth edges, leaves its
+first beat at most 14 clk_core cycles after the clk_eth edge that took its first
+beat, counted to the clk_core edge that transfers it with tx_tready high. While
+a queue is backlogged with frames of four beats or more and tx_tready is high,
+one beat leaves in every clk_core cycle. After a late drop the egress can stay
+idle for up to three cycles.
 
 Register port
 -------------
@@ -180,8 +188,8 @@ The host sets reg_addr, reg_write and reg_wdata and raises reg_req, and holds
 all four until reg_ack. reg_ack is high for one clk_reg cycle, with reg_rdata
 valid in that cycle (all zero after a write); reg_rdata is zero in every other
 cycle. The host lowers reg_req in the cycle after it sees reg_ack, and keeps it
-low for at least one clk_reg cycle before the next access. reg_ack comes about
-six clk_reg cycles after reg_req rises.
+low for at least one clk_reg cycle before the next access. reg_ack comes five
+or six clk_reg cycles after reg_req rises.
 
 Addresses count 32-bit words. Unmapped addresses read as zero and ignore
 writes. Reserved bits read as zero.
@@ -265,7 +273,7 @@ writes. Reserved bits read as zero.
      - TRUNCATED
      - counter
      - 0
-     - frames cut at 2,048 bytes
+     - admitted frames cut at 2,048 bytes
    * - 0x21
      - OVERFLOWS
      - counter
@@ -301,6 +309,10 @@ Entries i run from 0 to TABLE_DEPTH - 1 (48 in this build); addresses of entries
 beyond the table, and 0x43 + 4 i, are unmapped. Counters are 32 bits and wrap. A
 write to a counter clears it.
 
+No counter counts the frames that the line input drops whole: frames dropped
+after rst_eth_n or rst_core_n, frames dropped behind an overflow marker, and
+frames still in the input FIFO when rst_eth_n clears it.
+
 Bounds writes
 ~~~~~~~~~~~~~
 
@@ -323,6 +335,13 @@ the release cycle finds it holding the frame and is refused.
 
 A read of STATUS samples bit q one clk_core cycle after its own execute cycle,
 together with the acknowledge, while counters are sampled in the execute cycle.
+A counter takes an event in the second clk_core cycle after it, and a read
+whose execute cycle is that cycle returns the count before it. The event of
+RX_FRAMES_q is the admission cycle, and that of TX_FRAMES_q the cycle that
+issues the read of the frame's last beat. Measured at the ports, an RX_FRAMES_q
+read sees a frame three clk_core edges after a STATUS read sees bit q rise, and
+a TX_FRAMES_q read or clear sees it two edges after a STATUS read sees bit q
+fall.
 A STATUS read and a bounds write issued with the same timing at the port
 therefore see the queue one cycle apart: the write is refused exactly when a
 STATUS read whose request reached the core one clk_core cycle earlier would
@@ -369,7 +388,9 @@ Where requests meet
        released
      - The write is refused, since the queue still holds that frame.
    * - Two or more queues become ready at one 64-byte boundary
-     - The highest-priority queue is served; the others wait in priority order.
+     - The highest-priority queue whose frame is received completely or 8
+       beats ahead is served, or else the highest-priority ready queue; the
+       others wait in priority order.
    * - A queue becomes ready at a boundary of its own frame in progress
      - Only a higher-priority queue pre-empts; equal priority never does.
    * - A frame's length write-back and a prefetch of its descriptor meet (same

@@ -461,11 +461,14 @@ order (byte 0 in tdata[7:0]):
 The inner tag, the one next to the EtherType, gives the VLAN ID and PCP; an
 untagged frame has VLAN ID 0 and PCP 0. A third TPID is taken as the EtherType.
 The slot within the radio frame is subframeId x 2^numerology + slotId, modulo
-64, and the symbol is the low four bits of symbolId.
+64, with the numerology in effect when the frame is classified, and the symbol
+is the low four bits of symbolId. Lateness is judged with N of the numerology in
+effect at each check.
 
 A frame is classified once the last byte that it needs has been parsed: the
 symbol byte for an eCPRI frame (beat 1 untagged or with one tag, beat 2 with two
-tags) and the EtherType for any other frame. The match table compares every
+tags) and the EtherType for any other frame, and never before beat 1 of a frame
+of two beats or more. The match table compares every
 valid entry with the VLAN ID, PCP and eAxC under the entry's masks in one cycle
 and gives the lowest matching index. An eCPRI frame that matches no entry is
 dropped and counted; a non-eCPRI frame goes to the management queue without a
@@ -526,8 +529,7 @@ write-back together. A frame cut before it is classified is counted as a runt,
 and a frame cut after its 128th line as truncated. Management frames carry
 whatever bytes lie at the eCPRI slot and symbol positions, which nothing uses.
 The writer's outputs to the buffer, the descriptor store and the scheduler are
-combinational from its registers in the decision cycle, and counter pulses
-reach the register file one cycle after their event.
+combinational from its registers in the decision cycle.
 
 Descriptor store
 ----------------
@@ -631,6 +633,12 @@ registers, the execute cycle, in which a write takes effect and a counter is
 sampled for a read, and the read-out, in which the table, configuration and
 status words are sampled into the read data registers with the acknowledge.
 
+The writer and the scheduler register each counter pulse, and the register file
+registers it once more, so a counter takes an event in the second clk_core cycle
+after it, and a read whose execute cycle is that cycle returns the count before
+it. The event of RX_FRAMES_q is the admission cycle, and that of TX_FRAMES_q the
+cycle that issues the read of the frame's last beat.
+
 A bounds write is the execute cycle of a write whose address is 0x04 to 0x07.
 It is refused when ``queue_nonempty[q]`` is 1 in that cycle, which is the
 writer's ``frame_count != 0`` of the addressed queue, the same term that STATUS
@@ -682,14 +690,17 @@ Latency
      - +1
    * - output register, tx_tvalid
      - +1
-   * - total
-     - 11 to 13, against 14
+   * - total, to the clk_core edge that loads tx_tvalid
+     - 11 to 13
+   * - transfer of the first beat with tx_tready high
+     - +1, so 12 to 14, against 14
 
 The FIFO output has an empty cycle about every 21.6 core cycles on a streaming
 line, because clk_core is 4.9% faster than clk_eth; one such gap among beats 0
-to 2 adds a cycle, so the worst case is 13. The latency is measured from the
-clk_eth edge that takes the first beat to the clk_core edge at which the first
-beat leaves, for frames that find every queue idle.
+to 2 adds a cycle, so the worst case is 14 at the transfer. The figures hold for
+frames that find every queue idle and whose beats up to the class beat come on
+consecutive clk_eth edges. A class beat that comes later delays the frame by
+as much.
 
 Throughput
 ----------
