@@ -346,7 +346,8 @@ every path.
      - moderate
      - The flow's constraints leave scan_en free and time it from the falling
        edge of clk_scan, so the flow repairs it; sign-off's modes keep the
-       case analysis. Listed as a weakness.
+       case analysis. Listed as a weakness, and closed in release 2.4 (row
+       N3).
      - flow timing (constraints for the flow)
    * - C5
      - The 40% phase limit passes a pulse clipped by less than 1.2 ns, and the
@@ -1609,3 +1610,115 @@ the negative earliest-read bound; and that shift is never tighter than func
 or capture at a macro pin. The review read the layout of the first tree
 change (sha256 b73875dd9d50...); the figures of the release come from its
 final layout.
+
+Release 2.4: held late flags, the prefetch check and scan_en in shift
+---------------------------------------------------------------------
+
+Rows N1 to N4 are the faults that release 2.4 mends. A review of the RTL and
+constraint changes, made before the layout of the release, read the new
+scheduler and deadline check against the specification in a harness of its
+own (random traffic with fixed and moving sym_time on both versions, and
+directed cases for a held prefetch read and a numerology change), retimed
+the new result path on a routed layout, and ran the crossings check with
+the old and the new constraints (rows N5 to N7). Row N8 came from the first
+layout of the new RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - N1
+     - A late flag did not stay set. Each returned check reloaded the
+       context's and the prefetch register's flag, so a U-plane frame found
+       late at the head was sent whole once a later check found it on time:
+       sym_time moving from d = 69 to d = 70 = N / 2 for N = 140, or the
+       window widened from 1 to 30 with d = 10. LATE_DROPS stayed 0.
+     - serious
+     - A result only sets a flag, in the context, in the prefetch register
+       (cleared when a descriptor is filled) and across the move. A post's
+       flag counts only where its check is known.
+     - late run of the bench (held late flags, queues 1 and 2, both cases)
+   * - N2
+     - The check of a prefetched descriptor started in the cycle after it
+       was registered, so after a four-line frame a prefetch read held one
+       cycle for the write-back of its word left the check outstanding at
+       the move, and the egress idled one cycle.
+     - moderate
+     - The descriptor is also checked in the cycle that its read returns,
+       on the read data, when the context's frame has started. The check
+       registers the key raw and reduces it in the result cycle, because
+       the read data arrives late.
+     - tready run of the bench (four-beat backlog, 40 rounds over 20 clock
+       phases)
+   * - N3
+     - scan_en was a constant in every sign-off mode (row C4), so its paths
+       to the scan enables and clock gate test enables were timed only by
+       the flow's constraints, before detailed routing and the ECO.
+     - moderate
+     - Shift times scan_en from the falling edge of clk_scan, at most 10 ns
+       after it, and holds the OCCs' own pins at their shift values. The
+       budget stands in the integration notes (Port budgets, Test).
+     - sign-off timing, shift mode
+   * - N4
+     - The reason of the test_occ_sel exceptions said that it is set before
+       the clocks start, while the tester changes it between captures.
+     - minor
+     - The reason now states that it changes only while scan_en is 1, when
+       each OCC holds its pulse counter at 0, and is read on the third or
+       fourth fast edge after scan_en falls.
+     - reading of the OCC's RTL
+   * - N5
+     - With scan_en free in shift, the crossings check searched shift as a
+       functional mode and failed 1,415 crossings of the functional inputs
+       into clk_scan flops and of test_occ_sel into the pulse counters.
+     - serious
+     - A crossing row of scheme other for the functional inputs, which no
+       scan flop selects while scan_en is 1, and a static row for
+       test_occ_sel in shift, with the reason of row N4.
+     - sign-off crossings
+   * - N6
+     - With held flags, a check in the three cycles after a numerology
+       change compares a key reduced in the new period with a window built
+       in the old one, and a frame on time under both numerologies (C =
+       210, T = 215, window 20, numerology 0 to 1) was found late and
+       dropped.
+     - minor
+     - No check result and no post check in the three cycles after a
+       numerology change; frames wait.
+     - late run of the bench (numerology change)
+   * - N7
+     - Comments of the shift constraints and the clock report, row C4 and
+       one sentence of the specification's Scheduler section said more
+       than holds: a descriptor behind a context that has not started is
+       checked only once it is in the context.
+     - minor
+     - Reworded. After a late drop the next frame waits for its check, up
+       to three idle cycles, which the interface states.
+     - documents
+   * - N8
+     - The open router's antenna check, which sign-off runs, failed net3009
+       at bank 0 slice 1's csb1 (ratio 4983 against 400). The net reaches
+       the macro's met3 pin from below, and the check charged 186 um of met3
+       elsewhere on the net to the macro's 0.06 um2 of gate alone. The
+       place-and-route tool's check gave 147 and passed it.
+     - serious
+     - An antenna stage after the ECO lists the nets that the open check
+       fails, routes them again on met1 and met2, and fails unless the open
+       check then passes.
+     - sign-off antenna; the flow's antenna stage
+
+The review found the rest as the documents state: no stale or mismatched
+result sets a held flag (the harness asserted in every cycle that a fill
+never meets a valid prefetch, a move or a bypass, that the context and the
+prefetch register never share an index and that each late result belongs
+to the descriptor checked the cycle before), a started frame is never
+dropped and a late one only once closed, the held read and a write-back of
+the same word give the right key, and the new result path meets timing
+(+1.725 ns from the staged key to queue 1's flag on the first layout). It
+did not run the project's bench, gate-level simulation, the clock report
+or equivalence.

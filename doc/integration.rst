@@ -213,17 +213,27 @@ sky130_fd_sc_hd__buf_4 driving each input and 10 fF on each output.
      - asynchronous
      - asynchronous
      - asynchronous
-   * - test_mode, scan_en (in)
+   * - scan_en (in)
+     - clk_scan, falling edge
+     - 0
+     - 0
+     - 10 ns
+   * - test_mode (in)
      - none
-     - 0, 0
-     - 1, 0
-     - 1, 1
+     - 0
+     - 1
+     - 1
 
 A port marked bound carries nothing in that mode. Its paths inside the block
 are held to a maximum delay of 12.2 ns and have no hold check. The resets and
 test_occ_sel have no clock, and their paths are held to the same 12.2 ns with no
-hold check in every mode. test_mode and scan_en are constant within a mode and
-enter the timing only by case analysis.
+hold check in every mode. test_mode is constant within a mode and enters the
+timing only by case analysis, as does scan_en in func and capture. In shift,
+scan_en counts from the falling edge of clk_scan: it changes at most 10 ns after
+that edge, and its paths to every scan enable and to the test enable of every
+clock gate are timed to the next rising edge. The pins at which the OCCs take
+it are held at their shift values there, and the flow's constraints check the
+clock select's scan enable.
 
 Test
 ----
@@ -250,7 +260,8 @@ A test runs as follows.
    can pass both clocks at once.
 2. Start clk_core and clk_eth, at least one whole period before scan_en first
    rises. They run freely for the whole test.
-3. Shift with scan_en at 1 on clk_scan. The tester drives scan_in from 1 ns to
+3. Shift with scan_en at 1 on clk_scan. scan_en changes only in the first
+   10 ns after a falling edge of clk_scan, in this step and in steps 4 and 6. The tester drives scan_in from 1 ns to
    10 ns after the clk_scan edge and samples scan_out 10 ns before the next.
    While scan_en is 1, set test_occ_sel to the fast domain of the next capture
    (0 for clk_core, 1 for clk_eth) and hold it through that capture.
@@ -473,7 +484,7 @@ What the kit's corner views support
 
 The kit holds seven views of an older macro of the same generator,
 sram_1rw1r_32_256_8_sky130, and ``make sram-corner-views`` reads each against
-its TT_1p8V_25C view (``doc/sram_corner_views.rst``). None is a separate
+its TT_1p8V_25C view (report SRAM corner views). None is a separate
 characterization. In every view the read delays and output transitions are
 the typical tables times one factor that fits every printed figure: 1.100 at
 SS, 0.900 at FF, 0.765 at 0 C, 13.18 at 100 C, 1.059 at 1.7 V and 0.948 at

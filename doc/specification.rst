@@ -196,7 +196,7 @@ cell of the library and 0.98 ns for the SRAM macros at the slow corner).
 The tester sets test_occ_sel while scan_en is 1 and holds it through the
 capture, so each capture clocks one fast domain and the other receives no edge;
 the two fast domains capture in separate windows. The tester changes scan_en
-only while clk_scan is low. After scan_en falls it stays low for at least
+only while clk_scan is low, at most 10 ns after its fall. After scan_en falls it stays low for at least
 200 ns, and the next rising edge of clk_scan comes no earlier, more than twice
 the 77 ns that the second pulse needs; scan_en then stays high for at least one
 clk_scan period before it falls again. The clock sources have a 50% duty cycle,
@@ -593,7 +593,20 @@ The deadline check applies to queues 1 and 2. It is pipelined, so the late flag
 used in a cycle reflects sym_time as it was presented five cycles earlier, and a
 change of numerology or window takes effect within five cycles. A frame whose
 check has not yet returned waits; for a post to an idle queue this adds no
-cycle, because the check of the post's own time is made in the post cycle. The
+cycle, because the check of the post's own time is made in the post cycle. Each
+of the two queues has one check per cycle, which the context's frame takes while
+it has not started. Otherwise a prefetched descriptor is checked in the cycle in
+which its read returns, on the read data, and then in every cycle that it waits
+in the prefetch register. Behind a started frame its result is therefore known
+from its first cycle there, and its move into the context never waits for a
+check. Behind a frame that has not started, a late one included, it is checked
+only once it is in the context. For three cycles after a change of numerology
+no check gives a result and no post is checked, and frames wait, because such a
+check mixes both periods and a late flag that it set would stay set. A frame
+posted then can leave its first beat up to three cycles later than the latency
+figures below. The check registers the key
+as it comes and reduces it to one period in the result cycle, because the read
+data arrives late in the cycle. The
 parser supplies, beside T, the whole periods that T holds (T less T mod N), so
 that this same-cycle check is exact for every slot and symbol value. With T = 14 x slot + symbol of the
 frame, C = 14 x slot + symbol of sym_time and N = 140 x 2^numerology, the frame
@@ -1464,7 +1477,7 @@ those conditions.
 
 The kit also holds seven views of an older 32x256 macro of the same
 generator. ``make sram-corner-views`` reads them against its typical view
-(``doc/sram_corner_views.rst``). Each is the typical view times one factor,
+(report SRAM corner views). Each is the typical view times one factor,
 with setup and hold unchanged and the typical view's header, and the 100 C
 view is 13.2 times slower than the 25 C one, so none is a basis for a corner
 factor and the derate stays 1.10 and 0.90.
@@ -1486,9 +1499,9 @@ shift, against the 1.2 ns that sign-off allows. No chain ends
 on a synchronizer's first stage, and every chain ends on a flop with a reset, so
 scan_out is known after reset in functional mode. The functional clock gates
 and the macro port gates take scan_en on their test enable, and scan_en has
-its own buffer tree. In shift, scan_en settles long before the first clk_scan
-edge: the tester raises it with clk_scan low and the shift mode times
-it against the 40 ns scan period.
+its own buffer tree. The tester changes scan_en at most 10 ns after a falling
+edge of clk_scan, and the shift mode times it from that edge to every scan
+enable and test enable against the next rising edge.
 
 Spare cells
 -----------
