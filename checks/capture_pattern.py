@@ -79,10 +79,13 @@ PATTERNS = {
         "shift_open": bank_ports(0, 0) | bank_ports(1, 1) | {("u_descriptors.u_ram", 1)},
         "second_open": set(),
     },
+    # The state before the last shift edge is the loaded state one place along each chain, so a register
+    # just ahead of a last-cycle register holds 1 there. On release 2.4's chains that is a ring tail bit of
+    # queue 3, which makes a descriptor read, so this pattern selects the read on purpose.
     "second": {
-        "before": {},
+        "before": {"u_scheduler.ring_head[0][0]": 1},
         "loaded": {**last_registers(1), **LOADED_IDLE, **SECOND_PULSE_ADMIT},
-        "shift_open": set(),
+        "shift_open": {("u_descriptors.u_ram", 1)},
         "second_open": bank_ports(0, 0) | {("u_descriptors.u_ram", 0)},
     },
     # the bad load: bank 0's write left open with write_last of slice 0 loaded 0
