@@ -1747,6 +1747,14 @@ margins is judged against the sign-off's own limits, no negative slack and
 changed nothing. A metal-only functional change is not made here: that stays
 release 1.3's method at its commit.
 
+An antenna stage follows the ECO. The open router's antenna check, which is
+the sign-off's, reads an SRAM input pin reached from below on met3 otherwise
+than the place-and-route tool's: it charges the met3 elsewhere on the net to
+the macro pin's 0.06 um2 of gate alone. The stage runs that check on the
+ECO's layout, routes each net that it fails again on met1 and met2, and stops
+unless the check then passes. On the first layout of release 2.4 it routed
+net3009 (bank 0 slice 1's csb1, 4983 against 400) again.
+
 The hold margin is the sign-off's aim of 0.1 ns at the fast corner plus the
 gap between this stage's extraction and the sign-off's, which read 0.083 and
 0.075 ns on the same layout of release 2.1, with room to spare. With the

@@ -481,3 +481,35 @@ that of the first global route, as for release 1.2's 35 tracks.
      - 0
      - 0.389
      - Release 2.3: the SRAM timing budget; ``signoff.csv``
+   * - release 2.4, first layout of the mended scheduler (bda2c050aad7)
+     - GDS; sign-off groups logic, timing, layout, decks fail antenna
+       (net3009, 4983 against 400) and crossings (1,415 in shift)
+     - not read
+     - 0
+     - not read
+     - 801
+     - not read
+     - 0.386
+     - Release 2.4
+   * - release 2.4, ``make robustness`` on b6689ed's flow
+     - GDS of each; kept and 0.58 pass 22 of 23 checks with sdc open under
+       its tool row, 0.62 fails the clock pin slew (150.39 ps) and the tap
+       check (27.6 um); clock report at 3.7 ns passes on each
+     - +0.863, +0.801, +0.601
+     - 0
+     - +0.141, +0.142, +0.140
+     - 701, 208, 398
+     - 0
+     - 0.386
+     - Release 2.4
+   * - release 2.4, kept layout, ``make signoff --record`` on a9f619e
+     - GDS, sign-off (OPEN, 30 passed, sdc under the tool row, figures
+       recorded); the capture check's pattern then mended, every own check
+       passes
+     - +0.863
+     - 0
+     - +0.141
+     - 701
+     - 0
+     - 0.386
+     - Release 2.4; ``signoff.csv``
