@@ -1,3 +1,76 @@
+Release 2.4
+===========
+
+Release 2.4 of ``chinaberry_fhi`` mends two faults of the scheduler, times
+scan_en in the shift mode and adds an antenna stage to the flow, with release
+2.1's pins, pin shapes, pin order and outline (run record Release 2.4, design
+review rows N1 to N8). Commit 1b9f499 was cloned into an empty folder and
+built with the machine's tools only, at eight threads, the thread count of the
+recorded run, with an empty home folder. It holds a9f619e's RTL, constraints
+and flow, on which the run was recorded, and the capture check's mended
+pattern. CI (``.ci/run`` on a clean clone with an empty home folder) is
+given below. The commits after 1b9f499 change documents and run records only.
+
+``make signoff`` built release 2.0's layout from fb57d9d as the frozen check's
+start (its sha256 c62c9cb2eb1a... checked), built release 2.4 from synthesis
+to GDS, ran the sign-off command and the project's own checks in 38.5
+minutes, and exited with 0. Its final DEF is byte for byte that of the
+recorded run on a9f619e (sha256 ee2b2aa05b8c...), and its SRAM budget table
+is byte for byte the recorded one. The verdict is not PASS::
+
+    OPEN  sdc          32 of 35 items passed
+        fail derate/func: sky130_sram_2kbyte_1rw1r_32x512_8 -early -cell_check, sky130_sram_1kbyte_1rw1r_32x256_8 -early -cell_check: the derate helps, by 10%
+    SIGNOFF OPEN chinaberry_fhi (not signed off): 30 passed; open: sdc; not applicable: lock, rebuilt, levels
+
+The clone stood in a cache folder with no lock beside it, so the lock check
+had nothing to compare there; moved beside the project, the same checkout
+passed it in the release run below. The open items are the tool row of
+``signoff/pending``. Every own check passed, among them::
+
+    scan-shift: passed
+    four-state: passed
+    clock report: passed
+    clock domains: passed
+    sram budget: passed, 6248 figures in build/checks/sram_budget/budget.csv, the full table in build/checks/sram_budget/budget.txt
+    capture macros: the rule-following loads passed at the slow corner
+    capture macros: the bad load failed at the slow corner on the write of bank 0 slice 0 left open, as it should
+    catch-closing-mutant: a_read_closed of u_bank1_slice2 failed 252 times on the mutant, as it should
+
+    occ gate: passed at the slow corner
+    occ gate: passed at the fast corner
+    capture macros: the rule-following loads passed at the fast corner
+    reset report: passed
+    floorplan check passed
+    the spare cells of build/flow/final/chinaberry_fhi.def pass, and doc/spare_cells.rst is their table
+
+``signoff run --release`` then took 19.1 minutes on the same build, moved
+beside the project, and failed with the release bars, under which a pending
+row excuses nothing::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    FAIL  sdc          32 of 35 items passed, 643 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL chinaberry_fhi (not signed off): 31 passed; failed: sdc; not applicable: rebuilt, levels
+
+``make views THREADS=8`` then built the hand-off views in the moved
+checkout in 4.6 minutes, laying the block out again from synthesis because
+the build's stamps hold absolute paths, to the same final DEF (sha256
+ee2b2aa05b8c...), and read each one back (``views: read-back of build/views
+passed``). The LEF has sha256 ea546c480f52...; ``make pin-map`` on it gives
+the committed pin map with every pin row unchanged, only the LEF's sha256
+line new. The views are those of release 2.3's table: GDS, LEF, Liberty for
+func, shift and capture at three corners, netlists without and with supply
+pins, SPEF at three corners and SDC per mode with the port budgets resolved,
+the shift SDC now with scan_en's budget.
+
+The robustness run of release 2.4 was made in the project's own checkout on
+the flow of b6689ed, which 1b9f499 builds alike, and was not repeated here.
+It passes the kept layout and the layout at placement density 0.58 and fails
+the one at 0.62 on the clock pin slew at the typical corner (150.39 ps at
+five pins, limit 150 ps) and on the tap check (27.6 um, limit 15 um), the
+rows ``robustness-clock-slew`` and ``robustness-taps`` of
+``signoff/pending`` (run record Release 2.4, Robustness run).
+
 Release 2.3
 ===========
 
