@@ -8,8 +8,9 @@ review rows N1 to N8). Commit 1b9f499 was cloned into an empty folder and
 built with the machine's tools only, at eight threads, the thread count of the
 recorded run, with an empty home folder. It holds a9f619e's RTL, constraints
 and flow, on which the run was recorded, and the capture check's mended
-pattern. CI (``.ci/run`` on a clean clone with an empty home folder) is
-given below. The commits after 1b9f499 change documents and run records only.
+pattern. CI (``.ci/run`` on a clean clone of 3002cfa, the head after the
+release's documents, with an empty home folder) exited with 0 in 9.3
+minutes. The commits after 1b9f499 change documents and run records only.
 
 ``make signoff`` built release 2.0's layout from fb57d9d as the frozen check's
 start (its sha256 c62c9cb2eb1a... checked), built release 2.4 from synthesis
