@@ -178,10 +178,8 @@ an eCPRI frame with two tags) come on consecutive clk_eth edges, leaves its
 first beat at most 14 clk_core cycles after the clk_eth edge that took its first
 beat, counted to the clk_core edge that transfers it with tx_tready high. While
 a queue is backlogged with frames of four beats or more and tx_tready is high,
-one beat leaves in every clk_core cycle. After a late drop the egress can stay
-idle for up to three cycles. A U-plane frame whose descriptor is posted in the
-three clk_core cycles after a numerology change can leave up to three cycles
-later than the figure above.
+one beat leaves in every clk_core cycle. Both figures hold while CONFIG is
+written. After a late drop the egress can stay idle for up to three cycles.
 
 Register port
 -------------

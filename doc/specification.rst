@@ -600,15 +600,16 @@ which its read returns, on the read data, and then in every cycle that it waits
 in the prefetch register. Behind a started frame its result is therefore known
 from its first cycle there, and its move into the context never waits for a
 check. Behind a frame that has not started, a late one included, it is checked
-only once it is in the context. For three cycles after a change of numerology
-no check gives a result and no post is checked, and frames wait, because such a
-check mixes both periods and a late flag that it set would stay set. A frame
-posted then can leave its first beat up to three cycles later than the latency
-figures below. The check registers the key
+only once it is in the context. Each stage of the check carries the numerology
+that came with the time it holds, so that a check uses one period throughout and
+gives a result in every cycle, also in the cycles after a change of numerology.
+A check that mixed two periods there could set a late flag on a frame that is
+on time under both, and a late flag stays set. The check registers the key
 as it comes and reduces it to one period in the result cycle, because the read
-data arrives late in the cycle. The
-parser supplies, beside T, the whole periods that T holds (T less T mod N), so
-that this same-cycle check is exact for every slot and symbol value. With T = 14 x slot + symbol of the
+data arrives late in the cycle. The parser supplies, beside T, the number of
+whole periods of 140 symbols in T, from which the post's check takes T mod N for
+the numerology of its result cycle, so that this same-cycle check is exact for
+every slot, symbol and numerology. With T = 14 x slot + symbol of the
 frame, C = 14 x slot + symbol of sym_time and N = 140 x 2^numerology, the frame
 is late when d = (C - T) mod N satisfies window < d < N / 2, with the queue's
 deadline window in symbols. A frame that has not started is checked in every
