@@ -326,7 +326,7 @@ foreach inst [$block getInsts] {
   if {[llength $loads] <= $gate_group} {
     continue
   }
-  set groups [split_groups $loads $gate_group $::env(CLOCK_LEAF_SPAN)]
+  set groups [split_groups $loads $gate_group $::env(CLOCK_GATE_SPAN)]
   set name [$inst getName]
   set index 0
   foreach members $groups {

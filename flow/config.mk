@@ -149,6 +149,9 @@ export CLOCK_BRANCH_CELL = sky130_fd_sc_hd__clkinv_16
 export CLOCK_MACRO_LOADS = 1
 export CLOCK_GATE_GROUP = 5
 export CLOCK_LEAF_SPAN = 120
+# A gate copy drives its registers with no leaf buffer, so its group spans less than a leaf's. At 120 um an
+# L-shaped group of five match table registers took 250 um of wire and 158.6 ps at the typical corner.
+export CLOCK_GATE_SPAN = 60
 export CLOCK_BRANCH_SPAN = 200
 # The sinks inside a box in um take a leg of their own from the OCC along the south lane, behind a small
 # buffer, with up to CLOCK_BAND_DELAYS clock delay cells that bring their mean arrival within
