@@ -1689,7 +1689,8 @@ layout of the new RTL.
        dropped.
      - minor
      - No check result and no post check in the three cycles after a
-       numerology change; frames wait.
+       numerology change; frames wait. Replaced in release 2.5 (rows P1
+       and P2).
      - late run of the bench (numerology change)
    * - N7
      - Comments of the shift constraints and the clock report, row C4 and
@@ -1722,3 +1723,79 @@ the same word give the right key, and the new result path meets timing
 (+1.725 ns from the staged key to queue 1's flag on the first layout). It
 did not run the project's bench, gate-level simulation, the clock report
 or equivalence.
+
+Release 2.5: a deadline check valid in every cycle
+--------------------------------------------------
+
+Release 2.4's mend of row N6 withheld every result and every post check for
+three cycles after a numerology change, and with it broke two figures that
+release 2.3 met (rows P1 and P2). Release 2.5 replaces that hold. A review of
+the new deadline check, made before its sign-off, drove the check alone in a
+harness of its own and compared every result with the rule (rows P3 and P4
+record what it and the testbench found besides).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - A backlog of four-beat frames of queue 1 or 2, on time under every
+       numerology, lost one or two cycles between two frames when CONFIG
+       changed the numerology while it left: a successor checked in the
+       cycles after the change moved into the context with no result.
+       64 beats took 65 or 66 cycles.
+     - moderate
+     - Each stage of the check carries the numerology that came with the
+       time it holds, so a check uses one period throughout and gives a
+       result in every cycle. Row N6's hold is removed.
+     - tready run of the testbench (72 rounds of sixteen four-beat frames,
+       queues 1 and 2, every ordered pair of numerologies)
+   * - P2
+     - A frame posted to idle queues in the cycles after a numerology
+       change waited for its head check and left its first beat 15 or 16
+       cycles after the clk_eth edge that took its first beat, against 14.
+       The interface and the specification stated this as an exception.
+     - moderate
+     - The parser passes the whole periods of 140 symbols in T, from which
+       the post's check takes T mod N for the numerology of its result
+       cycle, so every post is checked in its own cycle. The exception is
+       removed from the interface, the specification and the testbench.
+     - late run of the testbench (500 posts next to a numerology change,
+       the numerology sweep at 20 shifts)
+   * - P3
+     - The testbench's model applies a new numerology at the write's
+       acknowledge, while the block can apply it from the request on. A
+       frame late under the old numerology and on time under the new one,
+       classified between the two and sent before the acknowledge, would
+       be reported as sent although it should have been dropped.
+     - minor
+     - None in the testbench: no committed test writes CONFIG with such a
+       frame in flight, since every numerology test uses frames on time
+       under both. A scratch random run of 7,000 such posts hit it only in
+       this way.
+     - none
+   * - P4
+     - The numerology now reaches the result cycle through four registers,
+       as sym_time does, where release 2.4 applied part of it at once.
+     - minor
+     - None needed: both reach the late flag on the fifth edge, within the
+       five cycles that the interface gives.
+     - review harness
+
+The review's harness drove sym_time, the numerology, both windows, posts and
+head checks at random, with numerology and window changes as often as every
+cycle, slots 56 to 63, symbols 14 and 15 and windows around N / 2. Every
+late result and post flag matched the rule taken with the sym_time and
+numerology of four cycles before the result cycle and the window of two
+cycles before, over 2 million random checks on each of four seeds and an
+exhaustive sweep of 102.7 million (C, T) pairs. Reducing the key with the
+numerology one stage early made it fail 81,000 checks. It also checked the
+parser's whole periods against floor(T / 140) for every slot, symbol and
+numerology, and read the scheduler's flag updates around moves, fills and
+bypasses without finding a lost or misdirected result. It did not run
+synthesis, the layout or the sign-off.
