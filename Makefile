@@ -256,7 +256,7 @@ check-sram-hold-bad:
 sram-budget-doc:
 	@test -s $(SRAM_BUDGET_DIR)/budget.csv || { echo "sram budget doc: no $(SRAM_BUDGET_DIR)/budget.csv; run make sram-budget"; exit 1; }
 	python3 scripts/sram_budget_doc.py --csv $(SRAM_BUDGET_DIR)/budget.csv --slew-index-end 0.04 \
-	  --layout "the final DEF of release 2.4 (sha256 $(shell echo $(SRAM_BUDGET_DEF_SHA256) | cut -c1-12)...)" --output doc/sram_budget.rst
+	  --layout "the final DEF of release 2.5 (sha256 $(shell echo $(SRAM_BUDGET_DEF_SHA256) | cut -c1-12)...)" --output doc/sram_budget.rst
 	cp $(SRAM_BUDGET_DIR)/budget.txt runs/sram_budget.txt
 
 # SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv

@@ -2,20 +2,20 @@ name,figure,value
 chinaberry_fhi,bench_bounds_refusal_lag_cycles,1
 chinaberry_fhi,bench_egress_beats_per_kcycle,1000
 chinaberry_fhi,bench_max_latency_cycles,13
-chinaberry_fhi,cell_area_um2,386182
+chinaberry_fhi,cell_area_um2,390638
 chinaberry_fhi,core_area_um2,3.41793e+06
 chinaberry_fhi,die_area_um2,3.45946e+06
-chinaberry_fhi,excepted_endpoints,6906
+chinaberry_fhi,excepted_endpoints,6904
 chinaberry_fhi,exceptions,35
-chinaberry_fhi,hold_slack_ns,0.140644
+chinaberry_fhi,hold_slack_ns,0.14235
 chinaberry_fhi,max_delays_ns,12.2
 chinaberry_fhi,multicycles,0
 chinaberry_fhi,period_ns,12.207
-chinaberry_fhi,power_mw,91.8523
-chinaberry_fhi,setup_slack_ns,0.862951
-chinaberry_fhi,synth_cells,21881
-chinaberry_fhi,timed_endpoints,67338
-chinaberry_fhi,wire_length_um,2.08919e+06
+chinaberry_fhi,power_mw,92.3405
+chinaberry_fhi,setup_slack_ns,0.659927
+chinaberry_fhi,synth_cells,21713
+chinaberry_fhi,timed_endpoints,67959
+chinaberry_fhi,wire_length_um,2.09739e+06
 chinaberry_fhi_eco,bench_bounds_refusal_lag_cycles,1
 chinaberry_fhi_eco,bench_egress_beats_per_kcycle,1000
 chinaberry_fhi_eco,bench_max_latency_cycles,13
