@@ -13,7 +13,7 @@ specification (Chinaberry-FHI interface).
 Two kinds of figures appear below. Those of the first sections follow from the
 RTL, the constraints and the locked limits and stay with the design. Those that
 depend on the routed layout are kept together in the last two sections,
-Figures of release 2.4 and Figures of release 2.0's layout, with the run that
+Figures of release 2.5 and Figures of release 2.0's layout, with the run that
 made each of them.
 
 Outline and pins
@@ -34,7 +34,7 @@ edge. The west edge has no signal pin. The pins are grouped by interface:
   data pins east of them.
 
 The outline and the stretch of edge that each group takes are given in the
-sections Figures of release 2.4 and Figures of release 2.0's layout.
+sections Figures of release 2.5 and Figures of release 2.0's layout.
 
 Every pin is listed with its edge, layer and position in the document
 Chinaberry-FHI pin map, which ``make pin-map`` generates from the delivered
@@ -70,7 +70,7 @@ through the one strap of each net that lies on its supply bars.
 Static IR drop is limited to 3% of the supply per rail, which is 54 mV. The
 share taken inside the block is measured from ideal supplies at its edge pins,
 with the power of the sign-off workload and 5 mW added for each SRAM macro, and
-is given in the sections Figures of release 2.4 and Figures of release 2.0's layout. The rest of the 3% is left
+is given in the sections Figures of release 2.5 and Figures of release 2.0's layout. The rest of the 3% is left
 for the SoC grid and the package up to the supply pins.
 
 Clocks
@@ -156,7 +156,7 @@ Each budget counts from the mean clock arrival at the port registers inside the
 block, not from the clock pin. An input value is the latest arrival of the input
 after that clock edge (the earliest is 0 ns, 1 ns on scan_in), and an output
 value is the time left outside the block before the next edge. The mean arrivals
-as built are given in the sections Figures of release 2.4 and Figures of release 2.0's layout, and the
+as built are given in the sections Figures of release 2.5 and Figures of release 2.0's layout, and the
 delivered Liberty models include them. The block is timed with a
 sky130_fd_sc_hd__buf_4 driving each input and 10 fF on each output.
 
@@ -247,7 +247,7 @@ chain ends on the first stage of a synchronizer, and each ends on a flop with a
 reset, so every scan_out is known after reset in functional mode. The
 functional clock gates take scan_en on their test enable, and scan_en has a
 buffer tree of its own. Chain lengths and lockup latches are given in the
-sections Figures of release 2.4 and Figures of release 2.0's layout.
+sections Figures of release 2.5 and Figures of release 2.0's layout.
 
 A test runs as follows.
 
@@ -361,7 +361,7 @@ the cell's name without its drive strength (``spare_12.nand2_2`` is the second
 NAND gate of cluster 12). The tie cell is ``spare_<cluster>.tie`` and its nets
 are ``spare_<cluster>.tie_low`` and ``spare_<cluster>.tie_high``. The mix, the
 count and the spacing are derived in the specification (Chinaberry-FHI
-specification, Spare cells), and the table of clusters of release 2.4 closes
+specification, Spare cells), and the table of clusters of release 2.5 closes
 these notes.
 
 A metal-only fix is made on the routed database of the release:
@@ -450,7 +450,7 @@ Budget for new views
 
 ``make sram-budget`` gives, for each macro and each arc that the design uses,
 the value that a new view may have and the released layout still pass. It
-reads the final DEF of release 2.4 (and stops on any other), the sign-off's
+reads the final DEF of release 2.5 (and stops on any other), the sign-off's
 extracted parasitics and the mode constraints, in func and capture at the
 slow and fast corners. The arcs are clk0 with addr0, csb0 and din0 on the
 write port 0 and clk1 with addr1, csb1 and dout1 on the read port 1. dout0 is
@@ -575,66 +575,68 @@ flat timing across a hierarchy does not apply to this flat block. Its own
 sign-off times the whole layout flat. The chip can time it through the Liberty
 models, or flat from the netlist and SPEF.
 
-Figures of release 2.4
+Figures of release 2.5
 ----------------------
 
-Release 2.4's layout differs from release 2.3's inside the outline only, with
-release 2.1's pins, so its views replace release 2.3's and the top's own timing
-is read again from them. Its RTL mends two faults of the scheduler, and its
-shift mode times scan_en. The figures below are those of the kept layout of
-release 2.4 (run record Release 2.4), from its recorded sign-off run, its
-clock report (``make check-clock-report``) and its scan shift check, beside
-release 2.3's. The subsections after this one give release 2.0's figures and
-were not made again.
+Release 2.5's layout differs from release 2.4's inside the outline only, with
+release 2.1's pins, so its views replace release 2.4's and the top's own timing
+is read again from them. Its RTL gives a deadline check in every cycle after a
+numerology change, and its clock tree stage groups the copies of a clock gate
+closer together. The figures below are those of the kept layout of release 2.5
+(run record Release 2.5), from its recorded sign-off run, its clock report
+(``make check-clock-report``) and its scan shift check, beside release 2.4's.
+The subsections after this one give release 2.0's figures and were not made
+again.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Release 2.5
      - Release 2.4
-     - Release 2.3
    * - Power of the sign-off workload, typical corner
+     - 92.3 mW
      - 91.9 mW
-     - 91.8 mW
    * - Static IR drop inside the block, VDD / VSS
+     - 1.56 mV (0.086%) / 0.60 mV (0.033%)
      - 1.94 mV (0.108%) / 0.67 mV (0.037%)
-     - 1.59 mV (0.088%) / 0.86 mV (0.048%)
    * - clk_core insertion, slow, raw and with late derate; skew
+     - 2.846 to 3.460 ns, 3.633 ns; 0.614 ns
      - 2.828 to 3.438 ns, 3.610 ns; 0.610 ns
-     - 2.808 to 3.371 ns, 3.539 ns; 0.563 ns
    * - clk_eth insertion, slow, raw and with late derate; skew
+     - 2.648 to 2.837 ns, 2.978 ns; 0.189 ns
      - 2.665 to 2.873 ns, 3.017 ns; 0.208 ns
-     - 2.564 to 2.824 ns, 2.965 ns; 0.260 ns
    * - Mean clock arrival at the port registers, func, slow / typical / fast
+     - clk_core 3.209 / 1.816 / 1.234 ns, clk_eth 2.788 / 1.577 / 1.070 ns,
+       clk_reg 2.537 / 1.424 / 0.944 ns
      - clk_core 3.236 / 1.828 / 1.239 ns, clk_eth 2.782 / 1.578 / 1.072 ns,
        clk_reg 2.542 / 1.423 / 0.945 ns
-     - clk_core 3.158 / 1.779 / 1.208 ns, clk_eth 2.736 / 1.546 / 1.050 ns,
-       clk_reg 2.512 / 1.408 / 0.935 ns
    * - Mean clock arrival at the port registers, shift, clk_scan, slow /
        typical / fast
-     - 3.175 / 1.791 / 1.212 ns, over every scan flop, which scan_en reaches
-     - 3.119 / 1.754 / 1.188 ns, over the chains' end registers
+     - 3.168 / 1.788 / 1.212 ns, over every scan flop, which scan_en reaches
+     - 3.175 / 1.791 / 1.212 ns
    * - Port registers from their clock's mean arrival, at worst
-     - 0.301 ns on clk_core (0.613 ns on clk_scan in shift, limit 1.2 ns)
-     - 0.392 ns on clk_core (0.577 ns on clk_scan in shift)
+     - 0.405 ns on clk_core, at the sym_time register ``time_pin[6]``
+       (0.609 ns on clk_scan in shift, limit 1.2 ns)
+     - 0.301 ns on clk_core (0.613 ns on clk_scan in shift)
    * - Clock pin slew, typical corner
-     - 135 ps (limit 150 ps)
+     - 136 ps (limit 150 ps)
      - 135 ps
    * - Setup, slow corner, func / shift / capture
+     - +1.233 / +0.660 / +1.233 ns
      - +0.863 / +1.510 / +0.863 ns
-     - +0.992 / +4.204 / +0.992 ns
    * - scan_en in shift, setup at the slow corner, worst path
+     - +0.660 ns, to a scan flop of the egress skid buffer
      - +1.510 ns, to a clock gate of the match table
-     - not timed
    * - Hold, fast corner, func / shift / capture
-     - +0.141 / +0.141 / +0.141 ns
+     - +0.142 / +0.142 / +0.142 ns
      - +0.141 / +0.141 / +0.141 ns
    * - Scan chains
      - 8 chains of 979 to 981 flops
-     - 8 chains of 979 to 980 flops
+     - 8 chains of 979 to 981 flops
    * - Spare cells
      - 52 clusters, 678 cells, every register within 100 um (the spare table)
-     - 53 clusters, 687 cells
+     - 52 clusters, 678 cells
 
 The clk_core registers of bank 1's south band, the egress of slice 0 and its
 tx port registers among them, and the read gates of bank 1 slice 0 and of the
@@ -999,7 +1001,7 @@ was high, at both corners (OCC simulation).
 Spare cells
 ~~~~~~~~~~~
 
-The table below, unlike the rest of this section, is release 2.4's. It is
+The table below, unlike the rest of this section, is release 2.5's. It is
 generated from the final DEF by ``make spare-table``, and ``make signoff``
 requires it to be that layout's.
 

@@ -1087,9 +1087,12 @@ mean at the placement estimate.
 Below each fast tap the flow builds the tree itself, from the sinks up.
 Registers and latches are gathered into compact groups of at most 28 within
 120 um, each under a leaf clkbuf_16 at its centre. A clock gate with more than five
-registers is copied once for each group of at most five registers within 120 um;
+registers is copied once for each group of at most five registers within 60 um;
 each copy takes the same clock, enable and test enable, stands among its
-registers and takes the place of a leaf buffer. Each SRAM clock pin is driven by
+registers and takes the place of a leaf buffer. A copy drives its registers with
+no leaf buffer, so its group spans half a leaf's: at 120 um one sdlclkp_4 drove
+250 um of wire to five registers and gave 158.6 ps of clock pin slew at the
+typical corner, against the limit of 150 ps. Each SRAM clock pin is driven by
 its port gate, which stands beside the pin (Macro port clocks). Leaf buffers and
 clock gates are gathered under branch inverters (clkinv_16, at most 16 loads
 within 200 um) at the centre of their loads, and branch inverters under upper

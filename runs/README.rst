@@ -513,3 +513,37 @@ that of the first global route, as for release 1.2's 35 tracks.
      - 0
      - 0.386
      - Release 2.4; ``signoff.csv``
+   * - release 2.5, first layout of the new deadline check (c3baa0361cd9)
+     - GDS; sign-off groups logic, timing, layout, decks and the record run
+       fail clocks (158.64 ps of clock pin slew at ten match table
+       registers)
+     - not read
+     - not read
+     - not read
+     - 601
+     - 0
+     - not read
+     - Release 2.5
+   * - release 2.5, ``make robustness`` on 8a4bd6d's flow
+     - GDS of kept and 0.58, each passing 22 of 23 checks with sdc open
+       under its tool row and the clock report at 3.7 ns; the flow at 0.62
+       stops in the ECO stage (overflow 186 tracks, setup -1.440 ns before
+       the ECO)
+     - +0.660, +1.390, not reached
+     - 0
+     - +0.142, +0.144, not reached
+     - 610, 579, 1,120
+     - 0
+     - 0.391
+     - Release 2.5
+   * - release 2.5, kept layout, ``make signoff --record`` on 8a4bd6d
+     - GDS, sign-off (OPEN, 30 passed, sdc under the tool row, figures
+       recorded); the SRAM budget and spare table then made from the new
+       layout, every own check passes
+     - +0.660
+     - 0
+     - +0.142
+     - 610
+     - 0
+     - 0.391
+     - Release 2.5; ``signoff.csv``
