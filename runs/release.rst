@@ -1,3 +1,75 @@
+Release 2.5
+===========
+
+Release 2.5 of ``chinaberry_fhi`` gives a deadline check in every cycle after
+a numerology change and groups the clock gate copies closer together, with
+release 2.1's pins, pin shapes, pin order and outline (run record Release 2.5,
+design review rows P1 to P4). Commit 9e57fd6 was cloned beside the project
+and built with the machine's tools only, at eight threads, the thread count of
+the recorded run, with an empty home folder. It holds 8a4bd6d's RTL,
+constraints and flow, on which the run was recorded, the SRAM budget's
+identity of that layout and its tables, and the pending rows.
+
+``make signoff`` built release 2.0's layout from fb57d9d as the frozen check's
+start (its sha256 c62c9cb2eb1a... checked), built release 2.5 from synthesis
+to GDS, ran the sign-off command and the project's own checks in 42.9
+minutes, and exited with 0. Its final DEF is byte for byte that of the
+recorded run on 8a4bd6d (sha256 c07f06828083...), and its SRAM budget table
+is byte for byte the committed one. The verdict is not PASS::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    OPEN  sdc          32 of 35 items passed
+        fail derate/func: sky130_sram_2kbyte_1rw1r_32x512_8 -early -cell_check, sky130_sram_1kbyte_1rw1r_32x256_8 -early -cell_check: the derate helps, by 10%
+    SIGNOFF OPEN chinaberry_fhi (not signed off): 31 passed; open: sdc; not applicable: rebuilt, levels
+
+The open items are the tool row of ``signoff/pending``. Every own check
+passed, among them::
+
+    scan-shift: passed
+    four-state: passed
+    clock report: passed
+    clock domains: passed
+    sram budget: passed, 6248 figures in build/checks/sram_budget/budget.csv, the full table in build/checks/sram_budget/budget.txt
+    occ gate: passed at the slow corner
+    occ gate: passed at the fast corner
+    occ rtl: passed
+    capture macros: the rule-following loads passed at the slow corner
+    capture macros: the bad load failed at the slow corner on the write of bank 0 slice 0 left open, as it should
+    capture macros: the rule-following loads passed at the fast corner
+    reset report: passed
+    floorplan check passed
+    the spare cells of build/flow/final/chinaberry_fhi.def pass, and doc/spare_cells.rst is their table
+    prove-lead-mutant: the mutant's flag differs in a reachable cycle and its ports never do
+    catch-reg-clock-mutant: the register clock mux's bench failed on the mutant, as it should
+    catch-closing-mutant: a_read_closed of u_bank1_slice2 failed 252 times on the mutant, as it should
+
+``signoff run --release`` then took 19.0 minutes on the same build and
+failed with the release bars, under which a pending row excuses nothing::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    FAIL  sdc          32 of 35 items passed, 752 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL chinaberry_fhi (not signed off): 31 passed; failed: sdc; not applicable: rebuilt, levels
+
+``make views THREADS=8`` then built the hand-off views in the same checkout in
+4.4 minutes, with no new layout, since the checkout never moved, and read
+each one back (``views: read-back of build/views passed``). The LEF has sha256
+854bf31f0a8b...; ``make pin-map`` on it gives the committed pin map with every
+pin row unchanged, only the LEF's sha256 line new. The views are those of
+release 2.4's table: GDS, LEF, Liberty for func, shift and capture at three
+corners, netlists without and with supply pins, SPEF at three corners and SDC
+per mode with the port budgets resolved.
+
+CI (``.ci/run`` on a clean clone of d2af9a3, the head after the release's run
+record, with an empty home folder) exited with 0 in 10.6 minutes. The commits
+after 9e57fd6 change documents and run records only.
+
+The robustness run of release 2.5 was made in the project's own checkout on
+the flow of 8a4bd6d, which 9e57fd6 builds alike, and was not repeated here.
+It passes the kept layout and the layout at placement density 0.58, and the
+flow stops at 0.62 in its ECO stage, the row ``robustness-density`` of
+``signoff/pending`` (run record Release 2.5, Robustness run).
+
 Release 2.4
 ===========
 
