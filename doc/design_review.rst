@@ -1783,8 +1783,9 @@ record what it and the testbench found besides).
      - The numerology now reaches the result cycle through four registers,
        as sym_time does, where release 2.4 applied part of it at once.
      - minor
-     - None needed: both reach the late flag on the fifth edge, within the
-       five cycles that the interface gives.
+     - None needed: sym_time reaches the late flag five cycles after it is
+       presented, and a new numerology in the sixth cycle from its write's
+       execute cycle, within the six cycles that the interface gives.
      - review harness
 
 The review's harness drove sym_time, the numerology, both windows, posts and

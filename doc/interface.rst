@@ -166,7 +166,8 @@ A U-plane (1) or low-priority U-plane (2) frame that has not started is late
 when d = (C - T) mod N satisfies window < d < N / 2, where T = 14 x slot + symbol
 of the frame, C = 14 x slot + symbol of sym_time, N = 140 x 2^numerology and
 window is the queue's deadline window. The check sees sym_time as it was five
-clk_core cycles earlier, and a new numerology or window within five cycles. A late frame is never sent; it is dropped
+clk_core cycles earlier, a new window within five cycles of its write's execute
+cycle and a new numerology within six. A late frame is never sent; it is dropped
 (LATE_DROPS) once it has been fully received. C-plane and management frames
 are never dropped for lateness.
 

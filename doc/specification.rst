@@ -590,8 +590,9 @@ next beat and frames of four lines or more leave back to back with no idle
 cycle.
 
 The deadline check applies to queues 1 and 2. It is pipelined, so the late flag
-used in a cycle reflects sym_time as it was presented five cycles earlier, and a
-change of numerology or window takes effect within five cycles. A frame whose
+used in a cycle reflects sym_time as it was presented five cycles earlier, a
+new window within five cycles of its write's execute cycle and a new numerology
+within six. A frame whose
 check has not yet returned waits; for a post to an idle queue this adds no
 cycle, because the check of the post's own time is made in the post cycle. Each
 of the two queues has one check per cycle, which the context's frame takes while
@@ -1090,9 +1091,7 @@ Registers and latches are gathered into compact groups of at most 28 within
 registers is copied once for each group of at most five registers within 60 um;
 each copy takes the same clock, enable and test enable, stands among its
 registers and takes the place of a leaf buffer. A copy drives its registers with
-no leaf buffer, so its group spans half a leaf's: at 120 um one sdlclkp_4 drove
-250 um of wire to five registers and gave 158.6 ps of clock pin slew at the
-typical corner, against the limit of 150 ps. Each SRAM clock pin is driven by
+no leaf buffer, so its group spans half a leaf's. Each SRAM clock pin is driven by
 its port gate, which stands beside the pin (Macro port clocks). Leaf buffers and
 clock gates are gathered under branch inverters (clkinv_16, at most 16 loads
 within 200 um) at the centre of their loads, and branch inverters under upper
@@ -1756,8 +1755,7 @@ the sign-off's, reads an SRAM input pin reached from below on met3 otherwise
 than the place-and-route tool's: it charges the met3 elsewhere on the net to
 the macro pin's 0.06 um2 of gate alone. The stage runs that check on the
 ECO's layout, routes each net that it fails again on met1 and met2, and stops
-unless the check then passes. On the first layout of release 2.4 it routed
-net3009 (bank 0 slice 1's csb1, 4983 against 400) again.
+unless the check then passes.
 
 The hold margin is the sign-off's aim of 0.1 ns at the fast corner plus the
 gap between this stage's extraction and the sign-off's, which read 0.083 and
