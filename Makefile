@@ -1,4 +1,6 @@
-THREADS ?= 4
+# the thread count of the release's build, whose settings the SRAM budget checks; every stage reads the count
+# and runs again at another one
+THREADS ?= 8
 .DEFAULT_GOAL := all
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
