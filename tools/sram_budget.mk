@@ -65,15 +65,18 @@ python3 checks/sram_budget.py session --figures $(SRAM_BUDGET_DIR)/$(1)_$(2).fig
   --report $(SRAM_BUDGET_SIGNOFF)/report.json --corner-name $(SRAM_BUDGET_CORNER_$(2)) || exit 1;
 endef
 
+# the build settings, the layout and the sign-off run that the budget is taken from
+SRAM_BUDGET_INPUTS = python3 checks/sram_budget.py inputs --layout $(SRAM_BUDGET_DEF) --sha256 $(SRAM_BUDGET_DEF_SHA256) \
+  --parameters-file $(SRAM_BUDGET_PARAMETERS_FILE) --parameters "$(SRAM_BUDGET_PARAMETERS)" \
+  --report $(SRAM_BUDGET_SIGNOFF)/report.json $(foreach corner,$(SRAM_BUDGET_CORNERS),--spef $(SRAM_BUDGET_SPEF_$(corner))) \
+  $(foreach mode,$(SRAM_BUDGET_MODES),$(foreach corner,$(SRAM_BUDGET_CORNERS),--constraints $(call SRAM_BUDGET_EFFECTIVE,$(mode),$(corner)))) \
+  $(foreach library,$(sort $(SRAM_BUDGET_LIBS_slow) $(SRAM_BUDGET_LIBS_fast)),--liberty $(library)) \
+  $(foreach name,$(SRAM_NAMES),--lef $(SRAM_BUDGET_BUILD)/views/$(name).lef)
+
 sram-budget:
 	@rm -rf $(SRAM_BUDGET_DIR) && mkdir -p $(SRAM_BUDGET_DIR)
 	@test -n "$(SRAM_BUDGET_THREADS)" || { echo "sram budget: '$(SRAM_BUDGET_PARAMETERS)' gives no thread count"; exit 1; }
-	@python3 checks/sram_budget.py inputs --layout $(SRAM_BUDGET_DEF) --sha256 $(SRAM_BUDGET_DEF_SHA256) \
-	  --parameters-file $(SRAM_BUDGET_PARAMETERS_FILE) --parameters "$(SRAM_BUDGET_PARAMETERS)" \
-	  --report $(SRAM_BUDGET_SIGNOFF)/report.json $(foreach corner,$(SRAM_BUDGET_CORNERS),--spef $(SRAM_BUDGET_SPEF_$(corner))) \
-	  $(foreach mode,$(SRAM_BUDGET_MODES),$(foreach corner,$(SRAM_BUDGET_CORNERS),--constraints $(call SRAM_BUDGET_EFFECTIVE,$(mode),$(corner)))) \
-	  $(foreach library,$(sort $(SRAM_BUDGET_LIBS_slow) $(SRAM_BUDGET_LIBS_fast)),--liberty $(library)) \
-	  $(foreach name,$(SRAM_NAMES),--lef $(SRAM_BUDGET_BUILD)/views/$(name).lef)
+	@$(SRAM_BUDGET_INPUTS)
 	@$(foreach mode,$(SRAM_BUDGET_MODES),$(foreach corner,$(SRAM_BUDGET_CORNERS),$(call sram_budget_session,$(mode),$(corner))))
 	@$(SRAM_BUDGET_TABLE) --output $(SRAM_BUDGET_DIR) $(SRAM_BUDGET_FIGURES)
 
@@ -108,10 +111,14 @@ endef
 # without the fast parasitics, one whose slow parasitics lack a net of the register file, one whose func
 # constraints at the slow corner lack the macros' check derates, one whose report gives a worst setup slack
 # 2 ps above the timer's, and the figures of a good run with a record dropped, a line cut short, a read arc
-# 5 ps off the timer's and a minimum period above the clock's.
+# 5 ps off the timer's and a minimum period above the clock's. Each case changes one input of a good run, so
+# they run only on the release's build settings, layout and sign-off, and stop before the first case
+# otherwise.
 sram-budget-bad:
 	@test -s $(SRAM_BUDGET_OTHER_DEF) || { echo "sram budget: no $(SRAM_BUDGET_OTHER_DEF) for the bad cases"; exit 1; }
 	@rm -rf $(SRAM_BUDGET_BAD)_* && mkdir -p $(foreach case,layout signed parameters parasitics annotation constraints slack figures,$(SRAM_BUDGET_BAD)_$(case))
+	@$(SRAM_BUDGET_INPUTS) > $(SRAM_BUDGET_BAD)_inputs.log 2>&1 || { cat $(SRAM_BUDGET_BAD)_inputs.log; \
+	  echo "sram budget: the bad cases start from the release's build, and this one is not it"; exit 1; }
 	$(call sram_budget_rejects,layout,SRAM_BUDGET_DEF=$(SRAM_BUDGET_OTHER_DEF),$(SRAM_BUDGET_OTHER_DEF) has sha256 [0-9a-f]{12}$(comma) not the release.s)
 	$(call sram_budget_rejects,signed,SRAM_BUDGET_DEF=$(SRAM_BUDGET_OTHER_DEF) \
 	  SRAM_BUDGET_DEF_SHA256=$$(sha256sum < $(SRAM_BUDGET_OTHER_DEF) | cut -d ' ' -f 1),the sign-off in .* with sha256 [0-9a-f]{12}$(comma) not this layout.s)
