@@ -1273,15 +1273,12 @@ stage's margin against those rows, and its findings follow them.
        another density or thread count would be judged as the one asked
        for.
      - minor
-     - Partly fixed, and open. ``$(BUILD)/parameters`` holds the density and
-       the thread count beside the top parameters, but only the synthesis
-       stamp reads it: a build folder reused at another density or thread
-       count is synthesized again, and when the netlist comes out the same,
-       as it does, the layout stages are not made again, so a stale layout
-       is still judged. Every build of this release's runs started from an
-       empty folder or from the same settings. A target run on a recorded
-       build must be given its thread count (``THREADS=8``), or synthesis
-       runs again.
+     - Fixed. ``$(BUILD)/parameters`` holds the density and the thread
+       count beside the top parameters, and the synthesis stamp and every
+       layout stage's stamp read it, so a build folder reused at other
+       settings is synthesized and laid out again. ``make`` builds at 8
+       threads unless told otherwise, the count of the recorded runs, and
+       the SRAM budget stops on a build at other settings.
      - stamps of each build
    * - T6
      - The status check passed a check that was not applicable whatever its
